@@ -1,0 +1,44 @@
+{
+  "top": "taree",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/table_bank_a.sv",
+    "rtl/table_bank_b.sv",
+    "rtl/window_buffer.sv",
+    "rtl/result_buffer.sv",
+    "rtl/stream_input.sv",
+    "rtl/table_loader.sv",
+    "rtl/group_scheduler.sv",
+    "rtl/decode_lane.sv",
+    "rtl/symbol_merge.sv",
+    "rtl/run_counter.sv",
+    "rtl/mtf_list.sv",
+    "rtl/byte_packer.sv",
+    "rtl/ring_node.sv",
+    "rtl/taree.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "taree_tb",
+    "files": ["tb/taree_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/taree_model.py",
+  "macros": ["fakeram7_256x256", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
