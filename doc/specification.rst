@@ -144,15 +144,22 @@ the group's true end ``E``. It goes to the lane of the next group:
   symbols, the lane is confirmed there. The symbols after that point
   stand, and the symbols before it are discarded.
 * If ``E`` lies before the lane's start, or the lane has decoded past
-  ``E`` without a symbol ending at ``E``, or its result buffer is full
-  before it reaches ``E``, the lane replays: it discards the group's
-  symbols and decodes again from ``E``, confirmed. A replay sends
-  ``replay_event``.
+  ``E`` without a symbol ending at ``E``, the lane replays from ``E``
+  with its own table into its replay store, a flop store of 8 symbols.
+  Each replayed symbol's end is compared with the lane's start and its
+  recorded ends. At the first match the replay stops: the group is the
+  replayed symbols followed by the recorded symbols after the matching
+  end, and the lane is confirmed. A replay sends ``replay_event``. The
+  lane keeps the ends of its first 24 recorded symbols in flops for these
+  comparisons, and a match beyond them counts as none.
+* If the replay store fills without a match, or the result buffer filled
+  before the lane reached ``E``, the lane discards the group's symbols and
+  decodes the group again in full from ``E``, confirmed.
 * Otherwise the lane decodes on until one of the cases above applies.
 
-The replay store of the plan has depth zero in this design: a miss
-always decodes the group again from ``E``. The merge reads each group's
-confirmed symbols, in group order, from its lane's result buffer.
+The merge reads each group's confirmed symbols, in group order: first any
+replayed symbols from the lane's replay store, then the recorded symbols
+from its result buffer.
 
 An error seen by a lane before its start is confirmed stops that lane.
 It becomes the block's error only if the confirmed decode reaches it.

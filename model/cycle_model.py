@@ -1,0 +1,555 @@
+# Taree cycle model
+
+import argparse
+import os
+import sys
+from bisect import bisect_left
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import taree_model as model
+
+LANES = 4
+RANKS_PER_CYCLE = 2
+RESULT_WORDS = 32
+SPECULATIVE_SYMBOLS = 64
+TRIP_CYCLES = 2
+OUTPUT_BYTES = 8
+DEFAULT_MARGIN = 32
+DEFAULT_GROUP_BITS = 200
+RECENT_GROUPS = 4
+LATE_GUESS_BITS = 64
+REPLAY_STORE = 8
+RECORDED_ENDS = 24
+
+# merge register to the sink taking the beat: run counter, lookahead, lookup, packer, output register, sink
+BACK_END_EDGES = 6
+
+CATEGORIES = [
+    ("table", "table loads"),
+    ("half", "half-filled result words"),
+    ("lane", "merge waiting on a lane"),
+    ("replay", "merge waiting on a replay"),
+    ("long", "merge waiting on a long code"),
+    ("output", "output backpressure from long runs"),
+    ("edge", "block start and end latency"),
+]
+
+
+@dataclass
+class GroupRecord:
+    number: int
+    selector: int
+    start: int
+    count: int
+    guess: int = 0
+    lane_start: int = 0
+    ends: list = field(default_factory=list)
+    values: list = field(default_factory=list)
+    ready: list = field(default_factory=list)
+    confirmed: bool = False
+    offset: int = 0
+    complete: bool = False
+    replayed: bool = False
+    stopped: bool = False
+    words_read: int = 0
+    symbols_read: int = 0
+    replay_count: int = 0
+    kept: int = 0
+    outcome: str = ""
+
+    def word_end(self, index):
+        """Last group symbol in the word that holds group symbol index."""
+        if self.replay_count and index < self.replay_count:
+            end = min(index | 1, self.replay_count - 1)
+        elif self.replay_count:
+            recorded = self.kept + index - self.replay_count
+            end = self.replay_count + (recorded | 1) - self.kept
+        else:
+            end = ((self.offset + index) | 1) - self.offset
+        return min(end, self.count - 1)
+
+    def word_span(self):
+        first = self.offset // 2
+        last = (self.offset + self.count - 1) // 2
+        return first, last
+
+    def words_held(self):
+        if not self.confirmed:
+            return (len(self.values) + 1) // 2
+        first, last = self.word_span()
+        written = (min(len(self.values), self.offset + self.count) + 1) // 2
+        return written - first - self.words_read
+
+
+@dataclass
+class Lane:
+    number: int
+    group: GroupRecord = None
+    position: int = 0
+    trip_end: int = -1
+    trip_symbols: list = None
+    trip_long: bool = False
+    resume: int = 0
+    records: list = field(default_factory=list)
+
+
+class BlockPlan:
+    """One block's true parse, group by group, and a lane decoder for its table memory."""
+
+    def __init__(self, state, memory, body, result):
+        self.state = state
+        self.memory = memory
+        self.bits = body + "0" * 64
+        self.total_bits = len(body)
+        self.result = result
+        self.end_of_block = state.alphabet - 1
+        self.entries = [memory.entries[table] for table in range(max(state.table_count, 1))]
+        self.limits = [[memory.limits.get((table, length), (0, 0)) for length in range(9, 21)]
+                       for table in range(max(state.table_count, 1))]
+
+        # true groups from the model's decode
+        symbols = result.symbols
+        self.group_starts = []
+        self.group_counts = []
+        position = 0
+        for start in range(0, len(symbols), model.GROUP_SIZE):
+            chunk = symbols[start:start + model.GROUP_SIZE]
+            self.group_starts.append(position)
+            self.group_counts.append(len(chunk))
+            position = chunk[-1].end
+        self.values = [symbol.value for symbol in symbols]
+        self.long_count = sum(1 for symbol in symbols if symbol.kind == "long")
+        self.pair_count = sum(1 for symbol in symbols if symbol.kind == "pair")
+
+        # bytes each symbol sends
+        self.symbol_bytes = []
+        digit = 0
+        for value in self.values:
+            if value <= model.RUNB:
+                self.symbol_bytes.append((1 << digit) if value == model.RUNA else (2 << digit))
+                digit += 1
+            else:
+                digit = 0
+                self.symbol_bytes.append(0 if value == self.end_of_block else 1)
+
+    @property
+    def group_count(self):
+        return len(self.group_starts)
+
+    def trip(self, table, position):
+        """One loop trip from a bit position: ([(value, end)], long code)."""
+        if position >= self.total_bits:
+            return None, False
+        peek = int(self.bits[position:position + 8], 2)
+        entry = self.entries[table][peek]
+        if not entry & 1:
+            return None, False
+        if entry & 2:
+            window = int(self.bits[position:position + 20], 2)
+            for length, (limit, offset) in zip(range(9, 21), self.limits[table]):
+                if limit > window:
+                    slot = ((window >> (20 - length)) + offset) % model.SLOT_COUNT
+                    return [(self.memory.long_symbol(slot), position + length)], True
+            return None, False
+        length0 = (entry >> 11) & 0xF
+        value0 = (entry >> 2) & 0x1FF
+        symbols = [(value0, position + length0)]
+        length1 = (entry >> 24) & 0xF
+        if length1 and value0 != self.end_of_block:
+            symbols.append(((entry >> 15) & 0x1FF, position + length0 + length1))
+        return symbols, False
+
+    def trip_cycles(self, table, position, count):
+        """Cycles to decode count symbols from a bit position."""
+        cycles = 0
+        decoded = 0
+        while decoded < count:
+            symbols, long_code = self.trip(table, position)
+            cycles += TRIP_CYCLES * (2 if long_code else 1)
+            decoded += len(symbols)
+            position = symbols[-1][1]
+        return cycles
+
+    def load_cycles(self):
+        """LIMIT and ENTRY beats and the first SELECT beat, one a cycle."""
+        return 12 * self.state.table_count + self.state.entry_beats + 1
+
+
+class Simulation:
+    def __init__(self, plans, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE):
+        self.plans = plans
+        self.replay_depth = replay_depth
+        self.full_replays = 0
+        self.margin = margin
+        self.late_guess = late_guess
+        self.lost = {key: 0 for key, name in CATEGORIES}
+        self.replays = 0
+        self.outcomes = {}
+        self.groups = 0
+        self.guess_errors = []
+        self.first_byte = []
+        self.load_cycles = 0
+
+    def run(self):
+        # the first block's PARAMS and LIST beats, then its tables
+        loaded = 1 + model.LIST_BEATS + self.plans[0].load_cycles()
+        self.load_cycles += loaded
+        self.lost["table"] += RANKS_PER_CYCLE * loaded
+        last_output = -1
+        for number, plan in enumerate(self.plans):
+            open_cycle = max(loaded, last_output + 1)
+            front_idle, last_output, first_byte, drain = self.run_block(plan, open_cycle)
+            self.first_byte.append(first_byte - open_cycle)
+
+            # next tables load once the lanes are idle, and its body opens after the last byte
+            if number + 1 < len(self.plans):
+                load = self.plans[number + 1].load_cycles()
+                self.load_cycles += load
+                loaded = front_idle + load
+                rest = max(loaded, last_output + 1) - front_idle - load
+                self.lost["table"] += RANKS_PER_CYCLE * load
+            else:
+                rest = last_output + 1 - front_idle
+            self.lost["output"] += RANKS_PER_CYCLE * min(rest, drain)
+            self.lost["edge"] += RANKS_PER_CYCLE * (rest - min(rest, drain))
+        self.cycles = last_output + 1
+        self.symbols = sum(len(plan.values) for plan in self.plans)
+        return self
+
+    # one block
+
+    def run_block(self, plan, open_cycle):
+        lanes = [Lane(number) for number in range(LANES)]
+        known = {0: 0}
+        lengths = []
+        last_known = 0
+        records = {}
+        next_group = 0
+        merge_group = 0
+        pending_bytes = 0
+        first_merge = None
+        cycle = open_cycle
+        groups = plan.group_count
+        self.groups += groups
+        symbol_index = 0
+
+        def word_ready(position, now):
+            return now >= open_cycle + 1 + (position + 20) // 64
+
+        def assign(lane, group, now):
+            nonlocal last_known
+            record = GroupRecord(group, plan.state.selectors[group], plan.group_starts[group],
+                                 plan.group_counts[group])
+            if group in known:
+                record.guess = known[group]
+                record.outcome = "start known when handed out"
+            else:
+                average = sum(lengths[-RECENT_GROUPS:]) // len(lengths[-RECENT_GROUPS:]) if lengths \
+                    else DEFAULT_GROUP_BITS
+                record.guess = max(0, known[last_known] + (group - last_known) * average - self.margin
+                                   + (LATE_GUESS_BITS if self.late_guess else 0))
+                self.guess_errors.append(record.guess - record.start)
+            record.lane_start = record.guess
+            lane.group = record
+            lane.position = record.guess
+            lane.records.append(record)
+            records[group] = record
+            check(lane, now)
+
+        def finish(lane, record, now):
+            record.complete = True
+            end = record.ends[record.offset + record.count - 1]
+            if record.number + 1 < groups and record.number + 1 not in known:
+                publish(record.number + 1, end)
+            lane.group = None
+            lane.trip_symbols = None
+
+        def publish(group, start):
+            nonlocal last_known
+            known[group] = start
+            if group > last_known:
+                lengths.append(start - known[group - 1])
+                last_known = group
+
+        def confirm(lane, record, offset):
+            if not record.outcome:
+                record.outcome = "confirmed at the guess" if offset == 0 else "confirmed at a later boundary"
+            self.count(record.outcome)
+            record.confirmed = True
+            record.offset = offset
+            truth = plan.values[record.number * model.GROUP_SIZE:][:record.count]
+            decoded = record.values[offset:offset + record.count]
+            if decoded != truth[:len(decoded)]:
+                raise AssertionError(f"group {record.number}: lane parse differs from the true parse")
+            if len(record.values) >= offset + record.count:
+                finish(lane, record, cycle)
+
+        def replay(lane, record, now, reason, store=True):
+            self.replays += 1
+            if store and self.replay_depth and rejoin(lane, record, now):
+                self.count(reason + ", store met the parse")
+                return
+            self.count(reason + ", decoded again in full")
+            self.full_replays += 1
+            record.replay_count = 0
+            record.replayed = True
+            record.values = []
+            record.ends = []
+            record.ready = []
+            record.stopped = False
+            record.lane_start = record.start
+            lane.position = record.start
+            lane.trip_end = -1
+            lane.trip_symbols = None
+            record.confirmed = True
+            record.offset = 0
+
+        def rejoin(lane, record, now):
+            """Decode again from the true start until the speculative parse is met."""
+            boundaries = {record.lane_start: 0}
+            for index, end in enumerate(record.ends[:RECORDED_ENDS]):
+                boundaries[end] = index + 1
+            base = record.number * model.GROUP_SIZE
+            truth = plan.result.symbols[base:base + min(self.replay_depth, record.count)]
+            for count, symbol in enumerate(truth, 1):
+                if symbol.end in boundaries:
+                    kept = boundaries[symbol.end]
+                    cycles = plan.trip_cycles(record.selector, record.start, count)
+                    done = now + 1 + cycles
+                    record.values = [item.value for item in truth[:count]] + record.values[kept:]
+                    record.ends = [item.end for item in truth[:count]] + record.ends[kept:]
+                    record.ready = [done] * count + [max(ready, done) for ready in record.ready[kept:]]
+                    record.lane_start = record.start
+                    record.confirmed = True
+                    record.replayed = True
+                    record.offset = 0
+                    record.replay_count = count
+                    record.kept = kept
+                    lane.resume = done
+                    if lane.trip_symbols is not None:
+                        lane.trip_end = max(lane.trip_end, done)
+                    if len(record.values) >= record.count:
+                        finish(lane, record, now)
+                    return True
+            return False
+
+        def check(lane, now):
+            record = lane.group
+            if record is None or record.confirmed:
+                return
+            start = known.get(record.number)
+            if start is None:
+                return
+            if start == record.lane_start:
+                confirm(lane, record, 0)
+            elif start < record.lane_start:
+                replay(lane, record, now, "replay, guess late")
+            else:
+                index = bisect_left(record.ends, start)
+                if index < len(record.ends) and record.ends[index] == start:
+                    confirm(lane, record, index + 1)
+                elif record.ends and record.ends[-1] > start:
+                    replay(lane, record, now, "replay, boundary missed")
+                elif record.stopped or len(record.values) >= SPECULATIVE_SYMBOLS - 1:
+                    replay(lane, record, now, "replay, lane stopped short", store=False)
+
+        def lane_step(lane, now):
+            record = lane.group
+            if record is None:
+                return
+
+            # complete a trip in flight
+            if lane.trip_symbols is not None and lane.trip_end == now:
+                for value, end in lane.trip_symbols:
+                    record.values.append(value)
+                    record.ends.append(end)
+                    record.ready.append(now)
+                    if not record.confirmed and value == plan.end_of_block:
+                        record.stopped = True
+                        break
+                lane.position = record.ends[-1]
+                lane.trip_symbols = None
+                if record.confirmed:
+                    if len(record.values) >= record.offset + record.count:
+                        finish(lane, record, now)
+                        return
+                else:
+                    check(lane, now)
+                    if lane.group is not record or record.complete:
+                        return
+
+            # start the next trip
+            if lane.trip_symbols is not None or record.stopped or now < lane.resume:
+                return
+            if not record.confirmed and len(record.values) >= SPECULATIVE_SYMBOLS - 1:
+                return
+            held = sum(other.words_held() for other in lane.records)
+            if held + 1 > RESULT_WORDS:
+                if not record.confirmed and held == record.words_held():
+                    record.stopped = True
+                    check(lane, now)
+                return
+            if not word_ready(lane.position, now):
+                return
+            symbols, long_code = plan.trip(record.selector, lane.position)
+            if symbols is None:
+                record.stopped = True
+                if not record.confirmed:
+                    check(lane, now)
+                return
+            lane.trip_symbols = symbols
+            lane.trip_long = long_code
+            lane.trip_end = now + TRIP_CYCLES * (2 if long_code else 1)
+
+        # block start: the first word reaches the bit buffers a cycle after it is accepted
+        start_cycle = open_cycle + 1
+        last_merge = None
+        while True:
+            # scheduler
+            for lane in lanes:
+                if lane.group is None and next_group < groups and next_group % LANES == lane.number:
+                    assign(lane, next_group, cycle)
+                    next_group += 1
+            for lane in lanes:
+                check(lane, cycle)
+
+            # lanes
+            if cycle >= start_cycle:
+                for lane in lanes:
+                    lane_step(lane, cycle)
+                    if lane.group is None and next_group < groups and next_group % LANES == lane.number:
+                        assign(lane, next_group, cycle)
+                        next_group += 1
+                        lane_step(lane, cycle)
+
+            # packer drains eight bytes a cycle
+            pending_bytes = max(0, pending_bytes - OUTPUT_BYTES)
+
+            # merge reads one word a cycle in group order
+            if merge_group >= groups:
+                break
+            record = records.get(merge_group)
+            lost_reason = None
+            delivered = 0
+            if pending_bytes > OUTPUT_BYTES:
+                lost_reason = "output"
+            elif record is None or not record.confirmed:
+                lost_reason = self.wait_reason(lanes, merge_group, record)
+            else:
+                low = record.offset + record.symbols_read
+                high = record.offset + record.word_end(record.symbols_read)
+                ready = [index for index in range(low, high + 1)
+                         if index < len(record.ready) and record.ready[index] < cycle]
+                whole = len(ready) == high - low + 1
+                lone_first = merge_group == 0 and low == 0 and ready
+                if whole or lone_first:
+                    delivered = len(ready)
+                    record.symbols_read += delivered
+                    if low + delivered > high:
+                        record.words_read += 1
+                    for index in range(delivered):
+                        pending_bytes += plan.symbol_bytes[symbol_index + index]
+                    symbol_index += delivered
+                    if first_merge is None:
+                        first_merge = cycle
+                    last_merge = cycle
+                    if record.symbols_read == record.count:
+                        lane = lanes[merge_group % LANES]
+                        lane.records.remove(record)
+                        del records[merge_group]
+                        merge_group += 1
+                    if delivered < RANKS_PER_CYCLE:
+                        lost_reason = "half"
+                else:
+                    lost_reason = self.wait_reason(lanes, merge_group, record)
+            if first_merge is None:
+                lost_reason = "edge"
+            self.lost[lost_reason or "lane"] += 0 if lost_reason is None else RANKS_PER_CYCLE - delivered
+            cycle += 1
+
+        # drain the packer and the back-end pipeline
+        drain = (pending_bytes + OUTPUT_BYTES - 1) // OUTPUT_BYTES
+        last_output = last_merge + drain + BACK_END_EDGES - 1
+        first_byte = first_merge + BACK_END_EDGES
+        return last_merge + 1, last_output, first_byte, drain
+
+    def count(self, outcome):
+        self.outcomes[outcome] = self.outcomes.get(outcome, 0) + 1
+
+    def wait_reason(self, lanes, group, record):
+        lane = lanes[group % LANES]
+        if record is not None and record.replayed:
+            return "replay"
+        if lane.group is record and lane.trip_symbols is not None and lane.trip_long:
+            return "long"
+        return "lane"
+
+    # report
+
+    def report(self, write=print):
+        total_slots = RANKS_PER_CYCLE * self.cycles
+        write(f"symbols: {self.symbols}")
+        write(f"cycles: {self.cycles}")
+        write(f"symbols per cycle: {self.symbols / self.cycles:.3f} "
+              f"({100 * self.symbols / total_slots:.1f}% of {RANKS_PER_CYCLE})")
+        write(f"table-load cycles: {self.load_cycles}")
+        write(f"groups: {self.groups}, replays: {self.replays} ({100 * self.replays / self.groups:.1f}%), "
+              f"decoded again in full: {self.full_replays} ({100 * self.full_replays / self.groups:.1f}%)")
+        for outcome in sorted(self.outcomes):
+            write(f"  {outcome:46s} {self.outcomes[outcome]:7d}")
+        if self.guess_errors:
+            mean = sum(self.guess_errors) / len(self.guess_errors)
+            spread = (sum((error - mean) ** 2 for error in self.guess_errors) / len(self.guess_errors)) ** 0.5
+            write(f"guess minus true start: mean {mean:.1f} bits, deviation {spread:.1f} bits")
+        write("lost cycles:")
+        lost_total = sum(self.lost.values())
+        accounted = self.symbols + lost_total
+        for key, name in CATEGORIES:
+            write(f"  {name:46s} {100 * self.lost[key] / total_slots:6.2f}%")
+        if accounted != total_slots:
+            write(f"  unaccounted slots: {total_slots - accounted}")
+        write("first-byte cycles: " + " ".join(str(value) for value in self.first_byte))
+
+
+def plans_from_streams(beats, words):
+    states = model.parse_table_stream(beats)
+    bodies = model.split_words(words)
+    plans = []
+    for (state, memory), body in zip(states, bodies):
+        result = model.run_block(state, memory, body)
+        plans.append(BlockPlan(state, memory, body, result))
+    return plans
+
+
+def predict(beats, words, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE):
+    return Simulation(plans_from_streams(beats, words), margin, late_guess, replay_depth).run()
+
+
+def read_case(directory):
+    tbl = model.read_hex(os.path.join(directory, "tbl.hex"))
+    cmp = model.read_hex(os.path.join(directory, "cmp.hex"))
+    beats = [(value >> 64, value & (2**64 - 1)) for value in tbl]
+    words = [(value >> 64, value & (2**64 - 1)) for value in cmp]
+    return beats, words
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Taree cycle model")
+    parser.add_argument("cases", nargs="+", help="case directories")
+    parser.add_argument("--margin", type=int, default=DEFAULT_MARGIN)
+    parser.add_argument("--late-guess", action="store_true")
+    parser.add_argument("--replay-depth", type=int, default=REPLAY_STORE,
+                        help="replay store depth in symbols, 0 to decode every missed group again in full")
+    arguments = parser.parse_args()
+    for directory in arguments.cases:
+        print(f"case {directory}")
+        beats, words = read_case(directory)
+        simulation = predict(beats, words, arguments.margin, arguments.late_guess, arguments.replay_depth)
+        simulation.report(lambda line: print("  " + line))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

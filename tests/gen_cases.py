@@ -1,0 +1,567 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import bz2
+import os
+import random
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import block_encoder as encoder
+import cycle_model
+import taree_model as model
+from block_encoder import Bits
+
+CASES_DIRECTORY = os.path.join(ROOT, "tests", "cases")
+TEXT_SEED = 2718
+BLOCK_LIMIT_9 = 899_981
+SMALL_CASE_BYTES = 200_000
+
+
+# Text source
+
+class TextSource:
+    """English-like text from a made-up vocabulary with Zipf word frequencies and preferred successors."""
+
+    ONSETS = ["", "b", "c", "d", "f", "g", "h", "l", "m", "n", "p", "r", "s", "t", "v", "w",
+              "br", "ch", "cl", "dr", "fl", "gr", "pl", "pr", "sh", "sl", "st", "th", "tr", "wh"]
+    VOWELS = ["a", "e", "i", "o", "u", "a", "e", "i", "o", "ea", "ou", "ai", "ee", "oo", "y"]
+    CODAS = ["", "", "", "n", "r", "s", "t", "l", "nd", "ng", "st", "ck", "m", "rt", "nt", "th", "ss"]
+
+    def __init__(self, seed, vocabulary=4000):
+        self.random = random.Random(seed)
+        words = set()
+        while len(words) < vocabulary:
+            syllables = self.random.choices([1, 2, 3, 4], weights=[30, 40, 22, 8])[0]
+            word = "".join(self.random.choice(self.ONSETS) + self.random.choice(self.VOWELS)
+                           + self.random.choice(self.CODAS) for step in range(syllables))
+            words.add(word)
+        self.words = sorted(words, key=lambda word: (len(word), word))
+        self.random.shuffle(self.words)
+        self.words.sort(key=len)
+        weights = [1.0 / (rank + 2) ** 1.05 for rank in range(len(self.words))]
+        total = 0.0
+        self.cumulative = []
+        for weight in weights:
+            total += weight
+            self.cumulative.append(total)
+        self.followers = [self.random.choices(range(len(self.words)), cum_weights=self.cumulative, k=5)
+                          for word in self.words]
+        self.chapter = 0
+
+    def next_word(self, previous):
+        if previous is not None and self.random.random() < 0.45:
+            return self.random.choice(self.followers[previous])
+        return self.random.choices(range(len(self.words)), cum_weights=self.cumulative)[0]
+
+    def sentence(self):
+        count = self.random.randint(4, 22)
+        parts = []
+        previous = None
+        for position in range(count):
+            previous = self.next_word(previous)
+            word = self.words[previous]
+            if position == 0:
+                word = word.capitalize()
+            if self.random.random() < 0.02:
+                word = str(self.random.randint(2, 2100))
+            if position < count - 1 and self.random.random() < 0.08:
+                word += ","
+            parts.append(word)
+        ending = self.random.choices([".", "?", "!"], weights=[85, 8, 7])[0]
+        return " ".join(parts) + ending
+
+    def paragraph(self, width=72):
+        text = " ".join(self.sentence() for step in range(self.random.randint(2, 7)))
+        lines = []
+        line = ""
+        for word in text.split(" "):
+            if line and len(line) + 1 + len(word) > width:
+                lines.append(line)
+                line = word
+            else:
+                line = f"{line} {word}" if line else word
+        lines.append(line)
+        return "\n".join(lines)
+
+    def heading(self):
+        self.chapter += 1
+        title = f"Chapter {self.chapter}: " + " ".join(
+            self.words[self.next_word(None)].capitalize() for step in range(self.random.randint(1, 4)))
+        return title + "\n" + "=" * len(title)
+
+    def text(self, size):
+        pieces = []
+        length = 0
+        while length < size:
+            piece = self.heading() if self.random.random() < 0.03 else self.paragraph()
+            if self.random.random() < 0.01:
+                piece = "    " + piece.replace("\n", "\n    ")
+            pieces.append(piece)
+            length += len(piece) + 2
+        return ("\n\n".join(pieces) + "\n").encode()[:size]
+
+
+def initial_run_length(data):
+    """Size of the data after the first run-length step."""
+    length = 0
+    position = 0
+    while position < len(data):
+        byte = data[position]
+        run = 1
+        while run < 255 and position + run < len(data) and data[position + run] == byte:
+            run += 1
+        length += run if run < 4 else 5
+        position += run
+    return length
+
+
+# Case writer
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def kind_count(results, kind):
+    return sum(1 for result in results for symbol in result.symbols if symbol.kind == kind)
+
+
+def write_case(name, blocks, description, expected=None, log=print):
+    """Write a case from its blocks and check it with the model."""
+    directory = os.path.join(CASES_DIRECTORY, name)
+    os.makedirs(directory, exist_ok=True)
+    beats = []
+    words = []
+    for block in blocks:
+        beats += model.table_beats(block)
+        words += model.body_words(block)
+    results = model.run_streams(beats, words)
+
+    # check each block against the canonical decoder and the expected status
+    for number, (block, result) in enumerate(zip(blocks, results)):
+        values = [symbol.value for symbol in result.symbols]
+        canonical, length = model.decode_canonical(block.lengths, block.selectors, block.body,
+                                                   block.alphabet, limit_symbols=len(values))
+        if canonical != values:
+            raise AssertionError(f"{name} block {number}: table decode and canonical decode differ")
+        if expected is not None and result.status != expected[number]:
+            raise AssertionError(f"{name} block {number}: status {result.status:02x}, "
+                                 f"expected {expected[number]:02x}")
+
+    data = b"".join(result.data for result in results)
+    symbols = []
+    for result in results:
+        symbols += [symbol.value for symbol in result.symbols]
+        if result.error_bit:
+            symbols.append(0x3FF)
+    padded = data + bytes(-len(data) % 8)
+    out_words = [int.from_bytes(padded[start:start + 8], "little") for start in range(0, len(padded), 8)]
+
+    files = {
+        "tbl.hex": hex_lines([kind << 64 | payload for kind, payload in beats], 17),
+        "cmp.hex": hex_lines([last << 64 | word for last, word in words], 17),
+        "out.hex": hex_lines(out_words, 16),
+        "blocks.hex": hex_lines([len(result.data) | result.status << 24 for result in results], 8),
+        "counts.hex": hex_lines([len(beats), len(words), len(data), len(results)], 8),
+        "symbols.hex": hex_lines(symbols, 3),
+    }
+
+    # summary
+    symbol_count = sum(len(result.symbols) for result in results)
+    lines = [f"Case {name}", ""]
+    lines += description
+    lines += ["",
+              f"blocks: {len(results)}",
+              f"table beats: {len(beats)}",
+              f"body words: {len(words)}",
+              f"output bytes: {len(data)}",
+              f"symbols: {symbol_count}",
+              f"long codes: {kind_count(results, 'long')}",
+              f"second symbols of a pair: {kind_count(results, 'pair')}",
+              f"pairs split at a group end: {kind_count(results, 'split')}",
+              ""]
+    # cycle model figures
+    simulation = cycle_model.predict(beats, words)
+    lines += [f"predicted cycles: {simulation.cycles} (cycle model, MARGIN {cycle_model.DEFAULT_MARGIN}, replay store of {cycle_model.REPLAY_STORE})",
+              f"predicted symbols per cycle: {simulation.symbols / simulation.cycles:.3f}",
+              f"predicted table-load cycles: {simulation.load_cycles}",
+              f"predicted replays: {simulation.replays} of {simulation.groups} groups, "
+              f"{simulation.full_replays} of them decoded again in full",
+              ""]
+
+    lines.append("block  bytes     symbols   first code  first byte  status")
+    for number, result in enumerate(results):
+        first = result.symbols[0].length if result.symbols else 0
+        lines.append(f"{number:<6} {len(result.data):<9} {len(result.symbols):<9} "
+                     f"{first:<11} {simulation.first_byte[number]:<11} {model.status_text(result.status)}")
+    lines += ["",
+              "first code is the first symbol's code length in bits, and first byte the",
+              "cycle model's count from the first accepted body word to the first output beat taken."]
+    files["case.txt"] = "\n".join(lines) + "\n"
+
+    size = 0
+    for file_name, text in files.items():
+        with open(os.path.join(directory, file_name), "w") as handle:
+            handle.write(text)
+        size += len(text)
+    log(f"  wrote {name}: {len(results)} blocks, {len(data)} bytes, {symbol_count} symbols, {size} bytes of files")
+    if name != "workload" and size > SMALL_CASE_BYTES:
+        raise AssertionError(f"{name} takes {size} bytes of files")
+    return results
+
+
+def compress_and_check(text, log=print):
+    """Compress at level 9 and run the model's self-check on every block."""
+    compressed = bz2.compress(text, 9)
+    blocks = model.check_stream(text, compressed, log=log)
+    return blocks
+
+
+# Cases
+
+def case_short(log):
+    source = TextSource(TEXT_SEED + 1)
+    text = source.text(4000)
+    blocks = compress_and_check(text, log)
+    write_case("short", blocks, [
+        "One small block of generated text, 4,000 bytes compressed at level 9,",
+        "for quick debugging.",
+    ], log=log)
+
+
+def case_workload(log):
+    source = TextSource(TEXT_SEED)
+    text = source.text(1_850_000)
+
+    # trim so that the first run-length step leaves two full blocks
+    target = 2 * BLOCK_LIMIT_9 - 64
+    low = 0
+    high = len(text)
+    while low < high:
+        middle = (low + high + 1) // 2
+        if initial_run_length(text[:middle]) <= target:
+            low = middle
+        else:
+            high = middle - 1
+    text = text[:low]
+    log(f"  workload text: {len(text)} bytes, {initial_run_length(text)} after the first run-length step")
+    blocks = compress_and_check(text, log)
+    if len(blocks) != 2:
+        raise AssertionError(f"workload has {len(blocks)} blocks")
+    write_case("workload", blocks, [
+        f"Sustained workload: {len(text)} bytes of generated text compressed at level 9,",
+        "two full-size blocks of about 900 kB each after the first run-length step.",
+    ], log=log)
+
+
+CRAFTED_SEED = 3000
+CRAFTED_ALPHABET = 30
+
+
+def text_block(seed, size, log):
+    """One small real block, self-checked."""
+    text = TextSource(seed).text(size)
+    blocks = compress_and_check(text, log)
+    if len(blocks) != 1:
+        raise AssertionError("a small text made more than one block")
+    return blocks[0]
+
+
+def random_table(generator, alphabet=CRAFTED_ALPHABET, maximum=12):
+    return encoder.random_lengths(alphabet, generator, maximum=maximum)
+
+
+def first_code_block(generator, first_symbol, length, tail=150, end_length=None):
+    """A crafted block whose first symbol has the given code length in table 0."""
+    fixed = {first_symbol: length}
+    end_of_block = CRAFTED_ALPHABET - 1
+    if end_length is not None:
+        fixed[end_of_block] = end_length
+    table0 = encoder.complete_lengths(CRAFTED_ALPHABET, fixed, generator)
+    table1 = random_table(generator)
+    symbols = [first_symbol]
+    if tail:
+        symbols += encoder.random_symbols(tail, CRAFTED_ALPHABET, generator)
+    else:
+        symbols.append(end_of_block)
+    groups = encoder.group_count(symbols)
+    selectors = [0] + [generator.randint(0, 1) for group in range(groups - 1)]
+    return encoder.craft_block(symbols, [table0, table1], selectors)
+
+
+def case_first_short(log):
+    generator = encoder.make_generator(CRAFTED_SEED)
+    blocks = [first_code_block(generator, 5, length) for length in range(1, 9)]
+    write_case("first_short", blocks, [
+        "Eight crafted blocks whose first symbol is a rank with a code of 1 to 8 bits,",
+        "in that order, for the first-byte latency.",
+        f"Seed {CRAFTED_SEED}.",
+    ], log=log)
+
+
+def case_first_long(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 1)
+    blocks = [
+        first_code_block(generator, 5, 9),
+        first_code_block(generator, 5, 20),
+        first_code_block(generator, 7, 3, tail=0, end_length=9),
+        first_code_block(generator, 7, 5, tail=0, end_length=20),
+    ]
+    write_case("first_long", blocks, [
+        "Crafted blocks for the first-byte latency with long codes. Blocks 0 and 1",
+        "start with a rank of 9 and 20 bits. Blocks 2 and 3 hold one rank and then",
+        "end-of-block as a long code of 9 and 20 bits, so each sends one byte.",
+        f"Seed {CRAFTED_SEED + 1}.",
+    ], log=log)
+
+
+def case_first_run(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 2)
+    blocks = []
+    for head, lengths in (([0], {0: 2}), ([0, 0, 0, 0], {0: 3}), ([1, 0, 1], {1: 12, 0: 4})):
+        table0 = encoder.complete_lengths(CRAFTED_ALPHABET, lengths, generator)
+        table1 = random_table(generator)
+        symbols = head + [6] + encoder.random_symbols(120, CRAFTED_ALPHABET, generator)
+        groups = encoder.group_count(symbols)
+        selectors = [0] + [generator.randint(0, 1) for group in range(groups - 1)]
+        blocks.append(encoder.craft_block(symbols, [table0, table1], selectors))
+    write_case("first_run", blocks, [
+        "Crafted blocks that start with a run, for the first-byte latency:",
+        "block 0 with one RUNA digit (1 byte), block 1 with four RUNA digits (15 bytes)",
+        "and block 2 with RUNB, RUNA, RUNB (26 bytes), whose first digit is a 12-bit code.",
+        f"Seed {CRAFTED_SEED + 2}.",
+    ], log=log)
+
+
+def case_back_to_back(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 3)
+    blocks = [
+        text_block(TEXT_SEED + 10, 180, log),
+        text_block(TEXT_SEED + 11, 900, log),
+        first_code_block(generator, 3, 4, tail=20),
+        text_block(TEXT_SEED + 12, 60, log),
+        text_block(TEXT_SEED + 13, 1500, log),
+        text_block(TEXT_SEED + 14, 400, log),
+    ]
+    write_case("back_to_back", blocks, [
+        "Six small blocks sent back to back: five of generated text compressed at",
+        "level 9 and one crafted block. Use it with out_ready held low across the",
+        "block boundaries, and measure the first-byte latency of every block.",
+        f"Text seeds {TEXT_SEED + 10} to {TEXT_SEED + 14}, crafted seed {CRAFTED_SEED + 3}.",
+    ], log=log)
+
+
+def case_long_run(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 4)
+    table0 = random_table(generator)
+    table1 = random_table(generator)
+    symbols = [4, 9, 2] + [0] * 16 + [CRAFTED_ALPHABET - 1]
+    long_block = encoder.craft_block(symbols, [table0, table1])
+    short_block = first_code_block(generator, 6, 3, tail=6)
+    write_case("long_run", [long_block, short_block], [
+        "A crafted block of three ranks that ends with a final run of 16 RUNA digits",
+        "(65,535 bytes of one value) just before end-of-block, then a short crafted block.",
+        f"Seed {CRAFTED_SEED + 4}.",
+    ], log=log)
+
+
+def incomplete_lengths(generator, hole_length, alphabet=CRAFTED_ALPHABET):
+    """An incomplete code whose unused space is one code of the given length."""
+    lengths = encoder.complete_lengths(alphabet + 1, {alphabet: hole_length}, generator, maximum=14)
+    return lengths[:alphabet]
+
+
+def fill_to_word(symbols, lengths, generator):
+    """Append ranks until the body ends exactly on a word boundary."""
+    codes = {symbol: length for symbol, length in enumerate(lengths) if 2 <= symbol <= len(lengths) - 2}
+    bits = sum(lengths[symbol] for symbol in symbols)
+    reachable = {0: []}
+    target = -bits % 64
+    while target not in reachable:
+        grown = {}
+        for total, chosen in reachable.items():
+            for symbol, length in codes.items():
+                if total + length <= target + 64 and total + length not in reachable:
+                    grown.setdefault(total + length, chosen + [symbol])
+        if not grown:
+            raise AssertionError("cannot fill the body to a word boundary")
+        reachable.update(grown)
+        target = min((value for value in reachable if (bits + value) % 64 == 0), default=target)
+    return symbols + reachable[target]
+
+
+def case_errors_decode(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 5)
+    table1 = random_table(generator)
+
+    # invalid short code: the top eighth of the code space is unused
+    table0 = incomplete_lengths(generator, 3)
+    symbols = encoder.random_symbols(70, CRAFTED_ALPHABET, generator)[:-1]
+    items = symbols + [Bits("11111111")] + encoder.random_symbols(10, CRAFTED_ALPHABET, generator)
+    invalid_short = encoder.craft_block(items, [table0, table1], [0, 0])
+
+    # invalid long code: the 8-bit peek escapes, and the 20 bits pass every limit
+    table0 = incomplete_lengths(generator, 12)
+    symbols = encoder.random_symbols(30, CRAFTED_ALPHABET, generator)[:-1]
+    items = symbols + [Bits("1" * 20)] + encoder.random_symbols(10, CRAFTED_ALPHABET, generator)
+    invalid_long = encoder.craft_block(items, [table0, table1], [0])
+
+    # symbol beyond the alphabet from a crafted entry of an 8-bit code
+    table0 = encoder.complete_lengths(CRAFTED_ALPHABET, {9: 8}, generator)
+    codes = model.canonical_codes(table0)[0]
+    bad_entry = 1 | (CRAFTED_ALPHABET + 3) << 2 | 8 << 11
+    symbols = [symbol for symbol in encoder.random_symbols(60, CRAFTED_ALPHABET, generator) if symbol != 9]
+    items = symbols[:55] + [9] + symbols[55:]
+    bad_symbol = encoder.craft_block(items, [table0, table1], [0, 0],
+                                     entry_overrides={(0, codes[9][0]): bad_entry})
+
+    # body without end-of-block, cut at a word boundary
+    table0 = random_table(generator)
+    symbols = encoder.random_symbols(64, CRAFTED_ALPHABET, generator)[:-1]
+    symbols = fill_to_word(symbols, table0, generator)
+    if len(symbols) % model.GROUP_SIZE == 0:
+        raise AssertionError("no_end block ends on a group boundary")
+    selectors = [0] * (len(symbols) // model.GROUP_SIZE + 1)
+    no_end = encoder.craft_block(symbols, [table0, table1], selectors)
+    if len(no_end.body) % 64:
+        raise AssertionError("no_end body does not fill its last word")
+
+    blocks = [
+        invalid_short, text_block(TEXT_SEED + 20, 300, log),
+        invalid_long, text_block(TEXT_SEED + 21, 200, log),
+        bad_symbol, text_block(TEXT_SEED + 22, 250, log),
+        no_end, text_block(TEXT_SEED + 23, 150, log),
+    ]
+    expected = [model.INVALID_CODE, 0, model.INVALID_CODE, 0, model.BAD_SYMBOL, 0, model.NO_END, 0]
+    write_case("errors_decode", blocks, [
+        "Decode errors, each followed by a clean block of generated text:",
+        "block 0 an invalid 8-bit peek (incomplete code), block 2 an escaped code above",
+        "every limit, block 4 a symbol beyond the alphabet from a crafted entry,",
+        "block 6 a body that ends on a word boundary without end-of-block.",
+        f"Crafted seed {CRAFTED_SEED + 5}, text seeds {TEXT_SEED + 20} to {TEXT_SEED + 23}.",
+    ], expected=expected, log=log)
+
+
+def case_errors_stream(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 6)
+
+    def crafted(count, **options):
+        tables = [random_table(generator), random_table(generator)]
+        symbols = encoder.random_symbols(count, CRAFTED_ALPHABET, generator)
+        selectors = [generator.randint(0, 1) for group in range(encoder.group_count(symbols))]
+        return encoder.craft_block(symbols, tables, selectors, **options)
+
+    no_selector = crafted(80, selector_count=1)
+    extra_select = crafted(120, extra_select_beats=1)
+    extra_words = crafted(90, extra_body_words=3)
+    reserved = crafted(100, reserved_beats=[(33, 5, 0x0123456789ABCDEF), (200, 7, 0)])
+    blocks = [
+        no_selector, text_block(TEXT_SEED + 30, 300, log),
+        extra_select, text_block(TEXT_SEED + 31, 200, log),
+        extra_words, text_block(TEXT_SEED + 32, 250, log),
+        reserved, text_block(TEXT_SEED + 33, 150, log),
+    ]
+    expected = [model.NO_SELECTOR, 0, model.PROTOCOL, 0, 0, 0, model.PROTOCOL, 0]
+    write_case("errors_stream", blocks, [
+        "Stream errors, each followed by a clean block of generated text:",
+        "block 0 needs a second group but has one selector, block 2 has one SELECT beat",
+        "too many, block 4 has three body words after the word with end-of-block, and",
+        "block 6 holds a beat of kind 5 after its LIST beats and one of kind 7 among",
+        "its ENTRY beats. Blocks 2 and 6 decode in full and only set STATUS.protocol.",
+        f"Crafted seed {CRAFTED_SEED + 6}, text seeds {TEXT_SEED + 30} to {TEXT_SEED + 33}.",
+    ], expected=expected, log=log)
+
+
+def case_errors_run(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 7)
+    tables = [random_table(generator), random_table(generator)]
+
+    # 1 + 34,464 bytes, then a RUNB share of 65,536 passes 100,000 by one
+    run = encoder.run_digits(34464)
+    if len(run) != 15:
+        raise AssertionError("run digits")
+    symbols = [4] + run + [1, 5, 6, 0, 7, CRAFTED_ALPHABET - 1]
+    overflow = encoder.craft_block(symbols, tables, level=1)
+    follower = encoder.craft_block([1, 0, 3, 8] + encoder.random_symbols(60, CRAFTED_ALPHABET, generator),
+                                   tables, [0, 1], level=1)
+    blocks = [overflow, follower, text_block(TEXT_SEED + 40, 300, log)]
+    expected = [model.RUN_OVERFLOW, 0, 0]
+    write_case("errors_run", blocks, [
+        "Block 0 (level 1) sends one rank and a run of 34,464 bytes, and its next RUNB",
+        "digit would add 65,536 bytes, one past the limit of 100,000, so that share is",
+        "not sent. Block 1 (level 1) starts with a run, to show that the run digits",
+        "start again, and block 2 is generated text.",
+        f"Crafted seed {CRAFTED_SEED + 7}, text seed {TEXT_SEED + 40}.",
+    ], expected=expected, log=log)
+
+
+def case_random_text(log):
+    generator = random.Random(TEXT_SEED + 50)
+    sizes = [generator.randint(100, 3000) for block in range(4)]
+    blocks = [text_block(TEXT_SEED + 51 + number, size, log) for number, size in enumerate(sizes)]
+    write_case("random_text", blocks, [
+        f"Four blocks of generated text of random sizes ({', '.join(str(size) for size in sizes)} bytes),",
+        "compressed at level 9, for runs with random backpressure and resets.",
+        f"Size seed {TEXT_SEED + 50}, text seeds {TEXT_SEED + 51} to {TEXT_SEED + 54}.",
+    ], log=log)
+
+
+def case_random_codes(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 8)
+    blocks = []
+    for table_count, alphabet in ((2, 40), (3, 258), (4, 120), (6, 70)):
+        tables = [encoder.random_lengths(alphabet, generator, skew=generator.random())
+                  for table in range(table_count - 1)]
+
+        # one table with a few very short codes and the rest long, for pairs next to escapes
+        short = generator.sample(range(alphabet - 1), 3)
+        tables.insert(0, encoder.complete_lengths(alphabet, {short[0]: 1, short[1]: 3, short[2]: 3}, generator))
+        symbols = encoder.matched_symbols(generator.randint(300, 900), tables[0], generator)
+        selectors = [generator.randrange(table_count) for group in range(encoder.group_count(symbols))]
+        used = sorted(generator.sample(range(256), alphabet - 2))
+        blocks.append(encoder.craft_block(symbols, tables, selectors, list_start=bytes(used)))
+    write_case("random_codes", blocks, [
+        "Crafted blocks with random code tables of up to 20 bits, random selectors and",
+        "2, 3, 4 and 6 tables, with alphabets of 40, 258, 120 and 70 symbols. Table 0",
+        "of each block has codes of 1, 3 and 3 bits and long codes for the rest, and",
+        "the symbols are drawn with table 0's code probabilities, so pairs, escapes",
+        "and pairs split at group ends are frequent.",
+        f"Seed {CRAFTED_SEED + 8}.",
+    ], log=log)
+
+
+CASES = {
+    "short": case_short,
+    "workload": case_workload,
+    "first_short": case_first_short,
+    "first_long": case_first_long,
+    "first_run": case_first_run,
+    "back_to_back": case_back_to_back,
+    "long_run": case_long_run,
+    "errors_decode": case_errors_decode,
+    "errors_stream": case_errors_stream,
+    "errors_run": case_errors_run,
+    "random_text": case_random_text,
+    "random_codes": case_random_codes,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    for name in names:
+        start = time.time()
+        print(f"case {name}")
+        CASES[name](print)
+        print(f"  done in {time.time() - start:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,60 @@
+# Test cases
+
+Every file under this folder is generated. Do not edit them by hand. To rebuild them all, run this from the top of the checkout:
+
+    python3 tests/gen_cases.py
+
+You can name cases to rebuild only those (`python3 tests/gen_cases.py short errors_decode`). The generator uses the reference model in model/ and Python's bz2 module, and needs nothing else. With Python 3.11 and its bz2 module, the output is the same on every run. The text is made by the generator's own word list and sentence model, with seed 2718 for the workload and seeds 2719 and up for the small text blocks. Crafted blocks and random code tables use seeds 3000 and up. Each case's seeds are listed in its case.txt.
+
+To check a case's files against the model, run:
+
+    python3 model/taree_model.py --case tests/cases/short
+
+## Cases
+
+| case | blocks | use |
+|---|---|---|
+| workload | 2 | sustained throughput (`FIGURE symbols_per_cycle`) and activity for power, two full-size blocks of generated text |
+| short | 1 | quick debugging, one block of 4,000 bytes of text |
+| first_short | 8 | first-byte latency with a first code of 1 to 8 bits, in that order |
+| first_long | 4 | first-byte latency with a first code of 9 and 20 bits, and end-of-block as a 9-bit and a 20-bit code after one rank |
+| first_run | 3 | first-byte latency of blocks that start with a run |
+| back_to_back | 6 | small blocks back to back, for latency on every block and `out_ready` held low across block boundaries |
+| long_run | 2 | a final run of 16 RUNA digits (65,535 bytes) just before end-of-block, then a short block |
+| errors_decode | 8 | invalid short code, invalid long code, symbol beyond the alphabet, missing end-of-block, each followed by a clean block |
+| errors_stream | 8 | missing selector, extra `SELECT` beat, extra body words, reserved beat kinds, each followed by a clean block |
+| errors_run | 3 | a run that passes the level 1 limit of 100,000 bytes by one byte, then two clean blocks |
+| random_text | 4 | text blocks of random size, for random backpressure and resets |
+| random_codes | 4 | crafted blocks with random codes of up to 20 bits, 2 to 6 tables and alphabets of up to 258 symbols |
+
+The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits.
+
+## Files
+
+Every `.hex` file is read with `$readmemh`. It holds one value a line, in lower-case hex, with no comment and no address marker.
+
+| file | one line holds | digits |
+|---|---|---|
+| tbl.hex | one table beat: `tbl_kind` in the first digit, then the 64-bit payload | 17 |
+| cmp.hex | one body word: `cmp_last` (0 or 1) in the first digit, then the 64-bit word | 17 |
+| out.hex | eight expected output bytes, byte 0 in the two rightmost digits | 16 |
+| blocks.hex | one block: bits 23:0 its byte count, bits 29:24 its expected `STATUS` bits | 8 |
+| counts.hex | four lines: table beats, body words, output bytes, blocks | 8 |
+| symbols.hex | one symbol of the stream that the merge must produce | 3 |
+| case.txt | a plain-text summary of the case and its figures | |
+
+The bytes of all blocks are concatenated in out.hex, so a block's bytes do not start on a new line. Use the byte counts in blocks.hex to find the block boundaries. The last line is padded with 00.
+
+A clean block's symbols in symbols.hex end with its end-of-block symbol, although the merge does not send end-of-block as a symbol. A block that ends in an error lists its symbols up to the last good one, then the line `3ff`, which no 9-bit symbol can take. For `run_overflow`, the last good symbol is the last one whose bytes were all sent, and the merge may send further symbols of the block before the run counter stops it. Extra `SELECT` beats and reserved beat kinds set `STATUS.protocol` and do not end the block, so such a block's symbols end with end-of-block and its `3ff` line is absent.
+
+`STATUS.protocol` is listed under the block whose table beats held the extra or reserved beat. The loader can take such a beat while the block before it still decodes, so the bit can rise before that earlier block ends. Check it once the block itself has ended.
+
+## Table beats
+
+Each block sends one `PARAMS` beat, 32 `LIST` beats, 12 `LIMIT` beats for each table in use (table by table, lengths 9 to 20), the `ENTRY` beats and then its `SELECT` beats. The `ENTRY` beats are in row order. For each index from 0 to 255 they carry pages 0 to T-1, where T is the table count, and then pages 6 and 7, so a block has 256 (T + 2) entry beats. Pages of tables that are not in use are never sent, and they keep whatever an earlier block wrote. Pages 6 and 7 are sent in full, with zero in every slot that holds no long code.
+
+The long codes of table t take slots from `base_t` in canonical order (by length, then by symbol). Table 0 starts at slot 0, and each table's region is rounded up to a multiple of four slots.
+
+## Body words
+
+Each block's body starts in a new word, with its first bit in bit 63. The bits after the last body bit of the last word are 0, and no expected result depends on them. Every error is met before the padding, and the body without end-of-block (errors_decode, block 6) fills its last word exactly, so its decode needs a bit after the last word. The extra body words of errors_stream block 4 hold the pattern 5a5a5a5a5a5a5a5a with the word number XORed into it.
