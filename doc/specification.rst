@@ -141,10 +141,14 @@ have been decoded from the confirmed point, the end of the last one is
 the group's true end ``E``. It goes to the lane of the next group:
 
 * If ``E`` equals that lane's start, or the end of one of its recorded
-  symbols, the lane is confirmed there. The symbols after that point
-  stand, and the symbols before it are discarded.
+  symbols, the lane is confirmed there. Of the symbols after that point,
+  the first 50 stand, up to and including the first end-of-block or error
+  among them, and the others are discarded, as are the symbols before
+  it. A lane that had stopped decodes on from the last symbol that
+  stands.
 * If ``E`` lies before the lane's start, or the lane has decoded past
-  ``E`` without a symbol ending at ``E``, the lane replays from ``E``
+  ``E`` without a symbol ending at ``E``, or the lane has stopped short
+  of ``E``, the lane replays from ``E``
   with its own table into its replay store, a flop store of 8 symbols.
   Each replayed symbol's end is compared with the lane's start and its
   recorded ends. At the first match the replay stops: the group is the
@@ -161,8 +165,11 @@ The merge reads each group's confirmed symbols, in group order: first any
 replayed symbols from the lane's replay store, then the recorded symbols
 from its result buffer.
 
-An error seen by a lane before its start is confirmed stops that lane.
-It becomes the block's error only if the confirmed decode reaches it.
+A lane that is not confirmed stops at an error, an end-of-block, the end
+of the body or its 64th symbol. An error becomes the block's error only if
+the confirmed decode reaches it within the group's 50 symbols. The
+further rules that the protocol models settled are in the Speculation
+protocol document.
 
 Resets
 ------
@@ -211,13 +218,14 @@ positions count from the start of the current block's body.
    * - ``lane_oldest[15:0]``
      - each lane to the input stage
      - the lowest word index that the lane may still read; the input
-       stage keeps ``words_written - min(lane_oldest)`` at most 128
-   * - ``body_open``
-     - loader to input stage
-     - the block's tables and first selector beat are in and the block
-       is active: the input stage may accept its body
+       stage keeps ``words_written - min(lane_oldest)`` at most 124,
+       and an idle lane drives a value at or above ``words_written``
+   * - ``body_start``
+     - loader to input stage, scheduler and lanes
+     - one-cycle pulse: the block's tables and first selector beat are in
+       and the block is active, so the input stage may accept its body
    * - ``block_stop``
-     - merge to input stage and loader
+     - merge to input stage, loader, scheduler and every lane
      - one-cycle pulse with the block's ``merge_end``: drop the rest of
        the body (up to ``cmp_last``) and the remaining ``SELECT`` beats
    * - ``front_idle``
