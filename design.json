@@ -28,11 +28,21 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "taree_tb",
-    "files": ["tb/taree_tb.sv"],
+    "files": ["tb/taree_port_checks.sv", "tb/taree_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=latency +case=first_short,first_long,first_run",
+      "+test=boundary +case=back_to_back,long_run",
+      "+test=errors +case=errors_decode,errors_stream,errors_run",
+      "+test=late_guess +case=random_text",
+      "+test=reset +case=random_text +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=stress +case=random_text +seed=1 +out_stall=40 +cmp_gap=20 +tbl_gap=20 +ring_gap=20 +ring_stall=30",
+      "+test=stress +case=short,back_to_back +seed=2 +out_stall=70 +cmp_gap=50 +tbl_gap=10 +ring_gap=50 +ring_stall=60"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/taree_model.py",
