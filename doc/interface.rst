@@ -486,5 +486,20 @@ Resets
 synchronizer of three stages on its own clock. The internal reset is the
 third stage. A ready output falls at the second edge after its reset pin
 was sampled low and rises one cycle after the internal reset ends. A word
-or frame accepted before its ready falls is lost. The minimum length of
-each reset is given in the specification.
+or frame accepted before its ready falls is lost. Both clocks must run
+during either reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_n``
+     - 20 ns (16 ``clk`` periods, 2 ``ring_clk`` periods)
+   * - ``ring_rst_n``
+     - 40 ns (4 ``ring_clk`` periods)
+   * - both together
+     - 40 ns
+
+The Back end document (Resets) derives these lengths and gives what each
+reset alone does to an access in flight between the clocks.
