@@ -25,7 +25,7 @@ module taree_tb;
   localparam logic [7:0] MARGIN_RESET = 8'h20;
 
   // Reset lengths and limits
-  localparam int MINIMUM_CORE_RESET = 4;
+  localparam int MINIMUM_CORE_RESET = 16;
   localparam int MINIMUM_RING_RESET = 4;
   localparam int STALL_LIMIT = 40000;
   localparam int RING_REPLY_LIMIT = 400;
