@@ -1,0 +1,384 @@
+Decode lanes, group scheduler and merge
+=======================================
+
+Four decode lanes (``decode_lane``, ``u_lane_0`` to ``u_lane_3``) turn the
+block body into Huffman symbols, 50-symbol group by group. The group
+scheduler (``group_scheduler``, ``u_scheduler``) hands the groups to the
+lanes in turn with a start position, exact for group 0 and guessed for
+the others, and passes each group's true end to the lane of the next
+group. The symbol merge (``symbol_merge``, ``u_merge``) reads the
+confirmed symbols of each group in group order and sends them to the run
+counter, ``RANKS_PER_CYCLE`` symbols a beat. All three units run on
+``clk`` with the synchronous core reset ``rst``, and ``block_stop`` from
+the merge clears the scheduler and every lane in the same edge as a reset
+does.
+
+This section gives the behaviour that you need to verify the units and
+to read their traces. Cycle ``c`` is the clock period that ends with edge
+``c``. Bit positions count from the first bit of the block body, as in the
+specification (Front-end buses). Inside a lane they are 22 bits wide
+(a 16-bit word index and a 6-bit offset), and the result buffer keeps the
+low 13 bits, the window address.
+
+Lane pipeline
+-------------
+
+A lane decodes in trips. A trip has a peek stage and a decode stage, and
+its entry then retires in the cycle after the decode stage, in parallel
+with the peek stage of the next trip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - registered at the end
+   * - peek
+     - The bit pointer selects 20 bits from the bit buffer. The first 8,
+       with the group's table, address both table banks through the
+       macros' address registers.
+     - the 20 bits, the bits left in the body, the symbols left before
+       the group or speculation limit
+   * - decode
+     - The table word arrives and the page of the group's table is
+       selected. The code lengths of a short entry move the bit pointer.
+       The 20 bits are compared with the table's twelve limits.
+     - the bit pointer, the entry (entry register), the long-code length
+   * - retire
+     - The entry's symbols are checked against the alphabet and the end
+       of the body, written into the result buffer (or the replay store)
+       and counted. Stops, the group end and the confirmation compare
+       follow from them.
+     - symbol counts, stop and group state, recorded ends
+
+The peek-to-peek loop is exactly 2 cycles: the decode stage feeds the bit
+pointer straight back to the next peek stage, and the symbol checks,
+which do not change the pointer of a trip that goes on, sit in the retire
+stage. A trip that the retiring entry stops (an error, end-of-block, the
+50th symbol or the speculation limit) is cancelled in its decode stage,
+so the lane never acts on bits beyond a stop.
+
+A lane issues no peek while one of these conditions holds. Each has a
+signal of its own, and an assertion in the lane fails when a decoded trip
+is not followed by a peek two cycles later without one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stall
+     - signal
+     - cause
+   * - bit buffer
+     - ``stall_bits``
+     - The word at the bit pointer, or the next one when the offset is
+       above 44, is not in the bit buffer.
+   * - result space
+     - ``stall_space``
+     - The result buffer has no free word for two more symbols.
+   * - compare
+     - ``stall_check``
+     - The lane is not confirmed, holds its predecessor's end and has not
+       compared it with the entry just retired.
+   * - stopped or done
+     - ``running`` low
+     - The group is done, the lane stopped before confirmation, or it
+       is scanning, waiting for the replay store, or reading a group end.
+
+Bit buffer
+~~~~~~~~~~
+
+The bit buffer holds three window words from the word of the bit pointer
+on. When the pointer crosses into the next word, the peek stage takes its
+bits from the second and third words for one cycle, and the buffer shifts
+at the end of that cycle, so the shift is not on the decode stage's path.
+An empty buffer word is filled from the first source that has it:
+
+1. the window read issued in the previous cycle,
+2. the bypass bus, in the cycle in which the input stage writes the word,
+3. zeros, for a word past the body's last word once ``body_complete`` is
+   high.
+
+A lane reads its window buffer at most once a cycle, for the first empty
+buffer word that has been written (``words_written`` above its index). A
+new start position (a new group, a replay or a rejoin) empties the buffer.
+
+``lane_oldest`` is the word of the lane's group start, or of its
+predecessor's end while that end lies before the start. A lane whose group
+is done keeps its group end word until it takes the next group, so the
+word at which the following group may replay stays in the window. An idle
+lane, and a lane whose oldest word has not been written yet, reports
+``words_written`` and holds nothing back.
+
+Table lookup
+~~~~~~~~~~~~
+
+A short-code trip reads bank A at index ``v``, the 8 peeked bits, and
+selects field ``39t+38:39t`` for table ``t``. A long-code trip reads slot
+``s`` at index ``s[9:2]``, from bank B for page 6 and from both banks for
+page 7 (memory map), and selects field ``s[1:0]``. While the loader writes
+or reads the tables, it owns the bank ports. It does so only while
+``front_idle`` is high, when no lane holds a group.
+
+Long codes
+~~~~~~~~~~
+
+The decode stage of an escape trip compares the 20 registered bits
+``w`` with the group table's twelve limits, which the lane holds in flops,
+loaded from the scheduler with the group, and registers the smallest
+length ``L`` whose limit is above ``w``. The peek stage of the next trip
+moves the bit pointer by ``L``, forms the slot
+``((w >> (20 - L)) + offset_L) mod 2048`` and reads it, and that trip's
+decode stage selects the symbol. A long code therefore costs exactly one
+more trip. The comparison runs from registers while the table word is
+read, and the pointer moves in a cycle that has no table word to wait
+for, so neither adds to the loop. An escape with no length, or with no
+room for its length in the body, is caught when its entry retires, which
+cancels the long-code trip.
+
+Result words
+------------
+
+A lane packs its symbols two to a result word, in stream order, across
+trips. A word that holds one symbol is written at once and written again
+when the second symbol arrives, so no symbol waits for a second one.
+
+.. list-table:: Result word (46 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - symbol 0
+   * - 21:9
+     - end of symbol 0, as a 13-bit window address
+   * - 30:22
+     - symbol 1
+   * - 43:31
+     - end of symbol 1
+   * - 44
+     - symbol 0 valid
+   * - 45
+     - symbol 1 valid
+
+The 32 words form a ring of 64 symbol places. A lane holds at most two
+groups in it: the group it decodes and one decoded group that the merge
+has not finished. Every group starts in a new word. A trip is issued only
+when the words of its two possible symbols hold nothing that the merge
+still needs, counted from the word of the merge's read position, or of the
+oldest group's first confirmed symbol.
+
+An entry with two symbols that starts in the second half of a word writes
+its second symbol into the next word a cycle later. A merge read of the
+word that the lane writes in the same cycle is never sent to the macro:
+the lane takes the write data instead and presents it as the read data in
+the next cycle.
+
+End-of-block and errors are not written. The lane keeps them with the
+group, as the group's end.
+
+Group scheduling
+----------------
+
+The scheduler hands group ``g`` to lane ``g mod 4`` when the lane is ready
+(idle, or its group done with its end passed on and no older group
+waiting), the group's selector is held, and no group end arrived in this
+or the previous cycle. It takes one selector at a time from the loader's
+queue. With each group the lane receives its start, its table number and
+the table's twelve limits and offsets, which the scheduler keeps for all
+six tables as the ``LIMIT`` beats arrive.
+
+The start of group ``g`` is exact, and the lane starts confirmed, when the
+true start of ``g`` is already known (group 0, and a group handed out
+after its predecessor ended). Otherwise the start is guessed:
+
+``S_k + (g - k) * A - MARGIN + 64 * late_guess``
+
+where ``S_k`` is the latest known true start (group ``k``), ``A`` the
+average length of the last four groups, 192 bits until four lengths are
+known, and ``g - k`` is 1 to 3. A guess below ``S_k`` is raised to
+``S_k``. ``MARGIN`` and ``late_guess`` are sampled a cycle before the
+group is handed out.
+
+When a group ends with its 50th symbol, its lane pulses ``end_valid`` with
+the true end ``E``. The scheduler records ``E`` as the start of the next
+group and, in the same cycle, passes it to that group's lane if the group
+has been handed out. Group ends arrive in group order, one at a time.
+
+When the loader's selector queue is empty and ``selectors_done`` is high,
+the scheduler reports the number of the first group without a selector to
+the merge. The queue running empty before that is a stall, never an error.
+
+``front_idle`` is high from reset and from ``block_stop`` until the
+loader's ``body_start``, that is, while no lane holds a group.
+
+Speculation and confirmation
+----------------------------
+
+A lane that starts at a guess decodes up to 64 symbols and records, besides
+the result words, the ends of its first 24 symbols in flops. When its
+predecessor's end ``E`` arrives, the lane compares it after each retired
+entry until the outcome is decided. The outcomes are tried in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - ``E`` before the start
+     - replay
+   * - ``E`` equals the start, one of the first 24 recorded ends, or the
+       end of one of the symbols just retired
+     - confirmed after that symbol
+   * - ``E`` behind the bit pointer and beyond the 24th recorded end
+     - scan of the result buffer from the 25th symbol: confirmed at a
+       matching end, replay when an end passes ``E``
+   * - ``E`` behind the bit pointer otherwise
+     - replay
+   * - ``E`` ahead of the bit pointer and the lane stopped
+     - replay
+   * - ``E`` ahead of the bit pointer
+     - the lane decodes on and compares again after the next entry
+
+Once confirmed, only the first 50 symbols from the confirmation point
+count. When 50 or more are already decoded, the lane reads the end of the
+50th from its result buffer and ends the group there. The symbols after it
+belong to the next group, which decodes that stretch with its own table.
+When fewer are decoded and the lane had stopped at an error or
+end-of-block, that stop is the group's end. Otherwise the lane decodes on.
+
+A replay decodes from ``E`` into the lane's replay store, a flop store of
+8 symbols, and compares the end of each replayed symbol with the start and
+the first 24 recorded ends, in the cycle after the symbol retires and
+while the next trip is decoded. At the first match the group becomes the
+replayed symbols followed by the recorded symbols after the match, and the
+lane goes on decoding from where its recorded symbols ended. When the
+store fills without a match, the recorded symbols are dropped and the lane
+decodes the rest of the group into the result buffer after the 8 stored
+symbols, which is the same symbol stream as a full decode from ``E``. An
+error or end-of-block during the replay ends the group after the stored
+symbols. Each replay pulses ``replay_event`` once.
+
+A lane starts a replay only when its older group, if any, has no symbols
+in the replay store, because the lane has one store. A lane that waits for
+result space while it holds ``E`` waits, and does not replay: the space is
+freed by the merge, which never waits for this lane's current group.
+
+Errors
+~~~~~~
+
+The retire stage checks each entry in this order, and the first that
+applies stops the lane:
+
+1. The peek started at or after the end of the body's last word
+   (``no_end``).
+2. The entry has valid 0, or a long code is above every limit
+   (``invalid_code``).
+3. The code needs a bit after the body's last word (``no_end``).
+4. The symbol is the alphabet size or above (``bad_symbol``).
+5. The symbol is end-of-block, which ends the group.
+
+For the second symbol of a pair the same checks apply after the first
+symbol has been taken. The second symbol is not taken when it does not
+fit in the body, or when the first is the group's 50th symbol or the
+lane's last speculative symbol; the next trip decodes those bits again. A
+stop before confirmation only halts the lane, and becomes the group's end
+only if the confirmed decode reaches it.
+
+Merge
+-----
+
+The merge keeps a read position per block: the group number, its lane,
+and a symbol index into that lane's ring. It starts a group at the lane's
+first confirmed symbol, which the lane presents, with the group's symbol
+count, end and end kind, in registers that the merge reads a cycle late.
+A group with replayed symbols is read from the lane's replay store first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - issue
+     - Choose the next beat: up to R symbols from the replay store, or the
+       rest of the current result word, at most R symbols. With the last
+       word of a group, also take the first symbols of the following
+       group from its lane, so that group boundaries cost no extra cycle.
+   * - request
+     - The lanes' result buffers sample the read addresses.
+   * - data
+     - The words arrive, the symbols are selected and added to the
+       symbol queue.
+
+The symbol queue holds 12 symbols and sends beats of up to R symbols, so
+a word with one symbol leaves no gap when more symbols follow. A beat is
+issued only when the queue and both stages leave room for it. When the
+queue and both stages are empty and the lane writes the wanted word in
+this cycle, the merge takes the symbols from the write data straight into
+the queue. That path carries the block's first symbol.
+
+The block ends with the ``merge_end`` beat:
+
+* at the group whose end is end-of-block (``merge_error`` 0) or an error
+  (its ``STATUS`` bit), after the group's last symbol,
+* with ``no_selector`` when the next group has no selector,
+* with ``merge_error`` 0 at once on ``abort_request``, whose error the run
+  counter reports.
+
+In the cycle after the end beat is issued, the merge pulses ``block_stop``
+and ``error_event_front`` with the error bits. It then waits for the next
+``body_start``.
+
+First-byte latency
+------------------
+
+Each row is the edge at the end of the cycle, counted from the edge that
+accepts the block's first word, with no backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - first code of 1 to 8 bits
+     - first code of 9 to 20 bits
+   * - 0
+     - first word in the input register
+     - first word in the input register
+   * - 1
+     - word bypassed into the bit buffer
+     - word bypassed into the bit buffer
+   * - 2
+     - table address sampled
+     - table address sampled
+   * - 3
+     - entry register
+     - escape decoded, length found, pointer moved
+   * - 4
+     - symbol written and in the merge queue
+     - slot address sampled
+   * - 5
+     - run counter
+     - entry register
+   * - 6
+     - list lookahead
+     - symbol written and in the merge queue
+   * - 7 to 10
+     - list, packer, output register, first beat taken at 10
+     - run counter, list lookahead, list, packer
+   * - 11, 12
+     -
+     - output register, first beat taken at 12
+
+The measured figure, from the accepting edge to the edge that takes the
+first output byte, is 10 cycles for every first code of 1 to 8 bits and
+12 for every long first code, against the bound of 16. A block that starts
+with a run gives the same figures for its first code.
+
+Throughput
+----------
+
+On the sustained workload, the block moves 1.69 symbols a cycle, counted
+from the first table beat to the last output beat. The merge is busy with
+a beat in about 90% of the cycles. Most of the rest is spent waiting for
+the back end to expand long runs (about 4%), for a lane that decodes a
+group live after its replay store filled (about 3%), and for a replay or
+confirmation to finish (about 3%).

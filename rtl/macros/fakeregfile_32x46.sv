@@ -1,0 +1,33 @@
+// fakeregfile_32x46 simulation model
+
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0] raddr_in,
+  input  logic ren_in,
+  input  logic rclk,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in,
+  input  logic [4:0] waddr_in,
+  input  logic wen_in,
+  input  logic wclk
+);
+
+  logic [45:0] memory [32];
+
+  // Write the bits selected by the mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read, unknown on an idle cycle or a collision with the write
+  always_ff @(posedge rclk) begin
+    if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
