@@ -8,6 +8,25 @@ leave within 16 cycles of a block's first accepted word. This page shares
 both out between the causes that use them, so that you can judge a
 measured figure cause by cause.
 
+Choice of ranks per cycle
+-------------------------
+
+The first synthesis of the whole design counted 106,130 cells at
+``RANKS_PER_CYCLE`` = 1 and 111,864 at 2 (96,339 and 103,148 without
+buffers and ties), in the trial synthesis run of the run records. R = 3
+does not fit, because a result word of three symbols with their 13-bit
+end positions needs 66 bits against the macro's 46. R = 1 comes nearest
+the planned 50,000 cells and is the block's setting, so its throughput
+target is 0.9 symbols a cycle. The lanes, the loader's held list start
+and the limit registers take most of the cells, and none of them depends
+on R, which is why both counts are about twice the plan's estimate.
+
+The budget below was derived for R = 2, the planned setting, and is kept
+because it gives each bubble's cost per symbol slot. At R = 1 the merge,
+the run counter and the list offer half the slots, so the lanes, replays
+and long codes leave fewer of them empty, and the table loads and long
+runs cost the same number of cycles.
+
 Throughput
 ----------
 

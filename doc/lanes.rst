@@ -169,9 +169,11 @@ oldest group's first confirmed symbol.
 
 An entry with two symbols that starts in the second half of a word writes
 its second symbol into the next word a cycle later. A merge read of the
-word that the lane writes in the same cycle is never sent to the macro:
-the lane takes the write data instead and presents it as the read data in
-the next cycle.
+word that the lane may write in the same cycle is never sent to the
+macro: the lane takes the write data instead and presents it as the read
+data in the next cycle. The lane decides this from its write address
+alone, before the entry's checks, which is safe because the merge reads
+only symbols already written, and a rewritten word keeps them.
 
 End-of-block and errors are not written. The lane keeps them with the
 group, as the group's end.
@@ -292,6 +294,9 @@ and a symbol index into that lane's ring. It starts a group at the lane's
 first confirmed symbol, which the lane presents, with the group's symbol
 count, end and end kind, in registers that the merge reads a cycle late.
 A group with replayed symbols is read from the lane's replay store first.
+The replayed symbols that no later match can drop are offered while the
+replay still runs, and the recorded symbols only once the lane is
+confirmed.
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +311,14 @@ A group with replayed symbols is read from the lane's replay store first.
    * - request
      - The lanes' result buffers sample the read addresses.
    * - data
-     - The words arrive, the symbols are selected and added to the
-       symbol queue.
+     - The words arrive and the symbols are selected.
+   * - arrival
+     - The selected symbols, registered, are added to the symbol queue.
 
 The symbol queue holds 12 symbols and sends beats of up to R symbols, so
 a word with one symbol leaves no gap when more symbols follow. A beat is
-issued only when the queue and both stages leave room for it. When the
-queue and both stages are empty and the lane writes the wanted word in
+issued only when the queue and the stages leave room for it. When the
+queue and the stages are empty and the lane writes the wanted word in
 this cycle, the merge takes the symbols from the write data straight into
 the queue. That path carries the block's first symbol.
 
@@ -327,6 +333,65 @@ The block ends with the ``merge_end`` beat:
 In the cycle after the end beat is issued, the merge pulses ``block_stop``
 and ``error_event_front`` with the error bits. It then waits for the next
 ``body_start``.
+
+Signals between the units
+-------------------------
+
+The front-end buses and the merge outputs are those of the specification
+(Unit boundaries, Front-end buses). The signals below connect the
+scheduler, the lanes and the merge only. The lane signals are per lane,
+lane ``i`` in bits ``w*i+w-1:w*i`` of the top-level bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``assign_group``
+     - scheduler to lane
+     - one-cycle pulse: take the next group
+   * - ``assign_start[21:0]``, ``assign_confirmed``, ``assign_table[2:0]``,
+       ``assign_limits[383:0]``
+     - scheduler to every lane
+     - the group's start, whether it is exact, its table and the table's
+       limits and offsets (length ``9+k`` in bits ``32k+31:32k``, limit
+       above offset)
+   * - ``group_ready``
+     - lane to scheduler
+     - the lane can take a group
+   * - ``end_valid``, ``end_position[21:0]``
+     - lane to scheduler
+     - one-cycle pulse: the group ended with its 50th symbol at this
+       position
+   * - ``true_start_valid``, ``true_start[21:0]``
+     - scheduler to lane
+     - one-cycle pulse: the true start of the lane's group
+   * - ``selectors_exhausted``, ``group_limit[14:0]``
+     - scheduler to merge
+     - no selector exists for group ``group_limit`` and later
+   * - ``head_valid``, ``head_confirmed``, ``head_first[6:0]``,
+       ``head_done``, ``head_end[6:0]``, ``head_eob``, ``head_error[4:0]``,
+       ``head_prefix[3:0]``, ``head_streaming``, ``result_written[6:0]``
+     - lane to merge, registered
+     - the lane's oldest group: its first confirmed symbol, its end once
+       known, its end kind, its replayed symbols, and the symbols that may
+       be read so far
+   * - ``store_symbols[71:0]``
+     - lane to merge
+     - the replay store, symbol ``k`` in bits ``9k+8:9k``
+   * - ``result_write``, ``result_address[4:0]``, result word
+     - lane to merge
+     - the result word written in this cycle, for the first-symbol bypass
+   * - ``merge_read``, ``merge_address[4:0]``
+     - merge to lane, registered
+     - read this result word; the word arrives a cycle later
+   * - ``merge_here``, ``merge_word[5:0]``
+     - merge to lane
+     - the merge reads this lane's oldest group, from this word on
+   * - ``merge_pop``
+     - merge to lane, registered
+     - the lane's oldest group has been read
 
 First-byte latency
 ------------------
@@ -376,9 +441,15 @@ with a run gives the same figures for its first code.
 Throughput
 ----------
 
-On the sustained workload, the block moves 1.69 symbols a cycle, counted
-from the first table beat to the last output beat. The merge is busy with
-a beat in about 90% of the cycles. Most of the rest is spent waiting for
-the back end to expand long runs (about 4%), for a lane that decodes a
-group live after its replay store filled (about 3%), and for a replay or
-confirmation to finish (about 3%).
+On the sustained workload, counted from the first table beat to the last
+output beat, the block moves 0.98 symbols a cycle with
+``RANKS_PER_CYCLE`` at 1, against a target of 0.9, and 1.70 symbols a
+cycle with ``RANKS_PER_CYCLE`` at 2, against a target of 1.8.
+
+At 2, the merge issues a beat in about 88% of the cycles. The rest is
+spent waiting for the back end while it expands long runs (about 4%), for
+a lane that decodes a group live after its replay store filled without a
+match (about 4%), and for replays and confirmations to finish (about 3%).
+About 38% of the groups miss their guessed start, and two thirds of those
+rejoin their recorded symbols through the replay store. At 1, the merge
+and the back end take one symbol a cycle, and the lanes keep well ahead.

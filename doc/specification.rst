@@ -177,9 +177,11 @@ Resets
 Each reset pin goes through a synchronizer of three flops on its own
 clock, the first of which samples the asynchronous pin. The third stage is
 the domain's internal reset. Every ready output is its flop ANDed with the
-inverse of the second and third stages. The first stage is left out,
-because it can be metastable, and ready still falls no later than the
-internal reset rises.
+inverse of the second stage, and the ready flop itself is cleared by the
+internal reset, so ready stays low from the second stage's rise until one
+cycle after the internal reset ends. The first stage is left out, because
+it can be metastable, and ready still falls no later than the internal
+reset rises.
 
 Clocks
 ------

@@ -147,7 +147,11 @@ module decode_lane (
   logic [21:0]  retire_pointer;
   logic         retire_one_left;
   logic         retire_two_left;
-  logic [4:0]   retire_room;
+  logic         retire_fits_0;
+  logic         retire_bad_0;
+  logic         retire_eob_0;
+  logic         retire_bad_1;
+  logic         retire_eob_1;
 
   // bit buffer
   logic [2:0][63:0] buffer_word;
@@ -392,6 +396,13 @@ module decode_lane (
   assign long_sum = {1'b0, pointer[5:0]} + {2'd0, long_advance};
   assign pointer_long = {long_sum[6] ? pointer[21:6] + 16'd1 : pointer[21:6], long_sum[5:0]};
 
+  // compare the symbols with the alphabet here, so that the retire stage only combines flags
+  logic [8:0]   alphabet_last;
+  logic [8:0]   first_symbol;
+
+  assign alphabet_last = active_alphabet - 9'd1;
+  assign first_symbol = trip_long ? long_symbol : symbol_0;
+
   // advance the pointer, leaving symbol checks to the retire stage
   logic [4:0]   pair_length;
   logic         pair_fits;
@@ -446,14 +457,11 @@ module decode_lane (
 
 
   // check the symbols of the entry
-  logic [8:0]   alphabet_last;
   logic [1:0]   take;
   logic         stop_found;
   logic         stop_found_eob;
   logic [4:0]   stop_found_error;
   logic         stop_after_first;
-
-  assign alphabet_last = active_alphabet - 9'd1;
 
   always_comb begin
     take = 2'd0;
@@ -462,10 +470,10 @@ module decode_lane (
     stop_found_error = '0;
     stop_after_first = 1'b0;
     if (retire_long) begin
-      if (retire_symbol_0 >= active_alphabet) begin
+      if (retire_bad_0) begin
         stop_found = 1'b1;
         stop_found_error = ERROR_BAD_SYMBOL;
-      end else if (retire_symbol_0 == alphabet_last) begin
+      end else if (retire_eob_0) begin
         stop_found = 1'b1;
         stop_found_eob = 1'b1;
       end else begin
@@ -488,23 +496,23 @@ module decode_lane (
     end else if (retire_length_0 == 4'd0) begin
       stop_found = 1'b1;
       stop_found_error = ERROR_INVALID_CODE;
-    end else if ({1'b0, retire_length_0} > retire_room) begin
+    end else if (!retire_fits_0) begin
       stop_found = 1'b1;
       stop_found_error = ERROR_NO_END;
-    end else if (retire_symbol_0 >= active_alphabet) begin
+    end else if (retire_bad_0) begin
       stop_found = 1'b1;
       stop_found_error = ERROR_BAD_SYMBOL;
-    end else if (retire_symbol_0 == alphabet_last) begin
+    end else if (retire_eob_0) begin
       stop_found = 1'b1;
       stop_found_eob = 1'b1;
     end else begin
       take = 2'd1;
       if (retire_pair) begin
-        if (retire_symbol_1 >= active_alphabet) begin
+        if (retire_bad_1) begin
           stop_found = 1'b1;
           stop_found_error = ERROR_BAD_SYMBOL;
           stop_after_first = 1'b1;
-        end else if (retire_symbol_1 == alphabet_last) begin
+        end else if (retire_eob_1) begin
           stop_found = 1'b1;
           stop_found_eob = 1'b1;
           stop_after_first = 1'b1;
@@ -736,7 +744,14 @@ module decode_lane (
   logic [45:0]  forward_word;
   logic [45:0]  buffer_data;
 
-  assign forward_hit = merge_read & port_write & (port_address == merge_address);
+  // The merge only reads halves already written, and a retiring entry rewrites its word with the written half
+  // unchanged, so the hit is decided from registers whether or not the entry takes a symbol.
+  logic         forward_retire;
+  logic         forward_second;
+
+  assign forward_retire = retire_valid & !replaying & (decoded[5:1] == merge_address);
+  assign forward_second = write_b_valid & (write_b_address == merge_address);
+  assign forward_hit = merge_read & (forward_retire | forward_second);
   assign result_read = (merge_read & !forward_hit) | scan_issue | tail_issue;
   assign result_data = forward_valid ? forward_word : buffer_data;
 
@@ -792,7 +807,7 @@ module decode_lane (
     head_eob <= !older_valid & group_eob;
     head_error <= older_valid ? 5'd0 : group_error;
     result_written <= merge_limit;
-    forward_word <= port_word;
+    forward_word <= write_b_valid ? write_b_data : word_a;
   end
 
   always_ff @(posedge clk) begin
@@ -935,31 +950,30 @@ module decode_lane (
 
   // Table port
 
+  // The port selects come from registers, so the peeked bits pass one AND-OR level to the macro.
   logic         loader_access;
-  logic         lookup_bank_a;
-  logic         lookup_bank_b;
+  logic         select_long;
+  logic         select_short;
   logic [7:0]   lookup_index;
 
   assign loader_access = table_write | table_read;
-  assign lookup_bank_a = !long_next | long_slot[10];
-  assign lookup_bank_b = long_next;
-  assign lookup_index = long_next ? long_slot[9:2] : peek_index;
+  assign select_long = !loader_access & long_next;
+  assign select_short = !loader_access & !long_next;
+  assign lookup_index = ({8{loader_access}} & table_index) | ({8{select_long}} & long_slot[9:2]) | ({8{select_short}} & peek_index);
 
   always_comb begin
+    bank_a_address = lookup_index;
+    bank_b_address = lookup_index;
     if (loader_access) begin
       bank_a_enable = table_write ? table_write_a : table_read;
       bank_a_write = table_write;
-      bank_a_address = table_index;
       bank_b_enable = table_write ? table_write_b : table_read;
       bank_b_write = table_write;
-      bank_b_address = table_index;
     end else begin
-      bank_a_enable = trip_issue & lookup_bank_a;
+      bank_a_enable = trip_issue & (!long_next | long_slot[10]);
       bank_a_write = 1'b0;
-      bank_a_address = lookup_index;
-      bank_b_enable = trip_issue & lookup_bank_b;
+      bank_b_enable = trip_issue & long_next;
       bank_b_write = 1'b0;
-      bank_b_address = lookup_index;
     end
   end
 
@@ -1093,7 +1107,7 @@ module decode_lane (
           group_error <= stop_error;
         end
 
-        // store full: the group is decoded again in full after the stored symbols
+        // decode the rest of the group after a full store
         if (store_full_now) begin
           group_start <= end_target;
           confirmed <= 1'b1;
@@ -1301,7 +1315,7 @@ module decode_lane (
       retire_escape <= entry_escape;
       retire_long_found <= long_found;
       retire_long_room <= long_length <= room;
-      retire_symbol_0 <= trip_long ? long_symbol : symbol_0;
+      retire_symbol_0 <= first_symbol;
       retire_length_0 <= length_0;
       retire_symbol_1 <= symbol_1;
       retire_length_1 <= length_1;
@@ -1310,7 +1324,11 @@ module decode_lane (
       retire_pointer <= pointer;
       retire_one_left <= one_left;
       retire_two_left <= two_left;
-      retire_room <= room;
+      retire_fits_0 <= {1'b0, length_0} <= room;
+      retire_bad_0 <= first_symbol >= active_alphabet;
+      retire_eob_0 <= first_symbol == alphabet_last;
+      retire_bad_1 <= symbol_1 >= active_alphabet;
+      retire_eob_1 <= symbol_1 == alphabet_last;
     end
   end
 

@@ -62,7 +62,7 @@ module group_scheduler (
   logic [2:0]   held_selector;
 
   // limits of all six tables, twelve lengths each
-  logic [5:0][383:0] limit_store;
+  logic [31:0]  limit_store [6][12];
 
   // guessed start of the next group
   logic [21:0]  guess;
@@ -152,8 +152,10 @@ module group_scheduler (
   always_comb begin
     assign_limits = '0;
     for (int table_number = 0; table_number < 6; table_number++) begin
-      if (held_selector == 3'(table_number)) begin
-        assign_limits = assign_limits | limit_store[table_number];
+      for (int length = 0; length < 12; length++) begin
+        if (held_selector == 3'(table_number)) begin
+          assign_limits[32*length +: 32] = assign_limits[32*length +: 32] | limit_store[table_number][length];
+        end
       end
     end
   end
@@ -224,13 +226,11 @@ module group_scheduler (
   end
 
   // limit store
-  always_ff @(posedge clk) begin
-    if (limit_write) begin
-      for (int table_number = 0; table_number < 6; table_number++) begin
-        for (int length = 0; length < 12; length++) begin
-          if (limit_table == 3'(table_number) && limit_length == 5'(length + 9)) begin
-            limit_store[table_number][32*length +: 32] <= {limit_value, limit_offset};
-          end
+  for (genvar table_number = 0; table_number < 6; table_number++) begin : g_table
+    for (genvar length = 0; length < 12; length++) begin : g_length
+      always_ff @(posedge clk) begin
+        if (limit_write && limit_table == 3'(table_number) && limit_length == 5'(length + 9)) begin
+          limit_store[table_number][length] <= {limit_value, limit_offset};
         end
       end
     end

@@ -38,8 +38,8 @@ module symbol_merge #(
   input  logic [27:0]                  result_written,
   input  logic [3:0]                   result_write,
   input  logic [19:0]                  result_address,
-  input  logic [183:0]                 result_word,
-  input  logic [183:0]                 result_data,
+  input  logic [79:0]                  result_word,
+  input  logic [79:0]                  result_data,
   output logic [3:0]                   merge_read,
   output logic [19:0]                  merge_address,
   output logic [3:0]                   merge_here,
@@ -90,6 +90,13 @@ module symbol_merge #(
   logic         data_end;
   logic [4:0]   data_error;
 
+  // arrival stage, with the selected symbols registered
+  logic         arrive_valid;
+  logic [2:0]   arrive_count;
+  logic [35:0]  arrive_symbols;
+  logic         arrive_end;
+  logic [4:0]   arrive_error;
+
   // symbols for the run counter, packed into beats as they leave
   logic [3:0]   queue_count;
   logic [QUEUE_SYMBOLS-1:0][8:0] queue_symbol;
@@ -109,7 +116,7 @@ module symbol_merge #(
   logic [6:0]   lane_written;
   logic         lane_write;
   logic [4:0]   lane_write_address;
-  logic [45:0]  lane_write_word;
+  logic [19:0]  lane_write_word;
   logic [3:0]   lane_prefix;
   logic [71:0]  lane_store;
 
@@ -124,7 +131,7 @@ module symbol_merge #(
   assign lane_written = result_written[7*lane +: 7];
   assign lane_write = result_write[lane];
   assign lane_write_address = result_address[5*lane +: 5];
-  assign lane_write_word = result_word[46*lane +: 46];
+  assign lane_write_word = result_word[20*lane +: 20];
   assign lane_prefix = head_prefix[4*lane +: 4];
   assign lane_store = store_symbols[72*lane +: 72];
 
@@ -156,7 +163,7 @@ module symbol_merge #(
 
   assign request_total = request_valid ? {2'd0, request_count} + {2'd0, request_next_count} : 4'd0;
   assign data_total = data_valid ? {2'd0, data_count} + {2'd0, data_next_count} : 4'd0;
-  assign committed = queue_count + request_total + data_total;
+  assign committed = queue_count + request_total + data_total + (arrive_valid ? {1'b0, arrive_count} : 4'd0);
   assign credit = committed <= 4'(QUEUE_SYMBOLS - 2);
   assign credit_pair = committed <= 4'(QUEUE_SYMBOLS - 4);
 
@@ -181,10 +188,10 @@ module symbol_merge #(
 
   assign word_rest = read_position[0] ? 7'd1 : 7'd2;
   assign read_count = (available < word_rest) ? ((available < 7'(R)) ? available : 7'(R)) : ((word_rest < 7'(R)) ? word_rest : 7'(R));
-  assign write_hit = lane_write & (lane_write_address == read_position[5:1]) & (read_position[0] ? lane_write_word[45] : lane_write_word[44]);
-  assign bypass_rest = (!read_position[0] && lane_write_word[45]) ? 7'd2 : 7'd1;
+  assign write_hit = lane_write & (lane_write_address == read_position[5:1]) & (read_position[0] ? lane_write_word[19] : lane_write_word[18]);
+  assign bypass_rest = (!read_position[0] && lane_write_word[19]) ? 7'd2 : 7'd1;
   assign bypass_count = (bypass_rest < 7'(R)) ? bypass_rest : 7'(R);
-  assign bypass_pair = read_position[0] ? {9'd0, lane_write_word[30:22]} : {lane_write_word[30:22], lane_write_word[8:0]};
+  assign bypass_pair = read_position[0] ? {9'd0, lane_write_word[17:9]} : lane_write_word[17:0];
 
   // First symbols of the following group, taken with the last word of this one
   logic [1:0]   next_lane;
@@ -244,7 +251,7 @@ module symbol_merge #(
   assign read_now = active & !abort_request & group_open & recorded & (available != 7'd0) & credit;
   assign read_last = lane_done & (available == read_count);
   assign finish_now = active & !abort_request & group_open & recorded & (available == 7'd0) & lane_done & (!terminal | credit);
-  assign bypass_now = active & !abort_request & group_open & recorded & !lane_done & (available == 7'd0) & write_hit & (queue_count == 4'd0) & !request_valid & !data_valid;
+  assign bypass_now = active & !abort_request & group_open & recorded & !lane_done & (available == 7'd0) & write_hit & (queue_count == 4'd0) & !request_valid & !data_valid & !arrive_valid;
 
   assign end_now = abort_now | no_selector_now | ((read_now & read_last) | finish_now) & terminal;
   assign advance_now = ((read_now & read_last) | finish_now) & !terminal;
@@ -276,17 +283,17 @@ module symbol_merge #(
 
   // Data stage
 
-  logic [45:0]  data_word;
+  logic [17:0]  data_word;
   logic [17:0]  data_pair;
-  logic [45:0]  next_word;
+  logic [17:0]  next_word;
   logic [17:0]  next_word_pair;
   logic [17:0]  first_part;
   logic [17:0]  next_part;
 
-  assign data_word = result_data[46*data_lane +: 46];
-  assign data_pair = data_slot ? {9'd0, data_word[30:22]} : {data_word[30:22], data_word[8:0]};
-  assign next_word = result_data[46*data_next_lane +: 46];
-  assign next_word_pair = data_next_slot ? {9'd0, next_word[30:22]} : {next_word[30:22], next_word[8:0]};
+  assign data_word = result_data[20*data_lane +: 18];
+  assign data_pair = data_slot ? {9'd0, data_word[17:9]} : data_word;
+  assign next_word = result_data[20*data_next_lane +: 18];
+  assign next_word_pair = data_next_slot ? {9'd0, next_word[17:9]} : next_word;
   assign first_part = data_store ? data_store_pair : data_pair;
   assign next_part = data_next_store ? data_next_pair : next_word_pair;
 
@@ -303,9 +310,9 @@ module symbol_merge #(
   assign kept = queue_count - leaving;
 
   always_comb begin
-    if (data_valid) begin
-      arriving = {2'd0, data_count} + {2'd0, data_next_count};
-      arriving_symbols = (data_count == 2'd1) ? {9'd0, next_part, first_part[8:0]} : {next_part, first_part};
+    if (arrive_valid) begin
+      arriving = {1'b0, arrive_count};
+      arriving_symbols = arrive_symbols;
     end else if (bypass_now) begin
       arriving = bypass_count[3:0];
       arriving_symbols = {18'd0, bypass_pair};
@@ -437,6 +444,22 @@ module symbol_merge #(
     data_error <= request_error;
   end
 
+  // arrival stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_count <= {1'b0, data_count} + {1'b0, data_next_count};
+    arrive_symbols <= (data_count == 2'd1) ? {9'd0, next_part, first_part[8:0]} : {next_part, first_part};
+    arrive_end <= data_end;
+    arrive_error <= data_error;
+  end
+
   // symbol queue
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -451,9 +474,9 @@ module symbol_merge #(
           queue_symbol[index] <= arriving_symbols[9*(4'(index) - kept) +: 9];
         end
       end
-      if (data_valid && data_end) begin
+      if (arrive_valid && arrive_end) begin
         queue_end <= 1'b1;
-        queue_error <= data_error;
+        queue_error <= arrive_error;
       end else if (merge_valid && merge_ready && merge_end) begin
         queue_end <= 1'b0;
       end

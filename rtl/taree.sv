@@ -1,7 +1,7 @@
 // Taree decoder top
 
 module taree #(
-  parameter int RANKS_PER_CYCLE = 2
+  parameter int RANKS_PER_CYCLE = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -135,9 +135,11 @@ module taree #(
   logic [5:0]    merge_word;
   logic [3:0]    merge_pop;
   logic [183:0]  result_data;
+  logic [79:0]   result_symbols;
   logic [3:0]    result_write;
   logic [19:0]   result_address;
   logic [183:0]  result_word;
+  logic [79:0]   write_symbols;
   logic [27:0]   result_written;
   logic [3:0]    head_valid;
   logic [3:0]    head_confirmed;
@@ -180,10 +182,11 @@ module taree #(
 
   // Ready outputs
 
-  // No port accepts a transfer while its domain is in reset, so every ready is masked by the synchronizer.
-  assign cmp_ready = input_ready & !rst_early & !rst;
-  assign tbl_ready = loader_ready & !rst_early & !rst;
-  assign ring_in_ready = ring_ready & !ring_rst_early & !ring_rst;
+  // Mask each ready with the synchronizer's second stage only. The ready flops are cleared by the
+  // internal reset, which covers its last cycle, and the light second-stage net keeps the port path short.
+  assign cmp_ready = input_ready & !rst_early;
+  assign tbl_ready = loader_ready & !rst_early;
+  assign ring_in_ready = ring_ready & !ring_rst_early;
 
   // Input stage and loader
 
@@ -510,6 +513,14 @@ module taree #(
     .store_symbols(store_symbols[287:216])
   );
 
+  // Symbols and valid bits of the result words, for the merge
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      result_symbols[20*lane +: 20] = {result_data[46*lane + 44 +: 2], result_data[46*lane + 22 +: 9], result_data[46*lane +: 9]};
+      write_symbols[20*lane +: 20] = {result_word[46*lane + 44 +: 2], result_word[46*lane + 22 +: 9], result_word[46*lane +: 9]};
+    end
+  end
+
   // Symbol merge
 
   symbol_merge #(
@@ -542,8 +553,8 @@ module taree #(
     .result_written(result_written),
     .result_write(result_write),
     .result_address(result_address),
-    .result_word(result_word),
-    .result_data(result_data),
+    .result_word(write_symbols),
+    .result_data(result_symbols),
     .merge_read(merge_read),
     .merge_address(merge_address),
     .merge_here(merge_here),

@@ -1,0 +1,189 @@
+# Taree build
+
+include flow/config.mk
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+BUILD          := build/flow
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCK_GATE_MAP ?= flow/clock_gate.v
+ABC_SCRIPT     := flow/abc.script
+SIGNOFF        := signoff run signoff/$(DESIGN).toml
+
+FLOW_BUILD     := $(BUILD)
+export DESIGN RANKS_PER_CYCLE THREADS PLATFORM_DIR PRIMARY_VT FLOW_BUILD
+export LIBS_SS LIBS_FF LIBS_TT FLOP_LIB TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS RC_TCL TRACKS_TCL SITE
+export RTL_FILES CLOCK_GATE_MAP ABC_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN TIE_HIGH TIE_LOW DONT_USE SYNTH_PERIOD_PS
+export ABC_DRIVER ABC_LOAD_FF SLVT_MAX_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+export CORE_UTIL_PCT OUTLINE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM LANE_CHANNEL_UM LANE_GAP_UM TAP_CELL TAP_DISTANCE_UM ROW_MIN_WIDTH_UM
+export PIN_LAYER_H PIN_LAYER_V M9_STRAP_WIDTH_UM M9_STRAP_PITCH_UM M8_STRAP_WIDTH_UM M8_STRAP_PITCH_UM M8_STRAP_FIRST_ROW SCAN_CHAINS
+export PLACE_DENSITY MAX_FANOUT MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS HOLD_MARGIN_PS SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS
+
+# Stage inputs and the settings that each stage reads
+SYNTH_INPUTS     := $(RTL_FILES) $(CLOCK_GATE_MAP) $(ABC_SCRIPT) flow/synth.tcl
+SYNTH_SETTINGS   := DESIGN RANKS_PER_CYCLE LIBS_SS FLOP_LIB MACRO_LIBS CLOCK_GATE_CELL CLOCK_GATE_MIN TIE_HIGH \
+                    TIE_LOW DONT_USE SYNTH_PERIOD_PS ABC_DRIVER ABC_LOAD_FF PRIMARY_VT
+OPENROAD_INPUTS  := flow/open.tcl
+OPENROAD_SETTINGS := THREADS LIBS_SS LIBS_FF TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RC_TCL
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/pins.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+FLOORPLAN_SETTINGS := $(OPENROAD_SETTINGS) TRACKS_TCL SITE CORE_UTIL_PCT OUTLINE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM \
+                    LANE_CHANNEL_UM LANE_GAP_UM TAP_CELL TAP_DISTANCE_UM ROW_MIN_WIDTH_UM PIN_LAYER_H PIN_LAYER_V
+PDN_INPUTS       := $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(OPENROAD_INPUTS)
+PDN_SETTINGS     := $(OPENROAD_SETTINGS) M9_STRAP_WIDTH_UM M9_STRAP_PITCH_UM M8_STRAP_WIDTH_UM M8_STRAP_PITCH_UM M8_STRAP_FIRST_ROW
+SCAN_INPUTS      := $(BUILD)/pdn/pdn.odb flow/scan.tcl $(OPENROAD_INPUTS)
+SCAN_SETTINGS    := $(OPENROAD_SETTINGS)
+PLACE_INPUTS     := $(BUILD)/scan/scan.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+PLACE_SETTINGS   := $(OPENROAD_SETTINGS) PLACE_DENSITY MAX_FANOUT DONT_USE MIN_LAYER MAX_LAYER SCAN_CHAINS
+CTS_INPUTS       := $(BUILD)/place/placed.odb flow/cts.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+CTS_SETTINGS     := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS HOLD_MARGIN_PS \
+                    SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS DONT_USE
+ROUTE_INPUTS     := $(BUILD)/cts/cts.odb flow/route.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+ROUTE_SETTINGS   := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER HOLD_MARGIN_PS DONT_USE \
+                    SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS \
+                    ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
+FINAL_INPUTS     := $(BUILD)/route/route.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+FINAL_SETTINGS   := $(OPENROAD_SETTINGS) RCX_RULES FILL_CELLS TAP_CELL
+
+# Hash a stage's inputs and settings, and touch the key only when the hash changes
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
+endef
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|place|cts|route|final)[:]|^Error|ERROR' || true; }
+
+# Run one OpenROAD stage, showing its progress lines and keeping the whole log
+define run_openroad
+	@echo "$(1): openroad, log in $(@D)/$(1).log"
+	@STAGE_DIR=$(@D) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log | $(PROGRESS) || { tail -5 $(@D)/$(1).log; exit 1; }
+endef
+
+PHONY_EXTRA := model picture
+.PHONY: $(PHONY_EXTRA) all synth floorplan pdn scan place cts route final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
+all: place
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/floorplan.odb
+pdn: $(BUILD)/pdn/pdn.odb
+scan: $(BUILD)/scan/scan.odb
+place: $(BUILD)/place/placed.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/$(DESIGN).odb
+
+# Synthesis
+$(BUILD)/synth/inputs.key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.key
+	@echo "synth: yosys, log in $(@D)/synth.log"
+	@STAGE_DIR=$(@D) yosys -c flow/synth.tcl 2>&1 | tee $(@D)/synth.log | $(PROGRESS) || { tail -5 $(@D)/synth.log; exit 1; }
+
+# Floorplan
+$(BUILD)/floorplan/inputs.key: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.key
+	$(call run_openroad,floorplan)
+
+# Power grid
+$(BUILD)/pdn/inputs.key: $(BUILD)/floorplan/floorplan.odb FORCE
+	$(call stage_key,$(PDN_INPUTS),$(PDN_SETTINGS))
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.key
+	$(call run_openroad,pdn)
+
+# Scan flop replacement
+$(BUILD)/scan/inputs.key: $(BUILD)/pdn/pdn.odb FORCE
+	$(call stage_key,$(SCAN_INPUTS),$(SCAN_SETTINGS))
+
+$(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.key
+	$(call run_openroad,scan)
+
+# Placement and chain stitching
+$(BUILD)/place/inputs.key: $(BUILD)/scan/scan.odb FORCE
+	$(call stage_key,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(BUILD)/place/placed.odb: $(BUILD)/place/inputs.key
+	$(call run_openroad,place)
+
+# Clock tree and timing repair
+$(BUILD)/cts/inputs.key: $(BUILD)/place/placed.odb FORCE
+	$(call stage_key,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.key
+	$(call run_openroad,cts)
+
+# Routing
+$(BUILD)/route/inputs.key: $(BUILD)/cts/cts.odb FORCE
+	$(call stage_key,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.key
+	$(call run_openroad,route)
+
+# Final database, DEF, netlist, parasitics and constraints
+$(BUILD)/final/inputs.key: $(BUILD)/route/route.odb FORCE
+	$(call stage_key,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.key
+	$(call run_openroad,final)
+
+# GDS, streamed with the platform's layer map
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py
+	KLAYOUT_TECH=$(KLAYOUT_TECH) STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" STREAM_GDS="$(CELL_GDS)" \
+	STREAM_DEF=$(BUILD)/final/$(DESIGN).def STREAM_OUT=$@ klayout -zz -r flow/stream.py
+
+# Hand-off views
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
+	@mkdir -p $(@D)
+	@echo "views: $* corner, log in $(@D)/views_$*.log"
+	@STAGE_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log | $(PROGRESS)
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_ss.lib
+
+gds: $(BUILD)/final/$(DESIGN).gds
+lef: $(BUILD)/views/$(DESIGN).lef
+lib: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
+netlist spef sdc: $(BUILD)/final/$(DESIGN).odb
+views: gds lef lib netlist spef sdc
+
+# Whole sign-off run on the final layout
+signoff: $(BUILD)/final/$(DESIGN).gds
+	$(SIGNOFF)
+
+# Murphi models of the speculation protocol, outside CI
+model:
+	$(MAKE) -C protocol model
+
+# Layout picture of the placed design
+PICTURE_DB ?= $(BUILD)/place/placed.odb
+PICTURE_PNG ?= $(BUILD)/place/placed.png
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) xvfb-run -a openroad -no_init -no_splash -gui scripts/layout_picture.tcl
+
+# Memory map of the table banks
+memory-map:
+	python3 scripts/memory_map.py
+
+# Continuous integration
+ci:
+	.ci/run
+
+# Floorplan and scan check of the placed design
+CHECK_DB ?= $(BUILD)/place/placed.odb
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^check:|Error'
+
+# Clock tree latencies, skew and slew
+CLOCK_DB ?= $(BUILD)/cts/cts.odb
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/report_clock.tcl 2>&1 | grep -vE 'STA-1111|^\[INFO'
+
+# Constraints and taps of the placed design
+early: $(BUILD)/place/placed.odb
+	$(SIGNOFF) --early $<
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts route final views)

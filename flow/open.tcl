@@ -1,0 +1,73 @@
+# Taree session setup
+
+# Silence the kit's Liberty notes on output-pin timing groups and on a macro view read for both corners
+suppress_message STA 1212
+suppress_message STA 1140
+
+# Libraries at the slow and fast corners
+define_corners ss ff
+foreach lib $::env(LIBS_SS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(LIBS_FF) {
+  read_liberty -corner ff $lib
+}
+
+# The macros have one timing view, so both corners read it.
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+
+# Read a checkpoint, or the technology and cells for a netlist
+proc load_design {checkpoint} {
+  if {[file extension $checkpoint] eq ".odb"} {
+    read_db $checkpoint
+    return
+  }
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $checkpoint
+  link_design $::env(DESIGN)
+}
+
+# Read an SDC, failing on any query that matches nothing
+proc read_constraints {path} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query strict_$query
+    proc $query {args} [format {
+      set found [strict_%1$s {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraint matches nothing: %1$s $args"
+      }
+      return $found
+    } $query]
+  }
+  set failed [catch {read_sdc $path} message]
+  foreach query $queries {
+    rename $query {}
+    rename strict_$query $query
+  }
+  if {$failed} {
+    error "$path: $message"
+  }
+}
+
+# Stop on unconstrained endpoints, unclocked registers and loops
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks]} {
+    error "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+# Time scan_en as an ordinary input and the clock crossings for hold, so that repair buffers scan_en and covers the shift paths
+# In shift both clocks run in phase, and a chain that passes from one clock to the other needs the hold check that the functional mode waives.
+proc time_shift_paths {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}

@@ -1,0 +1,79 @@
+# Taree scan flop replacement
+source flow/open.tcl
+set stage $::env(STAGE_DIR)
+load_design $::env(FLOW_BUILD)/pdn/pdn.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the scan enable net
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  error "scan_en drives nothing"
+}
+
+# Replace every flop by its scan twin under the same name, with its scan enable on scan_en.
+# The twin has two more pins, which dbInst swapMaster refuses, so a new instance takes over the connections.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(.*)$} $name -> edge drive vt]} {
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+      error "[$inst getName] is a $name, which has no scan twin"
+    }
+    continue
+  }
+  set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    error "no scan twin for $name"
+  }
+  set flop_name [$inst getName]
+  set scan_flop [odb::dbInst_create $block $twin ${flop_name}_scan]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan_flop rename $flop_name
+  incr swapped
+}
+puts "scan: $swapped flops swapped for scan flops"
+
+# Open every clock gate on scan_en in shift
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+  }
+}
+puts "scan: $gates clock gates moved from a tie to scan_en"
+
+# Remove tie cells that drive nothing now
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    puts "scan: removing idle tie cell [$inst getName]"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+write_db $stage/scan.odb

@@ -1,0 +1,71 @@
+# Taree synthesis
+yosys -import
+
+set build $::env(STAGE_DIR)
+set libs $::env(LIBS_SS)
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+
+# Read cells and macros as black boxes
+foreach lib [concat $libs $::env(MACRO_LIBS)] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# Read the RTL, with the clock gate wrapper replaced by the kit's gate cell
+puts "synth: reading [llength $::env(RTL_FILES)] RTL files"
+set slang_args [list --top $::env(DESIGN) -G RANKS_PER_CYCLE=$::env(RANKS_PER_CYCLE) \
+  --ignore-assertions --blackboxed-module clock_gate]
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+read_verilog -overwrite $::env(CLOCK_GATE_MAP)
+hierarchy -check -top $::env(DESIGN)
+
+# Elaborate and flatten
+puts "synth: elaborating $::env(DESIGN) with RANKS_PER_CYCLE $::env(RANKS_PER_CYCLE)"
+synth -top $::env(DESIGN) -flatten -noabc -run :fine
+opt -purge
+
+# Gate clocks by enable
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
+
+# Finish generic synthesis
+synth -top $::env(DESIGN) -noabc -run fine:check
+opt -purge
+
+# Name each flop after its register
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# Map flops to cells that have a scan twin
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
+opt
+
+# Map logic for delay
+puts "synth: mapping logic with abc"
+setundef -zero
+set constraints $build/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $::env(ABC_DRIVER)"
+puts $handle "set_load $::env(ABC_LOAD_FF)"
+close $handle
+set liberty_args {}
+foreach lib $libs {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD_PS)
+
+# Clean up and tie constants
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+insbuf -buf BUFx2_ASAP7_75t_$::env(PRIMARY_VT) A Y
+
+# Report and write the netlist
+tee -o $build/check.rpt check -mapped
+foreach lib $::env(MACRO_LIBS) {
+  lappend liberty_args -liberty $lib
+}
+tee -o $build/stat.rpt stat {*}$liberty_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $build/$::env(DESIGN).v
