@@ -68,8 +68,9 @@ plusargs, and each run checks the output against the reference model.
        the neighbouring tile.
      - high
      - Each ready output is its flop ANDed with the inverse of the
-       second and third stages of its domain's three-stage reset
-       synchronizer, so ready falls no later than the internal reset. The ring has ``ring_in_ready`` and ``ring_out_ready``. A
+       second stage of its domain's three-stage reset synchronizer, and
+       the ready flop is cleared by the internal reset (the third stage),
+       so ready falls no later than the internal reset. The ring has ``ring_in_ready`` and ``ring_out_ready``. A
        word or frame accepted before ready falls is lost, and a ring
        access that arrives while the core is in reset is answered with
        header bit 0 set.
@@ -119,8 +120,8 @@ plusargs, and each run checks the output against the reference model.
        synchronizer put the first stage, which samples the asynchronous
        reset pin and can be metastable, onto an output port.
      - medium
-     - Ready is gated only by the second and third stages. The first
-       stage feeds only the second.
+     - Ready is gated only by the second stage, and the ready flop is
+       cleared by the third. The first stage feeds only the second.
      - the clock-domain crossing check of the reset synchronizers in
        sign-off, and ``+test=reset +case=random_text``
    * - End-of-block can be decoded after the block's last byte has left,

@@ -24,7 +24,7 @@ repair_design
 puts "place: design repaired"
 
 # Repair setup on the worst paths before legalizing, so the placed report shows what the netlist can reach
-repair_timing -setup -repair_tns 10 -max_passes 20
+repair_timing -setup -repair_tns 100 -max_passes 40
 puts "place: timing repaired"
 
 # Legalize

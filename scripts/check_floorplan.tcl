@@ -200,8 +200,24 @@ foreach net [$block getNets] {
 }
 verdict [expr {$high == 0}] "no signal wire above M7 ($high found)"
 
+# Follow a net back through buffers to the block pin that drives it
+proc source_pin {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Scan: every flop a scan flop on scan_en, every clock gate open on scan_en
-set scan_enable [[$block findBTerm scan_en] getNet]
 set plain 0
 set loose 0
 set flops 0
@@ -211,7 +227,7 @@ foreach inst [$block getInsts] {
     incr plain
   }
   if {[regexp {^(SDF|ICG)} $cell]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[source_pin [[$inst findITerm SE] getNet]] ne "scan_en"} {
       incr loose
     }
   }
