@@ -48,3 +48,13 @@ reach the stage that measures them.
      - 
      - 105,902 cells, die 343.98 x 171.99 um, 49.93%
      - r03_placement.rst
+   * - r04
+     - 2c9aaab
+     - detailed placement, R = 1
+     - -8.7
+     - -329.1
+     - 
+     - 
+     - 
+     - 105,902 cells, die 343.98 x 171.99 um, 49.93%
+     - r04_placement_repair.rst

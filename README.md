@@ -12,19 +12,19 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Placed design, placement density with the 16 macros](runs/img/placed_r03.png)
+![Placed design, placement density with the 16 macros](runs/img/placed_r04.png)
 
-The picture is the placement density of run r03 (runs/r03_placement.rst):
+The picture is the placement density of run r04 (runs/r04_placement_repair.rst):
 the four lanes stand along the north edge, lane 0 in the west.
 
 ## Targets and results
 
-Figures come from commit 8687922 (run r03), and the bench figures from the same RTL.
+Figures come from commit 2c9aaab (run r04), whose RTL is that of commit 8687922 (run r03), and the bench figures from the same RTL.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | placed worst slack -68.2 ps, total -0.92 ns (scan flops, clock gates, derates, ideal clocks) | r03 | open |
-| ring clock | 10 ns | no ring-domain path among the ten worst placed paths | r03 | open until routed |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | placed worst slack -8.7 ps, total -0.33 ns (scan flops, clock gates, derates, ideal clocks), within the 5% margin of -62 ps | r04 | met at placement; open until routed |
+| ring clock | 10 ns | no ring-domain path among the ten worst placed paths | r04 | open until routed |
 | sustained throughput, workload | 0.9 R = 0.9 symbols a cycle at R = 1 (the locked limit says 1.8, the figure for R = 2) | 0.982 | bench, workload run | met at R = 1; the locked figure is listed in signoff/pending |
 | first-byte latency | at most 16 cycles | 12 (worst over the latency runs) | bench | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | met |
@@ -76,13 +76,12 @@ Closed: the specification and interface, the reference model and the
 generated cases, the protocol models, the RTL of every unit at full size
 with all 16 macros, the testbench (eight runs, all passing), the cell
 counts and the choice of R, the floorplan and placement with eight scan
-chains.
+chains, and placed timing at SS within 5% of the period (run r04).
 
 Open:
 
-- Placed timing at SS misses the 5% margin (-68.2 ps against -62 ps).
-  The worst paths are the lanes' peek stage (bit pointer to table
-  address) and the ready outputs; see runs/r03_placement.rst.
+- The mutants reach 22 of 30 (the bar is 26); the control-logic draw
+  passes with 17 of 20. The survivors are listed in signoff/pending.
 - The clock tree, routing, GDS, hand-off views and the full sign-off
   run are not done.
 - The locked throughput limit of 1.8 symbols a cycle assumes R = 2. With
