@@ -776,9 +776,10 @@ module decode_lane (
   // write a retired entry at once, and the second word of a pair that crosses words a cycle later
 
   assign port_write = retire_write | write_b_valid;
-  assign port_address = retire_write ? decoded[5:1] : write_b_address;
-  assign port_word = retire_write ? word_a : write_b_data;
-  assign result_write = port_write & !tail_wait & !tail_pending;
+  assign port_address = write_b_valid ? write_b_address : decoded[5:1];
+  assign port_word = write_b_valid ? write_b_data : word_a;
+  // The merge never takes the bypass from a replaying group, so its write view leaves out the replay state.
+  assign result_write = ((retire_valid & (take != 2'd0)) | write_b_valid) & !tail_wait & !tail_pending;
   assign result_address = port_address;
   assign result_word = port_word;
 

@@ -154,7 +154,7 @@ module symbol_merge #(
   // The written count reaches the merge a cycle late, so after a bypass it may lag the read position.
   assign available = difference[6] ? 7'd0 : difference;
 
-  // A read issued now reaches the queue two edges later, so room is kept for both stages and the new symbols.
+  // A read issued now reaches the queue three edges later, so room is kept for every stage and the new symbols.
   logic [3:0]   request_total;
   logic [3:0]   data_total;
   logic [3:0]   committed;

@@ -25,6 +25,7 @@ module taree_tb;
   localparam logic [7:0] MARGIN_RESET = 8'h20;
 
   // Reset lengths and limits
+  localparam int FIRST_BYTE_LIMIT = 16;
   localparam int MINIMUM_CORE_RESET = 16;
   localparam int MINIMUM_RING_RESET = 4;
   localparam int STALL_LIMIT = 40000;
@@ -533,6 +534,10 @@ module taree_tb;
       if (latency >= 0 && disturb_cycle < body_first_cycle[out_block]) begin
         $display("block %0d done at cycle %0d: %0d bytes, errors %02h, first byte %0d cycles after first word",
                  out_block, cycle, block_bytes, block_errors(out_block), latency);
+        if (latency > FIRST_BYTE_LIMIT) begin
+          fail($sformatf("block %0d sent its first byte %0d cycles after its first word, above %0d",
+                         out_block, latency, FIRST_BYTE_LIMIT));
+        end
         latency_blocks++;
         if (latency > worst_latency) begin
           worst_latency = latency;
@@ -1087,6 +1092,30 @@ module taree_tb;
     end
   endtask
 
+  // Check that guesses exactly MARGIN bits early never replay
+  task automatic run_speculation();
+    logic [7:0] margins [4];
+    logic [7:0] value;
+    margins = '{8'd0, 8'd100, 8'd48, 8'd96};
+    progress_cycle = cycle;
+    data_enable = 1'b1;
+    for (int block = 0; block < block_count; block++) begin
+      ring_write(MARGIN_ADDRESS, margins[block % 4]);
+      ring_expect(MARGIN_ADDRESS, margins[block % 4], "MARGIN");
+      table_limit = table_start[block + 1];
+      body_limit = body_start[block + 1];
+      progress_cycle = cycle;
+      while (out_block <= block || table_pointer < table_limit || body_pointer < body_limit) begin
+        @(negedge clk);
+      end
+      ring_read(REPLAYS_ADDRESS, value);
+      $display("block %0d: MARGIN %0d, REPLAYS %0d", block, margins[block % 4], value);
+      if (value != 8'h00) begin
+        fail($sformatf("block %0d with MARGIN %0d leaves REPLAYS at %0d, expected 0", block, margins[block % 4], value));
+      end
+    end
+  endtask
+
   // Forced wrong speculation
   task automatic run_late_guess();
     logic [7:0] value;
@@ -1338,6 +1367,16 @@ module taree_tb;
     $display("registers: STATUS %02h, BLOCKS %0d, REPLAYS %0d", status_shadow, blocks_since_reset, value);
   endtask
 
+  // Release the ring reset in its own process, because Verilator's coverage build splits a fork here
+  // from its join when the run process holds it.
+  bit power_up = 1'b0;
+
+  initial begin
+    wait (power_up);
+    repeat (MINIMUM_RING_RESET) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  end
+
   // Run
   initial begin
     int core_reset_length;
@@ -1366,7 +1405,8 @@ module taree_tb;
     ring_random = 64'hD6E8FEB86659FD93 ^ {32'd0, seed};
     ring_port_random = 64'hFF51AFD7ED558CCD ^ {32'd0, seed};
     ring_sink_random = 64'hC4CEB9FE1A85EC53 ^ {32'd0, seed};
-    if (test_name == "workload" || test_name == "latency" || test_name == "boundary" || test_name == "reset") begin
+    if (test_name == "workload" || test_name == "latency" || test_name == "boundary" || test_name == "codes"
+        || test_name == "reset") begin
       latency_figure = 1'b1;
     end
     if (test_name == "boundary" && boundary_hold_cycles == 0) begin
@@ -1379,26 +1419,22 @@ module taree_tb;
     load_cases();
 
     // Both resets from power-up
-    fork
-      begin
-        repeat (core_reset_length) @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (MINIMUM_RING_RESET) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-      end
-    join
+    power_up = 1'b1;
+    repeat (core_reset_length) @(negedge clk);
+    rst_n = 1'b1;
+    wait (ring_rst_n);
     wait_ring(2);
     checks_armed = 1'b1;
     $display("resets released at %0t", $time);
 
     // Test body
-    if (test_name == "workload" || test_name == "latency" || test_name == "boundary") begin
+    if (test_name == "workload" || test_name == "latency" || test_name == "boundary" || test_name == "codes") begin
       start_data();
       wait_done();
     end else if (test_name == "errors") begin
       run_errors();
+    end else if (test_name == "speculation") begin
+      run_speculation();
     end else if (test_name == "late_guess") begin
       run_late_guess();
     end else if (test_name == "stress") begin

@@ -375,10 +375,10 @@ def incomplete_lengths(generator, hole_length, alphabet=CRAFTED_ALPHABET):
     return lengths[:alphabet]
 
 
-def fill_to_word(symbols, lengths, generator):
-    """Append ranks until the body ends exactly on a word boundary."""
+def fill_to_word(symbols, lengths, generator, reserve=0):
+    """Append ranks until the body ends exactly on a word boundary, less the reserved bits."""
     codes = {symbol: length for symbol, length in enumerate(lengths) if 2 <= symbol <= len(lengths) - 2}
-    bits = sum(lengths[symbol] for symbol in symbols)
+    bits = sum(lengths[symbol] for symbol in symbols) + reserve
     reachable = {0: []}
     target = -bits % 64
     while target not in reachable:
@@ -534,6 +534,187 @@ def case_random_codes(log):
     ], log=log)
 
 
+def case_errors_late(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 9)
+    table1 = random_table(generator)
+
+    # invalid code in group 10 of a block of 200 groups, so that most SELECT beats and body words are dropped
+    table0 = incomplete_lengths(generator, 4)
+    symbols = encoder.random_symbols(10_000, CRAFTED_ALPHABET, generator, longest_run=6)[:-1]
+    items = symbols[:520] + [Bits("1111")] + symbols[520:] + [CRAFTED_ALPHABET - 1]
+    selectors = [generator.randint(0, 1) for group in range(encoder.group_count(items))]
+    late_invalid = encoder.craft_block(items, [table0, table1], selectors, level=2)
+
+    # a second symbol beyond the alphabet: the one pair of two 3-bit codes is given a bad second symbol
+    table0 = encoder.complete_lengths(CRAFTED_ALPHABET, {4: 3, 5: 3, 6: 12}, generator)
+    codes = model.canonical_codes(table0)[0]
+    pair_index = codes[4][0] << 5 | codes[5][0] << 2
+    overrides = {}
+    for low in range(4):
+        overrides[(0, pair_index | low)] = 1 | 4 << 2 | 3 << 11 | (CRAFTED_ALPHABET + 5) << 15 | 3 << 24
+    symbols = [symbol for symbol in encoder.random_symbols(140, CRAFTED_ALPHABET, generator)[:-1]
+               if symbol not in (4, 5)]
+    items = symbols[:27] + [6, 4, 5] + symbols[27:] + [CRAFTED_ALPHABET - 1]
+    bad_second = encoder.craft_block(items, [table0, table1], [0, 1, 0], level=3,
+                                     entry_overrides=overrides)
+
+    # a 14-bit code of which the body holds only the first 10 bits
+    table0 = encoder.complete_lengths(CRAFTED_ALPHABET, {7: 14}, generator, maximum=14)
+    code, length = model.canonical_codes(table0)[0][7]
+    symbols = [symbol for symbol in encoder.random_symbols(70, CRAFTED_ALPHABET, generator)[:-1] if symbol != 7]
+    symbols = fill_to_word(symbols, table0, generator, reserve=10)
+    cut_bits = Bits(format(code, f"0{length}b")[:10])
+    cut_long = encoder.craft_block(symbols + [cut_bits], [table0, table1], [0] * encoder.group_count(symbols + [0]),
+                                   level=4)
+    if len(cut_long.body) % 64:
+        raise AssertionError("the cut long code does not end the last word")
+
+    # a valid short entry with no code length, which the model takes as an invalid code
+    table0 = encoder.complete_lengths(CRAFTED_ALPHABET, {8: 3, 9: 13}, generator)
+    code = model.canonical_codes(table0)[0][8][0]
+    overrides = {(0, code << 5 | low): 1 | 8 << 2 for low in range(32)}
+    symbols = [symbol for symbol in encoder.random_symbols(90, CRAFTED_ALPHABET, generator)[:-1] if symbol != 8]
+    items = symbols[:40] + [9, 8] + symbols[40:] + [CRAFTED_ALPHABET - 1]
+    no_length = encoder.craft_block(items, [table0, table1], [0, 1], level=5, entry_overrides=overrides)
+
+    blocks = [
+        late_invalid, text_block(TEXT_SEED + 60, 220, log),
+        bad_second, text_block(TEXT_SEED + 61, 180, log),
+        cut_long, text_block(TEXT_SEED + 62, 260, log),
+        no_length,
+    ]
+    expected = [model.INVALID_CODE, 0, model.BAD_SYMBOL, 0, model.NO_END, 0, model.INVALID_CODE]
+    write_case("errors_late", blocks, [
+        "Decode errors that leave work behind, each followed by a clean block of generated text:",
+        "block 0 (level 2) meets an invalid code in group 10 of 201 groups, so most of its body",
+        "and eight of its ten SELECT beats are dropped, block 2 (level 3) holds one pair whose",
+        "second symbol is beyond the alphabet, block 4 (level 4) ends its last word inside",
+        "a 14-bit code, and block 6 (level 5) meets a valid short entry whose first code",
+        "length is 0, which the model takes as an invalid code.",
+        f"Crafted seed {CRAFTED_SEED + 9}, text seeds {TEXT_SEED + 60} to {TEXT_SEED + 62}.",
+    ], expected=expected, log=log)
+
+
+def case_errors_abort(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 10)
+    tables = [random_table(generator), random_table(generator)]
+
+    # the run passes the level 1 limit while 80 groups still follow, so the front end is stopped mid-body
+    run = encoder.run_digits(34464) + [1]
+    tail = [symbol for symbol in encoder.random_symbols(4000, CRAFTED_ALPHABET, generator) if symbol > 1]
+    symbols = [4] + run + tail
+    selectors = [generator.randint(0, 1) for group in range(encoder.group_count(symbols))]
+    overflow = encoder.craft_block(symbols, tables, selectors, level=1)
+    blocks = [overflow, text_block(TEXT_SEED + 63, 240, log)]
+    write_case("errors_abort", blocks, [
+        "Block 0 (level 1) sends one rank and a run of 34,464 bytes, and its next RUNB digit",
+        "passes the limit of 100,000 bytes while about 4,000 symbols and 80 groups follow,",
+        "so the run counter stops the front end in mid-body. Block 1 is generated text.",
+        f"Crafted seed {CRAFTED_SEED + 10}, text seed {TEXT_SEED + 63}.",
+    ], expected=[model.RUN_OVERFLOW, 0], log=log)
+
+
+# Longest code of each table in each long_limits block, so that every length from 9 to 20
+# is the longest of two tables and every table number has four different longest lengths.
+LONGEST_CODES = [
+    [14, 9, 17, 12, 20, 16],
+    [15, 19, 10, 18, 13, 11],
+    [20, 13, 11, 16, 9, 18],
+    [10, 15, 14, 19, 17, 12],
+]
+
+
+def case_long_limits(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 11)
+    list_start = list(range(256))
+    generator.shuffle(list_start)
+    blocks = []
+    for number, (longest, alphabet) in enumerate(zip(LONGEST_CODES, (40, 90, 258, 60))):
+        tables = []
+        for length in longest:
+            fixed = {generator.randrange(2, alphabet - 1): length}
+            tables.append(encoder.complete_lengths(alphabet, fixed, generator, maximum=length))
+
+        # every group carries the longest codes of its table, whose limit is the top of the code space
+        selectors = list(range(6)) * 2
+        generator.shuffle(selectors)
+        symbols = []
+        for selector in selectors:
+            lengths = tables[selector]
+            longest_symbols = [symbol for symbol in range(alphabet - 1) if lengths[symbol] == max(lengths)]
+            group = longest_symbols + [generator.randrange(2, alphabet - 1)
+                                       for step in range(50 - len(longest_symbols))]
+            generator.shuffle(group)
+            symbols += group
+        symbols[-1] = alphabet - 1
+        blocks.append(encoder.craft_block(symbols, tables, selectors, list_start=bytes(list_start),
+                                          level=5 + number))
+    write_case("long_limits", blocks, [
+        "Four crafted blocks (levels 5 to 8) with six tables each, whose longest code lengths",
+        "cover 9 to 20 twice. Every group holds the longest codes of its table, the codes whose",
+        "limit is the top of the code space, and the list start is a random order of all",
+        "256 bytes. Alphabets of 40, 90, 258 and 60 symbols.",
+        f"Seed {CRAFTED_SEED + 11}.",
+    ], log=log)
+
+
+ALIGNED_GROUP_BITS = 192
+
+
+def aligned_tables():
+    """Two tables of 2-bit and 4-bit codes, with the 2-bit codes on different symbols."""
+    tables = []
+    for short in ((2, 3), (6, 7)):
+        tables.append([2 if symbol in short else 4 for symbol in range(10)])
+    return tables
+
+
+def case_aligned_codes(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 12)
+    tables = aligned_tables()
+
+    # Use only the 4-bit codes whose third bit is 0. A parse that starts 2 bits into such a code
+    # reads its last 2 bits as a 2-bit code, so a parse from any even offset meets every code end.
+    usable = []
+    for lengths in tables:
+        codes = model.canonical_codes(lengths)[0]
+        short = [symbol for symbol in range(9) if lengths[symbol] == 2]
+        long = [symbol for symbol in range(9) if lengths[symbol] == 4 and not codes[symbol][0] & 2]
+        usable.append((short, long))
+
+    blocks = []
+    for number, level in enumerate((2, 3, 4, 9)):
+        selectors = [generator.randint(0, 1) for group in range(16)]
+        symbols = []
+        digits = 0
+        for selector in selectors:
+            short, long = usable[selector]
+
+            # four 2-bit and 46 4-bit codes make every group exactly 192 bits
+            kinds = [short] * 4 + [long] * 46
+            generator.shuffle(kinds)
+            for choices in kinds:
+                symbol = generator.choice(choices)
+                if symbol <= 1 and digits >= 6:
+                    symbol = generator.choice([choice for choice in choices if choice > 1])
+                digits = digits + 1 if symbol <= 1 else 0
+                symbols.append(symbol)
+        symbols.append(9)
+        block = encoder.craft_block(symbols, tables, selectors + [0], level=level)
+        if len(block.body) != ALIGNED_GROUP_BITS * 16 + 4:
+            raise AssertionError("aligned groups are not 192 bits long")
+        blocks.append(block)
+    write_case("aligned_codes", blocks, [
+        "Four crafted blocks (levels 2, 3, 4 and 9) of 16 groups and end-of-block, from two",
+        "tables of 2-bit and 4-bit codes. Every group is exactly 192 bits long, the length",
+        "that the scheduler assumes before it has measured four groups, so every guessed",
+        "start lies MARGIN bits before the true start. Only 4-bit codes whose third bit is 0",
+        "are used, so a parse from any even bit position meets every code end. With an even",
+        "MARGIN below 128 every guessed group is confirmed without a replay.",
+        f"Seed {CRAFTED_SEED + 12}.",
+    ], log=log)
+
+
 CASES = {
     "short": case_short,
     "workload": case_workload,
@@ -547,6 +728,10 @@ CASES = {
     "errors_run": case_errors_run,
     "random_text": case_random_text,
     "random_codes": case_random_codes,
+    "errors_late": case_errors_late,
+    "errors_abort": case_errors_abort,
+    "long_limits": case_long_limits,
+    "aligned_codes": case_aligned_codes,
 }
 
 

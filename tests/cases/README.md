@@ -26,6 +26,10 @@ To check a case's files against the model, run:
 | errors_run | 3 | a run that passes the level 1 limit of 100,000 bytes by one byte, then two clean blocks |
 | random_text | 4 | text blocks of random size, for random backpressure and resets |
 | random_codes | 4 | crafted blocks with random codes of up to 20 bits, 2 to 6 tables and alphabets of up to 258 symbols |
+| errors_late | 7 | errors that leave work behind: an invalid code in group 10 of 201 groups, a bad second symbol of a pair, a body that ends inside a long code, a short entry with no length |
+| errors_abort | 2 | a run that passes the level 1 limit with 80 groups still to come, then a clean block |
+| long_limits | 4 | six tables a block whose longest codes cover 9 to 20 bits twice, every group holding its table's longest codes |
+| aligned_codes | 4 | groups of exactly 192 bits from self-synchronizing 2-bit and 4-bit codes, for the speculation run |
 
 The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits.
 
