@@ -8,16 +8,16 @@ BUILD          := build/flow
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCK_GATE_MAP ?= flow/clock_gate.v
 ABC_SCRIPT     := flow/abc.script
-SIGNOFF        := signoff run signoff/$(DESIGN).toml
+SIGNOFF        := signoff run signoff/$(DESIGN).toml -D flow=$(BUILD)
 
 FLOW_BUILD     := $(BUILD)
 export DESIGN RANKS_PER_CYCLE THREADS PLATFORM_DIR PRIMARY_VT FLOW_BUILD
 export LIBS_SS LIBS_FF LIBS_TT FLOP_LIB TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS RC_TCL TRACKS_TCL SITE
 export RTL_FILES CLOCK_GATE_MAP ABC_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN TIE_HIGH TIE_LOW DONT_USE SYNTH_PERIOD_PS
-export ABC_DRIVER ABC_LOAD_FF SLVT_MAX_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+export ABC_DRIVER ABC_LOAD_FF SLVT_MAX_PCT ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS
 export CORE_UTIL_PCT OUTLINE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM LANE_CHANNEL_UM LANE_GAP_UM TAP_CELL TAP_DISTANCE_UM ROW_MIN_WIDTH_UM
 export PIN_LAYER_H PIN_LAYER_V M9_STRAP_WIDTH_UM M9_STRAP_PITCH_UM M8_STRAP_WIDTH_UM M8_STRAP_PITCH_UM M8_STRAP_FIRST_ROW SCAN_CHAINS
-export PLACE_DENSITY MAX_FANOUT MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS HOLD_MARGIN_PS SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS
+export PLACE_DENSITY MAX_FANOUT MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS
 
 # Stage inputs and the settings that each stage reads
 SYNTH_INPUTS     := $(RTL_FILES) $(CLOCK_GATE_MAP) $(ABC_SCRIPT) flow/synth.tcl
@@ -35,13 +35,15 @@ SCAN_SETTINGS    := $(OPENROAD_SETTINGS)
 PLACE_INPUTS     := $(BUILD)/scan/scan.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 PLACE_SETTINGS   := $(OPENROAD_SETTINGS) PLACE_DENSITY MAX_FANOUT DONT_USE MIN_LAYER MAX_LAYER SCAN_CHAINS
 CTS_INPUTS       := $(BUILD)/place/placed.odb flow/cts.tcl constraints/func.sdc $(OPENROAD_INPUTS)
-CTS_SETTINGS     := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS HOLD_MARGIN_PS \
+CTS_SETTINGS     := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS \
                     SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS DONT_USE
 ROUTE_INPUTS     := $(BUILD)/cts/cts.odb flow/route.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 ROUTE_SETTINGS   := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER HOLD_MARGIN_PS DONT_USE \
                     SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS \
                     ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
-FINAL_INPUTS     := $(BUILD)/route/route.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+ECO_INPUTS       := $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+ECO_SETTINGS     := $(OPENROAD_SETTINGS) RCX_RULES DONT_USE HOLD_CELLS ECO_HOLD_MARGIN_PS SETUP_REPAIR_ITERATIONS FILL_CELLS ROUTE_ITERATIONS
+FINAL_INPUTS     := $(BUILD)/eco/eco.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 FINAL_SETTINGS   := $(OPENROAD_SETTINGS) RCX_RULES FILL_CELLS TAP_CELL
 
 # Hash a stage's inputs and settings, and touch the key only when the hash changes
@@ -52,7 +54,7 @@ define stage_key
 endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|place|cts|route|final)[:]|^Error|ERROR' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|place|cts|route|eco|final)[:]|^Error|ERROR' || true; }
 
 # Run one OpenROAD stage, showing its progress lines and keeping the whole log
 define run_openroad
@@ -61,7 +63,7 @@ define run_openroad
 endef
 
 PHONY_EXTRA := model picture
-.PHONY: $(PHONY_EXTRA) all synth floorplan pdn scan place cts route final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
+.PHONY: $(PHONY_EXTRA) all synth floorplan pdn scan place cts route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -71,6 +73,7 @@ scan: $(BUILD)/scan/scan.odb
 place: $(BUILD)/place/placed.odb
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/$(DESIGN).odb
 
 # Synthesis
@@ -123,21 +126,33 @@ $(BUILD)/route/inputs.key: $(BUILD)/cts/cts.odb FORCE
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.key
 	$(call run_openroad,route)
 
+# Timing ECO on the extracted routes
+$(BUILD)/eco/inputs.key: $(BUILD)/route/route.odb FORCE
+	$(call stage_key,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.key
+	$(call run_openroad,eco)
+
 # Final database, DEF, netlist, parasitics and constraints
-$(BUILD)/final/inputs.key: $(BUILD)/route/route.odb FORCE
+$(BUILD)/final/inputs.key: $(BUILD)/eco/eco.odb FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.key
 	$(call run_openroad,final)
 
 # GDS, streamed with the platform's layer map
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/stream.py
+$(BUILD)/final/gds.key: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stage_key,$(BUILD)/final/$(DESIGN).def flow/stream.py,KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.key
 	KLAYOUT_TECH=$(KLAYOUT_TECH) STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" STREAM_GDS="$(CELL_GDS)" \
 	STREAM_DEF=$(BUILD)/final/$(DESIGN).def STREAM_OUT=$@ klayout -zz -r flow/stream.py
 
-# Hand-off views
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl
-	@mkdir -p $(@D)
+# Hand-off views, one session a corner
+$(BUILD)/views/%.key: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stage_key,$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/views.tcl constraints/func.sdc,$(OPENROAD_SETTINGS))
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/%.key
 	@echo "views: $* corner, log in $(@D)/views_$*.log"
 	@STAGE_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log | $(PROGRESS)
 
@@ -149,9 +164,15 @@ lib: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
 netlist spef sdc: $(BUILD)/final/$(DESIGN).odb
 views: gds lef lib netlist spef sdc
 
-# Whole sign-off run on the final layout
-signoff: $(BUILD)/final/$(DESIGN).gds
-	$(SIGNOFF)
+# Whole sign-off run on the final layout, then the project's own checks, each run even when an earlier one fails
+signoff: views
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	scripts/scan_shift.sh $(BUILD)/final/$(DESIGN).odb || status=1; \
+	scripts/xreset.sh || status=1; \
+	VT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_share.tcl || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
+	exit $$status
 
 # Murphi models of the speculation protocol, outside CI
 model:
@@ -186,4 +207,4 @@ early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) --early $<
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts route final views)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts route eco final views)

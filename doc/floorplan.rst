@@ -212,8 +212,40 @@ synchronizer still shows up as a timed path.
 The ``clk`` tree reaches the flops and the 24 clock pins of the macros
 (one on each table bank, a write clock and a read clock on each register
 file). Each bank of 16 list entries has its own clock gate, enabled only
-when a rank reaches that bank. Clock gates take ``scan_en`` on their test
-enable.
+when a rank reaches that bank. Synthesis gates every other group of at
+least four flops that share an enable, after its fine mapping stage, so
+that nine flops in ten sit behind a gate. Clock gates take ``scan_en`` on
+their test enable.
+
+Clock tree
+----------
+
+The tree is built by the clock tree stage from the placed design in these
+steps:
+
+1. The macros' clock pins are taken off their nets.
+2. Each clock gate is cloned so that no copy drives more than 16 sinks,
+   and each copy is placed at the centre of its sinks. The tree builder
+   takes a gate as one sink and builds the branch below it on its own, so
+   a gate over hundreds of flops would otherwise be clocked far from its
+   neighbours.
+3. The trees are built with ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT,
+   with a ``BUFx12`` root, sink clustering on, and wire estimated on M5
+   (the clock nets route on M4 to M7).
+4. Each macro clock pin gets a ``BUFx4`` of its own beside the pin, fed
+   from the tree two buffers above the nearest flop that shared its net.
+   A macro clock pin loads like fifty flops, and a macro read is the
+   start of the lane loop's longest stage, so the macros are clocked no
+   later than the flops around them.
+5. Each scan chain is ordered by leaf clock net (see Scan).
+6. The tree builder balances the free flops against the clock gates' own
+   pins with a chain of delay buffers, which leaves the free flops late.
+   Delay buffers are removed from that chain while the free flops' mean
+   latency at SS exceeds the gated flops' by more than half a buffer.
+
+Hold and setup are then repaired with the constraints read again, so that
+port budgets count from the built tree. ``make clock-report`` prints each
+clock's latency at both corners, the macro pins' latencies and the skew.
 
 Cycle budgets
 -------------
@@ -261,3 +293,13 @@ length, within one flop, between ``scan_in[7:0]`` and ``scan_out[7:0]``
 on the south edge. The chain length is the flop count of the first
 synthesis divided by eight. In the ``func`` mode ``scan_en`` is held at 0
 and the scan ports carry nothing.
+
+The chains are cut from the placement in slices of equal flop count, west
+to east, and each slice is walked in a serpentine. Once the clock tree is
+built, each chain is ordered again by leaf clock net, keeping its flops
+and its last flop, so that neighbours on a chain share a clock edge and
+only the steps between leaf nets can need hold buffers. A chain never
+ends on a synchronizer's first stage. The 100 ``ring_clk`` flops form the
+tail of one chain: in the ``shift`` mode the ``ring_clk`` tree is much
+shorter than the ``clk`` tree, so a chain may pass from ``clk`` to
+``ring_clk`` but never back.

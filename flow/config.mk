@@ -1,91 +1,97 @@
 # Taree flow settings
 
 # Design
-DESIGN                := taree
-RANKS_PER_CYCLE       := 1
-THREADS               := 8
-PLATFORM_DIR          := $(FLOW_HOME)/platforms/asap7
-LIB_DIR               := $(PLATFORM_DIR)/lib/NLDM
-LEF_DIR               := $(PLATFORM_DIR)/lef
+DESIGN                  := taree
+RANKS_PER_CYCLE         := 1
+THREADS                 := 8
+PLATFORM_DIR            := $(FLOW_HOME)/platforms/asap7
+LIB_DIR                 := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR                 := $(PLATFORM_DIR)/lef
 
 # Libraries
 # The first threshold voltage gives the flops, clock gates and clock buffers.
-VT_TAGS               := L R SL
-VT_NAMES              := LVT RVT SLVT
-PRIMARY_VT            := L
-corner_libs            = $(foreach vt,$(VT_NAMES),\
-                         $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-                         $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-                         $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-                         $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-                         $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-LIBS_SS               := $(call corner_libs,SS)
-LIBS_FF               := $(call corner_libs,FF)
-LIBS_TT               := $(call corner_libs,TT)
-FLOP_LIB              := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-TECH_LEF              := $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEFS             := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-CELL_GDS              := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-MACROS                := fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
-MACRO_LEFS            := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
-MACRO_LIBS            := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-RC_TCL                := $(PLATFORM_DIR)/setRC.tcl
-RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
-KLAYOUT_TECH          := $(PLATFORM_DIR)/KLayout/asap7.lyt
-TRACKS_TCL            := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
-SITE                  := asap7sc7p5t
+VT_TAGS                 := L R SL
+VT_NAMES                := LVT RVT SLVT
+PRIMARY_VT              := L
+corner_libs             = $(foreach vt,$(VT_NAMES),\
+                           $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS                 := $(call corner_libs,SS)
+LIBS_FF                 := $(call corner_libs,FF)
+LIBS_TT                 := $(call corner_libs,TT)
+FLOP_LIB                := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TECH_LEF                := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS               := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS                := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACROS                  := fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
+MACRO_LEFS              := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_LIBS              := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+RC_TCL                  := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH            := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TRACKS_TCL              := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SITE                    := asap7sc7p5t
 
 # Synthesis
 # DFFHQx4 and DFFLQx4 have no scan twin, and no flop may have an asynchronous set or reset.
-CLOCK_GATE_CELL       := ICGx1_ASAP7_75t_$(PRIMARY_VT)
-CLOCK_GATE_MIN        := 4
-TIE_HIGH              := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
-TIE_LOW               := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
-DONT_USE              := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
-SYNTH_PERIOD_PS       := 1250
-ABC_DRIVER            := BUFx4_ASAP7_75t_$(PRIMARY_VT)
-ABC_LOAD_FF           := 4
-SLVT_MAX_PCT          := 28
+CLOCK_GATE_CELL         := ICGx1_ASAP7_75t_$(PRIMARY_VT)
+CLOCK_GATE_MIN          := 4
+TIE_HIGH                := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
+TIE_LOW                 := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
+DONT_USE                := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+SYNTH_PERIOD_PS         := 1250
+ABC_DRIVER              := BUFx4_ASAP7_75t_$(PRIMARY_VT)
+ABC_LOAD_FF             := 4
+SLVT_MAX_PCT            := 28
 
 # Floorplan
-CORE_UTIL_PCT         := 50
-OUTLINE_ASPECT        := 0.5
-CORE_MARGIN_UM        := 2.16
-MACRO_HALO_UM         := 2.0
-LANE_CHANNEL_UM       := 15.0
-LANE_GAP_UM           := 4.0
-TAP_CELL              := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
-TAP_DISTANCE_UM       := 25
-ROW_MIN_WIDTH_UM      := 6.5
-PIN_LAYER_H           := M4
-PIN_LAYER_V           := M5
+CORE_UTIL_PCT           := 50
+OUTLINE_ASPECT          := 0.5
+CORE_MARGIN_UM          := 2.16
+MACRO_HALO_UM           := 2.0
+LANE_CHANNEL_UM         := 15.0
+LANE_GAP_UM             := 4.0
+TAP_CELL                := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+TAP_DISTANCE_UM         := 25
+ROW_MIN_WIDTH_UM        := 6.5
+PIN_LAYER_H             := M4
+PIN_LAYER_V             := M5
 
 # Power grid
-M9_STRAP_WIDTH_UM     := 0.8
-M9_STRAP_PITCH_UM     := 5.4
-M8_STRAP_WIDTH_UM     := 0.064
-M8_STRAP_PITCH_UM     := 10.8
-M8_STRAP_FIRST_ROW    := 10
+M9_STRAP_WIDTH_UM       := 0.8
+M9_STRAP_PITCH_UM       := 5.4
+M8_STRAP_WIDTH_UM       := 0.064
+M8_STRAP_PITCH_UM       := 10.8
+M8_STRAP_FIRST_ROW      := 10
 
 # Scan
-SCAN_CHAINS           := 8
+SCAN_CHAINS             := 8
 
 # Placement
-PLACE_DENSITY         := 0.62
-MAX_FANOUT            := 32
-MIN_LAYER             := M2
-MAX_LAYER             := M7
-MIN_CLOCK_LAYER       := M4
+PLACE_DENSITY           := 0.62
+MAX_FANOUT              := 32
+MIN_LAYER               := M2
+MAX_LAYER               := M7
+MIN_CLOCK_LAYER         := M4
 
 # Clock tree and timing repair
-CLOCK_WIRE_LAYER      := M5
-CLOCK_BUFFERS         := BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
-HOLD_MARGIN_PS        := 10
-SETUP_REPAIR_TNS_PCT  := 5
-SETUP_REPAIR_ITERATIONS   := 10
+CLOCK_WIRE_LAYER        := M5
+CLOCK_GATE_FANOUT       := 16
+MACRO_CLOCK_LEVELS      := 2
+CLOCK_BUFFERS           := BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
+HOLD_MARGIN_PS          := 10
+HOLD_CELLS              := HB1xp67_ASAP7_75t_$(PRIMARY_VT) HB2xp67_ASAP7_75t_$(PRIMARY_VT) HB3xp67_ASAP7_75t_$(PRIMARY_VT) HB4xp67_ASAP7_75t_$(PRIMARY_VT)
+SETUP_REPAIR_TNS_PCT    := 5
+SETUP_REPAIR_ITERATIONS := 10
+
+# Timing ECO on the routed database
+ECO_HOLD_MARGIN_PS      := 5
 
 # Routing and fill
-ROUTE_ADJUSTMENT      := 0.25
-ROUTE_ITERATIONS      := 64
-FILL_CELLS            := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
-                         DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+ROUTE_ADJUSTMENT        := 0.25
+ROUTE_ITERATIONS        := 64
+FILL_CELLS              := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                           DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

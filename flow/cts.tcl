@@ -37,14 +37,85 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins set aside"
 
-# Build the trees
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] -sink_clustering_enable
+# Split a list of sinks, each {iterm x y}, across its longer side until no part exceeds the limit
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Clone each clock gate so that every copy drives one local group of registers
+# The tree builder takes a clock gate as a single sink and builds the tree below it apart from the rest, so a gate over
+# hundreds of registers was clocked 130 ps away from its neighbours. Clones at their groups keep every branch alike.
+set limit $::env(CLOCK_GATE_FANOUT)
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] <= $limit} {
+    continue
+  }
+  set first 1
+  foreach group [split_sinks $sinks $limit] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$first} {
+      $gate setLocation $x $y
+      set first 0
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "clock_gate_clone_$clones"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "clock_gate_clone_$clones"]
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "cts: $clones clock gate clones added, each gate drives at most $limit sinks"
+
+# Build the trees, keeping the gated branches at the depth of the free ones
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] -sink_clustering_enable \
+  -balance_levels
 puts "cts: trees built"
 
-# Hang each macro clock pin on the leaf net of the nearest register that shared its net
+# Hang each macro clock pin on its own buffer, fed from the tree two buffers above the nearest register that shared its net
+# A macro clock pin loads like fifty flops. Fed one level up it still came 100 ps after the register mean, and a read leaves the
+# macro 218 ps after its clock.
+set macro_buffer [lindex $::env(CLOCK_BUFFERS) 0]
+set count 0
 foreach entry $macro_pins {
   lassign $entry iterm flops
-  lassign [[$iterm getInst] getLocation] x y
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach flop $flops {
     lassign [$flop getLocation] flop_x flop_y
@@ -54,9 +125,99 @@ foreach entry $macro_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm CLK] getNet]
+  set feed [[$best findITerm CLK] getNet]
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+    set driver ""
+    foreach pin [$feed getITerms] {
+      if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  $iterm connect $feed
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set buffer_x [expr {[ord::dbu_to_microns [$macro_box xMin]] - 3.0}]
+  } else {
+    set buffer_x [expr {[ord::dbu_to_microns [$macro_box xMax]] + 3.0}]
+  }
+  set location [list $buffer_x [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell $macro_buffer -net [$feed getName] -load_pins [get_pins $pin_name] \
+    -location $location -buffer_name macro_clock_buffer_$count -net_name macro_clock_$count
+  incr count
 }
-puts "cts: macro clock pins joined to the register trees"
+puts "cts: $count macro clock pins joined to the register trees"
+
+# Find the scan input that a net feeds, directly or through the buffers that repair put on it
+proc find_scan_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list [$iterm getInst] {}]
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [find_scan_input [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {[llength $found]} {
+        return [list [lindex $found 0] [concat [list $inst] [lindex $found 1]]]
+      }
+    }
+  }
+  return {}
+}
+
+# Order each scan chain by leaf clock net, keeping its flops and its last flop
+# Neighbours on one leaf net share their clock edge, so only the steps between leaf nets can need hold buffers.
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  set position [dict create]
+  set buffers {}
+  while {1} {
+    set found [find_scan_input $net 3]
+    if {![llength $found]} {
+      break
+    }
+    lassign $found next path
+    set buffers [concat $buffers $path]
+    set leaf [[[$next findITerm CLK] getNet] getName]
+    if {![dict exists $position $leaf]} {
+      dict set position $leaf [llength $order]
+    }
+    lappend order [list $next [dict get $position $leaf] [llength $order]]
+    set net [[$next findITerm QN] getNet]
+  }
+  set last [lindex $order end]
+  set sorted [lsort -integer -index 1 [lsort -integer -index 2 [lrange $order 0 end-1]]]
+  lappend sorted $last
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach entry $sorted {
+    set scan_input [[lindex $entry 0] findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[[lindex $entry 0] findITerm QN] getNet]
+  }
+
+  # Remove the repair buffers that fed scan inputs only and now drive nothing
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "cts: chain $chain of [llength $sorted] flops ordered over [dict size $position] leaf clock nets"
+}
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
@@ -65,20 +226,104 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# Find the registers that no clock gate drives
+set free_sinks [dict create]
+lassign [::clock_arrival::measure clk] name pins means
+dict for {pin corners} $pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set gated 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gated 1
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {!$gated} {
+    dict set free_sinks $pin 1
+  }
+}
+
+# Mean latency at the slow corner of the free and of the gated registers
+proc latency_means {free_sinks} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set free {}
+  set gated {}
+  dict for {pin corners} $pins {
+    if {[dict exists $free_sinks $pin]} {
+      lappend free [dict get $corners ss]
+    } else {
+      lappend gated [dict get $corners ss]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+}
+
+# Remove delay buffers ahead of the free register tree while that tree is late by more than half a buffer
+# The tree builder balances the free tree against the clock gates' own pins, so the registers behind the gates came 40 ps early.
+set trimmed 0
+lassign [latency_means $free_sinks] free gated
+puts [format "cts: free registers at %.1f ps, gated registers at %.1f ps" [sta::time_sta_ui $free] [sta::time_sta_ui $gated]]
+set step 0
+while {$free - $gated > $step / 2} {
+  set net [[[$block findInst clkbuf_regs_0_clk] findITerm A] getNet]
+  set delay ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
+      set delay [$iterm getInst]
+    }
+  }
+  if {$delay eq ""} {
+    break
+  }
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  odb::dbInst_destroy $delay
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr trimmed
+  estimate_parasitics -placement
+  set before $free
+  lassign [latency_means $free_sinks] free gated
+  set step [expr {$before - $free}]
+}
+puts [format "cts: %d delay buffers removed, free registers at %.1f ps, gated registers at %.1f ps" $trimmed \
+  [sta::time_sta_ui $free] [sta::time_sta_ui $gated]]
+
 # Time the scan paths too, so that hold repair covers shifting
 time_shift_paths
 
-# Repair setup and hold after the tree
+# Repair slew and load after the tree
 estimate_parasitics -placement
-# Setup repair is bounded, because the deepest paths miss by more than sizing and buffering can recover.
+repair_design
+
+# Repair setup within a bound, because the deepest paths miss by more than sizing and buffering can recover
 repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+
+# Repair hold, with the kit's hold buffers, whose one cell does the work of several plain buffers
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# Legalize and check
 detailed_placement
 check_placement -verbose
 check_constraints
 puts "cts: timing repaired"
 
-# Report
+# Report timing at both corners
 estimate_parasitics -placement
 set report $stage/timing.rpt
 report_clock_skew > $report

@@ -13,25 +13,22 @@ time_shift_paths
 # Route globally on M2 to M7, with the clocks from M4 up
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -congestion_report_file $stage/congestion.rpt
+global_route -congestion_report_file $stage/congestion.rpt -verbose
 puts "route: global routing done"
 
-# Repair what the routed wires show
+# Report timing on the global routes
+# Repair stays with the clock tree stage, because hold repair on the global routes ran for over 20 minutes without finishing a pass.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
-puts "route: timing repaired at global routing"
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Fill the gaps in the rows before detailed routing
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
 # Route in detail
-detailed_route -output_drc $stage/drc.rpt -output_maze $stage/maze.log -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 set violations [detailed_route_num_drvs]
 puts "route: detailed routing done with $violations violations"
 

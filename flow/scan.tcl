@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
 puts "scan: $gates clock gates moved from a tie to scan_en"
 
 # Remove tie cells that drive nothing now
+set idle 0
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     continue
@@ -68,12 +69,13 @@ foreach inst [$block getInsts] {
     }
   }
   if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-    puts "scan: removing idle tie cell [$inst getName]"
     odb::dbInst_destroy $inst
+    incr idle
     if {$net ne "NULL"} {
       odb::dbNet_destroy $net
     }
   }
 }
+puts "scan: $idle idle tie cells removed"
 
 write_db $stage/scan.odb

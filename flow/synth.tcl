@@ -26,12 +26,14 @@ puts "synth: elaborating $::env(DESIGN) with RANKS_PER_CYCLE $::env(RANKS_PER_CY
 synth -top $::env(DESIGN) -flatten -noabc -run :fine
 opt -purge
 
-# Gate clocks by enable
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
-
 # Finish generic synthesis
 synth -top $::env(DESIGN) -noabc -run fine:check
 opt -purge
+
+# Gate clocks by enable
+# The gates go in after the fine stage, because only then does each flop carry its own enable, and a coarse register rarely has one.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
+opt_clean
 
 # Name each flop after its register
 splitnets
@@ -58,7 +60,7 @@ abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use -constr $constraint
 # Clean up and tie constants
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 insbuf -buf BUFx2_ASAP7_75t_$::env(PRIMARY_VT) A Y
 
 # Report and write the netlist

@@ -269,12 +269,37 @@ proc sinks {net} {
   return $found
 }
 
-# Chains: each from scan_in to scan_out, balanced, covering every scan flop once
+# Follow a clock pin back through clock gates and buffers to its block pin
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set input "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set input [[$pin getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [[$pin getInst] findITerm A]
+        }
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Chains: each from scan_in to scan_out, balanced, covering every scan flop once, never from ring_clk back to clk
 set chain_count $::env(SCAN_CHAINS)
 set lengths {}
 set visited {}
 set broken {}
 set synchronized {}
+set returns 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [$bterm getNet]
@@ -306,6 +331,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend broken $chain
       break
     }
+    if {$last ne "" && [clock_root [$last findITerm CLK]] eq "ring_clk" && [clock_root [[lindex $next 0] findITerm CLK]] ne "ring_clk"} {
+      incr returns
+    }
     set last [lindex $next 0]
     dict set visited [$last getName] 1
     incr length
@@ -315,6 +343,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 verdict [expr {![llength $broken]}] "chains traced from scan_in to scan_out (broken: $broken)"
 verdict [expr {![llength $synchronized]}] "no chain ends on a flop that feeds another flop's data pin directly [lrange $synchronized 0 3]"
+verdict [expr {$returns == 0}] "no chain passes from ring_clk back to clk ($returns found)"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict [expr {$spread <= 1}] "$chain_count chains of $lengths flops"
 verdict [expr {[dict size $visited] == $flops}] "[dict size $visited] of $flops scan flops on a chain"

@@ -3,10 +3,14 @@
 include = "signoff/taree.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which make sets with BUILD
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/taree.v"
-odb = "build/flow/final/taree.odb"
-gds = "build/flow/final/taree.gds"
+synth = "$flow/synth/taree.v"
+odb = "$flow/final/taree.odb"
+gds = "$flow/final/taree.gds"
 
 # The macros' LEF and Liberty are the kit's; the kit's regfile models have other ports, so the project's models stand in.
 [[macro]]

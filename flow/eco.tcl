@@ -1,0 +1,77 @@
+# Taree timing ECO
+source flow/open.tcl
+set stage $::env(STAGE_DIR)
+load_design $::env(FLOW_BUILD)/route/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $::env(RC_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+time_shift_paths
+set block [ord::get_db_block]
+
+# Give M8 and M9 the resistance of the extraction rules, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Extract the routed wires for both corners
+define_process_corner -ext_model_index 0 ss
+define_process_corner -ext_model_index 0 ff
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage/routed.spef
+read_spef -corner ss $stage/routed.spef
+read_spef -corner ff $stage/routed.spef
+proc report_slack {label} {
+  puts [format "eco: %s worst setup slack at ss %.1f ps, total %.1f ps, worst hold slack %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_slack "routed"
+
+# Note each cell's master and place, so that the nets of changed cells can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair hold, then setup, on the extracted wires
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose cells were added, resized or moved, and route those nets again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# Fill the rows again and route the changed nets in detail
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
+
+write_db $stage/eco.odb
