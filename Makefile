@@ -178,11 +178,13 @@ signoff: views
 model:
 	$(MAKE) -C protocol model
 
-# Layout picture of the placed design
+# Layout picture, of the placed design unless another is named, with a heat map (PICTURE_HEAT_MAP, or none)
 PICTURE_DB ?= $(BUILD)/place/placed.odb
 PICTURE_PNG ?= $(BUILD)/place/placed.png
+PICTURE_HEAT_MAP ?= Placement Density
 picture:
-	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) xvfb-run -a openroad -no_init -no_splash -gui scripts/layout_picture.tcl
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_HEAT_MAP="$(PICTURE_HEAT_MAP)" \
+	xvfb-run -a openroad -no_init -no_splash -gui scripts/layout_picture.tcl
 
 # Memory map of the table banks
 memory-map:

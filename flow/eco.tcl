@@ -44,6 +44,26 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(SETU
 detailed_placement
 check_placement -verbose
 
+# Remove tie cells that drive nothing since the scan outputs were stitched
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+    puts "eco: removing idle tie cell [$inst getName]"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
 # Drop the wires of every net whose cells were added, resized or moved, and route those nets again
 set changed {}
 foreach inst [$block getInsts] {

@@ -2,10 +2,18 @@
 
 read_db $::env(PICTURE_DB)
 
-# Hide the supply grid and the signal wires so that cells and macros show
+# Hide the supply grid so that cells, macros and signal wires show
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+# Show a heat map, placement density unless another is named
+set heat_map "Placement Density"
+if {[info exists ::env(PICTURE_HEAT_MAP)]} {
+  set heat_map $::env(PICTURE_HEAT_MAP)
+}
+if {$heat_map ne "none"} {
+  gui::set_display_controls "Heat Maps/$heat_map" visible true
+}
 
 # Frame the die
 set die [[ord::get_db_block] getDieArea]

@@ -49,3 +49,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# Clock-domain crossings of the ring node and the reset synchronizers
+
+# Reset pins
+# The shift mode needs no entry of its own, because sign-off does not search a mode that only shifts the chains.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.u_sync.stage_1_reg"]
+modes = ["func"]
+stages = 2
+reason = "The core reset pin is asynchronous and reaches only the first flop of its synchronizer on clk. The second flop also masks cmp_ready and tbl_ready, and a third flop gives the internal reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.u_sync.stage_1_reg"]
+modes = ["func"]
+stages = 2
+reason = "The ring reset pin is asynchronous and reaches only the first flop of its synchronizer on ring_clk. The second flop also masks ring_in_ready, and a third flop gives the internal reset."
+
+# Ring access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_reg", "u_ring.ack_reg"]
+stages = 2
+reason = "A ring register access is a four-phase handshake. The request goes from ring_clk to clk and the acknowledge back, each through a two-flop synchronizer."
+
+# Core reset seen by the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.stage_3_n_reg"]
+to = ["u_ring.u_reset_sync.stage_1_reg"]
+stages = 2
+reason = "The core's internal reset is a level of at least 16 clk cycles. The ring node synchronizes it to ring_clk and refuses accesses while it is high."
+
+# Access fields held under the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write_reg", "u_ring.request_address[*]_reg", "u_ring.request_data[*]_reg"]
+to = ["u_ring.held_write_reg", "u_ring.held_address[*]_reg", "u_ring.held_data[*]_reg"]
+reason = "The access fields are loaded on ring_clk as the request rises and stay unchanged until the acknowledge returns. The clk side captures them only after it sees the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.result[*]_reg"]
+to = ["u_ring.slot_data[*][*]_reg"]
+reason = "The read result is written on clk one cycle before the acknowledge rises and stays unchanged until the next request. The ring side takes it only with the synchronized acknowledge."
+
+# Scan output of the chain that holds the ring_clk flops
+# The stitching picks the chain and its last flop by placement, so any register may be named here.
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "The chain that holds the ring_clk flops ends on one of them, and the functional constraints time scan_out against clk. scan_out carries nothing in the functional mode, where scan_en is held at 0."
