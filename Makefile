@@ -43,7 +43,7 @@ ROUTE_SETTINGS   := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLO
                     ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
 ECO_INPUTS       := $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 ECO_SETTINGS     := $(OPENROAD_SETTINGS) RCX_RULES DONT_USE HOLD_CELLS ECO_HOLD_MARGIN_PS SETUP_REPAIR_ITERATIONS FILL_CELLS ROUTE_ITERATIONS
-FINAL_INPUTS     := $(BUILD)/eco/eco.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+FINAL_INPUTS     := $(BUILD)/route/route.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 FINAL_SETTINGS   := $(OPENROAD_SETTINGS) RCX_RULES FILL_CELLS TAP_CELL
 
 # Hash a stage's inputs and settings, and touch the key only when the hash changes
@@ -126,7 +126,7 @@ $(BUILD)/route/inputs.key: $(BUILD)/cts/cts.odb FORCE
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.key
 	$(call run_openroad,route)
 
-# Timing ECO on the extracted routes
+# Timing ECO on the extracted routes, run by hand until it joins the sign-off chain
 $(BUILD)/eco/inputs.key: $(BUILD)/route/route.odb FORCE
 	$(call stage_key,$(ECO_INPUTS),$(ECO_SETTINGS))
 
@@ -134,7 +134,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.key
 	$(call run_openroad,eco)
 
 # Final database, DEF, netlist, parasitics and constraints
-$(BUILD)/final/inputs.key: $(BUILD)/eco/eco.odb FORCE
+$(BUILD)/final/inputs.key: $(BUILD)/route/route.odb FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.key
@@ -172,6 +172,7 @@ signoff: views
 	scripts/xreset.sh || status=1; \
 	VT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_share.tcl || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	exit $$status
 
 # Murphi models of the speculation protocol, outside CI

@@ -36,15 +36,25 @@ whole rows and sites.
    * - core, at the estimate
      - 295.4 x 145.5 um
      - 42,987 um2, 50.0% utilization
-   * - cell area ``C`` after the first synthesis
-     - *entered from the first synthesis*
-     - the first synthesis run
-   * - core, at the synthesized area
-     - *entered from the first synthesis*
-     - the floorplan report of that run
+   * - cell area ``C`` of the frozen netlist
+     - 11,074.2 um2
+     - 84,654 cells, run r06
+   * - core, at the frozen netlist
+     - 328.32 x 162.00 um
+     - 53,187.8 um2, 49.99% utilization, run r06
+   * - die, at the frozen netlist
+     - 332.64 x 166.32 um
+     - 2:1, run r06
 
-The cell area is taken from the first synthesis of the full design, and
-the floorplan script sizes the core from it. The lanes need a core at
+The floorplan script sizes the core from the cell area of the netlist
+that it reads. For the frozen netlist the core area is
+2 (11,074.2 + 15,513.1) = 53,174.6 um2. The die of height ``H`` and
+width ``2H`` whose core inside the 2.16 um margin has that area solves
+(H - 4.32)(2H - 4.32) = 53,174.6, so H = 166.30 um. The core height is
+rounded to whole rows of 0.27 um (600 rows, 162.00 um), which makes the
+die 166.32 um tall. The core width is then twice that die height less
+the margins, rounded to whole sites of 0.054 um (6,080 sites,
+328.32 um), and the die is 332.64 um wide. The lanes need a core at
 least 271.9 um wide, which any cell area above 2,700 um2 gives, so the
 macro arrangement below does not change with the synthesized figure.
 
