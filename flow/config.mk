@@ -92,6 +92,9 @@ ECO_HOLD_MARGIN_PS      := 5
 
 # Routing and fill
 ROUTE_ADJUSTMENT        := 0.25
-ROUTE_ITERATIONS        := 64
+# M2 carries most of the cells' pin access, and held 21,000 of the 46,370 detailed-routing violations of run r06 at 0.25.
+ROUTE_ADJUSTMENT_M2     := 0.5
+# The first full pass stops detailed routing after its first iteration, which alone takes an hour, so that the whole sign-off runs.
+ROUTE_ITERATIONS        := 1
 FILL_CELLS              := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                            DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -13,6 +13,7 @@ time_shift_paths
 # Route globally on M2 to M7, with the clocks from M4 up
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 global_route -congestion_report_file $stage/congestion.rpt -verbose
 puts "route: global routing done"
 
@@ -26,6 +27,9 @@ report_worst_slack -min -digits 1
 # Fill the gaps in the rows before detailed routing
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+
+# Save the global routes, because detailed routing takes over an hour
+write_db $stage/global.odb
 
 # Route in detail
 detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)

@@ -19,5 +19,9 @@ if {$heat_map ne "none"} {
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
-save_image -area $area -width 1000 $::env(PICTURE_PNG)
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -area $area -width $width $::env(PICTURE_PNG)
 exit
