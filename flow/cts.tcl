@@ -84,7 +84,7 @@ foreach gate [$block getInsts] {
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "clock_gate_clone_$clones"]
+    set net [odb::dbNet_create $block "clock_gate_clone_${clones}_clock"]
     [$clone findITerm GCLK] connect $net
     foreach sink $group {
       set iterm [lindex $sink 0]

@@ -58,3 +58,23 @@ reach the stage that measures them.
      - 
      - 105,902 cells, die 343.98 x 171.99 um, 49.93%
      - r04_placement_repair.rst
+   * - r05
+     - after b86af62
+     - detailed routing, first iteration, stopped
+     - -292.5 (global routes)
+     - -10,765 (global routes)
+     - -95.6 after the tree
+     - 0
+     - 26,609 at 70% of the first iteration
+     - 104,426 cells after the tree
+     - r05_first_route.rst
+   * - r06
+     - d42c3ac, ad626a7
+     - detailed routing, first iteration, twice
+     - -258.3 (global routes)
+     - -7,489 (global routes)
+     - -64.7 func, -310.0 shift (global routes)
+     - 0
+     - 40,856 after the first iteration
+     - 99,712 cells after the tree, die 332.64 x 166.32 um, 49.99%
+     - r06_first_pass.rst
