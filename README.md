@@ -71,6 +71,7 @@ signed off.
 | `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report and the floorplan check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
 | `make clock-report` | clock latency at both corners, macro clock pins and skew |
+| `scripts/report_timing.tcl` | the worst paths of one mode at both corners, on global routes where a database has no wires (`TIMING_DB`, `TIMING_SDC`) |
 | `make picture` | a layout picture with a heat map |
 | `make model` | the Murphi models of the speculation protocol (about 6 minutes, outside CI) |
 | `make memory-map` | regenerates doc/memory_map.rst from the macro LEF outlines |
