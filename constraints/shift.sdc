@@ -47,3 +47,14 @@ set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Functional paths
+# While scan_en is 1 every flop loads its scan input (SDFH: Q follows SI when SE is 1), so a path that ends on a flop's D pin
+# carries nothing in this mode. The functional crossings between the clocks and the asynchronous resets end on D pins of
+# synchronizers or of handshake-held registers: as in the functional mode, they have no hold relation. The chains end on SI pins
+# and stay timed for hold in both directions.
+set core_d_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set ring_d_pins [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk] -to $ring_d_pins
+set_false_path -hold -from [get_clocks ring_clk] -to $core_d_pins
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

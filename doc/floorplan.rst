@@ -242,16 +242,23 @@ steps:
 3. The trees are built with ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT,
    with a ``BUFx12`` root, sink clustering on, and wire estimated on M5
    (the clock nets route on M4 to M7).
-4. Each macro clock pin gets a ``BUFx4`` of its own beside the pin, fed
+4. Each macro clock pin gets a ``BUFx12`` of its own beside the pin, fed
    from the tree two buffers above the nearest flop that shared its net.
-   A macro clock pin loads like fifty flops, and a macro read is the
-   start of the lane loop's longest stage, so the macros are clocked no
-   later than the flops around them.
+   A macro clock pin loads like fifty flops (on a ``BUFx4`` it came 80 ps
+   after the buffer's input).
 5. Each scan chain is ordered by leaf clock net (see Scan).
 6. The tree builder balances the free flops against the clock gates' own
    pins with a chain of delay buffers, which leaves the free flops late.
    Delay buffers are removed from that chain while the free flops' mean
    latency at SS exceeds the gated flops' by more than half a buffer.
+7. Each macro's clock buffers then move along the tree between the
+   nearest flop's own net and four buffers above it, to the feed whose
+   arrival best matches half the difference between the macro's worst
+   setup slack out of it and into it: a later clock adds to the slack
+   into the macro and takes as much from the slack out of it. A result
+   buffer's read feeds the clock gate enables, and a window buffer's
+   read has most of the cycle to spare, so the first kind moves up the
+   tree and the second down.
 
 Hold and setup are then repaired with the constraints read again, so that
 port budgets count from the built tree. ``make clock-report`` prints each

@@ -106,10 +106,11 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CL
   -balance_levels
 puts "cts: trees built"
 
-# Hang each macro clock pin on its own buffer, fed from the tree two buffers above the nearest register that shared its net
-# A macro clock pin loads like fifty flops. Fed one level up it still came 100 ps after the register mean, and a read leaves the
-# macro 218 ps after its clock.
-set macro_buffer [lindex $::env(CLOCK_BUFFERS) 0]
+# Hang each macro clock pin on its own buffer, fed from the tree a few buffers above the nearest register that shared its net
+# A macro clock pin loads like fifty flops: on the smallest clock buffer it came 80 ps after that buffer's input (run r06), so it
+# takes the largest. Each buffer's feeds up the tree are kept, so that its level can be chosen from the macro's slacks below.
+set macro_buffer [lindex $::env(CLOCK_BUFFERS) end]
+set macro_feeds [dict create]
 set count 0
 foreach entry $macro_pins {
   lassign $entry iterm flops
@@ -126,7 +127,8 @@ foreach entry $macro_pins {
     }
   }
   set feed [[$best findITerm CLK] getNet]
-  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+  set feeds [list [$feed getName]]
+  while {[llength $feeds] <= $::env(MACRO_CLOCK_LEVELS) + 2} {
     set driver ""
     foreach pin [$feed getITerms] {
       if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
@@ -137,7 +139,10 @@ foreach entry $macro_pins {
       break
     }
     set feed [[$driver findITerm A] getNet]
+    lappend feeds [$feed getName]
   }
+  set level [expr {min($::env(MACRO_CLOCK_LEVELS), [llength $feeds] - 1)}]
+  set feed [$block findNet [lindex $feeds $level]]
   $iterm connect $feed
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set box [$iterm getBBox]
@@ -150,6 +155,12 @@ foreach entry $macro_pins {
   set location [list $buffer_x [ord::dbu_to_microns [$box yMin]]]
   insert_buffer -buffer_cell $macro_buffer -net [$feed getName] -load_pins [get_pins $pin_name] \
     -location $location -buffer_name macro_clock_buffer_$count -net_name macro_clock_$count
+  # insert_buffer appends a number to the name that it is given, so the buffer is found as the pin's driver.
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      dict set macro_feeds [[$pin getInst] getName] [list [$iterm getInst] $feeds $level]
+    }
+  }
   incr count
 }
 puts "cts: $count macro clock pins joined to the register trees"
@@ -301,6 +312,76 @@ while {$free - $gated > $step / 2} {
 }
 puts [format "cts: %d delay buffers removed, free registers at %.1f ps, gated registers at %.1f ps" $trimmed \
   [sta::time_sta_ui $free] [sta::time_sta_ui $gated]]
+
+# Move each macro's clock buffers up or down their feeds, so that the macro's worst setup slack into it and out of it come out
+# alike. In run r06 the result buffers' reads missed by up to 55 ps into the clock gates while their inputs had 141 ps to spare,
+# and the window buffers' inputs had 9 ps while their reads had 697 ps.
+proc macro_setup_slacks {inst} {
+  set name [$inst getName]
+  set slacks {}
+  # A search frees the paths of the one before, so each slack is read at once.
+  foreach direction {to from} objects [list [get_pins $name/* -filter "direction == input"] [get_cells $name]] {
+    set paths [find_timing_paths -$direction $objects -path_delay max]
+    if {[llength $paths]} {
+      lappend slacks [get_property [lindex $paths 0] slack]
+    } else {
+      lappend slacks ""
+    }
+  }
+  return $slacks
+}
+proc net_clock_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  return ""
+}
+estimate_parasitics -placement
+set moved 0
+foreach inst [lsort -unique [lmap {buffer entry} $macro_feeds {lindex $entry 0}]] {
+  lassign [macro_setup_slacks $inst] into out_of
+  if {$into eq "" || $out_of eq ""} {
+    continue
+  }
+  # A later macro clock adds to the slack into the macro and takes the same from the slack out of it.
+  set shift [expr {($out_of - $into) / 2.0}]
+  dict for {buffer entry} $macro_feeds {
+    lassign $entry macro feeds level
+    if {$macro ne $inst} {
+      continue
+    }
+    set input [[$block findInst $buffer] findITerm A]
+    set now [net_clock_arrival [$input getNet]]
+    set best $level
+    set best_error [expr {abs($shift)}]
+    for {set other 0} {$other < [llength $feeds]} {incr other} {
+      set net [$block findNet [lindex $feeds $other]]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set arrival [net_clock_arrival $net]
+      if {$arrival eq ""} {
+        continue
+      }
+      set error [expr {abs($arrival - $now - $shift)}]
+      if {$error < $best_error} {
+        set best $other
+        set best_error $error
+      }
+    }
+    if {$best != $level} {
+      $input disconnect
+      $input connect [$block findNet [lindex $feeds $best]]
+      incr moved
+    }
+    puts [format "cts: %s into %.1f ps, out of %.1f ps, %s from level %d to %d" [$inst getName] $into $out_of $buffer $level $best]
+  }
+}
+estimate_parasitics -placement
+puts "cts: $moved macro clock buffers moved"
 
 # Time the scan paths too, so that hold repair covers shifting
 time_shift_paths

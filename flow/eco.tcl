@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 time_shift_paths
 set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 
 # Give M8 and M9 the resistance of the extraction rules, which the platform leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -91,6 +92,7 @@ global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
 

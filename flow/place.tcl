@@ -8,9 +8,10 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 
 # Place the cells, then the pins by the cells, then the cells again
+# The second pass weights the critical nets and spreads the cells where the wires crowd.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 puts "place: global placement done"
 
 # Stitch the scan chains in placement order
