@@ -38,10 +38,11 @@ PLACE_SETTINGS   := $(OPENROAD_SETTINGS) PLACE_DENSITY MAX_FANOUT DONT_USE MIN_L
 CTS_INPUTS       := $(BUILD)/place/placed.odb flow/cts.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 CTS_SETTINGS     := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS \
                     SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS DONT_USE
-ROUTE_INPUTS     := $(BUILD)/cts/cts.odb flow/route.tcl constraints/func.sdc $(OPENROAD_INPUTS)
-ROUTE_SETTINGS   := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER HOLD_MARGIN_PS DONT_USE \
-                    SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS \
-                    ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ITERATIONS ROUTE_THREADS FILL_CELLS
+GROUTE_INPUTS    := $(BUILD)/cts/cts.odb flow/groute.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+GROUTE_SETTINGS  := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER DONT_USE \
+                    SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
+ROUTE_INPUTS     := $(BUILD)/groute/global.odb flow/route.tcl $(OPENROAD_INPUTS)
+ROUTE_SETTINGS   := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ROUTE_THREADS FILL_CELLS
 ECO_INPUTS       := $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 ECO_SETTINGS     := $(OPENROAD_SETTINGS) RCX_RULES DONT_USE HOLD_CELLS ECO_HOLD_MARGIN_PS SETUP_REPAIR_ITERATIONS FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 FINAL_INPUTS     := $(BUILD)/route/route.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
@@ -56,7 +57,7 @@ define stage_key
 endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|place|cts|route|eco|final)[:]|^Error|ERROR' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|place|cts|groute|route|eco|final)[:]|^Error|ERROR' || true; }
 
 # Run one OpenROAD stage, showing its progress lines and keeping the whole log
 define run_openroad
@@ -65,7 +66,7 @@ define run_openroad
 endef
 
 PHONY_EXTRA := model picture
-.PHONY: $(PHONY_EXTRA) all synth floorplan pdn scan place cts route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
+.PHONY: $(PHONY_EXTRA) all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -74,6 +75,7 @@ pdn: $(BUILD)/pdn/pdn.odb
 scan: $(BUILD)/scan/scan.odb
 place: $(BUILD)/place/placed.odb
 cts: $(BUILD)/cts/cts.odb
+groute: $(BUILD)/groute/global.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/$(DESIGN).odb
@@ -121,8 +123,15 @@ $(BUILD)/cts/inputs.key: $(BUILD)/place/placed.odb FORCE
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.key
 	$(call run_openroad,cts)
 
-# Routing
-$(BUILD)/route/inputs.key: $(BUILD)/cts/cts.odb FORCE
+# Global routing and repair on the global routes
+$(BUILD)/groute/inputs.key: $(BUILD)/cts/cts.odb FORCE
+	$(call stage_key,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
+
+$(BUILD)/groute/global.odb: $(BUILD)/groute/inputs.key
+	$(call run_openroad,groute)
+
+# Detailed routing and fill
+$(BUILD)/route/inputs.key: $(BUILD)/groute/global.odb FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.key
@@ -213,4 +222,4 @@ early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) --early $<
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts route eco final views)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts groute route eco final views)

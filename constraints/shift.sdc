@@ -50,11 +50,19 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # Functional paths
 # While scan_en is 1 every flop loads its scan input (SDFH: Q follows SI when SE is 1), so a path that ends on a flop's D pin
-# carries nothing in this mode. The functional crossings between the clocks and the asynchronous resets end on D pins of
-# synchronizers or of handshake-held registers: as in the functional mode, they have no hold relation. The chains end on SI pins
-# and stay timed for hold in both directions.
+# carries nothing in this mode. The functional crossings between the clocks end on D pins of synchronizers or of
+# handshake-held registers: as in the functional mode, they have no hold relation. The chains end on SI pins and stay timed for
+# hold in both directions.
 set core_d_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
 set ring_d_pins [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks clk] -to $ring_d_pins
 set_false_path -hold -from [get_clocks ring_clk] -to $core_d_pins
+
+# Resets
+# rst_n and ring_rst_n are asynchronous and reach only the first stages of their synchronizers. The zero input delay starts their
+# paths, and the bound keeps each wire within one shift period.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A synchronizer has no hold requirement on its asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

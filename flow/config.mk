@@ -98,8 +98,9 @@ ROUTE_ADJUSTMENT        := 0.25
 # M2 carries most of the cells' pin access, and held 21,000 of the 46,370 detailed-routing violations of run r06 at 0.25.
 ROUTE_ADJUSTMENT_M2     := 0.5
 # The last detailed-routing iteration, counted from 0. The router's first three iterations reroute every net and the later ones
-# only the areas with violations. Violations left after the last one are repaired on the routed database.
-ROUTE_ITERATIONS        := 3
+# only the areas with violations. In run r07 the first iteration took 40 minutes; in run r06 the second reached 10% in 12 minutes,
+# so the pass stops after the first and leaves the violations to the routed database's repair.
+ROUTE_ITERATIONS        := 0
 # Detailed routing took 38 GB with 8 threads in run r06, so it keeps that count while the other stages keep theirs.
 ROUTE_THREADS           := 8
 FILL_CELLS              := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

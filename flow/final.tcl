@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# Tie the supply pins of every cell added since the power grid stage, clock and repair buffers, clones and fillers among them
+global_connect
+
 # Give M8 and M9 the resistance of the extraction rules, which the platform leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
