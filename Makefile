@@ -160,6 +160,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.key
 	STREAM_DEF=$(BUILD)/final/$(DESIGN).def STREAM_OUT=$@ klayout -zz -r flow/stream.py
 
 # Hand-off views, one session a corner
+# The keys are kept, since make would otherwise delete them as intermediates and rebuild the views on the next run.
+.PRECIOUS: $(BUILD)/views/%.key
 $(BUILD)/views/%.key: $(BUILD)/final/$(DESIGN).odb FORCE
 	$(call stage_key,$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/views.tcl constraints/func.sdc,$(OPENROAD_SETTINGS))
 
