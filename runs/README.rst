@@ -78,3 +78,13 @@ reach the stage that measures them.
      - 40,856 after the first iteration
      - 99,712 cells after the tree, die 332.64 x 166.32 um, 49.99%
      - r06_first_pass.rst
+   * - r07
+     - dc14a5a
+     - first detailed iteration, final database, GDS, views, full sign-off
+     - -79.0 (extracted)
+     - -313.5 (sign-off, func SS)
+     - -30.3 func, -161.4 shift output (sign-off)
+     - 0
+     - 33,369 after the first iteration; 1,824 LVS shorts
+     - 99,652 cells, die 332.64 x 166.32 um
+     - r07_first_pass_routed.rst
