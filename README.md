@@ -28,7 +28,7 @@ come from the frozen RTL.
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.25 ns | placed -1.9 ps; after the clock tree -84.9 ps; sign-off on extracted routes -79.0 ps, 24 endpoints | r07 | open: the worst paths end on clock gate enables |
 | hold, both corners | 0 ps | sign-off: func -30.3 ps at SS, -25.7 ps at FF (39 endpoints); shift output hold -161.4 ps at scan_out[3] | r07 | open |
-| ring clock | 10 ns | no ring-domain path among the worst paths | r06 | open until signed off |
+| ring clock | 10 ns | no functional ring-domain miss in sign-off; shift output hold at scan_out[3] from `ring_out_data[5]_reg` -161.4 ps | r07 | open |
 | sustained throughput, workload | 0.9 R = 0.9 symbols a cycle at R = 1 (the locked limit says 1.8, the figure for R = 2) | 0.982 | bench, workload run | met at R = 1; the locked figure is listed in signoff/pending |
 | first-byte latency | at most 16 cycles | 12 (worst over the latency runs), and every run fails above 16 | bench | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | met |
