@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this bound is twice that
+# planned size was about 50,000 cells, and the bound twice that;
+# trial synthesis at RANKS_PER_CYCLE = 1 gave 84,638 cells, within it
 cells = 100000
 
 [limits]
@@ -88,12 +89,18 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# sustained workload, at RANKS_PER_CYCLE = 2
+# sustained workload: 0.9 x RANKS_PER_CYCLE, which trial synthesis set to 1
 [[goal]]
 figure = "bench_symbols_per_cycle"
-min = 1.8
+min = 0.9
 
 # first accepted word to first byte out, worst latency run
 [[goal]]
 figure = "bench_max_first_byte_cycles"
 max = 16
+
+# outline at RTL freeze: 2:1 at 50% starting utilization of the frozen
+# netlist, 332.64 x 166.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 55326
