@@ -162,18 +162,111 @@ ports to its east.
 Routing and power
 -----------------
 
-Signals route on M1 to M7. M8 and M9 are reserved for power.
+Signals route on M2 to M7. M8 and M9 carry only the power grid, and the
+supply pins are the M9 straps.
 
-The power grid is a set of M8 and M9 straps fed from block pins on M9.
-The standard-cell rows use the M1 and M2 rails, joined to the straps by via
-stacks. The macros have their power pins on M4, as horizontal stripes
-across each macro, and reach M9 by via stacks through M5 to M8.
+Static IR drop is limited to 2% on each rail, 14 mV at the typical 0.7 V
+where sign-off judges it and 12.6 mV at the slow corner's 0.63 V. The block
+is one level, so it takes the whole of that limit.
 
-Static IR drop is limited to 2% on each rail. The block is one level, so
-it takes the whole of that limit. Each macro is taken at 2 mW, its
-full-rate figure. At the slow corner's 0.63 V, 2% is 12.6 mV, and a macro
-draws 3.2 mA, so the 16 macros draw 51 mA together. Four of them stand in
-each 65 um lane, so the straps over the lanes carry the densest current.
+Power grid
+~~~~~~~~~~
+
+The grid is sized from the current, and the current is mostly the macros'.
+Sign-off of run r07 found 101.2 mW on the workload, of which 85.9 mW is in
+the macros (their own Liberty power plus the 2 mW full-rate figure). A
+result or window buffer draws 6.44 mW (9.2 mA at 0.7 V), and a table bank
+4.3 mW. The standard cells draw 15.3 mW over about 37,600 um2, or
+0.58 uA/um2, so a row rail carries 0.16 uA per um of its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch of one net
+     - Joined to
+   * - M1, M2
+     - row rails
+     - 0.018 um
+     - 0.54 um
+     - each other, and M5 at every crossing
+   * - M5
+     - vertical straps, VDD and VSS side by side
+     - 0.12 um
+     - 10.8 um
+     - M8 at every crossing
+   * - M5 over macros
+     - vertical straps across the M4 supply pins
+     - 0.216 um
+     - 1.08 um
+     - M4 pins and M8 at every crossing
+   * - M8
+     - horizontal straps
+     - 0.288 um
+     - 2.7 um
+     - M9 at every crossing
+   * - M9
+     - vertical straps, the supply pins
+     - 1.6 um
+     - 5.4 um
+     - none above
+
+The rails reach only M5, so each rail stack crosses M3 and M4 and no
+other signal layer. A rail segment of 10.8 um fed at both ends drops
+``j r P^2 / 8``, with ``j`` = 0.16 uA/um and ``r`` = 27.9 ohm/um for M1 and
+M2 in parallel, which is 0.07 mV. The M5 straps then reach the M8 straps
+every 2.7 um through one stack each across M6 and M7, and M8 reaches the
+M9 pins every 5.4 um, so no part of the path above the rails carries more
+than a few hundred microamperes.
+
+The macros set the grid. A result buffer draws 9.2 mA through 11 M4 pins
+on a 6 by 17 um outline, and a single V4 cut has 11.8 ohm. Over each macro
+the M5 straps stand 1.08 um apart, so every M4 pin meets five or six of
+them, and each M5 strap reaches M8 six times over the outline through
+stacks of 12 cuts. The M8 and M9 straps cross the macros at their core
+pitch.
+
+Compared with the grid of run r07, which took every rail straight to M9
+at a 5.4 um pitch, the rail stacks fall from about 15,600 to 9,000 for each
+net, and they no longer cross M5 to M8. About 6,600 stacks for each net
+join M5 to M8, 1,800 of them in the core and the rest over the macros.
+The counts come from scripts/grid_count.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Grid
+     - Worst drop VDD
+     - Worst drop VSS
+     - Where
+   * - run r07, final (sign-off)
+     - r07
+     - 2.94%
+     - 3.11%
+     - result buffers
+   * - run r07, placed (own estimate)
+     - r07
+     - 2.95%
+     - 3.12%
+     - result buffers
+   * - run r07, clock tree built (own estimate)
+     - this grid
+     - 1.31%
+     - 1.32%
+     - a cell at a row end beside the lane 3 result buffer
+
+The own estimate is scripts/ir_drop.tcl, which reads the typical corner,
+takes the kit's sheet resistances (M7's for M8 and M9) and feeds each rail
+at its M9 pins. It uses a uniform toggle rate of 0.05 and adds 2 mW to each
+macro's Liberty power. On a placed database, before the clock tree, the same
+grid shows 4.3% at a clock gate at the end of a short row, because the
+gate then drives its whole gated net unbuffered. Judge the grid after the
+tree. The remaining hazard is a clock buffer of about 60 uW at a row end
+beside a macro, up to 5 um from the nearest rail stack, which drops about
+10 mV through the rail alone.
 
 Clocks
 ------
@@ -234,35 +327,120 @@ The tree is built by the clock tree stage from the placed design in these
 steps:
 
 1. The macros' clock pins are taken off their nets.
-2. Each clock gate is cloned so that no copy drives more than 16 sinks,
-   and each copy is placed at the centre of its sinks. The tree builder
-   takes a gate as one sink and builds the branch below it on its own, so
-   a gate over hundreds of flops would otherwise be clocked far from its
-   neighbours.
-3. The trees are built with ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT,
-   with a ``BUFx12`` root, sink clustering on, and wire estimated on M5
-   (the clock nets route on M4 to M7).
-4. Each macro clock pin gets a ``BUFx12`` of its own beside the pin, fed
+2. Every clock gate is sized to ``ICGx5`` and cloned, so that no copy
+   drives more than 16 flop clock loads or sinks spread over more than
+   40 um (width plus height). A gate's clock pin loads like four flops.
+   Each copy is placed at the centre of its sinks and drives them
+   directly, with no buffer below it. Gates are cloned from the innermost
+   level out, so the list bank gates see the clones of the gates below
+   them.
+3. The trees are built from the clock pins only (``clk`` and
+   ``ring_clk``), with ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, a
+   ``BUFx12`` root and wire estimated on M5. The tree builder treats the
+   gates as a sink group of their own, clustered by eight within 50 um,
+   and builds a second tree for the registers that no gate drives. It
+   balances the two with delay buffers at the root.
+4. A gate that drives other gates (the move-to-front list banks) is
+   raised one tree buffer for each level of gates below it.
+5. Each macro clock pin gets a ``BUFx12`` of its own beside the pin, fed
    from the tree two buffers above the nearest flop that shared its net.
-   A macro clock pin loads like fifty flops (on a ``BUFx4`` it came 80 ps
-   after the buffer's input).
-5. Each scan chain is ordered by leaf clock net (see Scan).
-6. The tree builder balances the free flops against the clock gates' own
-   pins with a chain of delay buffers, which leaves the free flops late.
-   Delay buffers are removed from that chain while the free flops' mean
-   latency at SS exceeds the gated flops' by more than half a buffer.
-7. Each macro's clock buffers then move along the tree between the
-   nearest flop's own net and four buffers above it, to the feed whose
+6. Each scan chain is ordered by leaf clock net (see Scan).
+7. The free register tree is moved by whole buffers until the mean
+   latency of the free and of the gated registers at SS lie within half a
+   buffer delay.
+8. Each free register on a port path that comes more than 30 ps after
+   the mean is moved to the net one buffer higher, where that brings it
+   nearer the mean.
+9. Each macro's clock buffers move along the tree to the feed whose
    arrival best matches half the difference between the macro's worst
-   setup slack out of it and into it: a later clock adds to the slack
-   into the macro and takes as much from the slack out of it. A result
-   buffer's read feeds the clock gate enables, and a window buffer's
-   read has most of the cycle to spare, so the first kind moves up the
-   tree and the second down.
+   setup slack out of it and into it. A move that takes a register clock
+   pin on the new feed past 60 ps of slew at SS is undone.
 
 Hold and setup are then repaired with the constraints read again, so that
 port budgets count from the built tree. ``make clock-report`` prints each
 clock's latency at both corners, the macro pins' latencies and the skew.
+
+A gate's clock pin arrives ahead of its registers by the gate's own
+delay, and every enable path loses that lead. Keep it small: a gate drives
+its group directly, so the lead is the gate's delay into 16 loads (25 to
+50 ps at SS) instead of a gate and a two-level tree (60 to 120 ps in run
+r07, 170 ps at the list bank gates). The enable paths also lose the
+derates on the part of the clock path that the launching register and the
+gate do not share. The gate tree and the free register tree part at the
+root, so a path from a free register to a gate keeps no common clock
+path at all.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is set by the longest branch, and every other branch is
+padded with delay buffers to meet it. The trunk from the clock pin at the
+centre of the south edge to the far corners of the core takes five to
+seven ``BUFx12`` levels at about 30 ps each at SS, and the leaf buffer and
+a gate add 60 to 80 ps. In run r07 the longest branches were the trees
+that the tree builder put below the gates, six buffer levels deep below
+the nested list bank gates, and the free register tree was padded with
+nine delay buffers (about 220 ps at SS) to match them. Building no tree
+below a gate removes those branches, so the free registers need three
+delay buffers, and the mean latency falls by about a quarter. Lower
+insertion also lowers the derate that every path loses on its unshared
+clock path, which is about 10% of that part.
+
+The figures below are at SS on placement parasitics, measured on each
+run's database after the clock tree stage. Trial t1 stops after the tree,
+before any repair. The trials t1 to t4 start from the placement of run
+r07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - r07
+     - t1
+     - t2
+     - t4
+   * - register latency, min to max
+     - 394.8 to 589.9 ps
+     - 320.9 to 421.4 ps
+     - 312.6 to 453.0 ps
+     - 293.5 to 450.4 ps
+   * - mean latency
+     - 468.8 ps
+     - 351.6 ps
+     - 358.4 ps
+     - 345.1 ps
+   * - free and gated register means
+     - 493.7 and 466.5 ps
+     - 356.2 and 351.2 ps
+     - 359.1 and 358.3 ps
+     - 361.1 and 343.6 ps
+   * - lead of a gate over its registers
+     - 60 to 120 ps
+     - 20 to 60 ps
+     - 20 to 60 ps
+     - not measured
+   * - worst setup after repair
+     - -84.9 ps
+     - not repaired
+     - -35.9 ps
+     - -63.4 ps
+   * - hold buffers
+     - 8,323
+     - none
+     - 6,457
+     - 6,933
+
+Trial t3 clustered the gates by 16 within 60 um. It left setup at -48.3 ps
+and hold at -33.9 ps after repair, with 8,321 hold buffers, so the stage
+keeps eight within 50 um. In trial t2 one free register on a branch net
+saw 123 ps of clock slew at TT because a macro clock buffer had moved onto
+that net, which the slew check of step 9 now prevents. In trial t4 that
+check kept one of the two clock buffers of the lane 0 result buffer at its
+first feed, and the enable paths from that read missed by 53.3 ps, so
+trial t4 ends 27.5 ps worse in setup than t2. Step 8 moved no
+register in trial t4, and ``loader_ready_reg`` stayed 76.6 ps after the
+mean at SS.
 
 Cycle budgets
 -------------
