@@ -12,13 +12,17 @@ SIGNOFF_CORES  ?= 12
 SIGNOFF        := signoff run signoff/$(DESIGN).toml -D flow=$(BUILD) -j $(SIGNOFF_CORES)
 
 FLOW_BUILD     := $(BUILD)
+CLOCK_GATE_SETTINGS := CLOCK_GATE_DRIVE_CELL CLOCK_GATE_SPAN_UM CLOCK_GATE_CLUSTER CLOCK_GATE_CLUSTER_UM CLOCK_SLEW_PS CLOCK_PORT_MARGIN_PS
+GRID_SETTINGS  := M5_STRAP_WIDTH_UM M5_STRAP_SPACING_UM M5_STRAP_PITCH_UM M5_STRAP_OFFSET_UM M8_STRAP_WIDTH_UM M8_STRAP_PITCH_UM \
+                  M8_STRAP_OFFSET_UM M9_STRAP_WIDTH_UM M9_STRAP_PITCH_UM M9_STRAP_OFFSET_UM \
+                  MACRO_M5_WIDTH_UM MACRO_M5_SPACING_UM MACRO_M5_PITCH_UM MACRO_M5_OFFSET_UM
 export DESIGN RANKS_PER_CYCLE THREADS PLATFORM_DIR PRIMARY_VT FLOW_BUILD
 export LIBS_SS LIBS_FF LIBS_TT FLOP_LIB TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS RC_TCL TRACKS_TCL SITE
 export RTL_FILES CLOCK_GATE_MAP ABC_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN TIE_HIGH TIE_LOW DONT_USE SYNTH_PERIOD_PS
 export ABC_DRIVER ABC_LOAD_FF SLVT_MAX_PCT ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ITERATIONS ROUTE_THREADS FILL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS
 export CORE_UTIL_PCT OUTLINE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM LANE_CHANNEL_UM LANE_GAP_UM TAP_CELL TAP_DISTANCE_UM ROW_MIN_WIDTH_UM
-export PIN_LAYER_H PIN_LAYER_V M9_STRAP_WIDTH_UM M9_STRAP_PITCH_UM M8_STRAP_WIDTH_UM M8_STRAP_PITCH_UM M8_STRAP_FIRST_ROW SCAN_CHAINS
-export PLACE_DENSITY MAX_FANOUT MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS
+export PIN_LAYER_H PIN_LAYER_V SCAN_CHAINS $(GRID_SETTINGS) $(CLOCK_GATE_SETTINGS)
+export PAD_CELLS PAD_SITES PLACE_DENSITY MAX_FANOUT MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS
 
 # Stage inputs and the settings that each stage reads
 SYNTH_INPUTS     := $(RTL_FILES) $(CLOCK_GATE_MAP) $(ABC_SCRIPT) flow/synth.tcl
@@ -29,23 +33,23 @@ OPENROAD_SETTINGS := THREADS LIBS_SS LIBS_FF TECH_LEF CELL_LEFS MACRO_LEFS MACRO
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/pins.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 FLOORPLAN_SETTINGS := $(OPENROAD_SETTINGS) TRACKS_TCL SITE CORE_UTIL_PCT OUTLINE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM \
                     LANE_CHANNEL_UM LANE_GAP_UM TAP_CELL TAP_DISTANCE_UM ROW_MIN_WIDTH_UM PIN_LAYER_H PIN_LAYER_V
-PDN_INPUTS       := $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(OPENROAD_INPUTS)
-PDN_SETTINGS     := $(OPENROAD_SETTINGS) M9_STRAP_WIDTH_UM M9_STRAP_PITCH_UM M8_STRAP_WIDTH_UM M8_STRAP_PITCH_UM M8_STRAP_FIRST_ROW
+PDN_INPUTS       := $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl flow/grid.tcl $(OPENROAD_INPUTS)
+PDN_SETTINGS     := $(OPENROAD_SETTINGS) MACRO_HALO_UM $(GRID_SETTINGS)
 SCAN_INPUTS      := $(BUILD)/pdn/pdn.odb flow/scan.tcl $(OPENROAD_INPUTS)
 SCAN_SETTINGS    := $(OPENROAD_SETTINGS)
 PLACE_INPUTS     := $(BUILD)/scan/scan.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl constraints/func.sdc $(OPENROAD_INPUTS)
-PLACE_SETTINGS   := $(OPENROAD_SETTINGS) PLACE_DENSITY MAX_FANOUT DONT_USE MIN_LAYER MAX_LAYER SCAN_CHAINS
+PLACE_SETTINGS   := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES PLACE_DENSITY MAX_FANOUT DONT_USE MIN_LAYER MAX_LAYER SCAN_CHAINS
 CTS_INPUTS       := $(BUILD)/place/placed.odb flow/cts.tcl constraints/func.sdc $(OPENROAD_INPUTS)
-CTS_SETTINGS     := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS \
-                    SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS DONT_USE
+CTS_SETTINGS     := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS \
+                    SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS DONT_USE $(CLOCK_GATE_SETTINGS)
 GROUTE_INPUTS    := $(BUILD)/cts/cts.odb flow/groute.tcl constraints/func.sdc $(OPENROAD_INPUTS)
-GROUTE_SETTINGS  := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER DONT_USE \
+GROUTE_SETTINGS  := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER DONT_USE \
                     SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
 ROUTE_INPUTS     := $(BUILD)/groute/global.odb flow/route.tcl $(OPENROAD_INPUTS)
 ROUTE_SETTINGS   := $(OPENROAD_SETTINGS) MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ROUTE_THREADS FILL_CELLS
 ECO_INPUTS       := $(BUILD)/route/route.odb flow/eco.tcl constraints/func.sdc $(OPENROAD_INPUTS)
-ECO_SETTINGS     := $(OPENROAD_SETTINGS) RCX_RULES DONT_USE HOLD_CELLS ECO_HOLD_MARGIN_PS SETUP_REPAIR_ITERATIONS FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
-FINAL_INPUTS     := $(BUILD)/route/route.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+ECO_SETTINGS     := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES RCX_RULES DONT_USE HOLD_CELLS ECO_HOLD_MARGIN_PS SETUP_REPAIR_ITERATIONS FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
+FINAL_INPUTS     := $(BUILD)/eco/eco.odb flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 FINAL_SETTINGS   := $(OPENROAD_SETTINGS) RCX_RULES FILL_CELLS TAP_CELL
 
 # Hash the content of a stage's inputs and its settings, and touch the key only when the hash changes
@@ -66,7 +70,7 @@ define run_openroad
 endef
 
 PHONY_EXTRA := model picture
-.PHONY: $(PHONY_EXTRA) all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
+.PHONY: $(PHONY_EXTRA) ir-estimate all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -137,7 +141,7 @@ $(BUILD)/route/inputs.key: $(BUILD)/groute/global.odb FORCE
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.key
 	$(call run_openroad,route)
 
-# Timing ECO on the extracted routes, run by hand until it joins the sign-off chain
+# Timing ECO on the extracted routes, ahead of the final stage
 $(BUILD)/eco/inputs.key: $(BUILD)/route/route.odb FORCE
 	$(call stage_key,$(ECO_INPUTS),$(ECO_SETTINGS))
 
@@ -145,7 +149,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.key
 	$(call run_openroad,eco)
 
 # Final database, DEF, netlist, parasitics and constraints
-$(BUILD)/final/inputs.key: $(BUILD)/route/route.odb FORCE
+$(BUILD)/final/inputs.key: $(BUILD)/eco/eco.odb FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.key
@@ -159,23 +163,77 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.key
 	KLAYOUT_TECH=$(KLAYOUT_TECH) STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" STREAM_GDS="$(CELL_GDS)" \
 	STREAM_DEF=$(BUILD)/final/$(DESIGN).def STREAM_OUT=$@ klayout -zz -r flow/stream.py
 
-# Hand-off views, one session a corner
-# The keys are kept, since make would otherwise delete them as intermediates and rebuild the views on the next run.
-.PRECIOUS: $(BUILD)/views/%.key
-$(BUILD)/views/%.key: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call stage_key,$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/views.tcl constraints/func.sdc,$(OPENROAD_SETTINGS))
+# Hand-off views
+# Each functional session extracts its corner's parasitics and writes that corner's timing view, and the shift sessions
+# and the IR session read those parasitics. The keys leave out THREADS, which changes no view. They are kept, since make
+# would otherwise delete them as intermediates and rebuild the views on the next run.
+VIEWS          := $(BUILD)/views
+VIEW_SETTINGS  := DESIGN LIBS_SS LIBS_FF MACRO_LIBS RCX_RULES
+VIEW_PROGRESS  := { grep --line-buffered -E '^(views|ir)[:]|^Error|ERROR' || true; }
+.PRECIOUS: $(VIEWS)/%.key
+.PHONY: timing ir memory-map-check
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/%.key
-	@echo "views: $* corner, log in $(@D)/views_$*.log"
-	@STAGE_DIR=$(@D) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log | $(PROGRESS)
+# Run one view session, showing its progress lines and keeping the whole log
+define run_view
+	@echo "views: $(1), log in $(@D)/$(1).log"
+	@STAGE_DIR=$(@D) $(2) $(OPENROAD) $(3) 2>&1 | tee $(@D)/$(1).log | $(VIEW_PROGRESS) || { tail -5 $(@D)/$(1).log; exit 1; }
+endef
 
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_ss.lib
+FUNC_SS_VIEWS  := $(addprefix $(VIEWS)/,$(DESIGN)_ss.lib $(DESIGN)_ss.spef $(DESIGN).lef $(DESIGN)_func.sdc \
+                  timing_func_ss_summary.rpt timing_func_ss_paths.rpt)
+FUNC_FF_VIEWS  := $(addprefix $(VIEWS)/,$(DESIGN)_ff.lib $(DESIGN)_ff.spef timing_func_ff_summary.rpt timing_func_ff_paths.rpt)
+SHIFT_SS_VIEWS := $(addprefix $(VIEWS)/,$(DESIGN)_shift.sdc timing_shift_ss_summary.rpt timing_shift_ss_paths.rpt)
+SHIFT_FF_VIEWS := $(addprefix $(VIEWS)/,timing_shift_ff_summary.rpt timing_shift_ff_paths.rpt)
+IR_VIEWS       := $(addprefix $(VIEWS)/,ir_VDD.rpt ir_VSS.rpt)
 
-gds: $(BUILD)/final/$(DESIGN).gds
-lef: $(BUILD)/views/$(DESIGN).lef
-lib: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
-netlist spef sdc: $(BUILD)/final/$(DESIGN).odb
-views: gds lef lib netlist spef sdc
+# Functional mode at each corner: parasitics, timing view and reports, and at SS the abstract and the constraints
+$(VIEWS)/func_ss.key $(VIEWS)/func_ff.key: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stage_key,$(BUILD)/final/$(DESIGN).odb flow/views.tcl constraints/func.sdc,$(VIEW_SETTINGS))
+
+$(FUNC_SS_VIEWS) &: $(VIEWS)/func_ss.key
+	$(call run_view,func_ss,VIEW_MODE=func VIEW_CORNER=ss,flow/views.tcl)
+
+$(FUNC_FF_VIEWS) &: $(VIEWS)/func_ff.key
+	$(call run_view,func_ff,VIEW_MODE=func VIEW_CORNER=ff,flow/views.tcl)
+
+# Shift mode at each corner, on the functional session's parasitics
+$(VIEWS)/shift_%.key: $(VIEWS)/$(DESIGN)_%.spef FORCE
+	$(call stage_key,$(BUILD)/final/$(DESIGN).odb $< flow/views.tcl constraints/shift.sdc,$(VIEW_SETTINGS))
+
+$(SHIFT_SS_VIEWS) &: $(VIEWS)/shift_ss.key
+	$(call run_view,shift_ss,VIEW_MODE=shift VIEW_CORNER=ss,flow/views.tcl)
+
+$(SHIFT_FF_VIEWS) &: $(VIEWS)/shift_ff.key
+	$(call run_view,shift_ff,VIEW_MODE=shift VIEW_CORNER=ff,flow/views.tcl)
+
+# Static IR drop of both rails at SS
+$(VIEWS)/ir.key: $(VIEWS)/$(DESIGN)_ss.spef FORCE
+	$(call stage_key,$(BUILD)/final/$(DESIGN).odb $< flow/ir.tcl constraints/func.sdc,$(VIEW_SETTINGS) RC_TCL)
+
+$(IR_VIEWS) &: $(VIEWS)/ir.key
+	$(call run_view,ir,,flow/ir.tcl)
+
+# Link the routed GDS and the netlist in beside the other views
+$(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).v
+	@mkdir -p $(@D)
+	ln -f $< $@
+
+gds: $(VIEWS)/$(DESIGN).gds
+lef: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/check_lef.py $<
+lib: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+netlist: $(VIEWS)/$(DESIGN).v
+spef: $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+sdc: $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+timing: $(FUNC_SS_VIEWS) $(FUNC_FF_VIEWS) $(SHIFT_SS_VIEWS) $(SHIFT_FF_VIEWS)
+ir: $(IR_VIEWS)
+views: gds lef lib netlist spef sdc timing ir
 
 # Whole sign-off run on the final layout, then the project's own checks, each run even when an earlier one fails
 signoff: views
@@ -192,6 +250,13 @@ signoff: views
 model:
 	$(MAKE) -C protocol model
 
+# Static IR drop estimate on a database (IR_DB), at a uniform toggle rate, held to the limit
+IR_DB ?= $(BUILD)/cts/cts.odb
+ir-estimate:
+	@mkdir -p $(BUILD)/ir_estimate
+	IR_DB=$(IR_DB) IR_OUT=$(BUILD)/ir_estimate IR_ACTIVITY=0.05 IR_MACRO_MW=2.0 IR_VOLTS=0.7 IR_LIMIT_PCT=2.0 \
+	  $(OPENROAD) scripts/ir_drop.tcl 2>&1 | tee $(BUILD)/ir_estimate/ir.log | grep -E '^(ir:|Error)'
+
 # Layout picture, of the placed design unless another is named, with a heat map (PICTURE_HEAT_MAP, or none)
 PICTURE_DB ?= $(BUILD)/place/placed.odb
 PICTURE_PNG ?= $(BUILD)/place/placed.png
@@ -204,6 +269,10 @@ picture:
 # Memory map of the table banks
 memory-map:
 	python3 scripts/memory_map.py
+
+# Table entries loaded through the port and read back from the macro models at the places that the map names
+memory-map-check:
+	scripts/check_memory_map.sh
 
 # Continuous integration
 ci:

@@ -61,11 +61,21 @@ PIN_LAYER_H             := M4
 PIN_LAYER_V             := M5
 
 # Power grid
-M9_STRAP_WIDTH_UM       := 0.8
+# The straps' widths and pitches follow from the current and the drop budget in doc/floorplan.rst (Power grid).
+M5_STRAP_WIDTH_UM       := 0.12
+M5_STRAP_SPACING_UM     := 0.168
+M5_STRAP_PITCH_UM       := 10.8
+M5_STRAP_OFFSET_UM      := 1.38
+M8_STRAP_WIDTH_UM       := 0.288
+M8_STRAP_PITCH_UM       := 2.7
+M8_STRAP_OFFSET_UM      := 1.35
+M9_STRAP_WIDTH_UM       := 1.6
 M9_STRAP_PITCH_UM       := 5.4
-M8_STRAP_WIDTH_UM       := 0.064
-M8_STRAP_PITCH_UM       := 10.8
-M8_STRAP_FIRST_ROW      := 10
+M9_STRAP_OFFSET_UM      := 4.0
+MACRO_M5_WIDTH_UM       := 0.216
+MACRO_M5_SPACING_UM     := 0.216
+MACRO_M5_PITCH_UM       := 1.08
+MACRO_M5_OFFSET_UM      := 0.3
 
 # Scan
 SCAN_CHAINS             := 8
@@ -75,6 +85,8 @@ SCAN_CHAINS             := 8
 # into three fifths of it, left the eastern fifth empty, and detailed routing found 41,000 violations, most of them on M2.
 # A target just above the fill spreads them over the whole core.
 PLACE_DENSITY           := 0.45
+PAD_CELLS               := AO221x* AO32x* OA22x* OA211x*
+PAD_SITES               := 1
 MAX_FANOUT              := 32
 MIN_LAYER               := M2
 MAX_LAYER               := M7
@@ -83,6 +95,12 @@ MIN_CLOCK_LAYER         := M4
 # Clock tree and timing repair
 CLOCK_WIRE_LAYER        := M5
 CLOCK_GATE_FANOUT       := 16
+CLOCK_GATE_DRIVE_CELL   := ICGx5_ASAP7_75t_$(PRIMARY_VT)
+CLOCK_GATE_SPAN_UM      := 40
+CLOCK_GATE_CLUSTER      := 8
+CLOCK_GATE_CLUSTER_UM   := 50
+CLOCK_SLEW_PS           := 60
+CLOCK_PORT_MARGIN_PS    := 30
 MACRO_CLOCK_LEVELS      := 2
 CLOCK_BUFFERS           := BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT)
 HOLD_MARGIN_PS          := 10
@@ -97,10 +115,8 @@ ECO_HOLD_MARGIN_PS      := 5
 ROUTE_ADJUSTMENT        := 0.25
 # M2 carries most of the cells' pin access, and held 21,000 of the 46,370 detailed-routing violations of run r06 at 0.25.
 ROUTE_ADJUSTMENT_M2     := 0.5
-# The last detailed-routing iteration, counted from 0. The router's first three iterations reroute every net and the later ones
-# only the areas with violations. In run r07 the first iteration took 40 minutes; in run r06 the second reached 10% in 12 minutes,
-# so the pass stops after the first and leaves the violations to the routed database's repair.
-ROUTE_ITERATIONS        := 0
+# The last detailed-routing iteration, counted from 0; the router stops earlier once it finds no violation.
+ROUTE_ITERATIONS        := 64
 # Detailed routing took 38 GB with 8 threads in run r06, so it keeps that count while the other stages keep theirs.
 ROUTE_THREADS           := 8
 FILL_CELLS              := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

@@ -23,6 +23,7 @@ foreach lib $::env(MACRO_LIBS) {
 proc load_design {checkpoint} {
   if {[file extension $checkpoint] eq ".odb"} {
     read_db $checkpoint
+    pad_pin_access_cells
     return
   }
   read_lef $::env(TECH_LEF)
@@ -31,6 +32,24 @@ proc load_design {checkpoint} {
   }
   read_verilog $checkpoint
   link_design $::env(DESIGN)
+}
+
+# Pad the cells whose pins the router reaches only with crowded M2 stubs
+# In run r07 the M2 end-of-line keep-outs fell on abutting cells, 1.25 for each AO221x1 against 0.02 for an INVx1.
+proc pad_pin_access_cells {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $::env(PAD_CELLS) {
+        if {[string match $pattern [$master getName]]} {
+          lappend masters [$master getName]
+        }
+      }
+    }
+  }
+  if {[llength $masters]} {
+    set_placement_padding -masters $masters -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+  }
 }
 
 # Read an SDC, failing on any query that matches nothing

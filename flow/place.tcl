@@ -17,6 +17,10 @@ puts "place: global placement done"
 # Stitch the scan chains in placement order
 source flow/stitch.tcl
 
+# Buffer every port, so that the port budgets see one buffer and no logic
+buffer_ports -inputs -outputs
+puts "place: ports buffered"
+
 # Buffer long and heavily loaded nets, scan_en among them
 time_shift_paths
 set_max_fanout $::env(MAX_FANOUT) [current_design]
