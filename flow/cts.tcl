@@ -37,42 +37,78 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins set aside"
 
-# Split a list of sinks, each {iterm x y}, across its longer side until no part exceeds the limit
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Split a list of sinks, each {iterm x y load}, across its longer side until no part exceeds the load or the span
+proc split_sinks {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 3}]]
+  if {[llength $sinks] == 1 || ($load <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
-# Clone each clock gate so that every copy drives one local group of registers
-# The tree builder takes a clock gate as a single sink and builds the tree below it apart from the rest, so a gate over
-# hundreds of registers was clocked 130 ps away from its neighbours. Clones at their groups keep every branch alike.
-set limit $::env(CLOCK_GATE_FANOUT)
-set clones 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
+# Count the levels of clock gates below a gate
+proc gate_depth {gate} {
+  set depth 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$sink getMaster] getName]]} {
+      set depth [expr {max($depth, [gate_depth $sink] + 1)}]
+    }
   }
+  return $depth
+}
+
+# Find the load of a clock sink, in flop clock pins
+proc sink_load {iterm unit} {
+  set master [[$iterm getInst] getMaster]
+  set lib_pin [lindex [get_lib_pins */[$master getName]/[[$iterm getMTerm] getName]] 0]
+  return [expr {max(1, round([get_property $lib_pin capacitance] / $unit))}]
+}
+
+# Size each clock gate, then clone it so that every copy drives one local group of registers directly
+# The tree builder takes a clock gate as one sink and builds a tree of its own below it. Those trees put each gate's clock
+# pin 60 to 100 ps ahead of its registers, and the nested list bank gates 170 ps ahead, and that lead was lost on every
+# enable path (run r07). A strong gate at the centre of a small group needs no buffer below it.
+set gate_cell $::env(CLOCK_GATE_DRIVE_CELL)
+set gate_span $::env(CLOCK_GATE_SPAN_UM)
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set span [ord::microns_to_dbu $gate_span]
+set limit $::env(CLOCK_GATE_FANOUT)
+set unit ""
+set gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend gates [list $inst [gate_depth $inst]]
+  } elseif {$unit eq "" && [string match SDF* $master]} {
+    set unit [get_property [lindex [get_lib_pins */$master/CLK] 0] capacitance]
+  }
+}
+set clones 0
+foreach entry [lsort -integer -index 1 $gates] {
+  set gate [lindex $entry 0]
+  $gate swapMaster $gate_master
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
+    if {[$iterm isInputSignal]} {
       set box [[$iterm getInst] getBBox]
-      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [sink_load $iterm $unit]]
     }
   }
-  if {[llength $sinks] <= $limit} {
+  if {![llength $sinks]} {
     continue
   }
   set first 1
-  foreach group [split_sinks $sinks $limit] {
+  foreach group [split_sinks $sinks $limit $span] {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     if {$first} {
@@ -80,7 +116,7 @@ foreach gate [$block getInsts] {
       set first 0
       continue
     }
-    set clone [odb::dbInst_create $block [$gate getMaster] "clock_gate_clone_$clones"]
+    set clone [odb::dbInst_create $block $gate_master "clock_gate_clone_$clones"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -99,12 +135,48 @@ foreach gate [$block getInsts] {
 global_connect
 detailed_placement
 check_placement -verbose
-puts "cts: $clones clock gate clones added, each gate drives at most $limit sinks"
+puts "cts: [llength $gates] clock gates sized to $gate_cell, $clones clones added, each drives at most $limit flop loads within $gate_span um"
 
-# Build the trees, keeping the gated branches at the depth of the free ones
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] -sink_clustering_enable \
-  -balance_levels
-puts "cts: trees built"
+# Build the trees from the clock sources only, so that each gate drives its registers without a tree of its own
+set roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend roots [[[$block findBTerm [get_full_name $source]] getNet] getName]
+  }
+}
+set gate_cluster $::env(CLOCK_GATE_CLUSTER)
+set gate_diameter $::env(CLOCK_GATE_CLUSTER_UM)
+clock_tree_synthesis -clk_nets $roots -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
+  -sink_clustering_enable -macro_clustering_size $gate_cluster -macro_clustering_max_diameter $gate_diameter
+puts "cts: trees built from [join $roots {, }]"
+
+# Raise each gate that drives other gates by one tree buffer for each level of gates below it
+# The tree builder sees such a gate as a single sink, so the registers behind the inner gates came one gate delay late.
+set raised 0
+foreach entry $gates {
+  lassign $entry gate depth
+  if {$depth == 0} {
+    continue
+  }
+  set clock [$gate findITerm CLK]
+  set net [$clock getNet]
+  for {set level 0} {$level < $depth} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $clock disconnect
+  $clock connect $net
+  incr raised
+}
+puts "cts: $raised gates over other gates raised in the tree"
 
 # Hang each macro clock pin on its own buffer, fed from the tree a few buffers above the nearest register that shared its net
 # A macro clock pin loads like fifty flops: on the smallest clock buffer it came 80 ps after that buffer's input (run r06), so it
@@ -279,39 +351,168 @@ proc latency_means {free_sinks} {
   return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
 }
 
-# Remove delay buffers ahead of the free register tree while that tree is late by more than half a buffer
-# The tree builder balances the free tree against the clock gates' own pins, so the registers behind the gates came 40 ps early.
-set trimmed 0
-lassign [latency_means $free_sinks] free gated
-puts [format "cts: free registers at %.1f ps, gated registers at %.1f ps" [sta::time_sta_ui $free] [sta::time_sta_ui $gated]]
-set step 0
-while {$free - $gated > $step / 2} {
-  set net [[[$block findInst clkbuf_regs_0_clk] findITerm A] getNet]
-  set delay ""
+# Find the head of the free register tree, the highest buffer above a free register that drives no clock gate
+proc drives_gate {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
-      set delay [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[string match BUF* $master] && [drives_gate [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
     }
   }
-  if {$delay eq ""} {
-    break
-  }
-  set input [[$delay findITerm A] getNet]
-  set output [[$delay findITerm Y] getNet]
-  odb::dbInst_destroy $delay
-  foreach iterm [$output getITerms] {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  incr trimmed
-  estimate_parasitics -placement
-  set before $free
-  lassign [latency_means $free_sinks] free gated
-  set step [expr {$before - $free}]
+  return 0
 }
-puts [format "cts: %d delay buffers removed, free registers at %.1f ps, gated registers at %.1f ps" $trimmed \
-  [sta::time_sta_ui $free] [sta::time_sta_ui $gated]]
+proc free_tree_head {pin} {
+  set head ""
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $head
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[drives_gate $input]} {
+      return $driver
+    }
+    set head $driver
+    set net $input
+  }
+}
+
+# Move the free register tree by whole buffers until its mean latency is within half a buffer of the gated registers'
+# The tree builder balances the free registers against the gates' clock pins, which leaves the gated registers one gate
+# delay later, so a buffer is added ahead of the head; where the free registers come late, single-load buffers ahead of it go.
+set free_pin [lindex [dict keys $free_sinks] 0]
+set moved_buffers 0
+set step 0
+lassign [latency_means $free_sinks] free gated
+puts [format "cts: free registers at %.1f ps, gated registers at %.1f ps" [sta::time_sta_ui $free] [sta::time_sta_ui $gated]]
+set head [free_tree_head $free_pin]
+if {$head ne ""} {
+  set step [expr {[get_property [get_pins [$head getName]/Y] arrival_max_rise] - [get_property [get_pins [$head getName]/A] arrival_max_rise]}]
+}
+while {$head ne "" && abs($free - $gated) > $step / 2 && $moved_buffers < 8} {
+  set head [free_tree_head $free_pin]
+  set input [[$head findITerm A] getNet]
+  if {$free < $gated} {
+    insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) end] -net [$input getName] -load_pins [get_pins [$head getName]/A] \
+      -buffer_name free_tree_delay -net_name free_tree_delay
+  } else {
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$input getITerms]] != 2} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    [$head findITerm A] connect $upper
+    odb::dbNet_destroy $input
+  }
+  incr moved_buffers
+  estimate_parasitics -placement
+  lassign [latency_means $free_sinks] free gated
+}
+puts [format "cts: %d buffers added or removed ahead of the free register tree, free registers at %.1f ps, gated registers at %.1f ps" \
+  $moved_buffers [sta::time_sta_ui $free] [sta::time_sta_ui $gated]]
+
+# Find the worst slew on the register clock pins that a net drives
+proc worst_sink_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+# A feed far down the tree can be a branch net that reaches the macro over a long wire, so a move that takes the slew on
+# that net past the clock pin limit at the slow corner is undone. The limit holds at every faster corner too.
+set clock_slew $::env(CLOCK_SLEW_PS)
+
+# Find the registers on port paths
+set port_registers [dict create]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_ports $port
+  }
+}
+foreach direction {from to} ports [list $data_ports [all_outputs]] end {endpoint startpoint} {
+  foreach path [find_timing_paths -$direction $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path $end]
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+}
+
+# Tap each free port register that comes late one buffer higher in the tree, while that brings it nearer the mean
+# Port budgets count from the registers' mean arrival, and the registers at the die edges sit at the far ends of the tree.
+set port_margin $::env(CLOCK_PORT_MARGIN_PS)
+lassign [::clock_arrival::measure clk] name pins means
+set mean [dict get $means ss]
+set tapped 0
+dict for {pin corners} $pins {
+  set register [get_full_name [$pin instance]]
+  if {![dict exists $port_registers $register]} {
+    continue
+  }
+  set error [expr {[dict get $corners ss] - $mean}]
+  if {[sta::time_sta_ui $error] <= $port_margin} {
+    continue
+  }
+  set clock [sta::sta_to_db_pin $pin]
+  set home [$clock getNet]
+  set driver ""
+  foreach iterm [$home getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $clock disconnect
+  $clock connect [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk ss]
+  if {abs($arrival - $mean) >= abs($error) || [worst_sink_slew [$clock getNet]] > $clock_slew} {
+    $clock disconnect
+    $clock connect $home
+  } else {
+    incr tapped
+    puts [format "cts: port register %s from %.1f to %.1f ps against a mean of %.1f ps" $register \
+      [sta::time_sta_ui [dict get $corners ss]] [sta::time_sta_ui $arrival] [sta::time_sta_ui $mean]]
+  }
+}
+estimate_parasitics -placement
+puts "cts: [dict size $port_registers] port registers, $tapped tapped higher in the tree"
 
 # Move each macro's clock buffers up or down their feeds, so that the macro's worst setup slack into it and out of it come out
 # alike. In run r06 the result buffers' reads missed by up to 55 ps into the clock gates while their inputs had 141 ps to spare,
@@ -373,9 +574,17 @@ foreach inst [lsort -unique [lmap {buffer entry} $macro_feeds {lindex $entry 0}]
       }
     }
     if {$best != $level} {
+      set home [$input getNet]
       $input disconnect
       $input connect [$block findNet [lindex $feeds $best]]
-      incr moved
+      estimate_parasitics -placement
+      if {[worst_sink_slew [$input getNet]] > $clock_slew} {
+        $input disconnect
+        $input connect $home
+        set best $level
+      } else {
+        incr moved
+      }
     }
     puts [format "cts: %s into %.1f ps, out of %.1f ps, %s from level %d to %d" [$inst getName] $into $out_of $buffer $level $best]
   }
