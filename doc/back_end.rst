@@ -430,6 +430,192 @@ A shorter ``rst_n`` pulse that the ring side never sees can leave an
 access waiting for good, because the core side waits for ``request`` to
 fall and the ring side waits for ``ack``.
 
+Scan chains
+-----------
+
+In the ``shift`` mode the tester drives ``clk`` and ``ring_clk`` at 10 ns
+and in phase, and ``scan_en`` is 1. All 15,569 flops are scan flops on
+eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are
+stitched after global placement and are balanced within one flop. The
+lockup latches are not counted in a chain's length, because a latch
+does not add a shift cycle.
+
+The core flops are cut west to east into eight slices of equal flop
+count, and each slice is walked up its west half and down its east half,
+so that every chain starts and ends near the scan pins on the south
+edge. The 100 ``ring_clk`` flops form one run, walked from north to
+south, in the chain whose slice lies nearest to them. The run is put in
+at the point of that chain that adds the least wire, with at least one
+core flop after it. Every chain therefore starts and ends on a ``clk``
+flop. A chain never ends on a flop that feeds another flop's data pin,
+so no synchronizer's first stage drives a ``scan_out`` pin. The same
+rule picks the flop ahead of each lockup latch, because a synchronizer
+stage may feed only its next stage and a latch's data pin counts as a
+second load. Once the clock tree is built, the part of each chain
+before its first lockup latch is ordered again by leaf clock net,
+keeping its first and last flops.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+The ``ring_clk`` tree is much shorter than the ``clk`` tree. At SS
+``ring_clk`` reaches its flops about 100 ps after the pin and ``clk``
+about 360 ps after it on average, so a bit shifted from a ``ring_clk``
+flop straight into a ``clk`` flop would overtake the capture edge. A lockup
+latch therefore sits wherever a chain changes clock, in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - clock
+     - placed after
+   * - ``scan_lockup_3_to_ring``
+     - ``DLLx1_ASAP7_75t_L``
+     - ``clk``, on the leaf net of the flop before it
+     - the last core flop ahead of the ``ring_clk`` run
+   * - ``scan_lockup_3_to_core``
+     - ``DLLx1_ASAP7_75t_L``
+     - ``ring_clk``, on the leaf net of the flop before it
+     - the last flop of the ``ring_clk`` run
+
+``DLLx1`` is transparent while its clock is low. Each latch takes the
+clock of the flop that launches into it, so a bit launched on a rising
+edge leaves the latch at the following falling edge, half a shift period
+later. That covers up to 5 ns of clock skew between the trees for hold,
+and still leaves about 4 ns for setup at the next rising edge. ``DLL*``
+cells are on the synthesis don't-use list, and only the chain stitching
+creates them. Sign-off lists them as allowed latches.
+
+Chain order
+~~~~~~~~~~~
+
+The heads and tails follow the placement. These are the chains of the
+current placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - first flop
+     - last flop
+     - flops
+     - lockup latches
+   * - 0
+     - ``u_loader.port_data[16]_reg``
+     - ``active_list[1275]_reg``
+     - 1,947
+     - 0
+   * - 1
+     - ``active_list[1186]_reg``
+     - ``active_list[1133]_reg``
+     - 1,946
+     - 0
+   * - 2
+     - ``active_list[1114]_reg``
+     - ``active_list[1954]_reg``
+     - 1,946
+     - 0
+   * - 3
+     - ``u_runs.remaining[14]_reg``
+     - ``u_lane_1.recorded_end[243]_reg``
+     - 1,946
+     - 2
+   * - 4
+     - ``u_lane_1.recorded_end[282]_reg``
+     - ``u_packer.slot_count[1][9]_reg``
+     - 1,946
+     - 0
+   * - 5
+     - ``u_lane_2.recorded_end[216]_reg``
+     - ``u_lane_2.recorded_end[23]_reg``
+     - 1,946
+     - 0
+   * - 6
+     - ``u_lane_3.recorded_end[73]_reg``
+     - ``u_packer.skid_count[3]_reg``
+     - 1,946
+     - 0
+   * - 7
+     - ``u_lane_3.recorded_end[138]_reg``
+     - ``out_data[51]_reg``
+     - 1,946
+     - 0
+
+Chain 3 is the only one that changes clock. Counted from ``scan_in[3]``,
+it runs through these parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - clock
+     - first
+     - last
+   * - 1 to 1,719
+     - ``clk``
+     - ``u_runs.remaining[14]_reg``
+     - ``u_runs.stage_drop_reg``
+   * - 1,720 to 1,819
+     - ``ring_clk``
+     - ``u_ring.request_data[6]_reg``
+     - ``ring_out_data[5]_reg``
+   * - 1,820 to 1,946
+     - ``clk``
+     - ``u_lane_1.recorded_end[247]_reg``
+     - ``u_lane_1.recorded_end[243]_reg``
+
+``scan_lockup_3_to_ring`` lies between flops 1,719 and 1,720, and
+``scan_lockup_3_to_core`` between flops 1,819 and 1,820.
+
+Shift timing at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the ``shift`` mode slacks after the clock tree, on global
+routes, in picoseconds. The clock gates are timed as open, as sign-off
+times them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``u_runs.stage_drop_reg`` to ``scan_lockup_3_to_ring``
+     - 4,911.7
+     - 4,926.9
+     - 57.7
+     - 24.6
+   * - ``scan_lockup_3_to_ring`` to ``u_ring.request_data[6]_reg``
+     - 4,313.5
+     - 4,484.6
+     - 5,284.2
+     - 5,150.6
+   * - ``ring_out_data[5]_reg`` to ``scan_lockup_3_to_core``
+     - 4,625.4
+     - 4,658.6
+     - 59.3
+     - 24.7
+   * - ``scan_lockup_3_to_core`` to ``u_lane_1.recorded_end[247]_reg``
+     - 5,095.7
+     - 5,058.0
+     - 4,755.8
+     - 4,837.1
+   * - the worst ``scan_out`` pin
+     - 5,651.4 (``scan_out[2]``)
+     - 5,797.9 (``scan_out[0]``)
+     - 91.2 (``scan_out[4]``)
+     - 47.6 (``scan_out[4]``)
+
+The hold check into each latch is against the closing edge of the same
+clock, launched from a flop on the same leaf net, so it needs no more
+margin than a flop to flop step. The scan shift simulation
+(``scripts/scan_shift.sh``) shifts every chain of a database, latches
+included, and checks every flop against its place in the chain order.
+
 Wrappers
 --------
 

@@ -223,7 +223,7 @@ set loose 0
 set flops 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $cell]} {
+  if {[regexp {^(DFF|DHL|DLL)} $cell] && ![string match scan_lockup_* [$inst getName]]} {
     incr plain
   }
   if {[regexp {^(SDF|ICG)} $cell]} {
@@ -293,21 +293,24 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Chains: each from scan_in to scan_out, balanced, covering every scan flop once, never from ring_clk back to clk
+# Chains: each from scan_in to scan_out, balanced, covering every scan flop once, with a lockup latch at each change of clock
 set chain_count $::env(SCAN_CHAINS)
 set lengths {}
 set visited {}
 set broken {}
 set synchronized {}
-set returns 0
+set unlatched 0
+set ring_ends 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [$bterm getNet]
   set length 0
   set last ""
+  set last_clock "clk"
   while {1} {
     set next ""
     set out ""
+    set latch_clock ""
     foreach sink [sinks $net] {
       lassign $sink kind pin
       if {$kind eq "bterm"} {
@@ -316,9 +319,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
       } elseif {[[$pin getMTerm] getName] eq "SI"} {
         lappend next [$pin getInst]
+      } elseif {[[$pin getMTerm] getName] eq "D" && [string match scan_lockup_* [[$pin getInst] getName]]} {
+        set latch_clock [clock_root [[$pin getInst] findITerm CLK]]
+        foreach sink [sinks [[[$pin getInst] findITerm Q] getNet]] {
+          lassign $sink kind pin
+          if {$kind eq "iterm" && [[$pin getMTerm] getName] eq "SI"} {
+            lappend next [$pin getInst]
+          }
+        }
       }
     }
     if {$out ne "" && ![llength $next]} {
+      if {$last_clock ne "clk"} {
+        incr ring_ends
+      }
       foreach sink [sinks [[$last findITerm QN] getNet]] {
         lassign $sink kind pin
         if {$kind eq "iterm" && [[$pin getMTerm] getName] eq "D"} {
@@ -331,9 +345,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend broken $chain
       break
     }
-    if {$last ne "" && [clock_root [$last findITerm CLK]] eq "ring_clk" && [clock_root [[lindex $next 0] findITerm CLK]] ne "ring_clk"} {
-      incr returns
+    set clock [clock_root [[lindex $next 0] findITerm CLK]]
+    if {$clock ne $last_clock && $latch_clock ne $last_clock} {
+      incr unlatched
     }
+    set last_clock $clock
     set last [lindex $next 0]
     dict set visited [$last getName] 1
     incr length
@@ -343,7 +359,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 verdict [expr {![llength $broken]}] "chains traced from scan_in to scan_out (broken: $broken)"
 verdict [expr {![llength $synchronized]}] "no chain ends on a flop that feeds another flop's data pin directly [lrange $synchronized 0 3]"
-verdict [expr {$returns == 0}] "no chain passes from ring_clk back to clk ($returns found)"
+verdict [expr {$unlatched == 0}] "every change of clock on a chain passes a lockup latch on the clock before it ($unlatched not)"
+verdict [expr {$ring_ends == 0}] "every chain starts and ends on clk ($ring_ends ends on ring_clk)"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict [expr {$spread <= 1}] "$chain_count chains of $lengths flops"
 verdict [expr {[dict size $visited] == $flops}] "[dict size $visited] of $flops scan flops on a chain"

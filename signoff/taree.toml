@@ -50,6 +50,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "The stitching puts a DLLx1 lockup latch wherever a scan chain passes between clk and ring_clk. Each is open while the clock of the flop before it is low, so that shifting holds across the two trees."
+
 # Clock-domain crossings of the ring node and the reset synchronizers
 
 # Reset pins
@@ -97,12 +103,3 @@ scheme = "qualified"
 from = ["u_ring.result[*]_reg"]
 to = ["u_ring.slot_data[*][*]_reg"]
 reason = "The read result is written on clk one cycle before the acknowledge rises and stays unchanged until the next request. The ring side takes it only with the synchronized acknowledge."
-
-# Scan output of the chain that holds the ring_clk flops
-# The stitching picks the chain and its last flop by placement, so any register may be named here.
-[[crossing]]
-scheme = "static"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "The chain that holds the ring_clk flops ends on one of them, and the functional constraints time scan_out against clk. scan_out carries nothing in the functional mode, where scan_en is held at 0."

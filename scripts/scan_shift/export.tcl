@@ -22,18 +22,19 @@ set out $::env(SCAN_OUT)
 write_verilog $out/taree_scan.v
 puts "scan_shift: wrote $out/taree_scan.v"
 
-# Find the scan inputs and scan outputs that a net reaches through buffers and inverters
+# Find the scan inputs and scan outputs that a net reaches through buffers, inverters and lockup latches
+# Each target comes with the parity of the inversions on the way and the latches passed, each with its own parity.
 proc targets {net} {
   set found {}
-  set queue [list [list $net 0]]
+  set queue [list [list $net 0 {}]]
   set depth 0
   while {[llength $queue] && $depth < 12} {
     set next {}
     foreach entry $queue {
-      lassign $entry net parity
+      lassign $entry net parity latches
       foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
-          lappend found [list port [$bterm getName] $parity]
+          lappend found [list port [$bterm getName] $parity $latches]
         }
       }
       foreach iterm [$net getITerms] {
@@ -42,12 +43,18 @@ proc targets {net} {
         }
         set inst [$iterm getInst]
         set cell [[$inst getMaster] getName]
-        if {[string match SDF* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend found [list flop $inst $parity]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $cell] && $pin eq "SI"} {
+          lappend found [list flop $inst $parity $latches]
+        } elseif {[regexp {^(DLL|DHL)} $cell] && $pin eq "D"} {
+          set output [$inst findITerm Q]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] $parity [concat $latches [list [list $inst $parity]]]]
+          }
         } elseif {[regexp {^(BUF|HB|INV)} $cell kind]} {
           set output [$inst findITerm Y]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend next [list [$output getNet] [expr {$parity ^ ($kind eq "INV")}]]
+            lappend next [list [$output getNet] [expr {$parity ^ ($kind eq "INV")}] $latches]
           }
         }
       }
@@ -58,19 +65,26 @@ proc targets {net} {
   return $found
 }
 
-# Trace every chain from scan_in to scan_out
+# Count the scan flops and the lockup latches
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
 set scan_flops 0
+set lockup_latches 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  set cell [[$inst getMaster] getName]
+  if {[string match SDF* $cell]} {
     incr scan_flops
+  } elseif {[regexp {^(DLL|DHL)} $cell]} {
+    incr lockup_latches
   }
 }
+
+# Trace every chain from scan_in to scan_out, and write its order with each element's output parity
 set chains [open $out/chains.txt w]
 set visited [dict create]
+set latches_seen 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$net eq "NULL"} {
@@ -80,17 +94,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set inversions 0
   set first ""
   set last ""
+  set chain_latches {}
   while {1} {
     set found [targets $net]
     if {[llength $found] != 1} {
       error "chain $chain: after [expr {$last eq "" ? "scan_in" : [$last getName]}] the chain reaches [llength $found] scan inputs or ports, not one"
     }
-    lassign [lindex $found 0] kind target parity
+    lassign [lindex $found 0] kind target parity latches
+    foreach latch $latches {
+      lassign $latch inst latch_parity
+      if {[dict exists $visited [$inst getName]]} {
+        error "chain $chain: [$inst getName] is reached twice"
+      }
+      dict set visited [$inst getName] $chain
+      lappend chain_latches [$inst getName]
+      puts $chains "$chain latch [$inst getName] [expr {($inversions + $latch_parity) % 2}]"
+    }
     incr inversions $parity
     if {$kind eq "port"} {
       if {$target ne "scan_out\[$chain\]"} {
         error "chain $chain ends on $target"
       }
+      puts $chains "$chain port $target [expr {$inversions % 2}]"
       break
     }
     if {[dict exists $visited [$target getName]]} {
@@ -103,18 +128,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last $target
     incr length
     incr inversions
+    puts $chains "$chain flop [$target getName] [expr {$inversions % 2}]"
     set net [[$target findITerm QN] getNet]
     if {$net eq "NULL"} {
       error "chain $chain: [$target getName] has no output net"
     }
   }
-  puts $chains "$chain $length [expr {$inversions % 2}]"
-  puts "scan_shift: chain $chain has $length flops and $inversions inversions, from $first to [$last getName]"
+  incr latches_seen [llength $chain_latches]
+  puts "scan_shift: chain $chain has $length flops, [llength $chain_latches] lockup latches and $inversions inversions, from $first to [$last getName]"
+  foreach name $chain_latches {
+    puts "scan_shift: chain $chain passes lockup latch $name"
+  }
 }
 close $chains
-puts "scan_shift: [dict size $visited] of $scan_flops scan flops on a chain"
-if {[dict size $visited] != $scan_flops} {
-  error "[expr {$scan_flops - [dict size $visited]}] scan flops are on no chain"
+puts "scan_shift: [expr {[dict size $visited] - $latches_seen}] of $scan_flops scan flops and $latches_seen of $lockup_latches lockup latches on a chain"
+if {[dict size $visited] - $latches_seen != $scan_flops} {
+  error "[expr {$scan_flops - [dict size $visited] + $latches_seen}] scan flops are on no chain"
+}
+if {$latches_seen != $lockup_latches} {
+  error "[expr {$lockup_latches - $latches_seen}] latches are on no chain"
 }
 
 # Write stand-ins for the macros, the clock gates and the cells without signal pins

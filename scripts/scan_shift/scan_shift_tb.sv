@@ -6,7 +6,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int WALK_CYCLES = 64;
   localparam int WALK_AT = 3;
-  localparam int RANDOM_CYCLES = 256;
+  localparam int STATE_CHECKS = 32;
   localparam int MAX_CYCLES = 16384;
 
   logic clk = 1'b0;
@@ -15,8 +15,11 @@ module scan_shift_tb;
 
   int length [CHAINS];
   bit inverted [CHAINS];
+  int latches [CHAINS];
   int errors [CHAINS];
   int first_error [CHAINS];
+  int state_errors [CHAINS];
+  int first_wrong_flop [CHAINS];
   bit history [CHAINS][MAX_CYCLES];
 
   // Hold every functional input, and shift with both clocks in phase
@@ -51,16 +54,21 @@ module scan_shift_tb;
 
   always #5 clk = ~clk;
 
+  // Flop outputs along each chain, with the chain's inversions taken out, from the chain order file
+  `include "chain_probes.svh"
+
   initial begin
     string path;
     int file;
     int chain;
     int longest;
     int cycles;
+    int random_cycles;
+    int check_from;
     int unsigned state;
     int failed;
 
-    // Read the chain lengths and inversions traced in the database
+    // Read the chain lengths, inversions and lockup latches of the chain order file
     if (!$value$plusargs("chains=%s", path)) begin
       $fatal(1, "scan_shift: no +chains=FILE");
     end
@@ -70,7 +78,7 @@ module scan_shift_tb;
     end
     for (int i = 0; i < CHAINS; i++) begin
       int bit_inverted;
-      if ($fscanf(file, "%d %d %d", chain, length[i], bit_inverted) != 3 || chain != i) begin
+      if ($fscanf(file, "%d %d %d %d", chain, length[i], bit_inverted, latches[i]) != 4 || chain != i) begin
         $fatal(1, "scan_shift: %s has no line for chain %0d", path, i);
       end
       inverted[i] = bit_inverted[0];
@@ -84,8 +92,10 @@ module scan_shift_tb;
       state = 32'h2545F491;
     end
 
-    // Build a walking one, then random bits, then zeros to flush them out of the longest chain
-    cycles = WALK_CYCLES + RANDOM_CYCLES + longest;
+    // Build a walking one, then random bits that fill every chain, then zeros to flush them out of the longest chain
+    random_cycles = longest + STATE_CHECKS;
+    check_from = WALK_CYCLES + longest;
+    cycles = WALK_CYCLES + random_cycles + longest;
     if (cycles > MAX_CYCLES) begin
       $fatal(1, "scan_shift: chains of %0d flops are too long for this bench", longest);
     end
@@ -93,7 +103,7 @@ module scan_shift_tb;
       for (int c = 0; c < cycles; c++) begin
         if (c < WALK_CYCLES) begin
           history[i][c] = (c == WALK_AT);
-        end else if (c < WALK_CYCLES + RANDOM_CYCLES) begin
+        end else if (c < WALK_CYCLES + random_cycles) begin
           state ^= state << 13;
           state ^= state >> 17;
           state ^= state << 5;
@@ -104,10 +114,13 @@ module scan_shift_tb;
       end
       errors[i] = 0;
       first_error[i] = -1;
+      state_errors[i] = 0;
+      first_wrong_flop[i] = -1;
     end
     $display("scan_shift: shifting %0d cycles through %0d chains", cycles, CHAINS);
 
-    // Drive each bit after a falling edge, and check scan_out one chain length later
+    // Drive each bit after a falling edge, and check scan_out one chain length later.
+    // While the chains are full of random bits, also check every flop against its place in the order file.
     for (int c = 0; c <= cycles; c++) begin
       @(negedge clk);
       for (int i = 0; i < CHAINS; i++) begin
@@ -118,6 +131,21 @@ module scan_shift_tb;
             end
             errors[i]++;
           end
+        end
+      end
+      if (c >= check_from && c < check_from + STATE_CHECKS) begin
+        for (int i = 0; i < CHAINS; i++) begin
+          for (int p = 0; p < length[i]; p++) begin
+            if (state_bit(i, p) !== history[i][c - 1 - p]) begin
+              if (state_errors[i] == 0) begin
+                first_wrong_flop[i] = p;
+              end
+              state_errors[i]++;
+            end
+          end
+        end
+        if (c == check_from) begin
+          $display("scan_shift: checking every flop's state for %0d cycles", STATE_CHECKS);
         end
       end
       if (c < cycles) begin
@@ -135,11 +163,18 @@ module scan_shift_tb;
     for (int i = 0; i < CHAINS; i++) begin
       string polarity;
       polarity = inverted[i] ? "inverted" : "not inverted";
-      if (errors[i] == 0) begin
-        $display("scan_shift: chain %0d  %0d flops  %s  PASS", i, length[i], polarity);
+      if (errors[i] == 0 && state_errors[i] == 0) begin
+        $display("scan_shift: chain %0d  %0d flops  %0d lockup latches  %s  PASS", i, length[i], latches[i], polarity);
       end else begin
-        $display("scan_shift: chain %0d  %0d flops  %s  FAIL  %0d of %0d bits wrong, first at cycle %0d",
-          i, length[i], polarity, errors[i], cycles - length[i] + 1, first_error[i]);
+        $display("scan_shift: chain %0d  %0d flops  %0d lockup latches  %s  FAIL", i, length[i], latches[i], polarity);
+        if (errors[i] != 0) begin
+          $display("scan_shift: chain %0d  %0d of %0d bits at scan_out wrong, first at cycle %0d",
+            i, errors[i], cycles - length[i] + 1, first_error[i]);
+        end
+        if (state_errors[i] != 0) begin
+          $display("scan_shift: chain %0d  %0d flop states wrong, first at flop %0d counted from scan_in",
+            i, state_errors[i], first_wrong_flop[i] + 1);
+        end
         failed++;
       end
     end
