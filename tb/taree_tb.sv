@@ -1209,6 +1209,104 @@ module taree_tb;
     ring_expect(CONTROL_ADDRESS, written, "CONTROL after a ring reset");
   endtask
 
+  // Core reset while a ring read crosses between the clocks, offset in core cycles from its last byte
+  task automatic core_reset_across_read(input int offset);
+    logic [23:0] reply;
+    logic [7:0] previous;
+    bit lost;
+    int unsigned index;
+    int unsigned generation;
+    ring_random = shuffle(ring_random);
+    previous = ring_random[7:0] == MARGIN_RESET ? 8'h21 : ring_random[7:0];
+    ring_write(MARGIN_ADDRESS, previous);
+    index = ring_pushed;
+    generation = ring_generation;
+    core_reset_tolerant = 1'b1;
+    mask_read_data = 1'b1;
+    ring_queue(READ_REQUEST, 6'd0, MARGIN_ADDRESS, 8'h00);
+    mask_read_data = 1'b0;
+    core_reset_tolerant = 1'b0;
+    while (ring_sent <= index) begin
+      @(negedge clk);
+    end
+    wait_clk(offset);
+    pulse_core_reset(MINIMUM_CORE_RESET);
+    ring_wait_reply(index, generation, reply, lost);
+    if (lost) begin
+      fail("read reply lost across a core reset");
+    end
+
+    // An executed read returns the value from before or after the reset
+    if (!reply[16] && reply[7:0] !== previous && reply[7:0] !== MARGIN_RESET) begin
+      fail($sformatf("core reset %0d cycles after a read of MARGIN at %02h: reply %06h", offset, previous, reply));
+    end
+    wait_ring(4);
+    ring_expect(MARGIN_ADDRESS, MARGIN_RESET, "MARGIN after a core reset across a read");
+  endtask
+
+  // Ring reset during a ring read, offset in ring cycles from its first byte
+  task automatic ring_reset_across_read(input int offset);
+    int unsigned bytes;
+    ring_drain();
+    bytes = ring_bytes;
+    ring_queue(READ_REQUEST, 6'd0, MARGIN_ADDRESS, 8'h00);
+    while (ring_bytes == bytes) begin
+      @(negedge ring_clk);
+    end
+    wait_ring(offset);
+    pulse_ring_reset(MINIMUM_RING_RESET);
+    wait_ring(2);
+    ring_expect(MARGIN_ADDRESS, margin_shadow, "MARGIN after a ring reset across a read");
+  endtask
+
+  // Both resets for the joint minimum, the second pin falling a few core cycles after the first
+  task automatic pulse_both_resets(input bit core_first);
+    int core_length;
+    core_length = int'($ceil(MINIMUM_RING_RESET * ring_period_ns / period_ns));
+    fork
+      begin
+        if (!core_first) begin
+          wait_clk(2);
+        end
+        pulse_core_reset(core_length);
+      end
+      begin
+        if (core_first) begin
+          wait_clk(2);
+        end
+        pulse_ring_reset(MINIMUM_RING_RESET);
+      end
+      begin
+        wait_ring(2);
+        core_reset_tolerant = 1'b1;
+        ring_queue(READ_REQUEST, 6'd0, MARGIN_ADDRESS, 8'h00);
+        core_reset_tolerant = 1'b0;
+      end
+    join
+    ring_drain();
+    wait_ring(4);
+    ring_expect(MARGIN_ADDRESS, MARGIN_RESET, "MARGIN after both resets");
+  endtask
+
+  // Ring reset at an offset in ring cycles from the start of a core reset, while the core reset crosses to the ring side
+  task automatic ring_reset_across_core_reset(input int offset);
+    fork
+      pulse_core_reset(MINIMUM_CORE_RESET);
+      begin
+        wait_ring(offset);
+        pulse_ring_reset(MINIMUM_RING_RESET);
+      end
+      begin
+        core_reset_tolerant = 1'b1;
+        ring_queue(READ_REQUEST, 6'd0, CONTROL_ADDRESS, 8'h00);
+        core_reset_tolerant = 1'b0;
+      end
+    join
+    ring_drain();
+    wait_ring(4);
+    ring_expect(MARGIN_ADDRESS, MARGIN_RESET, "MARGIN after a ring reset across a core reset");
+  endtask
+
   // Wait until the block in output has sent about half its bytes
   task automatic wait_mid_output();
     int block;
@@ -1341,6 +1439,32 @@ module taree_tb;
     $display("ring reset across a ring write, 10 offsets");
     for (int offset = 0; offset < 10; offset++) begin
       ring_reset_across_access(offset);
+    end
+
+    // Core reset in each core cycle of a ring read
+    $display("core reset across a ring read, 56 offsets");
+    for (int offset = 0; offset < 56; offset++) begin
+      core_reset_across_read(offset);
+    end
+
+    // Ring reset in each ring cycle of a ring read
+    $display("ring reset across a ring read, 12 offsets");
+    for (int offset = 0; offset < 12; offset++) begin
+      ring_reset_across_read(offset);
+    end
+
+    // Both resets for their joint minimum, each pin first, in mid-output
+    wait_mid_output();
+    $display("both resets for the joint minimum, ring pin first, in mid-output of block %0d", out_block);
+    pulse_both_resets(1'b0);
+    wait_mid_output();
+    $display("both resets for the joint minimum, core pin first, in mid-output of block %0d", out_block);
+    pulse_both_resets(1'b1);
+
+    // Ring reset in each ring cycle of the core reset's crossing
+    $display("ring reset across a core reset, 5 offsets");
+    for (int offset = 0; offset < 5; offset++) begin
+      ring_reset_across_core_reset(offset);
     end
 
     // Registers and data after the resets

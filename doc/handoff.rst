@@ -1,0 +1,170 @@
+Hand-off views
+==============
+
+The block is handed to chip integration as a set of views of one final
+database, the routed layout that the final stage writes. ``make views``
+builds all of them from a clean checkout and places them in
+``build/flow/views`` (or ``BUILD/views`` with ``BUILD=``). Nothing in that
+folder is committed.
+
+Every timing view is written in an OpenROAD session that reads one
+corner's libraries only. With both corners loaded, the timing model of the
+fast corner takes the slow corner's clock-to-output. The functional
+session of each corner extracts that corner's parasitics, and the shift
+session and the IR session read them again.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - view
+     - target
+     - file in ``views/``
+     - rests on
+   * - routed layout
+     - ``make gds``
+     - ``taree.gds``, linked from the final stage's GDS
+     - the final DEF, streamed by KLayout with the kit's cell and macro GDS
+   * - netlist
+     - ``make netlist``
+     - ``taree.v``, linked from the final stage's netlist
+     - the final database, written without fill, taps and decaps
+   * - parasitics
+     - ``make spef``
+     - ``taree_ss.spef``, ``taree_ff.spef``
+     - OpenROAD extraction of the final database with the kit's rules,
+       model 0 for both corners, since the kit ships one rule set
+   * - timing reports
+     - ``make timing``
+     - ``timing_MODE_CORNER_summary.rpt`` and
+       ``timing_MODE_CORNER_paths.rpt`` for ``func`` and ``shift`` at
+       ``ss`` and ``ff``
+     - the netlist, that corner's parasitics, and ``constraints/func.sdc``
+       or ``constraints/shift.sdc``
+   * - static IR drop
+     - ``make ir``
+     - ``ir_VDD.rpt``, ``ir_VSS.rpt``, with each instance's voltage in
+       ``ir_NET.voltage.csv``
+     - ``analyze_power_grid`` on the final database at SS, 0.63 V, fed at
+       the M9 block pins, with the cell power of the functional
+       constraints at the default activity and 2 mW in every macro
+   * - abstract
+     - ``make lef``
+     - ``taree.lef``
+     - the abstract writer, with the obstructions replaced by full
+       obstructions on M1 to M8; ``scripts/check_lef.py`` checks it as
+       part of the target
+   * - timing models
+     - ``make lib``
+     - ``taree_ss.lib``, ``taree_ff.lib``
+     - ``write_timing_model`` from the functional constraints without their
+       input drivers, on that corner's parasitics
+   * - constraints
+     - ``make sdc``
+     - ``taree_func.sdc``, ``taree_shift.sdc``
+     - each mode's constraints as read in its SS session, written back by
+       ``write_sdc``
+
+The summary gives the worst setup and hold slack, the number of failing
+endpoints, the total negative slack and the slew, capacitance and fanout
+violators. The paths report holds the ten worst paths of every path group
+for setup and for hold, and the pulse-width violators.
+
+The port delays of the SDC views refer to the clock pin of a register near
+the mean clock arrival, as the constraints set them after the clock tree
+is built. They therefore apply to the block's own netlist, and not to the
+timing models, whose arcs already start at the clock port.
+
+Each session reruns when the content of its inputs changes: the final
+database, its script, the constraints of its mode, the libraries and the
+extraction rules, and for the shift and IR sessions the parasitics of
+their corner. The thread count is not part of the view keys.
+
+Figures from the views of run r07
+---------------------------------
+
+The views below were built by ``make views`` on the final database of
+run r07. The functional and shift sessions take about 1.7 and 0.7 minutes
+each, the IR session 3.5 minutes, and the whole target about 10 minutes
+at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode and corner
+     - setup
+     - hold
+     - total negative slack, setup and hold
+   * - ``func`` at SS
+     - -79.0 ps, 24 endpoints
+     - -31.1 ps, 3 endpoints
+     - -313.5 ps, -45.6 ps
+   * - ``func`` at FF
+     - 360.5 ps
+     - -25.7 ps, 39 endpoints
+     - 0, -239.2 ps
+   * - ``shift`` at SS
+     - 5,199.8 ps
+     - 31.8 ps
+     - 0, 0
+   * - ``shift`` at FF
+     - 5,453.5 ps
+     - -15.9 ps, 6 endpoints
+     - 0, -35.6 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - rail
+     - worst drop
+     - share of 0.63 V
+     - where
+   * - VDD
+     - 22.9 mV
+     - 3.64%
+     - result buffer macro of lane 1
+   * - VSS
+     - 24.3 mV
+     - 3.85%
+     - result buffer macro of lane 0
+
+The drop of the views rests on the default activity, 92.7 mW in all with
+the macros at 2 mW. The sign-off figure of run r07, 2.94% on VDD and 3.11%
+on VSS, rests on the workload's activity and stays the block's figure.
+Both miss the specification's 2%, and the power grid is being redesigned.
+
+Estimates
+---------
+
+The SRAM macros are the kit's abstract models, with one timing view, an
+outline and pins but no drawn layout behind their Liberty. Every figure
+that includes a macro is therefore an estimate:
+
+* setup and hold slack on paths that start or end at a macro pin, and the
+  macro arcs of the timing models,
+* the macro power, which the IR session takes as 2 mW each in place of the
+  Liberty figure, and so all of the drop near the macros, where the worst
+  drop lies,
+* the macro areas and the total macro area in the Memory map,
+* what LVS and DRC find inside a macro, since they see only the kit's
+  abstract layout of it.
+
+The standard-cell figures rest on the kit's NLDM libraries and its one
+extraction rule set, which serves the slow and the fast corner alike.
+
+Open
+----
+
+* The views rest on a layout that is not signed off. The open items are
+  those of the sign-off list, with their figures in the Integration notes
+  (Open items).
+* In the shift session no timed path reaches ``scan_out[3]``, which the
+  last flop of chain 3 (``ring_out_data[5]_reg``, on ``ring_clk``) drives
+  directly. The sign-off timing of run r07 reports an output hold of
+  -161.4 ps on that port, so the shift reports of the views must not be
+  read as clean at that port until the cause is found.

@@ -1,0 +1,314 @@
+Integration notes
+=================
+
+The ``taree`` block is one hard macro per engine tile. Compressed block
+bodies and the header unit's table beats enter at its west edge, decoded
+bytes leave at its east edge towards the inverse-transform engine, and the
+clocks, resets, register ring and scan ports are on its south edge. Its
+views and the make targets that build them are listed in the Hand-off
+views document. The figures below come from the final database of run
+r07, which is not signed off.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 332.64 x 166.32 um, twice as wide as it is
+tall. Its origin is the lower left corner of the LEF outline, and every
+signal pin touches an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 14 20
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - ``cmp_*``, ``tbl_*``
+     - 136
+     - M4
+     - y 1.8 to 63.7
+   * - east
+     - ``out_*``
+     - 71
+     - M4
+     - y 2.4 to 20.1
+   * - south
+     - ``ring_*``, ``rst_n``, ``ring_rst_n``, ``clk``, ``ring_clk``
+     - 24
+     - M5
+     - x 126.3 to 166.3
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - M5
+     - x 167.3 to 206.3
+   * - north
+     - none
+     - 0
+     -
+     -
+
+Pins on M4 are 0.024 um tall and pins on M5 0.024 um wide, each on its
+layer's routing track. The pin positions follow the placement of the
+cells behind them, so they can move within their spans when the flow is
+run again. Take them from the LEF of the database that you integrate.
+
+Obstructions and keep-outs
+--------------------------
+
+M1 to M8 are obstructed over the whole outline. The block routes its
+signals on M1 to M7 and its own power straps on M8, so no wire of the tile
+may cross it below M9. M9 carries only the block's supply pins. Inside the
+block every macro has a halo of 2 um that holds no standard cell, and the
+block needs nothing from the tile around its edges beyond a clear path to
+each pin on its own layer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - clock
+     - period
+     - pin
+     - tree
+   * - ``clk``
+     - 1.25 ns
+     - south, x 166.32 um
+     - built inside the block from the pin. Latency at SS is 404.5 to
+       607.3 ps, mean 474.8 ps, run r07.
+   * - ``ring_clk``
+     - 10 ns
+     - south, x 127.49 um
+     - built inside the block, for the 100 flops of the ring node
+
+The two clocks are asynchronous in the functional mode. Every signal that
+crosses between them goes through a synchronizer inside the block, so the
+tile needs no relation between them. In the scan shift mode the tester
+drives both at 10 ns, in phase. Drive each clock pin from a buffer of at
+least the strength of ``BUFx4_ASAP7_75t_L``, which the constraints assume.
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and ``ring_rst_n`` the ring clock
+domain. Both are asynchronous and active low, and each goes through a
+three-stage synchronizer on its own clock, so you may drive them from any
+clock or none. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``rst_n`` alone
+     - 20 ns
+     - The decode, the output port and the registers return to reset.
+       ``cmp_ready`` and ``tbl_ready`` fall by the second ``clk`` edge after
+       the pin is sampled low. ``tbl_ready`` rises in the second cycle after
+       the internal reset ends, and the header unit must then send the
+       tables of the next block again in full. A ring access to this node
+       is answered with header bit 0 set and data 0 while the core is in
+       reset. Frames for other nodes pass.
+   * - ``ring_rst_n`` alone
+     - 40 ns
+     - The node drops every frame it holds, partial ones included, and
+       sends no reply to an access in flight, which may still have taken
+       effect. Decoding and the registers are not affected.
+   * - both
+     - 40 ns
+     - both of the above
+
+A word or frame accepted before its ready falls is lost. The whole ring is
+meant to be reset together, since every node and the ring's controller
+drop their frames at once. The Interface document (Resets) and the Back end
+document (Resets) give the exact edges.
+
+Ports and budgets
+-----------------
+
+Every data port is registered at the block's edge, and every ready output
+comes from a flop. The delays below are the share of the clock period that
+the tile takes outside the block. They count from the mean clock arrival
+at the block's own registers (474.8 ps after the ``clk`` pin at SS in run
+r07), so the tile must clock the neighbouring registers with that latency,
+within the tile's own skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - ports
+     - clock
+     - outside delay
+     - what the neighbour must meet
+   * - ``cmp_valid``, ``cmp_data``, ``cmp_last``, ``cmp_ready``
+     - ``clk``
+     - 550 ps
+     - its clock-to-output and wire within 550 ps for the inputs, and wire
+       plus setup within 550 ps for ``cmp_ready``
+   * - ``tbl_valid``, ``tbl_kind``, ``tbl_data``, ``tbl_ready``
+     - ``clk``
+     - 625 ps
+     - the same within 625 ps. The header unit stands two tiles away, so
+       the tile must repeat these nets.
+   * - ``out_valid``, ``out_data``, ``out_count``, ``out_last``,
+       ``out_ready``
+     - ``clk``
+     - 500 ps
+     - the same within 500 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 4 ns
+     - the same within 4 ns of the 10 ns period
+   * - ``scan_*``
+     - ``clk`` in shift
+     - 4 ns
+     - the tester's, at 10 ns
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output
+as loaded with 4 fF. Hold is checked with a minimum outside delay of 0 on
+every port, which assumes that no input changes before the block's mean
+clock arrival and that the neighbour may take an output from that arrival
+on. The timing models hold the block's side
+of every arc at each corner.
+
+Register ring
+-------------
+
+The block is one node of the chip's daisy-chained register ring. Connect
+``ring_in_*`` to the previous node's output and ``ring_out_*`` to the next
+node's input. Both links are byte-wide valid/ready ports on ``ring_clk``.
+A frame is three bytes, the header first, then the address and the data.
+The header holds the kind in bits 7:6 and the hop count in bits 5:0. A
+request with hop count 0 is executed by this node and replaced by its
+reply, and any other frame is forwarded, a request with its hop count less
+1. Frames leave in the order in which they arrived, at the earliest three
+``ring_clk`` cycles after their last byte, and the node holds two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 12 44
+
+   * - address
+     - register
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x7A
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - 0x00
+     - bit 0 ``late_guess``
+   * - 0x02
+     - ``MARGIN``
+     - read, write
+     - 0x20
+     - bits subtracted from each guessed group start
+   * - 0x03
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0x00
+     - sticky errors, bits 5:0
+   * - 0x04
+     - ``BLOCKS``
+     - read
+     - 0x00
+     - blocks ended, modulo 256
+   * - 0x05
+     - ``REPLAYS``
+     - read
+     - 0x00
+     - lane replays, stopping at 255
+
+The fields and the reply format are specified in the Interface document
+(Register ring).
+
+Scan
+----
+
+The block holds eight scan chains between ``scan_in[7:0]`` and
+``scan_out[7:0]``, with 1,946 or 1,947 flops each and 15,569 in all (run
+r07). ``scan_en`` selects the shift path of every flop and opens every
+clock gate. In the functional mode hold ``scan_en`` at 0, and ``scan_in``
+and ``scan_out`` carry nothing.
+
+In the shift mode the tester drives ``clk`` and ``ring_clk`` at 10 ns in
+phase and ``scan_en`` at 1. ``scan_en`` and ``scan_in`` are timed as tester
+inputs on ``clk`` and ``scan_out`` as a tester output, each with 4 ns of
+the 10 ns period outside the block. ``scan_en`` may therefore change up to
+4 ns after a ``clk`` edge, and the block's own buffer tree brings it to
+every flop and clock gate before the next edge.
+
+The chain order is being changed so that every chain starts and ends on a
+``clk`` flop, with a lock-up latch wherever a chain passes between ``clk``
+and ``ring_clk``. A chain then shifts correctly whichever clock tree is
+the later one, and the tester sees only ``clk`` flops at the chain ends.
+The Back end document gives the order. Until that change lands, the 100
+``ring_clk`` flops form the tail of chain 3, whose last flop drives
+``scan_out[3]`` directly.
+
+Power
+-----
+
+The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 61 of each net
+in run r07, vertical across the whole outline, 0.8 um wide, with the nets
+alternating every 2.7 um. Connect the tile's grid to every strap. The block is fed only through these pins,
+at 0.63 V at the slow corner.
+
+The static drop of run r07 is 2.94% on ``VDD`` and 3.11% on ``VSS``, against
+the specification's 2% per rail, worst at the result buffer macros of
+lanes 0 and 1, with each macro taken at 2 mW. This item is open, and the
+power grid is being redesigned, which will change the strap width and
+pitch. The block takes the whole 2% at its own level. The tile's drop adds
+to the block's, so the tile must hold its own share of the chip's budget
+apart from the block's.
+
+Open items
+----------
+
+These items stand open in the sign-off list, with the figures of run r07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - figure
+   * - routing
+     - 33,369 router violations after the first detailed-routing
+       iteration, which the pass stops at
+   * - LVS
+     - 1,824 shorts traced in the GDS
+   * - DRC
+     - spacing, width and bend rules on M2 to M7 in 116 sampled windows
+   * - timing
+     - functional setup -79.0 ps at SS on 24 endpoints, hold -30.3 ps at SS
+       and -25.7 ps at FF, shift output hold -161.4 ps at ``scan_out[3]``;
+       the timing ECO on the routed database has not run
+   * - clocks
+     - port skew 96.4 ps against 62.5 ps at SS, clock slew 164.7 ps
+       against 60 ps at TT on 59 flop clock pins
+   * - electrical
+     - 4 pins over the 320 ps slew limit at SS, 19 ports that meet logic
+       with no buffer between
+   * - IR drop
+     - 2.94% on ``VDD`` and 3.11% on ``VSS`` against 2%
+   * - throughput goal
+     - the locked figure of 1.8 symbols a cycle belongs to
+       ``RANKS_PER_CYCLE`` = 2; the block runs at 1, measures 0.982 and
+       needs 0.9
+   * - run record
+     - the sign-off figures are not yet recorded
