@@ -494,7 +494,8 @@ to east, and each slice is walked in a serpentine. Once the clock tree is
 built, each chain is ordered again by leaf clock net, keeping its flops
 and its last flop, so that neighbours on a chain share a clock edge and
 only the steps between leaf nets can need hold buffers. A chain never
-ends on a synchronizer's first stage. The 100 ``ring_clk`` flops form the
-tail of one chain: in the ``shift`` mode the ``ring_clk`` tree is much
-shorter than the ``clk`` tree, so a chain may pass from ``clk`` to
-``ring_clk`` but never back.
+ends on a synchronizer's first stage. Every chain starts and ends on a
+``clk`` flop. The 100 ``ring_clk`` flops sit inside one chain, and a
+``DLLx1`` lockup latch stands at each change of clock, so the short
+``ring_clk`` tree never meets a scan port. The order and the latches are
+described in the back end document (Scan chains).

@@ -30,5 +30,9 @@ work inside it.
      - throughput and first-byte latency budgets
    * - `Memory map <memory_map.rst>`_
      - every table entry's macro, word and field, and the macro area
+   * - `Hand-off views <handoff.rst>`_
+     - the views that the flow writes for chip integration, and what each rests on
+   * - `Integration notes <integration.rst>`_
+     - outline, pins, clocks, resets, ring, scan and power for the tile
    * - `Design review <design_review.rst>`_
      - faults found in the architecture, their fixes and the runs that cover them

@@ -151,7 +151,7 @@ set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_offset [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
 verdict [expr {abs($clock_offset) < 1.0}] [format "clk pin %.2f um from the south edge centre" $clock_offset]
 
-# Supply straps on M8 and M9 and rails on M1 and M2. Shapes of 2 um or less on other layers are the pads of via stacks.
+# Supply straps on M5, M8 and M9 and rails on M1 and M2. Shapes of 2 um or less on other layers are the pads of via stacks.
 set strap_layers {}
 set pad_limit [expr {2 * $dbu}]
 foreach net {VDD VSS} {
@@ -163,7 +163,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-verdict [expr {[lsort [dict keys $strap_layers]] eq {M1 M2 M8 M9}}] "supply wires on [lsort [dict keys $strap_layers]]"
+verdict [expr {[lsort [dict keys $strap_layers]] eq {M1 M2 M5 M8 M9}}] "supply wires on [lsort [dict keys $strap_layers]]"
 set pin_layers {}
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
