@@ -88,3 +88,13 @@ reach the stage that measures them.
      - 33,369 after the first iteration; 1,824 LVS shorts
      - 99,652 cells, die 332.64 x 166.32 um
      - r07_first_pass_routed.rst
+   * - r08
+     - 1490bc8
+     - detailed routing, second iteration, stopped
+     - -184.9 (global routes)
+     - 
+     - -76.6 (global routes)
+     - 0
+     - 31,611 after the first iteration
+     - die 332.64 x 166.32 um
+     - r08_power_grid.rst
