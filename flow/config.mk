@@ -115,6 +115,9 @@ ECO_HOLD_MARGIN_PS      := 5
 ROUTE_ADJUSTMENT        := 0.25
 # M2 carries most of the cells' pin access, and held 21,000 of the 46,370 detailed-routing violations of run r06 at 0.25.
 ROUTE_ADJUSTMENT_M2     := 0.5
+# M3 and M4 take the common adjustment unless a run sets its own (run r10 tried 0.5 and 0.35 with 0.65 on M2).
+ROUTE_ADJUSTMENT_M3     := 0.25
+ROUTE_ADJUSTMENT_M4     := 0.25
 # The last detailed-routing iteration, counted from 0; the router stops earlier once it finds no violation.
 ROUTE_ITERATIONS        := 64
 # Detailed routing took 38 GB with 8 threads in run r06, so it keeps that count while the other stages keep theirs.

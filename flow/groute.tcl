@@ -14,6 +14,8 @@ time_shift_paths
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
+set_global_routing_layer_adjustment M4 $::env(ROUTE_ADJUSTMENT_M4)
 global_route -congestion_report_file $stage/congestion.rpt -verbose
 puts "groute: global routing done"
 
