@@ -389,47 +389,54 @@ clock path, which is about 10% of that part.
 The figures below are at SS on placement parasitics, measured on each
 run's database after the clock tree stage. Trial t1 stops after the tree,
 before any repair. The trials t1 to t4 start from the placement of run
-r07.
+r07, and run r09 has the stage as committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 30 14 14 14 14 14
 
    * - figure
      - r07
      - t1
      - t2
      - t4
+     - r09
    * - register latency, min to max
      - 394.8 to 589.9 ps
      - 320.9 to 421.4 ps
      - 312.6 to 453.0 ps
      - 293.5 to 450.4 ps
+     - 289.0 to 457.0 ps
    * - mean latency
      - 468.8 ps
      - 351.6 ps
      - 358.4 ps
      - 345.1 ps
+     - 346.4 ps
    * - free and gated register means
      - 493.7 and 466.5 ps
      - 356.2 and 351.2 ps
      - 359.1 and 358.3 ps
      - 361.1 and 343.6 ps
+     - 357.0 and 360.2 ps
    * - lead of a gate over its registers
      - 60 to 120 ps
      - 20 to 60 ps
      - 20 to 60 ps
+     - not measured
      - not measured
    * - worst setup after repair
      - -84.9 ps
      - not repaired
      - -35.9 ps
      - -63.4 ps
+     - -61.7 ps
    * - hold buffers
      - 8,323
      - none
      - 6,457
      - 6,933
+     - 7,214
 
 Trial t3 clustered the gates by 16 within 60 um. It left setup at -48.3 ps
 and hold at -33.9 ps after repair, with 8,321 hold buffers, so the stage

@@ -35,13 +35,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold, then setup, on the extracted wires
+# Repair hold on the extracted wires
+# Setup stays with the earlier stages. Setup repair here stopped with RSZ-0074 in every form tried (run r09), and the paths that
+# miss end on clock gate enables, whose cause is the gate's early clock rather than the cells on the path.
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+
+# Legalize the hold buffers
 detailed_placement
 check_placement -verbose
 
@@ -88,12 +91,6 @@ foreach net [dict values $changed] {
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
-# Fill the rows again and route the changed nets in detail
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
-puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
-
-write_db $stage/eco.odb
+# Save the repaired database, whose changed nets the next session routes in detail
+# Detailed routing in this session, beside the timing data, ran the machine out of memory at 49 GB (run r09).
+write_db $stage/repaired.odb

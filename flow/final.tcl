@@ -1,7 +1,7 @@
 # Taree final database and views
 source flow/open.tcl
 set stage $::env(STAGE_DIR)
-load_design $::env(FLOW_BUILD)/eco/eco.odb
+load_design $::env(FINAL_DB)
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -98,3 +98,13 @@ reach the stage that measures them.
      - 31,611 after the first iteration
      - die 332.64 x 166.32 um
      - r08_power_grid.rst
+   * - r09
+     - 216f367, ECO stage 56eacf8 and later
+     - detailed routing to zero violations; ECO routing stopped
+     - -48.6 (extracted, routed)
+     - -589.5 (extracted, routed)
+     - -56.2 (extracted, routed, before the ECO)
+     - 0
+     - 0 after seven iterations (54 min)
+     - 94,706 cells after global routing, die 332.64 x 166.32 um
+     - r09_routed.rst

@@ -1,0 +1,29 @@
+# Taree ECO routing
+source flow/open.tcl
+set stage $::env(STAGE_DIR)
+load_design $stage/repaired.odb
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+
+# Count the nets left to route, each of which needs its guides
+set unrouted 0
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "eco: $unrouted nets to route, $unguided of them without guides"
+
+# Fill the rows again and route the changed nets in detail
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
+
+write_db $stage/eco.odb

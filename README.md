@@ -12,64 +12,78 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Routed layout of run r07, signal layers over the 16 macros](runs/img/final_r07.png)
+![Routed layout of run r09, signal layers over the 16 macros](runs/img/route_r09.png)
 
-The picture is the routed layout of run r07 (runs/r07_first_pass_routed.rst):
+The picture is the routed layout of run r09 (runs/r09_routed.rst), clean
+after detailed routing:
 the four lanes stand along the north edge, lane 0 in the west, and the
 back end lies under them.
 
 ## Targets and results
 
-The RTL is frozen at commit 1b791a1. Flow and sign-off figures come from
-run r07 on the frozen RTL with the flow of commit dc14a5a; bench figures
-come from the frozen RTL.
+The RTL is frozen at commit 1b791a1. Bench figures come from the frozen
+RTL. The routed figures come from run r07 (flow of commit dc14a5a), the
+last run that reached a final database. The placed, clock tree and
+global routing figures come from run r09 (flow of commit 216f367, rebuilt
+at commit ed6de39), which has the new power grid, clock tree and scan
+chains but no routed database yet. Power and drop figures of run r08
+come from the flow's own estimate, not from sign-off.
 
-| target | specification | measured | run | status |
-|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | placed -1.9 ps; after the clock tree -84.9 ps; sign-off on extracted routes -79.0 ps, 24 endpoints | r07 | open: the worst paths end on clock gate enables |
-| hold, both corners | 0 ps | sign-off: func -30.3 ps at SS, -25.7 ps at FF (39 endpoints); shift output hold -161.4 ps at scan_out[3] | r07 | open |
-| ring clock | 10 ns | no functional ring-domain miss in sign-off; shift output hold at scan_out[3] from `ring_out_data[5]_reg` -161.4 ps | r07 | open |
-| sustained throughput, workload | 0.9 R = 0.9 symbols a cycle at R = 1 (the locked limit says 1.8, the figure for R = 2) | 0.982 | bench, workload run | met at R = 1; the locked figure is listed in signoff/pending |
-| first-byte latency | at most 16 cycles | 12 (worst over the latency runs), and every run fails above 16 | bench | met |
-| lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | met |
-| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis (sign-off), 99,652 standard cells in the final database | r07 | R = 1, set by the trial counts of r01 |
-| macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | met |
-| macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | reported |
-| outline | 2:1 at 50% starting utilization | die 332.64 x 166.32 um, 49.99% | r06 | met |
-| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, the 100 `ring_clk` flops at the tail of one | r06 | met |
-| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (1,213 after cloning) | r06 | met |
-| SLVT share | at most 28% of cells | 10.3% of 99,652 cells, final database | r07, scripts/vt_share.tcl | met |
-| protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | CI | met |
-| coverage | 90% of lines and branches | 98.6% of lines, 99.7% of branches, no exclusion | CI | met |
-| routing | clean | 33,369 violations after the first detailed-routing iteration (the pass stops there), no global-routing overflow; 1,824 LVS shorts | r07 | open |
-| static IR drop | 2% per rail | 2.94% VDD, 3.11% VSS, at the result buffer macros | r07 | open |
-| power | reported | 101.17 mW at 1.25 ns on the workload | r07 | reported |
-| DRC | no class beyond a stock block's | spacing, width and bend rules on M2 to M7 from the routing violations | r07 | open |
+| target | specification | measured | run | commit | status |
+|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | placed -2.1 ps; after the clock tree -61.7 ps; on global routes -101.2 ps after repair, at clock gate enables | r09 | 216f367 | open |
+| core clock, extracted routes | 1.25 ns | -48.6 ps on the routed database, 63 endpoints, all clock gate enables (ECO stage's extraction); sign-off of r07 read -79.0 ps | r09, r07 | 216f367, dc14a5a | open |
+| hold, both corners | 0 ps | after the clock tree -4.0 ps; on global routes -84.9 ps at FF before the ECO stage, which has not run on the new flow | r09 | 216f367 | open |
+| ring clock | 10 ns | no ring-domain setup or hold miss on global routes; every chain now starts and ends on `clk` flops, with lockup latches in chain 3 | r09 | 216f367 | open until sign-off |
+| sustained throughput, workload | 0.9 symbols a cycle at R = 1 | 0.982 | bench, workload run | 1b791a1 | met, the goal passes in sign-off |
+| first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 1b791a1 | met |
+| lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 1b791a1 | met |
+| cells | about 50,000 (limit file: planned 100,000) | 84,654 after synthesis, 94,706 after global routing | r09 | 216f367 | R = 1, set by the trial counts of r01 |
+| macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
+| macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
+| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,326 um2), 50.0% | r09 | 216f367 | met |
+| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches | r09 | 216f367 | met |
+| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates, sized to ICGx5 and cloned to 1,638 | r09 | 216f367 | met |
+| clock latency at SS | balanced | free registers at 357.0 ps, gated registers at 360.2 ps (means, after the tree) | r09 | 216f367 | open until sign-off |
+| SLVT share | at most 28% of cells | 9.5% after placement; 10.3% of 99,652 cells in the final database of r07 | r09, r07 | 216f367 | met |
+| protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | CI | ed6de39 | met |
+| coverage | 90% of lines and branches | 98.6% of lines, 99.7% of branches, no exclusion | CI | ed6de39 | met |
+| routing | clean | detailed routing converged to 0 violations in seven iterations (54 min at 8 threads, 38 GB); the ECO stage's routing of its 674 changed nets did not finish, and sign-off has not read the routed database | r09 | 216f367 | open until sign-off |
+| static IR drop | 2% per rail | own estimate on the new grid 0.95% VDD and 1.38% VSS (typical corner, after the tree); sign-off read 2.94% and 3.11% on the old grid | r08, r07 | 1490bc8, dc14a5a | open until sign-off on a routed database |
+| power | reported | 101.17 mW at 1.25 ns on the workload's activity (sign-off) | r07 | dc14a5a | reported |
+| DRC and LVS | no class beyond a stock block's | spacing, width and bend rules on M2 to M7 and 1,824 LVS shorts, from the unfinished routing | r07 | dc14a5a | open |
+| CI time | about 20 minutes | 18 minutes 11 seconds from a clean checkout | CI dry run | ed6de39 | met |
 
-The block is not signed off. In run r07 `make signoff` built the final
-database, GDS and views and ran `signoff run` in full, in both modes and
-every corner: bench, design, coverage, mutants, gatesim, size, equiv,
-rtl, structure, crossings, placement, macros, grid, antenna, power,
-corners, parasitics, sdc, constrained and exceptions pass; routing,
-LVS, DRC, slack, clocks, electrical, IR drop, the throughput goal and
-the record stay open. Every open item stands in signoff/pending with its
-figure, and runs/r07_first_pass_routed.rst has the details.
+The block is not signed off. Detailed routing is the main open item:
+the router's first iteration leaves about 31,000 violations and each
+later iteration takes over an hour and a half, so no run since r07 has
+reached a routed database, and the timing ECO, the final stage and
+sign-off could not run on the new power grid, clock tree and scan
+chains. The last full sign-off run (r07) passed bench, design,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, antenna, power, corners, parasitics, sdc,
+constrained and exceptions, and missed routing, LVS, DRC, slack,
+clocks, electrical, IR drop and the record. Every open item stands in
+signoff/pending with its figure.
 
 ## Building and testing
 
 You need the installed tools: Yosys (with read_slang), OpenROAD,
 Verilator, Icarus Verilog, KLayout, Python 3.11, rumur for the protocol
-models, the ASAP7 platform under `$FLOW_HOME`, and the `signoff` command,
+models, the ASAP7 platform under `$FLOW_HOME`, xvfb for `make picture`, and the `signoff` command,
 which is the project's sign-off. Only its verdict SIGNOFF PASS counts as
 signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check (about 25 minutes) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check (about 18 minutes) |
 | `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stages, each with its checkpoint under `build/flow/` (`BUILD=` names another folder) |
-| `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF, Liberty at SS and FF (one session each), netlist, SPEF and SDC |
+| `make gds`, `make views` | the GDS, and the hand-off views of doc/handoff.rst: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports and IR reports, each timing view in a session of its own corner |
+| `make timing`, `make ir` | the timing reports of both modes at SS and FF, and the static IR reports of both rails at SS, on the final database |
+| `make ir-estimate IR_DB=...` | the flow's own static drop estimate on a placed or clock tree database, failing above 2% |
+| `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
 | `make eco` | the timing ECO on the routed database: extraction, hold and setup repair, and routing of the changed nets |
 | `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report and the floorplan check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
@@ -81,9 +95,10 @@ signed off.
 | `python3 tests/gen_cases.py` | regenerates the test cases |
 
 Each stage reruns when the content of its inputs or settings changes.
-Detailed routing's first iteration takes 44 minutes and 37 GB at eight
-threads, so run nothing else large beside it. `make signoff` on a routed
-database takes about 45 minutes (sign-off 33 at 12 jobs). `RANKS_PER_CYCLE` is set in
+Detailed routing peaks at about 38 GB at eight threads, so run nothing
+else large beside it (a second large session beside it ran the machine
+out of memory in run r09). `make signoff` on a routed database takes
+about 45 minutes (sign-off 33 at 12 jobs). `RANKS_PER_CYCLE` is set in
 `rtl/taree.sv` and `flow/config.mk`.
 
 The block is one flat level, so flat timing is the sign-off command's
@@ -116,29 +131,25 @@ outline that the frozen netlist yields at 50% starting utilization is
 
 Closed: the specification and interface, the reference model and the
 generated cases, the protocol models, the RTL of every unit at full size
-with all 16 macros, the testbench (10 runs, all passing in 13.5 s),
-mutants and coverage at their bars in CI, the cell counts and the choice
-of R, the floorplan and placement with eight scan chains, placed timing
-at SS within 5% of the period, the designed clock tree, the project's
-own checks (all passing on the final database of run r07), RTL freeze,
-and the first full pass to a final database, GDS, views and a full
-sign-off run.
+with all 16 macros, the testbench, mutants and coverage at their bars in
+CI, the cell counts and the choice of R, the floorplan, the power grid
+from the current (own estimate 0.95% and 1.38%), the clock tree without
+trees below the gates, eight scan chains from and to `clk` flops with
+lockup latches, port buffers, RTL freeze, CI within its time aim, the
+hand-off scripts and documents, and the first detailed routing that
+converges (run r09, 0 violations).
 
 Open:
 
-- Detailed routing stops after its first iteration, which leaves 33,369
-  violations (run r07): M2 end-of-line keep-outs spread over the core,
-  and M3 to M7 misses beside the supply via stacks. The later iterations
-  take hours each. The routing, LVS (1,824 shorts) and DRC misses follow
-  from them.
-- Timing misses setup by 79.0 ps on clock gate enables and hold by up to
-  30.3 ps, and the shift mode's output hold at scan_out[3] by 161.4 ps.
-  The timing ECO on the routed database (`make eco`) has not run.
-- Clock latency spreads over 203 ps at SS, the port skew at two port
-  registers is 96.4 ps against 62.5, and 59 flop clock pins see 164.7 ps
-  of slew at TT against 60.
-- Static IR drop is 2.94% and 3.11% against 2%.
-- The locked throughput limit of 1.8 symbols a cycle assumes R = 2. With
-  R = 1, set by the cell counts, the requirement is 0.9; the item is in
-  signoff/pending.
-- runs/signoff.csv is not written while these figures still move.
+- The timing ECO stage repairs hold (112 buffers in run r09) but its
+  detailed routing of the changed nets did not finish: the router
+  counted 1.6 million markers around an untouched `scan_en` net and
+  reached 45.6 GB (runs/r09_routed.rst). Setup repair on the routed
+  database stops with RSZ-0074, so the ECO repairs hold only.
+- Setup misses by 48.6 ps on the routed database, at clock gate enables
+  whose gate clock pin arrives about 100 ps before the launching flop.
+- Sign-off has not run on the new grid, clock tree and chains. Routing,
+  LVS, DRC, slack, clocks, electrical, IR drop and the record stay in
+  signoff/pending with run r07's sign-off figures.
+- runs/signoff.csv is not written, since no sign-off run has read a
+  routed database of the current flow.
