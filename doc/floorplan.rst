@@ -370,6 +370,19 @@ gate do not share. The gate tree and the free register tree part at the
 root, so a path from a free register to a gate keeps no common clock
 path at all.
 
+The timing ECO on the routed database delays the gates whose enables
+still miss (flow/skew.tcl). In front of each such gate's clock pin it
+puts a ``BUFx2``, one at a time and at most four, while the enable gains
+and every path launched by the flops behind the gate keeps 10 ps of
+setup; a buffer that breaks either rule is taken out again. The gate and
+its flops move later together, so paths into those flops gain what paths
+out of them lose, and the hold repair that follows mends the later
+capture. On the clock tree database of run r10 (placement parasitics)
+it lifted all 19 failing gates to between 10.4 and 34.5 ps of slack with
+32 buffers, and the worst setup path became a data path
+(``u_lane_0.peek_window[4]_reg``, -53.1 ps, as before the step) while
+hold fell to -30.4 ps ahead of repair.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -110,12 +110,19 @@ SETUP_REPAIR_ITERATIONS := 10
 
 # Timing ECO on the routed database
 ECO_HOLD_MARGIN_PS      := 5
+# Nets whose wires the ECO drops before routing again: 'changed' (nets on new, resized or moved cells) or 'all' (every
+# signal net, keeping its guides), for when the router cannot finish around the old wires.
+ECO_REROUTE             := changed
+# Buffers in front of the clock pins of gates whose enables miss setup: cell, setup margin kept, and most buffers a gate
+ECO_SKEW_CELL           := BUFx2_ASAP7_75t_$(PRIMARY_VT)
+ECO_SKEW_MARGIN_PS      := 10
+ECO_SKEW_BUFFERS        := 4
 
 # Routing and fill
 ROUTE_ADJUSTMENT        := 0.25
 # M2 carries most of the cells' pin access, and held 21,000 of the 46,370 detailed-routing violations of run r06 at 0.25.
 ROUTE_ADJUSTMENT_M2     := 0.5
-# M3 and M4 take the common adjustment unless a run sets its own (run r10 tried 0.5 and 0.35 with 0.65 on M2).
+# M3 and M4 take the common adjustment unless a run sets its own (a trial of run r09 set 0.5 and 0.35 with 0.65 on M2).
 ROUTE_ADJUSTMENT_M3     := 0.25
 ROUTE_ADJUSTMENT_M4     := 0.25
 # The last detailed-routing iteration, counted from 0; the router stops earlier once it finds no violation.

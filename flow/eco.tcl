@@ -36,16 +36,36 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold on the extracted wires
-# Setup stays with the earlier stages. Setup repair here stopped with RSZ-0074 in every form tried (run r09), and the paths that
-# miss end on clock gate enables, whose cause is the gate's early clock rather than the cells on the path.
+# Setup repair here stopped with RSZ-0074 in every form tried (run r09); the paths that miss end on clock gate enables, whose
+# cause is the gate's early clock, which the gate skew below mends.
 remove_fillers
 global_route -start_incremental
+
+# Clock the gates whose enables miss setup later, where the flops behind them can spare it
+source flow/skew.tcl
+skew_clock_gates $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_SKEW_BUFFERS)
+report_slack "after the gate skew"
+
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
-# Legalize the hold buffers
+# Legalize the hold buffers with every earlier cell locked, so that only the new buffers move and the routed wires
+# stay over the pins that they were drawn for
+set held 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr held
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: $held earlier cells held in place while the new buffers were legalized"
 check_placement -verbose
 
 # Remove tie cells that drive nothing since the scan outputs were stitched
@@ -83,12 +103,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+} elseif {$::env(ECO_REROUTE) ne "changed"} {
+  error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', neither 'changed' nor 'all'"
+}
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $changed] nets to route again"
+puts "eco: [dict size $changed] nets to route again ($::env(ECO_REROUTE))"
 global_route -end_incremental
 
 # Save the repaired database, whose changed nets the next session routes in detail

@@ -18,12 +18,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $unrouted nets to route, $unguided of them without guides"
 
-# Fill the rows again and route the changed nets in detail
+# Route the changed nets in detail, then fill the rows, in the order of the routing stage, so that the router does
+# not work around the fillers' shapes
+global_connect
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $stage/drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage/drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
-puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
 
 write_db $stage/eco.odb

@@ -84,7 +84,7 @@ signed off.
 | `make timing`, `make ir` | the timing reports of both modes at SS and FF, and the static IR reports of both rails at SS, on the final database |
 | `make ir-estimate IR_DB=...` | the flow's own static drop estimate on a placed or clock tree database, failing above 2% |
 | `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
-| `make eco` | the timing ECO on the routed database: extraction, hold and setup repair, and routing of the changed nets |
+| `make eco` | the timing ECO on the routed database: extraction, buffers in front of the clock gates whose enables miss setup, hold repair, and routing of the changed nets in a session of its own |
 | `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report and the floorplan check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
 | `make clock-report` | clock latency at both corners, macro clock pins and skew |
