@@ -112,7 +112,7 @@ SETUP_REPAIR_ITERATIONS := 10
 ECO_HOLD_MARGIN_PS      := 5
 # Nets whose wires the ECO drops before routing again: 'changed' (nets on new, resized or moved cells) or 'all' (every
 # signal net, keeping its guides), for when the router cannot finish around the old wires.
-ECO_REROUTE             := changed
+ECO_REROUTE             := all
 # Buffers in front of the clock pins of gates whose enables miss setup: cell, setup margin kept, and most buffers a gate
 ECO_SKEW_CELL           := BUFx2_ASAP7_75t_$(PRIMARY_VT)
 ECO_SKEW_MARGIN_PS      := 10
