@@ -109,10 +109,16 @@ SETUP_REPAIR_TNS_PCT    := 5
 SETUP_REPAIR_ITERATIONS := 10
 
 # Timing ECO on the routed database
-ECO_HOLD_MARGIN_PS      := 5
+# Routing every net again moved hold by up to 8 ps against the ECO's own estimate (run r10: +5.0 in the ECO, -2.9 ps at
+# FF on the final database), so the repair keeps 12 ps.
+ECO_HOLD_MARGIN_PS      := 12
 # Nets whose wires the ECO drops before routing again: 'changed' (nets on new, resized or moved cells) or 'all' (every
 # signal net, keeping its guides), for when the router cannot finish around the old wires.
 ECO_REROUTE             := all
+# Sizing on the extracted wires: paths below this setup slack, cells on them slewing slower than this, and passes
+ECO_SIZE_MARGIN_PS      := 10
+ECO_SIZE_SLEW_PS        := 80
+ECO_SIZE_PASSES         := 3
 # Buffers in front of the clock pins of gates whose enables miss setup: cell, setup margin kept, and most buffers a gate
 ECO_SKEW_CELL           := BUFx2_ASAP7_75t_$(PRIMARY_VT)
 ECO_SKEW_MARGIN_PS      := 10

@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Size the cells along the paths that miss setup and the drivers of pins over their slew limit, while the timer still
+# reads the extracted wires of every net
+source flow/size.tcl
+size_setup_paths $::env(ECO_SIZE_MARGIN_PS) $::env(ECO_SIZE_SLEW_PS) $::env(ECO_SIZE_PASSES)
+report_slack "after sizing"
+
 # Clock the gates whose enables miss setup later, where the flops behind them can spare it
 source flow/skew.tcl
 skew_clock_gates $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_SKEW_BUFFERS)
@@ -50,11 +56,12 @@ unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
-# Legalize the hold buffers with every earlier cell locked, so that only the new buffers move and the routed wires
-# stay over the pins that they were drawn for
+# Legalize the new and resized cells with every other cell locked, so that only those move
 set held 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     incr held
   }
@@ -65,7 +72,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: $held earlier cells held in place while the new buffers were legalized"
+puts "eco: $held unchanged cells held in place while the new and resized cells were legalized"
 check_placement -verbose
 
 # Remove tie cells that drive nothing since the scan outputs were stitched
