@@ -83,13 +83,13 @@ database, its script, the constraints of its mode, the libraries and the
 extraction rules, and for the shift and IR sessions the parasitics of
 their corner. The thread count is not part of the view keys.
 
-Figures from the views of run r07
+Figures from the views of run r10
 ---------------------------------
 
-The views below were built by ``make views`` on the final database of
-run r07. The functional and shift sessions take about 1.7 and 0.7 minutes
-each, the IR session 3.5 minutes, and the whole target about 10 minutes
-at four threads.
+The views below were built by ``make signoff`` on the final database of
+run r10. In run r07 the functional and shift sessions took about 1.7 and
+0.7 minutes each, the IR session 3.5 minutes, and the whole of ``make
+views`` about 10 minutes at four threads.
 
 .. list-table::
    :header-rows: 1
@@ -100,21 +100,21 @@ at four threads.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - -79.0 ps, 24 endpoints
-     - -31.1 ps, 3 endpoints
-     - -313.5 ps, -45.6 ps
+     - -39.9 ps, 24 endpoints
+     - 7.1 ps
+     - -401.7 ps, 0
    * - ``func`` at FF
-     - 360.5 ps
-     - -25.7 ps, 39 endpoints
-     - 0, -239.2 ps
+     - 400.0 ps
+     - -2.9 ps, 2 endpoints
+     - 0, -4.1 ps
    * - ``shift`` at SS
-     - 5,199.8 ps
-     - 31.8 ps
+     - 5,140.7 ps
+     - 30.9 ps
      - 0, 0
    * - ``shift`` at FF
-     - 5,453.5 ps
-     - -15.9 ps, 6 endpoints
-     - 0, -35.6 ps
+     - 5,423.2 ps
+     - 8.8 ps
+     - 0, 0
 
 .. list-table::
    :header-rows: 1
@@ -125,18 +125,19 @@ at four threads.
      - share of 0.63 V
      - where
    * - VDD
-     - 22.9 mV
-     - 3.64%
-     - result buffer macro of lane 1
+     - 13.1 mV
+     - 2.08%
+     - filler cell ``FILLER_279_3789`` at (206.8, 77.5) um
    * - VSS
-     - 24.3 mV
-     - 3.85%
-     - result buffer macro of lane 0
+     - 14.7 mV
+     - 2.33%
+     - the same filler cell, at (206.8, 77.8) um
 
-The drop of the views rests on the default activity, 92.7 mW in all with
-the macros at 2 mW. The sign-off figure of run r07, 2.94% on VDD and 3.11%
-on VSS, rests on the workload's activity and stays the block's figure.
-Both miss the specification's 2%, and the power grid is being redesigned.
+The drop of the views rests on the default activity at the slow corner,
+87.9 mW in all with the macros at 2 mW, and exceeds the specification's
+2%. The sign-off figure of run r10, 1.25% on VDD and 1.17% on VSS, rests
+on the workload's activity at the typical 0.7 V and stays the block's
+figure. It meets the 2%.
 
 Estimates
 ---------
@@ -148,8 +149,7 @@ that includes a macro is therefore an estimate:
 * setup and hold slack on paths that start or end at a macro pin, and the
   macro arcs of the timing models,
 * the macro power, which the IR session takes as 2 mW each in place of the
-  Liberty figure, and so all of the drop near the macros, where the worst
-  drop lies,
+  Liberty figure, and so all of the drop near the macros,
 * the macro areas and the total macro area in the Memory map,
 * what LVS and DRC find inside a macro, since they see only the kit's
   abstract layout of it.
@@ -160,11 +160,11 @@ extraction rule set, which serves the slow and the fast corner alike.
 Open
 ----
 
-* The views rest on a layout that is not signed off. The open items are
-  those of the sign-off list, with their figures in the Integration notes
-  (Open items).
-* In the shift session no timed path reaches ``scan_out[3]``, which the
-  last flop of chain 3 (``ring_out_data[5]_reg``, on ``ring_clk``) drives
-  directly. The sign-off timing of run r07 reports an output hold of
-  -161.4 ps on that port, so the shift reports of the views must not be
-  read as clean at that port until the cause is found.
+* The views rest on a layout that is not signed off. The open items and
+  their figures are listed in the Integration notes (Open items).
+* The shift session at FF reads 8.8 ps of hold, but sign-off of run r10
+  finds -2.9 ps in the shift mode at FF on 2 endpoints, with the same
+  worst path as in the functional mode (``scan_in[0]`` to
+  ``u_loader.port_data[10]_reg/SI``).
+  The shift reports of the views must therefore not be read as clean at
+  FF.

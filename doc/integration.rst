@@ -7,7 +7,7 @@ bytes leave at its east edge towards the inverse-transform engine, and the
 clocks, resets, register ring and scan ports are on its south edge. Its
 views and the make targets that build them are listed in the Hand-off
 views document. The figures below come from the final database of run
-r07, which is not signed off.
+r10, which is not signed off.
 
 Outline and pins
 ----------------
@@ -29,7 +29,7 @@ signal pin touches an edge.
      - ``cmp_*``, ``tbl_*``
      - 136
      - M4
-     - y 1.8 to 63.7
+     - y 1.8 to 63.8
    * - east
      - ``out_*``
      - 71
@@ -80,12 +80,14 @@ Clocks
    * - ``clk``
      - 1.25 ns
      - south, x 166.32 um
-     - built inside the block from the pin. Latency at SS is 404.5 to
-       607.3 ps, mean 474.8 ps, run r07.
+     - built inside the block from the pin. Latency at SS is 271.4 to
+       432.3 ps, mean 330.7 ps, run r10.
    * - ``ring_clk``
      - 10 ns
      - south, x 127.49 um
-     - built inside the block, for the 100 flops of the ring node
+     - built inside the block, for the 100 flops of the ring node.
+       Latency at SS is 91.7 ps on average, and its port registers lie
+       within 5.4 ps of it, run r10.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -137,9 +139,8 @@ Ports and budgets
 Every data port is registered at the block's edge, and every ready output
 comes from a flop. The delays below are the share of the clock period that
 the tile takes outside the block. They count from the mean clock arrival
-at the block's own registers (474.8 ps after the ``clk`` pin at SS in run
-r07), so the tile must clock the neighbouring registers with that latency,
-within the tile's own skew.
+at the block's own registers (see Clocks), so the tile must clock the
+neighbouring registers with that latency, within the tile's own skew.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,7 @@ Scan
 
 The block holds eight scan chains between ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with 1,946 or 1,947 flops each and 15,569 in all (run
-r07). ``scan_en`` selects the shift path of every flop and opens every
+r10). ``scan_en`` selects the shift path of every flop and opens every
 clock gate. In the functional mode hold ``scan_en`` at 0, and ``scan_in``
 and ``scan_out`` carry nothing.
 
@@ -252,34 +253,34 @@ the 10 ns period outside the block. ``scan_en`` may therefore change up to
 4 ns after a ``clk`` edge, and the block's own buffer tree brings it to
 every flop and clock gate before the next edge.
 
-The chain order is being changed so that every chain starts and ends on a
-``clk`` flop, with a lock-up latch wherever a chain passes between ``clk``
-and ``ring_clk``. A chain then shifts correctly whichever clock tree is
-the later one, and the tester sees only ``clk`` flops at the chain ends.
-The Back end document gives the order. Until that change lands, the 100
-``ring_clk`` flops form the tail of chain 3, whose last flop drives
-``scan_out[3]`` directly.
+Every chain starts and ends on a ``clk`` flop. The 100 ``ring_clk`` flops
+lie inside chain 3, with a lock-up latch wherever the chain passes between
+``clk`` and ``ring_clk``. The chain therefore shifts correctly whichever
+clock tree is the later one, and the tester sees only ``clk`` flops at the
+chain ends. The Back end document (Scan chains) gives the order. The scan
+shift simulation passes on the final database of run r10.
 
 Power
 -----
 
-The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 61 of each net
-in run r07, vertical across the whole outline, 0.8 um wide, with the nets
-alternating every 2.7 um. Connect the tile's grid to every strap. The block is fed only through these pins,
-at 0.63 V at the slow corner.
+The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 60 of ``VDD``
+and 61 of ``VSS`` in run r10, vertical across the whole outline, 1.6 um
+wide, with the nets alternating every 2.7 um. Connect the tile's grid to
+every strap. The block is fed only through these pins, at 0.63 V at the
+slow corner.
 
-The static drop of run r07 is 2.94% on ``VDD`` and 3.11% on ``VSS``, against
-the specification's 2% per rail, worst at the result buffer macros of
-lanes 0 and 1, with each macro taken at 2 mW. This item is open, and the
-power grid is being redesigned, which will change the strap width and
-pitch. The block takes the whole 2% at its own level. The tile's drop adds
-to the block's, so the tile must hold its own share of the chip's budget
-apart from the block's.
+The static drop in sign-off of run r10 is 1.25% on ``VDD`` (8.72 mV) and
+1.17% on ``VSS`` (8.18 mV) of the typical 0.7 V, against the
+specification's 2% per rail. It is worst at two leaf clock buffers
+(``clkbuf_leaf_45_clk`` and ``clkbuf_leaf_102_clk``), with each macro
+taken at 2 mW and the supplies held ideal at the M9 pins. The block takes
+the whole 2% at its own level. The tile's drop adds to the block's, so the
+tile must hold its own share of the chip's budget apart from the block's.
 
 Open items
 ----------
 
-These items stand open in the sign-off list, with the figures of run r07.
+These items stand open, with the figures of run r10.
 
 .. list-table::
    :header-rows: 1
@@ -287,28 +288,40 @@ These items stand open in the sign-off list, with the figures of run r07.
 
    * - item
      - figure
-   * - routing
-     - 33,369 router violations after the first detailed-routing
-       iteration, which the pass stops at
-   * - LVS
-     - 1,824 shorts traced in the GDS
-   * - DRC
-     - spacing, width and bend rules on M2 to M7 in 116 sampled windows
    * - timing
-     - functional setup -79.0 ps at SS on 24 endpoints, hold -30.3 ps at SS
-       and -25.7 ps at FF, shift output hold -161.4 ps at ``scan_out[3]``;
-       the timing ECO on the routed database has not run
+     - Functional setup misses by 39.9 ps at SS on 24 endpoints. They are
+       lane 0 data paths from ``u_lane_0.forward_valid_reg`` (worst to
+       ``u_lane_0.group_error[3]_reg``) through a ``BUFx2`` fanout buffer
+       of 32 loads. Hold misses by 2.9 ps at FF on 2 endpoints in both
+       modes (``scan_in[0]`` to ``u_loader.port_data[10]_reg/SI``), after
+       the timing ECO routed every net again. The ECO's new sizing step
+       took setup on the final database to +10.2 ps in its own measure,
+       and no routed run has used it yet.
    * - clocks
-     - port skew 96.4 ps against 62.5 ps at SS, clock slew 164.7 ps
-       against 60 ps at TT on 59 flop clock pins
+     - Port skew of ``clk`` at SS is 74.8 ps against 62.5 ps, with
+       ``u_loader.port_valid_reg`` at 405.5 ps and the mean at 330.7 ps,
+       and 2 of 228 port registers over. It passes at TT (57.9 ps) and FF
+       (48.2 ps), and the clock slew passes at 53.3 ps at TT.
    * - electrical
-     - 4 pins over the 320 ps slew limit at SS, 19 ports that meet logic
-       with no buffer between
-   * - IR drop
-     - 2.94% on ``VDD`` and 3.11% on ``VSS`` against 2%
-   * - throughput goal
-     - the locked figure of 1.8 symbols a cycle belongs to
-       ``RANKS_PER_CYCLE`` = 2; the block runs at 1, measures 0.982 and
-       needs 0.9
-   * - run record
-     - the sign-off figures are not yet recorded
+     - 39 pins are over the 320 ps slew limit at SS, the worst at
+       344.6 ps, and ``scan_in[7]`` meets logic with no buffer between. The
+       ECO's sizing step took the pins over the limit to 5 in its own
+       measure.
+   * - DRC
+     - 192 M4.S.2 and 26 M4.W.5 markers in 116 sampled windows of 578.
+       They stand in columns along the M4 pin edges of the macros of
+       lanes 1 and 2 (x = 79, 148 and 171 um), where routed M4 meets the
+       pins.
+   * - RTL comparison
+     - The final netlist against the RTL leaves 53 RTL registers without a
+       partner and 2,886 registers unproved. The synthesis netlist against
+       the final netlist passes. The cause is not established.
+   * - gate-level simulation
+     - The workload run on the final netlist stopped at the 20-minute
+       time-out from all four starts, since it needs about 21 minutes. The
+       other 19 runs pass.
+   * - ECO routing
+     - Routing only the nets that the ECO changed does not converge
+       (1.6 million markers in its first iteration, in runs r09 and r10),
+       so the ECO routes every net again from its guides (57 minutes at
+       8 threads).

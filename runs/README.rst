@@ -108,3 +108,13 @@ reach the stage that measures them.
      - 0 after seven iterations (54 min)
      - 94,706 cells after global routing, die 332.64 x 166.32 um
      - r09_routed.rst
+   * - r10
+     - 428183d
+     - ECO routed, final database, views and full sign-off
+     - -39.9 (sign-off)
+     - -401.7 (sign-off)
+     - -2.9 (sign-off, FF)
+     - 0
+     - 0 after the ECO's routing; DRC M4.S.2 192 and M4.W.5 26 in sampled windows
+     - die 332.64 x 166.32 um, cell area 13,537 um2
+     - r10_eco_signoff.rst

@@ -3,6 +3,10 @@
 include = "signoff/taree.limits.toml"
 design = "design.json"
 
+# The workload run simulates about 1.6 ms. On the final netlist of run r10 the simulator made 1.28 us a second, so the
+# run needs about 21 minutes, and all four starts of it stopped at the 20-minute time-out. Twice the time-outs.
+patience = 2
+
 # The flow's build folder, which make sets with BUILD
 [vars]
 flow = "build/flow"
