@@ -381,7 +381,9 @@ capture. On the clock tree database of run r10 (placement parasitics)
 it lifted all 19 failing gates to between 10.4 and 34.5 ps of slack with
 32 buffers, and the worst setup path became a data path
 (``u_lane_0.peek_window[4]_reg``, -53.1 ps, as before the step) while
-hold fell to -30.4 ps ahead of repair.
+hold fell to -30.4 ps ahead of repair. On the routed database, the
+ECO's sizing runs first, and in run r11 it left only two gates for this
+step, which took 3 buffers.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

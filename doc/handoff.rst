@@ -83,11 +83,11 @@ database, its script, the constraints of its mode, the libraries and the
 extraction rules, and for the shift and IR sessions the parasitics of
 their corner. The thread count is not part of the view keys.
 
-Figures from the views of run r10
+Figures from the views of run r11
 ---------------------------------
 
 The views below were built by ``make signoff`` on the final database of
-run r10. In run r07 the functional and shift sessions took about 1.7 and
+run r11. In run r07 the functional and shift sessions took about 1.7 and
 0.7 minutes each, the IR session 3.5 minutes, and the whole of ``make
 views`` about 10 minutes at four threads.
 
@@ -100,20 +100,20 @@ views`` about 10 minutes at four threads.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - -39.9 ps, 24 endpoints
-     - 7.1 ps
-     - -401.7 ps, 0
+     - 9.4 ps
+     - -3.2 ps, 1 endpoint
+     - 0, -3.2 ps
    * - ``func`` at FF
-     - 400.0 ps
-     - -2.9 ps, 2 endpoints
-     - 0, -4.1 ps
+     - 400.1 ps
+     - -2.2 ps, 1 endpoint
+     - 0, -2.2 ps
    * - ``shift`` at SS
-     - 5,140.7 ps
-     - 30.9 ps
+     - 5,116.7 ps
+     - 33.8 ps
      - 0, 0
    * - ``shift`` at FF
-     - 5,423.2 ps
-     - 8.8 ps
+     - 5,412.1 ps
+     - 9.7 ps
      - 0, 0
 
 .. list-table::
@@ -125,17 +125,17 @@ views`` about 10 minutes at four threads.
      - share of 0.63 V
      - where
    * - VDD
-     - 13.1 mV
-     - 2.08%
+     - 12.9 mV
+     - 2.05%
      - filler cell ``FILLER_279_3789`` at (206.8, 77.5) um
    * - VSS
-     - 14.7 mV
-     - 2.33%
-     - the same filler cell, at (206.8, 77.8) um
+     - 14.6 mV
+     - 2.32%
+     - cell ``place8592`` at (220.0, 85.9) um
 
 The drop of the views rests on the default activity at the slow corner,
 87.9 mW in all with the macros at 2 mW, and exceeds the specification's
-2%. The sign-off figure of run r10, 1.25% on VDD and 1.17% on VSS, rests
+2%. The sign-off figure of run r11, 1.24% on VDD and 1.19% on VSS, rests
 on the workload's activity at the typical 0.7 V and stays the block's
 figure. It meets the 2%.
 
@@ -162,9 +162,9 @@ Open
 
 * The views rest on a layout that is not signed off. The open items and
   their figures are listed in the Integration notes (Open items).
-* The shift session at FF reads 8.8 ps of hold, but sign-off of run r10
-  finds -2.9 ps in the shift mode at FF on 2 endpoints, with the same
-  worst path as in the functional mode (``scan_in[0]`` to
-  ``u_loader.port_data[10]_reg/SI``).
+* The shift session at FF reads 9.7 ps of hold, but sign-off of run r11
+  finds -2.5 ps in the shift mode at FF on 1 endpoint, with the same
+  worst path as in the functional mode (``scan_in[1]`` to
+  ``active_list[1249]_reg/SI``).
   The shift reports of the views must therefore not be read as clean at
   FF.

@@ -7,7 +7,7 @@ bytes leave at its east edge towards the inverse-transform engine, and the
 clocks, resets, register ring and scan ports are on its south edge. Its
 views and the make targets that build them are listed in the Hand-off
 views document. The figures below come from the final database of run
-r10, which is not signed off.
+r11, which is not signed off, unless they name another run.
 
 Outline and pins
 ----------------
@@ -52,9 +52,10 @@ signal pin touches an edge.
      -
 
 Pins on M4 are 0.024 um tall and pins on M5 0.024 um wide, each on its
-layer's routing track. The pin positions follow the placement of the
-cells behind them, so they can move within their spans when the flow is
-run again. Take them from the LEF of the database that you integrate.
+layer's routing track. The pin counts and spans are those of run r10. The
+pin positions follow the placement of the cells behind them, so they can
+move within their spans when the flow is run again. Take them from the LEF
+of the database that you integrate.
 
 Obstructions and keep-outs
 --------------------------
@@ -81,13 +82,14 @@ Clocks
      - 1.25 ns
      - south, x 166.32 um
      - built inside the block from the pin. Latency at SS is 271.4 to
-       432.3 ps, mean 330.7 ps, run r10.
+       432.3 ps in run r10. Its mean at the port registers is 329.6 ps in
+       run r11.
    * - ``ring_clk``
      - 10 ns
      - south, x 127.49 um
      - built inside the block, for the 100 flops of the ring node.
-       Latency at SS is 91.7 ps on average, and its port registers lie
-       within 5.4 ps of it, run r10.
+       Latency at SS is 91.6 ps on average, and its port registers lie
+       within 5.4 ps of it, run r11.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -269,18 +271,21 @@ wide, with the nets alternating every 2.7 um. Connect the tile's grid to
 every strap. The block is fed only through these pins, at 0.63 V at the
 slow corner.
 
-The static drop in sign-off of run r10 is 1.25% on ``VDD`` (8.72 mV) and
-1.17% on ``VSS`` (8.18 mV) of the typical 0.7 V, against the
-specification's 2% per rail. It is worst at two leaf clock buffers
-(``clkbuf_leaf_45_clk`` and ``clkbuf_leaf_102_clk``), with each macro
-taken at 2 mW and the supplies held ideal at the M9 pins. The block takes
-the whole 2% at its own level. The tile's drop adds to the block's, so the
-tile must hold its own share of the chip's budget apart from the block's.
+The static drop in sign-off of run r11 is 1.24% on ``VDD`` (8.68 mV) and
+1.19% on ``VSS`` (8.32 mV) of the typical 0.7 V, against the
+specification's 2% per rail. It is worst at the leaf clock buffer
+``clkbuf_leaf_45_clk`` on ``VDD`` and at the buffer ``wire15364`` on
+``VSS``, with each macro taken at 2 mW and the supplies held ideal at the
+M9 pins. The block draws 97.47 mW at TT in the workload of run r11. The
+block takes the whole 2% at its own level. The tile's drop adds to the
+block's, so the tile must hold its own share of the chip's budget apart
+from the block's.
 
 Open items
 ----------
 
-These items stand open, with the figures of run r10.
+These items stand open, with the figures of run r11 unless another run is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -289,39 +294,35 @@ These items stand open, with the figures of run r10.
    * - item
      - figure
    * - timing
-     - Functional setup misses by 39.9 ps at SS on 24 endpoints. They are
-       lane 0 data paths from ``u_lane_0.forward_valid_reg`` (worst to
-       ``u_lane_0.group_error[3]_reg``) through a ``BUFx2`` fanout buffer
-       of 32 loads. Hold misses by 2.9 ps at FF on 2 endpoints in both
-       modes (``scan_in[0]`` to ``u_loader.port_data[10]_reg/SI``), after
-       the timing ECO routed every net again. The ECO's new sizing step
-       took setup on the final database to +10.2 ps in its own measure,
-       and no routed run has used it yet.
+     - Setup is met in every mode and corner, the worst at +9.4 ps at SS
+       (``u_lane_3.ahead_reg`` to ``u_lane_3.peek_window[8]_reg``). Hold
+       misses on one endpoint in both modes (``scan_in[1]`` to
+       ``active_list[1249]_reg/SI``), by 1.7 ps at SS and 2.5 ps at FF.
+       The timing ECO sizes cells and repairs hold with a margin of 12 ps.
    * - clocks
-     - Port skew of ``clk`` at SS is 74.8 ps against 62.5 ps, with
-       ``u_loader.port_valid_reg`` at 405.5 ps and the mean at 330.7 ps,
-       and 2 of 228 port registers over. It passes at TT (57.9 ps) and FF
-       (48.2 ps), and the clock slew passes at 53.3 ps at TT.
+     - Port skew of ``clk`` at SS is 72.8 ps against 62.5 ps, with
+       ``u_loader.port_valid_reg`` at 402.4 ps and the mean at 329.6 ps,
+       and 2 of 228 port registers over. It passes at TT (55.9 ps) and FF
+       (46.2 ps), and the clock slew passes at 51.4 ps at TT.
    * - electrical
-     - 39 pins are over the 320 ps slew limit at SS, the worst at
-       344.6 ps, and ``scan_in[7]`` meets logic with no buffer between. The
-       ECO's sizing step took the pins over the limit to 5 in its own
-       measure.
+     - 15 pins are over the 320 ps slew limit at SS, the worst at
+       332.4 ps (``_085804_/A``). ``scan_in[7]`` still meets logic with no
+       buffer between.
    * - DRC
-     - 192 M4.S.2 and 26 M4.W.5 markers in 116 sampled windows of 578.
-       They stand in columns along the M4 pin edges of the macros of
-       lanes 1 and 2 (x = 79, 148 and 171 um), where routed M4 meets the
-       pins.
+     - 192 M4.S.2 and 26 M4.W.5 markers, as in run r10. They stand at the
+       M4 pin edges of the macros, where routed M4 meets the pins. In run
+       r10 they stood in columns along the macros of lanes 1 and 2
+       (x = 79, 148 and 171 um), in 116 sampled windows of 578.
    * - RTL comparison
      - The final netlist against the RTL leaves 53 RTL registers without a
-       partner and 2,886 registers unproved. The synthesis netlist against
-       the final netlist passes. The cause is not established.
-   * - gate-level simulation
-     - The workload run on the final netlist stopped at the 20-minute
-       time-out from all four starts, since it needs about 21 minutes. The
-       other 19 runs pass.
+       partner and 2,886 registers not shown equal (out_count with a counterexample), as in run r10. The synthesis
+       netlist against the final netlist passes. The cause is not
+       established.
    * - ECO routing
      - Routing only the nets that the ECO changed does not converge
        (1.6 million markers in its first iteration, in runs r09 and r10),
-       so the ECO routes every net again from its guides (57 minutes at
-       8 threads).
+       so the ECO routes every net again from its guides (50 minutes at
+       8 threads in run r11).
+
+Gate-level simulation on the final netlist passes all 20 runs in run r11.
+The sign-off configuration doubles the simulation time-outs.

@@ -118,3 +118,13 @@ reach the stage that measures them.
      - 0 after the ECO's routing; DRC M4.S.2 192 and M4.W.5 26 in sampled windows
      - die 332.64 x 166.32 um, cell area 13,537 um2
      - r10_eco_signoff.rst
+   * - r11
+     - bdf6e6f (ECO on the routed database of r10)
+     - ECO with sizing, final database, views and full sign-off (SIGNOFF OPEN)
+     - +9.4 (sign-off)
+     - 0 (sign-off)
+     - -2.5 (sign-off, FF)
+     - 0
+     - 0 after the ECO's routing; DRC M4.S.2 192 and M4.W.5 26 in sampled windows
+     - die 332.64 x 166.32 um, cell area 13,576 um2
+     - r11_eco_sizing.rst

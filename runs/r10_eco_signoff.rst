@@ -201,7 +201,7 @@ pass on this layout, and their rows are gone.
      - M4.S.2 192 and M4.W.5 26 in 116 sampled windows, in columns along the macros' M4 pin edges
      - M2 to M7 spacing, width and bend rules
    * - rtl
-     - 53 RTL registers without a partner, 2,886 registers unproved
+     - 53 RTL registers without a partner, 2,886 registers not shown equal (out_count with a counterexample)
      - passed
    * - gatesim
      - 19 of 20: the workload run stopped at the 20-minute time-out from all four starts
@@ -228,7 +228,7 @@ partner for 53 RTL registers (among them ``out_count``,
 ``u_packer.skid_count``, ``u_loader.list_count``, ``queue_count`` and
 ``read_pointer``, ``u_ring.send_byte``, ``u_runs.stage_total[0]`` and
 bit 44 of the lanes' ``forward_word`` and ``write_b_data``) and for 44
-registers of the netlist, and left 2,886 registers unproved. The
+registers of the netlist, and left 2,886 registers not shown equal (out_count with a counterexample). The
 comparison of the synthesis netlist with the final netlist (``equiv``)
 passes, and every finished gate-level run on the final netlist passes.
 Run r07 passed ``rtl`` with the same synthesis scripts and RTL. The

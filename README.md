@@ -12,57 +12,59 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Final layout of run r10, signal layers over the 16 macros](runs/img/final_r10.png)
+![Final layout of run r11, signal layers over the 16 macros](runs/img/final_r11.png)
 
-The picture is the final database of run r10 (runs/r10_eco_signoff.rst),
+The picture is the final database of run r11 (runs/r11_eco_sizing.rst),
 routed clean, after the timing ECO: the four lanes stand along the north
 edge, lane 0 in the west, and the back end lies under them.
 
 ## Targets and results
 
 The RTL is frozen at commit 1b791a1. Bench figures come from the frozen
-RTL. The layout figures come from run r10: the flow of commit 428183d,
-built on an empty build folder through routing, the timing ECO, the
-final stage, the views and a full `signoff run` (signoff 1.6d), whose
-figures are in runs/signoff.csv. The block is not signed off: sign-off
-of run r10 ends SIGNOFF FAIL.
+RTL. The layout figures come from run r11: the routed database of run
+r10 (flow of commit 428183d, built on an empty build folder), taken
+through the timing ECO, the final stage, the views and a full `signoff
+run` (signoff 1.6d) with the flow and configuration of commit bdf6e6f.
+Its figures are in runs/signoff.csv. The block is not signed off:
+sign-off of run r11 ends SIGNOFF OPEN, with every miss under a row of
+signoff/pending.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | -39.9 ps in sign-off, 24 of 34,653 endpoints, lane 0 data paths through an undersized fanout buffer; the gate enables, the worst paths before the ECO, now pass | r10 | 428183d | open |
-| hold, both corners | 0 ps | -2.9 ps at FF in sign-off, 2 endpoints (`scan_in[0]` to `u_loader.port_data[10]_reg/SI`) | r10 | 428183d | open |
-| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r10 | 428183d | met |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | +9.4 ps in sign-off, every mode and corner met (`u_lane_3.ahead_reg` to `u_lane_3.peek_window[8]_reg`) | r11 | bdf6e6f | met |
+| hold, both corners | 0 ps | -1.7 ps at SS and -2.5 ps at FF in sign-off, 1 endpoint (`scan_in[1]` to `active_list[1249]_reg/SI`) | r11 | bdf6e6f | open |
+| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r11 | bdf6e6f | met |
 | sustained throughput, workload | 0.9 symbols a cycle at R = 1 | 0.982 | bench, workload run | 1b791a1 | met, the goal passes in sign-off |
 | first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 1b791a1 | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 1b791a1 | met |
-| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis, 95,369 standard cells in the final database | r10 | 428183d | R = 1, set by the trial counts of r01 |
+| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis, 95,876 standard cells in the final database | r11 | bdf6e6f | R = 1, set by the trial counts of r01 |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
-| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,325 um2 in sign-off), 50.0% | r10 | 428183d | met |
-| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches; the shift simulation passes on the final database | r10 | 428183d | met |
+| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,325 um2 in sign-off), 50.0% | r11 | bdf6e6f | met |
+| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches; the shift simulation passes on the final database | r11 | bdf6e6f | met |
 | clock gating | throughout | 14,219 of 15,569 flops behind 634 gates, sized to ICGx5 and cloned to 1,638 | r10 | 428183d | met |
-| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 74.8 ps at SS (`u_loader.port_valid_reg`, 2 of 228 port registers), 57.9 ps at TT and 48.2 ps at FF; clock slew 53.3 ps at TT | r10 | 428183d | open |
-| SLVT share | at most 28% of cells | 10.7% of 95,369 standard cells in the final database | r10 | 428183d | met |
+| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 72.8 ps at SS (`u_loader.port_valid_reg`, 2 of 228 port registers), passing at TT and FF; clock slew passes at TT | r11 | bdf6e6f | open |
+| SLVT share | at most 28% of cells | 10.7% of 95,876 standard cells in the final database | r11 | bdf6e6f | met |
 | protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | CI | ed6de39 | met |
 | coverage | 90% of lines and branches | 98.6% of lines, 99.7% of branches, no exclusion | CI | ed6de39 | met |
-| routing | clean | 0 violations after the ECO's routing (seven iterations, 57 min at 8 threads, 38.5 GB); 0 opens, 0 shorts in sign-off | r10 | 428183d | met |
-| static IR drop | 2% per rail | 1.25% on VDD and 1.17% on VSS in sign-off | r10 | 428183d | met |
-| power | reported | 97.48 mW at 1.25 ns on the workload's activity (sign-off, TT) | r10 | 428183d | reported |
-| LVS | clean | 0 opens, 0 shorts, GDS and database agree (sign-off) | r10 | 428183d | met |
-| DRC | no class beyond a stock block's | M4.S.2 (192) and M4.W.5 (26) in 116 sampled windows, at the macros' M4 pin edges | r10 | 428183d | open |
-| slew | 320 ps at SS | 39 pins over, worst 344.6 ps; `scan_in[7]` meets logic with no buffer | r10 | 428183d | open |
-| RTL against the final netlist | equal | 53 RTL registers without a partner and 2,886 unproved; the synthesis netlist against the final netlist passes | r10 | 428183d | open, cause not established |
-| gate-level simulation | every run passes | 19 of 20 on the final netlist; the workload run stopped at the 20-minute time-out from all four starts (about 21 minutes needed at the simulator's speed) | r10 | 428183d | open; the sign-off configuration now doubles the time-outs |
+| routing | clean | 0 violations after the ECO's routing (five iterations, 50 min at 8 threads, 38.7 GB); 0 opens, 0 shorts in sign-off | r11 | bdf6e6f | met |
+| static IR drop | 2% per rail | 1.24% on VDD and 1.19% on VSS in sign-off | r11 | bdf6e6f | met |
+| power | reported | 97.47 mW at 1.25 ns on the workload's activity (sign-off, TT) | r11 | bdf6e6f | reported |
+| LVS | clean | 0 opens, 0 shorts, GDS and database agree (sign-off) | r11 | bdf6e6f | met |
+| DRC | no class beyond a stock block's | M4.S.2 (192) and M4.W.5 (26) in 116 sampled windows, at the macros' M4 pin edges | r11 | bdf6e6f | open |
+| slew | 320 ps at SS | 15 pins over, worst 332.4 ps; `scan_in[7]` meets logic with no buffer | r11 | bdf6e6f | open |
+| RTL against the final netlist | equal | 53 RTL registers without a partner and 2,886 not shown equal (out_count with a counterexample); the synthesis netlist against the final netlist passes | r11 | bdf6e6f | open, cause not established |
+| gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`), since the workload run needs about 21 minutes | r11 | bdf6e6f | met |
 | CI time | about 20 minutes | 18 minutes 11 seconds from a clean checkout | CI dry run | ed6de39 | met |
 
-Sign-off of run r10 passed lock, design, bench, coverage, mutants, size,
+Sign-off of run r11 passed lock, design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
-constrained, exceptions, sdc, macros, power and goals, and its routing,
-LVS, IR drop and record checks failed only on their pending rows, which
-no longer matched a miss and are gone. It missed slack, clocks,
-electrical and DRC (rows in signoff/pending), and RTL equivalence and
-one gate-level run (see above).
+constrained, exceptions, sdc, macros, routing, LVS, gate-level
+simulation, power, IR drop and goals. It leaves hold (one scan input),
+port skew, slew, DRC and the RTL comparison open, each under its row in
+signoff/pending. Run r10 (runs/r10_eco_signoff.rst) gave the first
+full sign-off of this flow.
 
 ## Building and testing
 
@@ -134,30 +136,24 @@ CI, the cell counts and the choice of R, the floorplan, the power grid
 gates (clock slew met), eight scan chains from and to `clk` flops with
 lockup latches, port buffers, RTL freeze, CI within its time aim, the
 hand-off scripts and documents, detailed routing to zero violations,
-LVS, and the timing ECO from extraction to a routed database.
+LVS, gate-level simulation, setup at every corner, static IR drop, and
+the timing ECO from extraction to a routed database (sizing, gate skew,
+hold repair).
 
 Open, each with its figure in signoff/pending:
 
-- Setup at SS misses by 39.9 ps on 24 lane 0 endpoints behind a `BUFx2`
-  fanout buffer of 32 loads. The ECO stage now sizes cells on the
-  extracted wires (flow/size.tcl), which took the final database of run
-  r10 from -39.9 to +10.2 ps in its own measure; no routed run has
-  used it yet.
-- Hold at FF misses by 2.9 ps on two scan inputs, after the ECO's
-  routing of every net moved hold by up to 8 ps; the ECO's hold margin
-  is now 12 ps.
-- Port skew at SS: 74.8 ps against 62.5 at `u_loader.port_valid_reg`.
-- 39 pins over the slew limit at SS, and `scan_in[7]` without a port
-  buffer (the ECO's sizing took the pins over the limit from 39 to 5 in
-  its own measure).
+- Hold misses by 1.7 ps at SS and 2.5 ps at FF on one scan input
+  (`scan_in[1]` to `active_list[1249]_reg/SI`). The ECO repairs hold
+  with 12 ps of margin on the old wires, and routing every net again
+  took this path below zero.
+- Port skew at SS: 72.8 ps against 62.5 at `u_loader.port_valid_reg`.
+- 15 pins over the slew limit at SS, and `scan_in[7]` without a port
+  buffer in the final netlist.
 - DRC: M4 spacing and width markers where routed M4 meets the macros'
   M4 pins.
 - The sign-off comparison of the final netlist with the RTL leaves 53
   registers without a partner; the cause is not established.
-- The workload's gate-level run needs longer than the sign-off
-  command's 20-minute time-out; `patience = 2` in signoff/taree.toml
-  doubles it.
 - The ECO's routing of only the changed nets around the old wires does
   not converge (1.6 million markers in its first iteration, in runs r09
-  and r10), so the ECO routes every net again from its guides (57
+  and r10), so the ECO routes every net again from its guides (50 to 57
   minutes at 8 threads).
