@@ -109,9 +109,12 @@ SETUP_REPAIR_TNS_PCT    := 5
 SETUP_REPAIR_ITERATIONS := 10
 
 # Timing ECO on the routed database
-# Routing every net again moved hold by up to 8 ps against the ECO's own estimate (run r10: +5.0 in the ECO, -2.9 ps at
-# FF on the final database), so the repair keeps 12 ps.
+# Routing every net again moved hold by up to 8 ps against the ECO's own estimate in run r10 (+5.0 in the ECO, -2.9 ps at
+# FF on the final database), so the repair keeps 12 ps. In run r11 it moved the path from scan_in[1] to a scan input by
+# 14.5 ps (+12.0 in the ECO, -2.5 ps at FF), so paths from the inputs keep 8 ps more. A margin of 20 ps on every path
+# found 12,318 endpoints below it on run r11's routed database and stopped at the buffer limit after 10,140 buffers.
 ECO_HOLD_MARGIN_PS      := 12
+ECO_PORT_HOLD_EXTRA_PS  := 8
 # Nets whose wires the ECO drops before routing again: 'changed' (nets on new, resized or moved cells) or 'all' (every
 # signal net, keeping its guides), for when the router cannot finish around the old wires.
 ECO_REROUTE             := all
@@ -119,10 +122,16 @@ ECO_REROUTE             := all
 ECO_SIZE_MARGIN_PS      := 10
 ECO_SIZE_SLEW_PS        := 80
 ECO_SIZE_PASSES         := 3
+# Slew bound of the ECO session, below the cells' own 320 ps: the pins over it get stronger drivers. Run r11 sized up to
+# the 320 ps limit on the ECO's extraction and left 15 pins between 320 and 332.4 ps in sign-off, 4% over.
+ECO_SLEW_LIMIT_PS       := 295
 # Buffers in front of the clock pins of gates whose enables miss setup: cell, setup margin kept, and most buffers a gate
 ECO_SKEW_CELL           := BUFx2_ASAP7_75t_$(PRIMARY_VT)
 ECO_SKEW_MARGIN_PS      := 10
 ECO_SKEW_BUFFERS        := 4
+# Port registers later than the clk registers' mean by more than this, at SS on the extracted wires, move one buffer up
+# the tree (sign-off bounds the distance at 62.5 ps)
+ECO_PORT_MARGIN_PS      := 40
 
 # Routing and fill
 ROUTE_ADJUSTMENT        := 0.25

@@ -280,10 +280,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     lappend order [list $next [dict get $position $leaf] [llength $order]]
     set net [[$next findITerm QN] getNet]
   }
+  if {![llength $order]} {
+    error "cts: chain $chain has no flop behind scan_in\[$chain\]"
+  }
   set last [lindex $order end]
   set sorted [lsort -integer -index 1 [lsort -integer -index 2 [lrange $order 0 end-1]]]
   lappend sorted $last
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The new head takes the net that fed the old head, so the port buffer and the repair buffers ahead of the chain stay
+  # in use (run r11 lost the port buffer of every chain here, and scan_in[7] met a flop with no buffer between).
+  set previous [[[lindex [lindex $order 0] 0] findITerm SI] getNet]
   foreach entry $sorted {
     set scan_input [[lindex $entry 0] findITerm SI]
     $scan_input disconnect

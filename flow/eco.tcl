@@ -44,6 +44,9 @@ global_route -start_incremental
 # Size the cells along the paths that miss setup and the drivers of pins over their slew limit, while the timer still
 # reads the extracted wires of every net
 source flow/size.tcl
+# Bound the slew below the cells' limit for the rest of the session, so that sizing and hold repair leave the margin that
+# sign-off's extraction takes (the design-wide bound takes the smaller of it and each pin's own limit)
+set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 size_setup_paths $::env(ECO_SIZE_MARGIN_PS) $::env(ECO_SIZE_SLEW_PS) $::env(ECO_SIZE_PASSES)
 report_slack "after sizing"
 
@@ -51,6 +54,32 @@ report_slack "after sizing"
 source flow/skew.tcl
 skew_clock_gates $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_SKEW_BUFFERS)
 report_slack "after the gate skew"
+
+# Move port registers that come late on the extracted wires one buffer up the tree
+source flow/port_tap.tcl
+set tapped_nets [tap_late_port_registers $::env(ECO_PORT_MARGIN_PS) $::env(ECO_SKEW_MARGIN_PS)]
+
+# Give the paths from the data inputs more hold margin than the rest: the routing after the ECO moved scan_in[1] to a
+# scan input by 14.5 ps in run r11, where no register path moved by more than 12 ps, and a margin of 20 ps on every path
+# wanted 10,140 buffers and stopped at the buffer limit. Each input gets a second minimum arrival that much earlier, on
+# its own clock; these stand for the repair only, since nothing timed follows it in this session.
+set port_hold_extra [expr {-$::env(ECO_PORT_HOLD_EXTRA_PS)}]
+set core_reference [at_mean_arrival clk]
+set ring_reference [at_mean_arrival ring_clk]
+set extra_ports 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk ring_clk}} {
+    continue
+  }
+  if {[string match ring_* $name]} {
+    set_input_delay {*}$ring_reference -min $port_hold_extra -add_delay $port
+  } else {
+    set_input_delay {*}$core_reference -min $port_hold_extra -add_delay $port
+  }
+  incr extra_ports
+}
+puts "eco: $extra_ports inputs repaired for hold with $::env(ECO_PORT_HOLD_EXTRA_PS) ps more margin"
 
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
@@ -118,6 +147,9 @@ if {$::env(ECO_REROUTE) eq "all"} {
   }
 } elseif {$::env(ECO_REROUTE) ne "changed"} {
   error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', neither 'changed' nor 'all'"
+}
+foreach net $tapped_nets {
+  dict set changed [$net getName] $net
 }
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} {
