@@ -385,6 +385,23 @@ hold fell to -30.4 ps ahead of repair. On the routed database, the
 ECO's sizing runs first, and in run r11 it left only two gates for this
 step, which took 3 buffers.
 
+Port registers are tapped twice. The tree stage taps each free port
+register that comes more than 30 ps after the registers' mean one buffer
+higher, on the placement's wire estimate; in run r11 it tapped none, and
+on the routed wires ``u_loader.port_valid_reg`` came 72.8 ps after the
+mean in sign-off, against a bound of 62.5 ps. The timing ECO
+(flow/port_tap.tcl) therefore taps again on the extracted wires: each
+port register more than 40 ps after the mean at SS moves from its leaf
+net onto the net that feeds its leaf buffer, where the clock arrives
+about one buffer earlier, if that brings it nearer the mean and the
+setup paths into it keep 10 ps. The arrival after a move is read at the
+leaf buffer's input, since the moved pin has no extracted wire in that
+session. On run r11's routed database (trial r12) it moved five
+registers, ``u_loader.port_valid_reg`` and ``loader_ready_reg`` from
+401.1 ps to about 361.2 ps against a mean of 330.1 ps. The moved
+registers launch earlier, so the hold repair that follows covers them.
+The move has not yet been through routing and sign-off.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

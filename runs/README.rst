@@ -128,3 +128,13 @@ reach the stage that measures them.
      - 0 after the ECO's routing; DRC M4.S.2 192 and M4.W.5 26 in sampled windows
      - die 332.64 x 166.32 um, cell area 13,576 um2
      - r11_eco_sizing.rst
+   * - r12
+     - 8e4d14e (trials on the databases of r10 and r11)
+     - clock tree stage and ECO up to the repaired database, no routing; RTL comparison by stage
+     - +9.3 (ECO session, after the gate skew)
+     - 0 (ECO session)
+     - +12.0 (ECO session, after repair)
+     - 
+     - 
+     - 860 hold buffers in the ECO
+     - r12_trials.rst

@@ -54,9 +54,21 @@ signoff/pending.
 | LVS | clean | 0 opens, 0 shorts, GDS and database agree (sign-off) | r11 | bdf6e6f | met |
 | DRC | no class beyond a stock block's | M4.S.2 (192) and M4.W.5 (26) in 116 sampled windows, at the macros' M4 pin edges | r11 | bdf6e6f | open |
 | slew | 320 ps at SS | 15 pins over, worst 332.4 ps; `scan_in[7]` meets logic with no buffer | r11 | bdf6e6f | open |
-| RTL against the final netlist | equal | 53 RTL registers without a partner and 2,886 not shown equal (out_count with a counterexample); the synthesis netlist against the final netlist passes | r11 | bdf6e6f | open, cause not established |
+| RTL against the final netlist | equal | 53 RTL registers without a partner and 2,886 not shown equal (out_count with a counterexample); the synthesis netlist against the final netlist passes; the synthesis, scan and placed databases pass against the RTL and the clock tree database fails (trial r12) | r11, r12 | bdf6e6f, 8e4d14e | open, caused in the clock tree stage, edit not traced |
 | gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`), since the workload run needs about 21 minutes | r11 | bdf6e6f | met |
 | CI time | about 20 minutes | 18 minutes 11 seconds from a clean checkout | CI dry run | ed6de39 | met |
+
+The flow at the head of the repository (commit 8e4d14e and later) has
+changes that no routed run has been through yet, so none of the figures
+above comes from it: the clock tree stage keeps the scan_in port
+buffers, and the timing ECO moves late port registers up the tree,
+keeps 8 ps more hold margin on paths from the inputs and sizes against a
+295 ps slew bound. Trial r12 (runs/r12_trials.rst) ran them on run r10's
+placement and run r11's routed database, and traced the failing RTL
+comparison to the clock tree stage: the synthesis netlist and the scan
+and placed databases pass it, the clock tree database fails it with run
+r11's figures. Version 1.0 has not been released: its `make signoff`
+from a clean checkout (about four hours) has not been run.
 
 Sign-off of run r11 passed lock, design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
@@ -83,7 +95,7 @@ signed off.
 | `make timing`, `make ir` | the timing reports of both modes at SS and FF, and the static IR reports of both rails at SS, on the final database |
 | `make ir-estimate IR_DB=...` | the flow's own static drop estimate on a placed or clock tree database, failing above 2% |
 | `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
-| `make eco` | the timing ECO on the routed database: extraction, buffers in front of the clock gates whose enables miss setup, hold repair, and routing of the changed nets in a session of its own |
+| `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers in front of the clock gates whose enables miss setup, late port registers one buffer up the tree, hold repair (12 ps, 20 ps from the inputs), and routing in a session of its own |
 | `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report and the floorplan check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
 | `make clock-report` | clock latency at both corners, macro clock pins and skew |
