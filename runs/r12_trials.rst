@@ -103,11 +103,40 @@ nothing fails there.
      - 1,027 s
 
 So the clock tree stage (flow/cts.tcl) makes the comparison fail, and
-the later stages add nothing to it. equiv (synthesis against final)
+the later stages add nothing to it. Three variants of the stage, each
+run from the same placed database in a folder of its own, narrowed it
+down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant of the clock tree stage
+     - stage result
+     - RTL comparison
+   * - no repair after the tree (no repair_design, setup or hold repair)
+     - -806.9 ps setup, -173.4 ps hold
+     - fails, 3 of 6 items, ``out_count[1]`` as before (949 s)
+   * - no chain order by leaf clock net
+     - -47.0 ps setup, -3.6 ps hold, 14,251 hold buffers (7,721 with the order)
+     - passes, 7 of 7 items (1,001 s)
+   * - no clock gate cloning
+     - stopped in hold repair at the buffer limit (RSZ-0060)
+     - not run
+
+The chain order by leaf clock net is what makes the comparison fail. It
+changes only scan inputs: each flop's SI pin is joined to the output net
+of its new predecessor, and the buffers that fed nothing but scan inputs
+are removed once they drive nothing. With ``scan_en`` held at 0, as the
+comparison holds it, no SI pin reaches a register, and equiv passes
+between the synthesis and final netlists. Why the comparison then finds
+registers without a partner and a counterexample on ``out_count`` is not
+known. Dropping the order would close the comparison at the cost of
+6,530 more hold buffers after the tree; that trade was not made here. equiv (synthesis against final)
 passes in runs r10 and r11. The stage's edits that could reach the
 comparison are the clock gate sizing and cloning, the macro clock
-buffers, the chain order, the moves of the free register tree and the
-port register taps; which of them does it was not traced. The registers
+buffers, the chain order, the moves of the free register tree, the port
+register taps and the repairs; the variants below single out the chain
+order. The registers
 without a partner (``out_count``, ``table_read``, ``table_write``,
 ``u_loader.list_count``, ``u_packer.skid_count``, ``u_ring.send_byte``
 and more) sit on free clock nets in both netlists, and their data cones

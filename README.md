@@ -54,7 +54,7 @@ signoff/pending.
 | LVS | clean | 0 opens, 0 shorts, GDS and database agree (sign-off) | r11 | bdf6e6f | met |
 | DRC | no class beyond a stock block's | M4.S.2 (192) and M4.W.5 (26) in 116 sampled windows, at the macros' M4 pin edges | r11 | bdf6e6f | open |
 | slew | 320 ps at SS | 15 pins over, worst 332.4 ps; `scan_in[7]` meets logic with no buffer | r11 | bdf6e6f | open |
-| RTL against the final netlist | equal | 53 RTL registers without a partner and 2,886 not shown equal (out_count with a counterexample); the synthesis netlist against the final netlist passes; the synthesis, scan and placed databases pass against the RTL and the clock tree database fails (trial r12) | r11, r12 | bdf6e6f, 8e4d14e | open, caused in the clock tree stage, edit not traced |
+| RTL against the final netlist | equal | 53 RTL registers without a partner and 2,886 not shown equal (out_count with a counterexample); the synthesis netlist against the final netlist passes; the synthesis, scan and placed databases pass against the RTL, the clock tree database fails, and passes without the stage's chain order by leaf clock net (trial r12) | r11, r12 | bdf6e6f, 8e4d14e | open: the chain order trips it, why is not known |
 | gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`), since the workload run needs about 21 minutes | r11 | bdf6e6f | met |
 | CI time | about 20 minutes | 18 minutes 11 seconds from a clean checkout | CI dry run | ed6de39 | met |
 
@@ -67,7 +67,8 @@ keeps 8 ps more hold margin on paths from the inputs and sizes against a
 placement and run r11's routed database, and traced the failing RTL
 comparison to the clock tree stage: the synthesis netlist and the scan
 and placed databases pass it, the clock tree database fails it with run
-r11's figures. Version 1.0 has not been released: its `make signoff`
+r11's figures, and a clock tree stage without its chain order by leaf
+clock net passes it (at the cost of 6,530 more hold buffers). Version 1.0 has not been released: its `make signoff`
 from a clean checkout (about four hours) has not been run.
 
 Sign-off of run r11 passed lock, design, bench, coverage, mutants, size,
