@@ -142,8 +142,8 @@ without a partner (``out_count``, ``table_read``, ``table_write``,
 and more) sit on free clock nets in both netlists, and their data cones
 through ``out_count[1]`` are the same cells in placed.odb and cts.odb.
 
-Two structural comparisons of placed.odb and cts.odb (OpenROAD scripts
-run by hand, not kept in the repository) found no difference in what the
+Two structural comparisons of placed.odb and cts.odb (ad hoc OpenROAD
+scripts, not kept in the repository) found no difference in what the
 clock tree stage could have changed in function:
 
 - the clock of each of the 15,569 scan flops and the two lockup latches,
