@@ -164,11 +164,11 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.key
 
 # GDS, streamed with the platform's layer map
 $(BUILD)/final/gds.key: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call stage_key,$(BUILD)/final/$(DESIGN).def flow/stream.py,KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS)
+	$(call stage_key,$(BUILD)/final/$(DESIGN).def flow/stream.py,KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACROS)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.key
 	KLAYOUT_TECH=$(KLAYOUT_TECH) STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" STREAM_GDS="$(CELL_GDS)" \
-	STREAM_DEF=$(BUILD)/final/$(DESIGN).def STREAM_OUT=$@ klayout -zz -r flow/stream.py
+	STREAM_EMPTY="$(MACROS)" STREAM_DEF=$(BUILD)/final/$(DESIGN).def STREAM_OUT=$@ klayout -zz -r flow/stream.py
 
 # Hand-off views
 # Each functional session extracts its corner's parasitics and writes that corner's timing view, and the shift sessions

@@ -27,7 +27,10 @@ Views
    * - routed layout
      - ``make gds``
      - ``taree.gds``, linked from the final stage's GDS
-     - the final DEF, streamed by KLayout with the kit's cell and macro GDS
+     - the final DEF, streamed by KLayout with the kit's cell GDS; the 16
+       SRAM macros have no layout in the kit, so their four cells are
+       left empty, to be replaced by the SRAMs' own layout at chip
+       assembly (their LEF pins and supply straps are not drawn)
    * - netlist
      - ``make netlist``
      - ``taree.v``, linked from the final stage's netlist

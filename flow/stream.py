@@ -19,7 +19,15 @@ for path in os.environ["STREAM_GDS"].split():
     layout.read(path)
     print(f"final: merged {path}")
 
-# The SRAM macros have no layout in the kit, so their abstracts stay empty.
+# The SRAM macros have no layout in the kit. The DEF reader draws their LEF pins and supply straps into their cells, and
+# those abstract shapes are no metal of the macro: on fakeregfile_128x64 a 24 nm signal pin stands 24 nm from a supply
+# strap, which read as 192 M4.S.2 and 26 M4.W.5 markers at the macros' pin edges in run r11. Each macro cell is left
+# empty, a black box that chip assembly replaces with the SRAM's own layout; sign-off takes it as its LEF pins.
+for name in os.environ["STREAM_EMPTY"].split():
+    cell = layout.cell(name)
+    if cell is None:
+        raise SystemExit(f"final: macro {name} is not in the layout")
+    cell.clear_shapes()
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != top.name]
 print(f"final: {len(empty)} cells without layout: {' '.join(sorted(empty)[:8])}")
 
