@@ -76,7 +76,7 @@ define run_openroad
 endef
 
 PHONY_EXTRA := model picture
-.PHONY: $(PHONY_EXTRA) ir-estimate all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early clean FORCE
+.PHONY: $(PHONY_EXTRA) ir-estimate all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early check-logic clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -251,6 +251,7 @@ signoff: views
 	VT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_share.tcl || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
+	$(MAKE) --no-print-directory check-logic || status=1; \
 	exit $$status
 
 # Murphi models of the speculation protocol, outside CI
@@ -289,6 +290,18 @@ ci:
 CHECK_DB ?= $(BUILD)/place/placed.odb
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^check:|Error'
+
+# Logic of a later database (LOGIC_DB) held to the placed one's: only scan inputs, clock nets, buffers, sizes and clones
+# may differ. It stands in for sign-off's RTL comparison, which fails on a change of scan chain order alone.
+LOGIC_REF ?= $(BUILD)/place/placed.odb
+LOGIC_DB ?= $(BUILD)/final/$(DESIGN).odb
+check-logic:
+	@mkdir -p $(BUILD)/check_logic
+	LOGIC_DB=$(LOGIC_REF) LOGIC_OUT=$(BUILD)/check_logic/reference.txt $(OPENROAD) scripts/dump_logic.tcl > $(BUILD)/check_logic/reference.log 2>&1 || \
+	  { tail -5 $(BUILD)/check_logic/reference.log; exit 1; }
+	LOGIC_DB=$(LOGIC_DB) LOGIC_OUT=$(BUILD)/check_logic/new.txt $(OPENROAD) scripts/dump_logic.tcl > $(BUILD)/check_logic/new.log 2>&1 || \
+	  { tail -5 $(BUILD)/check_logic/new.log; exit 1; }
+	python3 scripts/check_stage_logic.py $(BUILD)/check_logic/reference.txt $(BUILD)/check_logic/new.txt
 
 # Clock tree latencies, skew and slew
 CLOCK_DB ?= $(BUILD)/cts/cts.odb
