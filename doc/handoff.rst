@@ -154,8 +154,9 @@ that includes a macro is therefore an estimate:
 * the macro power, which the IR session takes as 2 mW each in place of the
   Liberty figure, and so all of the drop near the macros,
 * the macro areas and the total macro area in the Memory map,
-* what LVS and DRC find inside a macro, since they see only the kit's
-  abstract layout of it.
+* what LVS and DRC find at a macro: the GDS leaves the macro cells
+  empty, and sign-off takes each as a black box with its LEF pins, so
+  nothing inside a macro is checked.
 
 The standard-cell figures rest on the kit's NLDM libraries and its one
 extraction rule set, which serves the slow and the fast corner alike.
