@@ -79,6 +79,59 @@ port skew, slew, DRC and the RTL comparison open, each under its row in
 signoff/pending. Run r10 (runs/r10_eco_signoff.rst) gave the first
 full sign-off of this flow.
 
+## Closed and open
+
+Closed: the specification and interface, the reference model and the
+generated cases, the protocol models, the RTL of every unit at full size
+with all 16 macros, the testbench, mutants and coverage at their bars in
+CI, the cell counts and the choice of R, the floorplan, the power grid
+(sign-off drop 1.25% and 1.17%), the clock tree without trees below the
+gates (clock slew met), eight scan chains from and to `clk` flops with
+lockup latches, port buffers, RTL freeze, CI within its time aim, the
+hand-off scripts and documents, detailed routing to zero violations,
+LVS, gate-level simulation, setup at every corner, static IR drop, and
+the timing ECO from extraction to a routed database (sizing, gate skew,
+hold repair).
+
+Open, each with its figure in signoff/pending:
+
+- Hold misses by 1.7 ps at SS and 2.5 ps at FF on one scan input
+  (`scan_in[1]` to `active_list[1249]_reg/SI`). The ECO repairs hold
+  with 12 ps of margin on the old wires, and routing every net again
+  took this path below zero.
+- Port skew at SS: 72.8 ps against 62.5 at `u_loader.port_valid_reg`.
+- 15 pins over the slew limit at SS, and `scan_in[7]` without a port
+  buffer in the final netlist.
+- DRC: M4 spacing and width markers where routed M4 meets the macros'
+  M4 pins.
+- The sign-off comparison of the final netlist with the RTL leaves 53
+  registers without a partner; the cause is not established.
+- The ECO's routing of only the changed nets around the old wires does
+  not converge (1.6 million markers in its first iteration, in runs r09
+  and r10), so the ECO routes every net again from its guides (50 to 57
+  minutes at 8 threads).
+
+## Hand-off
+
+`make views` builds every view from a clean checkout into
+`build/flow/views/` (doc/handoff.rst lists what each rests on and which
+figures are estimates, doc/integration.rst is written for placing the
+block in its tile):
+
+| view | target | files |
+|---|---|---|
+| routed layout | `make gds` | `taree.gds`, the four SRAM macro cells empty (black boxes for the SRAMs' own layout) |
+| netlist | `make netlist` | `taree.v` |
+| parasitics | `make spef` | `taree_ss.spef`, `taree_ff.spef` |
+| timing reports, both modes at SS and FF | `make timing` | `timing_MODE_CORNER_summary.rpt`, `timing_MODE_CORNER_paths.rpt` |
+| static IR drop | `make ir` | `ir_VDD.rpt`, `ir_VSS.rpt` |
+| abstract | `make lef` | `taree.lef` (data pins on the west and east edges, clocks, resets, ring and scan on the south edge, supply pins on M9, obstructions on M1 to M8) |
+| timing models | `make lib` | `taree_ss.lib`, `taree_ff.lib` |
+| constraints | `make sdc` | `taree_func.sdc`, `taree_shift.sdc` |
+
+The memory map is doc/memory_map.rst, checked against the RTL by `make
+memory-map-check`.
+
 ## Building and testing
 
 You need the installed tools: Yosys (with read_slang), OpenROAD,
@@ -138,35 +191,3 @@ before freeze were the lane's result buffer write enable, taken from the
 retire stage for timing, and the tests for the mutant survivors. The die
 outline that the frozen netlist yields at 50% starting utilization is
 332.64 x 166.32 um, derived in doc/floorplan.rst (Outline).
-
-## Closed and open
-
-Closed: the specification and interface, the reference model and the
-generated cases, the protocol models, the RTL of every unit at full size
-with all 16 macros, the testbench, mutants and coverage at their bars in
-CI, the cell counts and the choice of R, the floorplan, the power grid
-(sign-off drop 1.25% and 1.17%), the clock tree without trees below the
-gates (clock slew met), eight scan chains from and to `clk` flops with
-lockup latches, port buffers, RTL freeze, CI within its time aim, the
-hand-off scripts and documents, detailed routing to zero violations,
-LVS, gate-level simulation, setup at every corner, static IR drop, and
-the timing ECO from extraction to a routed database (sizing, gate skew,
-hold repair).
-
-Open, each with its figure in signoff/pending:
-
-- Hold misses by 1.7 ps at SS and 2.5 ps at FF on one scan input
-  (`scan_in[1]` to `active_list[1249]_reg/SI`). The ECO repairs hold
-  with 12 ps of margin on the old wires, and routing every net again
-  took this path below zero.
-- Port skew at SS: 72.8 ps against 62.5 at `u_loader.port_valid_reg`.
-- 15 pins over the slew limit at SS, and `scan_in[7]` without a port
-  buffer in the final netlist.
-- DRC: M4 spacing and width markers where routed M4 meets the macros'
-  M4 pins.
-- The sign-off comparison of the final netlist with the RTL leaves 53
-  registers without a partner; the cause is not established.
-- The ECO's routing of only the changed nets around the old wires does
-  not converge (1.6 million markers in its first iteration, in runs r09
-  and r10), so the ECO routes every net again from its guides (50 to 57
-  minutes at 8 threads).
