@@ -86,13 +86,13 @@ database, its script, the constraints of its mode, the libraries and the
 extraction rules, and for the shift and IR sessions the parasitics of
 their corner. The thread count is not part of the view keys.
 
-Figures from the views of run r11
+Figures from the views of run r13
 ---------------------------------
 
-The views below were built by ``make signoff`` on the final database of
-run r11. In run r07 the functional and shift sessions took about 1.7 and
-0.7 minutes each, the IR session 3.5 minutes, and the whole of ``make
-views`` about 10 minutes at four threads.
+The views below were built by ``make signoff`` from a clean checkout
+(run r13, commit 96d4a0b). In run r07 the functional and shift sessions
+took about 1.7 and 0.7 minutes each, the IR session 3.5 minutes, and the
+whole of ``make views`` about 10 minutes at four threads.
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +103,20 @@ views`` about 10 minutes at four threads.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - 9.4 ps
-     - -3.2 ps, 1 endpoint
-     - 0, -3.2 ps
+     - -2.1 ps, 1 endpoint
+     - 8.7 ps
+     - -2.1 ps, 0
    * - ``func`` at FF
-     - 400.1 ps
-     - -2.2 ps, 1 endpoint
-     - 0, -2.2 ps
+     - 394.9 ps
+     - -4.4 ps, 1 endpoint
+     - 0, -4.4 ps
    * - ``shift`` at SS
-     - 5,116.7 ps
-     - 33.8 ps
+     - 5,112.4 ps
+     - 36.3 ps
      - 0, 0
    * - ``shift`` at FF
-     - 5,412.1 ps
-     - 9.7 ps
+     - 5,409.8 ps
+     - 2.7 ps
      - 0, 0
 
 .. list-table::
@@ -128,19 +128,19 @@ views`` about 10 minutes at four threads.
      - share of 0.63 V
      - where
    * - VDD
-     - 12.9 mV
-     - 2.05%
-     - filler cell ``FILLER_279_3789`` at (206.8, 77.5) um
+     - 10.56 mV
+     - 1.68%
+     - filler cell ``FILLER_300_1824`` at (100.7, 83.4) um
    * - VSS
-     - 14.6 mV
-     - 2.32%
+     - 15.84 mV
+     - 2.51%
      - cell ``place8592`` at (220.0, 85.9) um
 
-The drop of the views rests on the default activity at the slow corner,
-87.9 mW in all with the macros at 2 mW, and exceeds the specification's
-2%. The sign-off figure of run r11, 1.24% on VDD and 1.19% on VSS, rests
-on the workload's activity at the typical 0.7 V and stays the block's
-figure. It meets the 2%.
+The drop of the views rests on the default activity at the slow corner
+with the macros at 2 mW, and exceeds the specification's 2% on VSS. The
+sign-off figure of run r13, 1.08% on VDD and 1.15% on VSS, rests on the
+workload's activity at the typical 0.7 V and stays the block's figure.
+It meets the 2%.
 
 Estimates
 ---------
@@ -166,9 +166,8 @@ Open
 
 * The views rest on a layout that is not signed off. The open items and
   their figures are listed in the Integration notes (Open items).
-* The shift session at FF reads 9.7 ps of hold, but sign-off of run r11
-  finds -2.5 ps in the shift mode at FF on 1 endpoint, with the same
-  worst path as in the functional mode (``scan_in[1]`` to
-  ``active_list[1249]_reg/SI``).
-  The shift reports of the views must therefore not be read as clean at
-  FF.
+* The shift session at FF reads 2.7 ps of hold, but sign-off of run r13
+  finds -4.4 ps in the shift mode at FF on 1 endpoint, with the same
+  worst path as in the functional mode (``u_loader.port_data[7]_reg`` to
+  ``u_loader.last_entry_valid_reg/SI``). The shift reports of the views
+  must therefore not be read as clean at FF.

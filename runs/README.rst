@@ -138,3 +138,13 @@ reach the stage that measures them.
      - 
      - 860 hold buffers in the ECO
      - r12_trials.rst
+   * - r13
+     - 96d4a0b (clean checkout, empty build folder)
+     - whole ``make signoff``: flow to GDS with the ECO, views, full sign-off (SIGNOFF FAIL on clock slew; rtl, slack, electrical open)
+     - -2.1 (sign-off)
+     - -2.1 (sign-off)
+     - -4.4 (sign-off, FF)
+     - 0
+     - 0 after the ECO's routing; drc passes (0 judged markers)
+     - die 332.64 x 166.32 um, cell area 13,590 um2
+     - r13_closure.rst

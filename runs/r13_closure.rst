@@ -123,3 +123,149 @@ nothing about the placed database against the RTL, which rests on
 sign-off's comparison of the placed database in trial r12 and on equiv
 in every sign-off run; and a swap of pins whose function is the same
 only under conditions that never arise would be reported, not passed.
+
+The run
+-------
+
+Started at 15:41 on a clean clone of commit 96d4a0b, eight threads a
+session, two make jobs. Stage checkpoints (end times): synthesis 15:43,
+placement 16:02, clock tree 16:13, global route 16:25, detailed route
+17:27 (57.5 minutes, peak 38.5 GB, 0 violations after the 7th
+iteration), ECO repair 17:32, ECO routing of every net 18:35 (58.0
+minutes, peak 38.6 GB, 0 violations), final database 18:36, views
+18:44, sign-off 19:29 (2,482 s at its longest check).
+
+::
+
+   place: worst setup slack at ss -2.1 ps, total -2.1 ps
+   cts: 634 clock gates sized to ICGx5_ASAP7_75t_L, 1004 clones added, each drives at most 16 flop loads within 40 um
+   cts: worst setup slack at ss -61.7 ps, worst hold slack -4.0 ps
+   groute: after repair, worst setup slack -107.7 ps, worst hold slack -59.7 ps
+   eco: routed worst setup slack at ss -56.0 ps, total -1105.0 ps, worst hold slack -62.7 ps
+   size: 36 cells resized on failing paths, 38 drivers resized for slew, 19 pins over their slew limit remain
+   eco: after the gate skew worst setup slack at ss 13.0 ps, total 0.0 ps, worst hold slack -62.7 ps
+   port_tap: loader_ready_reg from clknet_leaf_175_clk_regs to clknet_4_4_0_clk_regs, 392.0 ps to about 353.1 ps against a mean of 331.6 ps
+   port_tap: u_loader.port_valid_reg from clknet_leaf_175_clk_regs to clknet_4_4_0_clk_regs, 392.0 ps to about 353.1 ps against a mean of 331.6 ps
+   port_tap: 336 port registers, 5 moved one buffer up the tree
+   eco: 156 inputs repaired for hold with 8 ps more margin
+       final |       0 |    1133 |            0 |    +0.3% |  12.002 |   0.000 | bypass_data[6]_reg/D
+   eco: detailed routing done with 0 violations
+   final: worst setup slack at ss -2.1 ps, worst hold slack -4.4 ps
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/taree.toml --record`` (signoff 1.6d):
+
+::
+
+   SIGNOFF FAIL taree (not signed off): 23 passed; failed: clocks; open: rtl, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       14 of 16 items passed, 1234 s
+           fail slew/func/TT: 102.52 ps (at most 60), loader_ready_reg/CLK; 2 of 15571 pins over
+   OPEN  slack        33 of 36 items passed, 778 s
+           fail setup/func/SS: -0.002135 ns (at least 0), u_lane_1.ahead_reg/QN to u_lane_1.peek_window[4]_reg/D; 1 of 34653 endpoints miss
+           fail hold/func/FF: -0.004434 ns (at least 0), u_loader.port_data[7]_reg/QN to u_loader.last_entry_valid_reg/SI; 1 of 34629 endpoints miss
+           fail hold/shift/FF: -0.004434 ns (at least 0), the same path
+   OPEN  electrical   11 of 13 items passed, 770 s
+           fail slew/func/SS: 4 pins over; worst _143273_/A1 0.3763 ns (at most 0.32), place9948/A 0.3763 ns (at most 0.32)
+   OPEN  rtl          3 of 6 items passed, 2310 s
+           note: 53 registers of the RTL have no partner: u_ring.send_byte[0], out_count[2], out_count[1], out_count[0], u_packer.skid_count[2] and 48 more
+   PASS  drc          3 of 3 items passed, 1442 s
+   PASS  lvs          7 of 7 items passed, 438 s
+   PASS  routing      6 of 6 items passed, 1808 s
+   PASS  gatesim      20 of 20 items passed, 1811 s
+   PASS  power        4 of 4 items passed, 2057 s
+   PASS  ir           2 of 2 items passed, 2482 s
+
+The lock check reads N/A in a clone outside the project's folder, where
+the specification's copy of the limits is not found; CI and the
+project's own runs compare it. Figures against run r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run r13
+     - run r11
+   * - setup, SS
+     - -2.1 ps, 1 endpoint (``u_lane_1.ahead_reg`` to ``u_lane_1.peek_window[4]_reg``)
+     - +9.4 ps
+   * - hold, FF (both modes)
+     - -4.4 ps, 1 endpoint (``u_loader.port_data[7]_reg`` to ``u_loader.last_entry_valid_reg/SI``)
+     - -2.5 ps (``scan_in[1]``)
+   * - hold, SS
+     - +9.4 ps
+     - -1.7 ps
+   * - port skew of ``clk``, SS / TT / FF
+     - 43.0 / 30.8 / 28.7 ps, 0 of 228 port registers over 62.5
+     - 72.8 ps at SS, 2 over
+   * - clock slew, TT
+     - 102.5 ps at ``loader_ready_reg/CLK`` and one more pin
+     - 51.4 ps
+   * - slew, SS
+     - 4 pins over 320 ps, worst 376.3 ps
+     - 15 pins, worst 332.4 ps
+   * - port buffers
+     - every port meets a buffer
+     - ``scan_in[7]`` without
+   * - drc
+     - passes, 0 judged markers (44,664 in the 17 stock rules)
+     - M4.S.2 192, M4.W.5 26
+   * - static IR drop
+     - 1.08% VDD, 1.15% VSS
+     - 1.24%, 1.19%
+   * - power, workload at TT
+     - 97.50 mW, 100% of 338,070 pins annotated
+     - 97.47 mW
+   * - cell area
+     - 13,590 um2 in 95,872 placed cells, 55.1% utilization with macros
+     - 13,576 um2
+   * - wire length, vias
+     - 983,045 um, 1,088,396
+     - 986,296 um
+
+Causes of the misses
+~~~~~~~~~~~~~~~~~~~~
+
+- Clock slew: the ECO's port tap moved ``loader_ready_reg`` and
+  ``u_loader.port_valid_reg`` (at about x = 9 to 11, y = 15 um) from their
+  leaf net onto ``clknet_4_4_0_clk_regs``, whose BUFx12 stands at
+  (62.3, 41.9) um; the net's eight pins now span 90 x 50 um. The port skew
+  that the tap was for passes at every corner. A tap needs a clock buffer
+  of its own beside the registers, fed from higher up the tree, in place
+  of a direct hang on an upper net.
+- Slew: net ``_028734_`` runs about 70 um from its OA22x2 driver at
+  x = 233.9 um to two loads at x = 163.5 and 165.1 um. The ECO only
+  resizes, and OA22x2 is the largest OA22, so the net needs a buffer.
+- Setup, -2.1 ps: the ECO measured +13.0 ps after its sizing and gate
+  skew; the port tap, 1,133 hold buffers and the routing of every net
+  again took 15 ps.
+- Hold, -4.4 ps at FF on a scan input: the ECO repaired to +12.0 ps, and
+  routing every net again took 16.4 ps on this path.
+
+Project checks
+~~~~~~~~~~~~~~
+
+The project's checks that ``make signoff`` ran after sign-off all pass:
+
+::
+
+   SCAN SHIFT PASS                       (8 chains, 3,990 shift cycles, every flop's state checked)
+   xreset: PASS                          (four-state reset, two runs: both resets 40 ns; core 20 ns, ring 40 ns)
+   vt_share: PASS SLVT is 10.7% of cells, at most 28%
+   check: 0 failed                       (floorplan and scan check of the final database)
+   clock: clk      ss  15470 sinks, latency min 299.8 mean 362.9 max 470.6 ps, spread 170.8 ps
+
+``make signoff`` itself exits with an error, since sign-off ends
+SIGNOFF FAIL.
+
+``make check-logic`` (added after the run's commit) on the run's placed
+and final databases:
+
+::
+
+   check_logic: 66244 reference and 67248 new logic instances, 1004 clones, 13193 scan inputs rewired, 1 cells with swapped equivalent pins, 16229 clock pins, 90 ports
+   check_logic: PASS, the new database has the reference's logic, scan inputs aside
+
+The layout picture of the final database is runs/img/final_r13.png
+(``make picture PICTURE_HEAT_MAP=none``).

@@ -12,72 +12,66 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Final layout of run r11, signal layers over the 16 macros](runs/img/final_r11.png)
+![Final layout of run r13, signal layers over the 16 macros](runs/img/final_r13.png)
 
-The picture is the final database of run r11 (runs/r11_eco_sizing.rst),
-routed clean, after the timing ECO: the four lanes stand along the north
-edge, lane 0 in the west, and the back end lies under them.
+The picture is the final database of run r13 (runs/r13_closure.rst),
+built by one `make signoff` from a clean checkout and routed clean after
+the timing ECO: the four lanes stand along the north edge, lane 0 in the
+west, and the back end lies under them.
+
+**Status: not signed off, and version 1.0 is not released.** Run r13
+ends SIGNOFF FAIL: clock slew at two port registers fails, and setup and
+hold (one endpoint each), slew (four pins) and the RTL comparison are
+open under their rows in signoff/pending. The RTL comparison's row is a
+'tool:' row, with an own check standing in (see Closed and open).
 
 ## Targets and results
 
 The RTL is frozen at commit 1b791a1. Bench figures come from the frozen
-RTL. The layout figures come from run r11: the routed database of run
-r10 (flow of commit 428183d, built on an empty build folder), taken
-through the timing ECO, the final stage, the views and a full `signoff
-run` (signoff 1.6d) with the flow and configuration of commit bdf6e6f.
-Its figures are in runs/signoff.csv. The block is not signed off:
-sign-off of run r11 ends SIGNOFF OPEN, with every miss under a row of
-signoff/pending.
+RTL. The layout figures come from run r13: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record -j2` on a clean clone of commit 96d4a0b, in an
+empty build folder, through synthesis, placement, clock tree, routing,
+the timing ECO, the final stage, the views and a full `signoff run`
+(signoff 1.6d). Its figures are in runs/signoff.csv.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | +9.4 ps in sign-off, every mode and corner met (`u_lane_3.ahead_reg` to `u_lane_3.peek_window[8]_reg`) | r11 | bdf6e6f | met |
-| hold, both corners | 0 ps | -1.7 ps at SS and -2.5 ps at FF in sign-off, 1 endpoint (`scan_in[1]` to `active_list[1249]_reg/SI`) | r11 | bdf6e6f | open |
-| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r11 | bdf6e6f | met |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | -2.1 ps in sign-off on 1 endpoint (`u_lane_1.ahead_reg` to `u_lane_1.peek_window[4]_reg`), +300.9 at TT and +395.1 at FF; +13.0 in the ECO before its hold repair and routing | r13 | 96d4a0b | open |
+| hold, both corners | 0 ps | -4.4 ps at FF in both modes on 1 endpoint (`u_loader.port_data[7]_reg` to `u_loader.last_entry_valid_reg/SI`); +9.4 at SS | r13 | 96d4a0b | open |
+| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r13 | 96d4a0b | met |
 | sustained throughput, workload | 0.9 symbols a cycle at R = 1 | 0.982 | bench, workload run | 1b791a1 | met, the goal passes in sign-off |
 | first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 1b791a1 | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 1b791a1 | met |
-| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis, 95,876 standard cells in the final database | r11 | bdf6e6f | R = 1, set by the trial counts of r01 |
+| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis, 95,872 placed cells in the final database | r13 | 96d4a0b | R = 1, set by the trial counts of r01 |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
-| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,325 um2 in sign-off), 50.0% | r11 | bdf6e6f | met |
-| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches; the shift simulation passes on the final database | r11 | bdf6e6f | met |
-| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates, sized to ICGx5 and cloned to 1,638 | r10 | 428183d | met |
-| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 72.8 ps at SS (`u_loader.port_valid_reg`, 2 of 228 port registers), passing at TT and FF; clock slew passes at TT | r11 | bdf6e6f | open |
-| SLVT share | at most 28% of cells | 10.7% of 95,876 standard cells in the final database | r11 | bdf6e6f | met |
+| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,325 um2 in sign-off), 50.0% at the start, 55.1% with macros at the end | r13 | 96d4a0b | met |
+| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches; the shift simulation passes on the final database | r13 | 96d4a0b | met |
+| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10), sized to ICGx5 and cloned to 1,638 (634 and 1,004 clones again in r13) | r10, r13 | 428183d, 96d4a0b | met |
+| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 43.0 ps at SS, 30.8 at TT, 28.7 at FF (0 of 228 port registers over); clock slew 102.5 ps at TT on `loader_ready_reg/CLK` and one more pin, which the ECO's port tap hung on an upper tree net | r13 | 96d4a0b | open (slew fails) |
+| SLVT share | at most 28% of cells | 10.7% of 95,872 standard cells in the final database (LVT 27.0%, RVT 62.3%) | r13 | 96d4a0b | met |
 | protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | CI | ed6de39 | met |
-| coverage | 90% of lines and branches | 98.6% of lines, 99.7% of branches, no exclusion | CI | ed6de39 | met |
-| routing | clean | 0 violations after the ECO's routing (five iterations, 50 min at 8 threads, 38.7 GB); 0 opens, 0 shorts in sign-off | r11 | bdf6e6f | met |
-| static IR drop | 2% per rail | 1.24% on VDD and 1.19% on VSS in sign-off | r11 | bdf6e6f | met |
-| power | reported | 97.47 mW at 1.25 ns on the workload's activity (sign-off, TT) | r11 | bdf6e6f | reported |
-| LVS | clean | 0 opens, 0 shorts, GDS and database agree (sign-off) | r11 | bdf6e6f | met |
-| DRC | no class beyond a stock block's | M4.S.2 (192) and M4.W.5 (26) in 116 sampled windows, at the macros' M4 pin edges | r11 | bdf6e6f | open |
-| slew | 320 ps at SS | 15 pins over, worst 332.4 ps; `scan_in[7]` meets logic with no buffer | r11 | bdf6e6f | open |
-| RTL against the final netlist | equal | 53 RTL registers without a partner and 2,886 not shown equal (out_count with a counterexample); the synthesis netlist against the final netlist passes; the synthesis, scan and placed databases pass against the RTL, the clock tree database fails, and passes without the stage's chain order by leaf clock net (trial r12) | r11, r12 | bdf6e6f, 8e4d14e | open: the chain order trips it, why is not known |
-| gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`), since the workload run needs about 21 minutes | r11 | bdf6e6f | met |
-| CI time | about 20 minutes | 18 minutes 11 seconds from a clean checkout | CI dry run | ed6de39 | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | r13 sign-off | 96d4a0b | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, no exclusion | r13 sign-off | 96d4a0b | met |
+| routing | clean | 0 violations after the ECO's routing (58 min at 8 threads, 38.6 GB); 0 opens, 0 shorts in sign-off | r13 | 96d4a0b | met |
+| static IR drop | 2% per rail | 1.08% on VDD and 1.15% on VSS in sign-off | r13 | 96d4a0b | met |
+| power | reported | 97.50 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 338,070 pins annotated from the simulation; 85.85 mW of it is the macros' Liberty figure, an estimate | r13 | 96d4a0b | reported |
+| LVS | clean | 0 opens, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r13 | 96d4a0b | met |
+| DRC | no class beyond a stock block's | passes: 0 judged markers in 116 sampled windows, 44,664 in the 17 rules that stock blocks break | r13 | 96d4a0b | met |
+| slew | 320 ps at SS | 4 pins over, worst 376.3 ps, on one 70 um net driven by an OA22x2; every port meets a buffer | r13 | 96d4a0b | open |
+| RTL against the final netlist | equal | sign-off's comparison fails (53 RTL registers without a partner); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r13 | 96d4a0b, e717edf | open (tool) |
+| gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r13 | 96d4a0b | met |
+| CI time | about 20 minutes | 18 minutes 11 seconds from a clean checkout alone (ed6de39); 22 minutes 22 seconds for commit c9ba7c5 while sign-off of run r13 shared the machine | CI dry run | ed6de39, c9ba7c5 | met alone |
 
-The flow at the head of the repository (commit 8e4d14e and later) has
-changes that no routed run has been through yet, so none of the figures
-above comes from it: the clock tree stage keeps the scan_in port
-buffers, and the timing ECO moves late port registers up the tree,
-keeps 8 ps more hold margin on paths from the inputs and sizes against a
-295 ps slew bound. Trial r12 (runs/r12_trials.rst) ran them on run r10's
-placement and run r11's routed database, and traced the failing RTL
-comparison to the clock tree stage: the synthesis netlist and the scan
-and placed databases pass it, the clock tree database fails it with run
-r11's figures, and a clock tree stage without its chain order by leaf
-clock net passes it (at the cost of 6,530 more hold buffers). Version 1.0 has not been released: its `make signoff`
-from a clean checkout (about four hours) has not been run.
-
-Sign-off of run r11 passed lock, design, bench, coverage, mutants, size,
+Sign-off of run r13 passed design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
-constrained, exceptions, sdc, macros, routing, LVS, gate-level
-simulation, power, IR drop and goals. It leaves hold (one scan input),
-port skew, slew, DRC and the RTL comparison open, each under its row in
-signoff/pending. Run r10 (runs/r10_eco_signoff.rst) gave the first
-full sign-off of this flow.
+constrained, exceptions, sdc, macros, routing, DRC, LVS, gate-level
+simulation, power, IR drop and goals (23 checks). Clocks fails on the
+clock slew of the two tapped port registers; slack, electrical and rtl
+are open under their rows. Lock reads N/A in a clone outside the
+project's folder; CI compares it. The flow of the head commit differs
+from run r13 only in the project checks that `make signoff` runs
+(check-logic added).
 
 ## Closed and open
 
@@ -85,31 +79,39 @@ Closed: the specification and interface, the reference model and the
 generated cases, the protocol models, the RTL of every unit at full size
 with all 16 macros, the testbench, mutants and coverage at their bars in
 CI, the cell counts and the choice of R, the floorplan, the power grid
-(sign-off drop 1.25% and 1.17%), the clock tree without trees below the
-gates (clock slew met), eight scan chains from and to `clk` flops with
-lockup latches, port buffers, RTL freeze, CI within its time aim, the
-hand-off scripts and documents, detailed routing to zero violations,
-LVS, gate-level simulation, setup at every corner, static IR drop, and
-the timing ECO from extraction to a routed database (sizing, gate skew,
-hold repair).
+(sign-off drop 1.08% and 1.15%), eight scan chains from and to `clk`
+flops with lockup latches, port buffers on every port, port skew, DRC
+(the SRAM macro cells are left empty in the GDS, as black boxes), LVS,
+RTL freeze, CI within its time aim, the hand-off scripts and documents,
+detailed routing to zero violations, gate-level simulation, static IR
+drop, power, and the timing ECO from extraction to a routed database
+(sizing, gate skew, port taps, hold repair).
 
 Open, each with its figure in signoff/pending:
 
-- Hold misses by 1.7 ps at SS and 2.5 ps at FF on one scan input
-  (`scan_in[1]` to `active_list[1249]_reg/SI`). The ECO repairs hold
-  with 12 ps of margin on the old wires, and routing every net again
-  took this path below zero.
-- Port skew at SS: 72.8 ps against 62.5 at `u_loader.port_valid_reg`.
-- 15 pins over the slew limit at SS, and `scan_in[7]` without a port
-  buffer in the final netlist.
-- DRC: M4 spacing and width markers where routed M4 meets the macros'
-  M4 pins.
-- The sign-off comparison of the final netlist with the RTL leaves 53
-  registers without a partner; the cause is not established.
+- Clock slew at TT, 102.5 ps against 60 at `loader_ready_reg/CLK` and
+  `u_loader.port_valid_reg/CLK`: the ECO's port tap hangs them on a tree
+  net whose buffer stands about 80 um away. The tap needs a buffer of
+  its own beside the registers.
+- Setup -2.1 ps at SS and hold -4.4 ps at FF, one endpoint each: the ECO
+  leaves +13.0 ps and +12.0 ps on the old wires, and routing every net
+  again moves slack by up to 16 ps.
+- Slew: 4 pins over 320 ps at SS on one long net; the ECO only resizes,
+  and the net needs a buffer.
+- The RTL comparison (tool): sign-off's comparison of the final netlist
+  with the RTL fails, and its verdict flips when only the order of the
+  scan chains changes (which net feeds each SI pin, read by no register
+  while `scan_en` is 0): restoring the placement's order on chains 0 to
+  3 alone, or 4 to 7 alone, makes it pass. The own check `make
+  check-logic` (scripts/check_stage_logic.py) stands in: every stage
+  after placement keeps the placed database's logic but scan inputs,
+  clock nets, buffers, sizes and clones, and the placed database passes
+  the comparison (trial r12). It passes on run r13 and fails on three
+  planted faults (runs/r13_closure.rst).
 - The ECO's routing of only the changed nets around the old wires does
   not converge (1.6 million markers in its first iteration, in runs r09
-  and r10), so the ECO routes every net again from its guides (50 to 57
-  minutes at 8 threads).
+  and r10), so the ECO routes every net again from its guides (58
+  minutes at 8 threads in run r13).
 
 ## Hand-off
 
@@ -150,8 +152,9 @@ signed off.
 | `make ir-estimate IR_DB=...` | the flow's own static drop estimate on a placed or clock tree database, failing above 2% |
 | `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
 | `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers in front of the clock gates whose enables miss setup, late port registers one buffer up the tree, hold repair (12 ps, 20 ps from the inputs), and routing in a session of its own |
-| `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report and the floorplan check |
+| `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report, the floorplan check and the logic check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
+| `make check-logic` | holds a later database (`LOGIC_DB`, the final one by default) to the placed database's logic: only scan inputs, clock nets, buffers, sizes, equivalent pin swaps and clones may differ; it stands in for sign-off's RTL comparison (tests/logic_faults.tcl plants three faults that it must catch) |
 | `make clock-report` | clock latency at both corners, macro clock pins and skew |
 | `scripts/report_timing.tcl` | the worst paths of one mode at both corners, on global routes where a database has no wires (`TIMING_DB`, `TIMING_SDC`) |
 | `make picture` | a layout picture with a heat map |
@@ -172,8 +175,10 @@ not measure: the scan shift simulation through every chain
 (scripts/scan_shift.sh), the four-state reset simulation with Icarus
 (scripts/xreset.sh), the SLVT share (scripts/vt_share.tcl), starting
 utilization, outline, pin sides, macro orientation and chains
-(scripts/check_floorplan.tcl), and clock latency and skew
-(scripts/report_clock.tcl).
+(scripts/check_floorplan.tcl), clock latency and skew
+(scripts/report_clock.tcl), and, in place of sign-off's RTL comparison
+while its row is a 'tool:' row, the logic of the final database against
+the placed one (scripts/check_stage_logic.py).
 
 ## Documents
 
