@@ -269,3 +269,27 @@ and final databases:
 
 The layout picture of the final database is runs/img/final_r13.png
 (``make picture PICTURE_HEAT_MAP=none``).
+
+Trial after the run: a buffer for each port tap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A variant of flow/port_tap.tcl (not kept) put the registers that move
+from one leaf net on a new buffer of the leaf buffer's kind at their
+centre, fed from the net above, and estimated the new arrival as the
+leaf buffer's input plus its delay. The ECO session on run r13's routed
+database (up to the repaired database, no routing) read:
+
+::
+
+   port_tap: loader_ready_reg from clknet_leaf_175_clk_regs to a new buffer on clknet_4_4_0_clk_regs, 392.0 ps to about 391.6 ps against a mean of 331.6 ps
+   port_tap: u_loader.port_valid_reg from clknet_leaf_175_clk_regs to a new buffer on clknet_4_4_0_clk_regs, 392.0 ps to about 391.6 ps against a mean of 331.6 ps
+   port_tap: 336 port registers, 5 moved one buffer up the tree onto 3 new buffers
+
+The estimate gains nothing, since it charges the new buffer the leaf
+buffer's loaded delay, and the lateness lies in that delay rather than
+in the leaf net's wire. Sign-off of run r13 showed that the direct hang
+does bring the registers to the mean (port skew passes) but breaks the
+clock slew. The variant was not kept; a tap that meets both needs a
+buffer sized and placed for the two registers, with its arrival taken
+from the feed net's extracted wire to that place, and is left for a
+later run.
