@@ -61,7 +61,7 @@ the timing ECO, the final stage, the views and a full `signoff run`
 | slew | 320 ps at SS | 4 pins over, worst 376.3 ps, on one 70 um net driven by an OA22x2; every port meets a buffer | r13 | 96d4a0b | open |
 | RTL against the final netlist | equal | sign-off's comparison fails (53 RTL registers without a partner); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r13 | 96d4a0b, e717edf | open (tool) |
 | gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r13 | 96d4a0b | met |
-| CI time | about 20 minutes | 18 minutes 11 seconds from a clean checkout alone (ed6de39); 22 minutes 22 seconds for commit c9ba7c5 while sign-off of run r13 shared the machine | CI dry run | ed6de39, c9ba7c5 | met alone |
+| CI time | about 20 minutes | 22 minutes 28 seconds from a clean checkout of commit 5ff0e81 with nothing else running (18 minutes 11 seconds for ed6de39); the cause of the rise was not traced | CI dry run | 5ff0e81 | open: 12% over the aim |
 
 Sign-off of run r13 passed design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
@@ -82,7 +82,7 @@ CI, the cell counts and the choice of R, the floorplan, the power grid
 (sign-off drop 1.08% and 1.15%), eight scan chains from and to `clk`
 flops with lockup latches, port buffers on every port, port skew, DRC
 (the SRAM macro cells are left empty in the GDS, as black boxes), LVS,
-RTL freeze, CI within its time aim, the hand-off scripts and documents,
+RTL freeze, the hand-off scripts and documents,
 detailed routing to zero violations, gate-level simulation, static IR
 drop, power, and the timing ECO from extraction to a routed database
 (sizing, gate skew, port taps, hold repair).
@@ -108,6 +108,8 @@ Open, each with its figure in signoff/pending:
   clock nets, buffers, sizes and clones, and the placed database passes
   the comparison (trial r12). It passes on run r13 and fails on three
   planted faults (runs/r13_closure.rst).
+- CI took 22 minutes 28 seconds for commit 5ff0e81, against an aim of
+  about 20 (18 minutes 11 seconds for commit ed6de39); not yet traced.
 - The ECO's routing of only the changed nets around the old wires does
   not converge (1.6 million markers in its first iteration, in runs r09
   and r10), so the ECO routes every net again from its guides (58
