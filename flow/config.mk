@@ -125,6 +125,8 @@ ECO_SIZE_PASSES         := 3
 # Slew bound of the ECO session, below the cells' own 320 ps: the pins over it get stronger drivers. Run r11 sized up to
 # the 320 ps limit on the ECO's extraction and left 15 pins between 320 and 332.4 ps in sign-off, 4% over.
 ECO_SLEW_LIMIT_PS       := 295
+# Buffer beside the driver of each net that sizing and the resizer leave over that bound
+ECO_SLEW_BUFFER         := BUFx6f_ASAP7_75t_$(PRIMARY_VT)
 # Buffers in front of the clock pins of gates whose enables miss setup: cell, setup margin kept, and most buffers a gate
 ECO_SKEW_CELL           := BUFx2_ASAP7_75t_$(PRIMARY_VT)
 ECO_SKEW_MARGIN_PS      := 10
@@ -132,6 +134,21 @@ ECO_SKEW_BUFFERS        := 4
 # Port registers later than the clk registers' mean by more than this, at SS on the extracted wires, move one buffer up
 # the tree (sign-off bounds the distance at 62.5 ps)
 ECO_PORT_MARGIN_PS      := 40
+# Each leaf net's late port registers move onto a buffer of their own, beside the driver of the net above the leaf and fed
+# from the net one or two levels above the leaf; its output wire is estimated at the clock layer's capacitance (M5 in the
+# platform's RC table) over the half perimeter of its pins. Run r13 hung the registers on the net above directly, which
+# met the port skew and broke the clock slew at TT (102.5 ps); one level above with a buffer of their own brought them
+# only from 392.0 to 378.2 ps against a mean of 331.6 on the ECO's estimate of run r13's routed database, two levels to
+# 326.8 ps.
+ECO_TAP_CELL            := BUFx12_ASAP7_75t_$(PRIMARY_VT)
+ECO_TAP_CAP_FF_PER_UM   := 0.17
+ECO_TAP_LEVELS          := 2
+
+# Legalization after the clock tree, the repairs on the global routes and the ECO may move a cell this far (x y, um).
+# The default search of 500 sites by 100 rows (27 um each way) did not reach out of a macro: in run r14 the repair on the
+# global routes put a long-wire buffer (wire23226) where no row lay within it, and legalization stopped (DPL-0036). The
+# search takes the nearest legal site, so a cell that the default search places lands where it did.
+DPL_MAX_DISPLACEMENT_UM := 100 60
 
 # Routing and fill
 ROUTE_ADJUSTMENT        := 0.25

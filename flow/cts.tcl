@@ -133,7 +133,7 @@ foreach entry [lsort -integer -index 1 $gates] {
   }
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT_UM)
 check_placement -verbose
 puts "cts: [llength $gates] clock gates sized to $gate_cell, $clones clones added, each drives at most $limit flop loads within $gate_span um"
 
@@ -547,7 +547,14 @@ proc net_clock_arrival {net} {
 }
 estimate_parasitics -placement
 set moved 0
-foreach inst [lsort -unique [lmap {buffer entry} $macro_feeds {lindex $entry 0}]] {
+# Take the macros in the order of their names: a list of instance handles sorts by memory address, which changed the
+# order, and with it the moves, from one run of the same inputs to the next (runs r13 and r14).
+set macro_insts [dict create]
+dict for {buffer entry} $macro_feeds {
+  set macro [lindex $entry 0]
+  dict set macro_insts [$macro getName] $macro
+}
+foreach inst [lmap name [lsort [dict keys $macro_insts]] {dict get $macro_insts $name}] {
   lassign [macro_setup_slacks $inst] into out_of
   if {$into eq "" || $out_of eq ""} {
     continue
@@ -613,7 +620,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Legalize and check
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT_UM)
 check_placement -verbose
 check_constraints
 puts "cts: timing repaired"

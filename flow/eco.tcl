@@ -50,6 +50,48 @@ set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 size_setup_paths $::env(ECO_SIZE_MARGIN_PS) $::env(ECO_SIZE_SLEW_PS) $::env(ECO_SIZE_PASSES)
 report_slack "after sizing"
 
+# Buffer the nets whose pins sizing left over the bound: the largest size of some functions (OA22x2 in run r13) cannot drive
+# a long net within it, and run r13 left 4 pins at 376.3 ps on one 70 um net. The resizer buffers the nets whose pin loads
+# alone break the bound; it has no wire estimate in this session, so it leaves a long net's far pins (350.6 ps on run r13's
+# net on the ECO's extraction). Each net that still has a pin over the bound then gets a buffer beside its driver.
+proc eco_buffer_slow_nets {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [size_slew_violators] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+    }
+  }
+  set count 0
+  dict for {name db_net} $nets {
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]] > 0} {
+      puts "eco: net $name over the slew bound left as it is (no cell drives it, a port is on it, or it is a clock)"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -net $name -buffer_cell $cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+    incr count
+  }
+  return $count
+}
+set slew_before [llength [size_slew_violators]]
+repair_design -slew_margin 0 -cap_margin 0 -max_utilization 100
+set slew_resizer [llength [size_slew_violators]]
+set slew_buffers [eco_buffer_slow_nets $::env(ECO_SLEW_BUFFER)]
+puts "eco: $slew_before pins over the slew bound before buffering, $slew_resizer after the resizer's,\
+  [llength [size_slew_violators]] after $slew_buffers buffers beside the drivers"
+report_check_types -max_slew -violators
+report_slack "after buffering"
+
 # Clock the gates whose enables miss setup later, where the flops behind them can spare it
 source flow/skew.tcl
 skew_clock_gates $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_SKEW_BUFFERS)
@@ -57,7 +99,8 @@ report_slack "after the gate skew"
 
 # Move port registers that come late on the extracted wires one buffer up the tree
 source flow/port_tap.tcl
-set tapped_nets [tap_late_port_registers $::env(ECO_PORT_MARGIN_PS) $::env(ECO_SKEW_MARGIN_PS)]
+set tapped_nets [tap_late_port_registers $::env(ECO_PORT_MARGIN_PS) $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_TAP_CELL) \
+  $::env(ECO_TAP_CAP_FF_PER_UM) $::env(ECO_TAP_LEVELS)]
 
 # Give the paths from the data inputs more hold margin than the rest: the routing after the ECO moved scan_in[1] to a
 # scan input by 14.5 ps in run r11, where no register path moved by more than 12 ps, and a margin of 20 ps on every path
@@ -95,7 +138,7 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT_UM)
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -27,7 +27,7 @@ puts [format "groute: worst setup slack on the global routes %.1f ps, worst hold
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT_UM)
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage/congestion_repaired.rpt
 estimate_parasitics -global_routing

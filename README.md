@@ -153,7 +153,7 @@ signed off.
 | `make timing`, `make ir` | the timing reports of both modes at SS and FF, and the static IR reports of both rails at SS, on the final database |
 | `make ir-estimate IR_DB=...` | the flow's own static drop estimate on a placed or clock tree database, failing above 2% |
 | `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
-| `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers in front of the clock gates whose enables miss setup, late port registers one buffer up the tree, hold repair (12 ps, 20 ps from the inputs), and routing in a session of its own |
+| `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers on the nets still over that bound, buffers in front of the clock gates whose enables miss setup, late port registers onto clock buffers of their own two levels up the tree, hold repair (12 ps, 20 ps from the inputs), and routing in a session of its own |
 | `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report, the floorplan check and the logic check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
 | `make check-logic` | holds a later database (`LOGIC_DB`, the final one by default) to the placed database's logic: only scan inputs, clock nets, buffers, sizes, equivalent pin swaps and clones may differ; it stands in for sign-off's RTL comparison (tests/logic_faults.tcl plants three faults that it must catch) |
