@@ -75,9 +75,11 @@ proc eco_buffer_slow_nets {cell} {
       puts "eco: net $name over the slew bound left as it is (no cell drives it, a port is on it, or it is a clock)"
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    insert_buffer -net $name -buffer_cell $cell \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    # Beside the driving pin, which on a macro lies far from the cell's origin
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
       -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
     incr count
   }

@@ -121,7 +121,12 @@ proc tap_late_port_registers {margin_ps setup_margin_ps tap_cell cap_per_um leve
       continue
     }
     if {$levels == 2} {
-      set above [[$upper findITerm A] getNet]
+      set upper_input [$upper findITerm A]
+      if {![string match BUF* [[$upper getMaster] getName]] || $upper_input eq "NULL"} {
+        puts "port_tap: $register stays, since no buffer drives the net above its leaf"
+        continue
+      }
+      set above [$upper_input getNet]
       if {$above eq "NULL" || [port_tap_leaf_driver $above] eq ""} {
         puts "port_tap: $register stays, since nothing drives the net two levels above its leaf"
         continue
@@ -131,7 +136,7 @@ proc tap_late_port_registers {margin_ps setup_margin_ps tap_cell cap_per_um leve
       error "port_tap: ECO_TAP_LEVELS is $levels, neither 1 nor 2"
     }
     set slack [port_tap_input_slack $inst]
-    dict lappend groups [$home getName] [list $register $clock $home $feed $upper [dict get $corners ss] $slack]
+    dict lappend groups [$home getName] [list $register $clock $home $feed $upper [dict get $corners ss] $slack $pin]
   }
   set touched {}
   set moved 0
@@ -162,8 +167,7 @@ proc tap_late_port_registers {margin_ps setup_margin_ps tap_cell cap_per_um leve
     set keep 1
     set lines {}
     foreach member $members {
-      lassign $member register clock - - - old slack
-      set pin [get_pins "$register/CLK"]
+      lassign $member register clock - - - old slack pin
       set new [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk ss]
       set gain [expr {$old - $new}]
       if {abs($new - $mean) >= abs($old - $mean) || $slack - [sta::time_sta_ui $gain] < $setup_margin_ps} {
