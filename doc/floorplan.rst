@@ -390,17 +390,41 @@ register that comes more than 30 ps after the registers' mean one buffer
 higher, on the placement's wire estimate; in run r11 it tapped none, and
 on the routed wires ``u_loader.port_valid_reg`` came 72.8 ps after the
 mean in sign-off, against a bound of 62.5 ps. The timing ECO
-(flow/port_tap.tcl) therefore taps again on the extracted wires: each
-port register more than 40 ps after the mean at SS moves from its leaf
-net onto the net that feeds its leaf buffer, where the clock arrives
-about one buffer earlier, if that brings it nearer the mean and the
-setup paths into it keep 10 ps. The arrival after a move is read at the
-leaf buffer's input, since the moved pin has no extracted wire in that
-session. On run r11's routed database (trial r12) it moved five
-registers, ``u_loader.port_valid_reg`` and ``loader_ready_reg`` from
-401.1 ps to about 361.2 ps against a mean of 330.1 ps. The moved
-registers launch earlier, so the hold repair that follows covers them.
-The move has not yet been through routing and sign-off.
+(flow/port_tap.tcl) therefore taps again on the extracted wires.
+
+Run r13 moved each port register more than 40 ps after the mean at SS
+from its leaf net onto the net that feeds its leaf buffer. Port skew
+then passed (43.0 ps at SS), but ``loader_ready_reg`` and
+``u_loader.port_valid_reg`` hung at the far end of a net that a
+``BUFx12`` drove over about 80 um beside seven other loads, and their
+clock slew at TT was 102.5 ps against 60. Their lateness does not lie in
+their leaf net's wire alone: the leaf buffer's input already comes
+21.5 ps after the mean, at the far end of the level-4 net, and the leaf
+stage adds 39 ps.
+
+Since commit 71e694e the late port registers of each leaf net move
+together onto a ``BUFx12`` of their own (``port_tap_buf_N``, net
+``port_tap_net_N``). It stands beside the driver of the net above their
+leaf, so that its own input is near that net's source, and takes that
+input from the net two levels above the leaf (``ECO_TAP_LEVELS``); its
+output drives only the moved registers. Its output wire has no extracted
+parasitics in the ECO session, so it takes a load of 0.17 fF per um
+(M5 in the platform's RC table) over the half perimeter of its pins,
+and the timer's arrival with that load decides: the move stays only if
+each register comes nearer the mean and the setup paths into it keep
+10 ps. The estimate leaves out the output wire's resistance (about
+1.5 kOhm over 80 um on M5) and the feed net's wire to the new pin. On
+run r13's routed database the ECO session read:
+
+::
+
+   port_tap: loader_ready_reg from clknet_leaf_175_clk_regs to port_tap_net_1, 392.0 ps to 326.8 ps against a mean of 331.6 ps, setup slack 297.3 ps before
+   port_tap: port_tap_buf_1 (BUFx12_ASAP7_75t_L) beside clkbuf_4_4_0_clk_regs on clknet_3_2_0_clk_regs drives 2 registers over about 80.5 um
+
+One level up, with a buffer of their own, the same registers came only
+to 378.2 ps. The moved registers launch earlier, so the hold repair that
+follows covers the paths out of them. Run r15 is the first to take this
+tap through routing and sign-off.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

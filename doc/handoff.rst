@@ -86,11 +86,11 @@ database, its script, the constraints of its mode, the libraries and the
 extraction rules, and for the shift and IR sessions the parasitics of
 their corner. The thread count is not part of the view keys.
 
-Figures from the views of run r13
+Figures from the views of run r15
 ---------------------------------
 
 The views below were built by ``make signoff`` from a clean checkout
-(run r13, commit 96d4a0b). In run r07 the functional and shift sessions
+(run r15, commit d6aba6c). In run r07 the functional and shift sessions
 took about 1.7 and 0.7 minutes each, the IR session 3.5 minutes, and the
 whole of ``make views`` about 10 minutes at four threads.
 
@@ -103,20 +103,20 @@ whole of ``make views`` about 10 minutes at four threads.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - -2.1 ps, 1 endpoint
-     - 8.7 ps
-     - -2.1 ps, 0
+     - 2.5 ps
+     - 14.1 ps
+     - 0, 0
    * - ``func`` at FF
-     - 394.9 ps
-     - -4.4 ps, 1 endpoint
-     - 0, -4.4 ps
+     - 386.8 ps
+     - -3.0 ps, 1 endpoint
+     - 0, -3.0 ps
    * - ``shift`` at SS
-     - 5,112.4 ps
-     - 36.3 ps
+     - 5,112.2 ps
+     - 36.7 ps
      - 0, 0
    * - ``shift`` at FF
-     - 5,409.8 ps
-     - 2.7 ps
+     - 5,410.2 ps
+     - 10.0 ps
      - 0, 0
 
 .. list-table::
@@ -128,17 +128,17 @@ whole of ``make views`` about 10 minutes at four threads.
      - share of 0.63 V
      - where
    * - VDD
-     - 10.56 mV
-     - 1.68%
-     - filler cell ``FILLER_300_1824`` at (100.7, 83.4) um
+     - 13.00 mV
+     - 2.06%
+     - buffer ``wire23138`` at (151.1, 120.2) um
    * - VSS
-     - 15.84 mV
-     - 2.51%
-     - cell ``place8592`` at (220.0, 85.9) um
+     - 12.15 mV
+     - 1.93%
+     - filler cell ``FILLER_342_4026`` at (219.9, 94.5) um
 
 The drop of the views rests on the default activity at the slow corner
-with the macros at 2 mW, and exceeds the specification's 2% on VSS. The
-sign-off figure of run r13, 1.08% on VDD and 1.15% on VSS, rests on the
+with the macros at 2 mW, and exceeds the specification's 2% on VDD. The
+sign-off figure of run r15, 1.60% on VDD and 1.19% on VSS, rests on the
 workload's activity at the typical 0.7 V and stays the block's figure.
 It meets the 2%.
 
@@ -166,8 +166,9 @@ Open
 
 * The views rest on a layout that is not signed off. The open items and
   their figures are listed in the Integration notes (Open items).
-* The shift session at FF reads 2.7 ps of hold, but sign-off of run r13
-  finds -4.4 ps in the shift mode at FF on 1 endpoint, with the same
-  worst path as in the functional mode (``u_loader.port_data[7]_reg`` to
-  ``u_loader.last_entry_valid_reg/SI``). The shift reports of the views
-  must therefore not be read as clean at FF.
+* The shift session at FF reads 10.0 ps of hold, but sign-off of run r15
+  finds -3.0 ps in the shift mode at FF on 1 endpoint, with the same
+  worst path as in the functional mode (``bypass_data[14]_reg`` to
+  ``u_lane_0.u_window.u_macro/wdata_in[14]``); the difference between
+  the two was not traced. The
+  shift reports of the views must therefore not be read as clean at FF.

@@ -7,7 +7,8 @@ bytes leave at its east edge towards the inverse-transform engine, and the
 clocks, resets, register ring and scan ports are on its south edge. Its
 views and the make targets that build them are listed in the Hand-off
 views document. The figures below come from the final database of run
-r13, which is not signed off, unless they name another run.
+r15 (the release run of version 1.0, commit d6aba6c), which is not
+signed off, unless they name another run.
 
 Outline and pins
 ----------------
@@ -83,14 +84,14 @@ Clocks
      - south, x 166.32 um
      - built inside the block from the pin. Latency at SS is 271.4 to
        432.3 ps in run r10. Its mean over the registers is 331.7 ps in
-       sign-off of run r13, and the port registers lie within 43.0 ps of
-       it.
+       sign-off of run r15 (332.7 ps), and the port registers lie within
+       38.2 ps of it.
    * - ``ring_clk``
      - 10 ns
      - south, x 127.49 um
      - built inside the block, for the 100 flops of the ring node.
        Latency at SS is 91.7 ps on average, and its port registers lie
-       within 5.3 ps of it, run r13.
+       within 5.3 ps of it, run r15.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -272,12 +273,13 @@ wide, with the nets alternating every 2.7 um. Connect the tile's grid to
 every strap. The block is fed only through these pins, at 0.63 V at the
 slow corner.
 
-The static drop in sign-off of run r13 is 1.08% on ``VDD`` (7.56 mV) and
-1.15% on ``VSS`` (8.06 mV) of the typical 0.7 V, against the
-specification's 2% per rail. It is worst at the buffer ``wire22886`` on
-``VDD`` and at the buffer ``wire15364`` on ``VSS``, with each macro
+The static drop in sign-off of run r15 is 1.60% on ``VDD`` (11.2 mV) and
+1.19% on ``VSS`` (8.31 mV) of the typical 0.7 V, against the
+specification's 2% per rail. It is worst at the clock buffer
+``clkbuf_leaf_45_clk`` (151.9, 120.2 um) on ``VDD`` and at the buffer
+``wire15364`` on ``VSS``, with each macro
 taken at 2 mW and the supplies held ideal at the M9 pins. The block
-draws 97.50 mW at TT in the workload of run r13. The
+draws 97.52 mW at TT in the workload of run r15. The
 block takes the whole 2% at its own level. The tile's drop adds to the
 block's, so the tile must hold its own share of the chip's budget apart
 from the block's.
@@ -285,7 +287,7 @@ from the block's.
 Open items
 ----------
 
-These items stand open, with the figures of run r13 unless another run is
+These items stand open, with the figures of run r15 unless another run is
 named.
 
 .. list-table::
@@ -295,41 +297,31 @@ named.
    * - item
      - figure
    * - timing
-     - Setup misses by 2.1 ps at SS on one endpoint (``u_lane_1.ahead_reg``
-       to ``u_lane_1.peek_window[4]_reg``); TT and FF meet it with
-       +300.9 and +395.1 ps. Hold misses by 4.4 ps at FF on one endpoint
-       in both modes (``u_loader.port_data[7]_reg`` to
-       ``u_loader.last_entry_valid_reg/SI``); SS meets it with +9.4 ps.
-       The timing ECO left +13.0 and +12.0 ps on the old wires, and routing
-       every net again moved them.
-   * - clocks
-     - Clock slew at TT is 102.5 ps against 60 at
-       ``loader_ready_reg/CLK`` and ``u_loader.port_valid_reg/CLK``, which
-       the ECO's port tap hung on a tree net whose buffer stands about
-       80 um away. Port skew of ``clk`` passes at every corner: 43.0 ps at
-       SS, 30.8 at TT, 28.7 at FF against 62.5 ps.
-   * - electrical
-     - 4 pins are over the 320 ps slew limit at SS, the worst at 376.3 ps
-       (``_143273_/A1`` and ``place9948/A``, on one 70 um net driven by an
-       OA22x2). Every port meets a buffer.
+     - Hold misses by 3.0 ps at FF on one endpoint in both modes
+       (``bypass_data[14]_reg`` to ``u_lane_0.u_window.u_macro/wdata_in[14]``);
+       SS and TT meet it with +14.1 and +13.3 ps. Setup is met at every
+       corner (+2.5 ps at SS).
    * - RTL comparison
-     - Sign-off's comparison of the final netlist with the RTL leaves 53
+     - Sign-off's comparison of the final netlist with the RTL leaves
        RTL registers without a partner. It passes when only the scan
        chain order of the placed database is restored on half of the
-       chains, so it is listed as a fault of the comparison; equiv (final
-       against synthesis netlist) passes, and the project's logic check
-       (``make check-logic``) passes.
+       chains (trials of run r13), so it is listed as a fault of the
+       comparison; equiv (final against synthesis netlist) passes, and
+       the project's logic check (``make check-logic``) passes.
    * - ECO routing
      - Routing only the nets that the ECO changed does not converge
        (1.6 million markers in its first iteration, in runs r09 and r10),
-       so the ECO routes every net again from its guides (58 minutes at
-       8 threads in run r13).
+       so the ECO routes every net again from its guides (52.5 minutes at
+       8 threads in run r15).
 
-DRC passes in run r13: the GDS leaves the four SRAM macro cells empty, to
+Clock slew (57.2 ps at TT at most), port skew (38.2 ps at SS) and slew
+(318.1 ps at SS at most) pass in run r15.
+
+DRC passes in run r15: the GDS leaves the four SRAM macro cells empty, to
 be replaced by the SRAMs' own layout, and sign-off takes them as black
 boxes with their LEF pins. The markers of runs r10 and r11 (M4.S.2,
 M4.W.5) lay between the macro abstract's own pin and supply strap
 shapes.
 
-Gate-level simulation on the final netlist passes all 20 runs in run r13.
+Gate-level simulation on the final netlist passes all 20 runs in run r15.
 The sign-off configuration doubles the simulation time-outs.

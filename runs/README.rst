@@ -148,3 +148,23 @@ reach the stage that measures them.
      - 0 after the ECO's routing; drc passes (0 judged markers)
      - die 332.64 x 166.32 um, cell area 13,590 um2
      - r13_closure.rst
+   * - r14
+     - 3eb46b1 (clean checkout, empty build folder)
+     - stopped at global route (DPL-0036); its clock tree differed from run r13's on the same placed database
+     - -62.0 (clock tree)
+     - 
+     - -3.6 (clock tree)
+     - 
+     - 
+     - 
+     - r14_release_attempt.rst
+   * - r15
+     - d6aba6c (clean checkout, empty build folder; version 1.0)
+     - whole ``make signoff``: flow to GDS with the ECO, views, full sign-off (SIGNOFF OPEN: slack and rtl under their rows, 26 checks pass); scan shift simulation failed on its tracer's depth bound
+     - +2.5 (sign-off)
+     - 0 (sign-off)
+     - -3.0 (sign-off, FF)
+     - 0
+     - 0 after the ECO's routing; drc passes (0 judged markers)
+     - die 332.64 x 166.32 um, cell area 13,601 um2
+     - r15_release.rst

@@ -70,7 +70,11 @@ window; the run left no database of the moment to show the exact spot.
 Fixes (commit 71e694e)
 ----------------------
 
-- flow/cts.tcl takes the macros in the order of their names.
+- flow/cts.tcl takes the macros in the order of their names. Two runs
+  of the clock tree stage of commit 71e694e from the same placed
+  database, in two processes (the run r15 build and a trial folder,
+  eight threads each), wrote byte-identical clock tree databases
+  (8f49629a), at -61.7 ps setup and -3.6 ps hold.
 - Every legalization after placement (clock tree, global route, ECO) may
   move a cell up to 100 um across and 60 um up or down
   (``DPL_MAX_DISPLACEMENT_UM``). The search takes the nearest legal

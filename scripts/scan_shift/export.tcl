@@ -28,7 +28,10 @@ proc targets {net} {
   set found {}
   set queue [list [list $net 0 {}]]
   set depth 0
-  while {[llength $queue] && $depth < 12} {
+  # The hold repair strings buffers on scan paths: run r15 put 12 levels of buffers and inverters between
+  # u_lane_1.content_first[0]_reg and the next scan input, past the bound of 12 levels that this search had, and the
+  # search then found no next scan input.
+  while {[llength $queue] && $depth < 40} {
     set next {}
     foreach entry $queue {
       lassign $entry net parity latches

@@ -12,66 +12,71 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Final layout of run r13, signal layers over the 16 macros](runs/img/final_r13.png)
+![Final layout of run r15, signal layers over the 16 macros](runs/img/final_r15.png)
 
-The picture is the final database of run r13 (runs/r13_closure.rst),
-built by one `make signoff` from a clean checkout and routed clean after
-the timing ECO: the four lanes stand along the north edge, lane 0 in the
-west, and the back end lies under them.
+The picture is the final database of run r15 (runs/r15_release.rst),
+the release run of version 1.0, built by `make signoff` from a clean
+checkout and routed clean after the timing ECO: the four lanes stand
+along the north edge, lane 0 in the west, and the back end lies under
+them.
 
-**Status: not signed off, and version 1.0 is not released.** Run r13
-ends SIGNOFF FAIL: clock slew at two port registers fails, and setup and
-hold (one endpoint each), slew (four pins) and the RTL comparison are
-open under their rows in signoff/pending. The RTL comparison's row is a
-'tool:' row, with an own check standing in (see Closed and open).
+**Status: version 1.0 is commit d6aba6c, and it is not signed off.**
+Its release run r15 (one `make signoff` from a clean checkout) ends
+SIGNOFF OPEN: 26 checks pass, and two fail under their rows in
+signoff/pending: slack (hold -3.0 ps at FF on one endpoint) and the RTL
+comparison, whose row is a 'tool:' row with an own check standing in.
+Of the project's own checks, the scan shift simulation failed in that
+run on a depth bound of its own chain tracer, not on the chains; with
+the bound raised (commit after 1.0) it passes on run r15's database
+(see Closed and open).
 
 ## Targets and results
 
 The RTL is frozen at commit 1b791a1. Bench figures come from the frozen
-RTL. The layout figures come from run r13: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record -j2` on a clean clone of commit 96d4a0b, in an
-empty build folder, through synthesis, placement, clock tree, routing,
-the timing ECO, the final stage, the views and a full `signoff run`
-(signoff 1.6d). Its figures are in runs/signoff.csv.
+RTL. The layout figures come from run r15: `make signoff THREADS=8
+-j2` on a clean clone of commit d6aba6c, in an empty build folder,
+through synthesis, placement, clock tree, routing, the timing ECO, the
+final stage and the views, and a full `signoff run` (signoff 1.6d; the
+first invocation was stopped once sign-off had begun and started again
+with `SIGNOFF_FLAGS=--record`, so that runs/signoff.csv is written from
+this run; make rebuilt no stage). Its figures are in runs/signoff.csv
+and runs/r15_release.rst.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | -2.1 ps in sign-off on 1 endpoint (`u_lane_1.ahead_reg` to `u_lane_1.peek_window[4]_reg`), +300.9 at TT and +395.1 at FF; +13.0 in the ECO before its hold repair and routing | r13 | 96d4a0b | open |
-| hold, both corners | 0 ps | -4.4 ps at FF in both modes on 1 endpoint (`u_loader.port_data[7]_reg` to `u_loader.last_entry_valid_reg/SI`); +9.4 at SS | r13 | 96d4a0b | open |
-| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r13 | 96d4a0b | met |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | +2.5 ps in sign-off (`u_lane_3.ahead_reg` to `u_lane_3.peek_window[6]_reg`), +265.1 at TT and +386.8 at FF | r15 | d6aba6c | met |
+| hold, both corners | 0 ps | -3.0 ps at FF in both modes on 1 endpoint (`bypass_data[14]_reg` to `u_lane_0.u_window.u_macro/wdata_in[14]`); +14.1 at SS, +13.3 at TT | r15 | d6aba6c | open |
+| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r15 | d6aba6c | met |
 | sustained throughput, workload | 0.9 symbols a cycle at R = 1 | 0.982 | bench, workload run | 1b791a1 | met, the goal passes in sign-off |
 | first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 1b791a1 | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 1b791a1 | met |
-| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis, 95,872 placed cells in the final database | r13 | 96d4a0b | R = 1, set by the trial counts of r01 |
+| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis, 96,146 placed cells in the final database | r15 | d6aba6c | R = 1, set by the trial counts of r01 |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
-| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,325 um2 in sign-off), 50.0% at the start, 55.1% with macros at the end | r13 | 96d4a0b | met |
-| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches; the shift simulation passes on the final database | r13 | 96d4a0b | met |
-| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10), sized to ICGx5 and cloned to 1,638 (634 and 1,004 clones again in r13) | r10, r13 | 428183d, 96d4a0b | met |
-| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 43.0 ps at SS, 30.8 at TT, 28.7 at FF (0 of 228 port registers over); clock slew 102.5 ps at TT on `loader_ready_reg/CLK` and one more pin, which the ECO's port tap hung on an upper tree net | r13 | 96d4a0b | open (slew fails) |
-| SLVT share | at most 28% of cells | 10.7% of 95,872 standard cells in the final database (LVT 27.0%, RVT 62.3%) | r13 | 96d4a0b | met |
+| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,325 um2 in sign-off), 50.0% at the start, 55.1% with macros at the end | r15 | d6aba6c | met |
+| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches (floorplan and scan check of the final database); the shift simulation failed in run r15 on its tracer's depth bound and passes with the bound raised | r15 | d6aba6c, see Closed and open | met; the simulation's pass comes after 1.0 |
+| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10), sized to ICGx5 and cloned to 1,638 (634 and 1,004 clones again in r15) | r10, r15 | 428183d, d6aba6c | met |
+| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 38.2 ps at SS, 25.8 at TT, 20.6 at FF (0 of 228 port registers over); clock slew 57.2 ps at TT at most (`limit_write_reg/CLK`, 0 of 15,571 pins over) | r15 | d6aba6c | met |
+| SLVT share | at most 28% of cells | 10.7% of 96,146 standard cells in the final database (LVT 26.9%, RVT 62.4%) | r15 | d6aba6c | met |
 | protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | r13 sign-off | 96d4a0b | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, no exclusion | r13 sign-off | 96d4a0b | met |
-| routing | clean | 0 violations after the ECO's routing (58 min at 8 threads, 38.6 GB); 0 opens, 0 shorts in sign-off | r13 | 96d4a0b | met |
-| static IR drop | 2% per rail | 1.08% on VDD and 1.15% on VSS in sign-off | r13 | 96d4a0b | met |
-| power | reported | 97.50 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 338,070 pins annotated from the simulation; 85.85 mW of it is the macros' Liberty figure, an estimate | r13 | 96d4a0b | reported |
-| LVS | clean | 0 opens, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r13 | 96d4a0b | met |
-| DRC | no class beyond a stock block's | passes: 0 judged markers in 116 sampled windows, 44,664 in the 17 rules that stock blocks break | r13 | 96d4a0b | met |
-| slew | 320 ps at SS | 4 pins over, worst 376.3 ps, on one 70 um net driven by an OA22x2; every port meets a buffer | r13 | 96d4a0b | open |
-| RTL against the final netlist | equal | sign-off's comparison fails (53 RTL registers without a partner); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r13 | 96d4a0b, e717edf | open (tool) |
-| gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r13 | 96d4a0b | met |
-| CI time | about 20 minutes | 22 minutes 28 seconds from a clean checkout of commit 5ff0e81 with nothing else running (18 minutes 11 seconds for ed6de39); the cause of the rise was not traced | CI dry run | 5ff0e81 | open: 12% over the aim |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | r15 sign-off | d6aba6c | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, no exclusion | r15 sign-off | d6aba6c | met |
+| routing | clean | 0 violations after the ECO's routing (52.5 min at 8 threads, 39.0 GB); 0 opens, 0 shorts in sign-off | r15 | d6aba6c | met |
+| static IR drop | 2% per rail | 1.60% on VDD and 1.19% on VSS in sign-off | r15 | d6aba6c | met |
+| power | reported | 97.52 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 338,618 pins annotated from the simulation; 85.85 mW of it is the macros' Liberty figure, an estimate | r15 | d6aba6c | reported |
+| LVS | clean | 0 opens, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r15 | d6aba6c | met |
+| DRC | no class beyond a stock block's | passes: 0 judged markers, 44,753 in the rules that stock blocks break | r15 | d6aba6c | met |
+| slew | 320 ps at SS | 0 pins over, worst 318.1 ps at `_090522_/A`; every port meets a buffer | r15 | d6aba6c | met |
+| RTL against the final netlist | equal | sign-off's comparison fails (as in runs r11 to r13); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r15 | d6aba6c | open (tool) |
+| gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r15 | d6aba6c | met |
+| CI time | about 20 minutes | 22 minutes 28 seconds from a clean checkout of commit 5ff0e81 (18 minutes 11 seconds for ed6de39, whose flow through placement is the same); the flow through placement is about 20 of them, and global placement (timing- and routability-driven, with three global routings) 14.7 of its 16.3 minutes (run r14's timestamps) | CI dry run | 5ff0e81 | open: 12% over the aim |
 
-Sign-off of run r13 passed design, bench, coverage, mutants, size,
+Sign-off of run r15 passed lock, design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
-constrained, exceptions, sdc, macros, routing, DRC, LVS, gate-level
-simulation, power, IR drop and goals (23 checks). Clocks fails on the
-clock slew of the two tapped port registers; slack, electrical and rtl
-are open under their rows. Lock reads N/A in a clone outside the
-project's folder; CI compares it. The flow of the head commit differs
-from run r13 only in the project checks that `make signoff` runs
-(check-logic added).
+constrained, exceptions, sdc, macros, clocks, electrical, routing, DRC,
+LVS, gate-level simulation, power, IR drop and goals (26 checks); slack
+and rtl are open under their rows. The record check read N/A, since the
+run wrote runs/signoff.csv.
 
 ## Closed and open
 
@@ -79,41 +84,51 @@ Closed: the specification and interface, the reference model and the
 generated cases, the protocol models, the RTL of every unit at full size
 with all 16 macros, the testbench, mutants and coverage at their bars in
 CI, the cell counts and the choice of R, the floorplan, the power grid
-(sign-off drop 1.08% and 1.15%), eight scan chains from and to `clk`
-flops with lockup latches, port buffers on every port, port skew, DRC
-(the SRAM macro cells are left empty in the GDS, as black boxes), LVS,
-RTL freeze, the hand-off scripts and documents,
-detailed routing to zero violations, gate-level simulation, static IR
-drop, power, and the timing ECO from extraction to a routed database
-(sizing, gate skew, port taps, hold repair).
+(sign-off drop 1.60% and 1.19%), eight scan chains from and to `clk`
+flops with lockup latches, port buffers on every port, port skew and
+clock slew, slew, setup at every corner, DRC (the SRAM macro cells are
+left empty in the GDS, as black boxes), LVS, RTL freeze, the hand-off
+scripts and documents, detailed routing to zero violations, gate-level
+simulation, static IR drop, power, and the timing ECO from extraction
+to a routed database (sizing, slew buffers, gate skew, port taps on
+clock buffers of their own, hold repair).
 
-Open, each with its figure in signoff/pending:
+Open, each with its figure in signoff/pending where sign-off judges it:
 
-- Clock slew at TT, 102.5 ps against 60 at `loader_ready_reg/CLK` and
-  `u_loader.port_valid_reg/CLK`: the ECO's port tap hangs them on a tree
-  net whose buffer stands about 80 um away. The tap needs a buffer of
-  its own beside the registers.
-- Setup -2.1 ps at SS and hold -4.4 ps at FF, one endpoint each: the ECO
-  leaves +13.0 ps and +12.0 ps on the old wires, and routing every net
-  again moves slack by up to 16 ps.
-- Slew: 4 pins over 320 ps at SS on one long net; the ECO only resizes,
-  and the net needs a buffer.
+- Hold -3.0 ps at FF, one endpoint, in both modes: the path passes a
+  slew buffer that the ECO put beside the flop, and the ECO's hold
+  repair still read the flop's net with its old extracted wire, so it
+  timed the path about 15 ps slower than it routed. The driver net of
+  each slew buffer needs its parasitics estimated again before the hold
+  repair.
 - The RTL comparison (tool): sign-off's comparison of the final netlist
   with the RTL fails, and its verdict flips when only the order of the
   scan chains changes (which net feeds each SI pin, read by no register
   while `scan_en` is 0): restoring the placement's order on chains 0 to
-  3 alone, or 4 to 7 alone, makes it pass. The own check `make
-  check-logic` (scripts/check_stage_logic.py) stands in: every stage
-  after placement keeps the placed database's logic but scan inputs,
-  clock nets, buffers, sizes and clones, and the placed database passes
-  the comparison (trial r12). It passes on run r13 and fails on three
+  3 alone, or 4 to 7 alone, makes it pass. It failed again in run r15
+  with the same signoff version. The own check `make check-logic`
+  (scripts/check_stage_logic.py) stands in: every stage after placement
+  keeps the placed database's logic but scan inputs, clock nets,
+  buffers, sizes and clones, and the placed database passes the
+  comparison (trial r12). It passes on run r15 and fails on three
   planted faults (runs/r13_closure.rst).
+- Scan shift simulation in the release run: `make signoff` of commit
+  d6aba6c reported SCAN SHIFT FAIL in its export step, since the chain
+  tracer followed at most 12 levels of buffers and the hold repair put
+  12 between two flops of chain 4. The bound is 40 since the commit
+  after 1.0; the simulation's result on run r15's final database with
+  that script is in runs/r15_release.rst. A clean `make signoff` of a
+  commit with the raised bound has not been run.
 - CI took 22 minutes 28 seconds for commit 5ff0e81, against an aim of
-  about 20 (18 minutes 11 seconds for commit ed6de39); not yet traced.
+  about 20; the flow through placement takes about 20 of them, most of
+  it in the routability- and timing-driven global placement. Not
+  reduced.
 - The ECO's routing of only the changed nets around the old wires does
   not converge (1.6 million markers in its first iteration, in runs r09
-  and r10), so the ECO routes every net again from its guides (58
-  minutes at 8 threads in run r13).
+  and r10), so the ECO routes every net again from its guides (52.5
+  minutes at 8 threads in run r15).
+- Detailed routing peaks at 38 to 39 GB at eight threads, so nothing
+  large can run beside it; the cause was not traced.
 
 ## Hand-off
 
@@ -146,7 +161,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check (about 18 minutes) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check (about 22 minutes) |
 | `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stages, each with its checkpoint under `build/flow/` (`BUILD=` names another folder) |
 | `make gds`, `make views` | the GDS, and the hand-off views of doc/handoff.rst: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports and IR reports, each timing view in a session of its own corner |
