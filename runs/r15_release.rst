@@ -208,9 +208,18 @@ and this run's hold repair put 12 levels (twelve hold buffers) between
 (``u_lane_1.partial[8]_reg``), which a trace of the final database
 found at level 12. The chain is whole (the floorplan and scan check
 traces it, and ``check: pass  chains traced from scan_in to scan_out``);
-the bound was the script's. The bound is now 40 levels; the scan shift
-simulation with that script on this run's final database is reported
-below.
+the bound was the script's. The bound is now 40 levels (commit
+a7356b8). ``scripts/scan_shift.sh`` of that commit on this run's final
+database, after the run:
+
+::
+
+   scan_shift: 15569 of 15569 scan flops and 2 of 2 lockup latches on a chain
+   scan_shift: chain 0  1947 flops  0 lockup latches  inverted  PASS
+   scan_shift: chain 3  1946 flops  2 lockup latches  not inverted  PASS
+   scan_shift: chain 4  1946 flops  0 lockup latches  not inverted  PASS
+   (chains 1, 2, 5, 6 and 7 likewise PASS)
+   SCAN SHIFT PASS
 
 ``make signoff`` exits with an error, since sign-off does not end
 SIGNOFF PASS and the scan shift simulation failed.

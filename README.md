@@ -27,7 +27,8 @@ signoff/pending: slack (hold -3.0 ps at FF on one endpoint) and the RTL
 comparison, whose row is a 'tool:' row with an own check standing in.
 Of the project's own checks, the scan shift simulation failed in that
 run on a depth bound of its own chain tracer, not on the chains; with
-the bound raised (commit after 1.0) it passes on run r15's database
+the bound raised (commit a7356b8, after 1.0) it passes on run r15's
+database
 (see Closed and open).
 
 ## Targets and results
@@ -117,8 +118,9 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   tracer followed at most 12 levels of buffers and the hold repair put
   12 between two flops of chain 4. The bound is 40 since the commit
   after 1.0; the simulation's result on run r15's final database with
-  that script is in runs/r15_release.rst. A clean `make signoff` of a
-  commit with the raised bound has not been run.
+  that script passes on every chain (SCAN SHIFT PASS, runs/r15_release.rst).
+  A clean `make signoff` of a commit with the raised bound has not been
+  run.
 - CI took 22 minutes 28 seconds for commit 5ff0e81, against an aim of
   about 20; the flow through placement takes about 20 of them, most of
   it in the routability- and timing-driven global placement. Not
