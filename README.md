@@ -28,8 +28,8 @@ comparison, whose row is a 'tool:' row with an own check standing in.
 Of the project's own checks, the scan shift simulation failed in that
 run on a depth bound of its own chain tracer, not on the chains; with
 the bound raised (commit a7356b8, after 1.0) it passes on run r15's
-database
-(see Closed and open).
+database (see Closed and open). The head commit differs from 1.0 only in
+that script and in documents; version 1.0 carries the tag v1.0.
 
 ## Targets and results
 
