@@ -70,7 +70,7 @@ and runs/r15_release.rst.
 | slew | 320 ps at SS | 0 pins over, worst 318.1 ps at `_090522_/A`; every port meets a buffer | r15 | d6aba6c | met |
 | RTL against the final netlist | equal | sign-off's comparison fails (as in runs r11 to r13); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r15 | d6aba6c | open (tool) |
 | gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r15 | d6aba6c | met |
-| CI time | about 20 minutes | 22 minutes 28 seconds from a clean checkout of commit 5ff0e81 (18 minutes 11 seconds for ed6de39, whose flow through placement is the same); the flow through placement is about 20 of them, and global placement (timing- and routability-driven, with three global routings) 14.7 of its 16.3 minutes (run r14's timestamps) | CI dry run | 5ff0e81 | open: 12% over the aim |
+| CI time | about 20 minutes | 20 minutes 54 seconds from a clean checkout of commit a7356b8 (a scan shift simulation ran beside it for its first 8 minutes); 22 minutes 28 seconds for commit 5ff0e81 (18 minutes 11 seconds for ed6de39, whose flow through placement is the same); the flow through placement is about 20 of them, and global placement (timing- and routability-driven, with three global routings) 14.7 of its 16.3 minutes (run r14's timestamps) | CI dry run | a7356b8, 5ff0e81 | open: 5% over the aim |
 
 Sign-off of run r15 passed lock, design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
@@ -121,8 +121,8 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   that script passes on every chain (SCAN SHIFT PASS, runs/r15_release.rst).
   A clean `make signoff` of a commit with the raised bound has not been
   run.
-- CI took 22 minutes 28 seconds for commit 5ff0e81, against an aim of
-  about 20; the flow through placement takes about 20 of them, most of
+- CI took 20 minutes 54 seconds for commit a7356b8 and 22 minutes 28
+  seconds for commit 5ff0e81, against an aim of about 20; the flow through placement takes about 20 of them, most of
   it in the routability- and timing-driven global placement. Not
   reduced.
 - The ECO's routing of only the changed nets around the old wires does
