@@ -114,6 +114,8 @@ SETUP_REPAIR_ITERATIONS := 10
 # 14.5 ps (+12.0 in the ECO, -2.5 ps at FF), so paths from the inputs keep 8 ps more. A margin of 20 ps on every path
 # found 12,318 endpoints below it on run r11's routed database and stopped at the buffer limit after 10,140 buffers.
 ECO_HOLD_MARGIN_PS      := 12
+# Rounds of hold repair, each followed by a fresh estimate of the nets of new cells
+ECO_HOLD_ROUNDS         := 2
 ECO_PORT_HOLD_EXTRA_PS  := 8
 # Nets whose wires the ECO drops before routing again: 'changed' (nets on new, resized or moved cells) or 'all' (every
 # signal net, keeping its guides), for when the router cannot finish around the old wires.

@@ -34,6 +34,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set before_nets [dict create]
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] 1
+}
 
 # Repair hold on the extracted wires
 # Setup repair here stopped with RSZ-0074 in every form tried (run r09); the paths that miss end on clock gate enables, whose
@@ -126,8 +130,60 @@ foreach port [all_inputs] {
 }
 puts "eco: $extra_ports inputs repaired for hold with $::env(ECO_PORT_HOLD_EXTRA_PS) ps more margin"
 
+# Estimate the wires of the nets that the ECO made and of the nets whose loads it handed to new cells, in place of the
+# extracted ones. A buffer inserted after a driver leaves the extracted wire of the whole old net on the driver's side, and
+# its new net has none: run r15's ECO read the net of bypass_data[14]_reg, cut to a buffer beside the flop, at 23.4 fF
+# where sign-off read 1.2 fF, so its path to a window buffer's wdata_in[14] came 40 ps later at FF than in sign-off, and
+# the hold repair left it at -3.0 ps. A net that only gained or lost some loads keeps its extracted wire: estimating the
+# clock nets that gained a port tap from placement moved a window buffer's clock 21 ps later than sign-off reads it.
+proc eco_estimate_new_nets {before before_nets} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    set estimate [expr {![dict exists $before_nets $name]}]
+    if {!$estimate && [llength [$net getBTerms]] == 0} {
+      # An old net is estimated when each of its loads is a new cell
+      set loads 0
+      set new_loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+          if {![dict exists $before [[$iterm getInst] getName]]} {
+            incr new_loads
+          }
+        }
+      }
+      set estimate [expr {$loads > 0 && $new_loads == $loads}]
+    }
+    if {$estimate} {
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        error "eco: the timer has no net '$name' to estimate"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr count
+    }
+  }
+  sta::delays_invalid
+  return $count
+}
+puts "eco: [eco_estimate_new_nets $before $before_nets] nets of new cells estimated from placement"
+report_slack "on the estimated nets"
+
+# Repair hold, estimate the nets of its new cells, and repeat while the worst hold slack is under the margin
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
+  puts "eco: [eco_estimate_new_nets $before $before_nets] nets of new cells estimated after hold round $round"
+  report_slack "after hold round $round"
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(ECO_HOLD_MARGIN_PS) - 0.05} {
+    break
+  }
+}
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Legalize the new and resized cells with every other cell locked, so that only those move
