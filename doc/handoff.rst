@@ -86,11 +86,11 @@ database, its script, the constraints of its mode, the libraries and the
 extraction rules, and for the shift and IR sessions the parasitics of
 their corner. The thread count is not part of the view keys.
 
-Figures from the views of run r15
+Figures from the views of run r16
 ---------------------------------
 
 The views below were built by ``make signoff`` from a clean checkout
-(run r15, commit d6aba6c). In run r07 the functional and shift sessions
+(run r16, commit 9885bb2). In run r07 the functional and shift sessions
 took about 1.7 and 0.7 minutes each, the IR session 3.5 minutes, and the
 whole of ``make views`` about 10 minutes at four threads.
 
@@ -103,20 +103,20 @@ whole of ``make views`` about 10 minutes at four threads.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - 2.5 ps
-     - 14.1 ps
+     - 6.4 ps
+     - 15.0 ps
      - 0, 0
    * - ``func`` at FF
-     - 386.8 ps
-     - -3.0 ps, 1 endpoint
-     - 0, -3.0 ps
+     - 386.9 ps
+     - 3.2 ps
+     - 0, 0
    * - ``shift`` at SS
-     - 5,112.2 ps
-     - 36.7 ps
+     - 5,114.3 ps
+     - 36.5 ps
      - 0, 0
    * - ``shift`` at FF
-     - 5,410.2 ps
-     - 10.0 ps
+     - 5,411.3 ps
+     - 10.3 ps
      - 0, 0
 
 .. list-table::
@@ -128,19 +128,21 @@ whole of ``make views`` about 10 minutes at four threads.
      - share of 0.63 V
      - where
    * - VDD
-     - 13.00 mV
-     - 2.06%
+     - 12.92 mV
+     - 2.05%
      - buffer ``wire23138`` at (151.1, 120.2) um
    * - VSS
-     - 12.15 mV
+     - 12.17 mV
      - 1.93%
      - filler cell ``FILLER_342_4026`` at (219.9, 94.5) um
 
 The drop of the views rests on the default activity at the slow corner
 with the macros at 2 mW, and exceeds the specification's 2% on VDD. The
-sign-off figure of run r15, 1.60% on VDD and 1.19% on VSS, rests on the
+sign-off figure of run r16, 1.59% on VDD and 1.18% on VSS, rests on the
 workload's activity at the typical 0.7 V and stays the block's figure.
-It meets the 2%.
+It meets the 2%. The difference is the activity: the views' session
+draws about 56 mW in the standard cells, sign-off about 12 mW (run
+r15's reports, read for runs/r16_release.rst).
 
 Estimates
 ---------
@@ -166,9 +168,9 @@ Open
 
 * The views rest on a layout that is not signed off. The open items and
   their figures are listed in the Integration notes (Open items).
-* The shift session at FF reads 10.0 ps of hold, but sign-off of run r15
-  finds -3.0 ps in the shift mode at FF on 1 endpoint, with the same
-  worst path as in the functional mode (``bypass_data[14]_reg`` to
-  ``u_lane_0.u_window.u_macro/wdata_in[14]``); the difference between
-  the two was not traced. The
-  shift reports of the views must therefore not be read as clean at FF.
+* The shift session at FF reads 10.3 ps of hold, but sign-off of run r16
+  reads 3.2 ps in the shift mode at FF, on the same worst path as in the
+  functional mode (``u_lane_2.trip_long_reg`` to
+  ``u_lane_2.content_first[8]_reg``); the difference between the two
+  sessions was not traced, so the shift reports of the views read up
+  to 7 ps of hold more than sign-off at FF.

@@ -7,8 +7,9 @@ bytes leave at its east edge towards the inverse-transform engine, and the
 clocks, resets, register ring and scan ports are on its south edge. Its
 views and the make targets that build them are listed in the Hand-off
 views document. The figures below come from the final database of run
-r15 (the release run of version 1.0, commit d6aba6c), which is not
-signed off, unless they name another run.
+r16 (the release run of version 1.1, commit 9885bb2), which is not
+signed off (sign-off ends SIGNOFF OPEN on its RTL comparison alone),
+unless they name another run.
 
 Outline and pins
 ----------------
@@ -83,15 +84,15 @@ Clocks
      - 1.25 ns
      - south, x 166.32 um
      - built inside the block from the pin. Latency at SS is 271.4 to
-       432.3 ps in run r10. Its mean over the registers is 331.7 ps in
-       sign-off of run r15 (332.7 ps), and the port registers lie within
-       38.2 ps of it.
+       432.3 ps in run r10. Sign-off of run r16 puts the mean of its
+       port registers at 332.6 ps at SS, and every port register within
+       38.6 ps of it.
    * - ``ring_clk``
      - 10 ns
      - south, x 127.49 um
      - built inside the block, for the 100 flops of the ring node.
-       Latency at SS is 91.7 ps on average, and its port registers lie
-       within 5.3 ps of it, run r15.
+       Latency at SS is 91.5 ps on average over its port registers,
+       which lie within 5.4 ps of it, run r16.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -273,13 +274,13 @@ wide, with the nets alternating every 2.7 um. Connect the tile's grid to
 every strap. The block is fed only through these pins, at 0.63 V at the
 slow corner.
 
-The static drop in sign-off of run r15 is 1.60% on ``VDD`` (11.2 mV) and
-1.19% on ``VSS`` (8.31 mV) of the typical 0.7 V, against the
+The static drop in sign-off of run r16 is 1.59% on ``VDD`` (11.1 mV) and
+1.18% on ``VSS`` (8.28 mV) of the typical 0.7 V, against the
 specification's 2% per rail. It is worst at the clock buffer
 ``clkbuf_leaf_45_clk`` (151.9, 120.2 um) on ``VDD`` and at the buffer
 ``wire15364`` on ``VSS``, with each macro
 taken at 2 mW and the supplies held ideal at the M9 pins. The block
-draws 97.52 mW at TT in the workload of run r15. The
+draws 97.52 mW at TT in the workload of run r16. The
 block takes the whole 2% at its own level. The tile's drop adds to the
 block's, so the tile must hold its own share of the chip's budget apart
 from the block's.
@@ -287,7 +288,7 @@ from the block's.
 Open items
 ----------
 
-These items stand open, with the figures of run r15 unless another run is
+These items stand open, with the figures of run r16 unless another run is
 named.
 
 .. list-table::
@@ -296,11 +297,6 @@ named.
 
    * - item
      - figure
-   * - timing
-     - Hold misses by 3.0 ps at FF on one endpoint in both modes
-       (``bypass_data[14]_reg`` to ``u_lane_0.u_window.u_macro/wdata_in[14]``);
-       SS and TT meet it with +14.1 and +13.3 ps. Setup is met at every
-       corner (+2.5 ps at SS).
    * - RTL comparison
      - Sign-off's comparison of the final netlist with the RTL leaves
        RTL registers without a partner. It passes when only the scan
@@ -308,20 +304,28 @@ named.
        chains (trials of run r13), so it is listed as a fault of the
        comparison; equiv (final against synthesis netlist) passes, and
        the project's logic check (``make check-logic``) passes.
+   * - hold margin
+     - Setup and hold are met at every corner in both modes, but hold
+       at FF has 3.2 ps left (``u_lane_2.trip_long_reg`` to
+       ``u_lane_2.content_first[8]_reg``), and flat timing at a top
+       may read hold inside the block a few picoseconds worse than the
+       block's own sign-off does. Time the block flat at the top, or
+       allow for it.
    * - ECO routing
      - Routing only the nets that the ECO changed does not converge
        (1.6 million markers in its first iteration, in runs r09 and r10),
-       so the ECO routes every net again from its guides (52.5 minutes at
-       8 threads in run r15).
+       so the ECO routes every net again from its guides (51.2 minutes at
+       8 threads in run r16).
 
-Clock slew (57.2 ps at TT at most), port skew (38.2 ps at SS) and slew
-(318.1 ps at SS at most) pass in run r15.
+Setup (+6.4 ps at SS), hold (+3.2 ps at FF), clock slew (55.4 ps at TT
+at most), port skew (38.6 ps at SS) and slew (314.2 ps at SS at most)
+pass in run r16.
 
-DRC passes in run r15: the GDS leaves the four SRAM macro cells empty, to
+DRC passes in run r16: the GDS leaves the four SRAM macro cells empty, to
 be replaced by the SRAMs' own layout, and sign-off takes them as black
 boxes with their LEF pins. The markers of runs r10 and r11 (M4.S.2,
 M4.W.5) lay between the macro abstract's own pin and supply strap
 shapes.
 
-Gate-level simulation on the final netlist passes all 20 runs in run r15.
+Gate-level simulation on the final netlist passes all 20 runs in run r16.
 The sign-off configuration doubles the simulation time-outs.

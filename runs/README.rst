@@ -168,3 +168,13 @@ reach the stage that measures them.
      - 0 after the ECO's routing; drc passes (0 judged markers)
      - die 332.64 x 166.32 um, cell area 13,601 um2
      - r15_release.rst
+   * - r16
+     - 9885bb2 (clean checkout, empty build folder; version 1.1)
+     - whole ``make signoff``: flow to GDS with the ECO, views, full sign-off (SIGNOFF OPEN: rtl under its 'tool:' row, 27 checks pass), every project check passes
+     - +6.4 (sign-off)
+     - 0 (sign-off)
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 after the ECO's routing; drc passes (0 judged markers)
+     - die 332.64 x 166.32 um, cell area 13,600.9 um2
+     - r16_release.rst
