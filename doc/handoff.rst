@@ -142,7 +142,7 @@ sign-off figure of run r16, 1.59% on VDD and 1.18% on VSS, rests on the
 workload's activity at the typical 0.7 V and stays the block's figure.
 It meets the 2%. The difference is the activity: the views' session
 draws about 56 mW in the standard cells, sign-off about 12 mW (run
-r15's reports, read for runs/r16_release.rst).
+r15's reports, read for the record of run r16).
 
 Estimates
 ---------

@@ -201,3 +201,6 @@ CI
 A CI dry run (``.ci/run`` with an empty HOME on a clean clone of commit
 9885bb2) passed in 21 minutes 54 seconds while this run's sign-off ran
 beside it.
+A second one, on a clean clone of commit e579e11 (this record; it
+changes only documents and runs/signoff.csv against 9885bb2) with
+nothing else running, passed in 18 minutes 52 seconds.

@@ -68,7 +68,7 @@ runs/signoff.csv and runs/r16_release.rst.
 | slew | 320 ps at SS | 0 pins over, worst 314.2 ps at `_090522_/A`; every port meets a buffer | r16 | 9885bb2 | met |
 | RTL against the final netlist | equal | sign-off's comparison fails (as in runs r11 to r15); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r16 | 9885bb2 | open (tool) |
 | gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r16 | 9885bb2 | met |
-| CI time | about 20 minutes | 21 minutes 54 seconds from a clean checkout of commit 9885bb2 with run r16's sign-off running beside it; 20 minutes 54 seconds for commit a7356b8 (a scan shift simulation ran beside it for its first 8 minutes); the flow through placement is about 20 of them, and global placement (timing- and routability-driven, with three global routings) 13.4 of its 14.8 minutes in run r16 | CI dry runs | 9885bb2, a7356b8 | open: 5 to 10% over the aim |
+| CI time | about 20 minutes | 18 minutes 52 seconds from a clean checkout of commit e579e11 with nothing beside it; 21 minutes 54 seconds for commit 9885bb2 with run r16's sign-off running beside it; the flow through placement is most of it, and global placement (timing- and routability-driven, with three global routings) 13.4 of its 14.8 minutes in run r16 | CI dry runs | e579e11, 9885bb2 | met |
 
 Sign-off of run r16 passed lock, design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
@@ -82,7 +82,7 @@ since the run wrote runs/signoff.csv.
 Closed: the specification and interface, the reference model and the
 generated cases, the protocol models, the RTL of every unit at full size
 with all 16 macros, the testbench, mutants and coverage at their bars in
-CI, the cell counts and the choice of R, the floorplan, the power grid
+CI (18 minutes 52 seconds), the cell counts and the choice of R, the floorplan, the power grid
 (sign-off drop 1.59% and 1.18%), eight scan chains from and to `clk`
 flops with lockup latches and their shift simulation, port buffers on
 every port, port skew and clock slew, slew, setup and hold at every
@@ -112,17 +112,15 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   the ECO's repair at +12.0 ps or more and lost about 9 ps in the ECO's
   routing of every net. A top that reads the block's views should allow
   for it (doc/integration.rst).
-- CI took 21 minutes 54 seconds for commit 9885bb2 (with run r16's
-  sign-off beside it) and 20 minutes 54 seconds for commit a7356b8,
-  against an aim of about 20; the flow through placement takes about 20
-  of them, most of it in the routability- and timing-driven global
-  placement. Not reduced.
 - The views' own static IR analysis (flow/ir.tcl, default activity at
   SS, about 56 mW in the standard cells) reads 2.05% on VDD in run r16
   (2.06% in run r15), over the 2% that sign-off judges at 1.59% on the
   workload's activity (about 12 mW in the standard cells); both are
-  worst at the same spot by the clock leaf buffer ``clkbuf_leaf_45_clk``
+  worst at the same spot by the clock leaf buffer `clkbuf_leaf_45_clk`
   (runs/r16_release.rst).
+- The views' shift session at FF reads 10.3 ps of hold where sign-off's
+  shift mode reads 3.2 ps on the functional mode's worst path; the
+  difference between the two sessions was not traced (doc/handoff.rst).
 - The ECO's routing of only the changed nets around the old wires does
   not converge (1.6 million markers in its first iteration, in runs r09
   and r10), so the ECO routes every net again from its guides (51.2
@@ -163,7 +161,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check (about 22 minutes) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check (about 19 minutes alone on this machine) |
 | `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stages, each with its checkpoint under `build/flow/` (`BUILD=` names another folder) |
 | `make gds`, `make views` | the GDS, and the hand-off views of doc/handoff.rst: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports and IR reports, each timing view in a session of its own corner |
