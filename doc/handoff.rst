@@ -111,12 +111,12 @@ whole of ``make views`` about 10 minutes at four threads.
      - 3.2 ps
      - 0, 0
    * - ``shift`` at SS
-     - 5,114.3 ps
-     - 36.5 ps
+     - 5,114.3 ps (4,333.3 with the gated registers timed, see Open)
+     - 36.5 ps (15.0)
      - 0, 0
    * - ``shift`` at FF
-     - 5,411.3 ps
-     - 10.3 ps
+     - 5,411.3 ps (4,488.5)
+     - 10.3 ps (3.2)
      - 0, 0
 
 .. list-table::
@@ -168,9 +168,15 @@ Open
 
 * The views rest on a layout that is not signed off. The open items and
   their figures are listed in the Integration notes (Open items).
-* The shift session at FF reads 10.3 ps of hold, but sign-off of run r16
-  reads 3.2 ps in the shift mode at FF, on the same worst path as in the
-  functional mode (``u_lane_2.trip_long_reg`` to
-  ``u_lane_2.content_first[8]_reg``); the difference between the two
-  sessions was not traced, so the shift reports of the views read up
-  to 7 ps of hold more than sign-off at FF.
+* The shift SDC holds ``scan_en`` at 1 at the port. OpenSTA then holds
+  every clock gate's SE at 1 too and passes no clock edge through the
+  gate, so a shift session that reads the SDC as written leaves the
+  registers behind the gates untimed. The views' shift session of run
+  r16 (commit 9885bb2) did so and read 10.3 ps of hold at FF where
+  sign-off reads 3.2 ps. Since the commit after the record of run r16,
+  the shift session holds ``scan_en`` at 1 on the 15,569 scan flops'
+  SE pins instead, for its reports only (the written SDC keeps the
+  port); on run r16's final database it then reads 3.2 ps of hold at
+  FF and 15.0 ps at SS, as sign-off does, and 4,488.5 and 4,333.3 ps of
+  setup. A top that times the block in shift with OpenSTA needs the
+  same.

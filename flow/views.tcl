@@ -54,6 +54,20 @@ if {$corner eq "ss"} {
   puts "views: wrote ${design}_$mode.sdc"
 }
 
+# In the shift mode, hold scan_en at 1 on the scan flops' SE pins rather than at the port, for the reports only (the SDC
+# above keeps the port). Held at the port, it holds every clock gate's SE at 1 too, and the timer then passes no clock
+# edge through the gates, so that the registers behind them went untimed: on run r16's final database at FF the shift
+# session read 10.3 ps of hold and found no path into u_lane_2.content_first[8]_reg, where sign-off reads 3.2 ps on it.
+if {$mode eq "shift"} {
+  set se_pins [get_pins -quiet -of_objects [get_cells -quiet -hier * -filter "ref_name=~SDFH*"] -filter "name==SE"]
+  if {[llength $se_pins] == 0} {
+    error "views: no scan flop SE pin found to hold at 1 in the shift mode"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $se_pins
+  puts "views: scan_en held at 1 on [llength $se_pins] scan flop SE pins, not at the port, so that the clock gates pass the clock"
+}
+
 # Summarize the slack and the design rules
 set summary $stage/timing_${mode}_${corner}_summary.rpt
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -195,6 +195,30 @@ Every project check passes, and ``make signoff`` ended at 07:13 with
 exit status 0 (SIGNOFF OPEN exits 0). The whole run took 3 hours 30
 minutes.
 
+The views' shift session, after the run
+----------------------------------------
+
+The views' shift session at FF read 10.3 ps of hold where sign-off's
+shift mode reads 3.2 ps. A probe on this run's final database with the
+shift SDC found no path at all into ``u_lane_2.content_first[8]_reg``:
+the SDC holds ``scan_en`` at 1 at the port, which also holds every clock
+gate's SE at 1, and OpenSTA passes no clock edge through such a gate, so
+the registers behind the gates were untimed. Holding ``scan_en`` at 1 on
+the scan flops' SE pins instead (for the reports only; the written SDC
+keeps the port) times them. flow/views.tcl does so since the commit after
+this record; its two shift sessions on this run's final database and
+parasitics (run outside make, in a scratch folder):
+
+::
+
+   views: scan_en held at 1 on 15569 scan flop SE pins, not at the port, so that the clock gates pass the clock
+   views: shift at ss, setup 4333.3 ps (0 failing), hold 15.0 ps (0 failing)
+   views: shift at ff, setup 4488.5 ps (0 failing), hold 3.2 ps (0 failing)
+
+against 5,114.3 / 36.5 ps and 5,411.3 / 10.3 ps in the run; the hold
+figures now equal sign-off's. The shift SDC that the session writes has
+the same lines as the run's, two derate lines in another order.
+
 CI
 --
 

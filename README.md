@@ -29,7 +29,8 @@ with an own check standing in. Every project check of `make signoff`
 passes (scan shift, four-state reset, SLVT share, clock report,
 floorplan and scan check, logic check). Version 1.1 carries the tag
 v1.1; version 1.0 (commit d6aba6c, tag v1.0, run r15) missed hold by
-3.0 ps. Commits after 9885bb2 change only documents and run records.
+3.0 ps. Commits after 9885bb2 change documents, run records and the shift
+reports of the views (flow/views.tcl), not the layout.
 
 ## Targets and results
 
@@ -118,9 +119,13 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   workload's activity (about 12 mW in the standard cells); both are
   worst at the same spot by the clock leaf buffer `clkbuf_leaf_45_clk`
   (runs/r16_release.rst).
-- The views' shift session at FF reads 10.3 ps of hold where sign-off's
-  shift mode reads 3.2 ps on the functional mode's worst path; the
-  difference between the two sessions was not traced (doc/handoff.rst).
+- The views' shift session of run r16 left the registers behind the
+  clock gates untimed (scan_en held at 1 at the port holds each gate's SE
+  at 1, and OpenSTA then passes no clock edge) and read 10.3 ps of hold
+  at FF where sign-off reads 3.2 ps. flow/views.tcl now holds scan_en on
+  the scan flops' SE pins in that session and reads 3.2 ps on run r16's
+  final database; a full `make views` of that commit has not been run,
+  only its two shift sessions (runs/r16_release.rst).
 - The ECO's routing of only the changed nets around the old wires does
   not converge (1.6 million markers in its first iteration, in runs r09
   and r10), so the ECO routes every net again from its guides (51.2
