@@ -4,7 +4,8 @@ kind = "block"
 kit = "asap7"
 
 # planned size was about 50,000 cells, and the bound twice that;
-# trial synthesis at RANKS_PER_CYCLE = 1 gave 84,638 cells, within it
+# trial synthesis gave 84,638 cells at RANKS_PER_CYCLE = 1, and the
+# setting moves the count by about 5%
 cells = 100000
 
 [limits]
@@ -89,18 +90,16 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# sustained workload: 0.9 x RANKS_PER_CYCLE, which trial synthesis set to 1
+# sustained workload: 0.9 x RANKS_PER_CYCLE at the planned setting of 2,
+# 1.44 G symbols/s at 800 MHz (version 1 reached 0.982 at 1 rank a cycle)
 [[goal]]
 figure = "bench_symbols_per_cycle"
-min = 0.9
+min = 1.8
 
 # first accepted word to first byte out, worst latency run
 [[goal]]
 figure = "bench_max_first_byte_cycles"
 max = 16
 
-# outline at RTL freeze: 2:1 at 50% starting utilization of the frozen
-# netlist, 332.64 x 166.32 um
-[[goal]]
-figure = "die_area_um2"
-max = 55326
+# The outline follows the netlist: 2:1 at 50% starting utilization of the
+# frozen netlist of each version, derived and checked by the project.
