@@ -2,7 +2,7 @@
 
 # Design
 DESIGN                  := taree
-RANKS_PER_CYCLE         := 1
+RANKS_PER_CYCLE         := 2
 THREADS                 := 8
 PLATFORM_DIR            := $(FLOW_HOME)/platforms/asap7
 LIB_DIR                 := $(PLATFORM_DIR)/lib/NLDM

@@ -1,7 +1,7 @@
 // Taree decoder top
 
 module taree #(
-  parameter int RANKS_PER_CYCLE = 1
+  parameter int RANKS_PER_CYCLE = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

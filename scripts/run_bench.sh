@@ -9,6 +9,7 @@ usage() {
   echo "  NUMBER   a run by its number in the list"
   echo "  +ARGS    one run with these plusargs"
   echo "RTL_FILES replaces the design files of design.json and the macro models."
+  echo "RANKS_PER_CYCLE builds a copy of rtl/taree.sv with that default."
 }
 
 cd "$(dirname "$0")/.."
@@ -39,6 +40,23 @@ fi
 case "${1:-all}" in
   -h | --help) usage; exit 0 ;;
 esac
+
+# Build a run-time copy of the top at another RANKS_PER_CYCLE, in a build folder of its own
+if [[ -n "${RANKS_PER_CYCLE:-}" ]]; then
+  [[ "$RANKS_PER_CYCLE" =~ ^[1-3]$ ]] || { echo "RANKS_PER_CYCLE must be 1, 2 or 3"; exit 1; }
+  build="$build/ranks_$RANKS_PER_CYCLE"
+  mkdir -p "$build"
+  top_copy="$build/taree.sv"
+  sed -E "s/^(  parameter int RANKS_PER_CYCLE = )[0-9]+\$/\1$RANKS_PER_CYCLE/" rtl/taree.sv > "$top_copy"
+  grep -q -x "  parameter int RANKS_PER_CYCLE = $RANKS_PER_CYCLE" "$top_copy" || {
+    echo "cannot set RANKS_PER_CYCLE to $RANKS_PER_CYCLE in rtl/taree.sv"
+    exit 1
+  }
+  for index in "${!design_files[@]}"; do
+    [[ "${design_files[$index]}" == rtl/taree.sv ]] && design_files[$index]=$top_copy
+  done
+  echo "RANKS_PER_CYCLE $RANKS_PER_CYCLE"
+fi
 if [[ "${1:-all}" == list ]]; then
   for index in "${!runs[@]}"; do
     echo "$((index + 1)) ${runs[$index]}"
