@@ -17,11 +17,31 @@ SPECULATIVE_SYMBOLS = 64
 TRIP_CYCLES = 2
 OUTPUT_BYTES = 8
 DEFAULT_MARGIN = 32
-DEFAULT_GROUP_BITS = 200
+DEFAULT_GROUP_BITS = 192
 RECENT_GROUPS = 4
 LATE_GUESS_BITS = 64
-REPLAY_STORE = 8
+REPLAY_STORE = 16
 RECORDED_ENDS = 24
+
+# a group end reaches the next lane's compare two edges after it retires, and four after a confirmation that
+# finds it in the result buffer
+END_TRAVEL = 2
+TAIL_READ = 2
+
+# a miss drains the trip in flight and refills the bit buffer, and so does a rejoin
+REPLAY_START = 5
+REJOIN_RESTART = 3
+
+# ends beyond the recorded ones are scanned from the result buffer, two a cycle after a two-cycle start
+SCAN_START = 2
+
+# merge: written counts and confirmations are seen a cycle late, reads reach the symbol queue three edges later
+MERGE_SEES = 1
+MERGE_STAGES = 3
+QUEUE_SYMBOLS = 12
+
+# back end: beats held between the symbol queue and the packer's head entry
+BACK_END_BEATS = 5
 
 # merge register to the sink taking the beat: run counter, lookahead, lookup, packer, output register, sink
 BACK_END_EDGES = 6
@@ -58,6 +78,9 @@ class GroupRecord:
     replay_count: int = 0
     kept: int = 0
     outcome: str = ""
+    confirmed_at: int = 0
+    miss_waiting: bool = False
+    scan_until: int = -1
 
     def word_end(self, index):
         """Last group symbol in the word that holds group symbol index."""
@@ -178,8 +201,12 @@ class BlockPlan:
 
 
 class Simulation:
-    def __init__(self, plans, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE):
+    def __init__(self, plans, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE,
+                 guess="recent", recorded_ends=RECORDED_ENDS, back_end_beats=BACK_END_BEATS):
         self.plans = plans
+        self.back_end_beats = back_end_beats
+        self.guess = guess
+        self.recorded_ends = recorded_ends
         self.replay_depth = replay_depth
         self.full_replays = 0
         self.margin = margin
@@ -223,77 +250,118 @@ class Simulation:
     def run_block(self, plan, open_cycle):
         lanes = [Lane(number) for number in range(LANES)]
         known = {0: 0}
-        lengths = []
+        known_at = {0: open_cycle}
+        end_pulses = set()
+        history = [DEFAULT_GROUP_BITS] * RECENT_GROUPS
+        table_means = {}
         last_known = 0
         records = {}
         next_group = 0
+        last_assign = -10
         merge_group = 0
-        pending_bytes = 0
         first_merge = None
+        last_merge = None
         cycle = open_cycle
         groups = plan.group_count
         self.groups += groups
         symbol_index = 0
+        in_flight = []
+        queue = []
+        beats = []
+        head_left = None
 
         def word_ready(position, now):
             return now >= open_cycle + 1 + (position + 20) // 64
 
+        def visible(group, now):
+            return group in known and known_at[group] <= now
+
+        def guess_start(group):
+            base = known[last_known]
+            if self.guess == "table":
+                forward = 0
+                for between in range(last_known, group):
+                    selector = plan.state.selectors[between]
+                    forward += table_means.get(selector, 16 * DEFAULT_GROUP_BITS) // 16
+            else:
+                forward = (group - last_known) * (sum(history) // RECENT_GROUPS)
+            forward += LATE_GUESS_BITS if self.late_guess else 0
+            return base + forward - self.margin if forward > self.margin else base
+
+        def ready_for_group(lane, now):
+            if lane.group is not None:
+                return False
+            return len(lane.records) <= 1
+
         def assign(lane, group, now):
-            nonlocal last_known
+            nonlocal last_assign
+            last_assign = now
             record = GroupRecord(group, plan.state.selectors[group], plan.group_starts[group],
                                  plan.group_counts[group])
-            if group in known:
+            if visible(group, now):
                 record.guess = known[group]
                 record.outcome = "start known when handed out"
             else:
-                average = sum(lengths[-RECENT_GROUPS:]) // len(lengths[-RECENT_GROUPS:]) if lengths \
-                    else DEFAULT_GROUP_BITS
-                record.guess = max(0, known[last_known] + (group - last_known) * average - self.margin
-                                   + (LATE_GUESS_BITS if self.late_guess else 0))
+                record.guess = guess_start(group)
                 self.guess_errors.append(record.guess - record.start)
             record.lane_start = record.guess
             lane.group = record
             lane.position = record.guess
+            lane.resume = now if record.outcome else now + 1
             lane.records.append(record)
             records[group] = record
-            check(lane, now)
 
-        def finish(lane, record, now):
+        def finish(lane, record, now, from_buffer=False):
             record.complete = True
             end = record.ends[record.offset + record.count - 1]
-            if record.number + 1 < groups and record.number + 1 not in known:
-                publish(record.number + 1, end)
+            if record.number + 1 < groups:
+                publish(record.number + 1, end, now + END_TRAVEL + (TAIL_READ if from_buffer else 0))
             lane.group = None
             lane.trip_symbols = None
 
-        def publish(group, start):
+        def publish(group, start, at):
             nonlocal last_known
+            length = start - plan.group_starts[group - 1]
             known[group] = start
-            if group > last_known:
-                lengths.append(start - known[group - 1])
-                last_known = group
+            known_at[group] = at
+            end_pulses.add(at - 1)
+            history.append(min(length, 8191))
+            del history[0]
+            selector = plan.state.selectors[group - 1]
+            mean = table_means.get(selector, 16 * DEFAULT_GROUP_BITS)
+            table_means[selector] = mean + (16 * min(length, 8191) - mean) // 8
+            last_known = group
 
-        def confirm(lane, record, offset):
+        def confirm(lane, record, offset, now):
             if not record.outcome:
                 record.outcome = "confirmed at the guess" if offset == 0 else "confirmed at a later boundary"
             self.count(record.outcome)
             record.confirmed = True
+            record.confirmed_at = now
             record.offset = offset
             truth = plan.values[record.number * model.GROUP_SIZE:][:record.count]
             decoded = record.values[offset:offset + record.count]
             if decoded != truth[:len(decoded)]:
                 raise AssertionError(f"group {record.number}: lane parse differs from the true parse")
             if len(record.values) >= offset + record.count:
-                finish(lane, record, cycle)
+                finish(lane, record, now, from_buffer=True)
+
+        def store_busy(lane, record):
+            return any(other is not record and other.replay_count for other in lane.records)
 
         def replay(lane, record, now, reason, store=True):
+            if store_busy(lane, record):
+                record.miss_waiting = True
+                return
+            record.miss_waiting = False
             self.replays += 1
             if store and self.replay_depth and rejoin(lane, record, now):
                 self.count(reason + ", store met the parse")
                 return
             self.count(reason + ", decoded again in full")
             self.full_replays += 1
-            record.replay_count = 0
+            record.replay_count = min(self.replay_depth, record.count)
+            record.kept = 0
             record.replayed = True
             record.values = []
             record.ends = []
@@ -303,13 +371,15 @@ class Simulation:
             lane.position = record.start
             lane.trip_end = -1
             lane.trip_symbols = None
+            lane.resume = now + REPLAY_START
             record.confirmed = True
+            record.confirmed_at = now
             record.offset = 0
 
         def rejoin(lane, record, now):
             """Decode again from the true start until the speculative parse is met."""
             boundaries = {record.lane_start: 0}
-            for index, end in enumerate(record.ends[:RECORDED_ENDS]):
+            for index, end in enumerate(record.ends[:self.recorded_ends]):
                 boundaries[end] = index + 1
             base = record.number * model.GROUP_SIZE
             truth = plan.result.symbols[base:base + min(self.replay_depth, record.count)]
@@ -317,21 +387,24 @@ class Simulation:
                 if symbol.end in boundaries:
                     kept = boundaries[symbol.end]
                     cycles = plan.trip_cycles(record.selector, record.start, count)
-                    done = now + 1 + cycles
+                    done = now + REPLAY_START + cycles + 1
                     record.values = [item.value for item in truth[:count]] + record.values[kept:]
                     record.ends = [item.end for item in truth[:count]] + record.ends[kept:]
                     record.ready = [done] * count + [max(ready, done) for ready in record.ready[kept:]]
                     record.lane_start = record.start
                     record.confirmed = True
+                    record.confirmed_at = done
                     record.replayed = True
                     record.offset = 0
                     record.replay_count = count
                     record.kept = kept
-                    lane.resume = done
+                    record.stopped = False
+                    lane.resume = done + REJOIN_RESTART
+                    lane.position = record.ends[-1]
                     if lane.trip_symbols is not None:
-                        lane.trip_end = max(lane.trip_end, done)
+                        lane.trip_symbols = None
                     if len(record.values) >= record.count:
-                        finish(lane, record, now)
+                        finish(lane, record, done, from_buffer=True)
                     return True
             return False
 
@@ -339,17 +412,22 @@ class Simulation:
             record = lane.group
             if record is None or record.confirmed:
                 return
-            start = known.get(record.number)
-            if start is None:
+            if not visible(record.number, now):
                 return
+            start = known[record.number]
             if start == record.lane_start:
-                confirm(lane, record, 0)
+                confirm(lane, record, 0, now)
             elif start < record.lane_start:
                 replay(lane, record, now, "replay, guess late")
             else:
                 index = bisect_left(record.ends, start)
+                if index >= self.recorded_ends and len(record.ends) > self.recorded_ends:
+                    if record.scan_until < 0:
+                        record.scan_until = now + SCAN_START + (min(index, len(record.ends) - 1) - self.recorded_ends) // 2
+                    if now < record.scan_until:
+                        return
                 if index < len(record.ends) and record.ends[index] == start:
-                    confirm(lane, record, index + 1)
+                    confirm(lane, record, index + 1, now)
                 elif record.ends and record.ends[-1] > start:
                     replay(lane, record, now, "replay, boundary missed")
                 elif record.stopped or len(record.values) >= SPECULATIVE_SYMBOLS - 1:
@@ -377,11 +455,12 @@ class Simulation:
                         return
                 else:
                     check(lane, now)
-                    if lane.group is not record or record.complete:
+                    if lane.group is not record or record.complete or record.miss_waiting or record.scan_until >= now:
                         return
 
             # start the next trip
-            if lane.trip_symbols is not None or record.stopped or now < lane.resume:
+            if lane.trip_symbols is not None or record.stopped or now < lane.resume or record.miss_waiting \
+                    or record.scan_until >= now:
                 return
             if not record.confirmed and len(record.values) >= SPECULATIVE_SYMBOLS - 1:
                 return
@@ -403,84 +482,137 @@ class Simulation:
             lane.trip_long = long_code
             lane.trip_end = now + TRIP_CYCLES * (2 if long_code else 1)
 
+            # a lane that holds its predecessor's end compares it after each entry before the next peek
+            if not record.confirmed and visible(record.number, now):
+                lane.trip_end += 1
+
+        # the block's first symbol is taken from the lane's write data
+        def seen(record, index, now):
+            delay = 0 if record.number == 0 and index == 0 else MERGE_SEES
+            return index < len(record.ready) and record.ready[index] + delay < now
+
+        def open_for_merge(record, now):
+            if record is not None and record.number == 0:
+                return True
+            return record is not None and record.confirmed and record.confirmed_at + MERGE_SEES < now
+
+        def first_read(record, now):
+            """Symbols of a group's first read: the rest of its first word, at most R."""
+            high = record.offset + record.word_end(0)
+            count = 0
+            while record.offset + count <= high and count < RANKS_PER_CYCLE and seen(record, record.offset + count, now):
+                count += 1
+            return count
+
         # block start: the first word reaches the bit buffers a cycle after it is accepted
         start_cycle = open_cycle + 1
-        last_merge = None
         while True:
-            # scheduler
-            for lane in lanes:
-                if lane.group is None and next_group < groups and next_group % LANES == lane.number:
-                    assign(lane, next_group, cycle)
-                    next_group += 1
-            for lane in lanes:
-                check(lane, cycle)
+            # scheduler: one group every other cycle, never in or just after a cycle with a group end
+            lane = lanes[next_group % LANES] if next_group < groups else None
+            if lane is not None and cycle >= start_cycle and ready_for_group(lane, cycle) \
+                    and last_assign < cycle - 1 and cycle not in end_pulses and cycle - 1 not in end_pulses:
+                assign(lane, next_group, cycle)
+                next_group += 1
 
             # lanes
             if cycle >= start_cycle:
                 for lane in lanes:
+                    if lane.group is not None and lane.trip_symbols is None:
+                        check(lane, cycle)
+                    if lane.group is not None and (lane.group.miss_waiting or lane.group.scan_until >= cycle):
+                        check(lane, cycle)
                     lane_step(lane, cycle)
-                    if lane.group is None and next_group < groups and next_group % LANES == lane.number:
-                        assign(lane, next_group, cycle)
-                        next_group += 1
-                        lane_step(lane, cycle)
 
-            # packer drains eight bytes a cycle
-            pending_bytes = max(0, pending_bytes - OUTPUT_BYTES)
+            # packer: one entry a cycle, at most eight bytes
+            if head_left is None and beats:
+                head_left = beats.pop(0)
+            if head_left is not None:
+                head_left -= OUTPUT_BYTES
+                if head_left <= 0:
+                    head_left = None
+                    last_byte_cycle = cycle
 
-            # merge reads one word a cycle in group order
+            # symbol queue to the run counter, R symbols a beat
+            if queue and len(beats) < self.back_end_beats:
+                beat = queue[:RANKS_PER_CYCLE]
+                del queue[:RANKS_PER_CYCLE]
+                beats.append(sum(beat))
+            while in_flight and in_flight[0][0] <= cycle:
+                queue.extend(in_flight.pop(0)[1])
+
+            # merge issues one read a cycle, in group order
             if merge_group >= groups:
-                break
+                if not in_flight and not queue and not beats and head_left is None:
+                    break
+                cycle += 1
+                continue
             record = records.get(merge_group)
-            lost_reason = None
+            committed = len(queue) + sum(len(item[1]) for item in in_flight)
             delivered = 0
-            if pending_bytes > OUTPUT_BYTES:
+            lost_reason = None
+            if committed > QUEUE_SYMBOLS - 2:
                 lost_reason = "output"
-            elif record is None or not record.confirmed:
+            elif not open_for_merge(record, cycle):
                 lost_reason = self.wait_reason(lanes, merge_group, record)
             else:
                 low = record.offset + record.symbols_read
                 high = record.offset + record.word_end(record.symbols_read)
-                ready = [index for index in range(low, high + 1)
-                         if index < len(record.ready) and record.ready[index] < cycle]
-                whole = len(ready) == high - low + 1
-                lone_first = merge_group == 0 and low == 0 and ready
-                if whole or lone_first:
-                    delivered = len(ready)
+                count = 0
+                while low + count <= high and count < RANKS_PER_CYCLE and seen(record, low + count, cycle):
+                    count += 1
+                lone_first = merge_group == 0 and record.symbols_read == 0
+                if count:
+                    delivered = count
+                    partial = count < min(high - low + 1, RANKS_PER_CYCLE)
                     record.symbols_read += delivered
                     if low + delivered > high:
                         record.words_read += 1
-                    for index in range(delivered):
-                        pending_bytes += plan.symbol_bytes[symbol_index + index]
+                    sizes = plan.symbol_bytes[symbol_index:symbol_index + delivered]
                     symbol_index += delivered
                     if first_merge is None:
                         first_merge = cycle
                     last_merge = cycle
                     if record.symbols_read == record.count:
-                        lane = lanes[merge_group % LANES]
-                        lane.records.remove(record)
+                        lanes[merge_group % LANES].records.remove(record)
                         del records[merge_group]
                         merge_group += 1
+
+                        # the first symbols of the next group ride along with the last word
+                        following = records.get(merge_group)
+                        if RANKS_PER_CYCLE > 1 and open_for_merge(following, cycle) \
+                                and committed <= QUEUE_SYMBOLS - 4:
+                            extra = first_read(following, cycle)
+                            if extra and (not following.complete or following.count > extra):
+                                following.symbols_read += extra
+                                if following.offset + extra > following.offset + following.word_end(0):
+                                    following.words_read += 1
+                                sizes = sizes + plan.symbol_bytes[symbol_index:symbol_index + extra]
+                                symbol_index += extra
+                                delivered += extra
+                    in_flight.append((cycle + MERGE_STAGES, sizes))
                     if delivered < RANKS_PER_CYCLE:
+                        lost_reason = "lane" if partial and not lone_first else "half"
+                    elif delivered > RANKS_PER_CYCLE:
                         lost_reason = "half"
                 else:
                     lost_reason = self.wait_reason(lanes, merge_group, record)
             if first_merge is None:
                 lost_reason = "edge"
-            self.lost[lost_reason or "lane"] += 0 if lost_reason is None else RANKS_PER_CYCLE - delivered
+            if lost_reason is not None:
+                self.lost[lost_reason] += RANKS_PER_CYCLE - delivered
             cycle += 1
 
-        # drain the packer and the back-end pipeline
-        drain = (pending_bytes + OUTPUT_BYTES - 1) // OUTPUT_BYTES
-        last_output = last_merge + drain + BACK_END_EDGES - 1
+        # output register to the sink
+        last_output = cycle + 1
         first_byte = first_merge + BACK_END_EDGES
-        return last_merge + 1, last_output, first_byte, drain
+        return last_merge + 1, last_output, first_byte, 0
 
     def count(self, outcome):
         self.outcomes[outcome] = self.outcomes.get(outcome, 0) + 1
 
     def wait_reason(self, lanes, group, record):
         lane = lanes[group % LANES]
-        if record is not None and record.replayed:
+        if record is not None and (record.replayed or record.miss_waiting):
             return "replay"
         if lane.group is record and lane.trip_symbols is not None and lane.trip_long:
             return "long"
@@ -523,8 +655,10 @@ def plans_from_streams(beats, words):
     return plans
 
 
-def predict(beats, words, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE):
-    return Simulation(plans_from_streams(beats, words), margin, late_guess, replay_depth).run()
+def predict(beats, words, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE, guess="recent",
+            recorded_ends=RECORDED_ENDS, back_end_beats=BACK_END_BEATS):
+    return Simulation(plans_from_streams(beats, words), margin, late_guess, replay_depth, guess, recorded_ends,
+                      back_end_beats).run()
 
 
 def read_case(directory):
@@ -542,11 +676,18 @@ def main():
     parser.add_argument("--late-guess", action="store_true")
     parser.add_argument("--replay-depth", type=int, default=REPLAY_STORE,
                         help="replay store depth in symbols, 0 to decode every missed group again in full")
+    parser.add_argument("--recorded-ends", type=int, default=RECORDED_ENDS,
+                        help="recorded ends held in flops for the compare")
+    parser.add_argument("--back-end-beats", type=int, default=BACK_END_BEATS,
+                        help="beats held between the symbol queue and the packer")
+    parser.add_argument("--guess", choices=["recent", "table"], default="table",
+                        help="guess from the mean of recent groups, or from a running mean per table")
     arguments = parser.parse_args()
     for directory in arguments.cases:
         print(f"case {directory}")
         beats, words = read_case(directory)
-        simulation = predict(beats, words, arguments.margin, arguments.late_guess, arguments.replay_depth)
+        simulation = predict(beats, words, arguments.margin, arguments.late_guess, arguments.replay_depth,
+                             arguments.guess, arguments.recorded_ends, arguments.back_end_beats)
         simulation.report(lambda line: print("  " + line))
     return 0
 
