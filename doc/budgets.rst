@@ -15,17 +15,25 @@ The first synthesis of the whole design counted 106,130 cells at
 ``RANKS_PER_CYCLE`` = 1 and 111,864 at 2 (96,339 and 103,148 without
 buffers and ties), in the trial synthesis run of the run records. R = 3
 does not fit, because a result word of three symbols with their 13-bit
-end positions needs 66 bits against the macro's 46. R = 1 comes nearest
-the planned 50,000 cells and is the block's setting, so its throughput
-target is 0.9 symbols a cycle. The lanes, the loader's held list start
-and the limit registers take most of the cells, and none of them depends
-on R, which is why both counts are about twice the plan's estimate.
+end positions needs 66 bits against the macro's 46. The lanes, the
+loader's held list start and the limit registers take most of the cells,
+and none of them depends on R, which is why both counts are about twice
+the plan's estimate.
 
-The budget below was derived for R = 2, the planned setting, and is kept
-because it gives each bubble's cost per symbol slot. At R = 1 the merge,
-the run counter and the list offer half the slots, so the lanes, replays
-and long codes leave fewer of them empty, and the table loads and long
-runs cost the same number of cycles.
+The frozen RTL sets R = 1, which came nearest the planned 50,000 cells,
+with a throughput target of 0.9 symbols a cycle. The plan now moves the
+block to R = 2 and its target to 1.8 symbols a cycle. At R = 2 the frozen
+RTL falls short of that target, so the plan also changes how lanes guess
+their starts and widens the replay store (specification, Lanes and
+speculation). That change adds about 360 flops: 77 in each lane for the
+wider store and its counts, and 47 in the scheduler, whose per-table
+means (114 flops) replace the four recent lengths and their sum (67
+flops). It touches neither the lane loop nor the list loop.
+
+The budget below is derived for R = 2. At R = 1 the merge, the run
+counter and the list offer half the slots, so the lanes, replays and long
+codes leave fewer of them empty, and the table loads and long runs cost
+the same number of cycles.
 
 Throughput
 ----------
@@ -42,34 +50,47 @@ symbols. A block then holds 10,000 groups. At R = 2 its 500,000 symbols
 take 250,000 cycles at the full rate and 277,800 cycles at the target,
 which leaves 55,600 of the 555,600 slots empty.
 
+The model column is the cycle model's prediction for the plan at R = 2,
+with the per-table guess and the 16-symbol replay store of the
+specification (Lanes and speculation). The measured column is today's RTL,
+the RTL frozen at commit 1b791a1 with the ``RANKS_PER_CYCLE`` default set
+to 2, so still with the recent-groups guess and the 8-symbol store. It
+comes from the merge probe (see below) on the workload run of the
+testbench, whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151
+symbols in 737,710 cycles).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 54 12 12
+   :widths: 20 50 10 10 10
 
    * - bubble
      - derivation
      - budget
      - model
+     - measured
    * - table loads
      - The ``LIMIT`` and ``ENTRY`` beats of the next block, at most 72
        and 2,048, are written at one a cycle in row order while the lanes
        are idle. ``PARAMS``, ``LIST`` and ``SELECT`` beats overlap the
        decode. That is 2,120 cycles, or 4,240 slots a block.
      - 0.8%
-     - 0.51%
+     - 0.63%
+     - 0.09%
    * - block start and end
      - The first symbol reaches the merge 6 cycles after the first word,
        and group 0 is decoded at about 0.85 symbols a cycle against the
        merge's 2, so the merge waits about 35 cycles once a block.
      - 0.1%
      - 0.00%
+     - 0.49%
    * - half-filled result words
      - A result word holds two symbols. A group whose confirmed point
        falls on the second symbol of a word starts and ends with a half
        word, so it takes 26 reads instead of 25. If half of the groups
        are confirmed that way, a block loses 10,000 slots.
      - 2.0%
-     - 0.92%
+     - 0.65%
+     - 1.65%
    * - merge waiting on a lane
      - The lanes offer about 3.4 symbols a cycle against the merge's 2
        and run ahead by up to three groups, because each result buffer
@@ -77,21 +98,24 @@ which leaves 55,600 of the 555,600 slots empty.
        for example while it decodes the margin ahead of its guessed
        start.
      - 0.5%
-     - 0.39%
+     - 0.42%
+     - 2.12%
    * - merge waiting on a replay
-     - A replay that meets a recorded end within its 8-symbol replay
-       store costs a few cycles. One that decodes the group again in
-       full, at about 1.7 symbols a loop trip, takes about 59 cycles for
-       50 symbols. The merge reads a group in 25, so it can wait up to
-       34 cycles (68 slots). The budget allows 245 full replays a block,
-       2.5% of its groups.
+     - A replay that meets a recorded end within its replay store costs
+       about 10 cycles. One that decodes the group again in full, at
+       about 1.7 symbols a loop trip, takes about 64 cycles for 50
+       symbols. The merge reads a group in 25, so it can wait up to 39
+       cycles (78 slots). The budget allows 213 full replays a block,
+       2.1% of its groups.
      - 3.0%
-     - 19.99%
+     - 1.27%
+     - 5.99%
    * - merge waiting on a long code
      - A code of 9 to 20 bits costs one more loop trip. The lanes' spare
        capacity covers long codes up to 29% of the symbols, so the merge
        waits only where long codes cluster in the group it is reading.
      - 1.0%
+     - 0.01%
      - 0.02%
    * - output backpressure from long runs
      - A run of L bytes is d = floor(log2(L + 1)) digits and reaches the
@@ -100,37 +124,207 @@ which leaves 55,600 of the 555,600 slots empty.
        cycles, so the budget covers about 44,000 bytes a block in long
        runs, 5% of the block.
      - 2.0%
-     - 2.41%
+     - 4.71%
+     - 4.36%
    * - reserve
      -
      - 0.6%
      -
+     -
    * - total
      - ``1 - 1.8 / 2``
      - 10.0%
-     - 24.24%
+     - 7.69%
+     - 14.72%
    * - symbols a cycle
      - target ``0.9 R`` at R = 2
      - 1.8
-     - 1.515
+     - 1.846
+     - 1.7055
 
-The model column is the prediction of the cycle model on the generated
-workload (two blocks of about 900 kB and 629,000 symbols each):
+The model column comes from this command, on the generated workload (two
+blocks of about 900 kB and 629,000 symbols each):
 
 .. code-block:: console
 
    python3 model/cycle_model.py tests/cases/workload
 
-The model predicts 1.515 symbols a cycle, short of the target. Nearly all
-of the shortfall is the merge waiting on replays. The model replays 37.4%
-of groups in full, fifteen times the rate that the budget allows. Of the
-9,419 full replays in the two blocks, 5,869 come from a speculative parse
-that never ends a symbol at its predecessor's true end, and 3,494 from a
-guessed start that lies after the true end.
-The other bubbles are within their budget except output backpressure,
-which is 0.4% over. The figures rest on the model, so they are estimates
-until the workload run of the testbench (``+test=workload
-+case=workload``) measures ``FIGURE symbols_per_cycle``.
+Output backpressure is 2.7 points over its budget in both columns, and
+the speculation bubbles pay for it. The model places every cycle between
+two blocks under table loads, while the probe charges those in which the
+loader writes no table to block start and end, so compare the two rows
+together.
+
+Model against today's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To measure the RTL cause by cause, run:
+
+.. code-block:: console
+
+   scripts/probe_bench.sh 2
+
+It copies the RTL with ``RANKS_PER_CYCLE`` set to 2, binds a probe into
+``taree`` in a separate Verilator build of the testbench, and runs the
+workload. Each cycle the probe charges the merge's unused issue slots to
+one cause: no block in the merge (table loads or block start and end), a
+full symbol queue (output backpressure), a read of fewer than 2 symbols
+(half-filled result words, or a lane when the word's second symbol is not
+written yet), and otherwise the state of the lane that the merge waits
+for. A read that also takes the next group's first symbols issues 3 and
+gives a slot back to the half-word row. The probe also follows each
+guessed group to its outcome.
+
+The cycle model, run with today's speculation (``--guess recent
+--replay-depth 8``), gives the model column below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - cause
+     - model, earlier
+     - model
+     - measured
+   * - table loads, block start and end
+     - 0.62%
+     - 0.59%
+     - 0.58%
+   * - half-filled result words
+     - 1.80%
+     - 1.20%
+     - 1.65%
+   * - merge waiting on a lane
+     - 0.32%
+     - 1.92%
+     - 2.12%
+   * - merge waiting on a replay
+     - 3.68%
+     - 4.65%
+     - 5.99%
+   * - merge waiting on a long code
+     - 0.02%
+     - 0.02%
+     - 0.02%
+   * - output backpressure from long runs
+     - 2.89%
+     - 4.14%
+     - 4.36%
+   * - symbols a cycle
+     - 1.813
+     - 1.750
+     - 1.7055
+
+The earlier model left out the costs that the RTL pays and is now
+modeled: the two edges that a group end takes to reach the next lane's
+compare, and two more when the lane reads it from its result buffer;
+the scheduler's quiet cycle between hand-outs; the third cycle that each
+trip takes, for the compare, while a lane chases a known end; the scan of the result buffer for an end beyond the 24
+recorded ones; the 5 cycles between a miss and the first replayed peek
+and the 3-cycle restart after a rejoin (measured by the probe at 10.3
+cycles from miss to rejoin for 3.1 replayed symbols); the merge's view of
+written counts a cycle late, its three stages and 12-symbol queue, its
+read of a partly written word and its read of the next group's first
+word; and a packer that takes one entry a cycle with 5 beats of buffering
+before it.
+
+The model is still 2.6% above the RTL. Most of the rest is the replay
+row (1.3 points) and the half-word row (0.45 points). The replay
+row shrinks with the planned change to about a quarter, so the planned
+RTL should come within about 1% of the model's 1.846, that is about 1.83.
+
+Speculation
+~~~~~~~~~~~
+
+The probe gives these figures for today's RTL at R = 2. Of 25,164
+groups, 25,162 start at a guess. The guess minus the true start has a
+mean of -33 bits (the ``MARGIN``) and a deviation of 42 bits, so 21,478
+lanes start early, 3,524 late and 160 exactly. A group is 176 bits long
+on average, 3.5 bits a symbol, so an early lane starts about 9 symbols
+into its predecessor's group and decodes them with its own table. At a
+miss it has recorded 51.5 symbols on average. Of the early lanes, 15,493
+are confirmed at a recorded end, 1,361 of them by a scan of the result
+buffer. The rest miss, because their parse falls into step with the true
+parse only after the true end. Of the 9,509 replays (37.8% of the
+groups), 6,345 meet the speculative parse in the store, after 3.1
+replayed symbols on average, 10.3 cycles after the miss. The other 3,164
+groups (12.6%) are decoded again in full, and the store fills 15.5 cycles
+after the miss. In the model, half of those are late guesses that lie
+beyond the 8-symbol store's reach, and half are early lanes that fall
+into step only after 8 replayed symbols.
+
+The deviation of the guess is the root cause. Group lengths have a
+deviation of 37 bits over the workload, but of 16 bits within one table
+of one block, so a guess from the running mean length of each table, over
+the selectors of the groups in between, cuts the deviation of the guess
+from 41 to 26 bits in the model. A deeper store then
+catches most of the remaining late guesses. The cycle model gives these
+figures for the options that were tried, each a change to today's plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - option
+     - model
+     - full replays
+     - RTL cost
+   * - today's plan
+     - 1.750
+     - 11.7%
+     -
+   * - replay store of 16 symbols
+     - 1.795
+     - 7.4%
+     - 72 flops a lane, wider store bus and merge select
+   * - 48 recorded ends instead of 24
+     - 1.787
+     - 9.5%
+     - 312 flops and 48 comparators of 13 bits a lane
+   * - 13 beats between the list and the packer
+     - 1.753
+     - 11.7%
+     - about 8 entries of 56 bits
+   * - 21 beats between the list and the packer
+     - 1.757
+     - 11.7%
+     - about 16 entries of 56 bits
+   * - guess from a running mean per table
+     - 1.831
+     - 7.4%
+     - 114 flops in the scheduler in place of 67
+   * - per-table guess with ``MARGIN`` 24
+     - 1.825
+     - 8.6%
+     - as above
+   * - per-table guess and a store of 12
+     - 1.841
+     - 5.3%
+     - about 200 flops in all
+   * - per-table guess and a store of 16 (the plan)
+     - 1.846
+     - 4.3%
+     - about 360 flops in all
+   * - the plan with ``MARGIN`` 24
+     - 1.851
+     - 4.2%
+     - as above
+   * - the plan with ``MARGIN`` 16
+     - 1.850
+     - 4.5%
+     - as above
+   * - the plan with 13 beats before the packer
+     - 1.849
+     - 4.3%
+     - as above and the queue
+
+A deeper queue before the packer hardly helps. Even 64 beats take
+output backpressure only from 4.7% to 4.2% in the model, because most of
+it comes from runs of hundreds of bytes, which hold the output port for
+longer than any queue can cover. The plan keeps the reset value of
+``MARGIN`` at 32, and a setting of 24 gains 0.005. Neither change touches the lane loop or the list loop: the guess is
+registered a cycle before a hand-out, and the replay store is written in
+the retire stage and read by the merge.
 
 First-byte latency
 ------------------

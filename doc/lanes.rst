@@ -193,13 +193,38 @@ The start of group ``g`` is exact, and the lane starts confirmed, when the
 true start of ``g`` is already known (group 0, and a group handed out
 after its predecessor ended). Otherwise the start is guessed:
 
-``S_k + (g - k) * A - MARGIN + 64 * late_guess``
+``S_k + M(t_k) + ... + M(t_{g-1}) - MARGIN + 64 * late_guess``
 
-where ``S_k`` is the latest known true start (group ``k``), ``A`` the
-average length of the last four groups, 192 bits until four lengths are
-known, and ``g - k`` is 1 to 3. A guess below ``S_k`` is raised to
-``S_k``. ``MARGIN`` and ``late_guess`` are sampled a cycle before the
-group is handed out.
+where ``S_k`` is the latest known true start (group ``k``), ``t_j`` the
+table of group ``j``, ``M(t)`` the running mean length of table ``t`` in
+whole bits, and ``g - k`` is 1 to 3, so the sum has one to three terms. A
+guess below ``S_k`` is raised to ``S_k``. ``MARGIN`` and ``late_guess``
+are sampled a cycle before the group is handed out.
+
+The scheduler keeps the table of each lane's group, written at hand-out,
+so the tables of groups ``k`` to ``g - 1`` are those of lanes ``k mod 4``
+to ``(g - 1) mod 4``. It keeps one mean per table in 17 bits, 13 whole
+bits and 4 fraction bits. Every mean is set to 192 bits at
+``body_start``. When group ``k`` ends with length ``L`` (saturated to 8,191
+bits), the mean of its table becomes ``M + ((16 L - M) >>> 3)`` in the
+fixed-point form, an arithmetic shift of the signed difference. The table
+of the ended group is read from lane ``k mod 4`` before that lane can take
+group ``k + 4``, because no group is handed out in the cycle of a group
+end. The guess is registered a cycle ahead from the means, and the
+scheduler's quiet cycle keeps it current, as before.
+
+.. list-table:: Guess registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+   * - ``table_mean[0:5]``
+     - 6 x 17
+     - 192 bits at ``body_start``
+   * - ``lane_table[0:3]``
+     - 4 x 3
+     - written at hand-out
 
 When a group ends with its 50th symbol, its lane pulses ``end_valid`` with
 the true end ``E``. The scheduler records ``E`` as the start of the next
@@ -249,13 +274,13 @@ When fewer are decoded and the lane had stopped at an error or
 end-of-block, that stop is the group's end. Otherwise the lane decodes on.
 
 A replay decodes from ``E`` into the lane's replay store, a flop store of
-8 symbols, and compares the end of each replayed symbol with the start and
+16 symbols, and compares the end of each replayed symbol with the start and
 the first 24 recorded ends, in the cycle after the symbol retires and
 while the next trip is decoded. At the first match the group becomes the
 replayed symbols followed by the recorded symbols after the match, and the
 lane goes on decoding from where its recorded symbols ended. When the
 store fills without a match, the recorded symbols are dropped and the lane
-decodes the rest of the group into the result buffer after the 8 stored
+decodes the rest of the group into the result buffer after the 16 stored
 symbols, which is the same symbol stream as a full decode from ``E``. An
 error or end-of-block during the replay ends the group after the stored
 symbols. Each replay pulses ``replay_event`` once.
@@ -372,12 +397,12 @@ lane ``i`` in bits ``w*i+w-1:w*i`` of the top-level bus.
      - no selector exists for group ``group_limit`` and later
    * - ``head_valid``, ``head_confirmed``, ``head_first[6:0]``,
        ``head_done``, ``head_end[6:0]``, ``head_eob``, ``head_error[4:0]``,
-       ``head_prefix[3:0]``, ``head_streaming``, ``result_written[6:0]``
+       ``head_prefix[4:0]``, ``head_streaming``, ``result_written[6:0]``
      - lane to merge, registered
      - the lane's oldest group: its first confirmed symbol, its end once
        known, its end kind, its replayed symbols, and the symbols that may
        be read so far
-   * - ``store_symbols[71:0]``
+   * - ``store_symbols[143:0]``
      - lane to merge
      - the replay store, symbol ``k`` in bits ``9k+8:9k``
    * - ``result_write``, ``result_address[4:0]``, result word
@@ -442,14 +467,19 @@ Throughput
 ----------
 
 On the sustained workload, counted from the first table beat to the last
-output beat, the block moves 0.98 symbols a cycle with
-``RANKS_PER_CYCLE`` at 1, against a target of 0.9, and 1.70 symbols a
-cycle with ``RANKS_PER_CYCLE`` at 2, against a target of 1.8.
+output beat, the frozen RTL moves 0.98 symbols a cycle with
+``RANKS_PER_CYCLE`` at 1, against a target of 0.9, and 1.7055 with
+``RANKS_PER_CYCLE`` at 2, against a target of 1.8. That RTL still guesses
+from the mean of the last four groups and has a replay store of 8
+symbols.
 
-At 2, the merge issues a beat in about 88% of the cycles. The rest is
-spent waiting for the back end while it expands long runs (about 4%), for
-a lane that decodes a group live after its replay store filled without a
-match (about 4%), and for replays and confirmations to finish (about 3%).
-About 38% of the groups miss their guessed start, and two thirds of those
-rejoin their recorded symbols through the replay store. At 1, the merge
-and the back end take one symbol a cycle, and the lanes keep well ahead.
+At 2, the frozen RTL loses 14.7% of the merge's slots. Replays take 6.0%,
+output backpressure from long runs 4.4%, the lanes 2.1% and half-filled
+result words 1.7%. Its guesses have a deviation of 42 bits, 37.8% of the
+groups replay, and 12.6% are decoded again in full. With the per-table
+guess the deviation falls to 26 bits, and with the 16-symbol store the
+groups decoded again in full fall to 4.3%. The cycle model then predicts
+1.846 symbols a cycle, with output backpressure (4.7%) the largest loss.
+The causes and the options that were weighed are in the budgets
+(Throughput). At 1, the merge and the back end take one symbol a cycle,
+and the lanes keep well ahead.

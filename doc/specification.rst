@@ -128,9 +128,14 @@ Lanes and speculation
 Groups of 50 symbols are numbered from 0 in each block. Group ``g`` goes
 to lane ``g mod 4``, with selector ``g`` and a start position in the
 window. The start of group 0 is bit 0 and is known. For a later group the
-scheduler guesses the start from the last known true start and the
-average length of recent groups, less ``MARGIN`` bits, plus 64 bits where
-``CONTROL.late_guess`` is set.
+scheduler guesses the start from the last known true start, plus the
+running mean length of each table for the groups in between, less
+``MARGIN`` bits, plus 64 bits where ``CONTROL.late_guess`` is set. The
+length of a group depends mainly on its table, and the selectors of the
+groups in between are known when the guess is made. The scheduler keeps
+one mean for each of the six tables, which starts at 192 bits at each
+block's start and moves an eighth of the way to each group's length as
+the group ends.
 
 A lane decodes from its start and writes each symbol, with the window
 position just after its code (its end), into its result buffer. Until its
@@ -149,7 +154,7 @@ the group's true end ``E``. It goes to the lane of the next group:
 * If ``E`` lies before the lane's start, or the lane has decoded past
   ``E`` without a symbol ending at ``E``, or the lane has stopped short
   of ``E``, the lane replays from ``E``
-  with its own table into its replay store, a flop store of 8 symbols.
+  with its own table into its replay store, a flop store of 16 symbols.
   Each replayed symbol's end is compared with the lane's start and its
   recorded ends. At the first match the replay stops: the group is the
   replayed symbols followed by the recorded symbols after the matching

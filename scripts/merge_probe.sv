@@ -47,13 +47,14 @@ module merge_probe #(
   input logic [3:0]  stall_bits,
   input logic [3:0]  stopped,
   input logic [3:0]  end_pending,
-  input logic [15:0] prefix,
+  input logic [3:0]  replayed,
   input logic [3:0]  miss_now,
   input logic [3:0]  evaluate_miss,
   input logic [3:0]  before_start,
+  input logic [3:0]  behind,
   input logic [3:0]  stop_hard,
   input logic [3:0]  rejoin_now,
-  input logic [15:0] rejoin_prefix,
+  input logic [31:0] rejoin_prefix,
   input logic [3:0]  store_full_now,
   input logic [3:0]  store_stop_now,
   input logic [3:0]  evaluate_confirm,
@@ -142,7 +143,7 @@ module merge_probe #(
       end else begin
         cause = HALF;
       end
-    end else if (!older_valid[merge_lane] && (replaying[merge_lane] || miss_wait[merge_lane] || prefix[4*merge_lane +: 4] != 4'd0)) begin
+    end else if (!older_valid[merge_lane] && (replaying[merge_lane] || miss_wait[merge_lane] || replayed[merge_lane])) begin
       cause = REPLAY;
     end else if (!older_valid[merge_lane] && (trip_long[merge_lane] || long_next[merge_lane])) begin
       cause = LONG;
@@ -236,7 +237,7 @@ module merge_probe #(
         miss_symbols_sum <= miss_symbols_sum + longint'(recorded_count[7*index +: 7]);
         if (before_start[index]) begin
           outcome[4] <= outcome[4] + 1;
-        end else if (stopped[index]) begin
+        end else if (!behind[index]) begin
           outcome[5] <= outcome[5] + 1;
         end else begin
           outcome[6] <= outcome[6] + 1;
@@ -244,7 +245,7 @@ module merge_probe #(
       end
       if (rejoin_now[index]) begin
         outcome[7] <= outcome[7] + 1;
-        rejoin_store_sum <= rejoin_store_sum + longint'(rejoin_prefix[4*index +: 4]);
+        rejoin_store_sum <= rejoin_store_sum + longint'(rejoin_prefix[8*index +: 8]);
       end
     end
   end

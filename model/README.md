@@ -46,31 +46,30 @@ The interface leaves these points open, and the model and the test cases fix the
 
 ## Cycle model
 
-The cycle model runs the lanes, scheduler, merge and packer cycle by cycle on the true bits of the body, so every speculative parse is the real one. It counts every cycle from the first table beat to the last output beat taken, as `FIGURE symbols_per_cycle` does, and reports each cycle's lost symbol slots against one cause. It models the following.
+The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on the true bits of the body, so every speculative parse is the real one. It counts every cycle from the first table beat to the last output beat taken, as `FIGURE symbols_per_cycle` does, and charges each cycle's unused merge slots to one cause, as the merge probe does on the RTL (`scripts/probe_bench.sh`). Its defaults are the plan at `RANKS_PER_CYCLE` = 2: the per-table guess and a replay store of 16 symbols. It models the following.
 
 * Table port: the first block's `PARAMS` and `LIST` beats take 33 cycles. The `LIMIT` and `ENTRY` beats and the first `SELECT` beat take one cycle each, and start once the previous block's last symbol has left the lanes. A body opens when its tables are in and the previous block's last byte has left.
 * Input: body word n reaches the bit buffers n + 1 cycles after the body opens.
-* Lanes: a trip takes 2 cycles and gives one or two symbols, and a long code takes two trips. A lane packs two symbols a result word across trips, starts each group in a new word, holds at most 32 words, and stops after 64 symbols while its start is unconfirmed.
-* Scheduler: group g goes to lane g mod 4 once that lane has finished group g-4. The guess is the last known true start plus the mean of the last four known group lengths (200 bits before any is known) for each group in between, less `MARGIN`. A group whose true start is already known when it is handed out starts there, confirmed.
-* Confirmation: as in the specification. After a miss the lane replays from the true start into a replay store of 8 symbols and compares each replayed end with its start and the ends of its first 24 recorded symbols. At a match the replayed symbols and the recorded symbols after the match form the group. With no match, or when the lane stopped before it reached the true start (64 unconfirmed symbols, a full result buffer or an error), the group is decoded again in full from the true start, one cycle after the miss.
-* Merge: one word a cycle, in group order, once every symbol of the word that belongs to the group is decoded. Replayed symbols are read two a cycle from the replay store, and the recorded symbols after them keep their result-word alignment. The first symbol of a block is read alone.
-* Back end: the packer sends 8 bytes a cycle, and the merge is held while more than 8 bytes wait. The merge register is 6 cycles from the sink taking the beat, which gives 10 and 12 cycles of first-byte latency for a short and a long first code.
+* Lanes: a trip takes 2 cycles and gives one or two symbols, and a long code takes two trips. A lane packs two symbols a result word across trips, starts each group in a new word, holds at most 32 words and two groups, and stops after 64 symbols while its start is unconfirmed. While it holds a known end that it has not reached, it compares after each entry, so each trip takes 3 cycles.
+* Scheduler: group g goes to lane g mod 4 once that lane has finished group g-4 and holds no older group, at most one group every other cycle, and never in or just after a cycle with a group end. With `--guess table` (the default) the guess is the last known true start plus, for each group in between, its table's running mean length (192 bits at the block's start, moved an eighth of the way to each ended group's length), less `MARGIN`. With `--guess recent` it uses the mean of the last four group lengths, 192 bits before any is known, as the frozen RTL does. A guess below the last known start is raised to it. A group whose true start is already known when it is handed out starts there, confirmed.
+* Group ends: a true end reaches the next lane's compare 2 cycles after its symbol retires, and 4 cycles after a confirmation that finds the end in the result buffer. An end beyond the 24 recorded ends is found by a scan of the result buffer, two ends a cycle after 2 cycles.
+* Replays: as in the specification. A lane starts a replay only when its older group has no symbols in the store. The first replayed peek comes 5 cycles after the miss, and the lane decodes again 3 cycles after a rejoin. Each replayed end is compared with the start and the first 24 recorded ends. With no match within the store, or when the lane stopped before it reached the true start, the group is decoded in full from the true start.
+* Merge: one read a cycle in group order, of the rest of the current word or of up to R symbols from the store, taking what is written so far. Written counts and confirmations are seen a cycle late, except the block's first symbol. The read of a group's last word also takes the next group's first word when that group is confirmed. Reads reach a 12-symbol queue three cycles later, and a read is issued only while at most 10 symbols are queued or in flight.
+* Back end: the queue sends R symbols a beat into 5 beats of buffering, and the packer takes one beat a cycle and at most 8 bytes of it. The merge register is 6 cycles from the sink taking the beat, which gives 10 and 12 cycles of first-byte latency for a short and a long first code.
 
-It leaves out `out_ready` and `cmp_valid` gaps, window buffer space, the selector queue (always assumed full enough), read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). The travel of a true end from one lane to the next is taken as zero cycles. Its figures are estimates.
+It leaves out `out_ready` and `cmp_valid` gaps, window buffer space, the selector queue (always assumed full enough), the packer's skid register, read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). Its figures are estimates.
 
 ## Workload estimate
 
-With `MARGIN` at 32, the model predicts 1.813 symbols a cycle on the workload case, against the target of 1.8. Of 25,164 groups, 9,390 (37%) replay. In 5,841 of them the lane started early, but its parse passed over the true start without a symbol ending there, because it read the previous group's bits with the wrong table until it fell into step. In 3,494 the guess was late (guess minus true start has a mean of -33 bits and a deviation of 42 bits). The replay store meets the speculative parse in 6,259 of these replays, and 3,131 groups (12%) are decoded again in full.
+With the plan's defaults and `MARGIN` at 32, the model predicts 1.846 symbols a cycle on the workload case, against the target of 1.8. Of 25,164 groups, 8,139 (32%) replay and 1,089 (4.3%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26 bits.
 
-| cause | share of cycles |
+| cause | share of slots |
 |---|---|
-| merge waiting on a replay | 3.7% |
-| output backpressure from long runs | 2.9% |
-| half-filled result words | 1.8% |
-| table loads (4,275 cycles) | 0.6% |
-| merge waiting on a lane | 0.3% |
-| merge waiting on a long code | 0.02% |
+| output backpressure from long runs | 4.71% |
+| merge waiting on a replay | 1.27% |
+| half-filled result words | 0.65% |
+| table loads (4,275 cycles) | 0.63% |
+| merge waiting on a lane | 0.42% |
+| merge waiting on a long code | 0.01% |
 
-A lane averages 1.66 symbols a trip (40% of symbols come as the second of a pair, 0.9% are long codes), so four lanes offer about 3.3 symbols a cycle. The margin over the target is small (0.7%), so you should treat a bench figure below 1.8 as a likely outcome and not as a model error.
-
-`--replay-depth 0` decodes every missed group again in full. The model then predicts 1.515 symbols a cycle, with replays taking 20% of the cycles. A `MARGIN` of 48 gives 1.811 and one of 64 gives 1.779, so 32 is close to the best setting.
+`--guess recent --replay-depth 8` models the frozen RTL. It predicts 1.750, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2, so the model is 2.6% optimistic there, most of it in the replay and half-word causes. The budgets (Throughput) compare the two cause by cause and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--back-end-beats`, `--guess` and `--margin`.
