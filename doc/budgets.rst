@@ -228,6 +228,12 @@ read of a partly written word and its read of the next group's first
 word; and a packer that takes one entry a cycle with 5 beats of buffering
 before it.
 
+The model leaves out the selector queue and window buffer space, and the
+probe confirms that neither costs throughput on the workload: the
+scheduler never waits for a selector, and a lane waits for a body word
+that the input has not yet written in only 14 lane cycles, although the
+input is held for window space in 88% of the cycles.
+
 The model is still 2.6% above the RTL. Most of the rest is the replay
 row (1.3 points) and the half-word row (0.45 points). The replay
 row shrinks with the planned change to about a quarter, so the planned

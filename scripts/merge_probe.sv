@@ -62,7 +62,10 @@ module merge_probe #(
   input logic [27:0] recorded_count,
   input logic [3:0]  at_start,
   input logic [3:0]  lane_running,
-  input logic [3:0]  trip_issue
+  input logic [3:0]  trip_issue,
+  input logic        scheduler_waits_selector,
+  input logic        input_waits_space,
+  input logic [3:0]  lane_waits_bits
 );
 
   // causes, in the order of the budget table
@@ -250,6 +253,15 @@ module merge_probe #(
     end
   end
 
+  longint selector_wait_cycles;
+  longint space_wait_cycles;
+  longint bits_wait_cycles;
+  always_ff @(posedge clk) begin
+    selector_wait_cycles <= selector_wait_cycles + longint'(scheduler_waits_selector);
+    space_wait_cycles <= space_wait_cycles + longint'(input_waits_space);
+    bits_wait_cycles <= bits_wait_cycles + longint'($countones(lane_waits_bits));
+  end
+
   longint full_replays;
   longint miss_wait_cycles;
   longint replay_cycles;
@@ -294,6 +306,8 @@ module merge_probe #(
              outcome[7] > 0 ? real'(rejoin_store_sum) / real'(outcome[7]) : 0.0, full_replays);
     $display("PROBE miss to rejoin %0.2f cycles, miss to full store %0.2f cycles, store wait %0d lane cycles, replaying %0d",
              real'(rejoin_cycles) / real'(outcome[7]), real'(full_cycles) / real'(full_replays), miss_wait_cycles, replay_cycles);
+    $display("PROBE scheduler waiting on a selector %0d cycles, input held for window space %0d cycles, lanes waiting on body words beyond the input %0d lane cycles",
+             selector_wait_cycles, space_wait_cycles, bits_wait_cycles);
     $display("PROBE lane cycles: running %0d, trips %0d, compare stalls %0d, space stalls %0d, bit stalls %0d",
              running_cycles, trip_cycles, stall_check_cycles, stall_space_cycles, stall_bits_cycles);
   end

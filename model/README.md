@@ -57,7 +57,7 @@ The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on 
 * Merge: one read a cycle in group order, of the rest of the current word or of up to R symbols from the store, taking what is written so far. Written counts and confirmations are seen a cycle late, except the block's first symbol. The read of a group's last word also takes the next group's first word when that group is confirmed. Reads reach a 12-symbol queue three cycles later, and a read is issued only while at most 10 symbols are queued or in flight.
 * Back end: the queue sends R symbols a beat into 5 beats of buffering, and the packer takes one beat a cycle and at most 8 bytes of it. The merge register is 6 cycles from the sink taking the beat, which gives 10 and 12 cycles of first-byte latency for a short and a long first code.
 
-It leaves out `out_ready` and `cmp_valid` gaps, window buffer space, the selector queue (always assumed full enough), the packer's skid register, read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). Its figures are estimates.
+It leaves out `out_ready` and `cmp_valid` gaps, window buffer space and the selector queue (on the workload the merge probe finds no cycle in which the scheduler waits for a selector, and only 14 lane cycles in which a lane waits for a body word that the input has not written), the packer's skid register, read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). Its figures are estimates.
 
 ## Workload estimate
 
