@@ -235,7 +235,13 @@ that the input has not yet written in only 14 lane cycles, although the
 input is held for window space in 88% of the cycles.
 
 The model is still 2.6% above the RTL. Most of the rest is the replay
-row (1.3 points) and the half-word row (0.45 points). The replay
+row (1.3 points) and the half-word row (0.45 points). The probe and the
+model both split the replay row by the phase of the group that the merge
+waits for. The miss and the store phase take 1.94% in the RTL and 1.64%
+in the model, and the live decode after a full store 3.94% against
+2.93%. The lanes decode those groups at the full rate (2.09 cycles a trip
+in the probe), so the difference lies in when the full replays start,
+and its cause is not yet found. The replay
 row shrinks with the planned change to about a quarter, so the planned
 RTL should come within about 1% of the model's 1.846, that is about 1.83.
 

@@ -81,6 +81,7 @@ class GroupRecord:
     confirmed_at: int = 0
     miss_waiting: bool = False
     scan_until: int = -1
+    full: bool = False
 
     def word_end(self, index):
         """Last group symbol in the word that holds group symbol index."""
@@ -212,6 +213,7 @@ class Simulation:
         self.margin = margin
         self.late_guess = late_guess
         self.lost = {key: 0 for key, name in CATEGORIES}
+        self.replay_split = {"miss or store phase": 0, "after a rejoin": 0, "after a full store": 0}
         self.replays = 0
         self.outcomes = {}
         self.groups = 0
@@ -362,6 +364,7 @@ class Simulation:
             self.full_replays += 1
             record.replay_count = min(self.replay_depth, record.count)
             record.kept = 0
+            record.full = True
             record.replayed = True
             record.values = []
             record.ends = []
@@ -600,6 +603,8 @@ class Simulation:
                 lost_reason = "edge"
             if lost_reason is not None:
                 self.lost[lost_reason] += RANKS_PER_CYCLE - delivered
+            if lost_reason == "replay":
+                self.replay_split[self.replay_phase(record, cycle)] += RANKS_PER_CYCLE - delivered
             cycle += 1
 
         # output register to the sink
@@ -609,6 +614,14 @@ class Simulation:
 
     def count(self, outcome):
         self.outcomes[outcome] = self.outcomes.get(outcome, 0) + 1
+
+    def replay_phase(self, record, now):
+        if record is None or record.miss_waiting:
+            return "miss or store phase"
+        if record.full:
+            filled = len(record.ready) >= record.replay_count and record.ready[record.replay_count - 1] < now
+            return "after a full store" if filled else "miss or store phase"
+        return "after a rejoin" if now > record.confirmed_at else "miss or store phase"
 
     def wait_reason(self, lanes, group, record):
         lane = lanes[group % LANES]
@@ -640,6 +653,8 @@ class Simulation:
         accounted = self.symbols + lost_total
         for key, name in CATEGORIES:
             write(f"  {name:46s} {100 * self.lost[key] / total_slots:6.2f}%")
+        for phase, slots in self.replay_split.items():
+            write(f"    replay wait, {phase:34s} {100 * slots / total_slots:6.2f}%")
         if accounted != total_slots:
             write(f"  unaccounted slots: {total_slots - accounted}")
         write("first-byte cycles: " + " ".join(str(value) for value in self.first_byte))

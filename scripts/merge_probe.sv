@@ -48,6 +48,7 @@ module merge_probe #(
   input logic [3:0]  stopped,
   input logic [3:0]  end_pending,
   input logic [3:0]  replayed,
+  input logic [3:0]  store_full,
   input logic [3:0]  miss_now,
   input logic [3:0]  evaluate_miss,
   input logic [3:0]  before_start,
@@ -116,6 +117,9 @@ module merge_probe #(
   int issued_now;
   int cause;
   int detail;
+  int replay_detail;
+  longint replay_split [3];
+  longint replay_split_at_out [3];
   int merge_lane;
 
   always_comb begin
@@ -133,6 +137,7 @@ module merge_probe #(
   always_comb begin
     merge_lane = int'(lane);
     detail = 7;
+    replay_detail = 0;
     if (!merge_active) begin
       cause = loader_write ? TABLE : EDGE;
     end else if (!block_open) begin
@@ -148,6 +153,7 @@ module merge_probe #(
       end
     end else if (!older_valid[merge_lane] && (replaying[merge_lane] || miss_wait[merge_lane] || replayed[merge_lane])) begin
       cause = REPLAY;
+      replay_detail = (replaying[merge_lane] || miss_wait[merge_lane]) ? 0 : (store_full[merge_lane] ? 2 : 1);
     end else if (!older_valid[merge_lane] && (trip_long[merge_lane] || long_next[merge_lane])) begin
       cause = LONG;
     end else begin
@@ -186,6 +192,9 @@ module merge_probe #(
     if (started || tbl_handshake) begin
       issued <= issued + longint'(issued_now);
       lost[cause] <= lost[cause] + longint'(R - issued_now);
+      if (cause == REPLAY) begin
+        replay_split[replay_detail] <= replay_split[replay_detail] + longint'(R - issued_now);
+      end
       if (cause == LANE) begin
         lane_detail[detail] <= lane_detail[detail] + longint'(R - issued_now);
       end
@@ -194,6 +203,7 @@ module merge_probe #(
       last_out <= cycle;
       lost_at_out <= lost;
       lane_detail_at_out <= lane_detail;
+      replay_split_at_out <= replay_split;
       issued_at_out <= issued;
     end
 
@@ -253,6 +263,21 @@ module merge_probe #(
     end
   end
 
+  longint full_live_cycles;
+  longint full_live_trips;
+  longint full_live_space;
+  longint full_live_bits;
+  longint full_live_other;
+  logic [3:0] full_live;
+  assign full_live = store_full & confirmed & group_valid & ~older_valid;
+  always_ff @(posedge clk) begin
+    full_live_cycles <= full_live_cycles + longint'($countones(full_live));
+    full_live_trips <= full_live_trips + longint'($countones(full_live & trip_issue));
+    full_live_space <= full_live_space + longint'($countones(full_live & stall_space));
+    full_live_bits <= full_live_bits + longint'($countones(full_live & stall_bits));
+    full_live_other <= full_live_other + longint'($countones(full_live & ~lane_running));
+  end
+
   longint selector_wait_cycles;
   longint space_wait_cycles;
   longint bits_wait_cycles;
@@ -297,6 +322,9 @@ module merge_probe #(
     for (int index = 0; index < 7; index++) begin
       $display("PROBE   lane wait %-28s %6.2f%%", detail_names[index], 100.0 * real'(lane_detail_at_out[index]) / real'(slots));
     end
+    $display("PROBE   replay wait: miss or store phase %0.2f%%, after a rejoin %0.2f%%, after a full store %0.2f%%",
+             100.0 * real'(replay_split_at_out[0]) / real'(slots), 100.0 * real'(replay_split_at_out[1]) / real'(slots),
+             100.0 * real'(replay_split_at_out[2]) / real'(slots));
     $display("PROBE guessed groups %0d, exact-start groups %0d", guesses, outcome[0]);
     $display("PROBE guess minus true start: mean %0.1f bits, deviation %0.1f, early %0d, late %0d, exact %0d", mean, spread, guess_early, guess_late, guess_exact);
     $display("PROBE confirmed at the start %0d, at a recorded end or the pointer %0d, by a scan %0d", outcome[1], outcome[2], outcome[3]);
@@ -308,6 +336,8 @@ module merge_probe #(
              real'(rejoin_cycles) / real'(outcome[7]), real'(full_cycles) / real'(full_replays), miss_wait_cycles, replay_cycles);
     $display("PROBE scheduler waiting on a selector %0d cycles, input held for window space %0d cycles, lanes waiting on body words beyond the input %0d lane cycles",
              selector_wait_cycles, space_wait_cycles, bits_wait_cycles);
+    $display("PROBE after a full store: %0d lane cycles, %0d trips, %0d space stalls, %0d bit stalls, %0d not running",
+             full_live_cycles, full_live_trips, full_live_space, full_live_bits, full_live_other);
     $display("PROBE lane cycles: running %0d, trips %0d, compare stalls %0d, space stalls %0d, bit stalls %0d",
              running_cycles, trip_cycles, stall_check_cycles, stall_space_cycles, stall_bits_cycles);
   end

@@ -43,6 +43,7 @@ bind taree merge_probe #(.R(RANKS_PER_CYCLE)) u_merge_probe (
   .stall_bits({u_lane_3.stall_bits, u_lane_2.stall_bits, u_lane_1.stall_bits, u_lane_0.stall_bits}),
   .stopped({u_lane_3.stopped, u_lane_2.stopped, u_lane_1.stopped, u_lane_0.stopped}),
   .end_pending({u_lane_3.end_pending, u_lane_2.end_pending, u_lane_1.end_pending, u_lane_0.end_pending}),
+  .store_full({7'(u_lane_3.prefix) == u_lane_3.STORE_SYMBOLS, 7'(u_lane_2.prefix) == u_lane_2.STORE_SYMBOLS, 7'(u_lane_1.prefix) == u_lane_1.STORE_SYMBOLS, 7'(u_lane_0.prefix) == u_lane_0.STORE_SYMBOLS}),
   .replayed({u_lane_3.prefix != '0, u_lane_2.prefix != '0, u_lane_1.prefix != '0, u_lane_0.prefix != '0}),
   .miss_now({u_lane_3.miss_now, u_lane_2.miss_now, u_lane_1.miss_now, u_lane_0.miss_now}),
   .evaluate_miss({u_lane_3.evaluate_miss, u_lane_2.evaluate_miss, u_lane_1.evaluate_miss, u_lane_0.evaluate_miss}),
