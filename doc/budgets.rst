@@ -98,7 +98,7 @@ symbols in 737,710 cycles).
        for example while it decodes the margin ahead of its guessed
        start.
      - 0.5%
-     - 0.42%
+     - 0.44%
      - 2.12%
    * - merge waiting on a replay
      - A replay that meets a recorded end within its replay store costs
@@ -108,7 +108,7 @@ symbols in 737,710 cycles).
        cycles (78 slots). The budget allows 213 full replays a block,
        2.1% of its groups.
      - 3.0%
-     - 1.27%
+     - 1.30%
      - 5.99%
    * - merge waiting on a long code
      - A code of 9 to 20 bits costs one more loop trip. The lanes' spare
@@ -124,7 +124,7 @@ symbols in 737,710 cycles).
        cycles, so the budget covers about 44,000 bytes a block in long
        runs, 5% of the block.
      - 2.0%
-     - 4.71%
+     - 4.70%
      - 4.36%
    * - reserve
      -
@@ -134,7 +134,7 @@ symbols in 737,710 cycles).
    * - total
      - ``1 - 1.8 / 2``
      - 10.0%
-     - 7.69%
+     - 7.73%
      - 14.72%
    * - symbols a cycle
      - target ``0.9 R`` at R = 2
@@ -192,15 +192,15 @@ The cycle model, run with today's speculation (``--guess recent
      - 0.58%
    * - half-filled result words
      - 1.80%
-     - 1.20%
+     - 1.24%
      - 1.65%
    * - merge waiting on a lane
      - 0.32%
-     - 1.92%
+     - 1.98%
      - 2.12%
    * - merge waiting on a replay
      - 3.68%
-     - 4.65%
+     - 4.88%
      - 5.99%
    * - merge waiting on a long code
      - 0.02%
@@ -208,18 +208,20 @@ The cycle model, run with today's speculation (``--guess recent
      - 0.02%
    * - output backpressure from long runs
      - 2.89%
-     - 4.14%
+     - 4.09%
      - 4.36%
    * - symbols a cycle
      - 1.813
-     - 1.750
+     - 1.744
      - 1.7055
 
 The earlier model left out the costs that the RTL pays and is now
 modeled: the two edges that a group end takes to reach the next lane's
 compare, and two more when the lane reads it from its result buffer;
-the scheduler's quiet cycle between hand-outs; the third cycle that each
-trip takes, for the compare, while a lane chases a known end; the scan of the result buffer for an end beyond the 24
+the scheduler's quiet cycle between hand-outs, and a lane that takes a
+group only after its end pulse and the merge's pop of its older group;
+the cycle after each retired entry in which a lane that holds a known
+end compares it before its next peek; the scan of the result buffer for an end beyond the 24
 recorded ones; the 5 cycles between a miss and the first replayed peek
 and the 3-cycle restart after a rejoin (measured by the probe at 10.3
 cycles from miss to rejoin for 3.1 replayed symbols); the merge's view of
@@ -234,14 +236,20 @@ scheduler never waits for a selector, and a lane waits for a body word
 that the input has not yet written in only 14 lane cycles, although the
 input is held for window space in 88% of the cycles.
 
-The model is still 2.6% above the RTL. Most of the rest is the replay
-row (1.3 points) and the half-word row (0.45 points). The probe and the
+The model is still 2.3% above the RTL. Most of the rest is the replay
+row (1.1 points) and the half-word row (0.4 points). The probe and the
 model both split the replay row by the phase of the group that the merge
-waits for. The miss and the store phase take 1.94% in the RTL and 1.64%
+waits for. The miss and the store phase take 1.94% in the RTL and 1.74%
 in the model, and the live decode after a full store 3.94% against
-2.93%. The lanes decode those groups at the full rate (2.09 cycles a trip
-in the probe), so the difference lies in when the full replays start,
-and its cause is not yet found. The replay
+3.06%. A trace of group events (``--trace`` in the model,
+``PROBE_ARGS=+probe_trace=FILE`` for the probe) gives the same timing
+for each step within 1 cycle on average: 85 cycles from hand-out to the
+true start, 2.7 from the true start to a confirmation, 10.3 from a miss
+to a rejoin, 15.5 from a miss to a full store and 67 from a miss to the
+end of a group decoded in full. The merge, however, starts a group 18.8
+cycles after the group's end in the RTL and 23.1 in the model, so the
+model hides more of each replay behind the merge. The cause of that
+difference is not yet found. The replay
 row shrinks with the planned change to about a quarter, so the planned
 RTL should come within about 1% of the model's 1.846, that is about 1.83.
 
@@ -282,35 +290,35 @@ figures for the options that were tried, each a change to today's plan.
      - full replays
      - RTL cost
    * - today's plan
-     - 1.750
-     - 11.7%
+     - 1.744
+     - 11.8%
      -
    * - replay store of 16 symbols
-     - 1.795
-     - 7.4%
+     - 1.790
+     - 7.5%
      - 72 flops a lane, wider store bus and merge select
    * - 48 recorded ends instead of 24
-     - 1.787
+     - 1.782
      - 9.5%
      - 312 flops and 48 comparators of 13 bits a lane
    * - 13 beats between the list and the packer
-     - 1.753
-     - 11.7%
+     - 1.748
+     - 11.8%
      - about 8 entries of 56 bits
    * - 21 beats between the list and the packer
-     - 1.757
-     - 11.7%
+     - 1.751
+     - 11.8%
      - about 16 entries of 56 bits
    * - guess from a running mean per table
-     - 1.831
-     - 7.4%
+     - 1.829
+     - 7.3%
      - 114 flops in the scheduler in place of 67
    * - per-table guess with ``MARGIN`` 24
-     - 1.825
+     - 1.822
      - 8.6%
      - as above
    * - per-table guess and a store of 12
-     - 1.841
+     - 1.840
      - 5.3%
      - about 200 flops in all
    * - per-table guess and a store of 16 (the plan)
@@ -318,11 +326,11 @@ figures for the options that were tried, each a change to today's plan.
      - 4.3%
      - about 360 flops in all
    * - the plan with ``MARGIN`` 24
-     - 1.851
+     - 1.849
      - 4.2%
      - as above
    * - the plan with ``MARGIN`` 16
-     - 1.850
+     - 1.849
      - 4.5%
      - as above
    * - the plan with 13 beats before the packer
@@ -334,7 +342,7 @@ A deeper queue before the packer hardly helps. Even 64 beats take
 output backpressure only from 4.7% to 4.2% in the model, because most of
 it comes from runs of hundreds of bytes, which hold the output port for
 longer than any queue can cover. The plan keeps the reset value of
-``MARGIN`` at 32, and a setting of 24 gains 0.005. Neither change touches the lane loop or the list loop: the guess is
+``MARGIN`` at 32, and a setting of 24 gains 0.003. Neither change touches the lane loop or the list loop: the guess is
 registered a cycle before a hand-out, and the replay store is written in
 the retire stage and read by the merge.
 

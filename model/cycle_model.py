@@ -117,6 +117,7 @@ class Lane:
     trip_long: bool = False
     resume: int = 0
     records: list = field(default_factory=list)
+    ready_at: int = 0
 
 
 class BlockPlan:
@@ -213,6 +214,7 @@ class Simulation:
         self.margin = margin
         self.late_guess = late_guess
         self.lost = {key: 0 for key, name in CATEGORIES}
+        self.trace = None
         self.replay_split = {"miss or store phase": 0, "after a rejoin": 0, "after a full store": 0}
         self.replays = 0
         self.outcomes = {}
@@ -290,8 +292,9 @@ class Simulation:
             forward += LATE_GUESS_BITS if self.late_guess else 0
             return base + forward - self.margin if forward > self.margin else base
 
+        # a lane takes a group once its end pulse is over and the merge's pop of its older group has arrived
         def ready_for_group(lane, now):
-            if lane.group is not None:
+            if lane.group is not None or now < lane.ready_at:
                 return False
             return len(lane.records) <= 1
 
@@ -307,6 +310,7 @@ class Simulation:
                 record.guess = guess_start(group)
                 self.guess_errors.append(record.guess - record.start)
             record.lane_start = record.guess
+            self.event("A", group, now)
             lane.group = record
             lane.position = record.guess
             lane.resume = now if record.outcome else now + 1
@@ -316,8 +320,10 @@ class Simulation:
         def finish(lane, record, now, from_buffer=False):
             record.complete = True
             end = record.ends[record.offset + record.count - 1]
+            travel = END_TRAVEL + (TAIL_READ if from_buffer else 0)
             if record.number + 1 < groups:
-                publish(record.number + 1, end, now + END_TRAVEL + (TAIL_READ if from_buffer else 0))
+                publish(record.number + 1, end, now + travel)
+            lane.ready_at = max(lane.ready_at, now + travel)
             lane.group = None
             lane.trip_symbols = None
 
@@ -326,6 +332,10 @@ class Simulation:
             length = start - plan.group_starts[group - 1]
             known[group] = start
             known_at[group] = at
+            self.event("N", group - 1, at - 1)
+            if group in records:
+                self.event("E", group, at - 1)
+                self.event("R", group, len(records[group].values))
             end_pulses.add(at - 1)
             history.append(min(length, 8191))
             del history[0]
@@ -338,6 +348,7 @@ class Simulation:
             if not record.outcome:
                 record.outcome = "confirmed at the guess" if offset == 0 else "confirmed at a later boundary"
             self.count(record.outcome)
+            self.event("C", record.number, now)
             record.confirmed = True
             record.confirmed_at = now
             record.offset = offset
@@ -353,8 +364,12 @@ class Simulation:
 
         def replay(lane, record, now, reason, store=True):
             if store_busy(lane, record):
+                if not record.miss_waiting:
+                    self.event("M", record.number, now)
                 record.miss_waiting = True
                 return
+            if not record.miss_waiting:
+                self.event("M", record.number, now)
             record.miss_waiting = False
             self.replays += 1
             if store and self.replay_depth and rejoin(lane, record, now):
@@ -365,6 +380,7 @@ class Simulation:
             record.replay_count = min(self.replay_depth, record.count)
             record.kept = 0
             record.full = True
+            self.event("F", record.number, now + REPLAY_START + plan.trip_cycles(record.selector, record.start, record.replay_count))
             record.replayed = True
             record.values = []
             record.ends = []
@@ -391,6 +407,7 @@ class Simulation:
                     kept = boundaries[symbol.end]
                     cycles = plan.trip_cycles(record.selector, record.start, count)
                     done = now + REPLAY_START + cycles + 1
+                    self.event("C", record.number, done)
                     record.values = [item.value for item in truth[:count]] + record.values[kept:]
                     record.ends = [item.end for item in truth[:count]] + record.ends[kept:]
                     record.ready = [done] * count + [max(ready, done) for ready in record.ready[kept:]]
@@ -456,10 +473,12 @@ class Simulation:
                     if len(record.values) >= record.offset + record.count:
                         finish(lane, record, now)
                         return
-                else:
-                    check(lane, now)
-                    if lane.group is not record or record.complete or record.miss_waiting or record.scan_until >= now:
-                        return
+                elif visible(record.number, now):
+                    # the entry retires in this cycle, and the known end is compared with it in the next
+                    lane.resume = max(lane.resume, now + 1)
+                    return
+                elif record.stopped:
+                    return
 
             # start the next trip
             if lane.trip_symbols is not None or record.stopped or now < lane.resume or record.miss_waiting \
@@ -485,10 +504,6 @@ class Simulation:
             lane.trip_long = long_code
             lane.trip_end = now + TRIP_CYCLES * (2 if long_code else 1)
 
-            # a lane that holds its predecessor's end compares it after each entry before the next peek
-            if not record.confirmed and visible(record.number, now):
-                lane.trip_end += 1
-
         # the block's first symbol is taken from the lane's write data
         def seen(record, index, now):
             delay = 0 if record.number == 0 and index == 0 else MERGE_SEES
@@ -509,6 +524,8 @@ class Simulation:
 
         # block start: the first word reaches the bit buffers a cycle after it is accepted
         start_cycle = open_cycle + 1
+        self.event("B", 0, start_cycle)
+        self.event("S", 0, start_cycle)
         while True:
             # scheduler: one group every other cycle, never in or just after a cycle with a group end
             lane = lanes[next_group % LANES] if next_group < groups else None
@@ -577,8 +594,10 @@ class Simulation:
                     last_merge = cycle
                     if record.symbols_read == record.count:
                         lanes[merge_group % LANES].records.remove(record)
+                        lanes[merge_group % LANES].ready_at = max(lanes[merge_group % LANES].ready_at, cycle + 2)
                         del records[merge_group]
                         merge_group += 1
+                        self.event("S", merge_group, cycle + 1)
 
                         # the first symbols of the next group ride along with the last word
                         following = records.get(merge_group)
@@ -611,6 +630,10 @@ class Simulation:
         last_output = cycle + 1
         first_byte = first_merge + BACK_END_EDGES
         return last_merge + 1, last_output, first_byte, 0
+
+    def event(self, kind, group, cycle):
+        if self.trace is not None:
+            self.trace.write(f"{kind} {group} {cycle}\n")
 
     def count(self, outcome):
         self.outcomes[outcome] = self.outcomes.get(outcome, 0) + 1
@@ -695,14 +718,19 @@ def main():
                         help="recorded ends held in flops for the compare")
     parser.add_argument("--back-end-beats", type=int, default=BACK_END_BEATS,
                         help="beats held between the symbol queue and the packer")
+    parser.add_argument("--trace", help="write group events to this file")
     parser.add_argument("--guess", choices=["recent", "table"], default="table",
                         help="guess from the mean of recent groups, or from a running mean per table")
     arguments = parser.parse_args()
     for directory in arguments.cases:
         print(f"case {directory}")
         beats, words = read_case(directory)
-        simulation = predict(beats, words, arguments.margin, arguments.late_guess, arguments.replay_depth,
-                             arguments.guess, arguments.recorded_ends, arguments.back_end_beats)
+        simulation = Simulation(plans_from_streams(beats, words), arguments.margin, arguments.late_guess,
+                                arguments.replay_depth, arguments.guess, arguments.recorded_ends,
+                                arguments.back_end_beats)
+        if arguments.trace:
+            simulation.trace = open(arguments.trace, "w")
+        simulation.run()
         simulation.report(lambda line: print("  " + line))
     return 0
 

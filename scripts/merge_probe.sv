@@ -64,6 +64,9 @@ module merge_probe #(
   input logic [3:0]  at_start,
   input logic [3:0]  lane_running,
   input logic [3:0]  trip_issue,
+  input logic [14:0] next_group,
+  input logic [3:0]  settle_now,
+  input logic [3:0]  end_valid,
   input logic        scheduler_waits_selector,
   input logic        input_waits_space,
   input logic [3:0]  lane_waits_bits
@@ -306,6 +309,54 @@ module merge_probe #(
       end
       if (store_full_now[index]) begin
         full_cycles <= full_cycles + cycle - miss_cycle[index];
+      end
+    end
+  end
+
+  // optional trace of group events for a comparison with the cycle model
+  int trace;
+  string trace_name;
+  logic [14:0] lane_group [4];
+  logic [14:0] merge_group_seen;
+  bit merge_was_active;
+  initial begin
+    trace = 0;
+    if ($value$plusargs("probe_trace=%s", trace_name)) begin
+      trace = $fopen(trace_name, "w");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trace != 0) begin
+      for (int index = 0; index < 4; index++) begin
+        if (assign_group[index]) begin
+          lane_group[index] <= next_group;
+          $fwrite(trace, "A %0d %0d\n", next_group, cycle);
+        end
+        if (true_start_valid[index] && !assign_group[index]) begin
+          $fwrite(trace, "E %0d %0d\n", lane_group[index], cycle);
+          $fwrite(trace, "R %0d %0d\n", lane_group[index], recorded_count[7*index +: 7]);
+        end
+        if (miss_now[index]) begin
+          $fwrite(trace, "M %0d %0d\n", lane_group[index], cycle);
+        end
+        if (settle_now[index]) begin
+          $fwrite(trace, "C %0d %0d\n", lane_group[index], cycle);
+        end
+        if (store_full_now[index]) begin
+          $fwrite(trace, "F %0d %0d\n", lane_group[index], cycle);
+        end
+        if (end_valid[index]) begin
+          $fwrite(trace, "N %0d %0d\n", lane_group[index], cycle);
+        end
+      end
+      merge_was_active <= merge_active;
+      if (merge_active && (!merge_was_active || group != merge_group_seen)) begin
+        $fwrite(trace, "S %0d %0d\n", group, cycle);
+      end
+      merge_group_seen <= group;
+      if (merge_active && !merge_was_active) begin
+        $fwrite(trace, "B 0 %0d\n", cycle);
       end
     end
   end

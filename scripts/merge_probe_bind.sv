@@ -62,5 +62,8 @@ bind taree merge_probe #(.R(RANKS_PER_CYCLE)) u_merge_probe (
   .scheduler_waits_selector(u_scheduler.active & u_scheduler.quiet & !u_scheduler.end_any & u_scheduler.group_ready[u_scheduler.next_lane] & !u_scheduler.held_valid & !u_scheduler.selectors_done),
   .input_waits_space(u_input.open & cmp_valid & !cmp_ready & !u_input.space),
   .lane_waits_bits({u_lane_3.stall_bits & (u_lane_3.pointer[21:6] + 16'd1 >= u_input.words_written), u_lane_2.stall_bits & (u_lane_2.pointer[21:6] + 16'd1 >= u_input.words_written), u_lane_1.stall_bits & (u_lane_1.pointer[21:6] + 16'd1 >= u_input.words_written), u_lane_0.stall_bits & (u_lane_0.pointer[21:6] + 16'd1 >= u_input.words_written)}),
+  .next_group(u_scheduler.next_group),
+  .settle_now({u_lane_3.settle_now, u_lane_2.settle_now, u_lane_1.settle_now, u_lane_0.settle_now}),
+  .end_valid({u_lane_3.end_valid, u_lane_2.end_valid, u_lane_1.end_valid, u_lane_0.end_valid}),
   .trip_issue({u_lane_3.trip_issue, u_lane_2.trip_issue, u_lane_1.trip_issue, u_lane_0.trip_issue})
 );

@@ -33,5 +33,5 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 # run the workload
 echo "running the workload"
-"$build/obj/bench" +test=workload +case=workload +period_ns=1.25 > "$build/workload.log" 2>&1 || true
+"$build/obj/bench" +test=workload +case=workload +period_ns=1.25 ${PROBE_ARGS:-} > "$build/workload.log" 2>&1 || true
 grep -E '^(FIGURE symbols_per_cycle|PROBE|BENCH)' "$build/workload.log"
