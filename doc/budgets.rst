@@ -217,18 +217,18 @@ The cycle model, run with today's speculation (``--guess recent
 
 The earlier model left out the costs that the RTL pays and is now
 modeled: the two edges that a group end takes to reach the next lane's
-compare, and two more when the lane reads it from its result buffer;
-the scheduler's quiet cycle between hand-outs, and a lane that takes a
-group only after its end pulse and the merge's pop of its older group;
-the cycle after each retired entry in which a lane that holds a known
-end compares it before its next peek; the scan of the result buffer for an end beyond the 24
-recorded ones; the 5 cycles between a miss and the first replayed peek
-and the 3-cycle restart after a rejoin (measured by the probe at 10.3
-cycles from miss to rejoin for 3.1 replayed symbols); the merge's view of
-written counts a cycle late, its three stages and 12-symbol queue, its
-read of a partly written word and its read of the next group's first
-word; and a packer that takes one entry a cycle with 5 beats of buffering
-before it.
+compare, and two more when the lane reads it from its result buffer; the
+scheduler's quiet cycle between hand-outs, and a lane that takes a group
+only after its end pulse and the merge's pop of its older group; the
+cycle after each retired entry in which a lane that holds a known end
+compares it before its next peek; the scan of the result buffer for an
+end beyond the 24 recorded ones; the 5 cycles between a miss and the
+first replayed peek and the 3-cycle restart after a rejoin (measured by
+the probe at 10.3 cycles from miss to rejoin for 3.1 replayed symbols);
+the merge's view of written counts a cycle late, its three stages and
+12-symbol queue, its read of a partly written word and its read of the
+next group's first word; and a packer that takes one entry a cycle with 5
+beats of buffering before it.
 
 The model leaves out the selector queue and window buffer space, and the
 probe confirms that neither costs throughput on the workload: the
@@ -236,22 +236,22 @@ scheduler never waits for a selector, and a lane waits for a body word
 that the input has not yet written in only 14 lane cycles, although the
 input is held for window space in 88% of the cycles.
 
-The model is still 2.3% above the RTL. Most of the rest is the replay
-row (1.1 points) and the half-word row (0.4 points). The probe and the
-model both split the replay row by the phase of the group that the merge
-waits for. The miss and the store phase take 1.94% in the RTL and 1.74%
-in the model, and the live decode after a full store 3.94% against
-3.06%. A trace of group events (``--trace`` in the model,
-``PROBE_ARGS=+probe_trace=FILE`` for the probe) gives the same timing
-for each step within 1 cycle on average: 85 cycles from hand-out to the
-true start, 2.7 from the true start to a confirmation, 10.3 from a miss
-to a rejoin, 15.5 from a miss to a full store and 67 from a miss to the
-end of a group decoded in full. The merge, however, starts a group 18.8
-cycles after the group's end in the RTL and 23.1 in the model, so the
-model hides more of each replay behind the merge. The cause of that
-difference is not yet found. The replay
-row shrinks with the planned change to about a quarter, so the planned
-RTL should come within about 1% of the model's 1.846, that is about 1.83.
+The model is still 2.3% above the RTL. Most of the rest is the replay row
+(1.1 points) and the half-word row (0.4 points). The probe and the model
+both split the replay row by the phase of the group that the merge waits
+for. The miss and the store phase take 1.94% in the RTL and 1.74% in the
+model, and the live decode after a full store 3.94% against 3.06%. A
+trace of group events (``--trace`` in the model,
+``PROBE_ARGS=+probe_trace=FILE`` for the probe) gives the same timing for
+each step within 1 cycle on average: 85 cycles from hand-out to the true
+start, 2.7 from the true start to a confirmation, 10.3 from a miss to a
+rejoin, 15.5 from a miss to a full store and 67 from a miss to the end of
+a group decoded in full. The merge, however, starts a group 18.8 cycles
+after the group's end in the RTL and 23.1 in the model, so the model
+hides more of each replay behind the merge. The cause of that difference
+is not yet found. The replay row shrinks with the planned change to about
+a quarter, so the planned RTL should come within about 1% of the model's
+1.846, that is about 1.83.
 
 Speculation
 ~~~~~~~~~~~
