@@ -52,12 +52,12 @@ which leaves 55,600 of the 555,600 slots empty.
 
 The model column is the cycle model's prediction for the plan at R = 2,
 with the per-table guess and the 16-symbol replay store of the
-specification (Lanes and speculation). The measured column is today's RTL,
-the RTL frozen at commit 1b791a1 with the ``RANKS_PER_CYCLE`` default set
-to 2, so still with the recent-groups guess and the 8-symbol store. It
-comes from the merge probe (see below) on the workload run of the
-testbench, whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151
-symbols in 737,710 cycles).
+specification (Lanes and speculation). The measured column is the RTL
+frozen at commit 1b791a1, with the ``RANKS_PER_CYCLE`` default set to 2,
+so still with the recent-groups guess and the 8-symbol store. It comes
+from the merge probe (see below) on the workload run of the testbench,
+whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
+737,710 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +155,8 @@ two blocks under table loads, while the probe charges those in which the
 loader writes no table to block start and end, so compare the two rows
 together.
 
-Model against today's RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Model against the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To measure the RTL cause by cause, run:
 
@@ -175,7 +175,7 @@ for. A read that also takes the next group's first symbols issues 3 and
 gives a slot back to the half-word row. The probe also follows each
 guessed group to its outcome.
 
-The cycle model, run with today's speculation (``--guess recent
+The cycle model, run with the frozen RTL's speculation (``--guess recent
 --replay-depth 8``), gives the model column below.
 
 .. list-table::
@@ -256,7 +256,7 @@ a quarter, so the planned RTL should come within about 1% of the model's
 Speculation
 ~~~~~~~~~~~
 
-The probe gives these figures for today's RTL at R = 2. Of 25,164
+The probe gives these figures for the frozen RTL at R = 2. Of 25,164
 groups, 25,162 start at a guess. The guess minus the true start has a
 mean of -33 bits (the ``MARGIN``) and a deviation of 42 bits, so 21,478
 lanes start early, 3,524 late and 160 exactly. A group is 176 bits long
@@ -279,7 +279,7 @@ of one block, so a guess from the running mean length of each table, over
 the selectors of the groups in between, cuts the deviation of the guess
 from 41 to 26 bits in the model. A deeper store then
 catches most of the remaining late guesses. The cycle model gives these
-figures for the options that were tried, each a change to today's plan.
+figures for the options that were tried, each a change to the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ figures for the options that were tried, each a change to today's plan.
      - model
      - full replays
      - RTL cost
-   * - today's plan
+   * - the frozen RTL
      - 1.744
      - 11.8%
      -
