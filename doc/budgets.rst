@@ -23,12 +23,11 @@ the plan's estimate.
 The frozen RTL sets R = 1, which came nearest the planned 50,000 cells,
 with a throughput target of 0.9 symbols a cycle. The plan now moves the
 block to R = 2 and its target to 1.8 symbols a cycle. At R = 2 the frozen
-RTL falls short of that target, so the plan also changes how lanes guess
-their starts and widens the replay store (specification, Lanes and
-speculation). That change adds about 360 flops: 77 in each lane for the
-wider store and its counts, and 47 in the scheduler, whose per-table
-means (114 flops) replace the four recent lengths and their sum (67
-flops). It touches neither the lane loop nor the list loop.
+RTL falls short of that target, so the plan also changes the guess, the
+replay store and the packer queue (Throughput). Trial mappings of the
+changed scheduler, merge and packer give 3,909 more cells, about 3.5% of
+the 111,864 at R = 2. The lanes were not mapped, and their wider stores
+add 77 flops each.
 
 The budget below is derived for R = 2. At R = 1 the merge, the run
 counter and the list offer half the slots, so the lanes, replays and long
@@ -50,14 +49,14 @@ symbols. A block then holds 10,000 groups. At R = 2 its 500,000 symbols
 take 250,000 cycles at the full rate and 277,800 cycles at the target,
 which leaves 55,600 of the 555,600 slots empty.
 
-The model column is the cycle model's prediction for the plan at R = 2,
-with the per-table guess and the 16-symbol replay store of the
-specification (Lanes and speculation). The measured column is the RTL
-frozen at commit 1b791a1, with the ``RANKS_PER_CYCLE`` default set to 2,
-so still with the recent-groups guess and the 8-symbol store. It comes
-from the merge probe (see below) on the workload run of the testbench,
-whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
-737,710 cycles).
+The model column is the cycle model's prediction for the plan at R = 2:
+the per-table guess and the 16-symbol replay store of the specification
+(Lanes and speculation), and the packer queue of the next section. The
+measured column is the RTL frozen at commit 1b791a1, with the
+``RANKS_PER_CYCLE`` default set to 2, so with the recent-groups guess,
+the 8-symbol store and the two-slot packer. It comes from the merge probe
+(see below) on the workload run of the testbench, whose ``FIGURE
+symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +73,7 @@ whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
        are idle. ``PARAMS``, ``LIST`` and ``SELECT`` beats overlap the
        decode. That is 2,120 cycles, or 4,240 slots a block.
      - 0.8%
-     - 0.63%
+     - 0.65%
      - 0.09%
    * - block start and end
      - The first symbol reaches the merge 6 cycles after the first word,
@@ -89,7 +88,7 @@ whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
        word, so it takes 26 reads instead of 25. If half of the groups
        are confirmed that way, a block loses 10,000 slots.
      - 2.0%
-     - 0.65%
+     - 0.29%
      - 1.65%
    * - merge waiting on a lane
      - The lanes offer about 3.4 symbols a cycle against the merge's 2
@@ -98,7 +97,7 @@ whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
        for example while it decodes the margin ahead of its guessed
        start.
      - 0.5%
-     - 0.44%
+     - 0.54%
      - 2.12%
    * - merge waiting on a replay
      - A replay that meets a recorded end within its replay store costs
@@ -108,7 +107,7 @@ whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
        cycles (78 slots). The budget allows 213 full replays a block,
        2.1% of its groups.
      - 3.0%
-     - 1.30%
+     - 1.70%
      - 5.99%
    * - merge waiting on a long code
      - A code of 9 to 20 bits costs one more loop trip. The lanes' spare
@@ -124,7 +123,7 @@ whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
        cycles, so the budget covers about 44,000 bytes a block in long
        runs, 5% of the block.
      - 2.0%
-     - 4.70%
+     - 1.64%
      - 4.36%
    * - reserve
      -
@@ -134,12 +133,12 @@ whose ``FIGURE symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in
    * - total
      - ``1 - 1.8 / 2``
      - 10.0%
-     - 7.73%
+     - 4.83%
      - 14.72%
    * - symbols a cycle
      - target ``0.9 R`` at R = 2
      - 1.8
-     - 1.846
+     - 1.903
      - 1.7055
 
 The model column comes from this command, on the generated workload (two
@@ -149,14 +148,69 @@ blocks of about 900 kB and 629,000 symbols each):
 
    python3 model/cycle_model.py tests/cases/workload
 
-Output backpressure is 2.7 points over its budget in both columns, and
-the speculation bubbles pay for it. The model places every cycle between
-two blocks under table loads, while the probe charges those in which the
-loader writes no table to block start and end, so compare the two rows
-together.
+The model places every cycle between two blocks under table loads, while
+the probe charges those in which the loader writes no table to block
+start and end, so compare the two rows together. The model is 2.2% above
+the frozen RTL (see below), so the plan should measure about 1.86 or
+more.
+
+The plan
+~~~~~~~~
+
+The plan changes three units. None of them touches the lane loop or the
+list loop, and none adds a stage to the first-byte path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - unit
+     - change
+     - cost
+   * - scheduler
+     - The guess adds, for each group between the last known group and
+       the new one, the running mean length of that group's table
+       (specification, Lanes and speculation, and Decode lanes, group
+       scheduler and merge, Group scheduling).
+     - 114 flops (six 17-bit means and four 3-bit lane tables) in place
+       of 67 (four lengths and their sum); 663 more cells in a trial
+       mapping of the unit
+   * - lanes and merge
+     - The replay store holds 16 symbols instead of 8, so its counts,
+       ``head_prefix`` and the merge's store position gain a bit, and
+       ``store_symbols`` is 144 bits a lane.
+     - 77 flops a lane; a 16-way store select in the merge, 414 more
+       cells in a trial mapping of the merge
+   * - packer
+     - The entry queue holds 8 entries instead of 2, and ``list_ready``
+       is low only while all 8 are full. A cycle still spends at most 8
+       bytes. In a cycle in which the head entry is spent and does not
+       carry ``list_end``, the next entry in the queue, if any, fills the
+       byte lanes left in the beat, in the same way as the head's. That
+       entry is freed when it is spent too, or else keeps its remaining
+       counts as the new head.
+     - 352 flops; 2,832 more cells in a trial mapping of the unit, most
+       of them the two 8-way entry selects
+
+The trial mappings map a trial version of each changed unit alone, with
+the kit's SS libraries and without clock gating, so their cell counts are
+estimates. The same trial versions, which are not part of the
+repository, pass every run of the testbench at R = 2, with first-byte
+latencies of 10 and 12 cycles as before, and the workload run reads
+``FIGURE symbols_per_cycle`` 1.8878, 0.8% below the model. With the
+per-table guess and the 16-symbol store alone it reads 1.8336, and with
+the per-table guess and the packer queue alone 1.8535.
+
+The packer change works because the list moves one entry a cycle and
+cannot run ahead of a stalled packer. With two slots, every cycle that
+the packer spends on a run share of more than 8 bytes stops the list for
+good. With 8 slots the list goes on while the packer expands the share,
+and the packer then catches up two entries a cycle, because two short
+entries seldom hold more than 8 bytes. A queue alone, or two entries a
+cycle alone, gains almost nothing.
 
 Model against the frozen RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To measure the RTL cause by cause, run:
 
@@ -173,10 +227,12 @@ full symbol queue (output backpressure), a read of fewer than 2 symbols
 written yet), and otherwise the state of the lane that the merge waits
 for. A read that also takes the next group's first symbols issues 3 and
 gives a slot back to the half-word row. The probe also follows each
-guessed group to its outcome.
+guessed group to its outcome, and counts the stalls of each back-end
+stage. A second argument names another RTL folder to measure.
 
-The cycle model, run with the frozen RTL's speculation (``--guess recent
---replay-depth 8``), gives the model column below.
+The cycle model, run with the frozen RTL's settings (``--guess recent
+--replay-depth 8 --packer-slots 2 --packer-entries 1``), gives the model
+column below.
 
 .. list-table::
    :header-rows: 1
@@ -192,30 +248,30 @@ The cycle model, run with the frozen RTL's speculation (``--guess recent
      - 0.58%
    * - half-filled result words
      - 1.80%
-     - 1.24%
+     - 1.27%
      - 1.65%
    * - merge waiting on a lane
      - 0.32%
-     - 1.98%
+     - 1.96%
      - 2.12%
    * - merge waiting on a replay
      - 3.68%
-     - 4.88%
+     - 4.81%
      - 5.99%
    * - merge waiting on a long code
      - 0.02%
-     - 0.02%
+     - 0.01%
      - 0.02%
    * - output backpressure from long runs
      - 2.89%
-     - 4.09%
+     - 4.22%
      - 4.36%
    * - symbols a cycle
      - 1.813
-     - 1.744
+     - 1.743
      - 1.7055
 
-The earlier model left out the costs that the RTL pays and is now
+The earlier model left out costs that the RTL pays and that are now
 modeled: the two edges that a group end takes to reach the next lane's
 compare, and two more when the lane reads it from its result buffer; the
 scheduler's quiet cycle between hand-outs, and a lane that takes a group
@@ -223,12 +279,15 @@ only after its end pulse and the merge's pop of its older group; the
 cycle after each retired entry in which a lane that holds a known end
 compares it before its next peek; the scan of the result buffer for an
 end beyond the 24 recorded ones; the 5 cycles between a miss and the
-first replayed peek and the 3-cycle restart after a rejoin (measured by
-the probe at 10.3 cycles from miss to rejoin for 3.1 replayed symbols);
+first replayed peek and the 3-cycle restart after a rejoin (the probe
+measures 10.3 cycles from a miss to a rejoin for 3.1 replayed symbols);
 the merge's view of written counts a cycle late, its three stages and
 12-symbol queue, its read of a partly written word and its read of the
-next group's first word; and a packer that takes one entry a cycle with 5
-beats of buffering before it.
+next group's first word; and a back end in which the run counter and the
+list pass one entry a cycle into the packer's queue, whose ready is
+registered, and the packer spends one entry a cycle. The earlier model
+drained 8 bytes a cycle across entries, which hid most of the
+backpressure.
 
 The model leaves out the selector queue and window buffer space, and the
 probe confirms that neither costs throughput on the workload: the
@@ -236,22 +295,22 @@ scheduler never waits for a selector, and a lane waits for a body word
 that the input has not yet written in only 14 lane cycles, although the
 input is held for window space in 88% of the cycles.
 
-The model is still 2.3% above the RTL. Most of the rest is the replay row
-(1.1 points) and the half-word row (0.4 points). The probe and the model
-both split the replay row by the phase of the group that the merge waits
-for. The miss and the store phase take 1.94% in the RTL and 1.74% in the
-model, and the live decode after a full store 3.94% against 3.06%. A
-trace of group events (``--trace`` in the model,
-``PROBE_ARGS=+probe_trace=FILE`` for the probe) gives the same timing for
-each step within 1 cycle on average: 85 cycles from hand-out to the true
-start, 2.7 from the true start to a confirmation, 10.3 from a miss to a
-rejoin, 15.5 from a miss to a full store and 67 from a miss to the end of
-a group decoded in full. The merge, however, starts a group 18.8 cycles
-after the group's end in the RTL and 23.1 in the model, so the model
-hides more of each replay behind the merge. The cause of that difference
-is not yet found. The replay row shrinks with the planned change to about
-a quarter, so the planned RTL should come within about 1% of the model's
-1.846, that is about 1.83.
+The model is still 2.2% above the RTL. Most of the rest is the replay
+row (1.2 points) and the half-word row (0.4 points). The probe and the
+model both split the replay row by the phase of the group that the merge
+waits for. The miss and the store phase take 1.94% in the RTL and 1.72%
+in the model, and the live decode after a full store 3.94% against
+3.01%. A trace of group events (``--trace`` in the model,
+``PROBE_ARGS=+probe_trace=FILE`` for the probe) gives the same timing
+for each step within 1 cycle on average: 85 cycles from hand-out to the
+true start, 2.7 from the true start to a confirmation, 10.3 from a miss
+to a rejoin, 15.5 from a miss to a full store and 67 from a miss to the
+end of a group decoded in full. The merge, however, starts a group 18.8
+cycles after the group's end in the RTL and 23.1 in the model, so the
+model hides more of each replay behind the merge. The cause of that
+difference is not yet found. The plan shrinks the replay row to about a
+third, so the model should be closer to the planned RTL than to the
+frozen one.
 
 Speculation
 ~~~~~~~~~~~
@@ -277,9 +336,14 @@ The deviation of the guess is the root cause. Group lengths have a
 deviation of 37 bits over the workload, but of 16 bits within one table
 of one block, so a guess from the running mean length of each table, over
 the selectors of the groups in between, cuts the deviation of the guess
-from 41 to 26 bits in the model. A deeper store then
-catches most of the remaining late guesses. The cycle model gives these
-figures for the options that were tried, each a change to the frozen RTL.
+from 41 to 26 bits in the model. A deeper store then catches most of the
+remaining late guesses.
+
+Options
+~~~~~~~
+
+The cycle model gives these figures for the options that were tried, each
+a change to the frozen RTL at R = 2.
 
 .. list-table::
    :header-rows: 1
@@ -288,63 +352,80 @@ figures for the options that were tried, each a change to the frozen RTL.
    * - option
      - model
      - full replays
-     - RTL cost
+     - output backpressure
    * - the frozen RTL
-     - 1.744
+     - 1.743
      - 11.8%
-     -
+     - 4.22%
    * - replay store of 16 symbols
-     - 1.790
+     - 1.789
      - 7.5%
-     - 72 flops a lane, wider store bus and merge select
+     - 4.51%
    * - 48 recorded ends instead of 24
-     - 1.782
+     - 1.780
      - 9.5%
-     - 312 flops and 48 comparators of 13 bits a lane
-   * - 13 beats between the list and the packer
-     - 1.748
-     - 11.8%
-     - about 8 entries of 56 bits
-   * - 21 beats between the list and the packer
-     - 1.751
-     - 11.8%
-     - about 16 entries of 56 bits
+     - 4.42%
    * - guess from a running mean per table
-     - 1.829
+     - 1.828
      - 7.3%
-     - 114 flops in the scheduler in place of 67
-   * - per-table guess with ``MARGIN`` 24
-     - 1.822
-     - 8.6%
-     - as above
-   * - per-table guess and a store of 12
-     - 1.840
-     - 5.3%
-     - about 200 flops in all
-   * - per-table guess and a store of 16 (the plan)
-     - 1.846
+     - 4.63%
+   * - packer queue of 8, one entry a cycle
+     - 1.746
+     - 11.8%
+     - 3.84%
+   * - packer queue of 2, two entries a cycle
+     - 1.746
+     - 11.8%
+     - 3.95%
+   * - packer queue of 8, two entries a cycle
+     - 1.776
+     - 11.7%
+     - 1.42%
+   * - packer queue of 16, two entries a cycle
+     - 1.779
+     - 11.7%
+     - 1.06%
+   * - per-table guess and a store of 16
+     - 1.845
      - 4.3%
-     - about 360 flops in all
-   * - the plan with ``MARGIN`` 24
-     - 1.849
+     - 4.74%
+   * - per-table guess and the packer queue of 8
+     - 1.877
+     - 7.3%
+     - 1.56%
+   * - the plan: per-table guess, a store of 16 and the packer queue of 8
+     - 1.903
      - 4.2%
-     - as above
+     - 1.64%
+   * - the plan with a store of 12
+     - 1.895
+     - 5.2%
+     - 1.62%
+   * - the plan with a packer queue of 4
+     - 1.893
+     - 4.2%
+     - 2.21%
+   * - the plan with a packer queue of 16
+     - 1.910
+     - 4.2%
+     - 1.23%
+   * - the plan with 48 recorded ends
+     - 1.928
+     - 2.2%
+     - 1.70%
+   * - the plan with ``MARGIN`` 24
+     - 1.908
+     - 4.2%
+     - 1.63%
    * - the plan with ``MARGIN`` 16
-     - 1.849
-     - 4.5%
-     - as above
-   * - the plan with 13 beats before the packer
-     - 1.849
-     - 4.3%
-     - as above and the queue
+     - 1.906
+     - 4.4%
+     - 1.61%
 
-A deeper queue before the packer hardly helps. Even 64 beats take
-output backpressure only from 4.7% to 4.2% in the model, because most of
-it comes from runs of hundreds of bytes, which hold the output port for
-longer than any queue can cover. The plan keeps the reset value of
-``MARGIN`` at 32, and a setting of 24 gains 0.003. Neither change touches the lane loop or the list loop: the guess is
-registered a cycle before a hand-out, and the replay store is written in
-the retire stage and read by the merge.
+The plan keeps the reset value of ``MARGIN`` at 32. 48 recorded ends
+would add another 0.025, at 312 flops and 48 more 13-bit comparators a
+lane in the compare after each retired entry. That is the next step if
+the planned RTL falls short of the model by more than expected.
 
 First-byte latency
 ------------------

@@ -478,8 +478,8 @@ output backpressure from long runs 4.4%, the lanes 2.1% and half-filled
 result words 1.7%. Its guesses have a deviation of 42 bits, 37.8% of the
 groups replay, and 12.6% are decoded again in full. With the per-table
 guess the deviation falls to 26 bits, and with the 16-symbol store the
-groups decoded again in full fall to 4.3%. The cycle model then predicts
-1.846 symbols a cycle, with output backpressure (4.7%) the largest loss.
-The causes and the options that were weighed are in the budgets
-(Throughput). At 1, the merge and the back end take one symbol a cycle,
-and the lanes keep well ahead.
+groups decoded again in full fall to 4.2%. With the packer's deeper queue
+as well, the cycle model predicts 1.903 symbols a cycle. The causes and
+the options that were weighed are in the budgets (Throughput). At 1, the
+merge and the back end take one symbol a cycle, and the lanes keep well
+ahead.

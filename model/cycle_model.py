@@ -40,8 +40,11 @@ MERGE_SEES = 1
 MERGE_STAGES = 3
 QUEUE_SYMBOLS = 12
 
-# back end: beats held between the symbol queue and the packer's head entry
-BACK_END_BEATS = 5
+# back end: the run counter and the list's two stages hold a beat each and pass one a cycle into the packer's
+# queue, whose ready is registered, and the packer spends at most eight bytes a cycle
+UPSTREAM_BEATS = 3
+PACKER_SLOTS = 8
+PACKER_ENTRIES = 2
 
 # merge register to the sink taking the beat: run counter, lookahead, lookup, packer, output register, sink
 BACK_END_EDGES = 6
@@ -204,9 +207,11 @@ class BlockPlan:
 
 class Simulation:
     def __init__(self, plans, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE,
-                 guess="recent", recorded_ends=RECORDED_ENDS, back_end_beats=BACK_END_BEATS):
+                 guess="recent", recorded_ends=RECORDED_ENDS, packer_slots=PACKER_SLOTS,
+                 packer_entries=PACKER_ENTRIES):
         self.plans = plans
-        self.back_end_beats = back_end_beats
+        self.packer_slots = packer_slots
+        self.packer_entries = packer_entries
         self.guess = guess
         self.recorded_ends = recorded_ends
         self.replay_depth = replay_depth
@@ -271,8 +276,9 @@ class Simulation:
         symbol_index = 0
         in_flight = []
         queue = []
-        beats = []
-        head_left = None
+        pipe = []
+        slots = []
+        slots_ready = True
 
         def word_ready(position, now):
             return now >= open_cycle + 1 + (position + 20) // 64
@@ -543,26 +549,32 @@ class Simulation:
                         check(lane, cycle)
                     lane_step(lane, cycle)
 
-            # packer: one entry a cycle, at most eight bytes
-            if head_left is None and beats:
-                head_left = beats.pop(0)
-            if head_left is not None:
-                head_left -= OUTPUT_BYTES
-                if head_left <= 0:
-                    head_left = None
-                    last_byte_cycle = cycle
+            # packer: eight bytes a cycle from the head entry, and from the next one once the head is spent
+            room = OUTPUT_BYTES
+            for entry in range(self.packer_entries):
+                if not slots:
+                    break
+                take = min(room, slots[0])
+                slots[0] -= take
+                room -= take
+                if slots[0] > 0:
+                    break
+                slots.pop(0)
 
-            # symbol queue to the run counter, R symbols a beat
-            if queue and len(beats) < self.back_end_beats:
+            # list to the packer's queue, and the symbol queue to the run counter, one beat a cycle each
+            if pipe and slots_ready:
+                slots.append(pipe.pop(0))
+            slots_ready = len(slots) < self.packer_slots
+            if queue and len(pipe) < UPSTREAM_BEATS:
                 beat = queue[:RANKS_PER_CYCLE]
                 del queue[:RANKS_PER_CYCLE]
-                beats.append(sum(beat))
+                pipe.append(sum(beat))
             while in_flight and in_flight[0][0] <= cycle:
                 queue.extend(in_flight.pop(0)[1])
 
             # merge issues one read a cycle, in group order
             if merge_group >= groups:
-                if not in_flight and not queue and not beats and head_left is None:
+                if not in_flight and not queue and not pipe and not slots:
                     break
                 cycle += 1
                 continue
@@ -642,7 +654,8 @@ class Simulation:
         if record is None or record.miss_waiting:
             return "miss or store phase"
         if record.full:
-            filled = len(record.ready) >= record.replay_count and record.ready[record.replay_count - 1] < now
+            filled = record.replay_count == 0 or (len(record.ready) >= record.replay_count
+                                                  and record.ready[record.replay_count - 1] < now)
             return "after a full store" if filled else "miss or store phase"
         return "after a rejoin" if now > record.confirmed_at else "miss or store phase"
 
@@ -693,10 +706,10 @@ def plans_from_streams(beats, words):
     return plans
 
 
-def predict(beats, words, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE, guess="recent",
-            recorded_ends=RECORDED_ENDS, back_end_beats=BACK_END_BEATS):
+def predict(beats, words, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE, guess="table",
+            recorded_ends=RECORDED_ENDS, packer_slots=PACKER_SLOTS, packer_entries=PACKER_ENTRIES):
     return Simulation(plans_from_streams(beats, words), margin, late_guess, replay_depth, guess, recorded_ends,
-                      back_end_beats).run()
+                      packer_slots, packer_entries).run()
 
 
 def read_case(directory):
@@ -716,8 +729,10 @@ def main():
                         help="replay store depth in symbols, 0 to decode every missed group again in full")
     parser.add_argument("--recorded-ends", type=int, default=RECORDED_ENDS,
                         help="recorded ends held in flops for the compare")
-    parser.add_argument("--back-end-beats", type=int, default=BACK_END_BEATS,
-                        help="beats held between the symbol queue and the packer")
+    parser.add_argument("--packer-slots", type=int, default=PACKER_SLOTS,
+                        help="entries in the packer's queue")
+    parser.add_argument("--packer-entries", type=int, choices=[1, 2], default=PACKER_ENTRIES,
+                        help="entries that the packer may spend in one cycle")
     parser.add_argument("--trace", help="write group events to this file")
     parser.add_argument("--guess", choices=["recent", "table"], default="table",
                         help="guess from the mean of recent groups, or from a running mean per table")
@@ -727,7 +742,7 @@ def main():
         beats, words = read_case(directory)
         simulation = Simulation(plans_from_streams(beats, words), arguments.margin, arguments.late_guess,
                                 arguments.replay_depth, arguments.guess, arguments.recorded_ends,
-                                arguments.back_end_beats)
+                                arguments.packer_slots, arguments.packer_entries)
         if arguments.trace:
             simulation.trace = open(arguments.trace, "w")
         simulation.run()

@@ -67,6 +67,7 @@ module merge_probe #(
   input logic [14:0] next_group,
   input logic [3:0]  settle_now,
   input logic [3:0]  end_valid,
+  input logic [3:0]  back_end_stall,
   input logic        scheduler_waits_selector,
   input logic        input_waits_space,
   input logic [3:0]  lane_waits_bits
@@ -281,6 +282,13 @@ module merge_probe #(
     full_live_other <= full_live_other + longint'($countones(full_live & ~lane_running));
   end
 
+  longint back_end_cycles [4];
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      back_end_cycles[index] <= back_end_cycles[index] + longint'(back_end_stall[index]);
+    end
+  end
+
   longint selector_wait_cycles;
   longint space_wait_cycles;
   longint bits_wait_cycles;
@@ -389,6 +397,8 @@ module merge_probe #(
              selector_wait_cycles, space_wait_cycles, bits_wait_cycles);
     $display("PROBE after a full store: %0d lane cycles, %0d trips, %0d space stalls, %0d bit stalls, %0d not running",
              full_live_cycles, full_live_trips, full_live_space, full_live_bits, full_live_other);
+    $display("PROBE back end stalls: run counter %0d, list %0d, packer %0d, output port %0d cycles",
+             back_end_cycles[0], back_end_cycles[1], back_end_cycles[2], back_end_cycles[3]);
     $display("PROBE lane cycles: running %0d, trips %0d, compare stalls %0d, space stalls %0d, bit stalls %0d",
              running_cycles, trip_cycles, stall_check_cycles, stall_space_cycles, stall_bits_cycles);
   end

@@ -59,6 +59,7 @@ bind taree merge_probe #(.R(RANKS_PER_CYCLE)) u_merge_probe (
   .recorded_count({u_lane_3.recorded_count, u_lane_2.recorded_count, u_lane_1.recorded_count, u_lane_0.recorded_count}),
   .at_start({u_lane_3.at_start, u_lane_2.at_start, u_lane_1.at_start, u_lane_0.at_start}),
   .lane_running({u_lane_3.running, u_lane_2.running, u_lane_1.running, u_lane_0.running}),
+  .back_end_stall({out_valid & !out_ready, list_valid & !list_ready, runs_valid & !runs_ready, u_merge.merge_valid & !u_merge.merge_ready}),
   .scheduler_waits_selector(u_scheduler.active & u_scheduler.quiet & !u_scheduler.end_any & u_scheduler.group_ready[u_scheduler.next_lane] & !u_scheduler.held_valid & !u_scheduler.selectors_done),
   .input_waits_space(u_input.open & cmp_valid & !cmp_ready & !u_input.space),
   .lane_waits_bits({u_lane_3.stall_bits & (u_lane_3.pointer[21:6] + 16'd1 >= u_input.words_written), u_lane_2.stall_bits & (u_lane_2.pointer[21:6] + 16'd1 >= u_input.words_written), u_lane_1.stall_bits & (u_lane_1.pointer[21:6] + 16'd1 >= u_input.words_written), u_lane_0.stall_bits & (u_lane_0.pointer[21:6] + 16'd1 >= u_input.words_written)}),

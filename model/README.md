@@ -46,7 +46,7 @@ The interface leaves these points open, and the model and the test cases fix the
 
 ## Cycle model
 
-The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on the true bits of the body, so every speculative parse is the real one. It counts every cycle from the first table beat to the last output beat taken, as `FIGURE symbols_per_cycle` does, and charges each cycle's unused merge slots to one cause, as the merge probe does on the RTL (`scripts/probe_bench.sh`). Its defaults are the plan at `RANKS_PER_CYCLE` = 2: the per-table guess and a replay store of 16 symbols. It models the following.
+The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on the true bits of the body, so every speculative parse is the real one. It counts every cycle from the first table beat to the last output beat taken, as `FIGURE symbols_per_cycle` does, and charges each cycle's unused merge slots to one cause, as the merge probe does on the RTL (`scripts/probe_bench.sh`). Its defaults are the plan at `RANKS_PER_CYCLE` = 2: the per-table guess, a replay store of 16 symbols and a packer queue of 8 entries that spends up to two entries a cycle. It models the following.
 
 * Table port: the first block's `PARAMS` and `LIST` beats take 33 cycles. The `LIMIT` and `ENTRY` beats and the first `SELECT` beat take one cycle each, and start once the previous block's last symbol has left the lanes. A body opens when its tables are in and the previous block's last byte has left.
 * Input: body word n reaches the bit buffers n + 1 cycles after the body opens.
@@ -55,21 +55,21 @@ The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on 
 * Group ends: a true end reaches the next lane's compare 2 cycles after its symbol retires, and 4 cycles after a confirmation that finds the end in the result buffer. An end beyond the 24 recorded ends is found by a scan of the result buffer, two ends a cycle after 2 cycles.
 * Replays: as in the specification. A lane starts a replay only when its older group has no symbols in the store. The first replayed peek comes 5 cycles after the miss, and the lane decodes again 3 cycles after a rejoin. Each replayed end is compared with the start and the first 24 recorded ends. With no match within the store, or when the lane stopped before it reached the true start, the group is decoded in full from the true start.
 * Merge: one read a cycle in group order, of the rest of the current word or of up to R symbols from the store, taking what is written so far. Written counts and confirmations are seen a cycle late, except the block's first symbol. The read of a group's last word also takes the next group's first word when that group is confirmed. Reads reach a 12-symbol queue three cycles later, and a read is issued only while at most 10 symbols are queued or in flight.
-* Back end: the queue sends R symbols a beat into 5 beats of buffering, and the packer takes one beat a cycle and at most 8 bytes of it. The merge register is 6 cycles from the sink taking the beat, which gives 10 and 12 cycles of first-byte latency for a short and a long first code.
+* Back end: the symbol queue sends R symbols a beat. The run counter and the list hold a beat each in three stages and pass one beat a cycle into the packer's queue, whose ready is registered. The packer spends at most 8 bytes a cycle, from its head entry and, with `--packer-entries 2` (the default), from the next entry once the head is spent. `--packer-slots` sets the queue's entries, 8 by default and 2 in the frozen RTL. The merge register is 6 cycles from the sink taking the beat, which gives 10 and 12 cycles of first-byte latency for a short and a long first code.
 
 It leaves out `out_ready` and `cmp_valid` gaps, window buffer space and the selector queue (on the workload the merge probe finds no cycle in which the scheduler waits for a selector, and only 14 lane cycles in which a lane waits for a body word that the input has not written), the packer's skid register, read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). Its figures are estimates.
 
 ## Workload estimate
 
-With the plan's defaults and `MARGIN` at 32, the model predicts 1.846 symbols a cycle on the workload case, against the target of 1.8. Of 25,164 groups, 8,135 (32%) replay and 1,077 (4.3%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26 bits.
+With the plan's defaults and `MARGIN` at 32, the model predicts 1.903 symbols a cycle on the workload case, against the target of 1.8. Of 25,164 groups, 8,116 (32%) replay and 1,064 (4.2%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26 bits.
 
 | cause | share of slots |
 |---|---|
-| output backpressure from long runs | 4.70% |
-| merge waiting on a replay | 1.30% |
-| half-filled result words | 0.65% |
-| table loads (4,275 cycles) | 0.63% |
-| merge waiting on a lane | 0.44% |
+| merge waiting on a replay | 1.70% |
+| output backpressure from long runs | 1.64% |
+| table loads (4,275 cycles) | 0.65% |
+| merge waiting on a lane | 0.54% |
+| half-filled result words | 0.29% |
 | merge waiting on a long code | 0.01% |
 
-`--guess recent --replay-depth 8` models the frozen RTL. It predicts 1.744, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2, so the model is 2.3% optimistic there, most of it in the replay and half-word causes. The budgets (Throughput) compare the two cause by cause and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--back-end-beats`, `--guess` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
+`--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1` models the frozen RTL. It predicts 1.743, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2, so the model is 2.2% optimistic there, most of it in the replay and half-word causes. The budgets (Throughput) compare the two cause by cause and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
