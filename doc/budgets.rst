@@ -201,6 +201,19 @@ latencies of 10 and 12 cycles as before, and the workload run reads
 per-table guess and the 16-symbol store alone it reads 1.8336, and with
 the per-table guess and the packer queue alone 1.8535.
 
+Mapped with the flow's ABC script for 1.25 ns at SS, without wires, the
+longest register-to-register path of the trial scheduler takes 1,103 ps
+(812 in the frozen unit), from ``known_group`` through the lane-table and
+mean selects and the three-term sum to ``guess``. That of the trial
+packer takes 1,108 ps (656 in the frozen unit), through the 8-way selects
+of the head and next entries and the fill of four counts. Both leave less
+than 100 ps for wires, so each has a fallback that keeps its rules. The
+scheduler can register the stride a cycle before the guess, if a
+hand-out waits a third cycle after a group end, which leaves the model's
+figure at 1.903. The packer can shift its queue, so that the head and
+next entries sit in fixed slots and no select lies in front of the fill.
+The trial merge's longest path is unchanged (738 ps against 770).
+
 The packer change works because the list moves one entry a cycle and
 cannot run ahead of a stalled packer. With two slots, every cycle that
 the packer spends on a run share of more than 8 bytes stops the list for
