@@ -133,3 +133,140 @@ plusargs, and each run checks the output against the reference model.
      - ``+test=latency +case=first_short,first_long,first_run``, on blocks 2 and 3 of
        ``first_long`` (end-of-block as a 9-bit and a 20-bit code after
        one rank)
+
+The rows below come from the review of the move to two ranks a cycle and
+of the plan's three changes for it (the guess from a running mean per
+table, the replay store of 16 symbols and the packer queue of 8), made
+before their RTL was written. Their fixes are still to be built, so the
+third column gives the fix to build. Two new runs cover them, with the
+cases ``replay_store`` and ``long_body``. The move-to-front list and the
+run counter at two ranks a cycle, the packer queue with ``list_end`` and
+long runs, and the first-byte count were worked through as well and need
+no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - failing case
+     - severity
+     - fix to build
+     - covered by
+   * - The budgets leave the trial scheduler's guess path (1,103 ps) and
+       the trial packer's fill path (1,108 ps) less than 100 ps for
+       wires. Sign-off derates data paths by 5% for on-chip variation,
+       which adds 55 ps to each. Of the 1,215 ps that the 35 ps setup
+       uncertainty leaves, only 57 ps and 52 ps then remain for the
+       capture flop's setup time, clock skew and every wire on these
+       paths.
+     - medium
+     - Build both fallbacks as the plan. The scheduler registers the
+       stride a cycle before the guess and hands out no group in the
+       cycle of a group end or the two cycles after it. The packer shifts
+       its queue, so that the head and next entries sit in fixed slots.
+       A trial path is derated by 5% before it is compared with 1,215 ps,
+       and a path above 1,000 ps without wires is split before its RTL is
+       written.
+     - setup at SS with extracted parasitics and 5% OCV in sign-off, and
+       ``signoff run --early`` in CI on the placed design
+   * - A replay meets a two-symbol entry while 15 places of the store are
+       filled, for example after one 6-bit code and then 4-bit codes. Its
+       first symbol takes the store's last place, and the plan gives the
+       second symbol no place. The store is full, and the result buffer
+       takes symbols only once the store has filled without a match,
+       which the compare decides a cycle later. When the first symbol's
+       end equals the lane's start, recorded symbol 0 follows it in the
+       group, so the second symbol must not stand. Written into the
+       result buffer at once, it would replace the group's first word,
+       which holds recorded symbols 0 and 1.
+     - medium
+     - The second symbol of an entry is not taken when the first takes
+       the store's last place, as for the lane's last speculative symbol.
+       The trip behind it is cancelled. Without a match the lane decodes
+       again from the first symbol's end, into the result buffer, and a
+       match continues from where the recorded symbols ended, as at any
+       rejoin.
+     - ``+test=late_guess +case=replay_store``, blocks 0 and 1 (new run
+       and case, see below)
+   * - With the per-table means, the run ``+test=late_guess
+       +case=random_text`` no longer starts any lane late. Its four short
+       blocks hold 4 to 25 groups over up to six tables, so most guesses
+       come from means still near the 192-bit reset value, below those
+       groups' lengths. The cycle model with ``--late-guess`` puts the
+       guess 38 bits early on average and gives no replay of a late guess
+       in the 49 groups, where the frozen guess gives 30, 17 of them
+       decoded again in full. A lane that starts after its predecessor's
+       end, a replay that meets the lane's start and a late full replay
+       are then left to the workload run.
+     - medium
+     - The guess stays as planned. The late-guess run gets a case whose
+       guesses are late by known amounts, ``replay_store``, in which
+       group 1 of each block is guessed from the reset means.
+     - ``+test=late_guess +case=replay_store`` (new run)
+   * - The specification (Lanes and speculation) says that a lane whose
+       replay store fills without a match, or whose result buffer filled
+       before it reached ``E``, discards the group's symbols and decodes
+       the group again in full from ``E``. The decode lanes page keeps the
+       16 stored symbols and decodes only the rest, lets the merge pass on
+       stored symbols while the replay runs, and has a lane that waits for
+       result space go on waiting. A lane built to the specification would
+       decode again the stored symbols that the merge has already passed
+       on, and the group's first symbols would leave twice.
+     - low
+     - The specification states the rules of the decode lanes page.
+       After a full store the 16 stored symbols stand and the lane
+       decodes the rest of the group after them, and a lane that waits
+       for result space while it holds ``E`` waits and does not replay.
+     - ``+test=late_guess +case=replay_store``, block 1, and
+       ``+test=workload +case=workload``
+   * - A group is 50 codes of at most 20 bits, so its length never
+       exceeds 1,000 bits. The plan still saturates it at 8,191 and
+       keeps 13 whole bits in each mean, which adds 18 flops, a compare,
+       and three bits to each term of the 1,103 ps sum. Bit positions are
+       22 bits wide and wrap within a block of 900 kB of random bytes,
+       whose body is about 7.2 Mbit. A guess compared with ``S_k`` as a
+       plain number is then wrong there: with ``S_k`` at 4,194,200 and
+       150 bits to add, the guess wraps to 46 and is raised to ``S_k``, a
+       whole group early.
+     - low
+     - Keep each mean in 14 bits (10 whole and 4 fraction) and the
+       three-term sum in 12. Take the length as the difference of two
+       positions modulo 2^22, without saturation. Clamp the offset (the
+       sum less ``MARGIN``, plus 64 with ``late_guess``) at 0 before
+       ``S_k`` is added, so that no compare with ``S_k`` is left on the
+       path.
+     - ``+test=codes +case=random_codes,long_limits``, and
+       ``+test=codes +case=long_body`` (new run and case, see below)
+
+The two new cases go under ``tests/cases/`` like the others, and each is
+checked byte for byte against the reference model.
+
+``replay_store`` runs with ``late_guess`` set, so group 1 of a block,
+which is handed out while group 0 decodes, is guessed at bit 224 (the
+192-bit reset mean, less a ``MARGIN`` of 32, plus 64). It holds four
+blocks of at least 8 groups each and end-of-block. In each, group 1 has a
+table of its own whose codes are 4 bits long, with a few of 6 bits.
+
+* Block 0: group 0 is 158 bits long, and group 1 opens with one 6-bit
+  code and then 4-bit codes. Its replay retires one symbol and then pairs,
+  and the 16th replayed symbol is the first of a pair and ends at bit 224,
+  the lane's start, so the lane rejoins at the store's last place.
+* Block 1: the same with group 0 150 bits long. The 16 replayed ends
+  reach bit 216 and meet no recorded end, so the store fills, again with
+  its last symbol the first of a pair, and the group is decoded on.
+* Block 2: group 0 is 160 bits long and group 1 has 4-bit codes only, so
+  the 16th replayed symbol is the second of a pair, ends at bit 224 and
+  rejoins without a split pair.
+* Block 3: group 0 is 100 bits long, so the lane starts 124 bits late,
+  beyond the store's reach, and the group is decoded again in full.
+
+Every block ends clean, with ``STATUS`` 0. Its ``case.txt`` lists, for
+group 1 of each block, the guessed and true start and the replayed symbol
+at which the lane rejoins or the store fills, so that you can check the
+case against the cycle model's trace before it is used.
+
+``long_body`` holds three blocks. Block 0 is 900,000 random bytes at
+level 9, whose body is longer than 2^22 bits, so bit positions and
+``words_written`` wrap within it. Block 1 is crafted with one table of
+20-bit codes, so that one group is 50 codes of 20 bits, 1,000 bits, the
+longest group possible. Block 2 is a short text block.
