@@ -3,6 +3,7 @@
 
 import argparse
 import bz2
+import io
 import os
 import random
 import sys
@@ -20,6 +21,7 @@ CASES_DIRECTORY = os.path.join(ROOT, "tests", "cases")
 TEXT_SEED = 2718
 BLOCK_LIMIT_9 = 899_981
 SMALL_CASE_BYTES = 200_000
+LARGE_CASES = {"workload", "long_body"}
 
 
 # Text source
@@ -130,7 +132,7 @@ def kind_count(results, kind):
     return sum(1 for result in results for symbol in result.symbols if symbol.kind == kind)
 
 
-def write_case(name, blocks, description, expected=None, log=print):
+def write_case(name, blocks, description, expected=None, log=print, notes=None):
     """Write a case from its blocks and check it with the model."""
     directory = os.path.join(CASES_DIRECTORY, name)
     os.makedirs(directory, exist_ok=True)
@@ -201,6 +203,8 @@ def write_case(name, blocks, description, expected=None, log=print):
     lines += ["",
               "first code is the first symbol's code length in bits, and first byte the",
               "cycle model's count from the first accepted body word to the first output beat taken."]
+    if notes:
+        lines += [""] + notes(beats, words, results)
     files["case.txt"] = "\n".join(lines) + "\n"
 
     size = 0
@@ -209,7 +213,7 @@ def write_case(name, blocks, description, expected=None, log=print):
             handle.write(text)
         size += len(text)
     log(f"  wrote {name}: {len(results)} blocks, {len(data)} bytes, {symbol_count} symbols, {size} bytes of files")
-    if name != "workload" and size > SMALL_CASE_BYTES:
+    if name not in LARGE_CASES and size > SMALL_CASE_BYTES:
         raise AssertionError(f"{name} takes {size} bytes of files")
     return results
 
@@ -715,6 +719,196 @@ def case_aligned_codes(log):
     ], log=log)
 
 
+# Cycle model runs for the speculation cases
+
+def model_run(beats, words, margin, late_guess, today=False):
+    """Run the cycle model with a group trace, as the plan or with today's RTL settings."""
+    options = dict(guess="recent", replay_depth=8, packer_slots=2, packer_entries=1) if today else dict(guess="table")
+    simulation = cycle_model.Simulation(cycle_model.plans_from_streams(beats, words), margin, late_guess, **options)
+    simulation.trace = io.StringIO()
+    simulation.run()
+    return simulation
+
+
+def trace_blocks(simulation):
+    """Group events of the trace, as one list of (kind, group, cycle) per block."""
+    blocks = []
+    for line in simulation.trace.getvalue().splitlines():
+        kind, group, cycle = line.split()
+        if kind == "B":
+            blocks.append([])
+        blocks[-1].append((kind, int(group), int(cycle)))
+    return blocks
+
+
+def group_outcome(events, group):
+    """What the cycle model did with one group: its hand-out, miss, confirmation or full store."""
+    kinds = {kind: cycle for kind, number, cycle in events if number == group and kind in "AMCF"}
+    if "F" in kinds:
+        return f"handed out at cycle {kinds['A']}, miss at {kinds['M']}, store full at {kinds['F']}"
+    if "M" in kinds:
+        return f"handed out at cycle {kinds['A']}, miss at {kinds['M']}, rejoined at {kinds['C']}"
+    return f"handed out at cycle {kinds['A']}, confirmed at {kinds['C']}"
+
+
+def late_starts(simulation):
+    return sum(1 for error in simulation.guess_errors if error > 0)
+
+
+# Replay store
+
+# The late_guess run sets CONTROL.late_guess and writes MARGIN 0, so group 1 of a block, which is handed out while
+# group 0 decodes, is guessed at the reset mean plus 64 bits.
+REPLAY_GUESS = cycle_model.DEFAULT_GROUP_BITS + cycle_model.LATE_GUESS_BITS
+REPLAY_ALPHABET = 30
+REPLAY_GROUPS = 10
+FOUR_BIT_SYMBOLS = list(range(2, 16))
+SIX_BIT_SYMBOLS = list(range(16, 20))
+
+# group 0 length, whether group 1 opens with a 6-bit code, the replayed symbol that meets the lane's start
+# (0 for none), and whether the 16th replayed symbol is the first or the second of a pair
+REPLAY_BLOCKS = [
+    (REPLAY_GUESS - 66, True, 16, "first"),
+    (REPLAY_GUESS - 74, True, 0, "first"),
+    (REPLAY_GUESS - 64, False, 16, "second"),
+    (REPLAY_GUESS - 124, False, 0, None),
+]
+
+
+def replay_table():
+    """14 codes of 4 bits, 4 of 6 bits, and 7-bit and 8-bit codes that group 1 never uses."""
+    lengths = []
+    for symbol in range(REPLAY_ALPHABET):
+        if symbol in FOUR_BIT_SYMBOLS:
+            lengths.append(4)
+        elif symbol in SIX_BIT_SYMBOLS:
+            lengths.append(6)
+        elif 20 <= symbol < 24:
+            lengths.append(7)
+        else:
+            lengths.append(8)
+    return lengths
+
+
+def fit_group(lengths, choices, count, target, generator):
+    """Symbols drawn from choices whose codes add up to exactly target bits."""
+    shortest = min(lengths[symbol] for symbol in choices)
+    longest = max(lengths[symbol] for symbol in choices)
+    if not count * shortest <= target <= count * longest:
+        raise AssertionError(f"no group of {count} codes takes {target} bits")
+    weights = [2.0 ** -lengths[symbol] for symbol in choices]
+    symbols = generator.choices(choices, weights=weights, k=count)
+    while True:
+        excess = sum(lengths[symbol] for symbol in symbols) - target
+        if excess == 0:
+            return symbols
+        position = generator.randrange(count)
+        current = lengths[symbols[position]]
+        better = [symbol for symbol in choices if abs(excess - current + lengths[symbol]) < abs(excess)]
+        if better:
+            symbols[position] = generator.choice(better)
+
+
+def scatter(symbols, extra, generator, first=0):
+    """Put extra symbols at random places of the list, from place first on."""
+    for symbol in extra:
+        symbols.insert(generator.randint(first, len(symbols)), symbol)
+    return symbols
+
+
+def replay_block(generator, table0, table1, group0_bits, six_first, level):
+    group0 = fit_group(table0, list(range(2, REPLAY_ALPHABET - 1)), model.GROUP_SIZE, group0_bits, generator)
+
+    # group 1: the opening that the replay decodes, then the rest of the group
+    if group0_bits == REPLAY_GUESS - 124:
+        fours = [generator.choice(FOUR_BIT_SYMBOLS) for step in range(47)]
+        group1 = scatter(fours, generator.sample(SIX_BIT_SYMBOLS, 3), generator)
+    elif six_first:
+        fours = [generator.choice(FOUR_BIT_SYMBOLS) for step in range(47)]
+        group1 = [generator.choice(SIX_BIT_SYMBOLS)] + scatter(fours, generator.sample(SIX_BIT_SYMBOLS, 2),
+                                                               generator, first=20)
+    else:
+        group1 = [generator.choice(FOUR_BIT_SYMBOLS) for step in range(model.GROUP_SIZE)]
+    rest = encoder.matched_symbols((REPLAY_GROUPS - 2) * model.GROUP_SIZE - 1, table0, generator)
+    selectors = [0, 1] + [0] * (REPLAY_GROUPS - 2)
+    return encoder.craft_block(group0 + group1 + rest, [table0, table1], selectors, level=level)
+
+
+def check_replay_block(number, block, group0_bits, rejoin, pair_role):
+    """Check group 1's true parse against the replay that the block is built for."""
+    result = model.run_streams(model.table_beats(block), model.body_words(block))[0]
+    symbols = result.symbols
+    if len(symbols) != REPLAY_GROUPS * model.GROUP_SIZE or result.status:
+        raise AssertionError(f"replay_store block {number}: {len(symbols)} symbols, status {result.status}")
+    if symbols[model.GROUP_SIZE - 1].end != group0_bits:
+        raise AssertionError(f"replay_store block {number}: group 0 ends at {symbols[model.GROUP_SIZE - 1].end}")
+    replayed = symbols[model.GROUP_SIZE:model.GROUP_SIZE + cycle_model.REPLAY_STORE]
+    met = next((index + 1 for index, symbol in enumerate(replayed) if symbol.end == REPLAY_GUESS), 0)
+    if met != rejoin or any(symbol.end > REPLAY_GUESS for symbol in replayed):
+        raise AssertionError(f"replay_store block {number}: the replay meets the start at symbol {met}")
+    last = replayed[-1]
+    role = "second" if last.kind == "pair" else "first" if symbols[model.GROUP_SIZE + 16].kind == "pair" else None
+    if pair_role and role != pair_role:
+        raise AssertionError(f"replay_store block {number}: the 16th replayed symbol is the {role} of a pair")
+    return last.end
+
+
+def replay_notes(beats, words, results):
+    """Cycle model figures for the replay_store case under CONTROL.late_guess."""
+    settings = [
+        ("plan, MARGIN 0 (late_guess run)", "--late-guess --margin 0", 0, False),
+        ("plan, MARGIN 32", "--late-guess", 32, False),
+        ("today's RTL, MARGIN 0", "--late-guess --margin 0 --guess recent --replay-depth 8", 0, True),
+    ]
+    lines = ["Cycle model with CONTROL.late_guess, run as python3 model/cycle_model.py OPTIONS tests/cases/replay_store",
+             "(today's RTL also takes --packer-slots 2 --packer-entries 1). Cycles count from the first table beat.",
+             ""]
+    for label, options, margin, today in settings:
+        simulation = model_run(beats, words, margin, True, today)
+        met = sum(count for outcome, count in simulation.outcomes.items() if outcome.endswith("store met the parse"))
+        lines.append(f"{label} ({options}): {late_starts(simulation)} late starts in "
+                     f"{len(simulation.guess_errors)} guessed groups, {simulation.replays} replays, {met} met the "
+                     f"parse in the store, {simulation.full_replays} decoded again in full")
+        for number, events in enumerate(trace_blocks(simulation)):
+            lines.append(f"  block {number} group 1: {group_outcome(events, 1)}")
+    return lines
+
+
+def case_replay_store(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 13)
+    table0 = encoder.complete_lengths(REPLAY_ALPHABET, {2: 2, 3: 3, 4: 3, 5: 3}, generator)
+    table1 = replay_table()
+    blocks = []
+    summary = []
+    for number, (group0_bits, six_first, rejoin, pair_role) in enumerate(REPLAY_BLOCKS):
+        block = replay_block(generator, table0, table1, group0_bits, six_first, level=6 + number)
+        last_end = check_replay_block(number, block, group0_bits, rejoin, pair_role)
+        if rejoin:
+            outcome = f"rejoins at replayed symbol {rejoin}, the {pair_role} of a pair"
+        elif pair_role:
+            outcome = f"store fills at bit {last_end}, its 16th symbol the {pair_role} of a pair"
+        else:
+            outcome = f"store fills at bit {last_end}, decoded again in full"
+        summary.append(f"{number:<6} {REPLAY_GUESS:<8} {group0_bits:<11} {REPLAY_GUESS - group0_bits:<5} {outcome}")
+        blocks.append(block)
+    write_case("replay_store", blocks, [
+        "Four crafted blocks (levels 6 to 9) of 10 groups and end-of-block, for the late_guess run",
+        "(CONTROL.late_guess 1, MARGIN 0). Group 1 of each block is handed out while group 0",
+        f"decodes, so its lane starts at bit {REPLAY_GUESS}, the 192-bit reset mean plus 64. Group 1 has",
+        "table 1 of its own, with codes of 4 bits and a few of 6 bits, and every other group",
+        "has table 0. Group 0 is fitted to the length that puts group 1's true start where",
+        "the replay into the 16-symbol store needs it:",
+        "",
+        "block  guessed  true start  late  replay of group 1 (16-symbol store)",
+    ] + summary + [
+        "",
+        "Block 0 opens group 1 with a 6-bit code and block 1 likewise, so their replays",
+        "retire one symbol and then pairs. Under the review's MARGIN of 32 the same lane",
+        "would start 32 bits earlier. Every block ends clean.",
+        f"Seed {CRAFTED_SEED + 13}.",
+    ], expected=[0] * len(blocks), log=log, notes=replay_notes)
+
+
 CASES = {
     "short": case_short,
     "workload": case_workload,
@@ -732,6 +926,7 @@ CASES = {
     "errors_abort": case_errors_abort,
     "long_limits": case_long_limits,
     "aligned_codes": case_aligned_codes,
+    "replay_store": case_replay_store,
 }
 
 
