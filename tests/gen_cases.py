@@ -909,6 +909,139 @@ def case_replay_store(log):
     ], expected=[0] * len(blocks), log=log, notes=replay_notes)
 
 
+# Long body
+
+POSITION_WRAP = 1 << 22
+LONG_ALPHABET = 40
+LONG_GROUPS = 32
+
+
+def random_bytes_block(seed, log):
+    """The largest run of random bytes that makes one level 9 block."""
+    data = random.Random(seed).randbytes(BLOCK_LIMIT_9)
+    size = len(data)
+    while initial_run_length(data[:size]) > BLOCK_LIMIT_9:
+        size -= initial_run_length(data[:size]) - BLOCK_LIMIT_9
+    blocks = compress_and_check(data[:size], log)
+    if len(blocks) != 1:
+        raise AssertionError(f"{size} random bytes made {len(blocks)} blocks")
+    return blocks[0], size
+
+
+def replay_guesses(simulation, margin, late_guess):
+    """Each guessed start of the model's run, from its trace, as the scheduler forms it.
+
+    Yields one list per block of (group, known group, known start, sum of means, guess), with the running
+    means of the specification, and checks the guesses against the model's own.
+    """
+    guesses = []
+    errors = []
+    for plan, events in zip(simulation.plans, trace_blocks(simulation)):
+        starts = plan.group_starts
+        selectors = plan.state.selectors
+        means = {}
+        known_at = {0: 0}
+        last_known = 0
+        block = []
+        for kind, group, cycle in events:
+            if kind == "N":
+                length = starts[group + 1] - starts[group]
+                mean = means.get(selectors[group], 16 * cycle_model.DEFAULT_GROUP_BITS)
+                means[selectors[group]] = mean + (16 * min(length, 8191) - mean) // 8
+                known_at[group + 1] = cycle + 1
+                last_known = group + 1
+            elif kind == "A" and group and not (group in known_at and known_at[group] <= cycle):
+                forward = sum(means.get(selectors[between], 16 * cycle_model.DEFAULT_GROUP_BITS) // 16
+                              for between in range(last_known, group))
+                added = forward + (cycle_model.LATE_GUESS_BITS if late_guess else 0)
+                base = starts[last_known]
+                guess = base + added - margin if added > margin else base
+                block.append((group, last_known, base, forward, guess))
+                errors.append(guess - starts[group])
+        guesses.append(block)
+    if errors != simulation.guess_errors:
+        raise AssertionError("the guesses rebuilt from the trace differ from the cycle model's")
+    return guesses
+
+
+def long_notes(beats, words, results):
+    """Wrap and width figures of the long_body case under the codes run's settings."""
+    margin = cycle_model.DEFAULT_MARGIN
+    simulation = model_run(beats, words, margin, False)
+    guesses = replay_guesses(simulation, margin, False)
+    body_bits = [symbols[-1].end for symbols in (result.symbols for result in results)]
+    block_words = model.split_words(words)
+    lines = [f"Cycle model as in the codes run (MARGIN {margin}, no late_guess): {simulation.replays} replays of "
+             f"{simulation.groups} groups, {simulation.full_replays} decoded again in full.", ""]
+    lines.append("block  body bits  body words  groups  largest mean  largest sum  guesses past 2^22")
+    paragraphs = []
+    for number, (plan, block) in enumerate(zip(simulation.plans, guesses)):
+        crossing = [group for group, known, base, forward, guess in block if base < POSITION_WRAP <= guess]
+        largest_sum = max((forward for group, known, base, forward, guess in block), default=0)
+        largest_mean = 0
+        means = {}
+        for group in range(plan.group_count - 1):
+            length = plan.group_starts[group + 1] - plan.group_starts[group]
+            mean = means.get(plan.state.selectors[group], 16 * cycle_model.DEFAULT_GROUP_BITS)
+            means[plan.state.selectors[group]] = mean + (16 * length - mean) // 8
+            largest_mean = max(largest_mean, means[plan.state.selectors[group]] // 16)
+        lines.append(f"{number:<6} {body_bits[number]:<10} {len(block_words[number]) // 64:<11} "
+                     f"{plan.group_count:<7} {largest_mean:<13} {largest_sum:<12} {len(crossing)}")
+
+        # the group across the wrap, and the first guess that passes it
+        if crossing:
+            straddle = max(group for group in range(plan.group_count) if plan.group_starts[group] < POSITION_WRAP)
+            first = next(item for item in block if item[0] == crossing[0])
+            paragraphs += [
+                f"In block {number}, group {straddle} starts at bit {plan.group_starts[straddle]} and ends at bit "
+                f"{plan.group_starts[straddle + 1]}, across 2^22.",
+                f"The guesses of groups {', '.join(str(group) for group in crossing)} add the means to a known "
+                "start below 2^22 and pass it.",
+                f"Group {first[0]} is guessed from the start of group {first[1]} at bit {first[2]}, plus "
+                f"{first[3]} bits less {margin},",
+                f"which gives {first[4]}, or {first[4] - POSITION_WRAP} after the wrap.", ""]
+    lines += ["", "largest mean is the running mean in whole bits, and largest sum the largest sum of",
+              "one to three means in a guess. Bit positions and words_written wrap at 2^22 bits",
+              "(65,536 words).", ""] + paragraphs
+    while lines[-1] == "":
+        lines.pop()
+    return lines
+
+
+def case_long_body(log):
+    random_block, size = random_bytes_block(CRAFTED_SEED + 14, log)
+    if len(random_block.body) <= POSITION_WRAP:
+        raise AssertionError("the random block's body does not pass 2^22 bits")
+
+    # groups 2 to 33 hold only 20-bit codes of table 1, so each is the longest group possible
+    generator = encoder.make_generator(CRAFTED_SEED + 15)
+    longest = generator.sample(range(2, LONG_ALPHABET - 1), 8)
+    table0 = random_table(generator, LONG_ALPHABET)
+    table1 = encoder.complete_lengths(LONG_ALPHABET, {symbol: 20 for symbol in longest}, generator)
+    head = [generator.randint(2, LONG_ALPHABET - 2) for step in range(2 * model.GROUP_SIZE)]
+    body = [generator.choice(longest) for step in range(LONG_GROUPS * model.GROUP_SIZE)]
+    tail = encoder.matched_symbols(6 * model.GROUP_SIZE - 1, table0, generator)
+    selectors = [0, 0] + [1] * LONG_GROUPS + [0] * 6
+    longest_groups = encoder.craft_block(head + body + tail, [table0, table1], selectors, level=9)
+    symbols = model.run_streams(model.table_beats(longest_groups), model.body_words(longest_groups))[0].symbols
+    for group in range(2, 2 + LONG_GROUPS):
+        span = symbols[(group + 1) * model.GROUP_SIZE - 1].end - symbols[group * model.GROUP_SIZE - 1].end
+        if span != 1000:
+            raise AssertionError(f"long_body block 1 group {group} takes {span} bits")
+
+    blocks = [random_block, longest_groups, text_block(TEXT_SEED + 64, 1500, log)]
+    write_case("long_body", blocks, [
+        f"Block 0 is {size:,} random bytes compressed at level 9, the most that the first",
+        f"run-length step leaves in one block (900,000 make two). Its body of {len(random_block.body):,} bits passes",
+        "2^22 bits, so bit positions and words_written wrap within it. Block 1 is crafted",
+        "with two tables of 40 symbols, and table 1 has eight codes of 20 bits. Groups 2 to",
+        f"{1 + LONG_GROUPS} have table 1 and hold only those codes, so each is 50 codes of 20 bits, 1,000 bits,",
+        "the longest group possible, and the running mean of table 1 climbs towards 1,000.",
+        "Block 2 is 1,500 bytes of generated text at level 9.",
+        f"Random byte seed {CRAFTED_SEED + 14}, crafted seed {CRAFTED_SEED + 15}, text seed {TEXT_SEED + 64}.",
+    ], expected=[0, 0, 0], log=log, notes=long_notes)
+
+
 CASES = {
     "short": case_short,
     "workload": case_workload,
@@ -927,6 +1060,7 @@ CASES = {
     "long_limits": case_long_limits,
     "aligned_codes": case_aligned_codes,
     "replay_store": case_replay_store,
+    "long_body": case_long_body,
 }
 
 
