@@ -4,7 +4,7 @@ Every file under this folder is generated. Do not edit them by hand. To rebuild 
 
     python3 tests/gen_cases.py
 
-You can name cases to rebuild only those (`python3 tests/gen_cases.py short errors_decode`). The generator uses the reference model in model/ and Python's bz2 module, and needs nothing else. With Python 3.11 and its bz2 module, the output is the same on every run. The text is made by the generator's own word list and sentence model, with seed 2718 for the workload and seeds 2719 and up for the small text blocks. Crafted blocks and random code tables use seeds 3000 and up. Each case's seeds are listed in its case.txt.
+You can name cases to rebuild only those (`python3 tests/gen_cases.py short errors_decode`). The generator uses the reference model in model/ and Python's bz2 module, and needs nothing else. With Python 3.11 and its bz2 module, the output is the same on every run. The text is made by the generator's own word list and sentence model, with seed 2718 for the workload and seeds 2719 and up for the small text blocks. Crafted blocks, random code tables and the random bytes of long_body use seeds 3000 and up. Each case's seeds are listed in its case.txt.
 
 To check a case's files against the model, run:
 
@@ -30,8 +30,10 @@ To check a case's files against the model, run:
 | errors_abort | 2 | a run that passes the level 1 limit with 80 groups still to come, then a clean block |
 | long_limits | 4 | six tables a block whose longest codes cover 9 to 20 bits twice, every group holding its table's longest codes |
 | aligned_codes | 4 | groups of exactly 192 bits from self-synchronizing 2-bit and 4-bit codes, for the speculation run |
+| replay_store | 4 | for the late_guess run (`MARGIN` 0), group 1 of each block starts at bit 256 and replays late into the 16-symbol store: a rejoin at the store's last place on the first of a pair, a full store that ends on the first of a pair, a rejoin on the second of a pair, and a start 124 bits late |
+| long_body | 3 | 899,981 random bytes, whose body of 7,181,216 bits wraps bit positions and `words_written`, then 32 groups of 50 codes of 20 bits (1,000 bits each) and a short text block |
 
-The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits.
+The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits. The case.txt of replay_store also gives the cycle model's outcome for group 1 of each block under `CONTROL.late_guess`, and that of long_body the guesses that pass 2^22 bits and the largest running mean. The prediction lines of the cases before replay_store come from an earlier version of the cycle model, so a full rebuild rewrites those lines and nothing else.
 
 ## Files
 
