@@ -186,8 +186,10 @@ no change.
        again from the first symbol's end, into the result buffer, and a
        match continues from where the recorded symbols ended, as at any
        rejoin.
-     - ``+test=late_guess +case=replay_store``, blocks 0 and 1 (new run
-       and case, see below)
+     - ``+test=late_guess +case=replay_store``, blocks 0 and 1. The run
+       writes ``MARGIN`` 0, so group 1's lane starts at bit 256, and each
+       group 0 of the case is 32 bits longer than below (190, 182, 192
+       and 132 bits).
    * - With the per-table means, the run ``+test=late_guess
        +case=random_text`` no longer starts any lane late. Its four short
        blocks hold 4 to 25 groups over up to six tables, so most guesses
@@ -202,7 +204,8 @@ no change.
      - The guess stays as planned. The late-guess run gets a case whose
        guesses are late by known amounts, ``replay_store``, in which
        group 1 of each block is guessed from the reset means.
-     - ``+test=late_guess +case=replay_store`` (new run)
+     - ``+test=late_guess +case=replay_store``, in which the cycle model
+       starts all 36 guessed groups late
    * - The specification (Lanes and speculation) says that a lane whose
        replay store fills without a match, or whose result buffer filled
        before it reached ``E``, discards the group's symbols and decodes
@@ -217,7 +220,7 @@ no change.
        After a full store the 16 stored symbols stand and the lane
        decodes the rest of the group after them, and a lane that waits
        for result space while it holds ``E`` waits and does not replay.
-     - ``+test=late_guess +case=replay_store``, block 1, and
+     - ``+test=late_guess +case=replay_store``, blocks 1 and 3, and
        ``+test=workload +case=workload``
    * - A group is 50 codes of at most 20 bits, so its length never
        exceeds 1,000 bits. The plan still saturates it at 8,191 and
@@ -236,7 +239,7 @@ no change.
        ``S_k`` is added, so that no compare with ``S_k`` is left on the
        path.
      - ``+test=codes +case=random_codes,long_limits``, and
-       ``+test=codes +case=long_body`` (new run and case, see below)
+       ``+test=codes +case=long_body``
 
 The two new cases go under ``tests/cases/`` like the others, and each is
 checked byte for byte against the reference model.
