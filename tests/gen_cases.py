@@ -721,9 +721,9 @@ def case_aligned_codes(log):
 
 # Cycle model runs for the speculation cases
 
-def model_run(beats, words, margin, late_guess, today=False):
-    """Run the cycle model with a group trace, as the plan or with today's RTL settings."""
-    options = dict(guess="recent", replay_depth=8, packer_slots=2, packer_entries=1) if today else dict(guess="table")
+def model_run(beats, words, margin, late_guess, frozen=False):
+    """Run the cycle model with a group trace, as the plan or with the frozen RTL's settings."""
+    options = dict(guess="recent", replay_depth=8, packer_slots=2, packer_entries=1) if frozen else dict(guess="table")
     simulation = cycle_model.Simulation(cycle_model.plans_from_streams(beats, words), margin, late_guess, **options)
     simulation.trace = io.StringIO()
     simulation.run()
@@ -765,13 +765,13 @@ REPLAY_GROUPS = 10
 FOUR_BIT_SYMBOLS = list(range(2, 16))
 SIX_BIT_SYMBOLS = list(range(16, 20))
 
-# group 0 length, whether group 1 opens with a 6-bit code, the replayed symbol that meets the lane's start
-# (0 for none), and whether the 16th replayed symbol is the first or the second of a pair
+# group 0 length, group 1's codes, the replayed symbol that meets the lane's start (0 for none), and whether
+# the 16th replayed symbol is the first or the second of a pair
 REPLAY_BLOCKS = [
-    (REPLAY_GUESS - 66, True, 16, "first"),
-    (REPLAY_GUESS - 74, True, 0, "first"),
-    (REPLAY_GUESS - 64, False, 16, "second"),
-    (REPLAY_GUESS - 124, False, 0, None),
+    (REPLAY_GUESS - 66, "six first", 16, "first"),
+    (REPLAY_GUESS - 74, "six first", 0, "first"),
+    (REPLAY_GUESS - 64, "four only", 16, "second"),
+    (REPLAY_GUESS - 124, "mixed", 0, None),
 ]
 
 
@@ -816,14 +816,14 @@ def scatter(symbols, extra, generator, first=0):
     return symbols
 
 
-def replay_block(generator, table0, table1, group0_bits, six_first, level):
+def replay_block(generator, table0, table1, group0_bits, codes, level):
     group0 = fit_group(table0, list(range(2, REPLAY_ALPHABET - 1)), model.GROUP_SIZE, group0_bits, generator)
 
     # group 1: the opening that the replay decodes, then the rest of the group
-    if group0_bits == REPLAY_GUESS - 124:
+    if codes == "mixed":
         fours = [generator.choice(FOUR_BIT_SYMBOLS) for step in range(47)]
         group1 = scatter(fours, generator.sample(SIX_BIT_SYMBOLS, 3), generator)
-    elif six_first:
+    elif codes == "six first":
         fours = [generator.choice(FOUR_BIT_SYMBOLS) for step in range(47)]
         group1 = [generator.choice(SIX_BIT_SYMBOLS)] + scatter(fours, generator.sample(SIX_BIT_SYMBOLS, 2),
                                                                generator, first=20)
@@ -858,13 +858,13 @@ def replay_notes(beats, words, results):
     settings = [
         ("plan, MARGIN 0 (late_guess run)", "--late-guess --margin 0", 0, False),
         ("plan, MARGIN 32", "--late-guess", 32, False),
-        ("today's RTL, MARGIN 0", "--late-guess --margin 0 --guess recent --replay-depth 8", 0, True),
+        ("frozen RTL, MARGIN 0", "--late-guess --margin 0 --guess recent --replay-depth 8", 0, True),
     ]
     lines = ["Cycle model with CONTROL.late_guess, run as python3 model/cycle_model.py OPTIONS tests/cases/replay_store",
-             "(today's RTL also takes --packer-slots 2 --packer-entries 1). Cycles count from the first table beat.",
+             "(the frozen RTL also takes --packer-slots 2 --packer-entries 1). Cycles count from the first table beat.",
              ""]
-    for label, options, margin, today in settings:
-        simulation = model_run(beats, words, margin, True, today)
+    for label, options, margin, frozen in settings:
+        simulation = model_run(beats, words, margin, True, frozen)
         met = sum(count for outcome, count in simulation.outcomes.items() if outcome.endswith("store met the parse"))
         lines.append(f"{label} ({options}): {late_starts(simulation)} late starts in "
                      f"{len(simulation.guess_errors)} guessed groups, {simulation.replays} replays, {met} met the "
@@ -880,8 +880,8 @@ def case_replay_store(log):
     table1 = replay_table()
     blocks = []
     summary = []
-    for number, (group0_bits, six_first, rejoin, pair_role) in enumerate(REPLAY_BLOCKS):
-        block = replay_block(generator, table0, table1, group0_bits, six_first, level=6 + number)
+    for number, (group0_bits, codes, rejoin, pair_role) in enumerate(REPLAY_BLOCKS):
+        block = replay_block(generator, table0, table1, group0_bits, codes, level=6 + number)
         last_end = check_replay_block(number, block, group0_bits, rejoin, pair_role)
         if rejoin:
             outcome = f"rejoins at replayed symbol {rejoin}, the {pair_role} of a pair"
@@ -931,7 +931,7 @@ def random_bytes_block(seed, log):
 def replay_guesses(simulation, margin, late_guess):
     """Each guessed start of the model's run, from its trace, as the scheduler forms it.
 
-    Yields one list per block of (group, known group, known start, sum of means, guess), with the running
+    Returns one list per block of (group, known group, known start, sum of means, guess), with the running
     means of the specification, and checks the guesses against the model's own.
     """
     guesses = []
