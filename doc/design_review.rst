@@ -191,15 +191,16 @@ no change.
        group 0 of the case is 32 bits longer than below (190, 182, 192
        and 132 bits).
    * - With the per-table means, the run ``+test=late_guess
-       +case=random_text`` no longer starts any lane late. Its four short
-       blocks hold 4 to 25 groups over up to six tables, so most guesses
-       come from means still near the 192-bit reset value, below those
-       groups' lengths. The cycle model with ``--late-guess`` puts the
-       guess 38 bits early on average and gives no replay of a late guess
-       in the 49 groups, where the frozen guess gives 30, 17 of them
-       decoded again in full. A lane that starts after its predecessor's
-       end, a replay that meets the lane's start and a late full replay
-       are then left to the workload run.
+       +case=random_text`` starts lanes late only by small amounts. Its
+       four short blocks hold 4 to 25 groups over up to six tables, so
+       most guesses come from means near the 192-bit reset value. The
+       cycle model with the run's settings (``late_guess`` set,
+       ``MARGIN`` 0) puts the guess 5 bits early on average and gives 20
+       replays of a late guess in the 49 groups, only one of them decoded
+       again in full, where the frozen guess and 8-symbol store give 36,
+       29 of them in full. A rejoin at the store's last place, a pair
+       split there and a late
+       full replay are then left to chance and to the workload run.
      - medium
      - The guess stays as planned. The late-guess run gets a case whose
        guesses are late by known amounts, ``replay_store``, in which
@@ -244,23 +245,24 @@ no change.
 The two new cases go under ``tests/cases/`` like the others, and each is
 checked byte for byte against the reference model.
 
-``replay_store`` runs with ``late_guess`` set, so group 1 of a block,
-which is handed out while group 0 decodes, is guessed at bit 224 (the
-192-bit reset mean, less a ``MARGIN`` of 32, plus 64). It holds four
-blocks of at least 8 groups each and end-of-block. In each, group 1 has a
-table of its own whose codes are 4 bits long, with a few of 6 bits.
+``replay_store`` runs with ``late_guess`` set and ``MARGIN`` 0, as the
+late-guess run writes them, so group 1 of a block, which is handed out
+while group 0 decodes, is guessed at bit 256 (the 192-bit reset mean plus
+64). It holds four blocks of 10 groups each and end-of-block. In each,
+group 1 has a table of its own whose codes are 4 bits long, with a few of
+6 bits.
 
-* Block 0: group 0 is 158 bits long, and group 1 opens with one 6-bit
+* Block 0: group 0 is 190 bits long, and group 1 opens with one 6-bit
   code and then 4-bit codes. Its replay retires one symbol and then pairs,
-  and the 16th replayed symbol is the first of a pair and ends at bit 224,
+  and the 16th replayed symbol is the first of a pair and ends at bit 256,
   the lane's start, so the lane rejoins at the store's last place.
-* Block 1: the same with group 0 150 bits long. The 16 replayed ends
-  reach bit 216 and meet no recorded end, so the store fills, again with
+* Block 1: the same with group 0 182 bits long. The 16 replayed ends
+  reach bit 248 and meet no recorded end, so the store fills, again with
   its last symbol the first of a pair, and the group is decoded on.
-* Block 2: group 0 is 160 bits long and group 1 has 4-bit codes only, so
-  the 16th replayed symbol is the second of a pair, ends at bit 224 and
+* Block 2: group 0 is 192 bits long and group 1 has 4-bit codes only, so
+  the 16th replayed symbol is the second of a pair, ends at bit 256 and
   rejoins without a split pair.
-* Block 3: group 0 is 100 bits long, so the lane starts 124 bits late,
+* Block 3: group 0 is 132 bits long, so the lane starts 124 bits late,
   beyond the store's reach, and the group is decoded again in full.
 
 Every block ends clean, with ``STATUS`` 0. Its ``case.txt`` lists, for
@@ -268,8 +270,10 @@ group 1 of each block, the guessed and true start and the replayed symbol
 at which the lane rejoins or the store fills, so that you can check the
 case against the cycle model's trace before it is used.
 
-``long_body`` holds three blocks. Block 0 is 900,000 random bytes at
-level 9, whose body is longer than 2^22 bits, so bit positions and
-``words_written`` wrap within it. Block 1 is crafted with one table of
-20-bit codes, so that one group is 50 codes of 20 bits, 1,000 bits, the
-longest group possible. Block 2 is a short text block.
+``long_body`` holds three blocks. Block 0 is 899,981 random bytes at
+level 9 (900,000 would make two blocks), whose body is 7,181,216 bits, so
+bit positions and ``words_written`` wrap within it, and the guesses of
+groups 10,513 to 10,515 pass 2^22 from a known start below it. Block 1 is
+crafted with one table of 20-bit codes, so that groups 2 to 33 are each
+50 codes of 20 bits, 1,000 bits, the longest group possible. Block 2 is
+1,500 bytes of text.
