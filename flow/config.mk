@@ -109,12 +109,13 @@ SETUP_REPAIR_TNS_PCT    := 5
 SETUP_REPAIR_ITERATIONS := 10
 
 # Timing ECO on the routed database
-# Routing every net again moved hold by up to 8 ps against the ECO's own estimate in run r10 (+5.0 in the ECO, -2.9 ps at
-# FF on the final database), so the repair keeps 12 ps. In run r11 it moved the path from scan_in[1] to a scan input by
-# 14.5 ps (+12.0 in the ECO, -2.5 ps at FF), so paths from the inputs keep 8 ps more. A margin of 20 ps on every path
-# found 12,318 endpoints below it on run r11's routed database and stopped at the buffer limit after 10,140 buffers.
-ECO_HOLD_MARGIN_PS      := 12
-# Rounds of hold repair, each followed by a fresh estimate of the nets of new cells
+# Between the hold repair and sign-off, routing every net again took up to 7.7 ps of hold at FF from an endpoint that the
+# repair left under 30 ps, and 5.6 ps at the 99.9th percentile, in run r16 with the nets of new cells and the signal nets
+# whose pins changed estimated (runs/r19_hold_margin.rst). The repair keeps that percentile plus 8 ps, so that such an
+# endpoint keeps at least 6 ps after routing. Paths from the inputs keep 8 ps more: the routing after the ECO moved the
+# path from scan_in[1] to a scan input by 14.5 ps in run r11.
+ECO_HOLD_MARGIN_PS      := 14
+# Rounds of hold repair, each followed by a fresh estimate of the new and changed nets
 ECO_HOLD_ROUNDS         := 2
 ECO_PORT_HOLD_EXTRA_PS  := 8
 # Nets whose wires the ECO drops before routing again: 'changed' (nets on new, resized or moved cells) or 'all' (every

@@ -29,14 +29,24 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
-# Note each cell's master and place, so that the nets of changed cells can be found afterwards
+# Note each cell's master and place and each net's pins, so that changed cells and nets can be found afterwards
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set before_nets [dict create]
 foreach net [$block getNets] {
-  dict set before_nets [$net getName] 1
+  dict set before_nets [$net getName] [eco_net_pins $net]
 }
 
 # Repair hold on the extracted wires
@@ -130,12 +140,14 @@ foreach port [all_inputs] {
 }
 puts "eco: $extra_ports inputs repaired for hold with $::env(ECO_PORT_HOLD_EXTRA_PS) ps more margin"
 
-# Estimate the wires of the nets that the ECO made and of the nets whose loads it handed to new cells, in place of the
-# extracted ones. A buffer inserted after a driver leaves the extracted wire of the whole old net on the driver's side, and
-# its new net has none: run r15's ECO read the net of bypass_data[14]_reg, cut to a buffer beside the flop, at 23.4 fF
-# where sign-off read 1.2 fF, so its path to a window buffer's wdata_in[14] came 40 ps later at FF than in sign-off, and
-# the hold repair left it at -3.0 ps. A net that only gained or lost some loads keeps its extracted wire: estimating the
-# clock nets that gained a port tap from placement moved a window buffer's clock 21 ps later than sign-off reads it.
+# Estimate the wires of the nets that the ECO made and of the signal nets whose pins it changed, in place of the extracted
+# ones. A buffer inserted after a driver leaves the extracted wire of the whole old net on the driver's side, and its new
+# net has none: run r15's ECO read the net of bypass_data[14]_reg, cut to a buffer beside the flop, at 23.4 fF where
+# sign-off read 1.2 fF, so its path to a window buffer's wdata_in[14] came 40 ps later at FF than in sign-off, and the
+# hold repair left it at -3.0 ps. A hold buffer that takes some loads of a net leaves their wire on it likewise: on run
+# r16, such nets carried 39% of the hold lost between the repair and sign-off on the paths that lost more than 2 ps.
+# Clock nets that only gained or lost some loads keep their extracted wire: estimating the clock nets that gained a port
+# tap from placement moved a window buffer's clock 21 ps later than sign-off reads it.
 proc eco_estimate_new_nets {before before_nets} {
   set block [ord::get_db_block]
   set count 0
@@ -145,8 +157,11 @@ proc eco_estimate_new_nets {before before_nets} {
     }
     set name [$net getName]
     set estimate [expr {![dict exists $before_nets $name]}]
+    if {!$estimate && [$net getSigType] eq "SIGNAL"} {
+      set estimate [expr {[eco_net_pins $net] ne [dict get $before_nets $name]}]
+    }
     if {!$estimate && [llength [$net getBTerms]] == 0} {
-      # An old net is estimated when each of its loads is a new cell
+      # An old clock net is estimated when each of its loads is a new cell
       set loads 0
       set new_loads 0
       foreach iterm [$net getITerms] {
@@ -171,14 +186,14 @@ proc eco_estimate_new_nets {before before_nets} {
   sta::delays_invalid
   return $count
 }
-puts "eco: [eco_estimate_new_nets $before $before_nets] nets of new cells estimated from placement"
+puts "eco: [eco_estimate_new_nets $before $before_nets] new and changed nets estimated from placement"
 report_slack "on the estimated nets"
 
-# Repair hold, estimate the nets of its new cells, and repeat while the worst hold slack is under the margin
+# Repair hold, estimate the new and changed nets again, and repeat while the worst hold slack is under the margin
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 10
-  puts "eco: [eco_estimate_new_nets $before $before_nets] nets of new cells estimated after hold round $round"
+  puts "eco: [eco_estimate_new_nets $before $before_nets] new and changed nets estimated after hold round $round"
   report_slack "after hold round $round"
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(ECO_HOLD_MARGIN_PS) - 0.05} {
     break
