@@ -147,6 +147,13 @@ ECO_TAP_CELL            := BUFx12_ASAP7_75t_$(PRIMARY_VT)
 ECO_TAP_CAP_FF_PER_UM   := 0.17
 ECO_TAP_LEVELS          := 2
 
+# Hold left after the ECO's routing, on its extraction: cells of the paths under this margin move to a slower threshold
+# voltage of the same outline, while every path through them keeps the setup margin. It catches what no margin of the
+# repair covers: in run r16 the ECO's routing made net13779 half as resistive as the first routing had (3.0 against
+# 5.9 kOhm), and u_lane_2.content_first[8]_reg, which the repair had seen at 46.9 ps, kept 3.2 ps of hold at FF.
+ECO_ROUTED_HOLD_MARGIN_PS := 8
+ECO_SWAP_SETUP_MARGIN_PS  := 10
+
 # Legalization after the clock tree, the repairs on the global routes and the ECO may move a cell this far (x y, um).
 # The default search of 500 sites by 100 rows (27 um each way) did not reach out of a macro: in run r14 the repair on the
 # global routes put a long-wire buffer (wire23226) where no row lay within it, and legalization stopped (DPL-0036). The
