@@ -305,8 +305,9 @@ The DEF of the written database differs from the routed database's in
 those four component lines only. ``make -o build/flow/eco/routed.odb
 build/flow/eco/eco.odb THREADS=2``, with run r16's routed ECO database as
 ``eco/routed.odb``, wrote the hold key and ran both sessions to the same
-database, byte for byte, and a second call rebuilt nothing. The swap
-session stops on a swap that it cannot apply, as seen with a list that
+database, byte for byte, and a second call rebuilt nothing. ``make check-logic`` against run r16's placed database passes on it
+(``check_logic: PASS, the new database has the reference's logic, scan
+inputs aside``). The swap session stops on a swap that it cannot apply, as seen with a list that
 named ``BUFx10_ASAP7_75t_X`` (``eco: cannot swap 'place13780' to
 'BUFx10_ASAP7_75t_X'``) and one that named an ``AND2x2``
 (``Failed(termSize) to swap``, then ``eco: 'place13780' does not take
@@ -342,7 +343,7 @@ repair will swap on it. The loss distribution rests on a single pair of
 routings (run r16's), and the shift mode's and SS's loss with the changed
 nets estimated was not measured, only FF in the functional mode. The
 routed repair was run on run r16's routing, not on a routing of the new
-repair, and neither sign-off (DRC and LVS among it) nor ``make
-check-logic`` was run on its database. The recipe that runs the ECO
+repair, and sign-off (DRC and LVS among it) was not run on its
+database. The recipe that runs the ECO
 session and its routing and renames the result to ``eco/routed.odb`` was
 read with ``make -n`` only.
