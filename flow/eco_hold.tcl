@@ -65,9 +65,10 @@ proc data_path_cells {path_end} {
 }
 
 # Slow the data paths that keep less than the margin by swapping their cells to a slower threshold voltage
-# A swap stays where the endpoint gains, every path through the cell keeps the setup margin (or its slack, if less) and
-# every path into the cell keeps the hold margin (or its slack, if less), and it is undone otherwise. A slower register
-# can take a longer hold time at its own inputs. The clock network and the macros keep their cells.
+# A swap stays where the endpoint gains, every path through the cell keeps the setup margin (or its slack, if less),
+# every path into the cell keeps the hold margin (or its slack, if less) and no pin goes over its slew limit, and it is
+# undone otherwise. A slower register can take a longer hold time at its own inputs. The clock network and the macros
+# keep their cells.
 proc worst_slack_of {pins property} {
   set worst 1e30
   foreach pin $pins {
@@ -101,11 +102,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       set inputs [get_pins -of_objects $inst -filter "direction == input"]
       set setup_before [worst_slack_of $outputs slack_max]
       set input_hold_before [worst_slack_of $inputs slack_min]
+      set slew_before [sta::max_slew_violation_count]
       replace_cell $inst $twin
       set setup_after [worst_slack_of $outputs slack_max]
       set input_hold_after [worst_slack_of $inputs slack_min]
       if {[get_property $endpoint slack_min] <= $hold || $setup_after < min($setup_margin, $setup_before) ||
-          $input_hold_after < min($margin, $input_hold_before)} {
+          $input_hold_after < min($margin, $input_hold_before) || [sta::max_slew_violation_count] > $slew_before} {
         replace_cell $inst $master
         incr undone
         continue
@@ -118,7 +120,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   sta::delays_invalid
   report_slack "after swap pass $pass"
 }
-puts "eco: $swaps cells swapped to a slower threshold voltage, $undone swaps undone"
+puts "eco: $swaps cells swapped to a slower threshold voltage, $undone swaps undone,\
+  [sta::max_slew_violation_count] pins over their slew limit"
 foreach path_end [hold_short_ends] {
   puts [format "eco: %s keeps %.1f ps of hold" [get_full_name [get_property $path_end endpoint]] \
     [get_property $path_end slack]]

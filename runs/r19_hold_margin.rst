@@ -201,8 +201,9 @@ voltage (SLVT to LVT, LVT to RVT), from the endpoint back to the
 launching register. The kit's threshold voltage variants of a cell have
 the same outline and pin shapes, so every wire stays as routed. A swap
 stays only where the endpoint gains, the paths through the cell keep
-10 ps of setup (``ECO_SWAP_SETUP_MARGIN_PS``) or what they had, and the
-paths into it keep the hold margin or what they had. The session writes
+10 ps of setup (``ECO_SWAP_SETUP_MARGIN_PS``) or what they had, the
+paths into it keep the hold margin or what they had, and no more pins go
+over their slew limit. The session writes
 the chosen swaps, and a second session (flow/eco_swap.tcl) applies them
 to the routed database and writes ``eco/eco.odb``: extraction rewrites
 the wires of the database in its session and drops the router's patches
@@ -269,7 +270,7 @@ routing hands it, 6 minutes at two threads:
 
    eco: routed worst setup slack at ss 6.4 ps, total 0.0 ps, worst hold slack 3.2 ps, 5 endpoints under 8 ps
    eco: after swap pass 1 worst setup slack at ss 6.4 ps, total 0.0 ps, worst hold slack 8.1 ps, 0 endpoints under 8 ps
-   eco: 4 cells swapped to a slower threshold voltage, 0 swaps undone
+   eco: 4 cells swapped to a slower threshold voltage, 0 swaps undone, 0 pins over their slew limit
    eco: 4 cells swapped in the routed database
 
 .. list-table:: Swaps on run r16's routed ECO database, hold at FF
