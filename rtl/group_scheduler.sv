@@ -43,19 +43,22 @@ module group_scheduler (
   output logic [14:0]  group_limit
 );
 
-  localparam logic [12:0] DEFAULT_LENGTH = 13'd192;
-  localparam logic [14:0] LATE_SHIFT = 15'd64;
+  localparam logic [13:0] DEFAULT_MEAN = 14'(192 * 16);
+  localparam logic [11:0] LATE_SHIFT = 12'd64;
 
   // block and group counters
   logic         active;
   logic [14:0]  next_group;
   logic [14:0]  known_group;
   logic [21:0]  known_start;
+
+  // hand-outs and group ends of the last two cycles
+  logic [1:0]   recent_event;
   logic         quiet;
 
-  // recent group lengths
-  logic [3:0][12:0] history;
-  logic [14:0]  history_sum;
+  // running mean length of each table, 10 whole and 4 fraction bits
+  logic [5:0][13:0] table_mean;
+  logic [3:0][2:0]  lane_table;
 
   // selector taken from the queue
   logic         held_valid;
@@ -64,7 +67,8 @@ module group_scheduler (
   // limits of all six tables, twelve lengths each
   logic [31:0]  limit_store [6][12];
 
-  // guessed start of the next group
+  // guess pipeline
+  logic [11:0]  stride;
   logic [21:0]  guess;
 
   // Group end from the lane of the known group
@@ -98,35 +102,51 @@ module group_scheduler (
 
   assign true_start = end_value;
 
-  // length of the group that ended, saturated to the window
+  // A group is 50 codes of at most 20 bits, so its length, taken modulo 2^22, fits in 10 bits.
   logic [21:0]  end_length;
-  logic [12:0]  length_clipped;
+  logic [9:0]   group_length;
 
   assign end_length = end_value - known_start;
-  assign length_clipped = (end_length[21:13] != 9'd0) ? 13'h1FFF : end_length[12:0];
+  assign group_length = end_length[9:0];
+
+  // move the ended group's table mean an eighth of the way to its length
+  logic [2:0]   ended_table;
+  logic [14:0]  mean_step;
+  logic [14:0]  mean_moved;
+
+  assign ended_table = lane_table[known_group[1:0]];
+  assign mean_step = {1'b0, group_length, 4'd0} - {1'b0, table_mean[ended_table]};
+  assign mean_moved = {1'b0, table_mean[ended_table]} + {{3{mean_step[14]}}, mean_step[14:3]};
+
+  // Stride
+
+  // sum the means of the tables of the groups between the known start and the next group
+  logic [1:0]   distance;
+  logic [2:0]   term_table [3];
+  logic [9:0]   term [3];
+  logic [11:0]  stride_next;
+
+  assign distance = next_group[1:0] - known_group[1:0];
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      term_table[index] = lane_table[known_group[1:0] + 2'(index)];
+      term[index] = (2'(index) < distance) ? table_mean[term_table[index]][13:4] : 10'd0;
+    end
+  end
+
+  assign stride_next = {2'd0, term[0]} + {2'd0, term[1]} + {2'd0, term[2]};
 
   // Guess
 
-  logic [1:0]   distance;
-  logic [12:0]  average;
-  logic [14:0]  stride;
-  logic [14:0]  forward;
-  logic [14:0]  margin;
+  // Clamp the offset at 0 before the known start is added, so that no compare with that start is on the path.
+  logic [11:0]  forward;
+  logic [11:0]  margin;
+  logic [11:0]  offset;
 
-  assign distance = next_group[1:0] - known_group[1:0];
-  assign average = history_sum[14:2];
-  assign margin = {7'd0, cfg_margin};
-
-  always_comb begin
-    case (distance)
-      2'd1: stride = {2'd0, average};
-      2'd2: stride = {1'd0, average, 1'b0};
-      2'd3: stride = {2'd0, average} + {1'd0, average, 1'b0};
-      default: stride = '0;
-    endcase
-  end
-
-  assign forward = stride + (cfg_late_guess ? LATE_SHIFT : 15'd0);
+  assign forward = stride + (cfg_late_guess ? LATE_SHIFT : 12'd0);
+  assign margin = {4'd0, cfg_margin};
+  assign offset = (forward > margin) ? forward - margin : 12'd0;
 
   // Assignment
 
@@ -136,6 +156,7 @@ module group_scheduler (
 
   assign next_lane = next_group[1:0];
   assign exact = next_group == known_group;
+  assign quiet = recent_event == 2'b00;
   assign assign_now = active & quiet & !end_any & held_valid & group_ready[next_lane] & !block_stop;
 
   always_comb begin
@@ -174,9 +195,9 @@ module group_scheduler (
       active <= 1'b0;
       front_idle <= 1'b1;
       held_valid <= 1'b0;
-      quiet <= 1'b0;
+      recent_event <= 2'b00;
     end else begin
-      quiet <= !assign_now & !end_any;
+      recent_event <= {recent_event[0], assign_now | end_any};
       if (body_start) begin
         active <= 1'b1;
         front_idle <= 1'b0;
@@ -196,10 +217,9 @@ module group_scheduler (
       next_group <= '0;
       known_group <= '0;
       known_start <= '0;
-      for (int entry = 0; entry < 4; entry++) begin
-        history[entry] <= DEFAULT_LENGTH;
+      for (int table_number = 0; table_number < 6; table_number++) begin
+        table_mean[table_number] <= DEFAULT_MEAN;
       end
-      history_sum <= {DEFAULT_LENGTH, 2'b00};
     end else begin
       if (assign_now) begin
         next_group <= next_group + 15'd1;
@@ -207,22 +227,21 @@ module group_scheduler (
       if (end_any) begin
         known_group <= following_group;
         known_start <= end_value;
-        history[3] <= history[2];
-        history[2] <= history[1];
-        history[1] <= history[0];
-        history[0] <= length_clipped;
-        history_sum <= history_sum - {2'd0, history[3]} + {2'd0, length_clipped};
+        table_mean[ended_table] <= mean_moved[13:0];
       end
     end
   end
 
-  // The guess is registered a cycle ahead, and assignments wait for a quiet cycle so it is current.
   always_ff @(posedge clk) begin
-    if (forward > margin) begin
-      guess <= known_start + {7'd0, forward - margin};
-    end else begin
-      guess <= known_start;
+    if (assign_now) begin
+      lane_table[next_lane] <= held_selector;
     end
+  end
+
+  // The stride and then the guess are registered, and a hand-out waits two quiet cycles so that both are current.
+  always_ff @(posedge clk) begin
+    stride <= stride_next;
+    guess <= known_start + {10'd0, offset};
   end
 
   // limit store
@@ -242,6 +261,35 @@ module group_scheduler (
       replay_event <= 1'b0;
     end else begin
       replay_event <= |lane_replay;
+    end
+  end
+
+  // Checks start with the first reset, because the flops may hold any value before it.
+  logic         checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // The mean update keeps 10 whole bits, which holds only while no group is longer than 1,000 bits.
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst && active && end_any) begin
+      group_length_fits: assert (end_length <= 22'd1000);
+    end
+  end
+
+  // A guess lies at or after the known start, modulo 2^22, and at most the stride and the late shift beyond it.
+  logic [21:0]  guess_ahead;
+
+  assign guess_ahead = assign_start - known_start;
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst && assign_now && !exact) begin
+      guess_after_known: assert (guess_ahead <= {10'd0, stride} + {10'd0, LATE_SHIFT});
     end
   end
 
