@@ -62,14 +62,14 @@ module decode_lane (
   output logic [6:0]   head_end,
   output logic         head_eob,
   output logic [4:0]   head_error,
-  output logic [3:0]   head_prefix,
+  output logic [4:0]   head_prefix,
   output logic         head_streaming,
-  output logic [71:0]  store_symbols
+  output logic [143:0] store_symbols
 );
 
   localparam logic [6:0] GROUP_SYMBOLS = 7'd50;
   localparam logic [6:0] SPECULATIVE_SYMBOLS = 7'd64;
-  localparam logic [6:0] STORE_SYMBOLS = 7'd8;
+  localparam logic [6:0] STORE_SYMBOLS = 7'd16;
   localparam int RECORDED_ENDS = 24;
   localparam logic [4:0] ERROR_INVALID_CODE = 5'b00001;
   localparam logic [4:0] ERROR_BAD_SYMBOL = 5'b00010;
@@ -100,15 +100,15 @@ module decode_lane (
   logic         older_valid;
   logic [6:0]   older_first;
   logic [6:0]   older_end;
-  logic [3:0]   older_prefix;
+  logic [4:0]   older_prefix;
 
   // replay store and the ends of the first recorded symbols
   logic         miss_wait;
   logic         replaying;
-  logic [3:0]   store_count;
-  logic [3:0]   store_safe;
-  logic [7:0][8:0] store_symbol;
-  logic [3:0]   prefix;
+  logic [4:0]   store_count;
+  logic [4:0]   store_safe;
+  logic [15:0][8:0] store_symbol;
+  logic [4:0]   prefix;
   logic [21:0]  resume_pointer;
   logic         resume_hard;
   logic         resume_eob;
@@ -250,10 +250,10 @@ module decode_lane (
 
   always_comb begin
     if (replaying) begin
-      symbols_counted = {3'd0, store_count} + {5'd0, retiring};
+      symbols_counted = {2'd0, store_count} + {5'd0, retiring};
       symbols_left = STORE_SYMBOLS - symbols_counted;
     end else if (confirmed) begin
-      symbols_counted = decoded - confirmed_first + {3'd0, prefix} + {5'd0, retiring};
+      symbols_counted = decoded - confirmed_first + {2'd0, prefix} + {5'd0, retiring};
       symbols_left = GROUP_SYMBOLS - symbols_counted;
     end else begin
       symbols_counted = decoded - group_first + {5'd0, retiring};
@@ -411,6 +411,7 @@ module decode_lane (
   logic [1:0]   take_bound;
 
   assign pair_length = {1'b0, length_0} + {1'b0, length_1};
+  // The second symbol is left to the next trip when the first fills the group, the speculation limit or the replay store.
   assign pair_fits = (length_1 != 4'd0) & !one_left & (pair_length <= room);
   assign short_found = !trip_long & !at_end & entry_valid & !entry_escape;
   // An escape whose code has no length or no room stops at retire, which cancels the long-code trip.
@@ -671,7 +672,7 @@ module decode_lane (
   logic         miss_start;
 
   assign miss_now = evaluate_miss | scan_miss;
-  assign store_free = !older_valid | (older_prefix == 4'd0);
+  assign store_free = !older_valid | (older_prefix == 5'd0);
   assign miss_start = miss_wait & store_free & !trip_pending;
 
   // compare the last replayed ends with the start and the recorded ends
@@ -683,7 +684,7 @@ module decode_lane (
   logic         pointer_match;
   logic         rejoin_now;
   logic [6:0]   rejoin_index;
-  logic [3:0]   rejoin_prefix;
+  logic [4:0]   rejoin_prefix;
   logic         store_stop_now;
   logic         store_full_now;
 
@@ -706,14 +707,14 @@ module decode_lane (
   assign pointer_match = pointer_start | (|probe_hits);
   assign rejoin_now = store_evaluate & (middle_match | pointer_match);
   assign rejoin_index = middle_match ? middle_index : probe_index;
-  assign rejoin_prefix = middle_match ? store_count - 4'd1 : store_count;
+  assign rejoin_prefix = middle_match ? store_count - 5'd1 : store_count;
   assign store_stop_now = store_evaluate & !rejoin_now & stop_hard;
   assign store_full_now = store_evaluate & !rejoin_now & !stop_hard & stop_cap;
 
   // settle the group at a confirmation or a rejoin
   logic         settle_now;
   logic [6:0]   settle_index;
-  logic [3:0]   settle_prefix;
+  logic [4:0]   settle_prefix;
   logic         settle_hard;
   logic         settle_eob;
   logic [4:0]   settle_error;
@@ -721,18 +722,18 @@ module decode_lane (
 
   assign settle_now = evaluate_confirm | scan_confirm | rejoin_now;
   assign settle_index = rejoin_now ? rejoin_index : (scan_confirm ? scan_index : evaluate_index);
-  assign settle_prefix = rejoin_now ? rejoin_prefix : 4'd0;
+  assign settle_prefix = rejoin_now ? rejoin_prefix : 5'd0;
   assign settle_hard = rejoin_now ? resume_hard : stop_hard;
   assign settle_eob = rejoin_now ? resume_eob : stop_eob;
   assign settle_error = rejoin_now ? resume_error : stop_error;
-  assign settle_count = decoded - settle_index + {3'd0, settle_prefix};
+  assign settle_count = decoded - settle_index + {2'd0, settle_prefix};
 
   // true end of a group settled with 50 symbols already decoded
   logic [6:0]   recorded_tail;
   logic [12:0]  tail_relative;
   logic [21:0]  tail_position;
 
-  assign recorded_tail = GROUP_SYMBOLS - 7'd1 - {3'd0, settle_prefix};
+  assign recorded_tail = GROUP_SYMBOLS - 7'd1 - {2'd0, settle_prefix};
   assign tail_relative = (tail_index[0] ? result_data[43:31] : result_data[21:9]) - group_start[12:0];
   assign tail_position = group_start + {9'd0, tail_relative};
 
@@ -770,8 +771,8 @@ module decode_lane (
   logic [6:0]   recorded_limit;
   logic [6:0]   merge_limit;
 
-  assign written_count = written - confirmed_first + {3'd0, prefix};
-  assign recorded_limit = GROUP_SYMBOLS - {3'd0, prefix};
+  assign written_count = written - confirmed_first + {2'd0, prefix};
+  assign recorded_limit = GROUP_SYMBOLS - {2'd0, prefix};
   assign merge_limit = (written_count > GROUP_SYMBOLS) ? confirmed_first + recorded_limit : written;
   // write a retired entry at once, and the second word of a pair that crosses words a cycle later
 
@@ -797,7 +798,7 @@ module decode_lane (
       head_valid <= older_valid | group_valid;
       head_confirmed <= older_valid | confirmed;
       head_done <= older_valid | (group_done & drained);
-      head_prefix <= older_valid ? older_prefix : (confirmed ? prefix : (replaying ? store_safe : 4'd0));
+      head_prefix <= older_valid ? older_prefix : (confirmed ? prefix : (replaying ? store_safe : 5'd0));
       head_streaming <= !older_valid & replaying;
     end
   end
@@ -1204,7 +1205,7 @@ module decode_lane (
         store_safe <= rejoin_now ? rejoin_prefix : store_count;
       end else begin
         if (retire_valid && replaying) begin
-          store_count <= store_count + {2'd0, take};
+          store_count <= store_count + {3'd0, take};
         end
         if (store_evaluate) begin
           store_safe <= store_count;
@@ -1215,11 +1216,11 @@ module decode_lane (
 
   always_ff @(posedge clk) begin
     if (retire_valid && replaying) begin
-      for (int index = 0; index < 8; index++) begin
-        if (store_count[2:0] == 3'(index) && take != 2'd0) begin
+      for (int index = 0; index < 16; index++) begin
+        if (store_count[3:0] == 4'(index) && take != 2'd0) begin
           store_symbol[index] <= retire_symbol_0;
         end
-        if (store_count[2:0] + 3'd1 == 3'(index) && take == 2'd2) begin
+        if (store_count[3:0] + 4'd1 == 4'(index) && take == 2'd2) begin
           store_symbol[index] <= retire_symbol_1;
         end
       end
@@ -1416,6 +1417,17 @@ module decode_lane (
 
   // Peek-to-peek loop check
 
+  // Checks start with the first reset, because the flops may hold any value before it.
+  logic         checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic         trip_decoded;
 
   always_ff @(posedge clk) begin
@@ -1428,15 +1440,26 @@ module decode_lane (
 
   // A trip decoded last cycle must be followed by the next peek unless a named stall holds it.
   always_ff @(posedge clk) begin
-    if (!clear && trip_decoded && running && !trip_pending) begin
+    if (checks_on && !clear && trip_decoded && running && !trip_pending) begin
       loop_two_cycles: assert (trip_issue || stall_bits || stall_space || stall_check);
     end
   end
 
   // The store is emptied into a full replay only once the speculative writes are done.
   always_ff @(posedge clk) begin
-    if (!clear && store_full_now) begin
+    if (checks_on && !clear && store_full_now) begin
       full_replay_drained: assert (drained);
+    end
+  end
+
+  // A replayed entry never retires into a full store or past its last place.
+  logic [6:0]   store_after;
+
+  assign store_after = {2'd0, store_count} + {5'd0, take};
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !clear && retire_valid && replaying) begin
+      store_last_place: assert ((store_count < 5'(STORE_SYMBOLS)) && (store_after <= STORE_SYMBOLS));
     end
   end
 

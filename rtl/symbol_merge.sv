@@ -32,9 +32,9 @@ module symbol_merge #(
   input  logic [27:0]                  head_end,
   input  logic [3:0]                   head_eob,
   input  logic [19:0]                  head_error,
-  input  logic [15:0]                  head_prefix,
+  input  logic [19:0]                  head_prefix,
   input  logic [3:0]                   head_streaming,
-  input  logic [287:0]                 store_symbols,
+  input  logic [575:0]                 store_symbols,
   input  logic [27:0]                  result_written,
   input  logic [3:0]                   result_write,
   input  logic [19:0]                  result_address,
@@ -58,7 +58,7 @@ module symbol_merge #(
   logic         started;
   logic         recorded_started;
   logic [6:0]   position;
-  logic [3:0]   store_position;
+  logic [4:0]   store_position;
 
   // request stage, while the lane reads its result buffer
   logic         request_valid;
@@ -117,8 +117,8 @@ module symbol_merge #(
   logic         lane_write;
   logic [4:0]   lane_write_address;
   logic [19:0]  lane_write_word;
-  logic [3:0]   lane_prefix;
-  logic [71:0]  lane_store;
+  logic [4:0]   lane_prefix;
+  logic [143:0] lane_store;
 
   assign lane_valid = head_valid[lane];
   assign lane_confirmed = head_confirmed[lane];
@@ -132,8 +132,8 @@ module symbol_merge #(
   assign lane_write = result_write[lane];
   assign lane_write_address = result_address[5*lane +: 5];
   assign lane_write_word = result_word[20*lane +: 20];
-  assign lane_prefix = head_prefix[4*lane +: 4];
-  assign lane_store = store_symbols[72*lane +: 72];
+  assign lane_prefix = head_prefix[5*lane +: 5];
+  assign lane_store = store_symbols[144*lane +: 144];
 
   // Symbols available in the group
 
@@ -168,15 +168,15 @@ module symbol_merge #(
   assign credit_pair = committed <= 4'(QUEUE_SYMBOLS - 4);
 
   // replayed symbols come first, from the lane's store
-  logic [3:0]   store_read;
-  logic [3:0]   prefix_left;
-  logic [3:0]   prefix_count;
+  logic [4:0]   store_read;
+  logic [4:0]   prefix_left;
+  logic [4:0]   prefix_count;
   logic [17:0]  prefix_pair;
 
-  assign store_read = started ? store_position : 4'd0;
+  assign store_read = started ? store_position : 5'd0;
   assign prefix_left = lane_prefix - store_read;
-  assign prefix_count = (prefix_left < 4'(R)) ? prefix_left : ((R > 1) ? 4'd2 : 4'd1);
-  assign prefix_pair = {lane_store[9*(store_read[2:0] + 3'd1) +: 9], lane_store[9*store_read[2:0] +: 9]};
+  assign prefix_count = (prefix_left < 5'(R)) ? prefix_left : ((R > 1) ? 5'd2 : 5'd1);
+  assign prefix_pair = {lane_store[9*(store_read[3:0] + 4'd1) +: 9], lane_store[9*store_read[3:0] +: 9]};
 
   // beat size: the rest of the word, at most R symbols
   logic [6:0]   word_rest;
@@ -200,7 +200,7 @@ module symbol_merge #(
   logic         next_done;
   logic [6:0]   next_difference;
   logic [6:0]   next_available;
-  logic [3:0]   next_prefix;
+  logic [4:0]   next_prefix;
   logic [17:0]  next_store_pair;
   logic [6:0]   next_total;
   logic [6:0]   next_count;
@@ -212,13 +212,13 @@ module symbol_merge #(
   assign next_done = head_done[next_lane];
   assign next_difference = (next_done ? head_end[7*next_lane +: 7] : result_written[7*next_lane +: 7]) - next_first;
   assign next_available = next_difference[6] ? 7'd0 : next_difference;
-  assign next_prefix = head_prefix[4*next_lane +: 4];
-  assign next_store_pair = store_symbols[72*next_lane +: 18];
-  assign next_total = next_available + {3'd0, next_prefix};
+  assign next_prefix = head_prefix[5*next_lane +: 5];
+  assign next_store_pair = store_symbols[144*next_lane +: 18];
+  assign next_total = next_available + {2'd0, next_prefix};
 
   always_comb begin
-    if (next_prefix != 4'd0) begin
-      next_count = (next_prefix == 4'd1) ? 7'd1 : 7'd2;
+    if (next_prefix != 5'd0) begin
+      next_count = (next_prefix == 5'd1) ? 7'd1 : 7'd2;
     end else if (next_first[0] || next_available == 7'd1) begin
       next_count = 7'd1;
     end else begin
@@ -227,7 +227,7 @@ module symbol_merge #(
   end
 
   // The following group must keep symbols after these, so that its own end is seen by a later issue.
-  assign next_ready = (R > 1) & next_open & ((next_prefix != 4'd0) | (next_available != 7'd0)) & (!next_done | (next_total > next_count));
+  assign next_ready = (R > 1) & next_open & ((next_prefix != 5'd0) | (next_available != 7'd0)) & (!next_done | (next_total > next_count));
 
   // Issue
 
@@ -246,8 +246,8 @@ module symbol_merge #(
 
   assign abort_now = active & abort_request & credit;
   assign no_selector_now = active & !abort_request & !group_open & !lane_valid & selectors_exhausted & (group == group_limit) & credit;
-  assign prefix_now = active & !abort_request & group_open & (prefix_left != 4'd0) & credit;
-  assign recorded = (prefix_left == 4'd0) & lane_confirmed;
+  assign prefix_now = active & !abort_request & group_open & (prefix_left != 5'd0) & credit;
+  assign recorded = (prefix_left == 5'd0) & lane_confirmed;
   assign read_now = active & !abort_request & group_open & recorded & (available != 7'd0) & credit;
   assign read_last = lane_done & (available == read_count);
   assign finish_now = active & !abort_request & group_open & recorded & (available == 7'd0) & lane_done & (!terminal | credit);
@@ -273,7 +273,7 @@ module symbol_merge #(
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      read_next[index] = (read_now & (lane == 2'(index))) | (pair_now & (next_prefix == 4'd0) & (next_lane == 2'(index)));
+      read_next[index] = (read_now & (lane == 2'(index))) | (pair_now & (next_prefix == 5'd0) & (next_lane == 2'(index)));
       address_next[5*index +: 5] = (next_lane == 2'(index)) ? next_first[5:1] : read_position[5:1];
       merge_here[index] = active & recorded_started & (lane == 2'(index));
     end
@@ -362,10 +362,10 @@ module symbol_merge #(
         group <= group + 15'd1;
         lane <= lane + 2'd1;
         started <= pair_now;
-        recorded_started <= pair_now & (next_prefix == 4'd0);
-        if (next_prefix != 4'd0) begin
+        recorded_started <= pair_now & (next_prefix == 5'd0);
+        if (next_prefix != 5'd0) begin
           position <= next_first;
-          store_position <= next_count[3:0];
+          store_position <= next_count[4:0];
         end else begin
           position <= next_first + next_count;
           store_position <= '0;
@@ -403,11 +403,11 @@ module symbol_merge #(
     request_lane <= lane;
     request_slot <= read_position[0];
     request_store <= prefix_now;
-    request_store_pair <= (prefix_count == 4'd1) ? {9'd0, prefix_pair[8:0]} : prefix_pair;
+    request_store_pair <= (prefix_count == 5'd1) ? {9'd0, prefix_pair[8:0]} : prefix_pair;
     request_next_lane <= next_lane;
     request_next_slot <= next_first[0];
     request_next_count <= pair_now ? next_count[1:0] : 2'd0;
-    request_next_store <= next_prefix != 4'd0;
+    request_next_store <= next_prefix != 5'd0;
     request_next_pair <= (next_count == 7'd1) ? {9'd0, next_store_pair[8:0]} : next_store_pair;
     request_end <= end_now;
     request_error <= end_error;
@@ -480,6 +480,24 @@ module symbol_merge #(
       end else if (merge_valid && merge_ready && merge_end) begin
         queue_end <= 1'b0;
       end
+    end
+  end
+
+  // Checks start with the first reset, because the flops may hold any value before it.
+  logic         checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Replayed symbols are read only from the places that the lane's store holds.
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst && prefix_now) begin
+      store_read_within: assert ((store_read < lane_prefix) && ({1'b0, store_read} + {1'b0, prefix_count} <= 6'd16));
     end
   end
 

@@ -148,9 +148,9 @@ module taree #(
   logic [27:0]   head_end;
   logic [3:0]    head_eob;
   logic [19:0]   head_error;
-  logic [15:0]   head_prefix;
+  logic [19:0]   head_prefix;
   logic [3:0]    head_streaming;
-  logic [287:0]  store_symbols;
+  logic [575:0]  store_symbols;
 
   // Merge to back end
 
@@ -337,9 +337,9 @@ module taree #(
     .head_end(head_end[6:0]),
     .head_eob(head_eob[0]),
     .head_error(head_error[4:0]),
-    .head_prefix(head_prefix[3:0]),
+    .head_prefix(head_prefix[4:0]),
     .head_streaming(head_streaming[0]),
-    .store_symbols(store_symbols[71:0])
+    .store_symbols(store_symbols[143:0])
   );
 
   decode_lane u_lane_1 (
@@ -394,9 +394,9 @@ module taree #(
     .head_end(head_end[13:7]),
     .head_eob(head_eob[1]),
     .head_error(head_error[9:5]),
-    .head_prefix(head_prefix[7:4]),
+    .head_prefix(head_prefix[9:5]),
     .head_streaming(head_streaming[1]),
-    .store_symbols(store_symbols[143:72])
+    .store_symbols(store_symbols[287:144])
   );
 
   decode_lane u_lane_2 (
@@ -451,9 +451,9 @@ module taree #(
     .head_end(head_end[20:14]),
     .head_eob(head_eob[2]),
     .head_error(head_error[14:10]),
-    .head_prefix(head_prefix[11:8]),
+    .head_prefix(head_prefix[14:10]),
     .head_streaming(head_streaming[2]),
-    .store_symbols(store_symbols[215:144])
+    .store_symbols(store_symbols[431:288])
   );
 
   decode_lane u_lane_3 (
@@ -508,9 +508,9 @@ module taree #(
     .head_end(head_end[27:21]),
     .head_eob(head_eob[3]),
     .head_error(head_error[19:15]),
-    .head_prefix(head_prefix[15:12]),
+    .head_prefix(head_prefix[19:15]),
     .head_streaming(head_streaming[3]),
-    .store_symbols(store_symbols[287:216])
+    .store_symbols(store_symbols[575:432])
   );
 
   // Symbols and valid bits of the result words, for the merge
