@@ -21,14 +21,14 @@ module byte_packer #(
 );
 
   localparam int R = RANKS_PER_CYCLE;
+  localparam int ENTRIES = 8;
+  localparam int SHARES = 2 * R;
 
-  // Entry queue of two slots
-  logic [1:0] slot_valid;
-  logic [1:0] slot_end;
-  logic [R-1:0][7:0] slot_byte [2];
-  logic [R-1:0][19:0] slot_count [2];
-  logic write_slot;
-  logic read_slot;
+  // Entry queue, the head in place 0 and the next entry in place 1
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_end;
+  logic [R-1:0][7:0] entry_byte [ENTRIES];
+  logic [R-1:0][19:0] entry_count [ENTRIES];
 
   // Output register and skid register
   logic main_valid;
@@ -40,122 +40,190 @@ module byte_packer #(
   logic skid_last;
 
   logic accept;
-  logic head_valid;
-  logic head_end;
-  logic [R-1:0][7:0] head_byte;
-  logic [R-1:0][19:0] head_count;
-  logic active;
-  logic done;
+
+  assign accept = list_valid & list_ready;
+
+  // Shares of the head entry, then of the next entry
+  logic [SHARES-1:0][7:0] share_byte;
+  logic [SHARES-1:0][19:0] share_count;
+  logic [SHARES-1:0] share_small;
+
+  always_comb begin
+    for (int i = 0; i < R; i++) begin
+      share_byte[i] = entry_byte[0][i];
+      share_count[i] = entry_valid[0] ? entry_count[0][i] : 20'd0;
+      share_byte[R + i] = entry_byte[1][i];
+      share_count[R + i] = entry_count[1][i];
+    end
+    for (int i = 0; i < SHARES; i++) begin
+      share_small[i] = share_count[i][19:4] == 16'd0;
+    end
+  end
+
+  // New bytes go behind the skid bytes while a beat is presented
   logic [3:0] offset;
-  logic [5:0] reach [R];
-  logic [R-1:0] fit;
-  logic [3:0] take [R];
-  logic [R-1:0][19:0] left;
-  logic [1:0] valid_next;
+
+  assign offset = main_valid ? skid_count : 4'd0;
+
+  // Sum the short counts from the registers, so that only the offset is added in the fill
+  logic [SHARES-1:0][6:0] share_sum;
+
+  always_comb begin
+    logic [6:0] sum;
+    sum = '0;
+    for (int i = 0; i < SHARES; i++) begin
+      sum = sum + {3'd0, share_count[i][3:0]};
+      share_sum[i] = sum;
+    end
+  end
+
+  // Find the shares that fit in the free byte lanes
+  logic [SHARES-1:0][7:0] reach;
+  logic [SHARES-1:0] fit;
+  logic [SHARES-1:0] fit_before;
+  logic [SHARES-1:0][3:0] room_before;
+
+  always_comb begin
+    logic all_small;
+    all_small = 1'b1;
+    for (int i = 0; i < SHARES; i++) begin
+      all_small = all_small & share_small[i];
+      reach[i] = {4'd0, offset} + {1'd0, share_sum[i]};
+      fit[i] = all_small & (reach[i] <= 8'd8);
+    end
+    fit_before[0] = 1'b1;
+    room_before[0] = 4'd8 - offset;
+    for (int i = 1; i < SHARES; i++) begin
+      fit_before[i] = fit[i - 1];
+      room_before[i] = 4'd8 - reach[i - 1][3:0];
+    end
+  end
+
+  // The next entry follows in the same beat only when the head is spent and does not end the block.
+  logic head_done;
+  logic chain;
+  logic second_done;
+
+  assign head_done = entry_valid[0] & fit[R - 1];
+  assign chain = head_done & !entry_end[0] & entry_valid[1];
+  assign second_done = chain & fit[SHARES - 1];
+
+  // Bytes taken from each share, and the counts left
+  logic [SHARES-1:0][3:0] take;
+  logic [SHARES-1:0][19:0] left;
+
+  always_comb begin
+    for (int i = 0; i < SHARES; i++) begin
+      if (fit[i]) begin
+        take[i] = share_count[i][3:0];
+      end else if (fit_before[i]) begin
+        take[i] = room_before[i];
+      end else begin
+        take[i] = 4'd0;
+      end
+      if (i >= R && !chain) begin
+        take[i] = 4'd0;
+      end
+      left[i] = share_count[i] - {16'd0, take[i]};
+    end
+  end
+
+  // Append the new bytes behind the held ones
   logic [63:0] merged_data;
   logic [3:0] merged_count;
   logic merged_last;
   logic merged_valid;
 
-  assign accept = list_valid & list_ready;
-
-  // Select the head entry
-  assign head_valid = slot_valid[read_slot];
-  assign head_end = slot_end[read_slot];
-  assign head_byte = slot_byte[read_slot];
-  assign head_count = slot_count[read_slot];
-
-  // New bytes go behind the skid bytes while a beat is presented
-  assign offset = main_valid ? skid_count : 4'd0;
-  assign active = head_valid;
-
-  // Find which slots fit in the free byte lanes
-  always_comb begin
-    logic [5:0] filled;
-    logic fit_prior;
-    filled = {2'd0, offset};
-    fit_prior = 1'b1;
-    for (int i = 0; i < R; i++) begin
-      logic [19:0] count;
-      count = head_count[i];
-      reach[i] = filled + {2'd0, count[3:0]};
-      fit[i] = fit_prior & (count[19:4] == 16'd0) & (reach[i] <= 6'd8);
-      if (fit[i]) begin
-        take[i] = count[3:0];
-      end else if (fit_prior) begin
-        take[i] = 4'd8 - filled[3:0];
-      end else begin
-        take[i] = 4'd0;
-      end
-      if (!active) begin
-        take[i] = 4'd0;
-      end
-      left[i] = count - {16'd0, take[i]};
-      filled = reach[i];
-      fit_prior = fit[i];
-    end
-  end
-
-  assign done = active & fit[R-1];
-
-  // Append the new bytes behind the held ones
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       logic [7:0] value;
-      value = head_byte[R-1];
-      for (int i = R - 2; i >= 0; i--) begin
-        if (!fit[i] || q < int'(reach[i])) begin
-          value = head_byte[i];
+      value = share_byte[SHARES - 1];
+      for (int i = SHARES - 2; i >= 0; i--) begin
+        if (!fit[i] || 8'(q) < reach[i]) begin
+          value = share_byte[i];
         end
       end
-      merged_data[8*q +: 8] = q < int'(offset) ? skid_data[8*q +: 8] : value;
+      merged_data[8*q +: 8] = (q < int'(offset)) ? skid_data[8*q +: 8] : value;
     end
-    if (!active) begin
+    if (!entry_valid[0]) begin
       merged_count = offset;
-    end else if (fit[R-1]) begin
-      merged_count = reach[R-1][3:0];
+    end else if (chain && fit[SHARES - 1]) begin
+      merged_count = reach[SHARES - 1][3:0];
+    end else if (!chain && fit[R - 1]) begin
+      merged_count = reach[R - 1][3:0];
     end else begin
       merged_count = 4'd8;
     end
-    merged_last = (main_valid & skid_last) | (done & head_end);
+    merged_last = (main_valid & skid_last) | (head_done & entry_end[0]) | (second_done & entry_end[1]);
     merged_valid = (merged_count != 4'd0) | merged_last;
   end
 
-  // Fill and drain the entry queue
+  // Shift the queue by the entries spent, and write a new entry behind the rest
+  logic [ENTRIES+1:0] valid_shift_0;
+  logic [ENTRIES+1:0] valid_shift_1;
+  logic [ENTRIES+1:0] valid_shift_2;
+  logic [ENTRIES-1:0] valid_kept;
+  logic [ENTRIES-1:0] valid_before;
+  logic [ENTRIES-1:0] write_place;
+  logic [ENTRIES-1:0] valid_next;
+
+  assign valid_shift_0 = {2'b00, entry_valid};
+  assign valid_shift_1 = valid_shift_0 >> 1;
+  assign valid_shift_2 = valid_shift_0 >> 2;
+
   always_comb begin
-    valid_next = slot_valid;
-    if (done) begin
-      valid_next[read_slot] = 1'b0;
+    if (second_done) begin
+      valid_kept = valid_shift_2[ENTRIES-1:0];
+    end else if (head_done) begin
+      valid_kept = valid_shift_1[ENTRIES-1:0];
+    end else begin
+      valid_kept = entry_valid;
     end
-    if (accept) begin
-      valid_next[write_slot] = 1'b1;
-    end
+    valid_before = {valid_kept[ENTRIES-2:0], 1'b1};
+    write_place = {ENTRIES{accept}} & ~valid_kept & valid_before;
+    valid_next = valid_kept | write_place;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid <= 2'b00;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      entry_valid <= '0;
       list_ready <= 1'b0;
     end else begin
-      slot_valid <= valid_next;
-      write_slot <= write_slot ^ accept;
-      read_slot <= read_slot ^ done;
-      list_ready <= ~(valid_next[0] & valid_next[1]);
+      entry_valid <= valid_next;
+      list_ready <= !valid_next[ENTRIES-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (accept && write_slot == 1'(s)) begin
-        slot_end[s] <= list_end;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (write_place[k]) begin
+        entry_end[k] <= list_end;
         for (int i = 0; i < R; i++) begin
-          slot_byte[s][i] <= list_bytes[8*i +: 8];
-          slot_count[s][i] <= list_count[20*i +: 20];
+          entry_byte[k][i] <= list_bytes[8*i +: 8];
+          entry_count[k][i] <= list_count[20*i +: 20];
         end
-      end else if (read_slot == 1'(s)) begin
-        slot_count[s] <= left;
+      end else if (second_done) begin
+        if (k + 2 < ENTRIES) begin
+          entry_end[k] <= entry_end[k + 2];
+          entry_byte[k] <= entry_byte[k + 2];
+          entry_count[k] <= entry_count[k + 2];
+        end
+      end else if (head_done) begin
+        if (k == 0) begin
+          entry_end[0] <= entry_end[1];
+          entry_byte[0] <= entry_byte[1];
+          for (int i = 0; i < R; i++) begin
+            entry_count[0][i] <= left[R + i];
+          end
+        end else if (k + 1 < ENTRIES) begin
+          entry_end[k] <= entry_end[k + 1];
+          entry_byte[k] <= entry_byte[k + 1];
+          entry_count[k] <= entry_count[k + 1];
+        end
+      end else if (k == 0) begin
+        for (int i = 0; i < R; i++) begin
+          entry_count[0][i] <= left[i];
+        end
       end
     end
   end
@@ -200,5 +268,24 @@ module byte_packer #(
   assign out_data = main_data;
   assign out_count = main_count;
   assign out_last = main_last;
+
+  // Checks start with the first reset, because the flops may hold any value before it.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // The queue holds at most 8 entries, filled from place 0 without gaps.
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
+      queue_within_places: assert (!(accept && entry_valid[ENTRIES-1] && !head_done));
+      queue_without_gaps: assert ((entry_valid & (entry_valid + 1'b1)) == '0);
+    end
+  end
 
 endmodule
