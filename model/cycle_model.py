@@ -35,6 +35,9 @@ REJOIN_RESTART = 3
 # ends beyond the recorded ones are scanned from the result buffer, two a cycle after a two-cycle start
 SCAN_START = 2
 
+# scheduler: a hand-out waits for two quiet cycles after any hand-out or group end, one in the frozen RTL
+QUIET_CYCLES = 2
+
 # merge: written counts and confirmations are seen a cycle late, reads reach the symbol queue three edges later
 MERGE_SEES = 1
 MERGE_STAGES = 3
@@ -208,8 +211,9 @@ class BlockPlan:
 class Simulation:
     def __init__(self, plans, margin=DEFAULT_MARGIN, late_guess=False, replay_depth=REPLAY_STORE,
                  guess="recent", recorded_ends=RECORDED_ENDS, packer_slots=PACKER_SLOTS,
-                 packer_entries=PACKER_ENTRIES):
+                 packer_entries=PACKER_ENTRIES, quiet_cycles=QUIET_CYCLES):
         self.plans = plans
+        self.quiet_cycles = quiet_cycles
         self.packer_slots = packer_slots
         self.packer_entries = packer_entries
         self.guess = guess
@@ -533,10 +537,11 @@ class Simulation:
         self.event("B", 0, start_cycle)
         self.event("S", 0, start_cycle)
         while True:
-            # scheduler: one group every other cycle, never in or just after a cycle with a group end
+            # scheduler: never in the cycle of a group end, nor in the quiet cycles after a group end or a hand-out
             lane = lanes[next_group % LANES] if next_group < groups else None
-            if lane is not None and cycle >= start_cycle and ready_for_group(lane, cycle) \
-                    and last_assign < cycle - 1 and cycle not in end_pulses and cycle - 1 not in end_pulses:
+            quiet = cycle - last_assign > self.quiet_cycles \
+                and all(cycle - back not in end_pulses for back in range(self.quiet_cycles + 1))
+            if lane is not None and cycle >= start_cycle and ready_for_group(lane, cycle) and quiet:
                 assign(lane, next_group, cycle)
                 next_group += 1
 
@@ -733,6 +738,8 @@ def main():
                         help="entries in the packer's queue")
     parser.add_argument("--packer-entries", type=int, choices=[1, 2], default=PACKER_ENTRIES,
                         help="entries that the packer may spend in one cycle")
+    parser.add_argument("--quiet-cycles", type=int, default=QUIET_CYCLES,
+                        help="cycles without a hand-out after a hand-out or a group end")
     parser.add_argument("--trace", help="write group events to this file")
     parser.add_argument("--guess", choices=["recent", "table"], default="table",
                         help="guess from the mean of recent groups, or from a running mean per table")
@@ -742,7 +749,7 @@ def main():
         beats, words = read_case(directory)
         simulation = Simulation(plans_from_streams(beats, words), arguments.margin, arguments.late_guess,
                                 arguments.replay_depth, arguments.guess, arguments.recorded_ends,
-                                arguments.packer_slots, arguments.packer_entries)
+                                arguments.packer_slots, arguments.packer_entries, arguments.quiet_cycles)
         if arguments.trace:
             simulation.trace = open(arguments.trace, "w")
         simulation.run()
