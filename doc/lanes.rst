@@ -183,8 +183,9 @@ Group scheduling
 
 The scheduler hands group ``g`` to lane ``g mod 4`` when the lane is ready
 (idle, or its group done with its end passed on and no older group
-waiting), the group's selector is held, and no group end arrived in this
-or the previous cycle. It takes one selector at a time from the loader's
+waiting), the group's selector is held, no group end arrives in this
+cycle, and neither a group end nor a hand-out happened in the two
+previous cycles. It takes one selector at a time from the loader's
 queue. With each group the lane receives its start, its table number and
 the table's twelve limits and offsets, which the scheduler keeps for all
 six tables as the ``LIMIT`` beats arrive.
@@ -193,25 +194,36 @@ The start of group ``g`` is exact, and the lane starts confirmed, when the
 true start of ``g`` is already known (group 0, and a group handed out
 after its predecessor ended). Otherwise the start is guessed:
 
-``S_k + M(t_k) + ... + M(t_{g-1}) - MARGIN + 64 * late_guess``
+``S_k + max(0, M(t_k) + ... + M(t_{g-1}) - MARGIN + 64 * late_guess)``
 
 where ``S_k`` is the latest known true start (group ``k``), ``t_j`` the
 table of group ``j``, ``M(t)`` the running mean length of table ``t`` in
-whole bits, and ``g - k`` is 1 to 3, so the sum has one to three terms. A
-guess below ``S_k`` is raised to ``S_k``. ``MARGIN`` and ``late_guess``
-are sampled a cycle before the group is handed out.
+whole bits, and ``g - k`` is 1 to 3, so the sum (the stride) has one to
+three terms. The offset is clamped at 0 before ``S_k`` is added, modulo
+2^22, so the guess is never before ``S_k`` and no compare with ``S_k``
+is needed, also where bit positions wrap within a long body. ``MARGIN``
+and ``late_guess`` are sampled a cycle before the group is handed out.
 
 The scheduler keeps the table of each lane's group, written at hand-out,
 so the tables of groups ``k`` to ``g - 1`` are those of lanes ``k mod 4``
-to ``(g - 1) mod 4``. It keeps one mean per table in 17 bits, 13 whole
+to ``(g - 1) mod 4``. It keeps one mean per table in 14 bits, 10 whole
 bits and 4 fraction bits. Every mean is set to 192 bits at
-``body_start``. When group ``k`` ends with length ``L`` (saturated to 8,191
-bits), the mean of its table becomes ``M + ((16 L - M) >>> 3)`` in the
-fixed-point form, an arithmetic shift of the signed difference. The table
-of the ended group is read from lane ``k mod 4`` before that lane can take
-group ``k + 4``, because no group is handed out in the cycle of a group
-end. The guess is registered a cycle ahead from the means, and the
-scheduler's quiet cycle keeps it current, as before.
+``body_start``. When group ``k`` ends, its length ``L`` is the difference
+of its end and its start modulo 2^22, which fits in 10 bits because a
+group is 50 codes of at most 20 bits, and the mean of its table becomes
+``M + ((16 L - M) >>> 3)`` in the fixed-point form, an arithmetic shift
+of the signed difference. The table of the ended group is read from lane
+``k mod 4`` before that lane can take group ``k + 4``, because no group is
+handed out in the cycle of a group end.
+
+The guess takes two registered steps. Every cycle the means of the
+groups in between are summed into the 12-bit ``stride`` register, and
+``guess`` takes the stride less ``MARGIN``, clamped, plus ``S_k``. After a
+group end or a hand-out the stride is current a cycle later and the
+guess two cycles later, so the two quiet cycles before each hand-out
+keep it current. Assertions in the
+scheduler check that an ended group is at most 1,000 bits long and that
+each guess lies between ``S_k`` and ``S_k`` plus the stride and 64.
 
 .. list-table:: Guess registers
    :header-rows: 1
@@ -220,11 +232,17 @@ scheduler's quiet cycle keeps it current, as before.
      - bits
      - reset
    * - ``table_mean[0:5]``
-     - 6 x 17
+     - 6 x 14
      - 192 bits at ``body_start``
    * - ``lane_table[0:3]``
      - 4 x 3
      - written at hand-out
+   * - ``stride``
+     - 12
+     - none, written every cycle
+   * - ``guess``
+     - 22
+     - none, written every cycle
 
 When a group ends with its 50th symbol, its lane pulses ``end_valid`` with
 the true end ``E``. The scheduler records ``E`` as the start of the next
@@ -285,6 +303,16 @@ symbols, which is the same symbol stream as a full decode from ``E``. An
 error or end-of-block during the replay ends the group after the stored
 symbols. Each replay pulses ``replay_event`` once.
 
+An entry whose first symbol takes the store's 16th place does not take
+its second symbol, as for the lane's last speculative symbol, and the
+trip behind it is cancelled. The compare then decides on the first
+symbol's end. Without a match the lane decodes on from that end into the
+result buffer, so the second symbol is decoded again by the next trip. A
+match continues from where the recorded symbols ended, as at any rejoin.
+An assertion in the lane checks that no replayed entry retires into a
+full store or past its last place, and one in the merge that it reads
+replayed symbols only from places that the lane has filled.
+
 A lane starts a replay only when its older group, if any, has no symbols
 in the replay store, because the lane has one store. A lane that waits for
 result space while it holds ``E`` waits, and does not replay: the space is
@@ -306,8 +334,9 @@ applies stops the lane:
 
 For the second symbol of a pair the same checks apply after the first
 symbol has been taken. The second symbol is not taken when it does not
-fit in the body, or when the first is the group's 50th symbol or the
-lane's last speculative symbol; the next trip decodes those bits again. A
+fit in the body, or when the first is the group's 50th symbol, the lane's
+last speculative symbol or the replay store's last symbol. The next trip
+decodes those bits again. A
 stop before confirmation only halts the lane, and becomes the group's end
 only if the confirmed decode reaches it.
 
@@ -467,19 +496,17 @@ Throughput
 ----------
 
 On the sustained workload, counted from the first table beat to the last
-output beat, the frozen RTL moves 0.98 symbols a cycle with
-``RANKS_PER_CYCLE`` at 1, against a target of 0.9, and 1.7055 with
-``RANKS_PER_CYCLE`` at 2, against a target of 1.8. That RTL still guesses
-from the mean of the last four groups and has a replay store of 8
-symbols.
+output beat, the RTL moves 1.8865 symbols a cycle with
+``RANKS_PER_CYCLE`` at 2, against a target of 1.8, and 0.9896 with
+``RANKS_PER_CYCLE`` at 1, against a target of 0.9.
 
-At 2, the frozen RTL loses 14.7% of the merge's slots. Replays take 6.0%,
-output backpressure from long runs 4.4%, the lanes 2.1% and half-filled
-result words 1.7%. Its guesses have a deviation of 42 bits, 37.8% of the
-groups replay, and 12.6% are decoded again in full. With the per-table
-guess the deviation falls to 26 bits, and with the 16-symbol store the
-groups decoded again in full fall to 4.2%. With the packer's deeper queue
-as well, the cycle model predicts 1.903 symbols a cycle. The causes and
-the options that were weighed are in the budgets (Throughput). At 1, the
-merge and the back end take one symbol a cycle, and the lanes keep well
-ahead.
+At 2 the block loses 5.7% of the merge's slots. Replays take 2.2%,
+output backpressure from long runs 1.7%, and the lanes, half-filled
+result words and block starts about 0.6% each. The guesses have a
+deviation of 26.5 bits, 32.7% of the groups replay, and 4.4% are
+decoded again in full. The RTL frozen at commit 1b791a1, which guessed
+from the mean of the last four groups, had a replay store of 8 symbols
+and a packer queue of 2 entries, measured 1.7055 and lost 14.7%. The
+causes, the cycle model's prediction of 1.903 and the options that were
+weighed are in the budgets (Throughput). At 1, the merge and the back end
+take one symbol a cycle, and the lanes keep well ahead.

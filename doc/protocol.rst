@@ -81,7 +81,7 @@ of its own, so the checker tries every order of events between the units.
      - 1 to 20 bits
      - 1 or 2 bits, every combination
    * - guessed start
-     - from the recent group lengths
+     - from the running mean length of each table
      - any bit from 2 before to 2 after the true start
    * - selectors
      - one per group
@@ -134,7 +134,7 @@ another lane, and a speculative decode may give any of six outcomes.
      - 50 symbols, end-of-block or error
      - 3 symbols, or end-of-block or an invalid code at any symbol
    * - guessed start
-     - from the recent group lengths
+     - from the running mean length of each table
      - 2 bits early, 1 bit early, exact or 1 bit late
    * - merge rate
      - one word a cycle
@@ -224,6 +224,17 @@ table of every recorded end of the group. A lane that holds only the first
 ends in flops and scans the result buffer for the rest, waits for its trip
 to finish before it compares, or keeps a replay store, is a different
 pipeline, and the model does not cover its extra states.
+
+Neither model has the lanes' replay store. A replay in both decodes the
+group again from the true end, so neither encodes the store's depth of
+16 symbols, the rejoin of the recorded symbols or the rule for a pair
+whose first symbol takes the store's last place. Those rules are given in
+the decode lanes page (Speculation and confirmation), and assertions in
+the lane and the merge check them in every run of the testbench. The
+models also let a lane replay when no result word is free. The lanes
+instead wait for the merge to free an older group's words, because a
+lane's own speculative symbols fill the buffer only at its 64th symbol,
+where it stops, and a stopped lane replays.
 
 Neither model wraps bit positions. Where the block holds a position as a
 13-bit window address, as in the result word, every comparison with it

@@ -130,9 +130,10 @@ to lane ``g mod 4``, with selector ``g`` and a start position in the
 window. The start of group 0 is bit 0 and is known. For a later group the
 scheduler guesses the start from the last known true start, plus the
 running mean length of each table for the groups in between, less
-``MARGIN`` bits, plus 64 bits where ``CONTROL.late_guess`` is set. The
-length of a group depends mainly on its table, and the selectors of the
-groups in between are known when the guess is made. The scheduler keeps
+``MARGIN`` bits, plus 64 bits where ``CONTROL.late_guess`` is set, and
+never before the last known start. The length of a group depends mainly
+on its table, and the selectors of the groups in between are known when
+the guess is made. The scheduler keeps
 one mean for each of the six tables, which starts at 192 bits at each
 block's start and moves an eighth of the way to each group's length as
 the group ends.
@@ -161,9 +162,18 @@ the group's true end ``E``. It goes to the lane of the next group:
   end, and the lane is confirmed. A replay sends ``replay_event``. The
   lane keeps the ends of its first 24 recorded symbols in flops for these
   comparisons, and a match beyond them counts as none.
-* If the replay store fills without a match, or the result buffer filled
-  before the lane reached ``E``, the lane discards the group's symbols and
-  decodes the group again in full from ``E``, confirmed.
+* If the replay store fills without a match, the 16 stored symbols stand
+  and the recorded symbols are discarded. The lane is confirmed and
+  decodes the rest of the group into its result buffer from the end of
+  the last stored symbol, which gives the same symbols as a decode of the
+  whole group from ``E``. The merge may already have passed stored
+  symbols on, so they are never decoded again.
+* A pair of symbols whose first symbol takes the store's last place does
+  not take its second symbol. The lane compares the first symbol's end,
+  and the next trip decodes the second symbol's bits again.
+* A lane that waits for result space while it holds ``E`` waits and does
+  not replay. The space is freed by the merge, which never waits for this
+  lane's group while it reads an older one.
 * Otherwise the lane decodes on until one of the cases above applies.
 
 The merge reads each group's confirmed symbols, in group order: first any
