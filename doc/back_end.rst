@@ -39,7 +39,7 @@ cycle, so the chain runs without bubbles while ``out_ready`` is high.
      - the looked-up bytes and their counts, and the rewritten list
    * - ``E+3``
      - packer queue
-     - the entry is written into the packer's two-slot queue
+     - the entry is written into the packer's 8-entry queue
    * - ``E+4``
      - output register
      - ``out_valid`` is high with the first bytes
@@ -220,10 +220,23 @@ enable is ``scan_en``. A bank that no rank reaches is not clocked.
 Packer
 ------
 
-The packer writes each list entry into one of two queue slots. The head
-slot's counts are spent on up to 8 byte lanes a cycle, slot 0 first, and
-decremented, and the slot is freed when all of them are spent.
-``list_ready`` is low only while both slots are full.
+The packer keeps up to 8 list entries in a shifting queue, the head
+entry in place 0 and the next entry in place 1. Each cycle it spends up
+to 8 bytes on the byte lanes. The head entry's counts are spent first,
+slot 0 first, and decremented. Once the head entry is spent, and unless
+it carries ``list_end``, the next entry's counts fill the byte lanes left
+in the beat in the same way. Up to two entries are thus spent in a cycle.
+They leave the queue, the entries behind them move up by one or two
+places, and a new entry is written into the first free place behind
+them. An entry that is not spent keeps its remaining counts.
+``list_ready`` is registered and is low only while all 8 places are
+full.
+
+Because the head and the next entry sit in fixed places, the fill reads
+their counts straight from the flops, and the shift that follows the fill
+is the only select behind it. Assertions in the packer check that the
+queue never takes an entry while all 8 places are full and that its
+entries fill the places from 0 without a gap.
 
 Beats and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -250,8 +263,11 @@ Throughput
 ~~~~~~~~~~
 
 The back end takes ``RANKS_PER_CYCLE`` symbols every cycle as long as
-each entry holds at most 8 bytes and ``out_ready`` is high. A longer run
-share holds the list for one cycle per 8 bytes.
+``out_ready`` is high and the packer's queue has room. A run share of more
+than 8 bytes takes the packer one cycle per 8 bytes, while the list goes
+on filling the queue behind it. The packer then catches up by spending
+two short entries a cycle, and the list stops only while all 8 places are
+full.
 
 Register ring node
 ------------------
