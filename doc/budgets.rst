@@ -24,10 +24,10 @@ The frozen RTL sets R = 1, which came nearest the planned 50,000 cells,
 with a throughput target of 0.9 symbols a cycle. The plan now moves the
 block to R = 2 and its target to 1.8 symbols a cycle. At R = 2 the frozen
 RTL falls short of that target, so the plan also changes the guess, the
-replay store and the packer queue (Throughput). Trial mappings of the
-changed scheduler, merge and packer give 3,909 more cells, about 3.5% of
-the 111,864 at R = 2. The lanes were not mapped, and their wider stores
-add 77 flops each.
+replay store and the packer queue (Throughput). Mapped alone, the changed
+scheduler, merge and packer take 4,054 more cells than the frozen units,
+and each lane 476 more, 5,958 in all, about 5.3% of the 111,864 at R = 2
+(The plan).
 
 The budget below is derived for R = 2. At R = 1 the merge, the run
 counter and the list offer half the slots, so the lanes, replays and long
@@ -52,11 +52,12 @@ which leaves 55,600 of the 555,600 slots empty.
 The model column is the cycle model's prediction for the plan at R = 2:
 the per-table guess and the 16-symbol replay store of the specification
 (Lanes and speculation), and the packer queue of the next section. The
-measured column is the RTL frozen at commit 1b791a1, with the
-``RANKS_PER_CYCLE`` default set to 2, so with the recent-groups guess,
-the 8-symbol store and the two-slot packer. It comes from the merge probe
-(see below) on the workload run of the testbench, whose ``FIGURE
-symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
+measured column is the RTL of commit 9ffcf2f, which builds the plan. It
+comes from the merge probe (see below) on the workload run of the
+testbench, whose ``FIGURE symbols_per_cycle`` reads 1.8865 (1,258,151
+symbols in 666,939 cycles). The RTL frozen at commit 1b791a1, with the
+``RANKS_PER_CYCLE`` default set to 2, read 1.7055, and its causes are
+compared with the model further below.
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +75,14 @@ symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
        decode. That is 2,120 cycles, or 4,240 slots a block.
      - 0.8%
      - 0.65%
-     - 0.09%
+     - 0.10%
    * - block start and end
      - The first symbol reaches the merge 6 cycles after the first word,
        and group 0 is decoded at about 0.85 symbols a cycle against the
        merge's 2, so the merge waits about 35 cycles once a block.
      - 0.1%
      - 0.00%
-     - 0.49%
+     - 0.55%
    * - half-filled result words
      - A result word holds two symbols. A group whose confirmed point
        falls on the second symbol of a word starts and ends with a half
@@ -89,7 +90,7 @@ symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
        are confirmed that way, a block loses 10,000 slots.
      - 2.0%
      - 0.29%
-     - 1.65%
+     - 0.58%
    * - merge waiting on a lane
      - The lanes offer about 3.4 symbols a cycle against the merge's 2
        and run ahead by up to three groups, because each result buffer
@@ -98,7 +99,7 @@ symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
        start.
      - 0.5%
      - 0.54%
-     - 2.12%
+     - 0.55%
    * - merge waiting on a replay
      - A replay that meets a recorded end within its replay store costs
        about 10 cycles. One that decodes the group again in full, at
@@ -108,14 +109,14 @@ symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
        2.1% of its groups.
      - 3.0%
      - 1.70%
-     - 5.99%
+     - 2.22%
    * - merge waiting on a long code
      - A code of 9 to 20 bits costs one more loop trip. The lanes' spare
        capacity covers long codes up to 29% of the symbols, so the merge
        waits only where long codes cluster in the group it is reading.
      - 1.0%
      - 0.01%
-     - 0.02%
+     - 0.01%
    * - output backpressure from long runs
      - A run of L bytes is d = floor(log2(L + 1)) digits and reaches the
        packer in d / 2 cycles, but leaves it at 8 bytes a cycle. Runs of
@@ -123,8 +124,8 @@ symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
        cycles, so the budget covers about 44,000 bytes a block in long
        runs, 5% of the block.
      - 2.0%
-     - 1.64%
-     - 4.36%
+     - 1.65%
+     - 1.68%
    * - reserve
      -
      - 0.6%
@@ -133,13 +134,13 @@ symbols_per_cycle`` reads 1.7055 (1,258,151 symbols in 737,710 cycles).
    * - total
      - ``1 - 1.8 / 2``
      - 10.0%
-     - 4.83%
-     - 14.72%
+     - 4.84%
+     - 5.69%
    * - symbols a cycle
      - target ``0.9 R`` at R = 2
      - 1.8
      - 1.903
-     - 1.7055
+     - 1.8865
 
 The model column comes from this command, on the generated workload (two
 blocks of about 900 kB and 629,000 symbols each):
@@ -150,15 +151,17 @@ blocks of about 900 kB and 629,000 symbols each):
 
 The model places every cycle between two blocks under table loads, while
 the probe charges those in which the loader writes no table to block
-start and end, so compare the two rows together. The model is 2.2% above
-the frozen RTL (see below), so the plan should measure about 1.86 or
-more.
+start and end, so compare the two rows together. The RTL measures 0.9%
+below the model. Replays cost it 0.5 points more and half-filled result
+words 0.3 points more, and these two differences have not been traced
+group by group. The frozen RTL was 2.2% below the model (see below).
 
 The plan
 ~~~~~~~~
 
 The plan changes three units. None of them touches the lane loop or the
-list loop, and none adds a stage to the first-byte path.
+list loop, and none adds a stage to the first-byte path. Commits fcffb0c,
+001dbeb and 9ffcf2f build it, with the fixes of the design review.
 
 .. list-table::
    :header-rows: 1
@@ -171,48 +174,80 @@ list loop, and none adds a stage to the first-byte path.
      - The guess adds, for each group between the last known group and
        the new one, the running mean length of that group's table
        (specification, Lanes and speculation, and Decode lanes, group
-       scheduler and merge, Group scheduling).
-     - 114 flops (six 17-bit means and four 3-bit lane tables) in place
-       of 67 (four lengths and their sum); 663 more cells in a trial
-       mapping of the unit
+       scheduler and merge, Group scheduling). The means are 14 bits, the
+       sum 12, and the stride is registered a cycle before the guess, so a
+       hand-out waits two quiet cycles after any hand-out or group end.
+     - 108 flops (six 14-bit means, four 3-bit lane tables, the 12-bit
+       stride) in place of 67; 341 more cells
    * - lanes and merge
      - The replay store holds 16 symbols instead of 8, so its counts,
        ``head_prefix`` and the merge's store position gain a bit, and
-       ``store_symbols`` is 144 bits a lane.
-     - 77 flops a lane; a 16-way store select in the merge, 414 more
-       cells in a trial mapping of the merge
+       ``store_symbols`` is 144 bits a lane. A pair whose first symbol
+       takes the store's last place leaves its second to the next trip.
+     - 476 more cells a lane; a 16-way store select in the merge, 492
+       more cells
    * - packer
      - The entry queue holds 8 entries instead of 2, and ``list_ready``
        is low only while all 8 are full. A cycle still spends at most 8
        bytes. In a cycle in which the head entry is spent and does not
        carry ``list_end``, the next entry in the queue, if any, fills the
-       byte lanes left in the beat, in the same way as the head's. That
-       entry is freed when it is spent too, or else keeps its remaining
-       counts as the new head.
-     - 352 flops; 2,832 more cells in a trial mapping of the unit, most
-       of them the two 8-way entry selects
+       byte lanes left in the beat, in the same way as the head's. The
+       queue shifts, so that the head and the next entry sit in places 0
+       and 1.
+     - 3,221 more cells, most of them the 456 queue flops and their
+       shift selects
 
-The trial mappings map a trial version of each changed unit alone, with
-the kit's SS libraries and without clock gating, so their cell counts are
-estimates. The same trial versions, which are not part of the
-repository, pass every run of the testbench at R = 2, with first-byte
-latencies of 10 and 12 cycles as before, and the workload run reads
-``FIGURE symbols_per_cycle`` 1.8878, 0.8% below the model. With the
-per-table guess and the 16-symbol store alone it reads 1.8336, and with
-the per-table guess and the packer queue alone 1.8535.
+The costs come from mapping each unit alone, with the kit's SS libraries,
+the flow's ABC script for 1.25 ns and without clock gating, against the
+frozen units (commit c4e1301) mapped the same way, so they are estimates.
+The same mapping gives the longest register-to-register path without
+wires below. Sign-off derates data paths by 5% for on-chip variation, so
+a path must stay well below the 1,215 ps that the 35 ps setup
+uncertainty leaves.
 
-Mapped with the flow's ABC script for 1.25 ns at SS, without wires, the
-longest register-to-register path of the trial scheduler takes 1,103 ps
-(812 in the frozen unit), from ``known_group`` through the lane-table and
-mean selects and the three-term sum to ``guess``. That of the trial
-packer takes 1,108 ps (656 in the frozen unit), through the 8-way selects
-of the head and next entries and the fill of four counts. Both leave less
-than 100 ps for wires, so each has a fallback that keeps its rules. The
-scheduler can register the stride a cycle before the guess, if a
-hand-out waits a third cycle after a group end, which leaves the model's
-figure at 1.903. The packer can shift its queue, so that the head and
-next entries sit in fixed slots and no select lies in front of the fill.
-The trial merge's longest path is unchanged (738 ps against 770).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - unit
+     - frozen
+     - trial
+     - built
+     - longest path, built
+   * - scheduler
+     - 812 ps
+     - 1,103 ps
+     - 757 ps
+     - ``stride`` to ``guess``
+   * - packer
+     - 656 ps
+     - 1,108 ps
+     - 774 ps
+     - ``entry_valid[0]`` through the fill and the shift to the entry in
+       place 0
+   * - merge
+     - 770 ps
+     - 738 ps
+     - 743 ps
+     - ``lane`` to ``merge_read``
+   * - lane
+     - 1,182 ps
+     -
+     - 1,165 ps
+     - the result buffer's read data through the scan compare to
+       ``group_end``
+
+The trial column is a version of the three changes written only to
+measure them. Its scheduler summed the means and added the known start
+in one cycle, and its packer selected the head and next entries from an
+8-entry ring in front of the fill. Both fallbacks of the design review
+are built instead: the stride register, with a third quiet cycle, and
+the shifting queue. The cycle model gives the same 1.903 with the third
+quiet cycle (``--quiet-cycles 2``, the default) as without it. The lane's
+longest path is not changed by the plan. It starts at the result buffer
+macro, whose Liberty gives 218 ps from clock to data, and the same path
+of the frozen lane met setup in sign-off of run r16, whose worst path lies
+elsewhere, so it is not split here.
 
 The packer change works because the list moves one entry a cycle and
 cannot run ahead of a stalled packer. With two slots, every cycle that
@@ -221,6 +256,13 @@ good. With 8 slots the list goes on while the packer expands the share,
 and the packer then catches up two entries a cycle, because two short
 entries seldom hold more than 8 bytes. A queue alone, or two entries a
 cycle alone, gains almost nothing.
+
+The built RTL passes every run of the testbench at R = 2 and at R = 1,
+with first-byte latencies of 10 and 12 cycles as before. Its workload run
+reads ``FIGURE symbols_per_cycle`` 1.8865 at R = 2, against 1.8878 for
+the trial version, and 0.9896 at R = 1, where the frozen RTL read 0.982.
+With the scheduler and the 16-symbol store alone (commit 001dbeb) it read
+1.8328.
 
 Model against the frozen RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +286,8 @@ guessed group to its outcome, and counts the stalls of each back-end
 stage. A second argument names another RTL folder to measure.
 
 The cycle model, run with the frozen RTL's settings (``--guess recent
---replay-depth 8 --packer-slots 2 --packer-entries 1``), gives the model
-column below.
+--replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1``),
+gives the model column below, and the measured column is the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +363,8 @@ to a rejoin, 15.5 from a miss to a full store and 67 from a miss to the
 end of a group decoded in full. The merge, however, starts a group 18.8
 cycles after the group's end in the RTL and 23.1 in the model, so the
 model hides more of each replay behind the merge. The cause of that
-difference is not yet found. The plan shrinks the replay row to about a
-third, so the model should be closer to the planned RTL than to the
-frozen one.
+difference is not yet found. The built RTL of the plan, whose replay row
+is about a third of the frozen one, is 0.9% below the model.
 
 Speculation
 ~~~~~~~~~~~
@@ -351,6 +392,14 @@ of one block, so a guess from the running mean length of each table, over
 the selectors of the groups in between, cuts the deviation of the guess
 from 41 to 26 bits in the model. A deeper store then catches most of the
 remaining late guesses.
+
+The built RTL bears this out. Its guesses have a mean of -33.7 bits and
+a deviation of 26.5, so 23,351 lanes start early, 1,703 late and 108
+exactly. 16,928 groups are confirmed without a replay, 677 of them by a
+scan of the result buffer. Of the 8,234 replays (32.7% of the groups),
+7,125 meet the speculative parse in the store, after 3.8 replayed symbols
+on average, 11.4 cycles after the miss, and 1,109 groups (4.4%) are
+decoded again in full, where the model gives 32.1% and 4.2%.
 
 Options
 ~~~~~~~
@@ -437,8 +486,8 @@ a change to the frozen RTL at R = 2.
 
 The plan keeps the reset value of ``MARGIN`` at 32. 48 recorded ends
 would add another 0.025, at 312 flops and 48 more 13-bit comparators a
-lane in the compare after each retired entry. That is the next step if
-the planned RTL falls short of the model by more than expected.
+lane in the compare after each retired entry. The built RTL is 0.9%
+below the model, so the store keeps 24 recorded ends.
 
 First-byte latency
 ------------------

@@ -51,7 +51,7 @@ The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on 
 * Table port: the first block's `PARAMS` and `LIST` beats take 33 cycles. The `LIMIT` and `ENTRY` beats and the first `SELECT` beat take one cycle each, and start once the previous block's last symbol has left the lanes. A body opens when its tables are in and the previous block's last byte has left.
 * Input: body word n reaches the bit buffers n + 1 cycles after the body opens.
 * Lanes: a trip takes 2 cycles and gives one or two symbols, and a long code takes two trips. A lane packs two symbols a result word across trips, starts each group in a new word, holds at most 32 words and two groups, and stops after 64 symbols while its start is unconfirmed. While it holds a known end, it compares it in the cycle after each retired entry, before its next peek.
-* Scheduler: group g goes to lane g mod 4 once that lane has finished group g-4, sent its end and received the merge's pop of any older group, at most one group every other cycle, and never in or just after a cycle with a group end. With `--guess table` (the default) the guess is the last known true start plus, for each group in between, its table's running mean length (192 bits at the block's start, moved an eighth of the way to each ended group's length), less `MARGIN`. With `--guess recent` it uses the mean of the last four group lengths, 192 bits before any is known, as the frozen RTL does. A guess below the last known start is raised to it. A group whose true start is already known when it is handed out starts there, confirmed.
+* Scheduler: group g goes to lane g mod 4 once that lane has finished group g-4, sent its end and received the merge's pop of any older group, never in the cycle of a group end, and never in the two cycles after a group end or a hand-out, as the RTL registers the stride and then the guess (`--quiet-cycles 1` gives the single quiet cycle of the frozen RTL). With `--guess table` (the default) the guess is the last known true start plus, for each group in between, its table's running mean length (192 bits at the block's start, moved an eighth of the way to each ended group's length), less `MARGIN`. With `--guess recent` it uses the mean of the last four group lengths, 192 bits before any is known, as the frozen RTL does. A guess below the last known start is raised to it. A group whose true start is already known when it is handed out starts there, confirmed.
 * Group ends: a true end reaches the next lane's compare 2 cycles after its symbol retires, and 4 cycles after a confirmation that finds the end in the result buffer. An end beyond the 24 recorded ends is found by a scan of the result buffer, two ends a cycle after 2 cycles.
 * Replays: as in the specification. A lane starts a replay only when its older group has no symbols in the store. The first replayed peek comes 5 cycles after the miss, and the lane decodes again 3 cycles after a rejoin. Each replayed end is compared with the start and the first 24 recorded ends. With no match within the store, or when the lane stopped before it reached the true start, the group is decoded in full from the true start.
 * Merge: one read a cycle in group order, of the rest of the current word or of up to R symbols from the store, taking what is written so far. Written counts and confirmations are seen a cycle late, except the block's first symbol. The read of a group's last word also takes the next group's first word when that group is confirmed. Reads reach a 12-symbol queue three cycles later, and a read is issued only while at most 10 symbols are queued or in flight.
@@ -61,15 +61,15 @@ It leaves out `out_ready` and `cmp_valid` gaps, window buffer space and the sele
 
 ## Workload estimate
 
-With the plan's defaults and `MARGIN` at 32, the model predicts 1.903 symbols a cycle on the workload case, against the target of 1.8. Of 25,164 groups, 8,116 (32%) replay and 1,064 (4.2%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26 bits.
+With the plan's defaults and `MARGIN` at 32, the model predicts 1.903 symbols a cycle on the workload case, against the target of 1.8 and the 1.8865 that the workload run of the testbench measures on the RTL of the plan. Of 25,164 groups, 8,075 (32%) replay and 1,051 (4.2%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26 bits.
 
 | cause | share of slots |
 |---|---|
 | merge waiting on a replay | 1.70% |
-| output backpressure from long runs | 1.64% |
+| output backpressure from long runs | 1.65% |
 | table loads (4,275 cycles) | 0.65% |
 | merge waiting on a lane | 0.54% |
 | half-filled result words | 0.29% |
 | merge waiting on a long code | 0.01% |
 
-`--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1` models the frozen RTL. It predicts 1.743, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2, so the model is 2.2% optimistic there, most of it in the replay and half-word causes. The budgets (Throughput) compare the two cause by cause and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
+`--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1` models the frozen RTL. It predicts 1.743, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2, so the model is 2.2% optimistic there, most of it in the replay and half-word causes. The budgets (Throughput) compare the two cause by cause and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess`, `--quiet-cycles` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
