@@ -56,7 +56,9 @@ module byte_packer #(
       share_count[R + i] = entry_count[1][i];
     end
     for (int i = 0; i < SHARES; i++) begin
-      share_small[i] = share_count[i][19:4] == 16'd0;
+      logic [19:0] count;
+      count = share_count[i];
+      share_small[i] = count[19:4] == 16'd0;
     end
   end
 
@@ -72,7 +74,9 @@ module byte_packer #(
     logic [6:0] sum;
     sum = '0;
     for (int i = 0; i < SHARES; i++) begin
-      sum = sum + {3'd0, share_count[i][3:0]};
+      logic [19:0] count;
+      count = share_count[i];
+      sum = sum + {3'd0, count[3:0]};
       share_sum[i] = sum;
     end
   end
@@ -94,8 +98,10 @@ module byte_packer #(
     fit_before[0] = 1'b1;
     room_before[0] = 4'd8 - offset;
     for (int i = 1; i < SHARES; i++) begin
+      logic [7:0] reached;
+      reached = reach[i - 1];
       fit_before[i] = fit[i - 1];
-      room_before[i] = 4'd8 - reach[i - 1][3:0];
+      room_before[i] = 4'd8 - reached[3:0];
     end
   end
 
@@ -114,8 +120,10 @@ module byte_packer #(
 
   always_comb begin
     for (int i = 0; i < SHARES; i++) begin
+      logic [19:0] count;
+      count = share_count[i];
       if (fit[i]) begin
-        take[i] = share_count[i][3:0];
+        take[i] = count[3:0];
       end else if (fit_before[i]) begin
         take[i] = room_before[i];
       end else begin

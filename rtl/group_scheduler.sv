@@ -130,8 +130,10 @@ module group_scheduler (
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
+      logic [13:0] mean;
       term_table[index] = lane_table[known_group[1:0] + 2'(index)];
-      term[index] = (2'(index) < distance) ? table_mean[term_table[index]][13:4] : 10'd0;
+      mean = table_mean[term_table[index]];
+      term[index] = (2'(index) < distance) ? mean[13:4] : 10'd0;
     end
   end
 
