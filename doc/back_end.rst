@@ -193,6 +193,9 @@ same beat.
 
 Each lookup select is registered one-hot, 256 bits a slot, so that a
 select flop drives eight gates and the lookup is an AND-OR tree. The
+select of slot 1 is decoded from ``r1`` alone and rotated down by one
+place when ``r1 <= r0``, so the comparison of the two ranks works beside
+the decoder rather than ahead of it. The
 stage also registers, for every position from 2 to 255, whether it takes
 the byte from one or two places before it:
 
@@ -212,6 +215,12 @@ Position 0 takes the byte of the beat's last rank. Position 1 takes byte
 byte otherwise. Every other position takes its own byte or the one one or
 two places before it. This is the block's one-cycle loop: a 256-to-1 byte
 selection followed by a 3-to-1 selection.
+
+``runs_ready`` is high while the lookahead register or the lookup
+register is empty, or while ``list_ready`` is high. It is formed from
+those three flops directly rather than from the lookup enable, because it
+reaches the merge through ``merge_ready`` and the merge needs most of
+the cycle after it.
 
 Each bank has its own ``clock_gate``. Its enable is ``activate`` or a
 touched bank in a cycle in which the lookup stage takes a beat. Its test

@@ -63,8 +63,9 @@ module mtf_list #(
   logic [255:2] next_shift_2;
   logic [15:0] next_touch;
 
+  // Form the ready from the valid flops rather than the lookup enable, because it reaches the merge late in the cycle.
   assign lookup_advance = ahead_valid & (~lookup_valid | list_ready);
-  assign runs_ready = ~ahead_valid | lookup_advance;
+  assign runs_ready = ~ahead_valid | ~lookup_valid | list_ready;
   assign ahead_load = runs_valid & runs_ready;
 
   // Derive lookup and position selects from the ranks
@@ -92,17 +93,22 @@ module mtf_list #(
       logic below_0;
       logic below_1;
       logic after_0;
+      logic [255:0] decoded_1;
       rank_0 = runs_rank[7:0];
       rank_1 = runs_rank[15:8];
       valid_0 = runs_rank_valid[0];
       valid_1 = runs_rank_valid[1];
 
       // A second rank at or below the first finds its byte one place lower
+      // Rotating the decoded rank lets the comparison run beside the decoder rather than ahead of it.
       next_select[0] = valid_0 ? 256'd1 << rank_0 : 256'd1;
-      if (valid_1) begin
-        next_select[1] = (valid_0 && rank_1 <= rank_0) ? 256'd1 << (rank_1 - 8'd1) : 256'd1 << rank_1;
-      end else begin
+      decoded_1 = 256'd1 << rank_1;
+      if (!valid_1) begin
         next_select[1] = next_select[0];
+      end else if (valid_0 && rank_1 <= rank_0) begin
+        next_select[1] = {decoded_1[0], decoded_1[255:1]};
+      end else begin
+        next_select[1] = decoded_1;
       end
 
       next_front_last = valid_1;
