@@ -234,6 +234,13 @@ slot's counts are spent on up to 8 byte lanes a cycle, slot 0 first, and
 decremented, and the slot is freed when all of them are spent.
 ``list_ready`` is low only while both slots are full.
 
+The first count that does not fit takes the lanes left, and its new
+value is the count less 8 plus the lanes filled before it. The count
+less 8 is formed from the slot register alone, so only a 4-bit sum and
+a carry select wait for the lanes that the earlier counts fill. The lanes
+filled are never more than 8, because the skid register never holds
+more than 8 bytes.
+
 Beats and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -49,7 +49,6 @@ module byte_packer #(
   logic [3:0] offset;
   logic [5:0] reach [R];
   logic [R-1:0] fit;
-  logic [3:0] take [R];
   logic [R-1:0][19:0] left;
   logic [1:0] valid_next;
   logic [63:0] merged_data;
@@ -77,20 +76,28 @@ module byte_packer #(
     fit_prior = 1'b1;
     for (int i = 0; i < R; i++) begin
       logic [19:0] count;
+      logic [19:0] base;
+      logic [15:0] base_carry;
+      logic [4:0] low;
+      logic [19:0] partial;
       count = head_count[i];
       reach[i] = filled + {2'd0, count[3:0]};
       fit[i] = fit_prior & (count[19:4] == 16'd0) & (reach[i] <= 6'd8);
-      if (fit[i]) begin
-        take[i] = count[3:0];
-      end else if (fit_prior) begin
-        take[i] = 4'd8 - filled[3:0];
+
+      // Spend the free lanes on a slot that does not fit
+      // The count less 8 and its upper part plus one come from the slot alone, so only a 4-bit sum waits for the lanes filled.
+      base = count - 20'd8;
+      base_carry = base[19:4] + 16'd1;
+      low = {1'b0, base[3:0]} + {1'b0, filled[3:0]};
+      partial = {low[4] ? base_carry : base[19:4], low[3:0]};
+
+      if (!active || !fit_prior) begin
+        left[i] = count;
+      end else if (fit[i]) begin
+        left[i] = '0;
       end else begin
-        take[i] = 4'd0;
+        left[i] = partial;
       end
-      if (!active) begin
-        take[i] = 4'd0;
-      end
-      left[i] = count - {16'd0, take[i]};
       filled = reach[i];
       fit_prior = fit[i];
     end
