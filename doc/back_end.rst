@@ -193,6 +193,9 @@ same beat.
 
 Each lookup select is registered one-hot, 256 bits a slot, so that a
 select flop drives eight gates and the lookup is an AND-OR tree. The
+select of slot 1 is decoded from ``r1`` alone and rotated down by one
+place when ``r1 <= r0``, so the comparison of the two ranks works beside
+the decoder rather than ahead of it. The
 stage also registers, for every position from 2 to 255, whether it takes
 the byte from one or two places before it:
 
@@ -212,6 +215,12 @@ Position 0 takes the byte of the beat's last rank. Position 1 takes byte
 byte otherwise. Every other position takes its own byte or the one one or
 two places before it. This is the block's one-cycle loop: a 256-to-1 byte
 selection followed by a 3-to-1 selection.
+
+``runs_ready`` is high while the lookahead register or the lookup
+register is empty, or while ``list_ready`` is high. It is formed from
+those three flops directly rather than from the lookup enable, because it
+reaches the merge through ``merge_ready`` and the merge needs most of
+the cycle after it.
 
 Each bank has its own ``clock_gate``. Its enable is ``activate`` or a
 touched bank in a cycle in which the lookup stage takes a beat. Its test
@@ -237,6 +246,13 @@ their counts straight from the flops, and the shift that follows the fill
 is the only select behind it. Assertions in the packer check that the
 queue never takes an entry while all 8 places are full and that its
 entries fill the places from 0 without a gap.
+
+The first count that does not fit takes the lanes left, and its new
+value is the count less 8 plus the lanes filled before it. The count
+less 8 is formed from the entry's register alone, so only a 4-bit sum and
+a carry select wait for the lanes that the earlier counts fill. The lanes
+filled are never more than 8, because the skid register never holds
+more than 8 bytes.
 
 Beats and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~

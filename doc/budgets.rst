@@ -25,8 +25,8 @@ with a throughput target of 0.9 symbols a cycle. The plan now moves the
 block to R = 2 and its target to 1.8 symbols a cycle. At R = 2 the frozen
 RTL falls short of that target, so the plan also changes the guess, the
 replay store and the packer queue (Throughput). Mapped alone, the changed
-scheduler, merge and packer take 4,054 more cells than the frozen units,
-and each lane 476 more, 5,958 in all, about 5.3% of the 111,864 at R = 2
+scheduler, merge and packer take 4,392 more cells than the frozen units,
+and each lane 476 more, 6,296 in all, about 5.6% of the 111,864 at R = 2
 (The plan).
 
 The budget below is derived for R = 2. At R = 1 the merge, the run
@@ -194,7 +194,7 @@ list loop, and none adds a stage to the first-byte path. Commits fcffb0c,
        byte lanes left in the beat, in the same way as the head's. The
        queue shifts, so that the head and the next entry sit in places 0
        and 1.
-     - 3,221 more cells, most of them the 456 queue flops and their
+     - 3,559 more cells, most of them the 456 queue flops and their
        shift selects
 
 The costs come from mapping each unit alone, with the kit's SS libraries,
@@ -222,7 +222,7 @@ uncertainty leaves.
    * - packer
      - 656 ps
      - 1,108 ps
-     - 774 ps
+     - 838 ps
      - ``entry_valid[0]`` through the fill and the shift to the entry in
        place 0
    * - merge

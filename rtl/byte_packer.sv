@@ -85,7 +85,7 @@ module byte_packer #(
   logic [SHARES-1:0][7:0] reach;
   logic [SHARES-1:0] fit;
   logic [SHARES-1:0] fit_before;
-  logic [SHARES-1:0][3:0] room_before;
+  logic [SHARES-1:0][3:0] filled_before;
 
   always_comb begin
     logic all_small;
@@ -96,12 +96,12 @@ module byte_packer #(
       fit[i] = all_small & (reach[i] <= 8'd8);
     end
     fit_before[0] = 1'b1;
-    room_before[0] = 4'd8 - offset;
+    filled_before[0] = offset;
     for (int i = 1; i < SHARES; i++) begin
       logic [7:0] reached;
       reached = reach[i - 1];
       fit_before[i] = fit[i - 1];
-      room_before[i] = 4'd8 - reached[3:0];
+      filled_before[i] = reached[3:0];
     end
   end
 
@@ -114,25 +114,32 @@ module byte_packer #(
   assign chain = head_done & !entry_end[0] & entry_valid[1];
   assign second_done = chain & fit[SHARES - 1];
 
-  // Bytes taken from each share, and the counts left
-  logic [SHARES-1:0][3:0] take;
+  // Counts left in each share
   logic [SHARES-1:0][19:0] left;
 
   always_comb begin
     for (int i = 0; i < SHARES; i++) begin
       logic [19:0] count;
+      logic [19:0] base;
+      logic [15:0] base_carry;
+      logic [4:0] low;
+      logic [19:0] partial;
       count = share_count[i];
-      if (fit[i]) begin
-        take[i] = count[3:0];
-      end else if (fit_before[i]) begin
-        take[i] = room_before[i];
+
+      // Spend the free lanes on the first share that does not fit
+      // The count less 8 and its upper part plus one come from the entry alone, so only a 4-bit sum waits for the lanes filled.
+      base = count - 20'd8;
+      base_carry = base[19:4] + 16'd1;
+      low = {1'b0, base[3:0]} + {1'b0, filled_before[i]};
+      partial = {low[4] ? base_carry : base[19:4], low[3:0]};
+
+      if (!fit_before[i] || (i >= R && !chain)) begin
+        left[i] = count;
+      end else if (fit[i]) begin
+        left[i] = '0;
       end else begin
-        take[i] = 4'd0;
+        left[i] = partial;
       end
-      if (i >= R && !chain) begin
-        take[i] = 4'd0;
-      end
-      left[i] = share_count[i] - {16'd0, take[i]};
     end
   end
 
