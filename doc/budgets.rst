@@ -52,7 +52,7 @@ which leaves 55,600 of the 555,600 slots empty.
 The model column is the cycle model's prediction for the plan at R = 2:
 the per-table guess and the 16-symbol replay store of the specification
 (Lanes and speculation), and the packer queue of the next section. The
-measured column is the RTL of commit e3b8547, which builds the plan. It
+measured column is the RTL of commit 21c679d, which builds the plan. It
 comes from the merge probe (see below) on the workload run of the
 testbench, whose ``FIGURE symbols_per_cycle`` reads 1.8865 (1,258,151
 symbols in 666,939 cycles). The RTL frozen at commit 1b791a1, with the
@@ -161,7 +161,8 @@ The plan
 
 The plan changes three units. None of them touches the lane loop or the
 list loop, and none adds a stage to the first-byte path. Commits fcffb0c,
-001dbeb, 9ffcf2f and e3b8547 build it, with the fixes of the design review.
+001dbeb, 9ffcf2f, e3b8547 and 21c679d build it, with the fixes of the
+design review.
 
 .. list-table::
    :header-rows: 1
