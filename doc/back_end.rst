@@ -39,7 +39,7 @@ cycle, so the chain runs without bubbles while ``out_ready`` is high.
      - the looked-up bytes and their counts, and the rewritten list
    * - ``E+3``
      - packer queue
-     - the entry is written into the packer's two-slot queue
+     - the entry is written into the packer's 8-entry queue
    * - ``E+4``
      - output register
      - ``out_valid`` is high with the first bytes
@@ -193,6 +193,9 @@ same beat.
 
 Each lookup select is registered one-hot, 256 bits a slot, so that a
 select flop drives eight gates and the lookup is an AND-OR tree. The
+select of slot 1 is decoded from ``r1`` alone and rotated down by one
+place when ``r1 <= r0``, so the comparison of the two ranks works beside
+the decoder rather than ahead of it. The
 stage also registers, for every position from 2 to 255, whether it takes
 the byte from one or two places before it:
 
@@ -213,6 +216,12 @@ byte otherwise. Every other position takes its own byte or the one one or
 two places before it. This is the block's one-cycle loop: a 256-to-1 byte
 selection followed by a 3-to-1 selection.
 
+``runs_ready`` is high while the lookahead register or the lookup
+register is empty, or while ``list_ready`` is high. It is formed from
+those three flops directly rather than from the lookup enable, because it
+reaches the merge through ``merge_ready`` and the merge needs most of
+the cycle after it.
+
 Each bank has its own ``clock_gate``. Its enable is ``activate`` or a
 touched bank in a cycle in which the lookup stage takes a beat. Its test
 enable is ``scan_en``. A bank that no rank reaches is not clocked.
@@ -220,10 +229,30 @@ enable is ``scan_en``. A bank that no rank reaches is not clocked.
 Packer
 ------
 
-The packer writes each list entry into one of two queue slots. The head
-slot's counts are spent on up to 8 byte lanes a cycle, slot 0 first, and
-decremented, and the slot is freed when all of them are spent.
-``list_ready`` is low only while both slots are full.
+The packer keeps up to 8 list entries in a shifting queue, the head
+entry in place 0 and the next entry in place 1. Each cycle it spends up
+to 8 bytes on the byte lanes. The head entry's counts are spent first,
+slot 0 first, and decremented. Once the head entry is spent, and unless
+it carries ``list_end``, the next entry's counts fill the byte lanes left
+in the beat in the same way. Up to two entries are thus spent in a cycle.
+They leave the queue, the entries behind them move up by one or two
+places, and a new entry is written into the first free place behind
+them. An entry that is not spent keeps its remaining counts.
+``list_ready`` is registered and is low only while all 8 places are
+full.
+
+Because the head and the next entry sit in fixed places, the fill reads
+their counts straight from the flops, and the shift that follows the fill
+is the only select behind it. Assertions in the packer check that the
+queue never takes an entry while all 8 places are full and that its
+entries fill the places from 0 without a gap.
+
+The first count that does not fit takes the lanes left, and its new
+value is the count less 8 plus the lanes filled before it. The count
+less 8 is formed from the entry's register alone, so only a 4-bit sum and
+a carry select wait for the lanes that the earlier counts fill. The lanes
+filled are never more than 8, because the skid register never holds
+more than 8 bytes.
 
 Beats and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -250,8 +279,11 @@ Throughput
 ~~~~~~~~~~
 
 The back end takes ``RANKS_PER_CYCLE`` symbols every cycle as long as
-each entry holds at most 8 bytes and ``out_ready`` is high. A longer run
-share holds the list for one cycle per 8 bytes.
+``out_ready`` is high and the packer's queue has room. A run share of more
+than 8 bytes takes the packer one cycle per 8 bytes, while the list goes
+on filling the queue behind it. The packer then catches up by spending
+two short entries a cycle, and the list stops only while all 8 places are
+full.
 
 Register ring node
 ------------------
