@@ -84,6 +84,10 @@ fields in bits ``8i+7:8i`` (bytes and ranks) or ``20i+19:20i`` (counts).
    * - ``runs_share``
      - 20R
      - the digit's share in bytes
+   * - ``runs_second_below``
+     - 1
+     - both slots hold ranks and the second is at or below the first
+       (``r1 <= r0``). Always 0 at R = 1
    * - ``runs_end``
      - 1
      - the block ends after this beat
@@ -121,7 +125,8 @@ the block, set ``k`` back to 0. Above position 20 the position stays at 20,
 because every share from there on is larger than any block.
 
 The stage register holds, for each slot, the kind, the rank, the share,
-and the number of bytes of the beat up to and including the slot. Since
+and the number of bytes of the beat up to and including the slot, and
+for the beat whether its second rank is at or below its first. Since
 every share is a power of two, that sum is formed without an adder.
 
 Block size
@@ -194,8 +199,9 @@ same beat.
 Each lookup select is registered one-hot, 256 bits a slot, so that a
 select flop drives eight gates and the lookup is an AND-OR tree. The
 select of slot 1 is decoded from ``r1`` alone and rotated down by one
-place when ``r1 <= r0``, so the comparison of the two ranks works beside
-the decoder rather than ahead of it. The
+place when ``runs_second_below`` is high. The run counter compares the
+two ranks as it takes the beat, so the comparison's fanout to 256 selects
+starts from a flop. The
 stage also registers, for every position from 2 to 255, whether it takes
 the byte from one or two places before it:
 

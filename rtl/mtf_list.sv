@@ -17,6 +17,7 @@ module mtf_list #(
   input  logic [RANKS_PER_CYCLE-1:0] runs_keep,
   input  logic [8*RANKS_PER_CYCLE-1:0] runs_rank,
   input  logic [20*RANKS_PER_CYCLE-1:0] runs_share,
+  input  logic runs_second_below,
   input  logic runs_end,
 
   output logic list_valid,
@@ -100,12 +101,12 @@ module mtf_list #(
       valid_1 = runs_rank_valid[1];
 
       // A second rank at or below the first finds its byte one place lower
-      // Rotating the decoded rank lets the comparison run beside the decoder rather than ahead of it.
+      // The run counter registers that comparison, and rotating the decoded rank keeps it off the decoder.
       next_select[0] = valid_0 ? 256'd1 << rank_0 : 256'd1;
       decoded_1 = 256'd1 << rank_1;
       if (!valid_1) begin
         next_select[1] = next_select[0];
-      end else if (valid_0 && rank_1 <= rank_0) begin
+      end else if (runs_second_below) begin
         next_select[1] = {decoded_1[0], decoded_1[255:1]};
       end else begin
         next_select[1] = decoded_1;

@@ -25,6 +25,7 @@ module run_counter #(
   output logic [RANKS_PER_CYCLE-1:0] runs_keep,
   output logic [8*RANKS_PER_CYCLE-1:0] runs_rank,
   output logic [20*RANKS_PER_CYCLE-1:0] runs_share,
+  output logic runs_second_below,
   output logic runs_end
 );
 
@@ -39,6 +40,7 @@ module run_counter #(
   logic [7:0] stage_rank [R];
   logic [19:0] stage_share [R];
   logic [22:0] stage_total [R];
+  logic stage_second_below;
 
   // Block state
   logic [20:0] digit_weight;
@@ -58,6 +60,7 @@ module run_counter #(
   logic [21:0] symbol_bytes [R];
   logic [22:0] symbol_total [R];
   logic [20:0] weight_after;
+  logic second_below;
 
   logic [19:0] level_limit;
 
@@ -100,6 +103,13 @@ module run_counter #(
                  | (symbol_run[0] & symbol_runb[0] & symbol_run[1] & ~symbol_runb[1]);
     assign symbol_total[0] = {1'b0, symbol_bytes[0]};
     assign symbol_total[1] = equal ? {symbol_bytes[0], 1'b0} : {1'b0, symbol_bytes[0] | symbol_bytes[1]};
+  end
+
+  // Compare the two ranks a stage ahead of the list, which fans the result out to 256 selects
+  if (R == 1) begin : g_below_single
+    assign second_below = 1'b0;
+  end else begin : g_below_pair
+    assign second_below = symbol_rank[0] & symbol_rank[1] & (symbol_rank_value[1] <= symbol_rank_value[0]);
   end
 
   // Check the beat against the block size
@@ -156,6 +166,7 @@ module run_counter #(
         stage_share[i] <= symbol_bytes[i][19:0];
         stage_total[i] <= symbol_total[i];
       end
+      stage_second_below <= second_below;
     end
   end
 
@@ -211,6 +222,7 @@ module run_counter #(
   assign runs_end = stage_end;
   assign runs_rank_valid = stage_rank_valid;
   assign runs_run_valid = stage_run_valid;
+  assign runs_second_below = stage_second_below;
 
   always_comb begin
     for (int i = 0; i < R; i++) begin

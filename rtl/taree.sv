@@ -173,6 +173,7 @@ module taree #(
   logic [R-1:0]  runs_keep;
   logic [8*R-1:0] runs_rank;
   logic [20*R-1:0] runs_share;
+  logic          runs_second_below;
   logic          runs_end;
   logic          list_valid;
   logic          list_ready;
@@ -586,6 +587,7 @@ module taree #(
     .runs_keep(runs_keep),
     .runs_rank(runs_rank),
     .runs_share(runs_share),
+    .runs_second_below(runs_second_below),
     .runs_end(runs_end)
   );
 
@@ -604,6 +606,7 @@ module taree #(
     .runs_keep(runs_keep),
     .runs_rank(runs_rank),
     .runs_share(runs_share),
+    .runs_second_below(runs_second_below),
     .runs_end(runs_end),
     .list_valid(list_valid),
     .list_ready(list_ready),
