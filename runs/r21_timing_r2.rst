@@ -327,12 +327,15 @@ Not checked
   the fast corner or the shift mode. At R = 1 the clock tree took about
   60 ps from the placed slack (run r16: -2.1 placed, -61.7 after the clock
   tree).
-- Synthesis at R = 1 after these changes was not run. The R = 1 bench
-  passes, and at R = 1 ``runs_second_below`` is a constant 0.
+- Synthesis at R = 1 of commit 4e9e493 gives 84,949 cells (84,638 in
+  run r16) and the same 15,569 flops, since ``runs_second_below`` is a
+  constant 0 there. It was not placed.
 - One placement was made of each change, so slack differences of a few
   tens of ps between them are within the spread of placement.
-- The scan shift simulation, the four-state reset simulation and the
-  floorplan and scan check were not run on these databases.
+- The four-state reset simulation (``scripts/xreset.sh``) passes on
+  commit 4e9e493, and the floorplan and scan check (``make
+  check-floorplan``) passes on its placed database (8 chains of 2,030 to
+  2,031 flops, 16,244 scan flops). The scan shift simulation was not run.
 
 Open paths
 ----------
