@@ -164,7 +164,7 @@ module decode_lane (
   // result writes
   logic         write_b_valid;
   logic [4:0]   write_b_address;
-  logic [45:0]  write_b_data;
+  logic [21:0]  write_b_data;
   logic [6:0]   write_b_count;
   logic [21:0]  partial;
 
@@ -550,7 +550,7 @@ module decode_lane (
   assign content_first = {end_first[12:0], retire_symbol_0};
   assign content_second = {end_second, retire_symbol_1};
   assign word_a = decoded[0] ? {2'b11, content_first, partial} : {take[1], 1'b1, take[1] ? content_second : 22'd0, content_first};
-  assign word_b = {2'b01, 22'd0, content_second};
+  assign word_b = {2'b01, 22'd0, write_b_data};
   assign decoded_after = decoded + {5'd0, take};
   assign limit_hit = (take == 2'd1 && retire_one_left) || (take == 2'd2 && retire_two_left);
   assign retire_end = retire_valid & (stop_found | limit_hit);
@@ -754,7 +754,8 @@ module decode_lane (
   assign forward_second = write_b_valid & (write_b_address == merge_address);
   assign forward_hit = merge_read & (forward_retire | forward_second);
   assign result_read = (merge_read & !forward_hit) | scan_issue | tail_issue;
-  assign result_data = forward_valid ? forward_word : buffer_data;
+  // Bit 44 is set in every word written, so the bypass gives it as a constant.
+  assign result_data = forward_valid ? {forward_word[45], 1'b1, forward_word[43:0]} : buffer_data;
 
   always_comb begin
     if (merge_read) begin
@@ -778,7 +779,7 @@ module decode_lane (
 
   assign port_write = retire_write | write_b_valid;
   assign port_address = write_b_valid ? write_b_address : decoded[5:1];
-  assign port_word = write_b_valid ? write_b_data : word_a;
+  assign port_word = write_b_valid ? word_b : word_a;
   // The merge never takes the bypass from a replaying group, so its write view leaves out the replay state.
   assign result_write = ((retire_valid & (take != 2'd0)) | write_b_valid) & !tail_wait & !tail_pending;
   assign result_address = port_address;
@@ -809,7 +810,7 @@ module decode_lane (
     head_eob <= !older_valid & group_eob;
     head_error <= older_valid ? 5'd0 : group_error;
     result_written <= merge_limit;
-    forward_word <= write_b_valid ? write_b_data : word_a;
+    forward_word <= write_b_valid ? word_b : word_a;
   end
 
   always_ff @(posedge clk) begin
@@ -1363,7 +1364,7 @@ module decode_lane (
         written <= decoded[0] ? decoded + 7'd1 : decoded_after;
         write_b_valid <= decoded[0] & take[1];
         write_b_address <= decoded[5:1] + 5'd1;
-        write_b_data <= word_b;
+        write_b_data <= content_second;
         write_b_count <= decoded_after;
         partial <= (decoded[0] & take[1]) ? content_second : content_first;
       end else if (write_b_valid) begin
