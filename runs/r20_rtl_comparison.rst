@@ -160,8 +160,10 @@ The function at the ports is unchanged, and so are the registers of the
 synthesis netlist (``make synth``): the same 15,569 flops, all but the
 four unnamed clones by the same name, and 634 clock gates. ABC maps the
 logic a little differently (84,172 cells against 84,654). The bench
-passes every run (``THREADS=2 scripts/run_bench.sh``, 10 of 10, 0.982
-symbols a cycle on the workload at RANKS_PER_CYCLE = 1, as before).
+passes every run (``THREADS=2 scripts/run_bench.sh``): 10 of 10 on the
+RTL of version 1.1 with the change, and 12 of 12 on the current RTL with
+it, at RANKS_PER_CYCLE = 2 (1.7055 symbols a cycle on the workload) and
+at 1 (0.982), the same figures as without it.
 
 The lines below are the check's on run r16's final database, before in
 the release run (12 cores) and after with the change (one core).
