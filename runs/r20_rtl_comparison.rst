@@ -200,6 +200,12 @@ the release run (12 cores) and after with the change (one core).
      - 53 and 44
      - 0 and 4 (two clock gates and the two lockup latches, as on the placed database)
 
+At RANKS_PER_CYCLE = 2, the current RTL with the change against its own
+synthesis netlist (``make synth``, 90,807 cells, read into an unplaced
+database) passes, 7 of 7 items, with 16 of 51,235 compare points on the
+random runs. That netlist has no scan chains, so it says nothing of the
+chain order.
+
 What was not checked
 --------------------
 
