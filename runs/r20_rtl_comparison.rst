@@ -161,9 +161,9 @@ synthesis netlist (``make synth``): the same 15,569 flops, all but the
 four unnamed clones by the same name, and 634 clock gates. ABC maps the
 logic a little differently (84,172 cells against 84,654). The bench
 passes every run (``THREADS=2 scripts/run_bench.sh``): 10 of 10 on the
-RTL of version 1.1 with the change, and 12 of 12 on the current RTL with
-it, at RANKS_PER_CYCLE = 2 (1.7055 symbols a cycle on the workload) and
-at 1 (0.982), the same figures as without it.
+RTL of version 1.1 with the change (0.982 symbols a cycle on the
+workload), and 12 of 12 on the current RTL with it, at RANKS_PER_CYCLE =
+2 (1.8865) and at 1 (0.9896), the figures of that RTL without it.
 
 The lines below are the check's on run r16's final database, before in
 the release run (12 cores) and after with the change (one core).
@@ -200,8 +200,8 @@ the release run (12 cores) and after with the change (one core).
      - 53 and 44
      - 0 and 4 (two clock gates and the two lockup latches, as on the placed database)
 
-At RANKS_PER_CYCLE = 2, the current RTL with the change against its own
-synthesis netlist (``make synth``, 90,807 cells, read into an unplaced
+At RANKS_PER_CYCLE = 2, the RTL of commit 74715ea with the change, against
+its own synthesis netlist (``make synth``, 90,807 cells, read into an unplaced
 database) passes, 7 of 7 items, with 16 of 51,235 compare points on the
 random runs. That netlist has no scan chains, so it says nothing of the
 chain order.
