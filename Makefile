@@ -179,7 +179,7 @@ VIEWS          := $(BUILD)/views
 VIEW_SETTINGS  := DESIGN LIBS_SS LIBS_FF MACRO_LIBS RCX_RULES
 VIEW_PROGRESS  := { grep --line-buffered -E '^(views|ir)[:]|^Error|ERROR' || true; }
 .PRECIOUS: $(VIEWS)/%.key
-.PHONY: timing ir memory-map-check
+.PHONY: timing ir activity memory-map-check
 
 # Run one view session, showing its progress lines and keeping the whole log
 define run_view
@@ -192,7 +192,7 @@ FUNC_SS_VIEWS  := $(addprefix $(VIEWS)/,$(DESIGN)_ss.lib $(DESIGN)_ss.spef $(DES
 FUNC_FF_VIEWS  := $(addprefix $(VIEWS)/,$(DESIGN)_ff.lib $(DESIGN)_ff.spef timing_func_ff_summary.rpt timing_func_ff_paths.rpt)
 SHIFT_SS_VIEWS := $(addprefix $(VIEWS)/,$(DESIGN)_shift.sdc timing_shift_ss_summary.rpt timing_shift_ss_paths.rpt)
 SHIFT_FF_VIEWS := $(addprefix $(VIEWS)/,timing_shift_ff_summary.rpt timing_shift_ff_paths.rpt)
-IR_VIEWS       := $(addprefix $(VIEWS)/,ir_VDD.rpt ir_VSS.rpt)
+IR_VIEWS       := $(addprefix $(VIEWS)/,ir_VDD.rpt ir_VSS.rpt ir_default_VDD.rpt ir_default_VSS.rpt)
 
 # Functional mode at each corner: parasitics, timing view and reports, and at SS the abstract and the constraints
 $(VIEWS)/func_ss.key $(VIEWS)/func_ff.key: $(BUILD)/final/$(DESIGN).odb FORCE
@@ -214,12 +214,27 @@ $(SHIFT_SS_VIEWS) &: $(VIEWS)/shift_ss.key
 $(SHIFT_FF_VIEWS) &: $(VIEWS)/shift_ff.key
 	$(call run_view,shift_ff,VIEW_MODE=shift VIEW_CORNER=ff,flow/views.tcl)
 
-# Static IR drop of both rails at SS
-$(VIEWS)/ir.key: $(VIEWS)/$(DESIGN)_ss.spef FORCE
-	$(call stage_key,$(BUILD)/final/$(DESIGN).odb $< flow/ir.tcl constraints/func.sdc,$(VIEW_SETTINGS) RC_TCL)
+# Workload activity: the final netlist in the testbench's workload run, counted into a SAIF file
+ACTIVITY        := $(BUILD)/activity
+ACTIVITY_SAIF   := $(ACTIVITY)/workload.saif
+BENCH_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_INPUTS := $(BUILD)/final/$(DESIGN).v $(BENCH_FILES) $(wildcard rtl/macros/*.sv) $(wildcard tests/cases/workload/*) \
+                   design.json $(wildcard scripts/activity/*)
+
+$(ACTIVITY)/inputs.key: $(BUILD)/final/$(DESIGN).v FORCE
+	$(call stage_key,$(ACTIVITY_INPUTS),LIBS_SS)
+
+$(ACTIVITY_SAIF): $(ACTIVITY)/inputs.key
+	@scripts/activity/workload.sh $(BUILD)/final/$(DESIGN).v $(@D)
+
+activity: $(ACTIVITY_SAIF)
+
+# Static IR drop of both rails at SS, on the workload's activity and on the default activity
+$(VIEWS)/ir.key: $(VIEWS)/$(DESIGN)_ss.spef $(ACTIVITY_SAIF) FORCE
+	$(call stage_key,$(BUILD)/final/$(DESIGN).odb $< $(ACTIVITY_SAIF) flow/ir.tcl constraints/func.sdc,$(VIEW_SETTINGS) RC_TCL)
 
 $(IR_VIEWS) &: $(VIEWS)/ir.key
-	$(call run_view,ir,,flow/ir.tcl)
+	$(call run_view,ir,IR_SAIF=$(ACTIVITY_SAIF),flow/ir.tcl)
 
 # Link the routed GDS and the netlist in beside the other views
 $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
@@ -314,4 +329,4 @@ early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) --early $<
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts groute route eco final views)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts groute route eco final activity views)
