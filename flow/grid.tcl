@@ -31,9 +31,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_cells [[$inst getMaster] getName]
   }
 }
+# Keep the core straps up to the rows beside each macro
+# The rows stop at the halo's edge, so their outermost rail lies on it. The core grid's keep-out is therefore one row
+# shorter than the halo above and below a macro, so that a strap takes a via to that rail, and one strap pair narrower
+# at the sides, so that a pair standing at the halo's edge keeps both straps. In run r16 the top rail of the rows east of
+# the lane 2 window buffer was fed from one strap 14 um away, and a VSS strap stopped short of the rows east of the
+# lane 3 window buffer.
 set halo $::env(MACRO_HALO_UM)
+set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] \
+  / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set keep_out_north_south [expr {$halo - $row_height}]
+set keep_out_east_west [expr {$halo - 2 * $::env(M5_STRAP_WIDTH_UM) - $::env(M5_STRAP_SPACING_UM)}]
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_cells] -voltage_domains CORE \
-  -halo [list $halo $halo $halo $halo] -grid_over_boundary
+  -halo [list $keep_out_east_west $keep_out_north_south $keep_out_east_west $keep_out_north_south] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $::env(MACRO_M5_WIDTH_UM) -spacing $::env(MACRO_M5_SPACING_UM) \
   -pitch $::env(MACRO_M5_PITCH_UM) -offset $::env(MACRO_M5_OFFSET_UM)
 add_pdn_connect -grid macros -layers {M4 M5}
