@@ -49,11 +49,16 @@ Views
        or ``constraints/shift.sdc``
    * - static IR drop
      - ``make ir``
-     - ``ir_VDD.rpt``, ``ir_VSS.rpt``, with each instance's voltage in
-       ``ir_NET.voltage.csv``
+     - ``ir_VDD.rpt``, ``ir_VSS.rpt`` on the workload's activity, the
+       hand-off figure, and ``ir_default_VDD.rpt``,
+       ``ir_default_VSS.rpt`` at the default activity, with each
+       instance's voltage in ``ir_NET.voltage.csv`` and
+       ``ir_default_NET.voltage.csv``
      - ``analyze_power_grid`` on the final database at SS, 0.63 V, fed at
-       the M9 block pins, with the cell power of the functional
-       constraints at the default activity and 2 mW in every macro
+       the M9 block pins, with 2 mW in every macro and the cell power of
+       the functional constraints, once on the switching activity of the
+       workload run (see Workload activity) and once at the default
+       activity
    * - abstract
      - ``make lef``
      - ``taree.lef``
@@ -83,8 +88,35 @@ timing models, whose arcs already start at the clock port.
 
 Each session reruns when the content of its inputs changes: the final
 database, its script, the constraints of its mode, the libraries and the
-extraction rules, and for the shift and IR sessions the parasitics of
-their corner. The thread count is not part of the view keys.
+extraction rules, for the shift and IR sessions the parasitics of
+their corner, and for the IR session the workload's activity file. The
+thread count is not part of the view keys.
+
+Workload activity
+-----------------
+
+The IR reports take each cell pin's toggle rate and duty from a
+gate-level simulation, as sign-off does. ``make activity`` simulates the
+final netlist (``build/flow/final/taree.v``) in the testbench's workload
+run (``+test=workload +case=workload``, the sustained workload that sets
+the throughput figure) and writes the toggle counts of every net and
+cell pin to ``build/flow/activity/workload.saif``. ``make ir`` builds it
+first. The IR session reads the file with ``read_saif`` under the scope
+``taree_tb/taree_tb/dut`` and stops when it gives an activity to fewer
+than 99% of the signal pins that carry one. The ungated clock pins take
+the clock's rate from the constraints, which is the rate that the simulation
+counts there, and the gated clocks take their simulated rate.
+
+The simulation is Verilator, with zero-delay cell models that
+``scripts/activity/cell_models.py`` writes from the kit's Liberty
+functions for the cells that the netlist uses, and the project's own
+macro models. The run must end in BENCH PASS, or no activity file is
+written. It counts from time zero to the end of the run (1.602 ms, about
+1.28 million core cycles), so the reset and the two table loads are in
+the average. On run r16's final netlist the build took 5 minutes and
+the run 12 minutes at two threads, and the file holds 38 MB. The stage
+reruns when the content of the final netlist, the testbench, the macro
+models, the workload case, design.json or the scripts changes.
 
 Figures from the views of run r16
 ---------------------------------
@@ -119,30 +151,72 @@ whole of ``make views`` about 10 minutes at four threads.
      - 10.3 ps (3.2)
      - 0, 0
 
+Static IR drop
+~~~~~~~~~~~~~~
+
+The IR figures below are at SS, 0.63 V, with 2 mW in every macro. The
+workload rows are the hand-off figure. The rows of the run r16 grid come
+from ``make ir`` on run r16's final database, with the activity file of
+``make activity``. The rows of the
+current grid come from the same session on a scratch copy of that
+database whose power grid was ripped up and drawn again by the current
+``flow/grid.tcl``. That copy was used for this analysis only. The layout
+takes the grid when it is rebuilt, and the views of the next run replace
+these rows.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 16 14 10 10 50
 
-   * - rail
-     - worst drop
-     - share of 0.63 V
-     - where
-   * - VDD
-     - 12.92 mV
+   * - grid
+     - activity
+     - VDD
+     - VSS
+     - worst place
+   * - run r16
+     - workload
+     - 1.57%
+     - 1.26%
+     - VDD at clock buffer ``clkbuf_leaf_45_clk`` (151.9, 120.2) um,
+       VSS at buffer ``wire15364`` (238.1, 130.7) um
+   * - run r16
+     - default
      - 2.05%
-     - buffer ``wire23138`` at (151.1, 120.2) um
-   * - VSS
-     - 12.17 mV
      - 1.93%
-     - filler cell ``FILLER_342_4026`` at (219.9, 94.5) um
+     - VDD at buffer ``wire23138`` beside ``clkbuf_leaf_45_clk``, VSS at
+       (219.9, 94.5) um east of the lane 3 window buffer
+   * - current
+     - workload
+     - 1.17%
+     - 1.26%
+     - both at buffer ``wire15364`` (238.1, 131.0) um
+   * - current
+     - default
+     - 1.82%
+     - 1.73%
+     - VDD at buffer ``wire23348`` (206.5, 77.5) um, VSS at buffer
+       ``wire23257`` beside it, west of the lane 3 result buffer
 
-The drop of the views rests on the default activity at the slow corner
-with the macros at 2 mW, and exceeds the specification's 2% on VDD. The
-sign-off figure of run r16, 1.59% on VDD and 1.18% on VSS, rests on the
-workload's activity at the typical 0.7 V and stays the block's figure.
-It meets the 2%. The difference is the activity: the views' session
-draws about 56 mW in the standard cells, sign-off about 12 mW (run
-r15's reports, read for the record of run r16).
+Every row meets the specification's 2% per rail except the default
+activity on the run r16 grid. Sign-off of run r16 reads 1.59% on VDD
+and 1.18% on VSS, on its own
+simulation of the workload at TT, 0.7 V. Its worst places are the same
+two buffers as in the workload rows of the run r16 grid. The
+difference between the two activities is the standard cells' power:
+10.6 mW on the workload against 56.1 mW at the default activity, both at
+SS. Each report gives its power table and the annotation count.
+
+In run r16, the drop under ``clkbuf_leaf_45_clk`` was the grid's. The
+cell sits at the west end of the top row east of the lane 2 window
+buffer, whose VDD rail lies on the edge of the lane 2 bank B halo. The
+core strap at x = 155.0 um stopped one rail short of it, so that rail
+was fed only by the strap at x = 165.8 um. On the workload the drop
+along that rail rose evenly from 0.9 mV at the strap to 9.9 mV under the
+clock buffer. The current grid lets the core straps reach the rail on a
+halo's edge (``flow/grid.tcl``), and the same cell then reads
+3.2 mV. The clock buffers are not crowded there: no other lies within
+10 um of it, where a clock buffer of the block has 5.7 others on
+average.
 
 Estimates
 ---------
@@ -166,6 +240,10 @@ extraction rule set, which serves the slow and the fast corner alike.
 Open
 ----
 
+* The timer gives the read outputs of the 16 macros, and the 3,035 cell
+  pins on their nets, no activity at all, from the simulation or by
+  default, so the cells that they drive draw nothing in either IR
+  analysis. The IR report counts them as pins without activity.
 * The views rest on a layout that is not signed off. The open items and
   their figures are listed in the Integration notes (Open items).
 * The shift SDC holds ``scan_en`` at 1 at the port. OpenSTA then holds

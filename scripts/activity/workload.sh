@@ -33,6 +33,7 @@ read -r -a liberty_files <<< "${LIBS_SS:?LIBS_SS names no Liberty file}"
 python3 scripts/activity/cell_models.py "$netlist" "$folder/cells.v" "${liberty_files[@]}"
 
 # Build the netlist into the testbench
+# Synthesis names most cells and nets with a leading underscore, which Verilator leaves out of a trace unless asked.
 echo "activity: building $bench_top on $netlist, log in $folder/build.log"
 start=$(date +%s)
 rm -rf "$folder/obj"
