@@ -114,7 +114,8 @@ macro models. The run must end in BENCH PASS, or no activity file is
 written. It counts from time zero to the end of the run (1.602 ms, about
 1.28 million core cycles), so the reset and the two table loads are in
 the average. On run r16's final netlist the build took 5 minutes and
-the run 12 minutes at two threads, and the file holds 38 MB. The stage
+the run 12 minutes at two threads, and the file holds 38 MB. The IR
+session, which solves each rail twice, then took 5.7 minutes. The stage
 reruns when the content of the final netlist, the testbench, the macro
 models, the workload case, design.json or the scripts changes.
 
