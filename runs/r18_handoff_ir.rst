@@ -31,7 +31,7 @@ netlist the run passes and gives the bench figures of the RTL::
 
 Two first attempts gave wrong files. Verilator leaves signals whose
 names begin with an underscore out of a trace, and synthesis names most
-cells so, which left 63,000 of the 96,000 cells out of the file; the
+cells so, which left 63,000 of the 96,000 cells out of the file. The
 script now asks for them. A trace filter meant for the testbench removed
 the design as well, and was dropped. The IR session stops when the file
 reaches fewer than 99% of the pins that carry activity. Given the first
@@ -52,8 +52,8 @@ From an empty activity folder, ``make ir`` built the activity again
 (build 325 s, run 753 s), wrote a byte-identical SAIF file and gave the
 same figures, and a second ``make ir`` reran nothing. The workload
 figure falls at the places where sign-off puts its worst drop on each
-rail. The standard cells draw 10.6 mW at SS on the
-workload, against 56.1 mW at the default activity.
+rail. The standard cells draw 10.6 mW at SS on the workload, against
+56.1 mW at the default activity.
 
 Cause of the peak
 -----------------
@@ -61,7 +61,7 @@ Cause of the peak
 ``clkbuf_leaf_45_clk`` is a BUFx8 on the ungated clock, so it switches
 twice a cycle on either activity. It stands at the west end of the top
 row east of the lane 2 window buffer, row 436 from x = 150.5 to 169.8 um,
-beside the BUFx12 ``wire23138``. The VDD rail at the top of that row,
+beside the BUFx12f ``wire23138``. The VDD rail at the top of that row,
 y = 120.15 um, lies on the edge of the halo below the lane 2 bank B
 macro. The core grid's keep-out around a macro was the whole halo, so
 the VDD strap at x = 155.0 um was cut at the halo and then trimmed back
@@ -69,8 +69,8 @@ to the last rail that it could reach, at y = 119.61 um. The rail was
 fed only by the strap at x = 165.8 um, 15.3 um from its west end. The
 same rail east of the lane 0 and lane 3 window buffers reached a strap
 within 12.9 and 11.2 um, and every other rail within 10.9 um, the strap
-pitch. The drop along the rail
-on the workload shows a rail drop, even from the strap to the row end:
+pitch. On the workload the drop rises evenly along the rail from the
+strap to the row end, as a rail's own resistance gives:
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ database: the grid was ripped up and drawn again with the current
 grid script, and the IR session ran on that copy with the views' SS
 parasitics. Drawing it again with the old script reproduced 2.05% and
 1.93% at the default activity. Nothing else was rebuilt, so the copy
-has no routing check; the real change takes effect when the layout is
+has no routing check. The real change takes effect when the layout is
 rebuilt.
 
 .. list-table::
@@ -168,7 +168,7 @@ Not checked
 -----------
 
 The layout was not rebuilt with the new grid, so its routing, DRC, LVS,
-timing and sign-off IR are not measured; the extra M5 straps within the
+timing and sign-off IR are not measured. The extra M5 straps within the
 halos may change pin access at the macros. The workload activity comes
 from a zero-delay simulation, so it counts no glitches. The timer gives
 the macros' read outputs and the 3,035 cell pins on their nets no
