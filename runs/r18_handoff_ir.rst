@@ -118,9 +118,19 @@ The current grid was tried on a scratch copy of run r16's final
 database: the grid was ripped up and drawn again with the current
 grid script, and the IR session ran on that copy with the views' SS
 parasitics. Drawing it again with the old script reproduced 2.05% and
-1.93% at the default activity. Nothing else was rebuilt, so the copy
+1.93% at the default activity. Nothing else was rebuilt on that copy, so it
 has no routing check. The real change takes effect when the layout is
-rebuilt.
+rebuilt. From run r16's floorplan, the flow ran with the new grid
+through the power grid, scan and placement stages (``make place`` at
+two threads) as CI does::
+
+   pdn: VDD grid connected
+   pdn: VSS grid connected
+   place: worst setup slack at ss -2.1 ps, total -2.1 ps
+   check: 0 failed
+
+Placement reads the setup slack of run r16's, and the floorplan and
+scan check passes on the placed database.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +177,9 @@ and 8.2 um.
 Not checked
 -----------
 
-The layout was not rebuilt with the new grid, so its routing, DRC, LVS,
-timing and sign-off IR are not measured. The extra M5 straps within the
+The layout was not rebuilt past placement with the new grid, so its
+routing, DRC, LVS, timing and sign-off IR are not measured, nor was
+sign-off's early check run on the placed database. The extra M5 straps within the
 halos may change pin access at the macros. The workload activity comes
 from a zero-delay simulation, so it counts no glitches. The timer gives
 the macros' read outputs and the 3,035 cell pins on their nets no
