@@ -228,6 +228,15 @@ them, and each M5 strap reaches M8 six times over the outline through
 stacks of 12 cuts. The M8 and M9 straps cross the macros at their core
 pitch.
 
+The rows stop at the edge of each macro's halo, so the outermost rail of
+the rows beside a macro lies on that edge. The core straps therefore keep
+out of a band one row narrower than the halo above and below a macro, and
+one strap pair narrower at its sides, so that a strap reaches that rail.
+With the full halo as the keep-out, the top rail of the rows east of the
+lane 2 window buffer was fed from one strap 15.3 um from its end, and the
+hand-off IR report at the default activity peaked there at 2.05% of VDD
+(run r18, on run r16's final database).
+
 Compared with the grid of run r07, which took every rail straight to M9
 at a 5.4 um pitch, the rail stacks fall from about 15,600 to 9,000 for each
 net, and they no longer cross M5 to M8. About 6,600 stacks for each net

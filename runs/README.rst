@@ -178,3 +178,43 @@ reach the stage that measures them.
      - 0 after the ECO's routing; drc passes (0 judged markers)
      - die 332.64 x 166.32 um, cell area 13,600.9 um2
      - r16_release.rst
+   * - r18
+     - b101d31 (on run r16's final database)
+     - hand-off IR on the workload's activity and at the default activity; grid change tried on a copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 1.57% (workload), 2.05% (default); 1.17% and 1.82% with the new grid
+     - r18_handoff_ir.rst
+   * - r19
+     - ebe1e32 (on run r16's routed databases)
+     - ECO repair and routed hold repair, without detailed routing
+     - +11.0 (ECO repair)
+     - 0 (ECO repair)
+     - +14.0 (ECO repair, margin 14); +8.1 at FF after the routed repair on r16's routed database
+     - 
+     - 
+     - 1,848 hold buffers (1,141 in r16)
+     - r19_hold_margin.rst
+   * - r20
+     - 14af73c (on run r16's databases)
+     - sign-off's RTL comparison alone on placed, clock tree and final databases and trial copies
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r20_rtl_comparison.rst
+   * - r21
+     - 4e9e493
+     - detailed placement at R = 2
+     - -3.9 (placement)
+     - -18.3 (placement)
+     - 
+     - 
+     - 
+     - 92,645 cells after synthesis, 94,043 placed
+     - r21_timing_r2.rst
