@@ -161,7 +161,11 @@ ROUTE_ADJUSTMENT_M3     := 0.25
 ROUTE_ADJUSTMENT_M4     := 0.25
 # The last detailed-routing iteration, counted from 0; the router stops earlier once it finds no violation.
 ROUTE_ITERATIONS        := 64
-# Detailed routing took 38 GB with 8 threads in run r06, so it keeps that count while the other stages keep theirs.
+# Detailed routing keeps 8 threads. Its memory does not depend on the count: at 4 threads the first iteration held as much
+# as at 8 (run r17), since the router keeps every worker of a batch until the batch ends, whatever the threads.
 ROUTE_THREADS           := 8
+# The detailed router's gcells are this many of the global router's on each side. Doubled, the stage peaked at 21.1 GB and
+# took 58 minutes, where it took 38.1 GB and 50 minutes on the global router's grid (run r17).
+ROUTE_GCELL_SCALE       := 2
 FILL_CELLS              := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                            DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
