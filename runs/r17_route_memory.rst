@@ -3,8 +3,9 @@ Run r17: detailed routing memory
 
 This is not a layout run. The detailed routing stage was repeated on a copy of
 run r16's global-route database to find out why it needs 38 GB, with the
-settings of flow/route.tcl and 8 threads. Each trial ran alone. It sampled the
-router's VmRSS and VmHWM every 3 seconds beside the router's own lines. Most
+settings of flow/route.tcl and 8 threads. No two trials ran at the same time.
+The router's VmRSS and VmHWM were sampled every 3 seconds beside its own
+lines. Most
 trials stopped at 30% of the first iteration, after the first batch of
 workers had finished. Other work on the machine used 9 to 14 GB meanwhile, so
 the times below are only rough.
@@ -35,12 +36,14 @@ stage was stopped at 60% of iteration 0, at 30.9 GB, when the machine's
 available memory fell below 3 GB.
 
 The router splits each iteration into four interleaved batches, and the
-violation count changes only when a batch ends (at 30, 60, 80 and 100%).
-A worker covers 7 by 7 gcells and also reads the shapes in a margin around
-them. Every worker in a batch keeps its copy of the shapes until the whole
-batch has finished. On the global router's 0.57 um gcells, a worker covers
-4 um, and one batch has about 870 workers. So the memory goes with the
-number of shapes that a batch's workers read, not with the thread count.
+violation count changes only when a batch ends (first seen at the 30, 60,
+80 and 100% lines). A worker covers 7 by 7 gcells and also reads the shapes
+in a margin around them. On the global router's 0.57 um gcells, a worker
+covers 4 um, and one batch has about 870 workers. The growth follows the
+number of finished workers and not the thread count (see the trials below),
+so every worker of a batch keeps its copy of the shapes until the whole
+batch has finished. The memory therefore goes with the number of shapes
+that a batch's workers read.
 This OpenROAD has no option for the batch size. ``help detailed_route`` and
 the body of the command's Tcl procedure show none.
 
@@ -93,6 +96,11 @@ the database and did not change the design.
      - 12.7
      - 15.5
      - 3,916
+   * - detailed router's gcells tripled
+     - 8.8
+     - 11.3
+     - 13.6
+     - 3,322
 
 At 4 threads, the router used the same memory at half the speed. The M8 and
 M9 straps, with their via stacks, added only 1.5 GB. The largest single
@@ -111,8 +119,9 @@ the cost goes with the number of cuts, not with the size of the arrays.
 Fewer cuts would weaken the grid. The grid was redrawn with
 ``add_pdn_connect -layers {M1 M2} -cut_pitch 0.108`` in a scratch copy of
 the power grid stage, which gives 1,175,721 cuts. The project's IR estimate
-(scripts/ir_drop.tcl with the settings of ``make ir-estimate``), run on the
-global-route database, then read:
+(scripts/ir_drop.tcl with the settings of ``make ir-estimate``) was then run
+on copies of the global-route database whose rail vias were redrawn the same
+way:
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +148,9 @@ The route stage now doubles the gcell step before detailed routing
 (``ROUTE_GCELL_SCALE`` = 2, 1.14 um gcells), and it restores the global
 router's grid before the database is written. Each worker then covers 8 um,
 so its margin overlaps the neighbouring workers less, and a batch holds
-about 220 workers. The global routes and guides stay as they are. The
+about 220 workers. Tripled gcells saved only 1.9 GB more at 30% of
+iteration 0, and they took 7.1 minutes to reach that point, where doubled
+gcells took 4.5 to 5.9 minutes, so the flow doubles them. The global routes and guides stay as they are. The
 settings, thread count, layers and design are unchanged. The stage's key
 includes the new setting, so the stage reruns when the setting changes.
 
@@ -184,8 +195,8 @@ A complete run of the stage at 8 threads on run r16's global-route database:
      - 980,141 um, 1,049,094
 
 Run r16 had the machine to itself, while run r17 shared it with other work.
-The stage therefore costs at most 8 minutes (15%) more, mostly in iteration 2,
-and it uses 17 GB less at its peak. The written database has the global
+On these figures the stage costs about 8 minutes (15%) more, mostly in
+iteration 2 (13.0 against 8.3 minutes), and it uses 17 GB less at its peak. The written database has the global
 router's gcell grid again (583 by 291 gcells of 0.57 um), and the filler
 placement and ``check_placement`` passed as before.
 
@@ -198,6 +209,9 @@ The routed database of this run did not go through the ECO, the final stage
 or sign-off, so its timing, DRC and LVS are not measured. No test checked
 that the ECO's incremental global routing reads the restored grid as before.
 The full stage was not repeated on the flow's grid to the end, so the figures
-for it come from run r16's log. The macros' obstructions and pins, and the
-guides, were not tested one at a time. Together with the cells' own shapes,
-they make up the 15 GB that remained without any supply shape.
+for it come from run r16's log. Tripled gcells were not run past 30% of
+iteration 0. The IR figures above are the project's estimate, not
+sign-off. The macros' obstructions and pins, and the guides, were not
+tested one at a time. Together with the cells' own shapes, they
+make up the 12.5 GB that the first batch still held without any supply
+shape.
