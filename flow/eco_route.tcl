@@ -21,8 +21,7 @@ puts "eco: $unrouted nets to route, $unguided of them without guides"
 # Route the changed nets in detail, then fill the rows, in the order of the routing stage, so that the router does
 # not work around the fillers' shapes
 global_connect
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage/drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+route_in_detail $stage/drc.rpt
 puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -89,3 +89,27 @@ proc time_shift_paths {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 }
+
+# Route in detail on coarser gcells, and restore the global router's grid for the later stages
+# Each router worker spans 7 by 7 gcells and keeps its own copy of the shapes in and around them until its whole batch,
+# a quarter of the workers, ends. On the global router's 0.57 um gcells the first batch held 24 GB (run r17), and on
+# doubled gcells, whose workers overlap less, 12 GB. The guides stay as the global router wrote them.
+proc route_in_detail {drc_report} {
+  set gcells [[ord::get_db_block] getGCellGrid]
+  if {[$gcells getNumGridPatternsX] != 1 || [$gcells getNumGridPatternsY] != 1} {
+    error "route: the gcell grid is not one uniform pattern per axis"
+  }
+  lassign [$gcells getGridPatternX 0] x_origin x_count x_step
+  lassign [$gcells getGridPatternY 0] y_origin y_count y_step
+  set scale $::env(ROUTE_GCELL_SCALE)
+  $gcells resetGrid
+  $gcells addGridPatternX $x_origin [expr {$x_count / $scale}] [expr {$x_step * $scale}]
+  $gcells addGridPatternY $y_origin [expr {$y_count / $scale}] [expr {$y_step * $scale}]
+
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+
+  $gcells resetGrid
+  $gcells addGridPatternX $x_origin $x_count $x_step
+  $gcells addGridPatternY $y_origin $y_count $y_step
+}

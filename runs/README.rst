@@ -178,6 +178,16 @@ reach the stage that measures them.
      - 0 after the ECO's routing; drc passes (0 judged markers)
      - die 332.64 x 166.32 um, cell area 13,600.9 um2
      - r16_release.rst
+   * - r17
+     - ec471b9 (on run r16's global routes)
+     - detailed routing on doubled gcells, to zero violations
+     - 
+     - 
+     - 
+     - 
+     - 0 after 7 iterations; peak 21.1 GB against 38.1 GB
+     - 
+     - r17_route_memory.rst
    * - r18
      - b101d31 (on run r16's final database)
      - hand-off IR on the workload's activity and at the default activity; grid change tried on a copy
