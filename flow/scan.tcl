@@ -41,6 +41,37 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
+# Remove the clock gates whose enable synthesis reduced to a constant 1
+# OpenSTA passes no clock edge through a gate whose enable is held at 1, so the flow would leave its registers
+# untimed, and such a gate saves no power. Its registers take the gate's clock instead.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_source ""
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set enable_source [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![string match TIEHI* $enable_source]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated_clock [[$inst findITerm GCLK] getNet]
+  foreach load [$gated_clock getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $clock
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated_clock
+  incr bypassed
+}
+puts "scan: $bypassed clock gates with a constant enable removed"
+
 # Open every clock gate on scan_en in shift
 set gates 0
 foreach inst [$block getInsts] {
