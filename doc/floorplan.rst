@@ -36,25 +36,31 @@ whole rows and sites.
    * - core, at the estimate
      - 295.4 x 145.5 um
      - 42,987 um2, 50.0% utilization
-   * - cell area ``C`` of the frozen netlist
-     - 11,074.2 um2
-     - 84,654 cells, run r06
-   * - core, at the frozen netlist
-     - 328.32 x 162.00 um
-     - 53,187.8 um2, 49.99% utilization, run r06
-   * - die, at the frozen netlist
+   * - cell area ``C`` of version 2.0's frozen netlist
+     - 12,665.2 um2
+     - 97,547 cells at ``RANKS_PER_CYCLE`` = 2, run r22
+   * - core, at that netlist
+     - 338.04 x 166.86 um
+     - 56,405.4 um2, 49.96% utilization, run r22
+   * - die, at that netlist
+     - 342.36 x 171.18 um
+     - 2:1, 58,605.2 um2, run r22
+   * - die of version 1.1, at its frozen netlist
      - 332.64 x 166.32 um
-     - 2:1, run r06
+     - 11,074.2 um2 of cells at ``RANKS_PER_CYCLE`` = 1, run r06
 
 The floorplan script sizes the core from the cell area of the netlist
-that it reads. For the frozen netlist the core area is
-2 (11,074.2 + 15,513.1) = 53,174.6 um2. The die of height ``H`` and
+that it reads. For version 2.0's frozen netlist the core area is
+2 (12,665.2 + 15,513.1) = 56,356.6 um2. The die of height ``H`` and
 width ``2H`` whose core inside the 2.16 um margin has that area solves
-(H - 4.32)(2H - 4.32) = 53,174.6, so H = 166.30 um. The core height is
-rounded to whole rows of 0.27 um (600 rows, 162.00 um), which makes the
-die 166.32 um tall. The core width is then twice that die height less
-the margins, rounded to whole sites of 0.054 um (6,080 sites,
-328.32 um), and the die is 332.64 um wide. The lanes need a core at
+(H - 4.32)(2H - 4.32) = 56,356.6, so H = 171.11 um. The core height is
+rounded to whole rows of 0.27 um (618 rows, 166.86 um), which makes the
+die 171.18 um tall. The core width is then twice that die height less
+the margins, rounded to whole sites of 0.054 um (6,260 sites,
+338.04 um), and the die is 342.36 um wide. Sign-off holds the die area
+to this outline as a goal (``die_area_um2``, at most 58,606 um2, in
+signoff/taree.toml), and the floorplan check holds the aspect and the
+starting utilization. The lanes need a core at
 least 271.9 um wide, which any cell area above 2,700 um2 gives, so the
 macro arrangement below does not change with the synthesized figure.
 

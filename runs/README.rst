@@ -228,3 +228,13 @@ reach the stage that measures them.
      - 
      - 92,645 cells after synthesis, 94,043 placed
      - r21_timing_r2.rst
+   * - r22
+     - 388ef99 with the scan stage of 0689885 (RTL as of 3fff9ec, version 2.0 freeze)
+     - detailed placement at R = 2
+     - -9.9 (placement)
+     - -58.9 (placement)
+     - 
+     - 
+     - 
+     - 97,547 cells after synthesis, 99,596 placed; die 342.36 x 171.18 um
+     - r22_freeze_placement.rst

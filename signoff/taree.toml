@@ -107,3 +107,9 @@ scheme = "qualified"
 from = ["u_ring.result[*]_reg"]
 to = ["u_ring.slot_data[*][*]_reg"]
 reason = "The read result is written on clk one cycle before the acknowledge rises and stays unchanged until the next request. The ring side takes it only with the synchronized acknowledge."
+
+# Outline of version 2.0 at its RTL freeze: 2:1 at 50% starting utilization of the frozen netlist at
+# RANKS_PER_CYCLE = 2, 342.36 x 171.18 um, derived in the floorplan document (Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 58606
