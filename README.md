@@ -6,7 +6,8 @@ bodies arrive from the west on a 64-bit valid/ready port, four decode
 lanes resolve the Huffman symbols of successive 50-symbol groups from
 speculated start positions, a merge puts the symbols back in group
 order, and the run counter, the move-to-front list and the packer turn
-them into the bytes that leave east, up to eight a cycle. The header
+them into the bytes that leave east, two ranks a cycle
+(`RANKS_PER_CYCLE` = 2) and up to eight bytes a cycle. The header
 unit loads the code tables and streams the group selectors on a second
 64-bit port, and a byte-wide register ring carries configuration and
 status. Each lane owns a window buffer, a result buffer and two table
@@ -15,54 +16,63 @@ banks, 16 SRAM macros in all.
 ![Final layout of run r16, signal layers over the 16 macros](runs/img/final_r16.png)
 
 The picture is the final database of run r16 (runs/r16_release.rst),
-the release run of version 1.1, built by `make signoff` from a clean
-checkout and routed clean after the timing ECO: the four lanes stand
-along the north edge, lane 0 in the west, and the back end lies under
-them.
+the release run of version 1.1 at one rank a cycle, built by `make
+signoff` from a clean checkout and routed clean after the timing ECO:
+the four lanes stand along the north edge, lane 0 in the west, and the
+back end lies under them. Version 2.0 has no layout yet.
 
-**Status: version 1.1 is commit 9885bb2, and it is not signed off.**
-Its release run r16 (one `make signoff` from a clean checkout, in an
-empty build folder) ends SIGNOFF OPEN: 27 checks pass, among them
-slack, clocks, electrical, DRC, LVS, routing, IR drop and power, and
-only the RTL comparison fails, under its 'tool:' row in signoff/pending,
-with an own check standing in. Every project check of `make signoff`
-passes (scan shift, four-state reset, SLVT share, clock report,
-floorplan and scan check, logic check). Version 1.1 carries the tag
-v1.1; version 1.0 (commit d6aba6c, tag v1.0, run r15) missed hold by
-3.0 ps. Commits after 9885bb2 change documents, run records and the shift
-reports of the views (flow/views.tcl), not the layout.
+**Status: version 2.0 is in work. Its RTL is frozen and its layout has
+not been built. The last released layout is version 1.1 (commit
+9885bb2, tag v1.1), at one rank a cycle. Neither is signed off.**
+
+Version 2.0 sets `RANKS_PER_CYCLE` to 2, the planned setting, and
+changes the speculation after a design review of the change
+(doc/design_review.rst): the scheduler guesses a group's start from a
+running mean group length per code table, each lane's replay store holds
+16 symbols, and the packer keeps a queue of 8 entries and spends up to
+two a cycle (doc/budgets.rst). The locked workload run of the testbench
+measures 1.8865 symbols a cycle, 1.51 G symbols/s at 800 MHz, against
+the target of 1.8, and every bench run passes at R = 2 and at R = 1. The
+RTL is frozen as of commit 3fff9ec, and run r22 places it at -9.9 ps at
+SS. No clock tree, routing, ECO or sign-off of version 2.0 has been run.
+Its release run, one `make signoff` from a clean checkout, is the next
+step, so the layout rows of the table below still come from version
+1.1's run r16, which ends SIGNOFF OPEN: 27 checks pass, and only the RTL
+comparison fails, under its 'tool:' row in signoff/pending, with an own
+check standing in.
 
 ## Targets and results
 
-The RTL is frozen at commit 1b791a1. Bench figures come from the frozen
-RTL. The layout figures come from run r16: `make signoff THREADS=8 -j2
-SIGNOFF_FLAGS=--record` on a clean clone of commit 9885bb2, in an empty
-build folder, through synthesis, placement, clock tree, routing, the
-timing ECO, the final stage and the views, a full `signoff run`
-(signoff 1.6d) and the project checks. Its figures are in
+Bench figures come from version 2.0's frozen RTL (commit 3fff9ec and
+later, R = 2), and the placement figures of 2.0 from run r22. The
+layout figures come from version 1.1's run r16 at R = 1: `make signoff
+THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit
+9885bb2, in an empty build folder, through synthesis, placement, clock
+tree, routing, the timing ECO, the final stage and the views, a full
+`signoff run` (signoff 1.6d) and the project checks. Its figures are in
 runs/signoff.csv and runs/r16_release.rst.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.25 ns | +6.4 ps in sign-off (`u_lane_3.ahead_reg` to `u_lane_3.peek_window[7]_reg`), +264.8 at TT and +386.9 at FF | r16 | 9885bb2 | met |
-| hold, both corners | 0 ps | +3.2 ps at FF in both modes (`u_lane_2.trip_long_reg` to `u_lane_2.content_first[8]_reg`), 0 endpoints miss; +15.0 at SS, +14.2 at TT | r16 | 9885bb2 | met |
+| hold, both corners | 0 ps | +3.2 ps at FF in both modes (`u_lane_2.trip_long_reg` to `u_lane_2.content_first[8]_reg`), 0 endpoints miss; +15.0 at SS, +14.2 at TT. The ECO now repairs to 14 ps on placement estimates of every net it changes and repairs the routed result to 8 ps by threshold-voltage swaps: on r16's routed ECO database +8.1 ps at FF (run r19, not routed again) | r16, r19 | 9885bb2, ebe1e32 | met at 1.1 |
 | ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r16 | 9885bb2 | met |
-| sustained throughput, workload | 0.9 symbols a cycle at R = 1 | 0.982 | bench, workload run | 1b791a1 | met, the goal passes in sign-off |
-| first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 1b791a1 | met |
-| lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 1b791a1 | met |
-| cells | about 50,000 (limit file: planned 100,000) | 84,638 after synthesis, 96,148 placed cells in the final database | r16 | 9885bb2 | R = 1, set by the trial counts of r01 |
+| sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8865 (1.51 G symbols/s at 800 MHz); 0.9896 at R = 1 | bench, workload run | 3fff9ec | met on the bench; sign-off's goal check of 2.0 not yet run |
+| first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 3fff9ec | met |
+| lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 3fff9ec | met |
+| cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 97,547 after synthesis, 99,596 placed (r22); R = 1: 84,638 after synthesis, 96,148 in the final database (r16) | r22, r16 | 534576c, 9885bb2 | R = 2 as planned |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
-| outline | 2:1 at 50% starting utilization, at most 55,326 um2 | die 332.64 x 166.32 um (55,325 um2 in sign-off), 50.0% at the start, 55.1% with macros at the end | r16 | 9885bb2 | met |
+| outline | 2:1 at 50% starting utilization of the frozen netlist | 2.0: die 342.36 x 171.18 um (58,605 um2, held to at most 58,606 as a goal in signoff/taree.toml), 49.96% at the start (r22); 1.1: die 332.64 x 166.32 um, 55.1% with macros at the end (r16) | r22, r16 | 534576c, 9885bb2 | 2.0 derived, not yet built |
 | scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches (floorplan and scan check of the final database); the scan shift simulation passes on every chain | r16 | 9885bb2 | met |
 | clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10), sized to ICGx5 and cloned to 1,638 (634 and 1,004 clones again in r16) | r10, r16 | 428183d, 9885bb2 | met |
 | clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 38.6 ps at SS, 26.4 at TT, 20.4 at FF (0 of 228 port registers over); clock slew 55.4 ps at TT at most (`limit_write_reg/CLK`, 0 of 15,571 pins over) | r16 | 9885bb2 | met |
 | SLVT share | at most 28% of cells | 10.7% of 96,148 standard cells in the final database (LVT 26.9%, RVT 62.4%) | r16 | 9885bb2 | met |
-| protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met |
+| protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met at 1.1; not run at 2.0, whose models hold no replay store and are unchanged (rumur is not installed on this machine) |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | r16 sign-off | 9885bb2 | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, no exclusion | r16 sign-off | 9885bb2 | met |
 | routing | clean | 0 violations after the ECO's routing (51.2 min at 8 threads, 38.7 GB); 0 opens, 0 shorts in sign-off | r16 | 9885bb2 | met |
-| static IR drop | 2% per rail | 1.59% on VDD and 1.18% on VSS in sign-off; the views' own analysis reads 2.05% on VDD at the default activity at SS | r16 | 9885bb2 | met in sign-off |
+| static IR drop | 2% per rail | 1.59% on VDD and 1.18% on VSS in sign-off (r16). The hand-off report now reads the workload's activity as sign-off does: 1.57% and 1.26% on r16's final database, and 2.05% and 1.93% at the default activity, its second report; with the core straps brought up to the rows beside the macros, 1.17% and 1.26% on the workload and 1.82% and 1.73% at the default activity on a redrawn copy (run r18) | r16, r18 | 9885bb2, b101d31 | met in sign-off at 1.1; the grid change is not yet in a routed layout |
 | power | reported | 97.52 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 338,622 pins annotated from the simulation; 85.85 mW of it is the macros' Liberty figure, an estimate | r16 | 9885bb2 | reported |
 | LVS | clean | 0 opens, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r16 | 9885bb2 | met |
 | DRC | no class beyond a stock block's | passes: 0 judged markers, 44,762 in the rules that stock blocks break | r16 | 9885bb2 | met |
@@ -80,60 +90,57 @@ since the run wrote runs/signoff.csv.
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model and the
-generated cases, the protocol models, the RTL of every unit at full size
-with all 16 macros, the testbench, mutants and coverage at their bars in
-CI (18 minutes 52 seconds), the cell counts and the choice of R, the floorplan, the power grid
-(sign-off drop 1.59% and 1.18%), eight scan chains from and to `clk`
-flops with lockup latches and their shift simulation, port buffers on
-every port, port skew and clock slew, slew, setup and hold at every
-corner in both modes, DRC (the SRAM macro cells are left empty in the
-GDS, as black boxes), LVS, RTL freeze, the hand-off scripts and
-documents, detailed routing to zero violations, gate-level simulation,
-static IR drop, power, and the timing ECO from extraction to a routed
-database (sizing, slew buffers, gate skew, port taps on clock buffers of
-their own, hold repair on estimated wires for the nets that the ECO
-made).
+Closed for version 2.0: the move to two ranks a cycle, with its
+throughput measured by the probe cause by cause (doc/budgets.rst), the
+changed speculation and its design review with two new bench runs
+(`replay_store`, `long_body`), the RTL freeze (3fff9ec) with placement
+within 1% of the period (r22) and the outline derived from it, the
+bench at R = 1 in CI, the hand-off IR report on the workload's activity
+(r18), the cause of the routing's memory and its fix in the routing
+stage (r17: 21.1 GB where run r16 took 38.1), the hold margin of the ECO
+with a repair of the routed result (r19), and a fix of the design's side
+of the RTL comparison (r20).
+
+Closed at version 1.1 and unchanged since, unless listed below: the
+specification and interface, the reference model and the generated
+cases, the protocol models, the testbench, mutants and coverage at their
+bars, the floorplan, the power grid, eight scan chains with lockup
+latches and their shift simulation, port buffers, port skew and clock
+slew, slew, setup and hold at every corner in both modes, DRC, LVS,
+detailed routing to zero violations, gate-level simulation, static IR
+drop, power, the timing ECO, and the hand-off scripts and documents.
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- The RTL comparison (tool): sign-off's comparison of the final netlist
-  with the RTL fails, and its verdict flips when only the order of the
-  scan chains changes (which net feeds each SI pin, read by no register
-  while `scan_en` is 0): restoring the placement's order on chains 0 to
-  3 alone, or 4 to 7 alone, makes it pass. It failed again on run r15's
-  database and in run r16 with the same signoff version (1.6d). The own
-  check `make check-logic` (scripts/check_stage_logic.py) stands in:
-  every stage after placement keeps the placed database's logic but scan
-  inputs, clock nets, buffers, sizes and clones, and the placed database
-  passes the comparison (trial r12). It passes on run r16 and fails on
-  three planted faults (runs/r13_closure.rst). So the block is not
-  signed off: sign-off ends SIGNOFF OPEN, not SIGNOFF PASS.
-- Hold margin at FF is thin: +3.2 ps in run r16 on one path, which left
-  the ECO's repair at +12.0 ps or more and lost about 9 ps in the ECO's
-  routing of every net. A top that reads the block's views should allow
-  for it (doc/integration.rst).
-- The views' own static IR analysis (flow/ir.tcl, default activity at
-  SS, about 56 mW in the standard cells) reads 2.05% on VDD in run r16
-  (2.06% in run r15), over the 2% that sign-off judges at 1.59% on the
-  workload's activity (about 12 mW in the standard cells); both are
-  worst at the same spot by the clock leaf buffer `clkbuf_leaf_45_clk`
-  (runs/r16_release.rst).
-- The views' shift session of run r16 left the registers behind the
-  clock gates untimed (scan_en held at 1 at the port holds each gate's SE
-  at 1, and OpenSTA then passes no clock edge) and read 10.3 ps of hold
-  at FF where sign-off reads 3.2 ps. flow/views.tcl now holds scan_en on
-  the scan flops' SE pins in that session and reads 3.2 ps on run r16's
-  final database; a full `make views` of that commit has not been run,
-  only its two shift sessions (runs/r16_release.rst).
-- The ECO's routing of only the changed nets around the old wires does
-  not converge (1.6 million markers in its first iteration, in runs r09
-  and r10), so the ECO routes every net again from its guides (51.2
-  minutes at 8 threads in run r16).
-- Detailed routing peaks at 38 to 39 GB at eight threads, so nothing
-  large can run beside it; the memory grows through the first iteration
-  (3 GB after pin access, 34 GB at its end in run r15); the cause was
-  not traced.
+- Version 2.0's layout. No clock tree, routing, ECO, views or sign-off
+  of 2.0 has been run, so its timing, hold, DRC, LVS, IR drop, power and
+  the throughput goal in sign-off are not measured. The changes made
+  since version 1.1 to the power grid (r18), the detailed routing (r17),
+  the ECO (r19) and the scan stage (r22) have been tried on copies of
+  run r16's databases or up to placement only.
+- The RTL comparison (tool): sign-off's comparison fails on run r16's
+  final database, and run r20 found that its verdict turns on a full
+  change of scan chain order together with the lanes' constant result
+  bit. With that bit written as a constant (commit 3fff9ec) it passes on
+  run r16's final database, 7 of 7 items. The next full run decides the
+  row. Until then `make check-logic` stands in, and the block is not
+  signed off.
+- Hold margin at FF was +3.2 ps in run r16. Run r19 found that the
+  ECO's estimate missed 43.6 ps on one net and set the repair's margin
+  and a repair of the routed result, which read +8.1 ps on run r16's
+  routed ECO database; the routed result of 2.0 will tell.
+- The hand-off IR report at the default activity read 2.05% on VDD for
+  version 1.1 (1.82% with the new grid, on a copy). The workload's
+  figure, which sign-off judges, is 1.57%.
+- Throughput-only mutants survive the bench (the lane-table write of the
+  scheduler and the packer's entry chain): output stays exact and only
+  the rate drops, which only sign-off's goal check sees. The sign-off
+  mutant check passes its bars with them.
+- The cycle model predicts 1.903 symbols a cycle for 2.0 and the RTL
+  measures 1.8865 (0.9% lower); the difference in the replay and
+  half-word rows is not traced.
+- The views' shift session change (commit c4e1301) has not yet been run
+  in a full `make views`.
 
 ## Hand-off
 
@@ -148,7 +155,7 @@ block in its tile):
 | netlist | `make netlist` | `taree.v` |
 | parasitics | `make spef` | `taree_ss.spef`, `taree_ff.spef` |
 | timing reports, both modes at SS and FF | `make timing` | `timing_MODE_CORNER_summary.rpt`, `timing_MODE_CORNER_paths.rpt` |
-| static IR drop | `make ir` | `ir_VDD.rpt`, `ir_VSS.rpt` |
+| static IR drop | `make ir` | `ir_VDD.rpt`, `ir_VSS.rpt` on the workload's switching activity (`make activity`, a simulation of the final netlist), and `ir_default_VDD.rpt`, `ir_default_VSS.rpt` at the default activity |
 | abstract | `make lef` | `taree.lef` (data pins on the west and east edges, clocks, resets, ring and scan on the south edge, supply pins on M9, obstructions on M1 to M8) |
 | timing models | `make lib` | `taree_ss.lib`, `taree_ff.lib` |
 | constraints | `make sdc` | `taree_func.sdc`, `taree_shift.sdc` |
@@ -166,14 +173,16 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check (about 19 minutes alone on this machine) |
-| `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, and every bench run at `RANKS_PER_CYCLE` = 1, beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs; with `RANKS_PER_CYCLE=1` it builds a run-time copy of the top at one rank a cycle |
+| `scripts/probe_bench.sh 2` | runs the workload with a probe bound into the design and splits the lost symbol slots by cause, as doc/budgets.rst reports them |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stages, each with its checkpoint under `build/flow/` (`BUILD=` names another folder) |
 | `make gds`, `make views` | the GDS, and the hand-off views of doc/handoff.rst: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports and IR reports, each timing view in a session of its own corner |
-| `make timing`, `make ir` | the timing reports of both modes at SS and FF, and the static IR reports of both rails at SS, on the final database |
+| `make timing`, `make ir` | the timing reports of both modes at SS and FF, and the static IR reports of both rails at SS on the workload's activity and at the default activity, on the final database |
+| `make activity` | simulates the final netlist in the workload run and writes its switching activity (SAIF) for the IR reports |
 | `make ir-estimate IR_DB=...` | the flow's own static drop estimate on a placed or clock tree database, failing above 2% |
 | `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
-| `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers on the nets still over that bound, buffers in front of the clock gates whose enables miss setup, late port registers onto clock buffers of their own two levels up the tree, placement estimates of the wires of the nets that the ECO made (and of old nets whose loads all went to new cells), hold repair in rounds (12 ps, 20 ps from the inputs) with those estimates renewed after each, and routing in a session of its own |
+| `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers on the nets still over that bound, buffers in front of the clock gates whose enables miss setup, late port registers onto clock buffers of their own two levels up the tree, placement estimates of the wires of every signal net whose pins the ECO changed, hold repair in rounds (14 ps, 20 ps from the inputs) with those estimates renewed after each, routing in a session of its own, then a repair of the routed, extracted result that swaps cells of paths under 8 ps of hold to a slower threshold voltage, which keeps every wire |
 | `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report, the floorplan check and the logic check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
 | `make check-logic` | holds a later database (`LOGIC_DB`, the final one by default) to the placed database's logic: only scan inputs, clock nets, buffers, sizes, equivalent pin swaps and clones may differ; it stands in for sign-off's RTL comparison (tests/logic_faults.tcl plants three faults that it must catch) |
@@ -185,10 +194,11 @@ signed off.
 | `python3 tests/gen_cases.py` | regenerates the test cases |
 
 Each stage reruns when the content of its inputs or settings changes.
-Detailed routing peaks at about 38 GB at eight threads, so run nothing
-else large beside it (a second large session beside it ran the machine
-out of memory in run r09). `make signoff` on a routed database takes
-about 45 minutes (sign-off 33 at 12 jobs). `RANKS_PER_CYCLE` is set in
+Detailed routing runs on gcells twice the global router's and peaked
+at 21.1 GB at eight threads on run r16's global routes (run r17; 38.1 GB
+on the global router's gcells), so leave it that much memory. `make signoff` on a routed database took
+about 45 minutes for version 1.1 (sign-off 33 at 12 jobs); the activity
+simulation of the hand-off IR reports adds about 17 (run r18). `RANKS_PER_CYCLE` is set in
 `rtl/taree.sv` and `flow/config.mk`.
 
 The block is one flat level, so flat timing is the sign-off command's
@@ -212,9 +222,11 @@ runs/.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1b791a1. After it, an RTL change needs a
-reason from a report, a review or a failing test. The last changes
-before freeze were the lane's result buffer write enable, taken from the
-retire stage for timing, and the tests for the mutant survivors. The die
-outline that the frozen netlist yields at 50% starting utilization is
-332.64 x 166.32 um, derived in doc/floorplan.rst (Outline).
+The RTL of version 2.0 is frozen as of commit 3fff9ec. After it, an RTL
+change needs a reason from a report, a review or a failing test. The
+last changes before freeze were the reviewed speculation change, the
+list, run counter and packer changes for placed timing (run r21), and
+the lanes' constant result bit (run r20). The die outline that the
+frozen netlist yields at 50% starting utilization is 342.36 x 171.18 um,
+derived in doc/floorplan.rst (Outline). Version 1.1's RTL was frozen at
+commit 1b791a1, with an outline of 332.64 x 166.32 um.
