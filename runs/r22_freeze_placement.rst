@@ -1,5 +1,5 @@
-Run r22: placement of version 2.0's frozen RTL
-==============================================
+Run r22: version 2.0's frozen RTL to global routes
+==================================================
 
 The RTL of version 2.0 (``RANKS_PER_CYCLE`` = 2, the per-table guess,
 the 16-symbol replay store and the 8-entry packer queue, with the list,
@@ -109,7 +109,35 @@ scratch OpenSTA session (``find_timing_paths`` over every endpoint under
 400 ps, grouped by the endpoint's unit), which is not part of the
 repository.
 
-Not run: the clock tree, routing, the ECO and sign-off of this
-placement. The outline that this netlist yields is derived in the
+The same clone then built the clock tree and the global routes (``make
+groute THREADS=6``). Against run r16 at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R = 1, run r16
+     - R = 2, this run
+   * - clock tree, worst setup and hold slack at SS
+     - -61.7 ps, -3.6 ps
+     - -108.0 ps, -6.4 ps
+   * - global routes, before repair
+     - -212.4 ps, -70.6 ps
+     - -279.4 ps, -45.6 ps
+   * - global routes, after repair
+     - -126.8 ps, -73.7 ps
+     - -143.0 ps, -66.3 ps
+   * - global routing overflow
+     - 0
+     - 0
+
+After the tree, the four worst setup paths end at clock gate enables
+(``u_lane_2.forward_valid_reg`` to an ICG's ``ENA``, -108.0 ps), whose
+clock arrives about 130 ps before the registers' own. Those are the
+paths that the ECO's buffers in front of the clock gates and its gate
+skew served in run r16, which closed from -126.8 ps at the same point
+to +6.4 ps in sign-off.
+
+Not run: detailed routing, the ECO and sign-off of this layout. The outline that this netlist yields is derived in the
 floorplan document (Outline) and set as the ``die_area_um2`` goal in
 signoff/taree.toml.
