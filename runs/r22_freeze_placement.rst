@@ -138,6 +138,13 @@ paths that the ECO's buffers in front of the clock gates and its gate
 skew served in run r16, which closed from -126.8 ps at the same point
 to +6.4 ps in sign-off.
 
+.. figure:: img/groute_r22.png
+   :width: 100%
+
+   Placement density of the global-routed database (``make picture`` with
+   the placement density heat map). The densest bins lie in the channel
+   between lane 0's west column and its bank A.
+
 Not run: detailed routing, the ECO and sign-off of this layout. The outline that this netlist yields is derived in the
 floorplan document (Outline) and set as the ``die_area_um2`` goal in
 signoff/taree.toml.
