@@ -69,8 +69,8 @@ runs/signoff.csv and runs/r16_release.rst.
 | clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 38.6 ps at SS, 26.4 at TT, 20.4 at FF (0 of 228 port registers over); clock slew 55.4 ps at TT at most (`limit_write_reg/CLK`, 0 of 15,571 pins over) | r16 | 9885bb2 | met |
 | SLVT share | at most 28% of cells | 10.7% of 96,148 standard cells in the final database (LVT 26.9%, RVT 62.4%) | r16 | 9885bb2 | met |
 | protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met at 1.1; not run at 2.0, whose models hold no replay store and are unchanged (rumur is not installed on this machine) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | r16 sign-off | 9885bb2 | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, no exclusion | r16 sign-off | 9885bb2 | met |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 at 2.0 (survivors: the four of version 1.1 that only add macro reads, stalls, lost cycles or a reset cycle, and two that only lower the rate, the scheduler's lane-table write and the packer's entry chain); 26 of 30, 19 of 20 at 1.1 | CI dry run, r16 sign-off | 7381799, 9885bb2 | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches at 2.0, no exclusion (99.7% at 1.1) | CI dry run, r16 sign-off | 7381799, 9885bb2 | met |
 | routing | clean | 0 violations after the ECO's routing (51.2 min at 8 threads, 38.7 GB); 0 opens, 0 shorts in sign-off | r16 | 9885bb2 | met |
 | static IR drop | 2% per rail | 1.59% on VDD and 1.18% on VSS in sign-off (r16). The hand-off report now reads the workload's activity as sign-off does: 1.57% and 1.26% on r16's final database, and 2.05% and 1.93% at the default activity, its second report; with the core straps brought up to the rows beside the macros, 1.17% and 1.26% on the workload and 1.82% and 1.73% at the default activity on a redrawn copy (run r18) | r16, r18 | 9885bb2, b101d31 | met in sign-off at 1.1; the grid change is not yet in a routed layout |
 | power | reported | 97.52 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 338,622 pins annotated from the simulation; 85.85 mW of it is the macros' Liberty figure, an estimate | r16 | 9885bb2 | reported |
@@ -79,7 +79,7 @@ runs/signoff.csv and runs/r16_release.rst.
 | slew | 320 ps at SS | 0 pins over, worst 314.2 ps at `_090522_/A`; every port meets a buffer | r16 | 9885bb2 | met |
 | RTL against the final netlist | equal | sign-off's comparison fails (as in runs r11 to r15); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r16 | 9885bb2 | open (tool) |
 | gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r16 | 9885bb2 | met |
-| CI time | about 20 minutes | 18 minutes 52 seconds from a clean checkout of commit e579e11 with nothing beside it; 21 minutes 54 seconds for commit 9885bb2 with run r16's sign-off running beside it; the flow through placement is most of it, and global placement (timing- and routability-driven, with three global routings) 13.4 of its 14.8 minutes in run r16 | CI dry runs | e579e11, 9885bb2 | met |
+| CI time | about 20 minutes | 23 minutes 38 seconds from a clean checkout of commit 7381799 with nothing beside it: synthesis 2.7 minutes, placement 17.1 (99,596 cells at R = 2, against 14.8 for 85,357 at R = 1 in run r16), then the early sign-off and the floorplan check one after the other, 3.4 minutes; side by side, as .ci/run now runs them, those two took 84 seconds on the same placed database, so about 21.5 minutes are expected | CI dry runs | 7381799 | over the aim by about 1.5 minutes |
 
 Sign-off of run r16 passed lock, design, bench, coverage, mutants, size,
 placement, structure, grid, equiv, crossings, parasitics, corners,
