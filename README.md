@@ -141,6 +141,10 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   half-word rows is not traced.
 - The views' shift session change (commit c4e1301) has not yet been run
   in a full `make views`.
+- CI took 23 minutes 38 seconds at R = 2 (commit 7381799), 17.1 of them
+  in placement; with its last two checks side by side about 21.5 minutes
+  are expected, still over the 20-minute aim. The dry run of the landing
+  commit has not been timed.
 
 ## Hand-off
 
