@@ -9,7 +9,11 @@ views and the make targets that build them are listed in the Hand-off
 views document. The figures below come from the final database of run
 r16 (the release run of version 1.1, commit 9885bb2), which is not
 signed off (sign-off ends SIGNOFF OPEN on its RTL comparison alone),
-unless they name another run.
+unless they name another run. Version 2.0, at two ranks a cycle, has a
+larger outline (342.36 x 171.18 um, derived in the floorplan document)
+and keeps the pin sides, the ports and their protocol. Its layout has
+not been built yet, so its pin positions, latencies and drop will differ
+from the figures here until its release run replaces them.
 
 Outline and pins
 ----------------
