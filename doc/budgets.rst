@@ -20,14 +20,16 @@ loader's held list start and the limit registers take most of the cells,
 and none of them depends on R, which is why both counts are about twice
 the plan's estimate.
 
-The frozen RTL sets R = 1, which came nearest the planned 50,000 cells,
-with a throughput target of 0.9 symbols a cycle. The plan now moves the
-block to R = 2 and its target to 1.8 symbols a cycle. At R = 2 the frozen
-RTL falls short of that target, so the plan also changes the guess, the
-replay store and the packer queue (Throughput). Mapped alone, the changed
-scheduler, merge and packer take 4,392 more cells than the frozen units,
-and each lane 476 more, 6,296 in all, about 5.6% of the 111,864 at R = 2
-(The plan).
+Version 1.1 set R = 1, which came nearest the planned 50,000 cells,
+with a throughput target of 0.9 symbols a cycle. Version 2.0 moves the
+block to R = 2 and its target to 1.8 symbols a cycle. At R = 2 version
+1.1's RTL falls short of that target, so version 2.0 also changes the
+guess, the replay store and the packer queue (Throughput). Mapped alone,
+the changed scheduler, merge and packer take 4,392 more cells than
+version 1.1's units, and each lane 476 more, 6,296 in all (The plan).
+The whole of version 2.0's frozen RTL synthesizes to 97,547 cells
+without the macros, against 84,638 for version 1.1 at R = 1, in the runs
+of the run records that place version 2.0 and version 1.1 (r22 and r16).
 
 The budget below is derived for R = 2. At R = 1 the merge, the run
 counter and the list offer half the slots, so the lanes, replays and long
