@@ -230,11 +230,11 @@ reach the stage that measures them.
      - r21_timing_r2.rst
    * - r22
      - 388ef99 with the scan stage of 0689885 (RTL as of 3fff9ec, version 2.0 freeze)
-     - global routing at R = 2
+     - detailed routing at R = 2 (24.3 GB, 60.3 min)
      - -9.9 (placement), -108.0 (clock tree), -143.0 (global routes)
      - -58.9 (placement)
      - -66.3 (global routes)
      - 0
-     - 
+     - 0 after detailed routing
      - 97,547 cells after synthesis, 99,596 placed; die 342.36 x 171.18 um
      - r22_freeze_placement.rst

@@ -1,5 +1,5 @@
-Run r22: version 2.0's frozen RTL to global routes
-==================================================
+Run r22: version 2.0's frozen RTL to detailed routes
+====================================================
 
 The RTL of version 2.0 (``RANKS_PER_CYCLE`` = 2, the per-table guess,
 the 16-symbol replay store and the 8-entry packer queue, with the list,
@@ -145,6 +145,29 @@ to +6.4 ps in sign-off.
    the placement density heat map). The densest bins lie in the channel
    between lane 0's west column and its bank A.
 
-Not run: detailed routing, the ECO and sign-off of this layout. The outline that this netlist yields is derived in the
+The same global routes were then routed in detail with the routing
+stage of commit 7381799 (doubled gcells, 8 threads, ``make -o
+build/flow/groute/global.odb route``), with the machine to itself but for
+short document work:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40212.
+   [INFO DRT-0199]   Number of violations = 5348.
+   [INFO DRT-0199]   Number of violations = 5006.
+   [INFO DRT-0199]   Number of violations = 97.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:26:58, elapsed time = 01:00:18, memory = 19049.25 (MB), peak = 24310.93 (MB)
+
+Detailed routing ends with 0 violations after 8 iterations in 60.3
+minutes, with a peak of 24.3 GB (run r17 read 21.1 GB for version 1.1's
+global routes, and run r16 38.1 GB on the global router's gcells). The
+wires total 1,176,723 um with 1,270,330 vias.
+
+Not run: the ECO, the final stage, the views and sign-off of this
+layout. The outline that this netlist yields is derived in the
 floorplan document (Outline) and set as the ``die_area_um2`` goal in
 signoff/taree.toml.

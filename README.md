@@ -19,11 +19,12 @@ The picture is the final database of run r16 (runs/r16_release.rst),
 the release run of version 1.1 at one rank a cycle, built by `make
 signoff` from a clean checkout and routed clean after the timing ECO:
 the four lanes stand along the north edge, lane 0 in the west, and the
-back end lies under them. Version 2.0 has no layout yet.
+back end lies under them. Version 2.0 has no released layout yet.
 
-**Status: version 2.0 is in work. Its RTL is frozen and its layout has
-not been built. The last released layout is version 1.1 (commit
-9885bb2, tag v1.1), at one rank a cycle. Neither is signed off.**
+**Status: version 2.0 is in work. Its RTL is frozen and its layout is
+routed in a trial, without its ECO or sign-off. The last released layout
+is version 1.1 (commit 9885bb2, tag v1.1), at one rank a cycle. Neither
+is signed off.**
 
 Version 2.0 sets `RANKS_PER_CYCLE` to 2, the planned setting, and
 changes the speculation after a design review of the change
@@ -34,7 +35,9 @@ two a cycle (doc/budgets.rst). The locked workload run of the testbench
 measures 1.8865 symbols a cycle, 1.51 G symbols/s at 800 MHz, against
 the target of 1.8, and every bench run passes at R = 2 and at R = 1. The
 RTL is frozen as of commit 3fff9ec, and run r22 places it at -9.9 ps at
-SS. No clock tree, routing, ECO or sign-off of version 2.0 has been run.
+SS and routes it in detail to 0 violations (24.3 GB, 60 minutes), with
+-143.0 ps at SS on the global routes after repair (run r16: -126.8). No
+ECO, final stage, views or sign-off of version 2.0 has been run.
 Its release run, one `make signoff` from a clean checkout, is the next
 step, so the layout rows of the table below still come from version
 1.1's run r16, which ends SIGNOFF OPEN: 27 checks pass, and only the RTL
@@ -97,7 +100,7 @@ changed speculation and its design review with two new bench runs
 within 1% of the period (r22) and the outline derived from it, the
 bench at R = 1 in CI, the hand-off IR report on the workload's activity
 (r18), the cause of the routing's memory and its fix in the routing
-stage (r17: 21.1 GB where run r16 took 38.1), the hold margin of the ECO
+stage (r17: 21.1 GB where run r16 took 38.1; 24.3 GB for 2.0 in r22), the hold margin of the ECO
 with a repair of the routed result (r19), and a fix of the design's side
 of the RTL comparison (r20).
 
@@ -112,9 +115,10 @@ drop, power, the timing ECO, and the hand-off scripts and documents.
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- Version 2.0's layout. No clock tree, routing, ECO, views or sign-off
-  of 2.0 has been run, so its timing, hold, DRC, LVS, IR drop, power and
-  the throughput goal in sign-off are not measured. The changes made
+- Version 2.0's layout. Run r22 built it to detailed routes with 0
+  violations, but no ECO, views or sign-off of 2.0 has been run, so its
+  timing, hold, DRC, LVS, IR drop, power and the throughput goal in
+  sign-off are not measured. The changes made
   since version 1.1 to the power grid (r18), the detailed routing (r17),
   the ECO (r19) and the scan stage (r22) have been tried on copies of
   run r16's databases or up to placement only.
