@@ -80,7 +80,7 @@ define run_openroad
 endef
 
 PHONY_EXTRA := model picture
-.PHONY: $(PHONY_EXTRA) ir-estimate all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early check-logic clean FORCE
+.PHONY: $(PHONY_EXTRA) rate-check rate-floors ir-estimate all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early check-logic clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -309,6 +309,16 @@ memory-map:
 # Table entries loaded through the port and read back from the macro models at the places that the map names
 memory-map-check:
 	scripts/check_memory_map.sh
+
+# Cycle counts of the pacing bench runs held to their floors (RATE_RTL names a copy of rtl/ to check instead)
+RATE_RTL ?= rtl
+RATE_THREADS ?= 2
+rate-check:
+	THREADS=$(RATE_THREADS) python3 scripts/rate_check.py --rtl $(RATE_RTL)
+
+# Floors of the rate check, measured on rtl/
+rate-floors:
+	THREADS=$(RATE_THREADS) python3 scripts/rate_check.py --write
 
 # Continuous integration
 ci:
