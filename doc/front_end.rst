@@ -360,3 +360,57 @@ every write mask bit tied high. In the models, ``read_data`` is unknown
 after a cycle without a read, after a write cycle of a table bank, and
 after a register file read of the address being written in the same cycle,
 so take read data only in the cycle after the read.
+
+Verification
+------------
+
+The testbench judges the rate once, as the workload's symbols per cycle
+against the target of 1.8, where the RTL measures 1.8865. A change that
+only slows the scheduler's guesses or the packer keeps the output exact,
+so every bench run still passes. The rate check closes that gap at
+``RANKS_PER_CYCLE`` = 2. ``make rate-check`` builds the testbench with
+Verilator in ``build/rate/`` and runs the six runs in which the block,
+not the testbench, sets the pace: the workload, both ``codes`` runs,
+``speculation`` and both ``late_guess`` runs, none of which has output
+backpressure, input gaps, resets or error blocks. For each run it reads
+the cycle in which the last block ends and fails when that cycle is more
+than 0.3% later than the frozen RTL's figure in ``tests/rate_floors.txt``.
+The simulation is deterministic, so the frozen RTL meets every figure
+exactly. ``make rate-floors`` regenerates the file from ``rtl/``. The
+check takes 32 seconds on two threads, and CI runs it beside synthesis.
+
+``tests/rate_faults.sh`` applies two faults to copies of ``rtl/`` in
+``build/rate_faults/`` and runs the check on each. In the first, every
+lane hand-out of the group scheduler also writes bit 1 of lane 2's table
+number, so the scheduler sums and updates the mean group length of the
+wrong code table for that lane's groups, and more start guesses miss. In the second, the packer never spends a second entry in
+a beat. Every bench run passes with either fault, and the rate check
+fails on both. The other two runs end within 0.01% of their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frozen RTL
+     - scheduler fault
+     - packer fault
+   * - ``workload``
+     - 666,988 cycles (1.8865 symbols a cycle)
+     - 675,069, +1.21% (1.8639), fails
+     - 685,378, +2.76% (1.8358), fails
+   * - ``late_guess``, ``random_text``
+     - 7,655
+     - 7,764, +1.42%, fails
+     - 7,655
+   * - ``speculation``, ``aligned_codes``
+     - 7,316
+     - 7,316
+     - 7,581, +3.62%, fails
+   * - ``codes``, ``long_body``
+     - 1,654,394
+     - 1,656,434, +0.12%
+     - 1,654,394
+
+A fault that costs less than 0.3% in every one of the six runs passes the
+check. The check is the project's own, so sign-off's mutant check still
+counts both faults as survivors.
