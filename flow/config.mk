@@ -125,6 +125,8 @@ ECO_REROUTE             := all
 ECO_SIZE_MARGIN_PS      := 10
 ECO_SIZE_SLEW_PS        := 80
 ECO_SIZE_PASSES         := 3
+# Passes of threshold voltage swaps on the paths still under the sizing margin, before the ECO's routing and after it
+ECO_VT_PASSES           := 3
 # Slew bound of the ECO session, below the cells' own 320 ps: the pins over it get stronger drivers. Run r11 sized up to
 # the 320 ps limit on the ECO's extraction and left 15 pins between 320 and 332.4 ps in sign-off, 4% over.
 ECO_SLEW_LIMIT_PS       := 295

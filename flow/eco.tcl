@@ -64,6 +64,13 @@ set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 size_setup_paths $::env(ECO_SIZE_MARGIN_PS) $::env(ECO_SIZE_SLEW_PS) $::env(ECO_SIZE_PASSES)
 report_slack "after sizing"
 
+# Swap the cells of the paths that still miss setup to a faster threshold voltage, which keeps every wire
+# Run r22's routed database of version 2.0 missed setup by 102.7 ps, and sizing alone reached -98.0 ps: 65% of its cells
+# are RVT, and the cells of its failing paths too.
+source flow/vt_swap.tcl
+swap_setup_paths $::env(ECO_SIZE_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_VT_PASSES) $::env(SLVT_MAX_PCT)
+report_slack "after the threshold voltage swaps"
+
 # Buffer the nets whose pins sizing left over the bound: the largest size of some functions (OA22x2 in run r13) cannot drive
 # a long net within it, and run r13 left 4 pins at 376.3 ps on one 70 um net. The resizer buffers the nets whose pin loads
 # alone break the bound; it has no wire estimate in this session, so it leaves a long net's far pins (350.6 ps on run r13's

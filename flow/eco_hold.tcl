@@ -29,6 +29,13 @@ proc hold_short_ends {} {
 }
 report_slack "routed"
 
+# Speed the paths under the setup margin on the routed wires first, while their hold keeps its margin
+set margin $::env(ECO_ROUTED_HOLD_MARGIN_PS)
+set setup_margin $::env(ECO_SWAP_SETUP_MARGIN_PS)
+source flow/vt_swap.tcl
+set chosen [swap_setup_paths $setup_margin $margin $::env(ECO_VT_PASSES) $::env(SLVT_MAX_PCT)]
+report_slack "after the setup swaps"
+
 # The same cell at the next slower threshold voltage (SLVT to LVT, LVT to RVT), or nothing
 # The kit's threshold voltage variants of a cell share its outline and every pin shape, so a swap keeps the routed wires.
 proc slower_twin {master} {
@@ -43,44 +50,13 @@ proc slower_twin {master} {
   return $base$slower
 }
 
-# Cells of a hold path that drive its data, from its endpoint back to its launching register
-proc data_path_cells {path_end} {
-  set cells {}
-  foreach point [lreverse [get_property $path_end points]] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port] || ![$pin is_driver]} {
-      continue
-    }
-    set inst [$pin instance]
-    if {[get_property [get_lib_cells -of_objects $inst] is_memory]} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    lappend cells $inst
-  }
-  return $cells
-}
-
 # Slow the data paths that keep less than the margin by swapping their cells to a slower threshold voltage
 # A swap stays where the endpoint gains, every path through the cell keeps the setup margin (or its slack, if less),
 # every path into the cell keeps the hold margin (or its slack, if less) and no pin goes over its slew limit, and it is
 # undone otherwise. A slower register can take a longer hold time at its own inputs. The clock network and the macros
 # keep their cells.
-proc worst_slack_of {pins property} {
-  set worst 1e30
-  foreach pin $pins {
-    set worst [expr {min($worst, [get_property $pin $property])}]
-  }
-  return $worst
-}
-set margin $::env(ECO_ROUTED_HOLD_MARGIN_PS)
-set setup_margin $::env(ECO_SWAP_SETUP_MARGIN_PS)
 set swaps 0
 set undone 0
-set chosen [dict create]
 for {set pass 1} {$pass <= 2} {incr pass} {
   set work {}
   foreach path_end [hold_short_ends] {
@@ -120,7 +96,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   sta::delays_invalid
   report_slack "after swap pass $pass"
 }
-puts "eco: $swaps cells swapped to a slower threshold voltage, $undone swaps undone,\
+puts "eco: $swaps cells swapped to a slower threshold voltage, $undone such swaps undone,\
   [sta::max_slew_violation_count] pins over their slew limit"
 foreach path_end [hold_short_ends] {
   puts [format "eco: %s keeps %.1f ps of hold" [get_full_name [get_property $path_end endpoint]] \
