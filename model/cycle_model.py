@@ -570,8 +570,10 @@ class Simulation:
             if pipe and slots_ready:
                 slots.append(pipe.pop(0))
             slots_ready = len(slots) < self.packer_slots
+            leaving = 0
             if queue and len(pipe) < UPSTREAM_BEATS:
                 beat = queue[:RANKS_PER_CYCLE]
+                leaving = len(beat)
                 del queue[:RANKS_PER_CYCLE]
                 pipe.append(sum(beat))
             while in_flight and in_flight[0][0] <= cycle:
@@ -584,7 +586,8 @@ class Simulation:
                 cycle += 1
                 continue
             record = records.get(merge_group)
-            committed = len(queue) + sum(len(item[1]) for item in in_flight)
+            # the merge counts the queue as it stood at the start of the cycle, with the beat that leaves in it
+            committed = leaving + len(queue) + sum(len(item[1]) for item in in_flight)
             delivered = 0
             lost_reason = None
             if committed > QUEUE_SYMBOLS - 2:
