@@ -265,6 +265,7 @@ class Simulation:
         known = {0: 0}
         known_at = {0: open_cycle}
         end_pulses = set()
+        pending_ends = []
         history = [DEFAULT_GROUP_BITS] * RECENT_GROUPS
         table_means = {}
         last_known = 0
@@ -337,8 +338,9 @@ class Simulation:
             lane.group = None
             lane.trip_symbols = None
 
+        # A lane that finds its end at a rejoin or in its result buffer knows it before the end pulse, but the
+        # scheduler learns the end, the table mean and the known start only at the pulse.
         def publish(group, start, at):
-            nonlocal last_known
             length = start - plan.group_starts[group - 1]
             known[group] = start
             known_at[group] = at
@@ -347,6 +349,10 @@ class Simulation:
                 self.event("E", group, at - 1)
                 self.event("R", group, len(records[group].values))
             end_pulses.add(at - 1)
+            pending_ends.append((at - 1, group, length))
+
+        def learn(group, length):
+            nonlocal last_known
             history.append(min(length, 8191))
             del history[0]
             selector = plan.state.selectors[group - 1]
@@ -537,6 +543,10 @@ class Simulation:
         self.event("B", 0, start_cycle)
         self.event("S", 0, start_cycle)
         while True:
+            # group ends reach the scheduler at their pulse
+            while pending_ends and pending_ends[0][0] <= cycle:
+                learn(*pending_ends.pop(0)[1:])
+
             # scheduler: never in the cycle of a group end, nor in the quiet cycles after a group end or a hand-out
             lane = lanes[next_group % LANES] if next_group < groups else None
             quiet = cycle - last_assign > self.quiet_cycles \
