@@ -28,9 +28,12 @@ RECORDED_ENDS = 24
 END_TRAVEL = 2
 TAIL_READ = 2
 
-# a miss drains the trip in flight and refills the bit buffer, and so does a rejoin
-REPLAY_START = 5
-REJOIN_RESTART = 3
+# A new start position empties the bit buffer, so the first peek comes 3 cycles later, or 4 when it lies past
+# bit 44 of its word and needs a second window word. A miss restarts a cycle after it is found, or two when the
+# lane peeked in the cycle of the miss.
+BUFFER_REFILL = 3
+SINGLE_WORD_BITS = 44
+MISS_RESTART = 1
 
 # ends beyond the recorded ones are scanned from the result buffer, two a cycle after a two-cycle start
 SCAN_START = 2
@@ -291,6 +294,10 @@ class Simulation:
         def visible(group, now):
             return group in known and known_at[group] <= now
 
+        # cycles from a new start position to its first peek
+        def refill(position):
+            return BUFFER_REFILL + (1 if position % 64 > SINGLE_WORD_BITS else 0)
+
         def guess_start(group):
             base = known[last_known]
             if self.guess == "table":
@@ -324,7 +331,8 @@ class Simulation:
             self.event("A", group, now)
             lane.group = record
             lane.position = record.guess
-            lane.resume = now if record.outcome else now + 1
+            # group 0 takes its first word from the input bypass
+            lane.resume = now if group == 0 else now + refill(record.guess)
             lane.records.append(record)
             records[group] = record
 
@@ -384,11 +392,17 @@ class Simulation:
                     self.event("M", record.number, now)
                 record.miss_waiting = True
                 return
+            # a peek issued in the cycle of the miss is cancelled, and the restart waits for it
+            restart = now + MISS_RESTART
             if not record.miss_waiting:
                 self.event("M", record.number, now)
+                if lane.trip_symbols is None and not record.stopped and now >= lane.resume \
+                        and len(record.values) < SPECULATIVE_SYMBOLS - 1 and word_ready(lane.position, now):
+                    restart += 1
             record.miss_waiting = False
+            first_peek = restart + refill(record.start)
             self.replays += 1
-            if store and self.replay_depth and rejoin(lane, record, now):
+            if store and self.replay_depth and rejoin(lane, record, first_peek):
                 self.count(reason + ", store met the parse")
                 return
             self.count(reason + ", decoded again in full")
@@ -396,7 +410,7 @@ class Simulation:
             record.replay_count = min(self.replay_depth, record.count)
             record.kept = 0
             record.full = True
-            self.event("F", record.number, now + REPLAY_START + plan.trip_cycles(record.selector, record.start, record.replay_count))
+            self.event("F", record.number, first_peek + plan.trip_cycles(record.selector, record.start, record.replay_count))
             record.replayed = True
             record.values = []
             record.ends = []
@@ -406,12 +420,12 @@ class Simulation:
             lane.position = record.start
             lane.trip_end = -1
             lane.trip_symbols = None
-            lane.resume = now + REPLAY_START
+            lane.resume = first_peek
             record.confirmed = True
             record.confirmed_at = now
             record.offset = 0
 
-        def rejoin(lane, record, now):
+        def rejoin(lane, record, first_peek):
             """Decode again from the true start until the speculative parse is met."""
             boundaries = {record.lane_start: 0}
             for index, end in enumerate(record.ends[:self.recorded_ends]):
@@ -422,7 +436,7 @@ class Simulation:
                 if symbol.end in boundaries:
                     kept = boundaries[symbol.end]
                     cycles = plan.trip_cycles(record.selector, record.start, count)
-                    done = now + REPLAY_START + cycles + 1
+                    done = first_peek + cycles + 1
                     self.event("C", record.number, done)
                     record.values = [item.value for item in truth[:count]] + record.values[kept:]
                     record.ends = [item.end for item in truth[:count]] + record.ends[kept:]
@@ -435,8 +449,8 @@ class Simulation:
                     record.replay_count = count
                     record.kept = kept
                     record.stopped = False
-                    lane.resume = done + REJOIN_RESTART
                     lane.position = record.ends[-1]
+                    lane.resume = done + refill(lane.position)
                     if lane.trip_symbols is not None:
                         lane.trip_symbols = None
                     if len(record.values) >= record.count:
