@@ -35,6 +35,12 @@ BUFFER_REFILL = 3
 SINGLE_WORD_BITS = 44
 MISS_RESTART = 1
 
+# a full replay store is compared a cycle after its last symbol retires, and the lane peeks again a cycle later
+STORE_FULL_RESTART = 2
+
+# replayed symbols reach the merge through the store count and then the merge view, a cycle later than written ones
+STORE_SEES = 1
+
 # ends beyond the recorded ones are scanned from the result buffer, two a cycle after a two-cycle start
 SCAN_START = 2
 
@@ -91,11 +97,12 @@ class GroupRecord:
     miss_waiting: bool = False
     scan_until: int = -1
     full: bool = False
+    store_full_at: int = -1
 
     def word_end(self, index):
-        """Last group symbol in the word that holds group symbol index."""
+        """Last group symbol in the word that holds group symbol index, or in the merge's read from the store."""
         if self.replay_count and index < self.replay_count:
-            end = min(index | 1, self.replay_count - 1)
+            end = min(index + RANKS_PER_CYCLE - 1, self.replay_count - 1)
         elif self.replay_count:
             recorded = self.kept + index - self.replay_count
             end = self.replay_count + (recorded | 1) - self.kept
@@ -410,7 +417,7 @@ class Simulation:
             record.replay_count = min(self.replay_depth, record.count)
             record.kept = 0
             record.full = True
-            self.event("F", record.number, first_peek + plan.trip_cycles(record.selector, record.start, record.replay_count))
+            record.store_full_at = None
             record.replayed = True
             record.values = []
             record.ends = []
@@ -490,6 +497,7 @@ class Simulation:
 
             # complete a trip in flight
             if lane.trip_symbols is not None and lane.trip_end == now:
+                stored = len(record.values)
                 for value, end in lane.trip_symbols:
                     record.values.append(value)
                     record.ends.append(end)
@@ -499,6 +507,10 @@ class Simulation:
                         break
                 lane.position = record.ends[-1]
                 lane.trip_symbols = None
+                if record.store_full_at is None and stored < record.replay_count <= len(record.values):
+                    record.store_full_at = now + 1
+                    self.event("F", record.number, now + 1)
+                    lane.resume = max(lane.resume, now + STORE_FULL_RESTART)
                 if record.confirmed:
                     if len(record.values) >= record.offset + record.count:
                         finish(lane, record, now)
@@ -530,6 +542,10 @@ class Simulation:
                 if not record.confirmed:
                     check(lane, now)
                 return
+
+            # a pair whose first symbol takes the store's last place leaves its second to the next trip
+            if record.store_full_at is None and len(record.values) == record.replay_count - 1:
+                symbols = symbols[:1]
             lane.trip_symbols = symbols
             lane.trip_long = long_code
             lane.trip_end = now + TRIP_CYCLES * (2 if long_code else 1)
@@ -537,12 +553,18 @@ class Simulation:
         # the block's first symbol is taken from the lane's write data
         def seen(record, index, now):
             delay = 0 if record.number == 0 and index == 0 else MERGE_SEES
+            if record.full and index < record.replay_count:
+                delay += STORE_SEES
             return index < len(record.ready) and record.ready[index] + delay < now
 
         def open_for_merge(record, now):
             if record is not None and record.number == 0:
                 return True
             return record is not None and record.confirmed and record.confirmed_at + MERGE_SEES < now
+
+        # a group decoded again in full counts as confirmed for the next group's read once its store is full
+        def pair_open(record, now):
+            return record.store_full_at is not None and record.store_full_at + MERGE_SEES < now
 
         def first_read(record, now):
             """Symbols of a group's first read: the rest of its first word, at most R."""
@@ -645,7 +667,7 @@ class Simulation:
 
                         # the first symbols of the next group ride along with the last word
                         following = records.get(merge_group)
-                        if RANKS_PER_CYCLE > 1 and open_for_merge(following, cycle) \
+                        if RANKS_PER_CYCLE > 1 and open_for_merge(following, cycle) and pair_open(following, cycle) \
                                 and committed <= QUEUE_SYMBOLS - 4:
                             extra = first_read(following, cycle)
                             if extra and (not following.complete or following.count > extra):
