@@ -54,8 +54,9 @@ which leaves 55,600 of the 555,600 slots empty.
 The model column is the cycle model's prediction for the plan at R = 2:
 the per-table guess and the 16-symbol replay store of the specification
 (Lanes and speculation), and the packer queue of the next section. The
-measured column is the RTL of commit 21c679d, which builds the plan. It
-comes from the merge probe (see below) on the workload run of the
+measured column is the frozen RTL of version 2.0, which builds the plan
+(commit 21c679d, last changed at commit 3fff9ec with the same figures).
+It comes from the merge probe (see below) on the workload run of the
 testbench, whose ``FIGURE symbols_per_cycle`` reads 1.8865 (1,258,151
 symbols in 666,939 cycles). The RTL frozen at commit 1b791a1, with the
 ``RANKS_PER_CYCLE`` default set to 2, read 1.7055, and its causes are
@@ -76,7 +77,7 @@ compared with the model further below.
        are idle. ``PARAMS``, ``LIST`` and ``SELECT`` beats overlap the
        decode. That is 2,120 cycles, or 4,240 slots a block.
      - 0.8%
-     - 0.65%
+     - 0.64%
      - 0.10%
    * - block start and end
      - The first symbol reaches the merge 6 cycles after the first word,
@@ -91,7 +92,7 @@ compared with the model further below.
        word, so it takes 26 reads instead of 25. If half of the groups
        are confirmed that way, a block loses 10,000 slots.
      - 2.0%
-     - 0.29%
+     - 0.53%
      - 0.58%
    * - merge waiting on a lane
      - The lanes offer about 3.4 symbols a cycle against the merge's 2
@@ -100,7 +101,7 @@ compared with the model further below.
        for example while it decodes the margin ahead of its guessed
        start.
      - 0.5%
-     - 0.54%
+     - 0.57%
      - 0.55%
    * - merge waiting on a replay
      - A replay that meets a recorded end within its replay store costs
@@ -110,7 +111,7 @@ compared with the model further below.
        cycles (78 slots). The budget allows 213 full replays a block,
        2.1% of its groups.
      - 3.0%
-     - 1.70%
+     - 2.24%
      - 2.22%
    * - merge waiting on a long code
      - A code of 9 to 20 bits costs one more loop trip. The lanes' spare
@@ -126,7 +127,7 @@ compared with the model further below.
        cycles, so the budget covers about 44,000 bytes a block in long
        runs, 5% of the block.
      - 2.0%
-     - 1.65%
+     - 1.62%
      - 1.68%
    * - reserve
      -
@@ -136,12 +137,12 @@ compared with the model further below.
    * - total
      - ``1 - 1.8 / 2``
      - 10.0%
-     - 4.84%
+     - 5.61%
      - 5.69%
    * - symbols a cycle
      - target ``0.9 R`` at R = 2
      - 1.8
-     - 1.903
+     - 1.888
      - 1.8865
 
 The model column comes from this command, on the generated workload (two
@@ -151,12 +152,75 @@ blocks of about 900 kB and 629,000 symbols each):
 
    python3 model/cycle_model.py tests/cases/workload
 
+The measured column comes from the merge probe:
+
+.. code-block:: console
+
+   scripts/probe_bench.sh 2
+
 The model places every cycle between two blocks under table loads, while
 the probe charges those in which the loader writes no table to block
-start and end, so compare the two rows together. The RTL measures 0.9%
-below the model. Replays cost it 0.5 points more and half-filled result
-words 0.3 points more, and these two differences have not been traced
-group by group. The frozen RTL was 2.2% below the model (see below).
+start and end, so compare the two rows together. The RTL measures 0.07%
+below the model (666,939 cycles against 666,471), and every row agrees
+within 0.06 points. The frozen RTL of version 1.1 at R = 2 agrees as
+closely (see below).
+
+Gap to the RTL
+~~~~~~~~~~~~~~
+
+Until the trace below, the model predicted 1.903, 0.9% above the RTL,
+with 0.5 points fewer replay slots and 0.3 points fewer half-word slots.
+The gap was traced group by group. The model's ``--trace`` and the
+probe's ``PROBE_ARGS=+probe_trace=FILE`` give each group's events, and a
+per-cycle record of the merge's issue and cause on both sides gives the
+slots that each group costs. Where the two parted, the RTL was read, and
+in every case the model did not follow it. The probe counts correctly.
+The model now follows the RTL at these four points, each of them a
+commit to the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - point where the model departed from the RTL
+     - cycles added
+     - symbols a cycle
+   * - The merge's credit counts the symbol queue as it stands at the
+       start of the cycle, with the beat that leaves in it, so the RTL
+       issues the read of the next group's first word (which needs 8 or
+       fewer symbols committed) less often. This was the half-word row.
+     - 1,526
+     - 1.899
+   * - The scheduler learns a group end, its table mean and the known
+       start at the end pulse. The model learned them when a lane found
+       the end at a rejoin or a tail read, 10 or more cycles before the
+       pulse, so its guesses were better than the RTL's.
+     - 1,763
+     - 1.894
+   * - A new start position empties the bit buffer, so a lane peeks 3
+       cycles after a hand-out or a rejoin, and 4 when the start lies past
+       bit 44 of its word. A miss restarts 1 cycle after it is found, or 2
+       when the lane peeked in the miss cycle. The model used 1 cycle after
+       a hand-out and a fixed 5 after a miss.
+     - 388
+     - 1.893
+   * - A full replay takes 2 more cycles after its store fills (the
+       compare, then the first peek), and the pair whose first symbol
+       takes the store's last place leaves its second to another trip. Its
+       stored symbols reach the merge a cycle later than written ones, but
+       at any place, and the next group's read does not take them before
+       the store is full.
+     - 1,730
+     - 1.888
+
+With the guess taken at the pulse, the model's guesses equal the RTL's
+in 25,147 of 25,163 guessed groups, and its outcomes in 25,135 of
+25,164. The time from a miss to a rejoin or to a full store matches to
+the cycle in 96% of the replayed groups, and from a full store to the
+group end in all of them. A confirmation, however, falls a cycle earlier
+or later than in the RTL in about 40% of the groups, so the phase of a
+lane's trips still differs at times, probably after a stall. This and
+the 468 cycles that remain were not traced.
 
 The plan
 ~~~~~~~~
@@ -245,8 +309,8 @@ measure them. Its scheduler summed the means and added the known start
 in one cycle, and its packer selected the head and next entries from an
 8-entry ring in front of the fill. Both fallbacks of the design review
 are built instead: the stride register, with a third quiet cycle, and
-the shifting queue. The cycle model gives the same 1.903 with the third
-quiet cycle (``--quiet-cycles 2``, the default) as without it. The lane's
+the shifting queue. The cycle model gives 1.888 with the third quiet
+cycle (``--quiet-cycles 2``, the default) and 1.889 without it. The lane's
 longest path is not changed by the plan. It starts at the result buffer
 macro, whose Liberty gives 218 ps from clock to data, and the same path
 of the frozen lane met setup in sign-off of run r16, whose worst path lies
@@ -291,59 +355,70 @@ stage. A second argument names another RTL folder to measure.
 The cycle model, run with the frozen RTL's settings (``--guess recent
 --replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1``),
 gives the model column below, and the measured column is the frozen RTL.
+The first two model columns are earlier versions of the model: the first
+one, and the one before the trace of the gap (Gap to the RTL).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - cause
-     - model, earlier
+     - model, first
+     - model, before the trace
      - model
      - measured
    * - table loads, block start and end
      - 0.62%
      - 0.59%
      - 0.58%
+     - 0.58%
    * - half-filled result words
      - 1.80%
      - 1.27%
+     - 1.56%
      - 1.65%
    * - merge waiting on a lane
      - 0.32%
      - 1.96%
+     - 2.35%
      - 2.12%
    * - merge waiting on a replay
      - 3.68%
      - 4.81%
+     - 6.14%
      - 5.99%
    * - merge waiting on a long code
      - 0.02%
      - 0.01%
      - 0.02%
+     - 0.02%
    * - output backpressure from long runs
      - 2.89%
      - 4.22%
+     - 4.08%
      - 4.36%
    * - symbols a cycle
      - 1.813
      - 1.743
+     - 1.705
      - 1.7055
 
-The earlier model left out costs that the RTL pays and that are now
-modeled: the two edges that a group end takes to reach the next lane's
-compare, and two more when the lane reads it from its result buffer; the
+The first model left out costs that the RTL pays and that the later
+versions model: the two edges that a group end takes to reach the next
+lane's compare, and two more when the lane reads it from its result
+buffer; the
 scheduler's quiet cycle between hand-outs, and a lane that takes a group
 only after its end pulse and the merge's pop of its older group; the
 cycle after each retired entry in which a lane that holds a known end
 compares it before its next peek; the scan of the result buffer for an
-end beyond the 24 recorded ones; the 5 cycles between a miss and the
-first replayed peek and the 3-cycle restart after a rejoin (the probe
-measures 10.3 cycles from a miss to a rejoin for 3.1 replayed symbols);
+end beyond the 24 recorded ones; the cycles between a miss and the
+first replayed peek and the restart after a rejoin (the probe measures
+10.3 cycles from a miss to a rejoin for 3.1 replayed symbols);
 the merge's view of written counts a cycle late, its three stages and
 12-symbol queue, its read of a partly written word and its read of the
 next group's first word; and a back end in which the run counter and the
 list pass one entry a cycle into the packer's queue, whose ready is
-registered, and the packer spends one entry a cycle. The earlier model
+registered, and the packer spends one entry a cycle. The first model
 drained 8 bytes a cycle across entries, which hid most of the
 backpressure.
 
@@ -353,21 +428,18 @@ scheduler never waits for a selector, and a lane waits for a body word
 that the input has not yet written in only 14 lane cycles, although the
 input is held for window space in 88% of the cycles.
 
-The model is still 2.2% above the RTL. Most of the rest is the replay
-row (1.2 points) and the half-word row (0.4 points). The probe and the
-model both split the replay row by the phase of the group that the merge
-waits for. The miss and the store phase take 1.94% in the RTL and 1.72%
-in the model, and the live decode after a full store 3.94% against
-3.01%. A trace of group events (``--trace`` in the model,
-``PROBE_ARGS=+probe_trace=FILE`` for the probe) gives the same timing
-for each step within 1 cycle on average: 85 cycles from hand-out to the
-true start, 2.7 from the true start to a confirmation, 10.3 from a miss
-to a rejoin, 15.5 from a miss to a full store and 67 from a miss to the
-end of a group decoded in full. The merge, however, starts a group 18.8
-cycles after the group's end in the RTL and 23.1 in the model, so the
-model hides more of each replay behind the merge. The cause of that
-difference is not yet found. The built RTL of the plan, whose replay row
-is about a third of the frozen one, is 0.9% below the model.
+The model before the trace was 2.2% above the frozen RTL, most of it in
+the replay row (1.2 points) and the half-word row (0.4 points). The
+points found by the trace on the built RTL (Gap to the RTL) close that
+gap as well, and the model now gives 1.705 against the 1.7055 measured.
+Both split the replay row by the phase of the group that the merge waits
+for. The miss and the store phase take 1.94% in the RTL and 2.10% in the
+model, and the live decode after a full store 3.94% in both. The frozen
+RTL was not probed again, so its column comes from the earlier probe
+run, whose trace gave 85 cycles from hand-out to the true start, 2.7
+from the true start to a confirmation, 10.3 from a miss to a rejoin,
+15.5 from a miss to a full store and 67 from a miss to the end of a
+group decoded in full.
 
 Speculation
 ~~~~~~~~~~~
@@ -402,7 +474,7 @@ exactly. 16,928 groups are confirmed without a replay, 677 of them by a
 scan of the result buffer. Of the 8,234 replays (32.7% of the groups),
 7,125 meet the speculative parse in the store, after 3.8 replayed symbols
 on average, 11.4 cycles after the miss, and 1,109 groups (4.4%) are
-decoded again in full, where the model gives 32.1% and 4.2%.
+decoded again in full, where the model gives 32.6% and 4.4%.
 
 Options
 ~~~~~~~
@@ -419,78 +491,82 @@ a change to the frozen RTL at R = 2.
      - full replays
      - output backpressure
    * - the frozen RTL
-     - 1.743
-     - 11.8%
-     - 4.22%
+     - 1.705
+     - 12.5%
+     - 4.08%
    * - replay store of 16 symbols
-     - 1.789
-     - 7.5%
-     - 4.51%
-   * - 48 recorded ends instead of 24
-     - 1.780
-     - 9.5%
+     - 1.763
+     - 7.8%
      - 4.42%
+   * - 48 recorded ends instead of 24
+     - 1.750
+     - 10.1%
+     - 4.33%
    * - guess from a running mean per table
-     - 1.828
-     - 7.3%
-     - 4.63%
+     - 1.812
+     - 7.6%
+     - 4.58%
    * - packer queue of 8, one entry a cycle
-     - 1.746
-     - 11.8%
-     - 3.84%
+     - 1.709
+     - 12.5%
+     - 3.63%
    * - packer queue of 2, two entries a cycle
-     - 1.746
-     - 11.8%
-     - 3.95%
+     - 1.708
+     - 12.5%
+     - 3.82%
    * - packer queue of 8, two entries a cycle
-     - 1.776
-     - 11.7%
-     - 1.42%
+     - 1.731
+     - 12.5%
+     - 1.35%
    * - packer queue of 16, two entries a cycle
-     - 1.779
-     - 11.7%
-     - 1.06%
+     - 1.733
+     - 12.5%
+     - 1.02%
    * - per-table guess and a store of 16
-     - 1.845
-     - 4.3%
+     - 1.835
+     - 4.4%
      - 4.74%
    * - per-table guess and the packer queue of 8
-     - 1.877
-     - 7.3%
-     - 1.56%
+     - 1.856
+     - 7.6%
+     - 1.53%
    * - the plan: per-table guess, a store of 16 and the packer queue of 8
-     - 1.903
-     - 4.2%
-     - 1.64%
-   * - the plan with a store of 12
-     - 1.895
-     - 5.2%
-     - 1.62%
-   * - the plan with a packer queue of 4
-     - 1.893
-     - 4.2%
-     - 2.21%
-   * - the plan with a packer queue of 16
-     - 1.910
-     - 4.2%
-     - 1.23%
-   * - the plan with 48 recorded ends
-     - 1.928
-     - 2.2%
-     - 1.70%
-   * - the plan with ``MARGIN`` 24
-     - 1.908
-     - 4.2%
-     - 1.63%
-   * - the plan with ``MARGIN`` 16
-     - 1.906
+     - 1.888
      - 4.4%
-     - 1.61%
+     - 1.62%
+   * - the plan with a store of 12
+     - 1.877
+     - 5.5%
+     - 1.59%
+   * - the plan with a packer queue of 4
+     - 1.879
+     - 4.4%
+     - 2.18%
+   * - the plan with a packer queue of 16
+     - 1.894
+     - 4.4%
+     - 1.21%
+   * - the plan with 48 recorded ends
+     - 1.917
+     - 2.3%
+     - 1.68%
+   * - the plan with ``MARGIN`` 24
+     - 1.892
+     - 4.4%
+     - 1.60%
+   * - the plan with ``MARGIN`` 16
+     - 1.889
+     - 4.7%
+     - 1.59%
 
 The plan keeps the reset value of ``MARGIN`` at 32. 48 recorded ends
-would add another 0.025, at 312 flops and 48 more 13-bit comparators a
-lane in the compare after each retired entry. The built RTL is 0.9%
-below the model, so the store keeps 24 recorded ends.
+would add another 0.029, at 312 flops and 48 more 13-bit comparators a
+lane in the compare after each retired entry. The built RTL meets the
+target without them, so the store keeps 24 recorded ends. The figures
+come from the model as traced (Gap to the RTL). The rows above the plan
+change the frozen RTL's settings (``--guess recent --replay-depth 8
+--packer-slots 2 --packer-entries 1 --quiet-cycles 1``), and the plan
+rows change the model's defaults, for example ``--replay-depth 12``.
 
 First-byte latency
 ------------------
