@@ -50,26 +50,26 @@ The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on 
 
 * Table port: the first block's `PARAMS` and `LIST` beats take 33 cycles. The `LIMIT` and `ENTRY` beats and the first `SELECT` beat take one cycle each, and start once the previous block's last symbol has left the lanes. A body opens when its tables are in and the previous block's last byte has left.
 * Input: body word n reaches the bit buffers n + 1 cycles after the body opens.
-* Lanes: a trip takes 2 cycles and gives one or two symbols, and a long code takes two trips. A lane packs two symbols a result word across trips, starts each group in a new word, holds at most 32 words and two groups, and stops after 64 symbols while its start is unconfirmed. While it holds a known end, it compares it in the cycle after each retired entry, before its next peek.
-* Scheduler: group g goes to lane g mod 4 once that lane has finished group g-4, sent its end and received the merge's pop of any older group, never in the cycle of a group end, and never in the two cycles after a group end or a hand-out, as the RTL registers the stride and then the guess (`--quiet-cycles 1` gives the single quiet cycle of the frozen RTL). With `--guess table` (the default) the guess is the last known true start plus, for each group in between, its table's running mean length (192 bits at the block's start, moved an eighth of the way to each ended group's length), less `MARGIN`. With `--guess recent` it uses the mean of the last four group lengths, 192 bits before any is known, as the frozen RTL does. A guess below the last known start is raised to it. A group whose true start is already known when it is handed out starts there, confirmed.
+* Lanes: a trip takes 2 cycles and gives one or two symbols, and a long code takes two trips. A lane packs two symbols a result word across trips, starts each group in a new word, holds at most 32 words and two groups, and stops after 64 symbols while its start is unconfirmed. While it holds a known end, it compares it in the cycle after each retired entry, before its next peek. A new start position (a hand-out other than group 0's, a miss or a rejoin) empties the bit buffer, so the first peek comes 3 cycles after it, or 4 when the position lies past bit 44 of its word.
+* Scheduler: group g goes to lane g mod 4 once that lane has finished group g-4, sent its end and received the merge's pop of any older group, never in the cycle of a group end, and never in the two cycles after a group end or a hand-out, as the RTL registers the stride and then the guess (`--quiet-cycles 1` gives the single quiet cycle of the frozen RTL). With `--guess table` (the default) the guess is the last known true start plus, for each group in between, its table's running mean length (192 bits at the block's start, moved an eighth of the way to each ended group's length), less `MARGIN`. With `--guess recent` it uses the mean of the last four group lengths, 192 bits before any is known, as the frozen RTL does. A guess below the last known start is raised to it. A group whose true start is already known when it is handed out starts there, confirmed. The scheduler learns each group end, with its table mean and the known start, at the end pulse, even where the lane has found the end earlier.
 * Group ends: a true end reaches the next lane's compare 2 cycles after its symbol retires, and 4 cycles after a confirmation that finds the end in the result buffer. An end beyond the 24 recorded ends is found by a scan of the result buffer, two ends a cycle after 2 cycles.
-* Replays: as in the specification. A lane starts a replay only when its older group has no symbols in the store. The first replayed peek comes 5 cycles after the miss, and the lane decodes again 3 cycles after a rejoin. Each replayed end is compared with the start and the first 24 recorded ends. With no match within the store, or when the lane stopped before it reached the true start, the group is decoded in full from the true start.
-* Merge: one read a cycle in group order, of the rest of the current word or of up to R symbols from the store, taking what is written so far. Written counts and confirmations are seen a cycle late, except the block's first symbol. The read of a group's last word also takes the next group's first word when that group is confirmed. Reads reach a 12-symbol queue three cycles later, and a read is issued only while at most 10 symbols are queued or in flight.
+* Replays: as in the specification. A lane starts a replay only when its older group has no symbols in the store. The lane restarts 1 cycle after the miss, or 2 when it peeked in the cycle of the miss, and refills the bit buffer from there and again after a rejoin. A group decoded in full splits the pair whose first symbol takes the store's last place, and peeks again 2 cycles after that symbol retires. Each replayed end is compared with the start and the first 24 recorded ends. With no match within the store, or when the lane stopped before it reached the true start, the group is decoded in full from the true start.
+* Merge: one read a cycle in group order, of the rest of the current word or of up to R symbols from any place of the store, taking what is written so far. Written counts and confirmations are seen a cycle late, except the block's first symbol, and the symbols of a group decoded in full reach the merge from its store a cycle later still. The read of a group's last word also takes the next group's first word when that group is confirmed, or its store is full. Reads reach a 12-symbol queue three cycles later, and a read is issued only while at most 10 symbols (8 for one that takes the next group's first word) are queued or in flight, counting the queue as it stood at the start of the cycle.
 * Back end: the symbol queue sends R symbols a beat. The run counter and the list hold a beat each in three stages and pass one beat a cycle into the packer's queue, whose ready is registered. The packer spends at most 8 bytes a cycle, from its head entry and, with `--packer-entries 2` (the default), from the next entry once the head is spent. `--packer-slots` sets the queue's entries, 8 by default and 2 in the frozen RTL. The merge register is 6 cycles from the sink taking the beat, which gives 10 and 12 cycles of first-byte latency for a short and a long first code.
 
 It leaves out `out_ready` and `cmp_valid` gaps, window buffer space and the selector queue (on the workload the merge probe finds no cycle in which the scheduler waits for a selector, and only 14 lane cycles in which a lane waits for a body word that the input has not written), the packer's skid register, read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). Its figures are estimates.
 
 ## Workload estimate
 
-With the plan's defaults and `MARGIN` at 32, the model predicts 1.903 symbols a cycle on the workload case, against the target of 1.8 and the 1.8865 that the workload run of the testbench measures on the RTL of the plan. Of 25,164 groups, 8,075 (32%) replay and 1,051 (4.2%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26 bits.
+With the plan's defaults and `MARGIN` at 32, the model predicts 1.888 symbols a cycle on the workload case (666,471 cycles), against the target of 1.8 and the 1.8865 (666,939 cycles) that the workload run of the testbench measures on the RTL of the plan. Of 25,164 groups, 8,210 (33%) replay and 1,104 (4.4%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26.5 bits, and the guesses equal those of the RTL in all but 16 groups.
 
 | cause | share of slots |
 |---|---|
-| merge waiting on a replay | 1.70% |
-| output backpressure from long runs | 1.65% |
-| table loads (4,275 cycles) | 0.65% |
-| merge waiting on a lane | 0.54% |
-| half-filled result words | 0.29% |
+| merge waiting on a replay | 2.24% |
+| output backpressure from long runs | 1.62% |
+| table loads (4,275 cycles) | 0.64% |
+| merge waiting on a lane | 0.57% |
+| half-filled result words | 0.53% |
 | merge waiting on a long code | 0.01% |
 
-`--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1` models the frozen RTL. It predicts 1.743, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2, so the model is 2.2% optimistic there, most of it in the replay and half-word causes. The budgets (Throughput) compare the two cause by cause and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess`, `--quiet-cycles` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
+`--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1` models the frozen RTL. It predicts 1.705, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2. The budgets (Throughput) compare the model with the merge probe cause by cause, give the points at which an earlier version of the model departed from the RTL (Gap to the RTL) and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess`, `--quiet-cycles` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
