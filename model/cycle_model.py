@@ -359,15 +359,16 @@ class Simulation:
             length = start - plan.group_starts[group - 1]
             known[group] = start
             known_at[group] = at
-            self.event("N", group - 1, at - 1)
-            if group in records:
-                self.event("E", group, at - 1)
-                self.event("R", group, len(records[group].values))
             end_pulses.add(at - 1)
             pending_ends.append((at - 1, group, length))
 
-        def learn(group, length):
+        # the trace takes the end at its pulse, so that its events stay in cycle order
+        def learn(pulse, group, length):
             nonlocal last_known
+            self.event("N", group - 1, pulse)
+            if group in records:
+                self.event("E", group, pulse)
+                self.event("R", group, len(records[group].values))
             history.append(min(length, 8191))
             del history[0]
             selector = plan.state.selectors[group - 1]
@@ -581,7 +582,7 @@ class Simulation:
         while True:
             # group ends reach the scheduler at their pulse
             while pending_ends and pending_ends[0][0] <= cycle:
-                learn(*pending_ends.pop(0)[1:])
+                learn(*pending_ends.pop(0))
 
             # scheduler: never in the cycle of a group end, nor in the quiet cycles after a group end or a hand-out
             lane = lanes[next_group % LANES] if next_group < groups else None
