@@ -679,8 +679,10 @@ class Simulation:
                                 symbol_index += extra
                                 delivered += extra
                     in_flight.append((cycle + MERGE_STAGES, sizes))
+                    # the merge probe charges a short read from the store to half-filled words, even while the store fills
+                    from_store = record.replay_count and low < record.replay_count
                     if delivered < RANKS_PER_CYCLE:
-                        lost_reason = "lane" if partial and not lone_first else "half"
+                        lost_reason = "lane" if partial and not lone_first and not from_store else "half"
                     elif delivered > RANKS_PER_CYCLE:
                         lost_reason = "half"
                 else:
