@@ -92,7 +92,7 @@ compared with the model further below.
        word, so it takes 26 reads instead of 25. If half of the groups
        are confirmed that way, a block loses 10,000 slots.
      - 2.0%
-     - 0.53%
+     - 0.56%
      - 0.58%
    * - merge waiting on a lane
      - The lanes offer about 3.4 symbols a cycle against the merge's 2
@@ -101,7 +101,7 @@ compared with the model further below.
        for example while it decodes the margin ahead of its guessed
        start.
      - 0.5%
-     - 0.57%
+     - 0.54%
      - 0.55%
    * - merge waiting on a replay
      - A replay that meets a recorded end within its replay store costs
@@ -221,6 +221,17 @@ group end in all of them. A confirmation, however, falls a cycle earlier
 or later than in the RTL in about 40% of the groups, so the phase of a
 lane's trips still differs at times, probably after a stall. This and
 the 468 cycles that remain were not traced.
+
+The model now also charges a read of one symbol from the replay store to
+half-filled result words, as the probe does, also while the store still
+fills. It charged such a read to the lane before, which moved 0.03
+points between the two rows on the workload. As a check in another
+regime, the ``long_body`` case, in which 80% of the groups are decoded
+again in full, gives 1,654,458 cycles in the model and 1,654,345 in the
+RTL (0.5460 symbols a cycle, from the bench that the probe script
+builds, run with ``+test=workload +case=long_body``), where the model
+before the trace gave 1,616,574. Its rows agree within 0.4 points, at 51.1% against
+50.7% for replays and 13.7% against 14.1% for half-filled words.
 
 The plan
 ~~~~~~~~
@@ -375,12 +386,12 @@ one, and the one before the trace of the gap (Gap to the RTL).
    * - half-filled result words
      - 1.80%
      - 1.27%
-     - 1.56%
+     - 1.64%
      - 1.65%
    * - merge waiting on a lane
      - 0.32%
      - 1.96%
-     - 2.35%
+     - 2.27%
      - 2.12%
    * - merge waiting on a replay
      - 3.68%

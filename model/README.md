@@ -68,8 +68,8 @@ With the plan's defaults and `MARGIN` at 32, the model predicts 1.888 symbols a 
 | merge waiting on a replay | 2.24% |
 | output backpressure from long runs | 1.62% |
 | table loads (4,275 cycles) | 0.64% |
-| merge waiting on a lane | 0.57% |
-| half-filled result words | 0.53% |
+| half-filled result words | 0.56% |
+| merge waiting on a lane | 0.54% |
 | merge waiting on a long code | 0.01% |
 
 `--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1` models the frozen RTL. It predicts 1.705, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2. The budgets (Throughput) compare the model with the merge probe cause by cause, give the points at which an earlier version of the model departed from the RTL (Gap to the RTL) and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess`, `--quiet-cycles` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
