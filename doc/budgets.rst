@@ -162,8 +162,8 @@ The model places every cycle between two blocks under table loads, while
 the probe charges those in which the loader writes no table to block
 start and end, so compare the two rows together. The RTL measures 0.07%
 below the model (666,939 cycles against 666,471), and every row agrees
-within 0.06 points. The frozen RTL of version 1.1 at R = 2 agrees as
-closely (see below).
+within 0.06 points. The frozen RTL of version 1.1 at R = 2 measures
+0.03% above the model, with every row within 0.3 points (see below).
 
 Gap to the RTL
 ~~~~~~~~~~~~~~
@@ -216,7 +216,7 @@ commit to the model.
 With the guess taken at the pulse, the model's guesses equal the RTL's
 in 25,147 of 25,163 guessed groups, and its outcomes in 25,135 of
 25,164. The time from a miss to a rejoin or to a full store matches to
-the cycle in 96% of the replayed groups, and from a full store to the
+the cycle in 95% of the replayed groups, and from a full store to the
 group end in all of them. A confirmation, however, falls a cycle earlier
 or later than in the RTL in about 40% of the groups, so the phase of a
 lane's trips still differs at times, probably after a stall. This and
@@ -230,8 +230,9 @@ regime, the ``long_body`` case, in which 80% of the groups are decoded
 again in full, gives 1,654,458 cycles in the model and 1,654,345 in the
 RTL (0.5460 symbols a cycle, from the bench that the probe script
 builds, run with ``+test=workload +case=long_body``), where the model
-before the trace gave 1,616,574. Its rows agree within 0.4 points, at 51.1% against
-50.7% for replays and 13.7% against 14.1% for half-filled words.
+before the trace gave 1,616,574. Its rows agree within 0.4 points, at
+51.1% against 50.7% for replays and 13.7% against 14.1% for half-filled
+words.
 
 The plan
 ~~~~~~~~
@@ -417,14 +418,13 @@ one, and the one before the trace of the gap (Gap to the RTL).
 The first model left out costs that the RTL pays and that the later
 versions model: the two edges that a group end takes to reach the next
 lane's compare, and two more when the lane reads it from its result
-buffer; the
-scheduler's quiet cycle between hand-outs, and a lane that takes a group
-only after its end pulse and the merge's pop of its older group; the
-cycle after each retired entry in which a lane that holds a known end
-compares it before its next peek; the scan of the result buffer for an
-end beyond the 24 recorded ones; the cycles between a miss and the
-first replayed peek and the restart after a rejoin (the probe measures
-10.3 cycles from a miss to a rejoin for 3.1 replayed symbols);
+buffer; the scheduler's quiet cycle between hand-outs, and a lane that
+takes a group only after its end pulse and the merge's pop of its older
+group; the cycle after each retired entry in which a lane that holds a
+known end compares it before its next peek; the scan of the result
+buffer for an end beyond the 24 recorded ones; the cycles between a miss
+and the first replayed peek and the restart after a rejoin (the probe
+measures 10.3 cycles from a miss to a rejoin for 3.1 replayed symbols);
 the merge's view of written counts a cycle late, its three stages and
 12-symbol queue, its read of a partly written word and its read of the
 next group's first word; and a back end in which the run counter and the
