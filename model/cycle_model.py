@@ -58,6 +58,9 @@ UPSTREAM_BEATS = 3
 PACKER_SLOTS = 8
 PACKER_ENTRIES = 2
 
+# cause numbers of the issue record, as the merge probe writes them
+ISSUE_CAUSES = {"table": 0, "edge": 1, "half": 2, "lane": 3, "replay": 4, "long": 5, "output": 6}
+
 # merge register to the sink taking the beat: run counter, lookahead, lookup, packer, output register, sink
 BACK_END_EDGES = 6
 
@@ -234,6 +237,7 @@ class Simulation:
         self.late_guess = late_guess
         self.lost = {key: 0 for key, name in CATEGORIES}
         self.trace = None
+        self.issue_trace = None
         self.replay_split = {"miss or store phase": 0, "after a rejoin": 0, "after a full store": 0}
         self.replays = 0
         self.outcomes = {}
@@ -633,6 +637,7 @@ class Simulation:
                 cycle += 1
                 continue
             record = records.get(merge_group)
+            issue_group = merge_group
             # the merge counts the queue as it stood at the start of the cycle, with the beat that leaves in it
             committed = leaving + len(queue) + sum(len(item[1]) for item in in_flight)
             delivered = 0
@@ -689,6 +694,9 @@ class Simulation:
                     lost_reason = self.wait_reason(lanes, merge_group, record)
             if first_merge is None:
                 lost_reason = "edge"
+            if self.issue_trace is not None and first_merge is not None:
+                cause = ISSUE_CAUSES[lost_reason or "half"]
+                self.issue_trace.write(f"{cycle} {issue_group} {delivered} {cause}\n")
             if lost_reason is not None:
                 self.lost[lost_reason] += RANKS_PER_CYCLE - delivered
             if lost_reason == "replay":
@@ -793,6 +801,7 @@ def main():
     parser.add_argument("--quiet-cycles", type=int, default=QUIET_CYCLES,
                         help="cycles without a hand-out after a hand-out or a group end")
     parser.add_argument("--trace", help="write group events to this file")
+    parser.add_argument("--issue-trace", help="write each cycle's merge issue and its cause to this file")
     parser.add_argument("--guess", choices=["recent", "table"], default="table",
                         help="guess from the mean of recent groups, or from a running mean per table")
     arguments = parser.parse_args()
@@ -804,6 +813,8 @@ def main():
                                 arguments.packer_slots, arguments.packer_entries, arguments.quiet_cycles)
         if arguments.trace:
             simulation.trace = open(arguments.trace, "w")
+        if arguments.issue_trace:
+            simulation.issue_trace = open(arguments.issue_trace, "w")
         simulation.run()
         simulation.report(lambda line: print("  " + line))
     return 0

@@ -369,6 +369,22 @@ module merge_probe #(
     end
   end
 
+  // optional record of each cycle's issue and cause, from the merge's first read of a block
+  int issue_trace;
+  string issue_trace_name;
+  initial begin
+    issue_trace = 0;
+    if ($value$plusargs("probe_issue=%s", issue_trace_name)) begin
+      issue_trace = $fopen(issue_trace_name, "w");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_trace != 0 && merge_active && block_open) begin
+      $fwrite(issue_trace, "%0d %0d %0d %0d\n", cycle, group, issued_now, cause);
+    end
+  end
+
   final begin
     automatic longint cycles = last_out - start_cycle + 1;
     automatic longint slots = longint'(R) * cycles;
