@@ -170,10 +170,11 @@ Gap to the RTL
 
 Until the trace below, the model predicted 1.903, 0.9% above the RTL,
 with 0.5 points fewer replay slots and 0.3 points fewer half-word slots.
-The gap was traced group by group. The model's ``--trace`` and the
-probe's ``PROBE_ARGS=+probe_trace=FILE`` give each group's events, and a
-per-cycle record of the merge's issue and cause on both sides gives the
-slots that each group costs. Where the two parted, the RTL was read, and
+The gap was traced group by group. The model's ``--trace FILE`` and the
+probe's ``PROBE_ARGS=+probe_trace=FILE`` give each group's events, and
+the model's ``--issue-trace FILE`` and the probe's ``+probe_issue=FILE``
+give each cycle's merge group, symbols issued and cause, from which you
+can sum the slots that each group costs. Where the two parted, the RTL was read, and
 in every case the model did not follow it. The probe counts correctly.
 The model now follows the RTL at these four points, each of them a
 commit to the model.

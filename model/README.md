@@ -72,4 +72,4 @@ With the plan's defaults and `MARGIN` at 32, the model predicts 1.888 symbols a 
 | merge waiting on a lane | 0.54% |
 | merge waiting on a long code | 0.01% |
 
-`--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1` models the frozen RTL. It predicts 1.705, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2. The budgets (Throughput) compare the model with the merge probe cause by cause, give the points at which an earlier version of the model departed from the RTL (Gap to the RTL) and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess`, `--quiet-cycles` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group.
+`--guess recent --replay-depth 8 --packer-slots 2 --packer-entries 1 --quiet-cycles 1` models the frozen RTL. It predicts 1.705, against 1.7055 measured by the workload run of the testbench with `RANKS_PER_CYCLE` at 2. The budgets (Throughput) compare the model with the merge probe cause by cause, give the points at which an earlier version of the model departed from the RTL (Gap to the RTL) and list the options that were tried: `--replay-depth`, `--recorded-ends`, `--packer-slots`, `--packer-entries`, `--guess`, `--quiet-cycles` and `--margin`. `--trace FILE` writes each group's events (hand-out, true start, miss, confirmation, full store, end, merge start) with their cycles, in the same form as the merge probe's trace, so that you can compare the two group by group. `--issue-trace FILE` writes each cycle's merge group, symbols issued and cause number (0 table loads, 1 block start and end, 2 half-filled result words, 3 lane, 4 replay, 5 long code, 6 output backpressure), as the probe does with `+probe_issue=FILE`.
