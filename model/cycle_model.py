@@ -28,9 +28,18 @@ RECORDED_ENDS = 24
 END_TRAVEL = 2
 TAIL_READ = 2
 
-# a miss drains the trip in flight and refills the bit buffer, and so does a rejoin
-REPLAY_START = 5
-REJOIN_RESTART = 3
+# A new start position empties the bit buffer, so the first peek comes 3 cycles later, or 4 when it lies past
+# bit 44 of its word and needs a second window word. A miss restarts a cycle after it is found, or two when the
+# lane peeked in the cycle of the miss.
+BUFFER_REFILL = 3
+SINGLE_WORD_BITS = 44
+MISS_RESTART = 1
+
+# a full replay store is compared a cycle after its last symbol retires, and the lane peeks again a cycle later
+STORE_FULL_RESTART = 2
+
+# replayed symbols reach the merge through the store count and then the merge view, a cycle later than written ones
+STORE_SEES = 1
 
 # ends beyond the recorded ones are scanned from the result buffer, two a cycle after a two-cycle start
 SCAN_START = 2
@@ -48,6 +57,9 @@ QUEUE_SYMBOLS = 12
 UPSTREAM_BEATS = 3
 PACKER_SLOTS = 8
 PACKER_ENTRIES = 2
+
+# cause numbers of the issue record, as the merge probe writes them
+ISSUE_CAUSES = {"table": 0, "edge": 1, "half": 2, "lane": 3, "replay": 4, "long": 5, "output": 6}
 
 # merge register to the sink taking the beat: run counter, lookahead, lookup, packer, output register, sink
 BACK_END_EDGES = 6
@@ -88,11 +100,12 @@ class GroupRecord:
     miss_waiting: bool = False
     scan_until: int = -1
     full: bool = False
+    store_full_at: int = -1
 
     def word_end(self, index):
-        """Last group symbol in the word that holds group symbol index."""
+        """Last group symbol in the word that holds group symbol index, or in the merge's read from the store."""
         if self.replay_count and index < self.replay_count:
-            end = min(index | 1, self.replay_count - 1)
+            end = min(index + RANKS_PER_CYCLE - 1, self.replay_count - 1)
         elif self.replay_count:
             recorded = self.kept + index - self.replay_count
             end = self.replay_count + (recorded | 1) - self.kept
@@ -224,6 +237,7 @@ class Simulation:
         self.late_guess = late_guess
         self.lost = {key: 0 for key, name in CATEGORIES}
         self.trace = None
+        self.issue_trace = None
         self.replay_split = {"miss or store phase": 0, "after a rejoin": 0, "after a full store": 0}
         self.replays = 0
         self.outcomes = {}
@@ -265,6 +279,7 @@ class Simulation:
         known = {0: 0}
         known_at = {0: open_cycle}
         end_pulses = set()
+        pending_ends = []
         history = [DEFAULT_GROUP_BITS] * RECENT_GROUPS
         table_means = {}
         last_known = 0
@@ -289,6 +304,10 @@ class Simulation:
 
         def visible(group, now):
             return group in known and known_at[group] <= now
+
+        # cycles from a new start position to its first peek
+        def refill(position):
+            return BUFFER_REFILL + (1 if position % 64 > SINGLE_WORD_BITS else 0)
 
         def guess_start(group):
             base = known[last_known]
@@ -323,7 +342,8 @@ class Simulation:
             self.event("A", group, now)
             lane.group = record
             lane.position = record.guess
-            lane.resume = now if record.outcome else now + 1
+            # group 0 takes its first word from the input bypass
+            lane.resume = now if group == 0 else now + refill(record.guess)
             lane.records.append(record)
             records[group] = record
 
@@ -337,16 +357,22 @@ class Simulation:
             lane.group = None
             lane.trip_symbols = None
 
+        # A lane that finds its end at a rejoin or in its result buffer knows it before the end pulse, but the
+        # scheduler learns the end, the table mean and the known start only at the pulse.
         def publish(group, start, at):
-            nonlocal last_known
             length = start - plan.group_starts[group - 1]
             known[group] = start
             known_at[group] = at
-            self.event("N", group - 1, at - 1)
-            if group in records:
-                self.event("E", group, at - 1)
-                self.event("R", group, len(records[group].values))
             end_pulses.add(at - 1)
+            pending_ends.append((at - 1, group, length))
+
+        # the trace takes the end at its pulse, so that its events stay in cycle order
+        def learn(pulse, group, length):
+            nonlocal last_known
+            self.event("N", group - 1, pulse)
+            if group in records:
+                self.event("E", group, pulse)
+                self.event("R", group, len(records[group].values))
             history.append(min(length, 8191))
             del history[0]
             selector = plan.state.selectors[group - 1]
@@ -378,11 +404,17 @@ class Simulation:
                     self.event("M", record.number, now)
                 record.miss_waiting = True
                 return
+            # a peek issued in the cycle of the miss is cancelled, and the restart waits for it
+            restart = now + MISS_RESTART
             if not record.miss_waiting:
                 self.event("M", record.number, now)
+                if lane.trip_symbols is None and not record.stopped and now >= lane.resume \
+                        and len(record.values) < SPECULATIVE_SYMBOLS - 1 and word_ready(lane.position, now):
+                    restart += 1
             record.miss_waiting = False
+            first_peek = restart + refill(record.start)
             self.replays += 1
-            if store and self.replay_depth and rejoin(lane, record, now):
+            if store and self.replay_depth and rejoin(lane, record, first_peek):
                 self.count(reason + ", store met the parse")
                 return
             self.count(reason + ", decoded again in full")
@@ -390,7 +422,7 @@ class Simulation:
             record.replay_count = min(self.replay_depth, record.count)
             record.kept = 0
             record.full = True
-            self.event("F", record.number, now + REPLAY_START + plan.trip_cycles(record.selector, record.start, record.replay_count))
+            record.store_full_at = None
             record.replayed = True
             record.values = []
             record.ends = []
@@ -400,12 +432,12 @@ class Simulation:
             lane.position = record.start
             lane.trip_end = -1
             lane.trip_symbols = None
-            lane.resume = now + REPLAY_START
+            lane.resume = first_peek
             record.confirmed = True
             record.confirmed_at = now
             record.offset = 0
 
-        def rejoin(lane, record, now):
+        def rejoin(lane, record, first_peek):
             """Decode again from the true start until the speculative parse is met."""
             boundaries = {record.lane_start: 0}
             for index, end in enumerate(record.ends[:self.recorded_ends]):
@@ -416,7 +448,7 @@ class Simulation:
                 if symbol.end in boundaries:
                     kept = boundaries[symbol.end]
                     cycles = plan.trip_cycles(record.selector, record.start, count)
-                    done = now + REPLAY_START + cycles + 1
+                    done = first_peek + cycles + 1
                     self.event("C", record.number, done)
                     record.values = [item.value for item in truth[:count]] + record.values[kept:]
                     record.ends = [item.end for item in truth[:count]] + record.ends[kept:]
@@ -429,8 +461,8 @@ class Simulation:
                     record.replay_count = count
                     record.kept = kept
                     record.stopped = False
-                    lane.resume = done + REJOIN_RESTART
                     lane.position = record.ends[-1]
+                    lane.resume = done + refill(lane.position)
                     if lane.trip_symbols is not None:
                         lane.trip_symbols = None
                     if len(record.values) >= record.count:
@@ -470,6 +502,7 @@ class Simulation:
 
             # complete a trip in flight
             if lane.trip_symbols is not None and lane.trip_end == now:
+                stored = len(record.values)
                 for value, end in lane.trip_symbols:
                     record.values.append(value)
                     record.ends.append(end)
@@ -479,6 +512,10 @@ class Simulation:
                         break
                 lane.position = record.ends[-1]
                 lane.trip_symbols = None
+                if record.store_full_at is None and stored < record.replay_count <= len(record.values):
+                    record.store_full_at = now + 1
+                    self.event("F", record.number, now + 1)
+                    lane.resume = max(lane.resume, now + STORE_FULL_RESTART)
                 if record.confirmed:
                     if len(record.values) >= record.offset + record.count:
                         finish(lane, record, now)
@@ -510,6 +547,10 @@ class Simulation:
                 if not record.confirmed:
                     check(lane, now)
                 return
+
+            # a pair whose first symbol takes the store's last place leaves its second to the next trip
+            if record.store_full_at is None and len(record.values) == record.replay_count - 1:
+                symbols = symbols[:1]
             lane.trip_symbols = symbols
             lane.trip_long = long_code
             lane.trip_end = now + TRIP_CYCLES * (2 if long_code else 1)
@@ -517,12 +558,18 @@ class Simulation:
         # the block's first symbol is taken from the lane's write data
         def seen(record, index, now):
             delay = 0 if record.number == 0 and index == 0 else MERGE_SEES
+            if record.full and index < record.replay_count:
+                delay += STORE_SEES
             return index < len(record.ready) and record.ready[index] + delay < now
 
         def open_for_merge(record, now):
             if record is not None and record.number == 0:
                 return True
             return record is not None and record.confirmed and record.confirmed_at + MERGE_SEES < now
+
+        # a group decoded again in full counts as confirmed for the next group's read once its store is full
+        def pair_open(record, now):
+            return record.store_full_at is not None and record.store_full_at + MERGE_SEES < now
 
         def first_read(record, now):
             """Symbols of a group's first read: the rest of its first word, at most R."""
@@ -537,6 +584,10 @@ class Simulation:
         self.event("B", 0, start_cycle)
         self.event("S", 0, start_cycle)
         while True:
+            # group ends reach the scheduler at their pulse
+            while pending_ends and pending_ends[0][0] <= cycle:
+                learn(*pending_ends.pop(0))
+
             # scheduler: never in the cycle of a group end, nor in the quiet cycles after a group end or a hand-out
             lane = lanes[next_group % LANES] if next_group < groups else None
             quiet = cycle - last_assign > self.quiet_cycles \
@@ -570,8 +621,10 @@ class Simulation:
             if pipe and slots_ready:
                 slots.append(pipe.pop(0))
             slots_ready = len(slots) < self.packer_slots
+            leaving = 0
             if queue and len(pipe) < UPSTREAM_BEATS:
                 beat = queue[:RANKS_PER_CYCLE]
+                leaving = len(beat)
                 del queue[:RANKS_PER_CYCLE]
                 pipe.append(sum(beat))
             while in_flight and in_flight[0][0] <= cycle:
@@ -584,7 +637,9 @@ class Simulation:
                 cycle += 1
                 continue
             record = records.get(merge_group)
-            committed = len(queue) + sum(len(item[1]) for item in in_flight)
+            issue_group = merge_group
+            # the merge counts the queue as it stood at the start of the cycle, with the beat that leaves in it
+            committed = leaving + len(queue) + sum(len(item[1]) for item in in_flight)
             delivered = 0
             lost_reason = None
             if committed > QUEUE_SYMBOLS - 2:
@@ -618,7 +673,7 @@ class Simulation:
 
                         # the first symbols of the next group ride along with the last word
                         following = records.get(merge_group)
-                        if RANKS_PER_CYCLE > 1 and open_for_merge(following, cycle) \
+                        if RANKS_PER_CYCLE > 1 and open_for_merge(following, cycle) and pair_open(following, cycle) \
                                 and committed <= QUEUE_SYMBOLS - 4:
                             extra = first_read(following, cycle)
                             if extra and (not following.complete or following.count > extra):
@@ -629,14 +684,19 @@ class Simulation:
                                 symbol_index += extra
                                 delivered += extra
                     in_flight.append((cycle + MERGE_STAGES, sizes))
+                    # the merge probe charges a short read from the store to half-filled words, even while the store fills
+                    from_store = record.replay_count and low < record.replay_count
                     if delivered < RANKS_PER_CYCLE:
-                        lost_reason = "lane" if partial and not lone_first else "half"
+                        lost_reason = "lane" if partial and not lone_first and not from_store else "half"
                     elif delivered > RANKS_PER_CYCLE:
                         lost_reason = "half"
                 else:
                     lost_reason = self.wait_reason(lanes, merge_group, record)
             if first_merge is None:
                 lost_reason = "edge"
+            if self.issue_trace is not None and first_merge is not None:
+                cause = ISSUE_CAUSES[lost_reason or "half"]
+                self.issue_trace.write(f"{cycle} {issue_group} {delivered} {cause}\n")
             if lost_reason is not None:
                 self.lost[lost_reason] += RANKS_PER_CYCLE - delivered
             if lost_reason == "replay":
@@ -741,6 +801,7 @@ def main():
     parser.add_argument("--quiet-cycles", type=int, default=QUIET_CYCLES,
                         help="cycles without a hand-out after a hand-out or a group end")
     parser.add_argument("--trace", help="write group events to this file")
+    parser.add_argument("--issue-trace", help="write each cycle's merge issue and its cause to this file")
     parser.add_argument("--guess", choices=["recent", "table"], default="table",
                         help="guess from the mean of recent groups, or from a running mean per table")
     arguments = parser.parse_args()
@@ -752,6 +813,8 @@ def main():
                                 arguments.packer_slots, arguments.packer_entries, arguments.quiet_cycles)
         if arguments.trace:
             simulation.trace = open(arguments.trace, "w")
+        if arguments.issue_trace:
+            simulation.issue_trace = open(arguments.issue_trace, "w")
         simulation.run()
         simulation.report(lambda line: print("  " + line))
     return 0
