@@ -507,6 +507,7 @@ deviation of 26.5 bits, 32.7% of the groups replay, and 4.4% are
 decoded again in full. The RTL frozen at commit 1b791a1, which guessed
 from the mean of the last four groups, had a replay store of 8 symbols
 and a packer queue of 2 entries, measured 1.7055 and lost 14.7%. The
-causes, the cycle model's prediction of 1.903 and the options that were
-weighed are in the budgets (Throughput). At 1, the merge and the back end
+causes, the cycle model's prediction of 1.888 (1.903 before its gap to
+the RTL was traced) and the options that were weighed are in the
+budgets (Throughput). At 1, the merge and the back end
 take one symbol a cycle, and the lanes keep well ahead.
