@@ -71,7 +71,7 @@ runs/signoff.csv and runs/r16_release.rst.
 | clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10), sized to ICGx5 and cloned to 1,638 (634 and 1,004 clones again in r16) | r10, r16 | 428183d, 9885bb2 | met |
 | clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 38.6 ps at SS, 26.4 at TT, 20.4 at FF (0 of 228 port registers over); clock slew 55.4 ps at TT at most (`limit_write_reg/CLK`, 0 of 15,571 pins over) | r16 | 9885bb2 | met |
 | SLVT share | at most 28% of cells | 10.7% of 96,148 standard cells in the final database (LVT 26.9%, RVT 62.4%) | r16 | 9885bb2 | met |
-| protocol models | pass | messages: 2.9 M states, lane pipeline: 1.4 M states, no error | make model | 1b791a1 | met at 1.1; not run at 2.0, whose models hold no replay store and are unchanged (rumur is not installed on this machine) |
+| protocol models | pass | messages: 2.86 M states in 160 s, lane pipeline: 1.44 M states in 145 s, no error (`make model` at 2.0, rumur 2025.02.02 from the distribution's packages); the models hold no replay store | make model | fbeeac0 | met, without the replay store |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 at 2.0 (survivors: the four of version 1.1 that only add macro reads, stalls, lost cycles or a reset cycle, and two that only lower the rate, the scheduler's lane-table write and the packer's entry chain); 26 of 30, 19 of 20 at 1.1 | CI dry run, r16 sign-off | 7381799, 9885bb2 | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.9% of branches at 2.0, no exclusion (99.7% at 1.1) | CI dry run, r16 sign-off | 7381799, 9885bb2 | met |
 | routing | clean | 0 violations after the ECO's routing (51.2 min at 8 threads, 38.7 GB); 0 opens, 0 shorts in sign-off | r16 | 9885bb2 | met |
@@ -136,13 +136,16 @@ Open, each with its figure in signoff/pending where sign-off judges it:
 - The hand-off IR report at the default activity read 2.05% on VDD for
   version 1.1 (1.82% with the new grid, on a copy). The workload's
   figure, which sign-off judges, is 1.57%.
-- Throughput-only mutants survive the bench (the lane-table write of the
-  scheduler and the packer's entry chain): output stays exact and only
-  the rate drops, which only sign-off's goal check sees. The sign-off
-  mutant check passes its bars with them.
-- The cycle model predicts 1.903 symbols a cycle for 2.0 and the RTL
-  measures 1.8865 (0.9% lower); the difference in the replay and
-  half-word rows is not traced.
+- The two throughput-only mutants (the scheduler's lane-table write and
+  the packer's entry chain) still survive sign-off's mutant check, since
+  the output stays exact. The project's rate check (`make rate-check`,
+  in CI) fails on both, with the workload 1.21% and 2.76% slower
+  (doc/front_end.rst, Verification).
+- The cycle model predicts 1.888 symbols a cycle for 2.0 and the RTL
+  measures 1.8865 (0.07% lower). The earlier 0.9% gap came from four
+  points where the model departed from the RTL (budgets, Gap to the
+  RTL). A confirmation still falls a cycle apart in about 40% of the
+  groups, untraced.
 - The views' shift session change (commit c4e1301) has not yet been run
   in a full `make views`.
 - CI took 23 minutes 38 seconds at R = 2 (commit 7381799), 17.1 of them
@@ -181,8 +184,9 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, and every bench run at `RANKS_PER_CYCLE` = 1, beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, every bench run at `RANKS_PER_CYCLE` = 1 and the rate check, beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs; with `RANKS_PER_CYCLE=1` it builds a run-time copy of the top at one rank a cycle |
+| `make rate-check` | holds the cycle in which each of six pacing bench runs ends at R = 2 to the frozen RTL's figure in tests/rate_floors.txt, within 0.3% (`make rate-floors` regenerates the file, `RATE_RTL=` checks a copy of rtl/); tests/rate_faults.sh plants the two throughput-only faults that it must catch |
 | `scripts/probe_bench.sh 2` | runs the workload with a probe bound into the design and splits the lost symbol slots by cause, as doc/budgets.rst reports them |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stages, each with its checkpoint under `build/flow/` (`BUILD=` names another folder) |
 | `make gds`, `make views` | the GDS, and the hand-off views of doc/handoff.rst: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports and IR reports, each timing view in a session of its own corner |
