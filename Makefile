@@ -24,7 +24,7 @@ export RTL_FILES CLOCK_GATE_MAP ABC_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN TIE_HI
 export ABC_DRIVER ABC_LOAD_FF SLVT_MAX_PCT ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3 ROUTE_ADJUSTMENT_M4 ROUTE_ITERATIONS ROUTE_THREADS ROUTE_GCELL_SCALE FILL_CELLS RCX_RULES ECO_HOLD_MARGIN_PS ECO_HOLD_ROUNDS ECO_REROUTE ECO_SKEW_CELL ECO_SKEW_MARGIN_PS ECO_SKEW_BUFFERS \
        ECO_SIZE_MARGIN_PS ECO_SIZE_SLEW_PS ECO_SIZE_PASSES ECO_VT_PASSES ECO_SLEW_LIMIT_PS ECO_PORT_MARGIN_PS ECO_PORT_HOLD_EXTRA_PS \
        ECO_TAP_CELL ECO_TAP_CAP_FF_PER_UM ECO_TAP_LEVELS DPL_MAX_DISPLACEMENT_UM ECO_SLEW_BUFFER ECO_ROUTED_HOLD_MARGIN_PS \
-       ECO_SWAP_SETUP_MARGIN_PS
+       ECO_SWAP_SETUP_MARGIN_PS FIX_SETUP_MARGIN_PS FIX_HOLD_MARGIN_PS FIX_HOLD_FLOOR_PS FIX_SKEW_CELL FIX_SKEW_BUFFERS FIX_SLEW_CELL
 export CORE_UTIL_PCT OUTLINE_ASPECT CORE_MARGIN_UM MACRO_HALO_UM LANE_CHANNEL_UM LANE_GAP_UM TAP_CELL TAP_DISTANCE_UM ROW_MIN_WIDTH_UM
 export PIN_LAYER_H PIN_LAYER_V SCAN_CHAINS $(GRID_SETTINGS) $(CLOCK_GATE_SETTINGS)
 export PAD_CELLS PAD_SITES PLACE_DENSITY MAX_FANOUT MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_GATE_FANOUT MACRO_CLOCK_LEVELS HOLD_MARGIN_PS HOLD_CELLS SETUP_REPAIR_TNS_PCT SETUP_REPAIR_ITERATIONS
@@ -56,9 +56,12 @@ ECO_INPUTS       := $(BUILD)/route/route.odb flow/eco.tcl flow/size.tcl flow/vt_
 ECO_SETTINGS     := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES RCX_RULES DONT_USE HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_HOLD_ROUNDS ECO_REROUTE ECO_SKEW_CELL ECO_SKEW_MARGIN_PS ECO_SKEW_BUFFERS ECO_SIZE_MARGIN_PS ECO_SIZE_SLEW_PS ECO_SIZE_PASSES ECO_VT_PASSES SLVT_MAX_PCT ECO_SLEW_LIMIT_PS ECO_PORT_MARGIN_PS ECO_PORT_HOLD_EXTRA_PS ECO_TAP_CELL ECO_TAP_CAP_FF_PER_UM ECO_TAP_LEVELS DPL_MAX_DISPLACEMENT_UM ECO_SLEW_BUFFER FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS ROUTE_GCELL_SCALE MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 ECO_HOLD_INPUTS  := $(BUILD)/eco/routed.odb flow/eco_hold.tcl flow/vt_swap.tcl flow/eco_swap.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 ECO_HOLD_SETTINGS := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES RCX_RULES DONT_USE SLVT_MAX_PCT ECO_VT_PASSES ECO_ROUTED_HOLD_MARGIN_PS ECO_SWAP_SETUP_MARGIN_PS
-# FINAL_SOURCE=route builds the final stage from the routed database without the timing ECO
-FINAL_SOURCE     ?= eco
-FINAL_DB         := $(if $(filter route,$(FINAL_SOURCE)),$(BUILD)/route/route.odb,$(BUILD)/eco/eco.odb)
+FIX_INPUTS       := $(BUILD)/eco/eco.odb flow/fix_extract.tcl flow/fix.tcl flow/slew_step.tcl flow/eco_route.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+FIX_SETTINGS     := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES RCX_RULES DONT_USE HOLD_CELLS FIX_SETUP_MARGIN_PS FIX_HOLD_MARGIN_PS FIX_HOLD_FLOOR_PS FIX_SKEW_CELL FIX_SKEW_BUFFERS FIX_SLEW_CELL DPL_MAX_DISPLACEMENT_UM FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS ROUTE_GCELL_SCALE MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
+# FINAL_SOURCE=route builds the final stage from the routed database without the timing ECO, FINAL_SOURCE=eco without the
+# routed fix
+FINAL_SOURCE     ?= fix
+FINAL_DB         := $(if $(filter route,$(FINAL_SOURCE)),$(BUILD)/route/route.odb,$(if $(filter eco,$(FINAL_SOURCE)),$(BUILD)/eco/eco.odb,$(BUILD)/fix/fixed.odb))
 FINAL_INPUTS     := $(FINAL_DB) flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 FINAL_SETTINGS   := $(OPENROAD_SETTINGS) RCX_RULES FILL_CELLS TAP_CELL
 
@@ -71,7 +74,7 @@ define stage_key
 endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|place|cts|groute|route|eco|final)[:]|^Error|ERROR' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|place|cts|groute|route|eco|fix|final)[:]|^Error|ERROR' || true; }
 
 # Run one OpenROAD stage, showing its progress lines and keeping the whole log
 define run_openroad
@@ -80,7 +83,7 @@ define run_openroad
 endef
 
 PHONY_EXTRA := model picture
-.PHONY: $(PHONY_EXTRA) rate-check rate-floors ir-estimate all synth floorplan pdn scan place cts groute route eco final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early check-logic clean FORCE
+.PHONY: $(PHONY_EXTRA) rate-check rate-floors ir-estimate all synth floorplan pdn scan place cts groute route eco fix final gds lef lib netlist spef sdc views signoff memory-map ci check-floorplan clock-report early check-logic clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -92,6 +95,7 @@ cts: $(BUILD)/cts/cts.odb
 groute: $(BUILD)/groute/global.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
+fix: $(BUILD)/fix/fixed.odb
 final: $(BUILD)/final/$(DESIGN).odb
 
 # Synthesis
@@ -167,6 +171,23 @@ $(BUILD)/eco/hold.key: $(BUILD)/eco/routed.odb FORCE
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/hold.key
 	$(call run_openroad,eco_hold)
 	$(call run_openroad,eco_swap)
+
+# Routed fix of the last setup and slew misses: extraction, capture skew, hold repair and slew buffers at the loads, and
+# routing of the changed nets; where nothing misses, the ECO's database stands
+$(BUILD)/fix/inputs.key: $(BUILD)/eco/eco.odb FORCE
+	$(call stage_key,$(FIX_INPUTS),$(FIX_SETTINGS))
+
+$(BUILD)/fix/fixed.odb: $(BUILD)/fix/inputs.key
+	@rm -f $(@D)/repaired.odb $(@D)/eco.odb
+	$(call run_openroad,fix_extract)
+	$(call run_openroad,fix)
+	@if [ -f $(@D)/repaired.odb ]; then \
+	  echo "fix: eco_route, log in $(@D)/eco_route.log"; \
+	  STAGE_DIR=$(@D) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log | $(PROGRESS) || { tail -5 $(@D)/eco_route.log; exit 1; }; \
+	  test -f $(@D)/eco.odb && mv $(@D)/eco.odb $@; \
+	else \
+	  cp $(BUILD)/eco/eco.odb $@; \
+	fi
 
 # Final database, DEF, netlist, parasitics and constraints
 $(BUILD)/final/inputs.key: $(FINAL_DB) FORCE
@@ -351,4 +372,4 @@ early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) --early $<
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts groute route eco final activity views)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place cts groute route eco fix final activity views)

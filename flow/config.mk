@@ -156,6 +156,16 @@ ECO_TAP_LEVELS          := 2
 ECO_ROUTED_HOLD_MARGIN_PS := 8
 ECO_SWAP_SETUP_MARGIN_PS  := 10
 
+# Routed fix of what the ECO leaves: setup margin sought at the failing registers, hold margin kept by the repair that
+# follows, the hold floor a capture buffer may reach before that repair, the capture buffer and at most this many a leaf
+# net, and the buffer set at the centre of the loads of a net over its slew limit
+FIX_SETUP_MARGIN_PS     := 10
+FIX_HOLD_MARGIN_PS      := 8
+FIX_HOLD_FLOOR_PS       := -30
+FIX_SKEW_CELL           := BUFx2_ASAP7_75t_$(PRIMARY_VT)
+FIX_SKEW_BUFFERS        := 3
+FIX_SLEW_CELL           := BUFx6f_ASAP7_75t_$(PRIMARY_VT)
+
 # Legalization after the clock tree, the repairs on the global routes and the ECO may move a cell this far (x y, um).
 # The default search of 500 sites by 100 rows (27 um each way) did not reach out of a macro: in run r14 the repair on the
 # global routes put a long-wire buffer (wire23226) where no row lay within it, and legalization stopped (DPL-0036). The
