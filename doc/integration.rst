@@ -6,21 +6,24 @@ bodies and the header unit's table beats enter at its west edge, decoded
 bytes leave at its east edge towards the inverse-transform engine, and the
 clocks, resets, register ring and scan ports are on its south edge. Its
 views and the make targets that build them are listed in the Hand-off
-views document. The figures below come from the final database of run
-r16 (the release run of version 1.1, commit 9885bb2), which is not
-signed off (sign-off ends SIGNOFF OPEN on its RTL comparison alone),
-unless they name another run. Version 2.0, at two ranks a cycle, has a
-larger outline (342.36 x 171.18 um, derived in the floorplan document)
-and keeps the pin sides, the ports and their protocol. Its layout has
-not been built yet, so its pin positions, latencies and drop will differ
-from the figures here until its release run replaces them.
+views document.
+
+These notes describe version 2.0, at two ranks a cycle
+(``RANKS_PER_CYCLE`` = 2). Its outline, pins, macros and supply straps
+are those of run r24, the release run of version 2.0 (commit 12ef4be),
+read from its placed database. Its timing, clock tree, drop, power and
+checks are not yet measured for version 2.0. Where these notes quote
+such a figure, it is that of run r16, the release run of version 1.1
+(commit 9885bb2, one rank a cycle), whose sign-off ends SIGNOFF OPEN on
+its RTL comparison alone, and the run is named.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 332.64 x 166.32 um, twice as wide as it is
-tall. Its origin is the lower left corner of the LEF outline, and every
-signal pin touches an edge.
+The block is a rectangle of 342.36 x 171.18 um, twice as wide as it is
+tall, with its core inset 2.16 um on every side (run r24). Its origin is
+the lower left corner of the LEF outline, and every signal pin touches an
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -32,36 +35,52 @@ signal pin touches an edge.
      - layer
      - span (um)
    * - west
-     - ``cmp_*``, ``tbl_*``
-     - 136
+     - ``cmp_*``
+     - 67
      - M4
-     - y 1.8 to 63.8
+     - y 45.1 to 68.6
+   * - west
+     - ``tbl_*``
+     - 69
+     - M4
+     - y 56.1 to 68.5
    * - east
      - ``out_*``
      - 71
      - M4
-     - y 2.4 to 20.1
+     - y 53.6 to 74.4
    * - south
-     - ``ring_*``, ``rst_n``, ``ring_rst_n``, ``clk``, ``ring_clk``
-     - 24
+     - ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``), ``rst_n``
+     - 23
      - M5
-     - x 126.3 to 166.3
+     - x 131.2 to 133.4
+   * - south
+     - ``clk``
+     - 1
+     - M5
+     - x 171.18
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
      - M5
-     - x 167.3 to 206.3
+     - x 172.2 to 211.1
    * - north
      - none
      - 0
      -
      -
 
-Pins on M4 are 0.024 um tall and pins on M5 0.024 um wide, each on its
-layer's routing track. The pin counts and spans are those of run r10. The
-pin positions follow the placement of the cells behind them, so they can
-move within their spans when the flow is run again. Take them from the LEF
-of the database that you integrate.
+Pins on M4 are 0.024 um tall and reach 0.084 um into the block. Pins on
+M5 are 0.024 um wide and reach 0.084 um in, except ``clk``, which
+reaches 0.4 um. Each lies on its layer's routing track. The counts and
+spans are those of run r24's placed database, which its clock tree
+and global routes keep. The flow places the pins again after the first
+global placement, next to the cells behind them, so they can move when
+the flow is run again, within these bounds: the west ports below the lane macros (y up
+to 68.64 um), the east ports anywhere on the east edge, ``clk`` at the
+centre of the south edge, the ring ports and resets within 40 um west
+of it, and the scan ports within 40 um east of it. Take the positions
+from the LEF of the database that you integrate.
 
 Obstructions and keep-outs
 --------------------------
@@ -71,7 +90,9 @@ signals on M1 to M7 and its own power straps on M8, so no wire of the tile
 may cross it below M9. M9 carries only the block's supply pins. Inside the
 block every macro has a halo of 2 um that holds no standard cell, and the
 block needs nothing from the tile around its edges beyond a clear path to
-each pin on its own layer.
+each pin on its own layer. The 16 macros stand in the north half of the
+block, between y 68.64 and 168.96 um, four lanes side by side with
+lane 0 in the west (run r24).
 
 Clocks
 ------
@@ -86,17 +107,18 @@ Clocks
      - tree
    * - ``clk``
      - 1.25 ns
-     - south, x 166.32 um
-     - built inside the block from the pin. Latency at SS is 271.4 to
-       432.3 ps in run r10. Sign-off of run r16 puts the mean of its
-       port registers at 332.6 ps at SS, and every port register within
-       38.6 ps of it.
+     - south, x 171.18 um (run r24)
+     - built inside the block from the pin. Not yet measured for
+       version 2.0. In run r16 (version 1.1) sign-off put the mean of
+       its port registers at 332.6 ps at SS, and every port register
+       within 38.6 ps of it.
    * - ``ring_clk``
      - 10 ns
-     - south, x 127.49 um
-     - built inside the block, for the 100 flops of the ring node.
-       Latency at SS is 91.5 ps on average over its port registers,
-       which lie within 5.4 ps of it, run r16.
+     - south, x 133.36 um (run r24)
+     - built inside the block, for the 100 flops of the ring node (run
+       r24). Not yet measured for version 2.0. In run r16 the latency
+       at SS was 91.5 ps on average over its port registers, which lay
+       within 5.4 ps of it.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -250,8 +272,8 @@ Scan
 ----
 
 The block holds eight scan chains between ``scan_in[7:0]`` and
-``scan_out[7:0]``, with 1,946 or 1,947 flops each and 15,569 in all (run
-r10). ``scan_en`` selects the shift path of every flop and opens every
+``scan_out[7:0]``, with 2,117 or 2,118 flops each and 16,940 in all (run
+r24, as the placement stage stitches them). ``scan_en`` selects the shift path of every flop and opens every
 clock gate. In the functional mode hold ``scan_en`` at 0, and ``scan_in``
 and ``scan_out`` carry nothing.
 
@@ -267,18 +289,21 @@ lie inside chain 3, with a lock-up latch wherever the chain passes between
 ``clk`` and ``ring_clk``. The chain therefore shifts correctly whichever
 clock tree is the later one, and the tester sees only ``clk`` flops at the
 chain ends. The Back end document (Scan chains) gives the order. The scan
-shift simulation passes on the final database of run r10.
+shift simulation is not yet run on version 2.0. It passed on every chain
+of the final database of run r16.
 
 Power
 -----
 
-The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 60 of ``VDD``
-and 61 of ``VSS`` in run r10, vertical across the whole outline, 1.6 um
-wide, with the nets alternating every 2.7 um. Connect the tile's grid to
-every strap. The block is fed only through these pins, at 0.63 V at the
-slow corner.
+The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 62 of each
+in run r24, vertical across the whole outline, 1.6 um wide, with the nets
+alternating every 2.7 um. The first strap from the west is ``VSS`` at
+x 5.36 um and the last is ``VDD`` at x 337.46 um (left edges). Connect
+the tile's grid to every strap. The block is fed only through these
+pins, at 0.63 V at the slow corner.
 
-The static drop in sign-off of run r16 is 1.59% on ``VDD`` (11.1 mV) and
+The static drop of version 2.0 is not yet measured. In sign-off of
+run r16 (version 1.1) it is 1.59% on ``VDD`` (11.1 mV) and
 1.18% on ``VSS`` (8.28 mV) of the typical 0.7 V, against the
 specification's 2% per rail. It is worst at the clock buffer
 ``clkbuf_leaf_45_clk`` (151.9, 120.2 um) on ``VDD`` and at the buffer
@@ -292,8 +317,9 @@ from the block's.
 Open items
 ----------
 
-These items stand open, with the figures of run r16 unless another run is
-named.
+These items stood open after run r16, the release run of version 1.1,
+with its figures unless another run is named. They are not yet measured
+for version 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +349,7 @@ named.
 
 Setup (+6.4 ps at SS), hold (+3.2 ps at FF), clock slew (55.4 ps at TT
 at most), port skew (38.6 ps at SS) and slew (314.2 ps at SS at most)
-pass in run r16.
+pass in run r16 (version 1.1), and are not yet measured for version 2.0.
 
 DRC passes in run r16: the GDS leaves the four SRAM macro cells empty, to
 be replaced by the SRAMs' own layout, and sign-off takes them as black
