@@ -111,21 +111,25 @@ The simulation is Verilator, with zero-delay cell models that
 ``scripts/activity/cell_models.py`` writes from the kit's Liberty
 functions for the cells that the netlist uses, and the project's own
 macro models. The run must end in BENCH PASS, or no activity file is
-written. It counts from time zero to the end of the run (1.602 ms, about
-1.28 million core cycles), so the reset and the two table loads are in
-the average. On run r16's final netlist the build took 5 minutes and
-the run 12 minutes at two threads, and the file holds 38 MB. The IR
-session, which solves each rail twice, then took 5.7 minutes. The stage
-reruns when the content of the final netlist, the testbench, the macro
-models, the workload case, design.json or the scripts changes.
+written. It counts from time zero to the end of the run, so the reset
+and the two table loads are in the average. In run r24 (version 2.0) the
+run took about 667,000 core cycles, 0.83 ms, and measured 1.8865
+symbols a cycle, as the RTL does. On run r24's final netlist the build
+took 5.0 minutes and the run 7.4 minutes, and the file holds 43 MB. The
+IR session, which solves each rail twice, then took 4.9 minutes. The
+stage reruns when the content of the final netlist, the testbench, the
+macro models, the workload case, design.json or the scripts changes.
 
-Figures from the views of run r16
+Figures from the views of run r24
 ---------------------------------
 
 The views below were built by ``make signoff`` from a clean checkout
-(run r16, commit 9885bb2). In run r07 the functional and shift sessions
-took about 1.7 and 0.7 minutes each, the IR session 3.5 minutes, and the
-whole of ``make views`` about 10 minutes at four threads.
+(run r24, the release run of version 2.0, commit 12ef4be). Its final
+database reads -18.1 ps of setup at SS, so these views are of a layout
+that misses its period. The functional sessions took about 2 minutes
+each, the shift sessions 1 minute each, and the whole of ``make views``
+about 20 minutes at eight threads with two jobs, 12 of them in the
+activity simulation.
 
 .. list-table::
    :header-rows: 1
@@ -136,88 +140,90 @@ whole of ``make views`` about 10 minutes at four threads.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - 6.4 ps
-     - 15.0 ps
-     - 0, 0
+     - -18.1 ps, 6 endpoints fail
+     - 26.3 ps
+     - -84.4 ps, 0
    * - ``func`` at FF
-     - 386.9 ps
-     - 3.2 ps
+     - 357.4 ps
+     - 9.2 ps
      - 0, 0
    * - ``shift`` at SS
-     - 5,114.3 ps (4,333.3 with the gated registers timed, see Open)
-     - 36.5 ps (15.0)
+     - 4,300.8 ps
+     - 26.3 ps
      - 0, 0
    * - ``shift`` at FF
-     - 5,411.3 ps (4,488.5)
-     - 10.3 ps (3.2)
+     - 4,464.7 ps
+     - 9.2 ps
      - 0, 0
+
+The six failing endpoints are lane 0's ``group_error[4:0]`` and
+``group_eob`` registers, from the lane 0 result buffer's read data and
+from ``u_lane_0.pointer[5]_reg``, -18.1 to -1.7 ps. The summaries at SS
+also list 6 pins over the 320 ps slew limit, the worst
+``place15280/A`` at 336.7 ps, five of them scan enable pins of clock
+gates. The same sessions on run r16's final database (version 1.1) read
++6.4 ps of setup and 3.2 ps of hold at FF.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The IR figures below are at SS, 0.63 V, with 2 mW in every macro. The
-workload rows are the hand-off figure. The rows of the run r16 grid come
-from ``make ir`` on run r16's final database, with the activity file of
-``make activity``. The rows of the
-current grid come from the same session on a scratch copy of that
-database whose power grid was ripped up and drawn again by the current
-``flow/grid.tcl``. That copy was used for this analysis only. The layout
-takes the grid when it is rebuilt, and the views of the next run replace
-these rows.
+workload rows are the hand-off figure. The rows of run r24 come from
+``make ir`` on its final database, the first routed layout with the
+current grid, with the activity file of ``make activity``. The rows of
+run r16 (version 1.1, the grid before the change described below) come
+from the same session on run r16's final database.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 10 10 50
 
-   * - grid
+   * - run
      - activity
      - VDD
      - VSS
      - worst place
-   * - run r16
+   * - r24
+     - workload
+     - 1.30%
+     - 0.86%
+     - VDD at the lane 0 result buffer ``u_lane_0.u_result.u_macro``
+       (5.2, 77.2) um, VSS at clock buffer ``macro_clock_buffer_1821779``
+       (238.2, 169.0) um
+   * - r24
+     - default
+     - 1.42%
+     - 1.48%
+     - VDD at (100.4, 124.5) um in lane 1's channel, between its window
+       buffer and bank B, VSS at cell ``_152030_`` (289.7, 14.0) um
+   * - r16
      - workload
      - 1.57%
      - 1.26%
      - VDD at clock buffer ``clkbuf_leaf_45_clk`` (151.9, 120.2) um,
        VSS at buffer ``wire15364`` (238.1, 130.7) um
-   * - run r16
+   * - r16
      - default
      - 2.05%
      - 1.93%
      - VDD at buffer ``wire23138`` beside ``clkbuf_leaf_45_clk``, VSS at
        (219.9, 94.5) um east of the lane 3 window buffer
-   * - current
-     - workload
-     - 1.17%
-     - 1.26%
-     - both at buffer ``wire15364`` (238.1, 131.0) um
-   * - current
-     - default
-     - 1.82%
-     - 1.73%
-     - VDD at buffer ``wire23348`` (206.5, 77.5) um, VSS at buffer
-       ``wire23257`` beside it, west of the lane 3 result buffer
 
 Every row meets the specification's 2% per rail except the default
-activity on the run r16 grid. Sign-off of run r16 reads 1.59% on VDD
-and 1.18% on VSS, on its own
-simulation of the workload at TT, 0.7 V. Its worst places are the same
-two buffers as in the workload rows of the run r16 grid. The
-difference between the two activities is the standard cells' power:
-10.6 mW on the workload against 56.1 mW at the default activity, both at
-SS. Each report gives its power table and the annotation count.
+activity on the run r16 grid. Sign-off's own drop for run r24 is not yet
+measured. The difference between the two activities is the standard
+cells' power: 14.3 mW on the workload against 46.7 mW at the default
+activity in run r24, both at SS. Each report gives its power table and
+the annotation count.
 
 In run r16, the drop under ``clkbuf_leaf_45_clk`` was the grid's. The
-cell sits at the west end of the top row east of the lane 2 window
-buffer, whose VDD rail lies on the edge of the lane 2 bank B halo. The
+cell sat at the west end of the top row east of the lane 2 window
+buffer, whose VDD rail lay on the edge of the lane 2 bank B halo. The
 core strap at x = 155.0 um stopped one rail short of it, so that rail
-was fed only by the strap at x = 165.8 um. On the workload the drop
-along that rail rose evenly from 0.9 mV at the strap to 9.9 mV under the
-clock buffer. The current grid lets the core straps reach the rail on a
-halo's edge (``flow/grid.tcl``), and the same cell then reads
-3.2 mV. The clock buffers are not crowded there: no other lies within
-10 um of it, where a clock buffer of the block has 5.7 others on
-average.
+was fed only by the strap at x = 165.8 um. The current grid lets the
+core straps reach the rail on a halo's edge (``flow/grid.tcl``). On a
+redrawn copy of run r16's database that cell then read 3.2 mV, and the
+workload's drop fell to 1.17% on VDD (run r18).
 
 Estimates
 ---------
@@ -241,21 +247,22 @@ extraction rule set, which serves the slow and the fast corner alike.
 Open
 ----
 
-* The timer gives the read outputs of the 16 macros, and the 3,035 cell
-  pins on their nets, no activity at all, from the simulation or by
-  default, so the cells that they drive draw nothing in either IR
-  analysis. The IR report counts them as pins without activity.
-* The views rest on a layout that is not signed off. The open items and
+* The timer gives the read outputs of the 16 macros, and the cell pins
+  on their nets, no activity at all, from the simulation or by default,
+  so the cells that they drive draw nothing in either IR analysis. The
+  IR report counts them among its pins without activity, 4,721 in run
+  r24.
+* The views rest on a layout that is not signed off, and run r24's
+  final database misses setup at SS by 18.1 ps. The open items and
   their figures are listed in the Integration notes (Open items).
 * The shift SDC holds ``scan_en`` at 1 at the port. OpenSTA then holds
   every clock gate's SE at 1 too and passes no clock edge through the
   gate, so a shift session that reads the SDC as written leaves the
-  registers behind the gates untimed. The views' shift session of run
-  r16 (commit 9885bb2) did so and read 10.3 ps of hold at FF where
-  sign-off reads 3.2 ps. Since the commit after the record of run r16,
-  the shift session holds ``scan_en`` at 1 on the 15,569 scan flops'
-  SE pins instead, for its reports only (the written SDC keeps the
-  port); on run r16's final database it then reads 3.2 ps of hold at
-  FF and 15.0 ps at SS, as sign-off does, and 4,488.5 and 4,333.3 ps of
-  setup. A top that times the block in shift with OpenSTA needs the
-  same.
+  registers behind the gates untimed. The views' shift session
+  therefore holds ``scan_en`` at 1 on the scan flops' SE pins instead,
+  for its reports only (the written SDC keeps the port). In run r24,
+  the first full ``make views`` with it, it held the 16,940 scan
+  flops' SE pins and read 9.2 ps of hold at FF and 26.3 ps at SS, the
+  same as the functional sessions. In run r16, before the change, the
+  shift session read 10.3 ps of hold at FF where sign-off read 3.2 ps.
+  A top that times the block in shift with OpenSTA needs the same.

@@ -11,7 +11,7 @@ views document.
 These notes describe version 2.0, at two ranks a cycle
 (``RANKS_PER_CYCLE`` = 2). Its outline, pins, macros and supply straps
 are those of run r24, the release run of version 2.0 (commit 12ef4be),
-read from its placed database. Its timing, clock tree, drop, power and
+read from its placed and final databases. Its timing, clock tree, drop, power and
 checks are not yet measured for version 2.0. Where these notes quote
 such a figure, it is that of run r16, the release run of version 1.1
 (commit 9885bb2, one rank a cycle), whose sign-off ends SIGNOFF OPEN on
@@ -73,8 +73,8 @@ edge.
 Pins on M4 are 0.024 um tall and reach 0.084 um into the block. Pins on
 M5 are 0.024 um wide and reach 0.084 um in, except ``clk``, which
 reaches 0.4 um. Each lies on its layer's routing track. The counts and
-spans are those of run r24's placed database, which its clock tree
-and global routes keep. The flow places the pins again after the first
+spans are those of run r24's placed database, which every later stage
+keeps to the final database. The flow places the pins again after the first
 global placement, next to the cells behind them, so they can move when
 the flow is run again, within these bounds: the west ports below the lane macros (y up
 to 68.64 um), the east ports anywhere on the east edge, ``clk`` at the
