@@ -210,8 +210,8 @@ from the same session on run r16's final database.
        (219.9, 94.5) um east of the lane 3 window buffer
 
 Every row meets the specification's 2% per rail except the default
-activity on the run r16 grid. Sign-off's own drop for run r24 is not yet
-measured. The difference between the two activities is the standard
+activity on the run r16 grid. Sign-off of run r24 reads 1.16% on VDD and
+0.87% on VSS, on its own simulation of the workload at TT, 0.7 V. The difference between the two activities is the standard
 cells' power: 14.3 mW on the workload against 46.7 mW at the default
 activity in run r24, both at SS. Each report gives its power table and
 the annotation count.

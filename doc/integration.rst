@@ -9,13 +9,14 @@ views and the make targets that build them are listed in the Hand-off
 views document.
 
 These notes describe version 2.0, at two ranks a cycle
-(``RANKS_PER_CYCLE`` = 2). Its outline, pins, macros and supply straps
-are those of run r24, the release run of version 2.0 (commit 12ef4be),
-read from its placed and final databases. Its timing, clock tree, drop, power and
-checks are not yet measured for version 2.0. Where these notes quote
-such a figure, it is that of run r16, the release run of version 1.1
-(commit 9885bb2, one rank a cycle), whose sign-off ends SIGNOFF OPEN on
-its RTL comparison alone, and the run is named.
+(``RANKS_PER_CYCLE`` = 2). Its figures are those of run r24, the
+release run of version 2.0 (commit 12ef4be), unless another run is
+named: the outline, pins, macros and supply straps from its placed and
+final databases, timing and drop from its views. Run r24's final
+database misses setup at SS by 18.1 ps (Open items), so version 2.0 is
+not signed off. Figures of version 1.1 come from run r16, its release
+run (commit 9885bb2, one rank a cycle), and are kept only for
+comparison.
 
 Outline and pins
 ----------------
@@ -107,18 +108,19 @@ Clocks
      - tree
    * - ``clk``
      - 1.25 ns
-     - south, x 171.18 um (run r24)
-     - built inside the block from the pin. Not yet measured for
-       version 2.0. In run r16 (version 1.1) sign-off put the mean of
-       its port registers at 332.6 ps at SS, and every port register
-       within 38.6 ps of it.
+     - south, x 171.18 um
+     - built inside the block from the pin. Latency at SS is 331.0 to
+       492.4 ps over 16,841 sinks, 376.9 ps on average (clock report
+       of run r24's final database). Sign-off puts the mean of its 232 port registers
+       at 347.8 ps at SS, and every port register within 31.8 ps of
+       it. Clock slew at TT is 46.1 ps at most.
    * - ``ring_clk``
      - 10 ns
-     - south, x 133.36 um (run r24)
-     - built inside the block, for the 100 flops of the ring node (run
-       r24). Not yet measured for version 2.0. In run r16 the latency
-       at SS was 91.5 ps on average over its port registers, which lay
-       within 5.4 ps of it.
+     - south, x 133.36 um
+     - built inside the block, for the 100 flops of the ring node.
+       Latency at SS is 87.1 to 98.8 ps, 94.7 ps on average.
+       Sign-off puts its 76 port registers at 90.0 ps on
+       average at SS, all within 6.4 ps of it.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -289,8 +291,8 @@ lie inside chain 3, with a lock-up latch wherever the chain passes between
 ``clk`` and ``ring_clk``. The chain therefore shifts correctly whichever
 clock tree is the later one, and the tester sees only ``clk`` flops at the
 chain ends. The Back end document (Scan chains) gives the order. The scan
-shift simulation is not yet run on version 2.0. It passed on every chain
-of the final database of run r16.
+shift simulation is not yet measured on version 2.0. It passed on every
+chain of the final database of run r16.
 
 Power
 -----
@@ -302,24 +304,27 @@ x 5.36 um and the last is ``VDD`` at x 337.46 um (left edges). Connect
 the tile's grid to every strap. The block is fed only through these
 pins, at 0.63 V at the slow corner.
 
-The static drop of version 2.0 is not yet measured. In sign-off of
-run r16 (version 1.1) it is 1.59% on ``VDD`` (11.1 mV) and
-1.18% on ``VSS`` (8.28 mV) of the typical 0.7 V, against the
-specification's 2% per rail. It is worst at the clock buffer
-``clkbuf_leaf_45_clk`` (151.9, 120.2 um) on ``VDD`` and at the buffer
-``wire15364`` on ``VSS``, with each macro
-taken at 2 mW and the supplies held ideal at the M9 pins. The block
-draws 97.52 mW at TT in the workload of run r16. The
-block takes the whole 2% at its own level. The tile's drop adds to the
-block's, so the tile must hold its own share of the chip's budget apart
-from the block's.
+The static drop in the views of run r24 is 1.30% on ``VDD`` (8.19 mV)
+and 0.86% on ``VSS`` (5.43 mV) of 0.63 V at SS on the workload's
+activity, and 1.42% and 1.48% at the default activity, against the
+specification's 2% per rail. On the workload it is worst at the lane 0
+result buffer on ``VDD`` and at a macro clock buffer at the north edge
+on ``VSS`` (Hand-off views, Static IR drop). Each macro is taken at
+2 mW and the supplies are held ideal at the M9 pins. Sign-off
+reads 1.16% on ``VDD`` (8.15 mV, at the macro clock buffer
+``macro_clock_buffer_621767``) and 0.87% on ``VSS`` (6.06 mV) of the
+typical 0.7 V, on its own simulation of the workload at TT. The block
+draws 102.2 mW at TT in the workload (97.52 mW in run r16), and the
+macros' share of it rests on their Liberty figures, an estimate.
+The block takes the whole 2% at its own level. The tile's drop adds to
+the block's, so the tile must hold its own share of the chip's budget
+apart from the block's.
 
 Open items
 ----------
 
-These items stood open after run r16, the release run of version 1.1,
-with its figures unless another run is named. They are not yet measured
-for version 2.0.
+These items stand open after run r24, with its figures unless another
+run is named.
 
 .. list-table::
    :header-rows: 1
@@ -327,35 +332,46 @@ for version 2.0.
 
    * - item
      - figure
+   * - setup at SS
+     - The final database misses setup in the functional mode at SS by
+       18.1 ps, on six endpoints of lane 0 (``group_error[4:0]`` and
+       ``group_eob``, from the lane 0 result buffer's read data and
+       from ``u_lane_0.pointer[5]_reg``), -84.4 ps in total. The ECO
+       brought the routed database from -102.7 ps to -29.0 ps before
+       its routing and to -18.1 ps by threshold voltage swaps after
+       it. Setup at FF (+357.4 ps) and in the shift mode passes.
+   * - slew
+     - Six pins exceed the 320 ps slew limit at SS, the worst
+       ``place15280/A`` at 336.7 ps, five of them scan enable pins of
+       clock gates.
    * - RTL comparison
-     - Sign-off's comparison of the final netlist with the RTL leaves
-       RTL registers without a partner. It passes when only the scan
-       chain order of the placed database is restored on half of the
-       chains (trials of run r13), so it is listed as a fault of the
-       comparison; equiv (final against synthesis netlist) passes, and
-       the project's logic check (``make check-logic``) passes.
+     - Sign-off's comparison of the final netlist with the RTL
+       stays open under its 'tool:' row. Outputs, clocks, resets and
+       the 2,376 macro inputs are proved equal, but 2,949 of 16,591
+       registers' next states differ, and 374 RTL registers have no
+       partner. Equiv (final against synthesis netlist) passes.
    * - hold margin
-     - Setup and hold are met at every corner in both modes, but hold
-       at FF has 3.2 ps left (``u_lane_2.trip_long_reg`` to
-       ``u_lane_2.content_first[8]_reg``), and flat timing at a top
-       may read hold inside the block a few picoseconds worse than the
-       block's own sign-off does. Time the block flat at the top, or
-       allow for it.
+     - Hold is met at every corner in both modes, with 9.2 ps left at
+       FF (26.3 ps at SS), against 3.2 ps in run r16. Flat timing at a
+       top may read hold inside the block a few picoseconds worse than
+       the block's own sign-off does. Time the block flat at the top,
+       or allow for it.
    * - ECO routing
      - Routing only the nets that the ECO changed does not converge
        (1.6 million markers in its first iteration, in runs r09 and r10),
-       so the ECO routes every net again from its guides (51.2 minutes at
-       8 threads in run r16).
+       so the ECO routes every net again from its guides (57.3 minutes
+       at 8 threads and 24.7 GB at the peak in run r24).
 
-Setup (+6.4 ps at SS), hold (+3.2 ps at FF), clock slew (55.4 ps at TT
-at most), port skew (38.6 ps at SS) and slew (314.2 ps at SS at most)
-pass in run r16 (version 1.1), and are not yet measured for version 2.0.
+Sign-off of run r24 ends SIGNOFF FAIL on setup and slew alone, with
+the RTL comparison open. Hold, clock slew, port skew, the constraints
+and the static drop pass.
 
-DRC passes in run r16: the GDS leaves the four SRAM macro cells empty, to
-be replaced by the SRAMs' own layout, and sign-off takes them as black
-boxes with their LEF pins. The markers of runs r10 and r11 (M4.S.2,
-M4.W.5) lay between the macro abstract's own pin and supply strap
-shapes.
+DRC passes in run r24, with 0 judged markers and 48,979 in the rules
+that stock blocks break: the GDS leaves the four SRAM macro cells empty,
+to be replaced by the SRAMs' own layout, and sign-off takes them as
+black boxes with their LEF pins. LVS passes with 0 opens of 113,443
+nets and 0 shorts.
 
-Gate-level simulation on the final netlist passes all 20 runs in run r16.
-The sign-off configuration doubles the simulation time-outs.
+Gate-level simulation on the synthesis and final netlists passes all
+24 runs in run r24. The sign-off configuration doubles the simulation
+time-outs.
