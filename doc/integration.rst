@@ -291,8 +291,9 @@ lie inside chain 3, with a lock-up latch wherever the chain passes between
 ``clk`` and ``ring_clk``. The chain therefore shifts correctly whichever
 clock tree is the later one, and the tester sees only ``clk`` flops at the
 chain ends. The Back end document (Scan chains) gives the order. The scan
-shift simulation is not yet measured on version 2.0. It passed on every
-chain of the final database of run r16.
+shift simulation passes on every chain of the final database of run
+r24, with 16,940 of 16,940 scan flops and both lock-up latches on a
+chain.
 
 Power
 -----
