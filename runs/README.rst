@@ -238,3 +238,23 @@ reach the stage that measures them.
      - 0 after detailed routing
      - 97,547 cells after synthesis, 99,596 placed; die 342.36 x 171.18 um
      - r22_freeze_placement.rst
+   * - r23
+     - fbeeac0
+     - clock tree, stopped: a trial of its ECO on run r22's routed database left -80.2 ps
+     - -108.0 (clock tree)
+     - 
+     - 
+     - 
+     - 
+     - same as r22
+     - r24_release.rst
+   * - r24
+     - 12ef4be (release run of version 2.0)
+     - sign-off: SIGNOFF FAIL, slack and electrical failed, rtl open
+     - -18.1
+     - -84.4
+     - +9.2 at FF
+     - 0
+     - 0 after the ECO's routing
+     - 97,547 cells after synthesis; cell area 15,526 um2
+     - r24_release.rst

@@ -13,145 +13,131 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Final layout of run r16, signal layers over the 16 macros](runs/img/final_r16.png)
+![Final layout of run r24, signal layers over the 16 macros](runs/img/final_r24.png)
 
-The picture is the final database of run r16 (runs/r16_release.rst),
-the release run of version 1.1 at one rank a cycle, built by `make
-signoff` from a clean checkout and routed clean after the timing ECO:
-the four lanes stand along the north edge, lane 0 in the west, and the
-back end lies under them. Version 2.0 has no released layout yet.
+The picture is the final database of run r24 (runs/r24_release.rst),
+the release run of version 2.0 at two ranks a cycle, built by `make
+signoff` from a clean checkout of commit 12ef4be and routed clean after
+the timing ECO: the four lanes stand along the north edge, lane 0 in the
+west, and the back end lies under them.
 
-**Status: version 2.0 is in work. Its RTL is frozen and its layout is
-routed in a trial, without its ECO or sign-off. The last released layout
-is version 1.1 (commit 9885bb2, tag v1.1), at one rank a cycle. Neither
-is signed off.**
+**Status: version 2.0 is built but not released and not signed off.
+Its release run r24 ends SIGNOFF FAIL: 25 checks pass, setup misses by
+18.1 ps at SS on six endpoints and slew by up to 16.7 ps on six pins,
+and the RTL comparison stays open under its 'tool:' row. A routed fix of
+both misses passes on a copy of r24's final database by the project's
+own extraction (+9.7 ps setup, +8.1 ps hold at FF, no pin over its slew
+limit) and is now a flow stage (`make fix`), which the next clean `make
+signoff` has to confirm before version 2.0 is tagged. The last released
+layout is version 1.1 (commit 9885bb2, tag v1.1), at one rank a cycle,
+also not signed off.**
 
 Version 2.0 sets `RANKS_PER_CYCLE` to 2, the planned setting, and
 changes the speculation after a design review of the change
 (doc/design_review.rst): the scheduler guesses a group's start from a
 running mean group length per code table, each lane's replay store holds
 16 symbols, and the packer keeps a queue of 8 entries and spends up to
-two a cycle (doc/budgets.rst). The locked workload run of the testbench
-measures 1.8865 symbols a cycle, 1.51 G symbols/s at 800 MHz, against
-the target of 1.8, and every bench run passes at R = 2 and at R = 1. The
-RTL is frozen as of commit 3fff9ec, and run r22 places it at -9.9 ps at
-SS and routes it in detail to 0 violations (24.3 GB, 60 minutes), with
--143.0 ps at SS on the global routes after repair (run r16: -126.8). No
-ECO, final stage, views or sign-off of version 2.0 has been run.
-Its release run, one `make signoff` from a clean checkout, is the next
-step, so the layout rows of the table below still come from version
-1.1's run r16, which ends SIGNOFF OPEN: 27 checks pass, and only the RTL
-comparison fails, under its 'tool:' row in signoff/pending, with an own
-check standing in.
+two a cycle (doc/budgets.rst). The locked workload run measures 1.8865
+symbols a cycle, 1.51 G symbols/s at 800 MHz, against the target of
+1.8, in the bench and in sign-off's goal check of run r24, and every
+bench run passes at R = 2 and at R = 1. The RTL is frozen as of commit
+3fff9ec.
 
 ## Targets and results
 
 Bench figures come from version 2.0's frozen RTL (commit 3fff9ec and
-later, R = 2), and the placement figures of 2.0 from run r22. The
-layout figures come from version 1.1's run r16 at R = 1: `make signoff
+later, R = 2). The layout figures come from run r24: `make signoff
 THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit
-9885bb2, in an empty build folder, through synthesis, placement, clock
+12ef4be, in an empty build folder, through synthesis, placement, clock
 tree, routing, the timing ECO, the final stage and the views, a full
 `signoff run` (signoff 1.6d) and the project checks. Its figures are in
-runs/signoff.csv and runs/r16_release.rst.
+runs/signoff.csv and runs/r24_release.rst. Version 1.1's figures (run
+r16, commit 9885bb2) are named where they compare.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | +6.4 ps in sign-off (`u_lane_3.ahead_reg` to `u_lane_3.peek_window[7]_reg`), +264.8 at TT and +386.9 at FF | r16 | 9885bb2 | met |
-| hold, both corners | 0 ps | +3.2 ps at FF in both modes (`u_lane_2.trip_long_reg` to `u_lane_2.content_first[8]_reg`), 0 endpoints miss; +15.0 at SS, +14.2 at TT. The ECO now repairs to 14 ps on placement estimates of every net it changes and repairs the routed result to 8 ps by threshold-voltage swaps: on r16's routed ECO database +8.1 ps at FF (run r19, not routed again) | r16, r19 | 9885bb2, ebe1e32 | met at 1.1 |
-| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r16 | 9885bb2 | met |
-| sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8865 (1.51 G symbols/s at 800 MHz); 0.9896 at R = 1 | bench, workload run | 3fff9ec | met on the bench; sign-off's goal check of 2.0 not yet run |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | -18.1 ps in sign-off on 6 of 37,417 endpoints (`u_lane_0.u_result.u_macro/rdata_out[12]` to `u_lane_0.group_error[1]_reg`), +229.5 at TT and +357.4 at FF; the routed fix reads +9.7 ps at SS on a copy of r24's final database (own extraction, not sign-off). Version 1.1: +6.4 ps (r16) | r24 | 12ef4be | missed by 18.1 ps; fix in the flow, not yet run clean |
+| hold, both corners | 0 ps | +9.2 ps at FF in both modes (`table_index[7]_reg` to `u_lane_0.u_bank_b.u_macro/addr_in[7]`), +18.1 at TT, +26.3 at SS, 0 endpoints miss; the ECO kept 9.2 ps through its routing of every net, where version 1.1 kept 3.2 (r16) | r24 | 12ef4be | met |
+| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r24 | 12ef4be | met |
+| sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8865 (1.51 G symbols/s at 800 MHz) in the bench and in sign-off's goal check; 0.9896 at R = 1 | bench, r24 | 3fff9ec, 12ef4be | met |
 | first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 3fff9ec | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 3fff9ec | met |
-| cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 97,547 after synthesis, 99,596 placed (r22); R = 1: 84,638 after synthesis, 96,148 in the final database (r16) | r22, r16 | 534576c, 9885bb2 | R = 2 as planned |
+| cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 97,547 after synthesis, 99,596 placed, 111,748 standard cells in the final database (r24); R = 1: 84,638 after synthesis (r16) | r24, r16 | 12ef4be, 9885bb2 | R = 2 as planned |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
-| outline | 2:1 at 50% starting utilization of the frozen netlist | 2.0: die 342.36 x 171.18 um (58,605 um2, held to at most 58,606 as a goal in signoff/taree.toml), 49.96% at the start (r22); 1.1: die 332.64 x 166.32 um, 55.1% with macros at the end (r16) | r22, r16 | 534576c, 9885bb2 | 2.0 derived, not yet built |
-| scan | 8 balanced chains, both clocks | 8 chains of 1,946 to 1,947 flops, each from and to `clk` flops, the 100 `ring_clk` flops inside chain 3 between two lockup latches (floorplan and scan check of the final database); the scan shift simulation passes on every chain | r16 | 9885bb2 | met |
+| outline | 2:1 at 50% starting utilization of the frozen netlist | die 342.36 x 171.18 um (58,605 um2, goal at most 58,606 passes in sign-off), 49.96% at the start; cell area 15,526 um2 at the end | r24 | 12ef4be | met |
+| scan | 8 balanced chains, both clocks | 8 chains of 2,117 to 2,118 flops (16,940 scan flops), each from and to `clk` flops, the `ring_clk` flops inside chain 3 between two lockup latches; the scan shift simulation passes on every chain, and the floorplan and scan check passes | r24 | 12ef4be | met |
 | clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10), sized to ICGx5 and cloned to 1,638 (634 and 1,004 clones again in r16) | r10, r16 | 428183d, 9885bb2 | met |
-| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 38.6 ps at SS, 26.4 at TT, 20.4 at FF (0 of 228 port registers over); clock slew 55.4 ps at TT at most (`limit_write_reg/CLK`, 0 of 15,571 pins over) | r16 | 9885bb2 | met |
-| SLVT share | at most 28% of cells | 10.7% of 96,148 standard cells in the final database (LVT 26.9%, RVT 62.4%) | r16 | 9885bb2 | met |
+| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 31.8 ps at SS and 24.6 at TT (0 of 232 port registers over); clock slew 46.1 ps at TT at most (`limit_write_reg/CLK`, 0 of 16,942 pins over) | r24 | 12ef4be | met |
+| SLVT share | at most 28% of cells | 8.3% of 111,748 standard cells in the final database (LVT 26.1%, RVT 65.6%), after 130 swaps to a faster threshold voltage before the ECO's routing and 36 after it | r24 | 12ef4be | met |
 | protocol models | pass | messages: 2.86 M states in 160 s, lane pipeline: 1.44 M states in 145 s, no error (`make model` at 2.0, rumur 2025.02.02 from the distribution's packages); the models hold no replay store | make model | fbeeac0 | met, without the replay store |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 at 2.0 (survivors: the four of version 1.1 that only add macro reads, stalls, lost cycles or a reset cycle, and two that only lower the rate, the scheduler's lane-table write and the packer's entry chain); 26 of 30, 19 of 20 at 1.1 | CI dry run, r16 sign-off | 7381799, 9885bb2 | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches at 2.0, no exclusion (99.7% at 1.1) | CI dry run, r16 sign-off | 7381799, 9885bb2 | met |
-| routing | clean | 0 violations after the ECO's routing (51.2 min at 8 threads, 38.7 GB); 0 opens, 0 shorts in sign-off | r16 | 9885bb2 | met |
-| static IR drop | 2% per rail | 1.59% on VDD and 1.18% on VSS in sign-off (r16). The hand-off report now reads the workload's activity as sign-off does: 1.57% and 1.26% on r16's final database, and 2.05% and 1.93% at the default activity, its second report; with the core straps brought up to the rows beside the macros, 1.17% and 1.26% on the workload and 1.82% and 1.73% at the default activity on a redrawn copy (run r18) | r16, r18 | 9885bb2, b101d31 | met in sign-off at 1.1; the grid change is not yet in a routed layout |
-| power | reported | 97.52 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 338,622 pins annotated from the simulation; 85.85 mW of it is the macros' Liberty figure, an estimate | r16 | 9885bb2 | reported |
-| LVS | clean | 0 opens, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r16 | 9885bb2 | met |
-| DRC | no class beyond a stock block's | passes: 0 judged markers, 44,762 in the rules that stock blocks break | r16 | 9885bb2 | met |
-| slew | 320 ps at SS | 0 pins over, worst 314.2 ps at `_090522_/A`; every port meets a buffer | r16 | 9885bb2 | met |
-| RTL against the final netlist | equal | sign-off's comparison fails (as in runs r11 to r15); it flips on the scan chain order alone (trials of run r13), so its row is a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes | r16 | 9885bb2 | open (tool) |
-| gate-level simulation | every run passes | 20 of 20 on the synthesis and final netlists, with the sign-off time-outs doubled (`patience = 2`) | r16 | 9885bb2 | met |
-| CI time | about 20 minutes | 23 minutes 38 seconds from a clean checkout of commit 7381799 with nothing beside it: synthesis 2.7 minutes, placement 17.1 (99,596 cells at R = 2, against 14.8 for 85,357 at R = 1 in run r16), then the early sign-off and the floorplan check one after the other, 3.4 minutes; side by side, as .ci/run now runs them, those two took 84 seconds on the same placed database, so about 21.5 minutes are expected | CI dry runs | 7381799 | over the aim by about 1.5 minutes |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 in sign-off (survivors: the four of version 1.1 that only add macro reads, stalls, lost cycles or a reset cycle, and two that only lower the rate, which the project's rate check catches) | r24 | 12ef4be | met |
+| coverage | 90% of lines and branches | 100% of 1,570 lines, 722 of 723 branches (99.9%), no exclusion | r24 | 12ef4be | met |
+| routing | clean | 0 violations after the ECO's routing of every net (57.3 min, 24.7 GB peak; first routing 61.2 min, 24.2 GB); 0 opens, 0 shorts in sign-off | r24 | 12ef4be | met |
+| static IR drop | 2% per rail | 1.16% on VDD and 0.87% on VSS in sign-off; hand-off reports 1.30% and 0.86% on the workload's activity, 1.42% and 1.48% at the default activity (views of r24) | r24 | 12ef4be | met |
+| power | reported | 102.2 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 398,596 pins annotated; leakage 2.2 mW; the macros' part is their Liberty figure, an estimate | r24 | 12ef4be | reported |
+| LVS | clean | 0 opens of 113,443 nets, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r24 | 12ef4be | met |
+| DRC | no class beyond a stock block's | passes: 0 judged markers, 48,979 in the rules that stock blocks break (126 of 630 windows) | r24 | 12ef4be | met |
+| slew | 320 ps at SS | 6 pins over at SS, worst 336.7 ps at `place15280/A`, and 1 at TT (323.0 ps): two nets whose ECO slew buffer stands beside a far driver; 0 over on the fixed copy (own extraction) | r24 | 12ef4be | missed; fix in the flow, not yet run clean |
+| RTL against the final netlist | equal | sign-off's comparison fails on 2,949 of 16,591 registers with 374 and 370 registers without a partner, as it did at version 1.1 (runs r11 to r16); its row stays a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes (77,905 logic instances of the placed database, 988 clock gate clones) | r24 | 12ef4be | open (tool) |
+| gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones), with the sign-off time-outs doubled (`patience = 2`) | r24 | 12ef4be | met |
+| CI time | about 20 minutes | 20 minutes 2 seconds in CI's own run of fbeeac0; a dry run of 12ef4be took 23 minutes 33 seconds beside the release run's routing | CI | fbeeac0, 12ef4be | met in CI's run |
 
-Sign-off of run r16 passed lock, design, bench, coverage, mutants, size,
-placement, structure, grid, equiv, crossings, parasitics, corners,
-slack, constrained, exceptions, sdc, macros, clocks, electrical,
-routing, DRC, LVS, gate-level simulation, power, IR drop and goals (27
-checks); rtl is open under its 'tool:' row. The record check read N/A,
-since the run wrote runs/signoff.csv.
+Sign-off of run r24 passed lock, design, bench, size, structure,
+coverage, placement, grid, equiv, crossings, LVS, parasitics, corners,
+DRC, constrained, clocks, exceptions, sdc, mutants, power, macros,
+routing, IR drop, gate-level simulation and goals (25 checks), failed
+slack and electrical, and left rtl open under its 'tool:' row: SIGNOFF
+FAIL, since the two misses had no row in that commit's pending list.
+They now stand in signoff/pending with their three attempts. The record
+check read N/A, since the run wrote runs/signoff.csv.
 
 ## Closed and open
 
 Closed for version 2.0: the move to two ranks a cycle, with its
-throughput measured by the probe cause by cause (doc/budgets.rst), the
-changed speculation and its design review with two new bench runs
-(`replay_store`, `long_body`), the RTL freeze (3fff9ec) with placement
-within 1% of the period (r22) and the outline derived from it, the
-bench at R = 1 in CI, the hand-off IR report on the workload's activity
-(r18), the cause of the routing's memory and its fix in the routing
-stage (r17: 21.1 GB where run r16 took 38.1; 24.3 GB for 2.0 in r22), the hold margin of the ECO
-with a repair of the routed result (r19), and a fix of the design's side
-of the RTL comparison (r20).
+throughput measured by the probe cause by cause and the cycle model's
+gap to the RTL traced (doc/budgets.rst), the changed speculation and its
+design review with two new bench runs (`replay_store`, `long_body`), the
+RTL freeze (3fff9ec) and the outline derived from it, the bench at R = 1
+and the rate check in CI, and in run r24: hold (+9.2 ps at FF, where
+1.1 kept 3.2), the hand-off IR reports on the workload's activity and at
+the default activity (both under 2%, with the grid fix of run r18), the
+routing's memory (24.7 GB peak at most, 38.7 in run r16), the clock
+tree, DRC, LVS, routing, IR drop, power, gate-level simulation, mutants,
+coverage and the throughput goal in sign-off.
 
 Closed at version 1.1 and unchanged since, unless listed below: the
 specification and interface, the reference model and the generated
-cases, the protocol models, the testbench, mutants and coverage at their
-bars, the floorplan, the power grid, eight scan chains with lockup
-latches and their shift simulation, port buffers, port skew and clock
-slew, slew, setup and hold at every corner in both modes, DRC, LVS,
-detailed routing to zero violations, gate-level simulation, static IR
-drop, power, the timing ECO, and the hand-off scripts and documents.
+cases, the protocol models, the testbench, the floorplan, the power
+grid, eight scan chains with lockup latches and their shift simulation,
+port buffers, and the hand-off scripts and documents.
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- Version 2.0's layout. Run r22 built it to detailed routes with 0
-  violations, but no ECO, views or sign-off of 2.0 has been run, so its
-  timing, hold, DRC, LVS, IR drop, power and the throughput goal in
-  sign-off are not measured. The changes made
-  since version 1.1 to the power grid (r18), the detailed routing (r17),
-  the ECO (r19) and the scan stage (r22) have been tried on copies of
-  run r16's databases or up to placement only.
-- The RTL comparison (tool): sign-off's comparison fails on run r16's
-  final database, and run r20 found that its verdict turns on a full
-  change of scan chain order together with the lanes' constant result
-  bit. With that bit written as a constant (commit 3fff9ec) it passes on
-  run r16's final database, 7 of 7 items. The next full run decides the
-  row. Until then `make check-logic` stands in, and the block is not
-  signed off.
-- Hold margin at FF was +3.2 ps in run r16. Run r19 found that the
-  ECO's estimate missed 43.6 ps on one net and set the repair's margin
-  and a repair of the routed result, which read +8.1 ps on run r16's
-  routed ECO database; the routed result of 2.0 will tell.
-- The hand-off IR report at the default activity read 2.05% on VDD for
-  version 1.1 (1.82% with the new grid, on a copy). The workload's
-  figure, which sign-off judges, is 1.57%.
+- Setup at SS (-18.1 ps, 6 endpoints) and slew (6 pins over 320 ps at
+  SS, worst 336.7 ps) in run r24. Three attempts each are in
+  signoff/pending and runs/r24_release.rst. The routed fix (`make fix`,
+  flow/fix.tcl: capture skew with hold repair, and a buffer at the
+  centre of the loads of each net over its slew limit) passes both on a
+  copy of r24's final database by the project's own extraction, and is a
+  flow stage since this record. The next clean `make
+  signoff` decides both rows, and version 2.0 is tagged only after it.
+- The RTL comparison (tool): sign-off's comparison fails on run r24's
+  final database, 2,949 of 16,591 registers, with 374 and 370 registers
+  without a partner, although the lanes' constant result bit that run
+  r20 found is now written as a constant. `make check-logic` stands in,
+  and the block is not signed off.
 - The two throughput-only mutants (the scheduler's lane-table write and
   the packer's entry chain) still survive sign-off's mutant check, since
   the output stays exact. The project's rate check (`make rate-check`,
   in CI) fails on both, with the workload 1.21% and 2.76% slower
   (doc/front_end.rst, Verification).
 - The cycle model predicts 1.888 symbols a cycle for 2.0 and the RTL
-  measures 1.8865 (0.07% lower). The earlier 0.9% gap came from four
-  points where the model departed from the RTL (budgets, Gap to the
-  RTL). A confirmation still falls a cycle apart in about 40% of the
-  groups, untraced.
-- The views' shift session change (commit c4e1301) has not yet been run
-  in a full `make views`.
-- CI took 23 minutes 38 seconds at R = 2 (commit 7381799), 17.1 of them
-  in placement; with its last two checks side by side about 21.5 minutes
-  are expected, still over the 20-minute aim. The dry run of the landing
-  commit has not been timed.
+  measures 1.8865 (0.07% lower). A confirmation still falls a cycle
+  apart in about 40% of the groups, untraced.
+- The protocol models hold no replay store.
+- CI's own run of fbeeac0 took 20 minutes 2 seconds; the landing
+  commit's CI run is not timed here.
 
 ## Hand-off
 
@@ -194,7 +180,8 @@ signed off.
 | `make activity` | simulates the final netlist in the workload run and writes its switching activity (SAIF) for the IR reports |
 | `make ir-estimate IR_DB=...` | the flow's own static drop estimate on a placed or clock tree database, failing above 2% |
 | `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
-| `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers on the nets still over that bound, buffers in front of the clock gates whose enables miss setup, late port registers onto clock buffers of their own two levels up the tree, placement estimates of the wires of every signal net whose pins the ECO changed, hold repair in rounds (14 ps, 20 ps from the inputs) with those estimates renewed after each, routing in a session of its own, then a repair of the routed, extracted result that swaps cells of paths under 8 ps of hold to a slower threshold voltage, which keeps every wire |
+| `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers on the nets still over that bound, buffers in front of the clock gates whose enables miss setup, late port registers onto clock buffers of their own two levels up the tree, placement estimates of the wires of every signal net whose pins the ECO changed, hold repair in rounds (14 ps, 20 ps from the inputs) with those estimates renewed after each, routing in a session of its own, then a repair of the routed, extracted result that swaps cells of paths under 10 ps of setup to a faster threshold voltage and cells of paths under 8 ps of hold to a slower one, which keeps every wire; sizing is followed by the same faster swaps before the routing |
+| `make fix` | the routed fix of what the ECO leaves: extraction of the ECO's database, capture buffers on the leaf nets of registers that miss setup (hold repair after them), a buffer at the centre of the loads of each net over its slew limit, and routing of the changed nets; the final stage reads its database (`FINAL_SOURCE=eco` skips it) |
 | `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report, the floorplan check and the logic check |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
 | `make check-logic` | holds a later database (`LOGIC_DB`, the final one by default) to the placed database's logic: only scan inputs, clock nets, buffers, sizes, equivalent pin swaps and clones may differ; it stands in for sign-off's RTL comparison (tests/logic_faults.tcl plants three faults that it must catch) |
