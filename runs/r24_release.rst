@@ -210,7 +210,23 @@ pins.
 
 Attempt 3 of each passes on the copy, so neither row is a miss that
 three attempts left. Both are a flow stage since this record (``make
-fix``, between the ECO and the final stage). The next clean
+fix``, between the ECO and the final stage). ``make final
+BUILD=...`` on copies of this run's stage folders up to the ECO, at
+commit 0be4336, ran only the new stage and the final stage (23:36 to
+00:02; routing of the 18 changed nets 14.1 minutes, 23.8 GB peak), and
+gave the same edits as the trial:
+
+::
+
+   fix: routed worst setup slack at ss -18.1 ps, total -84.4 ps, worst hold slack 9.2 ps
+   fix: after hold repair worst setup slack at ss 10.0 ps, total 0.0 ps, worst hold slack 8.7 ps
+   fix: net15281 buffered at (81.3, 75.3) um for 8 loads
+   fix: net21887 buffered at (173.2, 71.6) um for 8 loads
+   eco: detailed routing done with 0 violations
+   final: worst setup slack at ss 9.7 ps, worst hold slack 8.1 ps
+
+and 0 pins over their slew limit on the final stage's extraction. This is
+the project's own timing, not sign-off's. The next clean
 ``make signoff`` decides both rows; version 2.0 is not tagged before it.
 
 Project checks
@@ -242,6 +258,6 @@ What was not run
 ----------------
 
 The fix stage has not been through sign-off: its figures are the
-project's own extraction and timing. CI was not run on the landing
+project's own extraction and timing, on copies of this run's databases. CI was not run on the landing
 commit here; a dry run of commit 12ef4be passed in 23 minutes 33
 seconds beside this run's routing.

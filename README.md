@@ -120,7 +120,11 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   flow/fix.tcl: capture skew with hold repair, and a buffer at the
   centre of the loads of each net over its slew limit) passes both on a
   copy of r24's final database by the project's own extraction, and is a
-  flow stage since this record. The next clean `make
+  flow stage since this record. `make final` on copies of run r24's
+  stage folders ran only the new stage and the final stage, and its final
+  database reads +9.7 ps of setup, +8.1 ps of hold and no pin over its
+  slew limit (the final stage's own extraction; 14 minutes of routing).
+  The next clean `make
   signoff` decides both rows, and version 2.0 is tagged only after it.
 - The RTL comparison (tool): sign-off's comparison fails on run r24's
   final database, 2,949 of 16,591 registers, with 374 and 370 registers
