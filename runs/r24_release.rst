@@ -258,6 +258,6 @@ What was not run
 ----------------
 
 The fix stage has not been through sign-off: its figures are the
-project's own extraction and timing, on copies of this run's databases. CI was not run on the landing
-commit here; a dry run of commit 12ef4be passed in 23 minutes 33
-seconds beside this run's routing.
+project's own extraction and timing, on copies of this run's databases. A CI dry run of commit 12ef4be passed in 23 minutes
+33 seconds beside this run's routing, and one of f21ec94 (this record)
+in 23 minutes 4 seconds with no other large job.

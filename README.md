@@ -81,7 +81,7 @@ r16, commit 9885bb2) are named where they compare.
 | slew | 320 ps at SS | 6 pins over at SS, worst 336.7 ps at `place15280/A`, and 1 at TT (323.0 ps): two nets whose ECO slew buffer stands beside a far driver; 0 over on the fixed copy (own extraction) | r24 | 12ef4be | missed; fix in the flow, not yet run clean |
 | RTL against the final netlist | equal | sign-off's comparison fails on 2,949 of 16,591 registers with 374 and 370 registers without a partner, as it did at version 1.1 (runs r11 to r16); its row stays a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes (77,905 logic instances of the placed database, 988 clock gate clones) | r24 | 12ef4be | open (tool) |
 | gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones), with the sign-off time-outs doubled (`patience = 2`) | r24 | 12ef4be | met |
-| CI time | about 20 minutes | 20 minutes 2 seconds in CI's own run of fbeeac0; a dry run of 12ef4be took 23 minutes 33 seconds beside the release run's routing | CI | fbeeac0, 12ef4be | met in CI's run |
+| CI time | about 20 minutes | 20 minutes 2 seconds in CI's own run of fbeeac0; dry runs took 23 minutes 33 seconds for 12ef4be beside the release run's routing and 23 minutes 4 seconds for f21ec94 with no other large job, placement being most of it | CI, dry runs | fbeeac0, 12ef4be, f21ec94 | about 3 minutes over the aim in dry runs |
 
 Sign-off of run r24 passed lock, design, bench, size, structure,
 coverage, placement, grid, equiv, crossings, LVS, parasitics, corners,
@@ -140,8 +140,9 @@ Open, each with its figure in signoff/pending where sign-off judges it:
   measures 1.8865 (0.07% lower). A confirmation still falls a cycle
   apart in about 40% of the groups, untraced.
 - The protocol models hold no replay store.
-- CI's own run of fbeeac0 took 20 minutes 2 seconds; the landing
-  commit's CI run is not timed here.
+- CI time: CI's own run of fbeeac0 took 20 minutes 2 seconds, and a
+  dry run of f21ec94 passed in 23 minutes 4 seconds, placement at R = 2
+  being most of it.
 
 ## Hand-off
 
