@@ -291,16 +291,28 @@ timing: $(FUNC_SS_VIEWS) $(FUNC_FF_VIEWS) $(SHIFT_SS_VIEWS) $(SHIFT_FF_VIEWS)
 ir: $(IR_VIEWS)
 views: gds lef lib netlist spef sdc timing ir
 
-# Whole sign-off run on the final layout, then the project's own checks, each run even when an earlier one fails
-signoff: views
-	@status=0; \
-	$(SIGNOFF) || status=1; \
+# Whole sign-off run on the final layout, beside the views and then the project's own checks, each run even when another
+# fails
+# The sign-off tool reads the final database, its GDS and the synthesis netlist, not the views, so the views and the
+# project's checks run while it does, which saves about half an hour of a release run. Its output goes to SIGNOFF_LOG,
+# which is shown when all have ended.
+SIGNOFF_LOG    := $(BUILD)/signoff.log
+signoff: gds
+	@rm -f $(SIGNOFF_LOG).status
+	@echo "signoff: the sign-off tool runs beside the views and the project checks, log in $(SIGNOFF_LOG)"
+	@{ $(SIGNOFF) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } & \
+	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	scripts/scan_shift.sh $(BUILD)/final/$(DESIGN).odb || status=1; \
 	scripts/xreset.sh || status=1; \
 	VT_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_share.tcl || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(MAKE) --no-print-directory check-logic || status=1; \
+	echo "signoff: project checks ended, waiting for the sign-off tool"; \
+	wait; \
+	cat $(SIGNOFF_LOG); \
+	if [ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" != 0 ]; then echo "signoff: the sign-off tool ended with status $$(cat $(SIGNOFF_LOG).status 2>/dev/null || echo unknown)"; status=1; fi; \
 	exit $$status
 
 # Murphi models of the speculation protocol, outside CI
