@@ -4,6 +4,9 @@ const
   GROUP: 3;
   WORDS: 3;
   SLOTS: 6;
+  SPECULATIVE: 4;
+  STORE: 2;
+  RECORDED: 2;
   TRUE_START: 3;
   PEEK_BITS: 3;
   LAST_POSITION: 15;
@@ -19,10 +22,11 @@ type
   identity_t: 0..GARBAGE;
   count_t: 0..GROUP;
   length_t: 1..2;
+  store_index_t: 0..STORE;
 
   kind_t: enum { Normal, EndOfBlock, InvalidCode };
   phase_t: enum { Loading, Choosing, Running, Finished };
-  lane_phase_t: enum { Speculating, Stopped, Decoding, Done };
+  lane_phase_t: enum { Speculating, Stopped, Missed, Replaying, Decoding, Done };
   trip_t: enum { NoTrip, ShortDecode, LongPeek, LongDecode };
 
   symbol_t: record
@@ -39,6 +43,11 @@ type
     old: boolean;
   end;
 
+  stored_t: record
+    identity: identity_t;
+    old: boolean;
+  end;
+
 var
   phase: phase_t;
 
@@ -49,7 +58,7 @@ var
   terminal_kind: kind_t;
   long_at: 0..NONE;
   old_symbols: 0..4;
-  guess: position_t;
+  old_stored: store_index_t;
 
   -- lane registers
   lane_phase: lane_phase_t;
@@ -70,13 +79,29 @@ var
   first: index_t;
   confirmed: count_t;
 
+  -- ends of the first recorded symbols, held in flops
+  recorded: array [0..RECORDED-1] of position_t;
+
+  -- replay store and its compare
+  resume: position_t;
+  store: array [0..STORE-1] of stored_t;
+  store_count: store_index_t;
+  store_safe: store_index_t;
+  prefix: store_index_t;
+  replay_stop: kind_t;
+  compare_delay: 0..2;
+  compare_end: position_t;
+  compare_middle: position_t;
+
   -- result buffer cells
   buffer: array [slot_t] of cell_t;
 
   -- merge registers
   read: index_t;
   old_left: 0..4;
+  old_stored_left: store_index_t;
   merge_started: boolean;
+  merge_recorded: boolean;
   taken: count_t;
 
 -- True parse
@@ -124,6 +149,43 @@ begin
   return p + length <= LAST_POSITION;
 end;
 
+function stored_is(k: 0..STORE-1; identity: count_t): boolean;
+begin
+  if isundefined(store[k].identity) then
+    return false;
+  end;
+  return !store[k].old & store[k].identity = identity;
+end;
+
+function is_recorded(p: position_t): boolean;
+begin
+  for j: 0..RECORDED-1 do
+    if !isundefined(recorded[j]) then
+      if recorded[j] = p then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Forget the recorded ends and the dropped symbols, which are never read again
+procedure drop_before(index: index_t);
+begin
+  for i: 0..SLOTS-1 do
+    undefine ends[slot_of(base + i)];
+    if base + i < index & base + i < stored then
+      undefine buffer[slot_of(base + i)];
+    end;
+  end;
+  undefine recorded;
+end;
+
+function store_free(): boolean;
+begin
+  return old_stored = 0 | (old_stored_left = 0 & old_left = 0);
+end;
+
 -- Start of a group
 
 procedure clear_all();
@@ -134,7 +196,7 @@ begin
   undefine terminal_kind;
   undefine long_at;
   undefine old_symbols;
-  undefine guess;
+  undefine old_stored;
   undefine lane_phase;
   undefine start;
   undefine position;
@@ -152,10 +214,22 @@ begin
   undefine stored;
   undefine first;
   undefine confirmed;
+  undefine recorded;
+  undefine resume;
+  undefine store;
+  undefine store_count;
+  undefine store_safe;
+  undefine prefix;
+  undefine replay_stop;
+  undefine compare_delay;
+  undefine compare_end;
+  undefine compare_middle;
   undefine buffer;
   undefine read;
   undefine old_left;
+  undefine old_stored_left;
   undefine merge_started;
+  undefine merge_recorded;
   undefine taken;
 end;
 
@@ -165,10 +239,12 @@ begin
   phase := Loading;
 end;
 
-ruleset ending: 0..6; long: 0..NONE; old: 0..4; offset: 0..3 do
+ruleset ending: 0..6; long: 0..NONE; old: 0..4; old_store: store_index_t; offset: 0..3 do
   rule "load group"
     phase = Loading
-    & (long = NONE | ending = 0 | (ending - 1) / 2 != long)
+    & (long = NONE | (long = 0 & (ending = 0 | (ending - 1) / 2 != long)))
+    & (old = 0 | old = 4)
+    & (old_store = 0 | (old = 0 & old_store = STORE & offset = 3))
   ==>
   begin
     if ending = 0 then
@@ -184,7 +260,8 @@ ruleset ending: 0..6; long: 0..NONE; old: 0..4; offset: 0..3 do
     end;
     long_at := long;
     old_symbols := old;
-    guess := TRUE_START - 2 + offset;
+    old_stored := old_store;
+    start := TRUE_START - 2 + offset;
     bounds[0] := TRUE_START;
     phase := Choosing;
   end;
@@ -214,16 +291,28 @@ ruleset length: length_t do
           buffer[j].old := true;
         end;
       end;
+      -- previous group replayed symbols not yet merged
+      for j: 0..STORE-1 do
+        if j < old_stored then
+          store[j].identity := GARBAGE;
+          store[j].old := true;
+        end;
+      end;
+      store_count := 0;
+      prefix := 0;
+      compare_delay := 0;
+
       read := 0;
       old_left := old_symbols;
+      old_stored_left := old_stored;
       merge_started := false;
+      merge_recorded := false;
       taken := 0;
 
       base := (old_symbols + 1) / 2 * 2;
       allocated := base;
       stored := base;
-      start := guess;
-      position := guess;
+      position := start;
       lane_phase := Speculating;
       delivered := false;
       trip := NoTrip;
@@ -261,7 +350,16 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
   var next_trip: trip_t;
   var matched: boolean;
   var skip_to: index_t;
-  var resolve_replay: boolean;
+  var miss: boolean;
+  var start_replay: boolean;
+  var compare_now: boolean;
+  var rejoin: boolean;
+  var rejoin_at: position_t;
+  var rejoin_index: index_t;
+  var rejoin_prefix: store_index_t;
+  var store_filled: boolean;
+  var store_stopped: boolean;
+  var take: 0..2;
   var keep: index_t;
   var n: 0..4;
   var done: boolean;
@@ -271,6 +369,7 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
   var write_last: index_t;
   var limit: index_t;
   var visible: index_t;
+  var available: store_index_t;
   var w: index_t;
   var k: index_t;
   var kind: kind_t;
@@ -366,7 +465,7 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
 
     -- Compare the true end with the recorded ends
     matched := false;
-    resolve_replay := false;
+    miss := false;
     if !isundefined(truth) & (lane_phase = Speculating | lane_phase = Stopped) then
       if truth = start then
         matched := true;
@@ -385,9 +484,74 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
       end;
       if !matched then
         if truth < start | truth < position | lane_phase = Stopped then
-          resolve_replay := true;
-        elsif word_of(allocated + 1) >= word_of(read_now) + WORDS then
-          resolve_replay := true;
+          miss := true;
+        end;
+      end;
+    end;
+
+    -- A missed lane replays once the older group's stored symbols are read and no trip is in flight.
+    start_replay := lane_phase = Missed & store_free() & trip = NoTrip;
+
+    -- Compare the last replayed ends with the start and the first recorded ends
+    compare_now := compare_delay = 1;
+    if compare_delay > 0 then
+      compare_delay := compare_delay - 1;
+    end;
+    rejoin := false;
+    store_filled := false;
+    store_stopped := false;
+    if lane_phase = Replaying & compare_now then
+      if !isundefined(compare_middle) then
+        if compare_middle = start then
+          rejoin := true;
+          rejoin_index := base;
+        else
+          for j: 0..RECORDED-1 do
+            if !rejoin & !isundefined(recorded[j]) then
+              if recorded[j] = compare_middle then
+                rejoin := true;
+                rejoin_index := base + j + 1;
+              end;
+            end;
+          end;
+        end;
+        if rejoin then
+          -- The pair's second symbol is the first recorded symbol after the match.
+          rejoin_at := compare_middle;
+          rejoin_prefix := store_count - 1;
+        end;
+      end;
+      if !rejoin then
+        if compare_end = start then
+          rejoin := true;
+          rejoin_index := base;
+        else
+          for j: 0..RECORDED-1 do
+            if !rejoin & !isundefined(recorded[j]) then
+              if recorded[j] = compare_end then
+                rejoin := true;
+                rejoin_index := base + j + 1;
+              end;
+            end;
+          end;
+        end;
+        if rejoin then
+          rejoin_at := compare_end;
+          rejoin_prefix := store_count;
+        end;
+      end;
+      if !rejoin then
+        if replay_stop != Normal then
+          store_stopped := true;
+        elsif store_count = STORE then
+          store_filled := true;
+        end;
+      end;
+      for i: RECORDED..SPECULATIVE-1 do
+        if !rejoin & base + i < allocated then
+          if !isundefined(ends[slot_of(base + i)]) then
+            cover "recorded end beyond the flops passed over" ends[slot_of(base + i)] = compare_end;
+          end;
         end;
       end;
     end;
@@ -406,7 +570,20 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
 
     -- Merge the previous group, then this one
     if !busy then
-      if old_left > 0 then
+      if old_stored_left > 0 then
+        for i: 0..1 do
+          if old_stored_left > 0 then
+            k := old_stored - old_stored_left;
+            assert store[k].old "merge left the previous group early";
+            undefine store[k];
+            old_stored_left := old_stored_left - 1;
+          end;
+        end;
+        if old_stored_left = 0 & old_left = 0 then
+          read := base;
+          old_stored := 0;
+        end;
+      elsif old_left > 0 then
         assert buffer[slot_of(read)].old "merge left the previous group early";
         undefine buffer[slot_of(read)];
         read := read + 1;
@@ -418,52 +595,76 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
         end;
         if old_left = 0 then
           read := base;
+          old_stored := 0;
         end;
       elsif !merge_started then
-        if lane_phase = Decoding | lane_phase = Done then
+        if lane_phase = Replaying | lane_phase = Decoding | lane_phase = Done then
           merge_started := true;
-          read := first;
         end;
       else
-        limit := first + confirmed;
-        visible := stored;
-        if write_valid then
-          visible := write_last + 1;
-        end;
-        n := 0;
-        w := word_of(read);
 
-        -- Take the word from the write data when it is written this cycle.
-        use_bypass := write_valid & write_word = w;
-        for i: 0..1 do
-          k := read + n;
-          if k < limit & k < visible & word_of(k) = w then
-            if use_bypass & k >= write_first then
-              assert entry[k - entry_index].confirmed "merge read an unconfirmed symbol";
-              assert entry[k - entry_index].identity = taken "merged symbol differs from the true symbol";
-              kind := entry[k - entry_index].kind;
-            elsif use_bypass then
-              -- The first half comes from the lane's copy of the half-filled word.
-              assert buffer[slot_of(k)].confirmed "merge read an unconfirmed symbol";
-              assert buffer[slot_of(k)].identity = taken "merged symbol differs from the true symbol";
-              kind := buffer[slot_of(k)].kind;
-            else
-              assert !(write_valid & write_word = w) "result word read in its write cycle";
-              assert !buffer[slot_of(k)].old "merge read the previous group";
-              assert buffer[slot_of(k)].confirmed "merge read an unconfirmed symbol";
-              assert buffer[slot_of(k)].identity = taken "merged symbol differs from the true symbol";
-              kind := buffer[slot_of(k)].kind;
+        -- Read the replayed symbols first, while the replay runs only those that no rejoin can drop.
+        if !merge_recorded then
+          if lane_phase = Replaying then
+            available := store_safe;
+          else
+            available := prefix;
+          end;
+          if taken < available then
+            cover "replayed symbol passed on during the replay" lane_phase = Replaying;
+            for i: 0..1 do
+              if taken < available then
+                assert stored_is(taken, taken) "merged symbol differs from the true symbol";
+                taken := taken + 1;
+              end;
             end;
-            if kind != Normal then
-              assert taken = terminal_at & kind = terminal_kind "merge ended the block at the wrong symbol";
-              finished := true;
-            else
-              taken := taken + 1;
-            end;
-            n := n + 1;
+          elsif lane_phase = Decoding | lane_phase = Done then
+            merge_recorded := true;
+            read := first;
           end;
         end;
-        read := read + n;
+
+        if merge_recorded then
+          limit := first + confirmed;
+          visible := stored;
+          if write_valid then
+            visible := write_last + 1;
+          end;
+          n := 0;
+          w := word_of(read);
+
+          -- Take the word from the write data when it is written this cycle.
+          use_bypass := write_valid & write_word = w;
+          for i: 0..1 do
+            k := read + n;
+            if k < limit & k < visible & word_of(k) = w then
+              if use_bypass & k >= write_first then
+                assert entry[k - entry_index].confirmed "merge read an unconfirmed symbol";
+                assert entry[k - entry_index].identity = taken "merged symbol differs from the true symbol";
+                kind := entry[k - entry_index].kind;
+              elsif use_bypass then
+                -- The first half comes from the lane's copy of the half-filled word.
+                assert buffer[slot_of(k)].confirmed "merge read an unconfirmed symbol";
+                assert buffer[slot_of(k)].identity = taken "merged symbol differs from the true symbol";
+                kind := buffer[slot_of(k)].kind;
+              else
+                assert !(write_valid & write_word = w) "result word read in its write cycle";
+                assert !buffer[slot_of(k)].old "merge read the previous group";
+                assert buffer[slot_of(k)].confirmed "merge read an unconfirmed symbol";
+                assert buffer[slot_of(k)].identity = taken "merged symbol differs from the true symbol";
+                kind := buffer[slot_of(k)].kind;
+              end;
+              if kind != Normal then
+                assert taken = terminal_at & kind = terminal_kind "merge ended the block at the wrong symbol";
+                finished := true;
+              else
+                taken := taken + 1;
+              end;
+              n := n + 1;
+            end;
+          end;
+          read := read + n;
+        end;
       end;
     end;
 
@@ -490,55 +691,154 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
     end;
 
     -- Issue the next peek
-    issue := trip = NoTrip
-      & (lane_phase = Speculating | lane_phase = Decoding)
-      & word_of(allocated + 1) < word_of(read_now) + WORDS
-      & allocated + 2 - base <= SLOTS;
+    if lane_phase = Replaying then
+      issue := trip = NoTrip & replay_stop = Normal & store_count < STORE;
+    else
+      issue := trip = NoTrip
+        & (lane_phase = Speculating | lane_phase = Decoding)
+        & word_of(allocated + 1) < word_of(read_now) + WORDS
+        & allocated + 2 - base <= SLOTS;
+    end;
 
+    cover "confirmed at the guessed start" matched & skip_to = base;
+    cover "confirmed after dropped symbols" matched & skip_to > base;
     cover "confirmed in a decode cycle" matched & new_count > 0;
     cover "confirmed with a result word in flight" matched & write_valid;
-    cover "replayed with a trip in flight" resolve_replay & trip != NoTrip;
-    cover "replayed with a result word in flight" resolve_replay & entry_count > 0;
-    cover "stopped lane replayed" resolve_replay & lane_phase = Stopped & truth > position;
-    cover "full buffer replayed" resolve_replay & lane_phase = Speculating & truth > position;
+    cover "missed with a trip in flight" miss & trip != NoTrip;
+    cover "missed with a result word in flight" miss & entry_count > 0;
+    cover "stopped lane missed" miss & lane_phase = Stopped & truth > position;
+    cover "lane waits for a free word with its true end"
+      !matched & !miss & lane_phase = Speculating & !isundefined(truth) & trip = NoTrip
+      & word_of(allocated + 1) >= word_of(read_now) + WORDS;
+    cover "replay waits for the older group's stored symbols"
+      lane_phase = Missed & !store_free() & trip = NoTrip;
+    cover "rejoined at the guessed start" rejoin & rejoin_index = base;
+    cover "rejoined at a recorded end" rejoin & rejoin_index > base;
+    cover "rejoined at the first symbol of a pair" rejoin & rejoin_prefix < store_count;
+    cover "rejoined with a full store" rejoin & store_count = STORE;
+    cover "rejoined with a trip in flight" rejoin & trip != NoTrip;
+    cover "rejoined a stopped decode"
+      rejoin & allocated > rejoin_index & buffer[slot_of(allocated - 1)].kind != Normal;
+    cover "store filled without a match" store_filled;
+    cover "replay stopped at an end-of-block" store_stopped & replay_stop = EndOfBlock;
+    cover "replay stopped at an invalid code" store_stopped & replay_stop = InvalidCode;
 
-    -- Apply confirmation or replay
+    -- Apply confirmation, miss, replay start and the replay outcome
     if matched then
-      for i: 0..SLOTS-1 do
-        if base + i < skip_to then
-          undefine ends[slot_of(base + i)];
-        end;
-      end;
+      drop_before(skip_to);
       first := skip_to;
       confirmed := 0;
+      undefine start;
       undefine truth;
       lane_phase := Decoding;
-    elsif resolve_replay then
-      for i: 0..SLOTS-1 do
-        if base + i < allocated then
-          undefine ends[slot_of(base + i)];
-          undefine buffer[slot_of(base + i)];
-        end;
-      end;
-      allocated := base;
-      stored := base;
-      undefine entry;
-      undefine entry_index;
-      entry_count := 0;
-      first := base;
-      confirmed := 0;
-      start := truth;
+    elsif miss then
+      -- The recorded symbols stay, so a rejoin can take them up.
+      resume := position;
+      lane_phase := Missed;
+      new_count := 0;
+      next_trip := NoTrip;
+      issue := false;
+      undefine escape;
+    elsif start_replay then
+      store_count := 0;
+      store_safe := 0;
+      replay_stop := Normal;
+      compare_end := truth;
+      undefine compare_middle;
       position := truth;
+      lane_phase := Replaying;
+      issue := false;
+    elsif rejoin then
+      assert (rejoin_at = start | is_recorded(rejoin_at)) & true_index(rejoin_at) <= GROUP
+        "rejoin at an end that is not a recorded true end";
+      drop_before(rejoin_index);
+      first := rejoin_index;
+      confirmed := 0;
+      prefix := rejoin_prefix;
+      store_count := rejoin_prefix;
+      undefine store_safe;
+      undefine replay_stop;
+      undefine compare_end;
+      undefine compare_middle;
+      compare_delay := 0;
+      undefine start;
       undefine truth;
+      position := resume;
+      undefine resume;
       lane_phase := Decoding;
       new_count := 0;
       next_trip := NoTrip;
       issue := false;
       undefine escape;
+    elsif store_filled | store_stopped then
+      -- Drop the recorded symbols, their writes are done long before.
+      assert entry_count = 0 "recorded symbols dropped while being written";
+      drop_before(allocated);
+      allocated := base;
+      stored := base;
+      first := base;
+      confirmed := 0;
+      prefix := store_count;
+      undefine store_safe;
+      undefine compare_end;
+      undefine compare_middle;
+      compare_delay := 0;
+      undefine start;
+      undefine truth;
+      undefine resume;
+      new_count := 0;
+      next_trip := NoTrip;
+      if store_stopped then
+        lane_phase := Done;
+        issue := false;
+      else
+        undefine replay_stop;
+        lane_phase := Decoding;
+      end;
+    elsif lane_phase = Replaying & compare_now then
+      store_safe := store_count;
+    end;
+
+    -- Record replayed symbols in the store
+    if new_count > 0 & lane_phase = Replaying then
+      take := 0;
+      for i: 0..1 do
+        if i < new_count & take = i & replay_stop = Normal then
+          if i = 1 & store_count + 1 = STORE then
+            -- The first symbol took the store's last place, so the next trip decodes the second again.
+            cover "pair split at the store's last place" true;
+          elsif new_symbols[i].kind != Normal then
+            replay_stop := new_symbols[i].kind;
+          else
+            take := i + 1;
+          end;
+        end;
+      end;
+      for i: 0..1 do
+        if i < take then
+          assert store_count + i < STORE "replay store overflowed";
+          if !isundefined(store[store_count + i].old) then
+            assert !store[store_count + i].old "stored symbol overwritten before the merge read it";
+          end;
+          store[store_count + i].identity := new_symbols[i].identity;
+          store[store_count + i].old := false;
+          position := new_symbols[i].ending;
+        end;
+      end;
+      if take > 0 then
+        compare_end := new_symbols[take - 1].ending;
+      end;
+      if take = 2 then
+        compare_middle := new_symbols[0].ending;
+      else
+        undefine compare_middle;
+      end;
+      store_count := store_count + take;
+      compare_delay := 2;
     end;
 
     -- Record symbols, ends and bit pointer
-    if new_count > 0 then
+    if new_count > 0 & lane_phase != Replaying then
       assert entry_count = 0 "entry register overwritten before its write";
       entry_index := allocated;
       entry_count := new_count;
@@ -546,10 +846,13 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
         if i < new_count then
           entry[i] := new_symbols[i];
           if new_symbols[i].kind != InvalidCode then
-            ends[slot_of(allocated + i)] := new_symbols[i].ending;
             position := new_symbols[i].ending;
-          else
-            undefine ends[slot_of(allocated + i)];
+            if lane_phase = Speculating then
+              ends[slot_of(allocated + i)] := new_symbols[i].ending;
+            end;
+          end;
+          if lane_phase = Speculating & new_symbols[i].kind = Normal & allocated + i - base < RECORDED then
+            recorded[allocated + i - base] := new_symbols[i].ending;
           end;
         end;
       end;
@@ -557,7 +860,7 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
       if lane_phase = Speculating & new_symbols[new_count - 1].kind != Normal then
         lane_phase := Stopped;
       end;
-      if lane_phase = Speculating & allocated - base >= SLOTS - 1 then
+      if lane_phase = Speculating & allocated - base >= SPECULATIVE then
         lane_phase := Stopped;
       end;
     end;
@@ -578,7 +881,7 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
             buffer[slot_of(k)].confirmed := true;
             kind := buffer[slot_of(k)].kind;
           end;
-          if kind != Normal | keep - first = GROUP then
+          if kind != Normal | keep - first + prefix = GROUP then
             done := true;
           end;
         end;
@@ -630,7 +933,12 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
       delivered := true;
     end;
 
-    if lane_phase = Done & merge_started & taken = confirmed then
+    if lane_phase = Done & merge_recorded & taken = prefix + confirmed then
+      if isundefined(replay_stop) then
+        assert taken = GROUP "group ended with symbols lost";
+      else
+        assert taken = terminal_at & replay_stop = terminal_kind "merge ended the block at the wrong symbol";
+      end;
       finished := true;
     end;
     if finished then
@@ -646,14 +954,8 @@ invariant "pointers ordered"
   phase != Running
   | (read <= allocated & stored <= allocated & base <= allocated);
 
-cover "confirmed at the guessed start"
-  phase = Running & lane_phase = Decoding & first = base & confirmed = 0 & start = guess;
-
-cover "confirmed after dropped symbols"
-  phase = Running & lane_phase = Decoding & first > base;
-
-cover "replayed"
-  phase = Running & lane_phase = Decoding & start != guess;
+invariant "merge passed a replayed symbol that a rejoin may drop"
+  phase != Running | lane_phase != Replaying | !merge_started | taken <= store_safe;
 
 cover "merge bypass"
   phase = Running & merge_started & entry_count > 0 & read >= entry_index & read < first + confirmed;

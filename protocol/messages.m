@@ -4,6 +4,8 @@ const
   LANES: 2;
   GROUP: 2;
   SLOTS: 3;
+  STORE: 1;
+  RECORDED: 2;
   SYMBOLS: 5;
   GROUPS: 3;
   SPAN: 2;
@@ -19,13 +21,14 @@ type
   symbol_t: 0..SYMBOLS;
   slot_t: 0..SLOTS-1;
   fill_t: 0..SLOTS;
+  store_count_t: 0..STORE;
   length_t: 1..2;
   choice_t: 0..3;
   offset_t: 0..2*SPAN;
 
   kind_t: enum { Normal, EndOfBlock, InvalidCode, NoEnd, NoSelector, Abort };
   slot_state_t: enum { Free, Speculative, Confirmed, Dropped };
-  lane_phase_t: enum { Idle, Speculating, Stopped, Decoding };
+  lane_phase_t: enum { Idle, Speculating, Stopped, Replaying, Decoding };
   block_phase_t: enum { Loading, Choosing, Running, Ended };
 
   entry_t: record
@@ -35,12 +38,14 @@ type
     kind: kind_t;
   end;
 
-  -- merge view of one group in a result buffer
+  -- merge view of one group in the replay store and a result buffer
   descriptor_t: record
     group: group_t;
+    prefix: store_count_t;
     first: slot_t;
     count: fill_t;
     closed: boolean;
+    stop: kind_t;
   end;
 
   lane_state_t: record
@@ -57,6 +62,10 @@ type
     fill: fill_t;
     queue: array [0..1] of descriptor_t;
     queued: 0..2;
+    store: array [0..STORE-1] of symbol_t;
+    store_count: store_count_t;
+    prefix: store_count_t;
+    resume: position_t;
   end;
 
   handoff_t: record
@@ -174,6 +183,7 @@ begin
   lane[l].read := 0;
   lane[l].fill := 0;
   lane[l].queued := 0;
+  lane[l].store_count := 0;
   for s: slot_t do
     lane[l].buffer[s].state := Free;
   end;
@@ -249,6 +259,8 @@ begin
   undefine lane[l].base;
   undefine lane[l].written;
   undefine lane[l].decoded;
+  undefine lane[l].prefix;
+  undefine lane[l].resume;
   lane[l].phase := Idle;
 end;
 
@@ -260,9 +272,11 @@ begin
   end;
   q := lane[l].queued;
   lane[l].queue[q].group := lane[l].group;
+  lane[l].queue[q].prefix := lane[l].prefix;
   lane[l].queue[q].first := lane[l].base;
   lane[l].queue[q].count := 0;
   lane[l].queue[q].closed := false;
+  lane[l].queue[q].stop := Normal;
   lane[l].queued := q + 1;
 end;
 
@@ -283,7 +297,7 @@ begin
   total := lane[l].written;
   lane[l].base := next_slot(lane[l].base, skipped);
   lane[l].written := 0;
-  lane[l].decoded := 0;
+  lane[l].decoded := lane[l].prefix;
   undefine lane[l].truth;
   open_descriptor(l);
   done := false;
@@ -317,6 +331,7 @@ begin
   lane[l].written := kept;
   lane[l].queue[lane[l].queued - 1].count := kept;
   cover "entries beyond the group end dropped" done & kept + skipped < total;
+  cover "group rejoined the recorded entries" lane[l].prefix > 0 & kept > 0;
   cover "block end seen before confirmation" done & is_terminal(last_kind);
   if done then
     finish_group(l, last_kind, last_end);
@@ -328,7 +343,8 @@ begin
   end;
 end;
 
-procedure replay(l: lane_t; ending: position_t);
+-- Free the recorded entries
+procedure drop_recorded(l: lane_t);
 begin
   for n: 0..SLOTS-1 do
     if n < lane[l].written then
@@ -338,11 +354,73 @@ begin
   end;
   lane[l].fill := lane[l].fill - lane[l].written;
   lane[l].written := 0;
-  lane[l].start := ending;
+end;
+
+-- Replay from the true end into the store, keeping the recorded entries for a rejoin
+procedure replay(l: lane_t; ending: position_t);
+begin
+  lane[l].resume := lane[l].position;
   lane[l].position := ending;
+  lane[l].store_count := 0;
   undefine lane[l].truth;
-  lane[l].phase := Speculating;
-  confirm(l, 0);
+  lane[l].phase := Replaying;
+end;
+
+function recorded_within(l: lane_t; e: position_t; skipped: fill_t): boolean;
+var slot: slot_t;
+begin
+  if skipped = 0 | skipped > RECORDED | skipped > lane[l].written then
+    return false;
+  end;
+  slot := next_slot(lane[l].base, skipped - 1);
+  return lane[l].buffer[slot].kind = Normal & lane[l].buffer[slot].ending = e;
+end;
+
+-- Compare a replayed end with the start and the first recorded ends
+procedure compare_replayed(l: lane_t; e: position_t);
+var matched: boolean;
+var skipped: fill_t;
+var slot: slot_t;
+begin
+  matched := false;
+  if e = lane[l].start then
+    matched := true;
+    skipped := 0;
+  else
+    for n: 0..RECORDED-1 do
+      if !matched & n < lane[l].written then
+        slot := next_slot(lane[l].base, n);
+        if lane[l].buffer[slot].kind = Normal then
+          if lane[l].buffer[slot].ending = e then
+            matched := true;
+            skipped := n + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  if matched then
+    assert (e = lane[l].start | recorded_within(l, e, skipped))
+      & (true_index(e) != NO_SYMBOL | e = body_end())
+      "rejoin at an end that is not a recorded true end";
+    cover "rejoined at the guessed start" skipped = 0;
+    cover "rejoined at a recorded end" skipped > 0;
+    lane[l].prefix := lane[l].store_count;
+    lane[l].start := e;
+    lane[l].position := lane[l].resume;
+    undefine lane[l].resume;
+    lane[l].phase := Speculating;
+    confirm(l, skipped);
+  elsif lane[l].store_count = STORE then
+    cover "store filled without a match" true;
+    drop_recorded(l);
+    lane[l].prefix := STORE;
+    lane[l].start := e;
+    undefine lane[l].resume;
+    lane[l].phase := Speculating;
+    confirm(l, 0);
+  end;
 end;
 
 -- Apply a held true end
@@ -385,9 +463,9 @@ begin
   elsif lane[l].phase = Stopped then
     cover "stopped lane replayed" true;
     replay(l, e);
-  elsif lane[l].fill = SLOTS then
-    cover "full buffer replayed" true;
-    replay(l, e);
+  else
+    -- A lane short of result space waits for the merge, which frees an older group.
+    cover "lane waits for buffer space with its true end" lane[l].fill = SLOTS;
   end;
 end;
 
@@ -399,11 +477,48 @@ begin
     | lane[l].position >= body_end();
 end;
 
+-- Write a decoded entry to the result buffer
+procedure decode_entry(l: lane_t; identity: symbol_t; kind: kind_t; p: position_t; length: 0..2);
+var slot: slot_t;
+begin
+  slot := next_slot(lane[l].base, lane[l].written);
+  assert lane[l].buffer[slot].state = Free "result slot written twice";
+  lane[l].buffer[slot].identity := identity;
+  lane[l].buffer[slot].kind := kind;
+  if kind = Normal | kind = EndOfBlock then
+    lane[l].buffer[slot].ending := p + length;
+    lane[l].position := p + length;
+  end;
+  lane[l].written := lane[l].written + 1;
+  lane[l].fill := lane[l].fill + 1;
+
+  if lane[l].phase = Decoding then
+    lane[l].buffer[slot].state := Confirmed;
+    lane[l].queue[lane[l].queued - 1].count := lane[l].written;
+    if is_terminal(kind) then
+      cover "block end seen after confirmation" true;
+      finish_group(l, kind, p);
+    else
+      lane[l].decoded := lane[l].decoded + 1;
+      if lane[l].decoded = GROUP then
+        finish_group(l, kind, p + length);
+      end;
+    end;
+  else
+    lane[l].buffer[slot].state := Speculative;
+    if is_terminal(kind) | lane[l].written = SLOTS then
+      lane[l].phase := Stopped;
+    end;
+    if !isundefined(lane[l].truth) then
+      resolve(l);
+    end;
+  end;
+end;
+
 -- Decode one symbol
 procedure decode(l: lane_t; choice: choice_t);
 var p: position_t;
 var index: symbol_t;
-var slot: slot_t;
 var kind: kind_t;
 var length: 0..2;
 var identity: symbol_t;
@@ -436,41 +551,38 @@ begin
     kind := NoEnd;
     length := 0;
   end;
-  if lane[l].phase = Decoding then
+  if lane[l].phase = Decoding | lane[l].phase = Replaying then
     assert identity != NO_SYMBOL "confirmed lane left the true parse";
   end;
 
-  slot := next_slot(lane[l].base, lane[l].written);
-  assert lane[l].buffer[slot].state = Free "result slot written twice";
-  lane[l].buffer[slot].identity := identity;
-  lane[l].buffer[slot].kind := kind;
-  if kind = Normal | kind = EndOfBlock then
-    lane[l].buffer[slot].ending := p + length;
-    lane[l].position := p + length;
-  end;
-  lane[l].written := lane[l].written + 1;
-  lane[l].fill := lane[l].fill + 1;
-
-  if lane[l].phase = Decoding then
-    lane[l].buffer[slot].state := Confirmed;
-    lane[l].queue[lane[l].queued - 1].count := lane[l].written;
-    if is_terminal(kind) then
-      cover "block end seen after confirmation" true;
-      finish_group(l, kind, p);
+  if lane[l].phase = Replaying then
+    if kind = Normal then
+      assert lane[l].store_count < STORE "replay store overflowed";
+      lane[l].store[lane[l].store_count] := identity;
+      lane[l].store_count := lane[l].store_count + 1;
+      lane[l].position := p + length;
+      compare_replayed(l, p + length);
     else
-      lane[l].decoded := lane[l].decoded + 1;
-      if lane[l].decoded = GROUP then
-        finish_group(l, kind, p + length);
-      end;
+      -- End-of-block or an error ends the group after the stored symbols.
+      cover "replay stopped at an end-of-block" kind = EndOfBlock;
+      cover "replay stopped at an error" kind != EndOfBlock;
+      drop_recorded(l);
+      lane[l].prefix := lane[l].store_count;
+      undefine lane[l].resume;
+      open_descriptor(l);
+      lane[l].queue[lane[l].queued - 1].stop := kind;
+      finish_group(l, kind, p);
     end;
   else
-    lane[l].buffer[slot].state := Speculative;
-    if is_terminal(kind) | lane[l].written = SLOTS then
-      lane[l].phase := Stopped;
-    end;
-    if !isundefined(lane[l].truth) then
-      resolve(l);
-    end;
+    decode_entry(l, identity, kind, p, length);
+  end;
+end;
+
+-- The other units cannot see a replay before it ends, so the model runs it in one step.
+procedure finish_replay(l: lane_t);
+begin
+  while lane[l].phase = Replaying do
+    decode(l, 0);
   end;
 end;
 
@@ -632,6 +744,8 @@ ruleset l: lane_t do
     lane[l].base := next_slot(lane[l].read, lane[l].fill);
     lane[l].written := 0;
     lane[l].decoded := 0;
+    lane[l].store_count := 0;
+    lane[l].prefix := 0;
     undefine lane[l].truth;
     if handoff[l].known then
       lane[l].phase := Speculating;
@@ -650,7 +764,7 @@ ruleset l: lane_t do
     & lane[l].group = truth[l].group
   ==>
   begin
-    if lane[l].phase = Decoding then
+    if lane[l].phase = Decoding | lane[l].phase = Replaying then
       error "true end for a confirmed lane";
     end;
     if !isundefined(lane[l].truth) then
@@ -660,6 +774,7 @@ ruleset l: lane_t do
     undefine truth[l];
     truth[l].full := false;
     resolve(l);
+    finish_replay(l);
   end;
 
   ruleset choice: choice_t do
@@ -671,6 +786,7 @@ ruleset l: lane_t do
     ==>
     begin
       decode(l, choice);
+      finish_replay(l);
     end;
   end;
 end;
@@ -708,26 +824,35 @@ end;
 rule "merge reads symbol"
   block = Running
   & merge_started
-  & merge_taken < lane[merge_group % LANES].queue[0].count
+  & merge_taken < lane[merge_group % LANES].queue[0].prefix + lane[merge_group % LANES].queue[0].count
 ==>
 var l: lane_t;
 var slot: slot_t;
 var kind: kind_t;
 begin
   l := merge_group % LANES;
-  slot := lane[l].read;
-  assert lane[l].buffer[slot].state = Confirmed "merge read an unconfirmed entry";
-  kind := lane[l].buffer[slot].kind;
-  if is_terminal(kind) then
-    end_block(kind);
-  else
-    assert lane[l].buffer[slot].identity = emitted "merged symbol differs from the true symbol";
+
+  -- replayed symbols come first, from the lane's store
+  if merge_taken < lane[l].queue[0].prefix then
+    assert lane[l].store[merge_taken] = emitted "merged symbol differs from the true symbol";
+    undefine lane[l].store[merge_taken];
     emitted := emitted + 1;
-    undefine lane[l].buffer[slot];
-    lane[l].buffer[slot].state := Free;
-    lane[l].read := next_slot(slot, 1);
-    lane[l].fill := lane[l].fill - 1;
     merge_taken := merge_taken + 1;
+  else
+    slot := lane[l].read;
+    assert lane[l].buffer[slot].state = Confirmed "merge read an unconfirmed entry";
+    kind := lane[l].buffer[slot].kind;
+    if is_terminal(kind) then
+      end_block(kind);
+    else
+      assert lane[l].buffer[slot].identity = emitted "merged symbol differs from the true symbol";
+      emitted := emitted + 1;
+      undefine lane[l].buffer[slot];
+      lane[l].buffer[slot].state := Free;
+      lane[l].read := next_slot(slot, 1);
+      lane[l].fill := lane[l].fill - 1;
+      merge_taken := merge_taken + 1;
+    end;
   end;
 end;
 
@@ -735,22 +860,26 @@ rule "merge closes group"
   block = Running
   & merge_started
   & lane[merge_group % LANES].queue[0].closed
-  & merge_taken = lane[merge_group % LANES].queue[0].count
+  & merge_taken = lane[merge_group % LANES].queue[0].prefix + lane[merge_group % LANES].queue[0].count
 ==>
 var l: lane_t;
 var g: group_t;
 begin
   l := merge_group % LANES;
   g := merge_group;
-  lane[l].queue[0] := lane[l].queue[1];
-  undefine lane[l].queue[1];
-  lane[l].queued := lane[l].queued - 1;
-  merge_started := false;
-  merge_taken := 0;
-  merge_group := g + 1;
-  if !isundefined(no_selector_after) then
-    if no_selector_after = g then
-      end_block(NoSelector);
+  if lane[l].queue[0].stop != Normal then
+    end_block(lane[l].queue[0].stop);
+  else
+    lane[l].queue[0] := lane[l].queue[1];
+    undefine lane[l].queue[1];
+    lane[l].queued := lane[l].queued - 1;
+    merge_started := false;
+    merge_taken := 0;
+    merge_group := g + 1;
+    if !isundefined(no_selector_after) then
+      if no_selector_after = g then
+        end_block(NoSelector);
+      end;
     end;
   end;
 end;
