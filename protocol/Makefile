@@ -2,14 +2,15 @@
 
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 2
+# The top-level build exports THREADS for the flow, so the models keep a count of their own.
+MODEL_THREADS ?= 2
 TIME_LIMIT ?= 300
 BUILD ?= ../build/protocol
 
 MODELS := messages lane_pipeline
 VERIFIERS := $(addprefix $(BUILD)/,$(MODELS))
 
-.PHONY: model clean
+.PHONY: model faults clean
 .SECONDARY:
 
 model: $(VERIFIERS)
@@ -35,11 +36,17 @@ $(BUILD)/%.c: %.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found, install the Debian package rumur"; exit 1; }
 	@mkdir -p $(BUILD)
 	@echo "model $*: generating the verifier"
-	$(RUMUR) --threads $(THREADS) --output $@ $<
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	@echo "model $*: compiling"
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
 
+# Faulted copies, each of which must fail on its named property
+faults:
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found, install the Debian package rumur"; exit 1; }
+	RUMUR=$(RUMUR) CC=$(CC) MODEL_THREADS=$(MODEL_THREADS) TIME_LIMIT=$(TIME_LIMIT) BUILD=$(BUILD) sh faults.sh
+
 clean:
 	rm -f $(addsuffix .c,$(VERIFIERS)) $(addsuffix .log,$(VERIFIERS)) $(VERIFIERS)
+	rm -rf $(BUILD)/faults

@@ -169,7 +169,8 @@ begin
   return false;
 end;
 
--- Forget the recorded ends and the dropped symbols, which are never read again
+-- Forget recorded ends and dropped symbols
+-- Nothing reads them again, and keeping them would only multiply the states.
 procedure drop_before(index: index_t);
 begin
   for i: 0..SLOTS-1 do
@@ -291,7 +292,7 @@ ruleset length: length_t do
           buffer[j].old := true;
         end;
       end;
-      -- previous group replayed symbols not yet merged
+      -- previous group stored symbols not yet merged
       for j: 0..STORE-1 do
         if j < old_stored then
           store[j].identity := GARBAGE;
@@ -603,7 +604,7 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
         end;
       else
 
-        -- Read the replayed symbols first, while the replay runs only those that no rejoin can drop.
+        -- Stored symbols come first. While the replay runs, only those that no rejoin can drop are read.
         if !merge_recorded then
           if lane_phase = Replaying then
             available := store_safe;
@@ -771,7 +772,7 @@ ruleset deliver: boolean; busy: boolean; choice: 0..5 do
       issue := false;
       undefine escape;
     elsif store_filled | store_stopped then
-      -- Drop the recorded symbols, their writes are done long before.
+      -- drop the recorded symbols
       assert entry_count = 0 "recorded symbols dropped while being written";
       drop_before(allocated);
       allocated := base;

@@ -356,7 +356,7 @@ begin
   lane[l].written := 0;
 end;
 
--- Replay from the true end into the store, keeping the recorded entries for a rejoin
+-- Replay from the true end into the store
 procedure replay(l: lane_t; ending: position_t);
 begin
   lane[l].resume := lane[l].position;
@@ -578,7 +578,7 @@ begin
   end;
 end;
 
--- The other units cannot see a replay before it ends, so the model runs it in one step.
+-- With a store of one symbol no unit sees a replay before its outcome, so the model runs it in one step.
 procedure finish_replay(l: lane_t);
 begin
   while lane[l].phase = Replaying do
