@@ -4,13 +4,16 @@ Lane protocol models
 The lanes, the group scheduler, the result buffers and the merge follow an
 ordering protocol. A lane decodes its group from a guessed start, the true
 end of the group before it confirms the lane or makes it replay, and the
-merge reads the confirmed symbols in group order. Two Murphi models check
-this protocol with the rumur model checker. The first,
-``protocol/messages.m``, models the units as message-passing processes that
-each step on their own. The second, ``protocol/lane_pipeline.m``, models one
-lane and the merge cycle by cycle, because the lane pipeline reads the
-protocol state (the true end and the recorded ends) and writes it back
-cycles later.
+merge reads the confirmed symbols in group order. A replay decodes from the
+true end into the lane's replay store and rejoins the recorded symbols at
+the first replayed end that meets the lane's start or a recorded end. A
+store that fills without a match stands, and the lane decodes the rest of
+the group after it. Two Murphi models check this protocol with the rumur
+model checker. The first, ``protocol/messages.m``, models the units as
+message-passing processes that each step on their own. The second,
+``protocol/lane_pipeline.m``, models one lane and the merge cycle by cycle,
+because the lane pipeline reads the protocol state (the true end, the
+recorded ends and the replay store) and writes it back cycles later.
 
 Both models check the same properties:
 
@@ -22,13 +25,23 @@ Both models check the same properties:
   stream order,
 * deadlock: every reachable state has a step that changes it, and from
   every reachable state the end of the block (or of the group, in the
-  pipeline model) can be reached.
+  pipeline model) can be reached,
+* replay store: the store never takes a symbol beyond its last place, a
+  rejoin happens only at the lane's start or at one of the recorded ends
+  held in flops, and that end is a true symbol boundary of the group.
+
+The pipeline model also checks that no stored symbol of the older group is
+overwritten before the merge has read it, that the merge reads no stored
+symbol that a later rejoin could still drop, and that a group ends with
+all of its symbols.
 
 In the message model, a message that arrives in a state that does not
 expect it is an error. Cover statements in each model name the cases it
 must reach, for example a confirmation in a decode cycle, a replay with a
-trip in flight or a read through the merge bypass, and a cover that is
-never hit fails the run.
+trip in flight, a read through the merge bypass, a rejoin on a pair's
+first symbol, a full store, a pair split at the store's last place or a
+stored symbol passed on while the replay runs, and a cover that is never
+hit fails the run.
 
 Running the models
 ------------------
@@ -36,14 +49,24 @@ Running the models
 You need the Debian package ``rumur``. Run the models from the top of the
 repository::
 
-    make -C protocol model
+    make model
 
 The target generates each verifier with ``rumur --threads 2``, compiles it
 with ``cc -O2 -mcx16 ... -lpthread`` and runs it under a limit of 300
 seconds. The verifiers and their logs go to ``build/protocol/``. The target
 fails when a verifier cannot be built, reports an error, misses a cover or
-runs out of time. Set ``THREADS`` or ``TIME_LIMIT`` on the command line to
-change these.
+runs out of time. Set ``MODEL_THREADS`` or ``TIME_LIMIT`` on the command
+line to change these. The models do not use ``THREADS``, because the
+top-level build exports it with the flow's count of 8.
+
+The fault check runs faulted copies of the models::
+
+    make -C protocol faults
+
+``protocol/faults.sh`` makes each copy with one ``sed`` edit, builds and
+runs it, and passes only when every copy fails with the property that the
+fault names. An edit that matches nothing, a copy that passes, fails on
+another property or runs out of time fails the check.
 
 Message model
 -------------
@@ -89,6 +112,20 @@ of its own, so the checker tries every order of events between the units.
    * - run counter abort
      - any time
      - after the first merged symbol, or never
+   * - replay store
+     - 16 symbols
+     - 1 symbol
+   * - recorded ends compared during a replay
+     - 24
+     - 2 of the 3 entries
+
+The store holds one symbol, fewer than the group's two, so that a full
+store leaves part of the group to decode, as 16 symbols do of 50. A
+replayed symbol is compared at once, so with this store no other unit can
+see a replay before its outcome, and the model runs a replay as one step: the rejoin, the full store that
+decodes the second symbol into the result buffer, or the end of the group
+at an end-of-block or error. The merge reads a group's stored symbol
+before its result entries.
 
 The true parse of the body is chosen when a block is loaded. A lane that
 decodes from a true boundary of its own group gets the true symbol. From
@@ -104,10 +141,20 @@ Pipeline model
 
 The pipeline model contains one lane with its two-cycle loop (peek, then
 decode), the long-code trip, the entry register, the result buffer written
-one word a cycle, the table of recorded ends, and the merge reading that
-lane with the bypass from the write data. Each rule firing is one clock
-cycle. In every cycle the true end may arrive, the merge may be busy with
-another lane, and a speculative decode may give any of six outcomes.
+one word a cycle, the table of recorded ends with the first two held in
+flops, the replay store with its compare, and the merge reading that lane
+with the bypass from the write data. Each rule firing is one clock cycle.
+In every cycle the true end may arrive, the merge may be busy with another
+lane, and a speculative decode may give any of six outcomes.
+
+A missed lane waits until no trip is in flight and the merge has read the
+older group's stored symbols, then replays from the true end. Each replay
+trip writes the store, and the store compares the ends of the entry two
+cycles after its decode, while the next trip decodes, as in the RTL. A
+rejoin cancels that trip and resumes from the recorded bit pointer. A
+full store, or a stop without a match, drops the recorded symbols. While
+the replay runs, the merge may read the stored symbols already compared
+without a match. The store is reset when the lane takes a group.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +169,23 @@ another lane, and a speculative decode may give any of six outcomes.
      - 32 words of 2 symbols
      - 3 words of 2 symbols
    * - previous group, not yet merged
-     - up to 25 words
-     - 0 to 4 symbols
+     - up to 25 words and 16 stored symbols
+     - 0 or 4 symbols, or 2 stored symbols with a guess 1 bit late
+   * - symbols decoded before confirmation
+     - 64
+     - 4
+   * - replay store
+     - 16 symbols
+     - 2 symbols
+   * - recorded ends held in flops
+     - 24
+     - 2
    * - peek width
      - 8 bits
      - 3 bits, so a pair is decoded when both codes fit
    * - codes
      - 1 to 20 bits
-     - 1 or 2 bits, and any one symbol of the group may be a long code
+     - 1 or 2 bits, and the first symbol of the group may be a long code
    * - group end
      - 50 symbols, end-of-block or error
      - 3 symbols, or end-of-block or an invalid code at any symbol
@@ -143,10 +199,10 @@ another lane, and a speculative decode may give any of six outcomes.
 Results
 -------
 
-Both models pass. The figures come from ``make -C protocol model`` with two
-threads, rumur 2025.02.02, and the run times are the range over two runs.
-About a third of each run is the state search, the rest is the
-single-threaded liveness pass.
+Both models pass. The figures are from the last run of ``make model`` from
+the top of the repository, with two threads and rumur 2025.02.02, which
+took 5 minutes 18 seconds with the compiles. About a third of each run is
+the state search, the rest is the single-threaded liveness pass.
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +212,65 @@ single-threaded liveness pass.
      - rules fired
      - run time
    * - ``messages.m``
-     - 2,864,539
-     - 9,644,562
-     - 161 to 175 s
+     - 3,257,659
+     - 10,632,138
+     - 188 s
    * - ``lane_pipeline.m``
-     - 1,437,258
-     - 4,938,857
-     - 149 to 156 s
+     - 425,247
+     - 1,163,733
+     - 116 s
 
-Each model was also run with one deliberate fault at a time, in a copy
-that is not kept. Every fault was found.
+Every faulted copy of ``make -C protocol faults`` fails on the property
+that it names. The figures are from the last run of that target, and the
+state count at which a copy fails changes from run to run with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - fault
+     - property that fails
+     - states, time
+   * - pipeline
+     - the replay compare uses the low 2 bits of each end, so it meets an
+       end that the lane did not record
+     - rejoin at an end that is not a recorded true end
+     - 35,365, 1 s
+   * - pipeline
+     - a pair whose first symbol takes the store's last place also takes
+       its second
+     - replay store overflowed
+     - 25,254, 1 s
+   * - pipeline
+     - a replay starts before the merge has read the older group's stored
+       symbols
+     - stored symbol overwritten before the merge read it
+     - 9,158, 1 s
+   * - pipeline
+     - the merge reads every stored symbol while the replay runs
+     - merge passed a replayed symbol that a rejoin may drop
+     - 2,378, 0 s
+   * - pipeline
+     - a rejoin at the first symbol of a pair keeps the pair's second
+       symbol in the store
+     - merged symbol differs from the true symbol
+     - 22,750, 1 s
+   * - pipeline
+     - the group end counts the stored symbols twice
+     - group ended with symbols lost
+     - 12,393, 0 s
+   * - messages
+     - the replay compare uses the low bit of each end
+     - rejoin at an end that is not a recorded true end
+     - 14,192, 1 s
+   * - messages
+     - a replay does not end when its store is full
+     - replay store overflowed
+     - 11,230, 0 s
+
+Before the replay store was added, each model was also run with one
+deliberate fault at a time, in a copy that is not kept. Every fault was
+found.
 
 .. list-table::
    :header-rows: 1
@@ -213,28 +318,39 @@ buffers and their input stall, bad symbols (which take the same path as
 an invalid code), the table port, and the guess policy. Block stop clears
 every unit in one step. The model has two lanes, so it checks the hand-off
 of a true end between neighbours and the reuse of a lane for a later
-group, but not three groups in flight on three different lanes.
+group, but not three groups in flight on three different lanes. Its
+replay runs in one step, and the lane that takes a second group (group 2
+on lane 0) follows group 0, which never replays, so the message model
+never has an older group that holds stored symbols.
 
 The pipeline model has one lane. Its predecessor is reduced to the cycle
 in which the true end arrives, and the other lanes to the cycles in which
 the merge is busy. It leaves out block stop, the window stall (the bit
 buffer always holds the peeked bits), the selector queue and the errors
 other than an invalid code. It matches a true end in one cycle against a
-table of every recorded end of the group. A lane that holds only the first
-ends in flops and scans the result buffer for the rest, waits for its trip
-to finish before it compares, or keeps a replay store, is a different
-pipeline, and the model does not cover its extra states.
+table of every recorded end of the group, in any cycle, also with a trip
+in flight. The RTL compares only between trips, when no trip is in flight
+and no entry retires, and scans the result buffer for the ends beyond the
+24 in flops. The replay compare, in contrast, is modelled as built: the
+start and the ends in flops only, two cycles after the replayed entry's
+decode.
 
-Neither model has the lanes' replay store. A replay in both decodes the
-group again from the true end, so neither encodes the store's depth of
-16 symbols, the rejoin of the recorded symbols or the rule for a pair
-whose first symbol takes the store's last place. Those rules are given in
-the decode lanes page (Speculation and confirmation), and assertions in
-the lane and the merge check them in every run of the testbench. The
-models also let a lane replay when no result word is free. The lanes
-instead wait for the merge to free an older group's words, because a
-lane's own speculative symbols fill the buffer only at its 64th symbol,
-where it stops, and a stopped lane replays.
+To keep the pipeline model within its time limit, its older group holds 0
+or 4 result symbols (2 adds only a middle amount of pressure on the
+result words), or 2 stored symbols and no result symbols, the latter only
+with a guess 1 bit late. A long code can only be the group's first
+symbol, so the model leaves out a long code as the second or third symbol
+of a group, a long code in the middle of a replay, and a long code at the
+group end. The merge sees the store count and the stored symbols in the
+cycle in which they change, a cycle earlier than the registered view of
+the RTL, which is safe only because the count of safe symbols never falls
+during a replay.
+
+Both models record the end of a speculative end-of-block, and the
+confirmation compare can match it. The RTL records no end for an entry
+that stops the lane, so its lane replays where the models confirm after
+that end-of-block. Both lead to the true parse. The replay compare of
+both models, like the RTL, ignores such ends.
 
 Neither model wraps bit positions. Where the block holds a position as a
 13-bit window address, as in the result word, every comparison with it
@@ -264,6 +380,25 @@ written first. Two of them are wrong and two are incomplete:
   still holds a speculative group never goes idle, so the next block's
   tables are never loaded. The block stop must also clear the scheduler,
   the lanes and their result buffers.
+
+The replay store of version 2.0 was then added to both models as the
+decode lanes page (Speculation and confirmation) and the lanes' RTL
+describe it. The models found no fault in those rules. They did show what
+the rules rely on, and these points are now rules below:
+
+* A replay must not start while the older group still has stored symbols
+  that the merge has not read, or it overwrites them.
+* The merge may pass on a stored symbol during the replay only once a
+  compare has found no match at it. The second symbol of a pair is
+  dropped at a rejoin on the pair's first symbol, so a merge that reads
+  ahead of the compares sends it twice.
+* A lane that holds E and has no free result word must wait and not
+  replay. With the recorded symbols kept for a rejoin, the wait is needed
+  and free of deadlock in both models.
+
+The top-level ``make model`` ran the verifiers with ``THREADS`` from the
+flow settings (8), not 2, because the top-level makefile exports it. The
+models now use ``MODEL_THREADS``.
 
 The rules below include these corrections and the decisions that the
 models had to make. The pipeline rules describe the design that the
@@ -304,10 +439,9 @@ These rules apply while the lane holds the true end E of its predecessor.
 * If E equals the start or the recorded end of a symbol of this group, the
   lane is confirmed after that symbol. Symbols before it are dropped.
 * Otherwise, if E is before the start, or before the bit pointer, or the
-  lane has stopped, or the lane cannot issue a trip because no result word
-  is free, the lane replays from E.
-* Otherwise the lane keeps E and decodes on, and compares again every
-  cycle.
+  lane has stopped, the lane replays from E.
+* Otherwise the lane keeps E and decodes on, or waits for a free result
+  word, and compares again after each entry.
 * After confirmation only the first 50 symbols stand, cut at the first
   end-of-block or error among them. What follows, including any error or
   end-of-block, is dropped, and the group ends at once when its 50 symbols
@@ -317,11 +451,38 @@ These rules apply while the lane holds the true end E of its predecessor.
   confirmation count towards the 50. Derive the count from the write
   position less the confirmed first entry, not from a counter that starts
   after the confirmation cycle.
-* A replay cancels the trip in flight, the long-code trip, the entry
-  register and any unwritten part of a result word, sets the bit pointer
-  to E and sends ``replay_event``.
+* A replay cancels the trip in flight and the long-code trip. The entry
+  register and any unwritten part of a result word finish their writes,
+  because a rejoin takes up the recorded symbols. The replay sets the bit
+  pointer to E and sends ``replay_event``.
 * When a group ends, the trip issued in that cycle is cancelled, and the
   second symbol of a pair that ends it is dropped.
+
+Replay store
+~~~~~~~~~~~~
+
+* A replay starts only when no trip is in flight and the lane's older
+  group, if any, has no stored symbol left for the merge. The store count
+  is cleared when the lane takes a group and when a replay starts.
+* Replayed symbols go to the store, never to the result buffer. The lane
+  compares the end of each replayed entry, and for a pair also the end of
+  its first symbol, with its start and the recorded ends held in flops,
+  in the cycle after the entry retires. The trip decoded in that cycle is
+  cancelled by any outcome other than no match.
+* At a match the group is the stored symbols up to the matching end
+  followed by the recorded symbols after it, and the lane resumes at the
+  recorded bit pointer, with the stop that the recorded decode had met.
+  A match on a pair's first symbol drops the pair's second symbol.
+* A pair whose first symbol takes the store's last place leaves the second
+  symbol to the next trip.
+* A full store without a match stands. The recorded symbols are dropped
+  and the lane decodes the rest of the group into the result buffer from
+  the end of the last stored symbol.
+* An end-of-block or error during the replay, without a match, ends the
+  group after the stored symbols.
+* While the replay runs, the merge reads only the stored symbols that a
+  compare has passed without a match. Once the lane is confirmed it reads
+  all stored symbols, then the result buffer from the confirmed entry.
 
 Result buffer and merge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,6 +593,11 @@ decoded with the wrong table gives a different byte.
      - The first-byte latency cases, and a case in which the merge waits
        for a lane that is replaying.
      - output matches, first-byte bound met
+   * - replay behind a replayed group
+     - ``CONTROL.late_guess`` set and ``out_ready`` held low in bursts, so
+       that a lane misses on its next group while the merge has not yet
+       read the stored symbols of its older group.
+     - output matches, no hang
    * - missing selector and abort
      - The missing-selector error block and the run-overflow block, each
        followed by a clean block.
