@@ -235,38 +235,38 @@ state count at which a copy fails changes from run to run with two threads.
      - the replay compare uses the low 2 bits of each end, so it meets an
        end that the lane did not record
      - rejoin at an end that is not a recorded true end
-     - 35,365, 1 s
+     - 18,988, 1 s
    * - pipeline
      - a pair whose first symbol takes the store's last place also takes
        its second
      - replay store overflowed
-     - 25,254, 1 s
+     - 12,130, 1 s
    * - pipeline
      - a replay starts before the merge has read the older group's stored
        symbols
      - stored symbol overwritten before the merge read it
-     - 9,158, 1 s
+     - 23,201, 1 s
    * - pipeline
      - the merge reads every stored symbol while the replay runs
      - merge passed a replayed symbol that a rejoin may drop
-     - 2,378, 0 s
+     - 9,108, 0 s
    * - pipeline
      - a rejoin at the first symbol of a pair keeps the pair's second
        symbol in the store
      - merged symbol differs from the true symbol
-     - 22,750, 1 s
+     - 38,548, 2 s
    * - pipeline
      - the group end counts the stored symbols twice
      - group ended with symbols lost
-     - 12,393, 0 s
+     - 11,860, 0 s
    * - messages
      - the replay compare uses the low bit of each end
      - rejoin at an end that is not a recorded true end
-     - 14,192, 1 s
+     - 9,503, 0 s
    * - messages
      - a replay does not end when its store is full
      - replay store overflowed
-     - 11,230, 0 s
+     - 19,702, 0 s
 
 Before the replay store was added, each model was also run with one
 deliberate fault at a time, in a copy that is not kept. Every fault was

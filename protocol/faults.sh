@@ -1,20 +1,18 @@
 #!/bin/sh
 # Faulted protocol models
 
-# Each fault is a sed edit of one model. The run passes only when every
-# faulted copy fails on the named property, so each replay store property is
-# seen to fail once.
-
 RUMUR=${RUMUR:-rumur}
 CC=${CC:-cc}
 THREADS=${MODEL_THREADS:-2}
 TIME_LIMIT=${TIME_LIMIT:-300}
 BUILD=${BUILD:-../build/protocol}
 
+cd "$(dirname "$0")"
 mkdir -p "$BUILD/faults"
 failures=0
 count=0
 
+# Each fault is a sed edit of one model, and passes only when its copy fails on the named property.
 fault() {
   name=$1
   model=$2
