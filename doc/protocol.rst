@@ -149,12 +149,18 @@ lane, and a speculative decode may give any of six outcomes.
 
 A missed lane waits until no trip is in flight and the merge has read the
 older group's stored symbols, then replays from the true end. Each replay
-trip writes the store, and the store compares the ends of the entry two
+trip writes the store, and the lane compares the ends of the entry two
 cycles after its decode, while the next trip decodes, as in the RTL. A
 rejoin cancels that trip and resumes from the recorded bit pointer. A
 full store, or a stop without a match, drops the recorded symbols. While
 the replay runs, the merge may read the stored symbols already compared
 without a match. The store is reset when the lane takes a group.
+
+The store of 2 symbols is smaller than the group of 3, so a full store
+leaves a symbol to decode into the result buffer, and a pair can meet the
+store's last place. With 2 of the 4 speculative symbols' ends in flops, a
+replayed end can meet a recorded end beyond the flops, which counts as no
+match, as beyond 24 of 64 in the block.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +191,8 @@ without a match. The store is reset when the lane takes a group.
      - 3 bits, so a pair is decoded when both codes fit
    * - codes
      - 1 to 20 bits
-     - 1 or 2 bits, and the first symbol of the group may be a long code
+     - 1 or 2 bits, and the first or the second symbol of the group may be
+       a long code
    * - group end
      - 50 symbols, end-of-block or error
      - 3 symbols, or end-of-block or an invalid code at any symbol
@@ -201,7 +208,7 @@ Results
 
 Both models pass. The figures are from the last run of ``make model`` from
 the top of the repository, with two threads and rumur 2025.02.02, which
-took 5 minutes 18 seconds with the compiles. About a third of each run is
+took 5 minutes 58 seconds with the compiles. About a third of each run is
 the state search, the rest is the single-threaded liveness pass.
 
 .. list-table::
@@ -214,11 +221,11 @@ the state search, the rest is the single-threaded liveness pass.
    * - ``messages.m``
      - 3,257,659
      - 10,632,138
-     - 188 s
+     - 186 s
    * - ``lane_pipeline.m``
-     - 425,247
-     - 1,163,733
-     - 116 s
+     - 606,058
+     - 1,651,690
+     - 158 s
 
 Every faulted copy of ``make -C protocol faults`` fails on the property
 that it names. The figures are from the last run of that target, and the
@@ -235,38 +242,38 @@ state count at which a copy fails changes from run to run with two threads.
      - the replay compare uses the low 2 bits of each end, so it meets an
        end that the lane did not record
      - rejoin at an end that is not a recorded true end
-     - 18,988, 1 s
+     - 10,621, 1 s
    * - pipeline
      - a pair whose first symbol takes the store's last place also takes
        its second
      - replay store overflowed
-     - 12,130, 1 s
+     - 63,220, 2 s
    * - pipeline
      - a replay starts before the merge has read the older group's stored
        symbols
      - stored symbol overwritten before the merge read it
-     - 23,201, 1 s
+     - 44,523, 2 s
    * - pipeline
      - the merge reads every stored symbol while the replay runs
      - merge passed a replayed symbol that a rejoin may drop
-     - 9,108, 0 s
+     - 8,655, 0 s
    * - pipeline
      - a rejoin at the first symbol of a pair keeps the pair's second
        symbol in the store
      - merged symbol differs from the true symbol
-     - 38,548, 2 s
+     - 54,610, 2 s
    * - pipeline
      - the group end counts the stored symbols twice
      - group ended with symbols lost
-     - 11,860, 0 s
+     - 18,840, 1 s
    * - messages
      - the replay compare uses the low bit of each end
      - rejoin at an end that is not a recorded true end
-     - 9,503, 0 s
+     - 4,129, 0 s
    * - messages
      - a replay does not end when its store is full
      - replay store overflowed
-     - 19,702, 0 s
+     - 11,499, 0 s
 
 Before the replay store was added, each model was also run with one
 deliberate fault at a time, in a copy that is not kept. Every fault was
@@ -338,10 +345,9 @@ decode.
 To keep the pipeline model within its time limit, its older group holds 0
 or 4 result symbols (2 adds only a middle amount of pressure on the
 result words), or 2 stored symbols and no result symbols, the latter only
-with a guess 1 bit late. A long code can only be the group's first
-symbol, so the model leaves out a long code as the second or third symbol
-of a group, a long code in the middle of a replay, and a long code at the
-group end. The merge sees the store count and the stored symbols in the
+with a guess 1 bit late. A long code can only be the group's first or
+second symbol, so the model leaves out a long code as the group's last
+symbol and as the first symbol decoded after a full store. The merge sees the store count and the stored symbols in the
 cycle in which they change, a cycle earlier than the registered view of
 the RTL, which is safe only because the count of safe symbols never falls
 during a replay.
@@ -510,8 +516,9 @@ Block stop
 * ``block_stop`` goes to the scheduler and every lane as well as to the
   input stage and the loader. In the same edge the scheduler drops its
   queue and true ends, and each lane drops its group, its true end, its
-  trips, its entry register and its result buffer pointers. ``front_idle``
-  rises only after that.
+  trips, its entry register, its replay store count and its result buffer
+  pointers. ``front_idle`` rises only after that, so the tables of the
+  next block are loaded into lanes with empty stores.
 
 Corrections to the specification
 --------------------------------

@@ -243,7 +243,7 @@ end;
 ruleset ending: 0..6; long: 0..NONE; old: 0..4; old_store: store_index_t; offset: 0..3 do
   rule "load group"
     phase = Loading
-    & (long = NONE | (long = 0 & (ending = 0 | (ending - 1) / 2 != long)))
+    & (long = NONE | (long <= 1 & (ending = 0 | (ending - 1) / 2 != long)))
     & (old = 0 | old = 4)
     & (old_store = 0 | (old = 0 & old_store = STORE & offset = 3))
   ==>
