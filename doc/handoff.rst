@@ -120,16 +120,12 @@ IR session, which solves each rail twice, then took 4.9 minutes. The
 stage reruns when the content of the final netlist, the testbench, the
 macro models, the workload case, design.json or the scripts changes.
 
-Figures from the views of run r24
+Figures from the views of run r26
 ---------------------------------
 
 The views below were built by ``make signoff`` from a clean checkout
-(run r24, the release run of version 2.0, commit 12ef4be). Its final
-database reads -18.1 ps of setup at SS, so these views are of a layout
-that misses its period. The functional sessions took about 2 minutes
-each, the shift sessions 1 minute each, and the whole of ``make views``
-about 20 minutes at eight threads with two jobs, 12 of them in the
-activity simulation.
+(run r26, the release run of version 2.0, commit 041db18, tag v2.0),
+beside the sign-off command. The functional sessions took about 2.5 minutes each and the shift sessions about 1.3 minutes each. The activity simulation built in 7.0 minutes and ran in 10.9, and the IR session took 5.7, so that the whole of the views took about 27 minutes at eight threads with two jobs, beside the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -140,37 +136,38 @@ activity simulation.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - -18.1 ps, 6 endpoints fail
+     - 9.7 ps
      - 26.3 ps
-     - -84.4 ps, 0
+     - 0, 0
    * - ``func`` at FF
-     - 357.4 ps
-     - 9.2 ps
+     - 364.4 ps
+     - 8.1 ps
      - 0, 0
    * - ``shift`` at SS
-     - 4,300.8 ps
+     - 4,300.7 ps
      - 26.3 ps
      - 0, 0
    * - ``shift`` at FF
-     - 4,464.7 ps
-     - 9.2 ps
+     - 4,464.6 ps
+     - 8.1 ps
      - 0, 0
 
-The six failing endpoints are lane 0's ``group_error[4:0]`` and
-``group_eob`` registers, from the lane 0 result buffer's read data and
-from ``u_lane_0.pointer[5]_reg``, -18.1 to -1.7 ps. The summaries at SS
-also list 6 pins over the 320 ps slew limit, the worst
-``place15280/A`` at 336.7 ps, five of them scan enable pins of clock
-gates. The same sessions on run r16's final database (version 1.1) read
-+6.4 ps of setup and 3.2 ps of hold at FF.
+The worst setup path runs from the lane 0 result buffer's read data
+into ``u_lane_0.group_end[1]_reg``, whose leaf of the clock tree the fix
+stage delays with capture buffers. Run r24, without the fix stage, read
+-18.1 ps there on six endpoints and 6 pins over the 320 ps slew limit;
+the summaries of run r26 list no pin over it. The same sessions on run
+r16's final database (version 1.1) read +6.4 ps of setup and 3.2 ps of
+hold at FF.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The IR figures below are at SS, 0.63 V, with 2 mW in every macro. The
-workload rows are the hand-off figure. The rows of run r24 come from
-``make ir`` on its final database, the first routed layout with the
-current grid, with the activity file of ``make activity``. The rows of
+workload rows are the hand-off figure. The rows of run r26 come from
+``make ir`` on its final database, with the activity file of ``make
+activity``; run r24's final database, the first routed layout with the
+current grid, read the same to the hundredth of a percent. The rows of
 run r16 (version 1.1, the grid before the change described below) come
 from the same session on run r16's final database.
 
@@ -183,14 +180,14 @@ from the same session on run r16's final database.
      - VDD
      - VSS
      - worst place
-   * - r24
+   * - r26
      - workload
      - 1.30%
      - 0.86%
      - VDD at the lane 0 result buffer ``u_lane_0.u_result.u_macro``
        (5.2, 77.2) um, VSS at clock buffer ``macro_clock_buffer_1821779``
        (238.2, 169.0) um
-   * - r24
+   * - r26
      - default
      - 1.42%
      - 1.48%
@@ -210,10 +207,10 @@ from the same session on run r16's final database.
        (219.9, 94.5) um east of the lane 3 window buffer
 
 Every row meets the specification's 2% per rail except the default
-activity on the run r16 grid. Sign-off of run r24 reads 1.16% on VDD and
+activity on the run r16 grid. Sign-off of run r26 reads 1.16% on VDD and
 0.87% on VSS, on its own simulation of the workload at TT, 0.7 V. The difference between the two activities is the standard
 cells' power: 14.3 mW on the workload against 46.7 mW at the default
-activity in run r24, both at SS. Each report gives its power table and
+activity in run r26, both at SS. Each report gives its power table and
 the annotation count.
 
 In run r16, the drop under ``clkbuf_leaf_45_clk`` was the grid's. The
@@ -251,18 +248,17 @@ Open
   on their nets, no activity at all, from the simulation or by default,
   so the cells that they drive draw nothing in either IR analysis. The
   IR report counts them among its pins without activity, 4,721 in run
-  r24.
-* The views rest on a layout that is not signed off, and run r24's
-  final database misses setup at SS by 18.1 ps. The open items and
-  their figures are listed in the Integration notes (Open items).
+  r26.
+* The views rest on a layout whose sign-off ends SIGNOFF OPEN, with only the RTL comparison open under its 'tool:' row. The
+  open items and their figures are listed in the Integration notes
+  (Open items).
 * The shift SDC holds ``scan_en`` at 1 at the port. OpenSTA then holds
   every clock gate's SE at 1 too and passes no clock edge through the
   gate, so a shift session that reads the SDC as written leaves the
   registers behind the gates untimed. The views' shift session
   therefore holds ``scan_en`` at 1 on the scan flops' SE pins instead,
-  for its reports only (the written SDC keeps the port). In run r24,
-  the first full ``make views`` with it, it held the 16,940 scan
-  flops' SE pins and read 9.2 ps of hold at FF and 26.3 ps at SS, the
-  same as the functional sessions. In run r16, before the change, the
+  for its reports only (the written SDC keeps the port). In run r26
+  it held the 16,940 scan flops' SE pins and read 8.1 ps of hold at FF
+  and 26.3 ps at SS, the same as the functional sessions. In run r16, before the change, the
   shift session read 10.3 ps of hold at FF where sign-off read 3.2 ps.
   A top that times the block in shift with OpenSTA needs the same.

@@ -9,20 +9,19 @@ views and the make targets that build them are listed in the Hand-off
 views document.
 
 These notes describe version 2.0, at two ranks a cycle
-(``RANKS_PER_CYCLE`` = 2). Its figures are those of run r24, the
-release run of version 2.0 (commit 12ef4be), unless another run is
-named: the outline, pins, macros and supply straps from its placed and
-final databases, timing and drop from its views. Run r24's final
-database misses setup at SS by 18.1 ps (Open items), so version 2.0 is
-not signed off. Figures of version 1.1 come from run r16, its release
-run (commit 9885bb2, one rank a cycle), and are kept only for
-comparison.
+(``RANKS_PER_CYCLE`` = 2). Its figures are those of run r26, the
+release run of version 2.0 (commit 041db18, tag v2.0), unless another
+run is named: the outline, pins, macros and supply straps from its
+placed and final databases, timing and drop from its views. Sign-off of
+run r26 ends SIGNOFF OPEN, with only the RTL comparison open under its 'tool:' row (Open items). Figures of version 1.1
+come from run r16, its release run (commit 9885bb2, one rank a cycle),
+and are kept only for comparison.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 342.36 x 171.18 um, twice as wide as it is
-tall, with its core inset 2.16 um on every side (run r24). Its origin is
+tall, with its core inset 2.16 um on every side (run r26). Its origin is
 the lower left corner of the LEF outline, and every signal pin touches an
 edge.
 
@@ -74,7 +73,7 @@ edge.
 Pins on M4 are 0.024 um tall and reach 0.084 um into the block. Pins on
 M5 are 0.024 um wide and reach 0.084 um in, except ``clk``, which
 reaches 0.4 um. Each lies on its layer's routing track. The counts and
-spans are those of run r24's placed database, which every later stage
+spans are those of run r26's placed database, which every later stage
 keeps to the final database. The flow places the pins again after the first
 global placement, next to the cells behind them, so they can move when
 the flow is run again, within these bounds: the west ports below the lane macros (y up
@@ -93,7 +92,7 @@ block every macro has a halo of 2 um that holds no standard cell, and the
 block needs nothing from the tile around its edges beyond a clear path to
 each pin on its own layer. The 16 macros stand in the north half of the
 block, between y 68.64 and 168.96 um, four lanes side by side with
-lane 0 in the west (run r24).
+lane 0 in the west (run r26).
 
 Clocks
 ------
@@ -111,8 +110,8 @@ Clocks
      - south, x 171.18 um
      - built inside the block from the pin. Latency at SS is 331.0 to
        492.4 ps over 16,841 sinks, 376.9 ps on average (clock report
-       of run r24's final database). Sign-off puts the mean of its 232 port registers
-       at 347.8 ps at SS, and every port register within 31.8 ps of
+       of run r26's final database). Sign-off puts the mean of its 232 port registers
+       at 348.0 ps at SS, and every port register within 31.7 ps of
        it. Clock slew at TT is 46.1 ps at most.
    * - ``ring_clk``
      - 10 ns
@@ -275,7 +274,7 @@ Scan
 
 The block holds eight scan chains between ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with 2,117 or 2,118 flops each and 16,940 in all (run
-r24, as the placement stage stitches them). ``scan_en`` selects the shift path of every flop and opens every
+r26, as the placement stage stitches them). ``scan_en`` selects the shift path of every flop and opens every
 clock gate. In the functional mode hold ``scan_en`` at 0, and ``scan_in``
 and ``scan_out`` carry nothing.
 
@@ -292,20 +291,20 @@ lie inside chain 3, with a lock-up latch wherever the chain passes between
 clock tree is the later one, and the tester sees only ``clk`` flops at the
 chain ends. The Back end document (Scan chains) gives the order. The scan
 shift simulation passes on every chain of the final database of run
-r24, with 16,940 of 16,940 scan flops and both lock-up latches on a
+r26, with 16,940 of 16,940 scan flops and both lock-up latches on a
 chain.
 
 Power
 -----
 
 The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 62 of each
-in run r24, vertical across the whole outline, 1.6 um wide, with the nets
+in run r26, vertical across the whole outline, 1.6 um wide, with the nets
 alternating every 2.7 um. The first strap from the west is ``VSS`` at
 x 5.36 um and the last is ``VDD`` at x 337.46 um (left edges). Connect
 the tile's grid to every strap. The block is fed only through these
 pins, at 0.63 V at the slow corner.
 
-The static drop in the views of run r24 is 1.30% on ``VDD`` (8.19 mV)
+The static drop in the views of run r26 is 1.30% on ``VDD`` (8.19 mV)
 and 0.86% on ``VSS`` (5.43 mV) of 0.63 V at SS on the workload's
 activity, and 1.42% and 1.48% at the default activity, against the
 specification's 2% per rail. On the workload it is worst at the lane 0
@@ -324,7 +323,7 @@ apart from the block's.
 Open items
 ----------
 
-These items stand open after run r24, with its figures unless another
+These items stand open after run r26, with its figures unless another
 run is named.
 
 .. list-table::
@@ -333,26 +332,23 @@ run is named.
 
    * - item
      - figure
-   * - setup at SS
-     - The final database misses setup in the functional mode at SS by
-       18.1 ps, on six endpoints of lane 0 (``group_error[4:0]`` and
-       ``group_eob``, from the lane 0 result buffer's read data and
-       from ``u_lane_0.pointer[5]_reg``), -84.4 ps in total. The ECO
-       brought the routed database from -102.7 ps to -29.0 ps before
-       its routing and to -18.1 ps by threshold voltage swaps after
-       it. Setup at FF (+357.4 ps) and in the shift mode passes.
-   * - slew
-     - Six pins exceed the 320 ps slew limit at SS, the worst
-       ``place15280/A`` at 336.7 ps, five of them scan enable pins of
-       clock gates.
    * - RTL comparison
      - Sign-off's comparison of the final netlist with the RTL
        stays open under its 'tool:' row. Outputs, clocks, resets and
-       the 2,376 macro inputs are proved equal, but 2,949 of 16,591
-       registers' next states differ, and 374 RTL registers have no
-       partner. Equiv (final against synthesis netlist) passes.
+       the macro inputs are proved equal, but 2,949 of 16,591 registers'
+       next states differ, and 374 RTL registers have no
+       partner. Equiv (final against synthesis netlist) passes, and the
+       project's logic check of the final database against the placed
+       one passes.
+   * - setup margin
+     - Setup at SS is met with 9.7 ps to spare, on lane 0's result
+       buffer read into ``group_end`` (``u_lane_0.u_result.u_macro``
+       ``rdata_out[12]``), after the fix stage's capture buffers on two
+       of the clock tree's leaf nets (run r24 missed it by 18.1 ps).
+       Setup at FF (+364.9 ps) and in the shift mode passes with wide
+       margins.
    * - hold margin
-     - Hold is met at every corner in both modes, with 9.2 ps left at
+     - Hold is met at every corner in both modes, with 8.1 ps left at
        FF (26.3 ps at SS), against 3.2 ps in run r16. Flat timing at a
        top may read hold inside the block a few picoseconds worse than
        the block's own sign-off does. Time the block flat at the top,
@@ -360,19 +356,19 @@ run is named.
    * - ECO routing
      - Routing only the nets that the ECO changed does not converge
        (1.6 million markers in its first iteration, in runs r09 and r10),
-       so the ECO routes every net again from its guides (57.3 minutes
-       at 8 threads and 24.7 GB at the peak in run r24).
+       so the ECO routes every net again from its guides (65.8 minutes at 8 threads and 24.9 GB at the peak in run r26).
+       The fix stage after it routes only its 18 changed nets.
 
-Sign-off of run r24 ends SIGNOFF FAIL on setup and slew alone, with
-the RTL comparison open. Hold, clock slew, port skew, the constraints
-and the static drop pass.
+Sign-off of run r26 ends SIGNOFF OPEN, with only the RTL comparison open under its 'tool:' row. Setup, hold, slew (worst
+311.9 ps at SS against 320), clock slew, port skew, the constraints and
+the static drop pass.
 
-DRC passes in run r24, with 0 judged markers and 48,979 in the rules
+DRC passes in run r26, with 0 judged markers and 48,980 in the rules
 that stock blocks break: the GDS leaves the four SRAM macro cells empty,
 to be replaced by the SRAMs' own layout, and sign-off takes them as
-black boxes with their LEF pins. LVS passes with 0 opens of 113,443
+black boxes with their LEF pins. LVS passes with 0 opens of 113,453
 nets and 0 shorts.
 
-Gate-level simulation on the synthesis and final netlists passes all
-24 runs in run r24. The sign-off configuration doubles the simulation
-time-outs.
+Gate-level simulation on the synthesis and final netlists passes
+all 24 runs in run r26. The sign-off configuration doubles the
+simulation time-outs.

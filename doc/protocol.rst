@@ -604,7 +604,8 @@ decoded with the wrong table gives a different byte.
      - ``CONTROL.late_guess`` set and ``out_ready`` held low in bursts, so
        that a lane misses on its next group while the merge has not yet
        read the stored symbols of its older group.
-     - output matches, no hang
+     - output matches, no hang (not yet written as a case of its own;
+       whether the existing runs reach this sequence is not measured)
    * - missing selector and abort
      - The missing-selector error block and the run-overflow block, each
        followed by a clean block.

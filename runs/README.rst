@@ -258,3 +258,23 @@ reach the stage that measures them.
      - 0 after the ECO's routing
      - 97,547 cells after synthesis; cell area 15,526 um2
      - r24_release.rst
+   * - r25
+     - e66e63d
+     - global route, stopped: the commit still listed the slack and electrical rows, under which a sign-off run of the fix stage's database found nothing failing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - same as r24
+     - r26_release.rst
+   * - r26
+     - 041db18 (release run of version 2.0, tag v2.0)
+     - sign-off: SIGNOFF OPEN, with only the RTL comparison open under its 'tool:' row
+     - +9.7
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0 after the fix stage's routing
+     - 97,547 cells after synthesis; cell area 15,527 um2
+     - r26_release.rst

@@ -13,24 +13,19 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Final layout of run r24, signal layers over the 16 macros](runs/img/final_r24.png)
+![Final layout of run r26, signal layers over the 16 macros](runs/img/final_r26.png)
 
-The picture is the final database of run r24 (runs/r24_release.rst),
+The picture is the final database of run r26 (runs/r26_release.rst),
 the release run of version 2.0 at two ranks a cycle, built by `make
-signoff` from a clean checkout of commit 12ef4be and routed clean after
-the timing ECO: the four lanes stand along the north edge, lane 0 in the
-west, and the back end lies under them.
+signoff` from a clean checkout of commit 041db18 (tag v2.0) and routed
+clean after the timing ECO and the routed fix: the four lanes stand
+along the north edge, lane 0 in the west, and the back end lies under
+them.
 
-**Status: version 2.0 is built but not released and not signed off.
-Its release run r24 ends SIGNOFF FAIL: 25 checks pass, setup misses by
-18.1 ps at SS on six endpoints and slew by up to 16.7 ps on six pins,
-and the RTL comparison stays open under its 'tool:' row. A routed fix of
-both misses passes on a copy of r24's final database by the project's
-own extraction (+9.7 ps setup, +8.1 ps hold at FF, no pin over its slew
-limit) and is now a flow stage (`make fix`), which the next clean `make
-signoff` has to confirm before version 2.0 is tagged. The last released
-layout is version 1.1 (commit 9885bb2, tag v1.1), at one rank a cycle,
-also not signed off.**
+**Status: version 2.0 is released as tag v2.0 (commit 041db18). Its
+release run r26 ends SIGNOFF OPEN: 27 checks pass, setup (+9.7 ps at SS) and slew among them, and only the RTL comparison stays open, under its 'tool:' row in signoff/pending; every project check passes. The block is therefore not signed
+off: only SIGNOFF PASS is. Version 1.1 (commit 9885bb2, tag v1.1, one
+rank a cycle) stays released as it was, also not signed off.**
 
 Version 2.0 sets `RANKS_PER_CYCLE` to 2, the planned setting, and
 changes the speculation after a design review of the change
@@ -39,58 +34,51 @@ running mean group length per code table, each lane's replay store holds
 16 symbols, and the packer keeps a queue of 8 entries and spends up to
 two a cycle (doc/budgets.rst). The locked workload run measures 1.8865
 symbols a cycle, 1.51 G symbols/s at 800 MHz, against the target of
-1.8, in the bench and in sign-off's goal check of run r24, and every
+1.8, in the bench and in sign-off's goal check of run r26, and every
 bench run passes at R = 2 and at R = 1. The RTL is frozen as of commit
 3fff9ec.
 
 ## Targets and results
 
 Bench figures come from version 2.0's frozen RTL (commit 3fff9ec and
-later, R = 2). The layout figures come from run r24: `make signoff
+later, R = 2). The layout figures come from run r26: `make signoff
 THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit
-12ef4be, in an empty build folder, through synthesis, placement, clock
-tree, routing, the timing ECO, the final stage and the views, a full
-`signoff run` (signoff 1.6d) and the project checks. Its figures are in
-runs/signoff.csv and runs/r24_release.rst. Version 1.1's figures (run
-r16, commit 9885bb2) are named where they compare.
+041db18, in an empty build folder, through synthesis, placement, clock
+tree, routing, the timing ECO, the routed fix, the final stage and the
+views, a full `signoff run` (signoff 1.6d) and the project checks. Its
+figures are in runs/signoff.csv and runs/r26_release.rst. Version 1.1's
+figures (run r16, commit 9885bb2) are named where they compare.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | -18.1 ps in sign-off on 6 of 37,417 endpoints (`u_lane_0.u_result.u_macro/rdata_out[12]` to `u_lane_0.group_error[1]_reg`), +229.5 at TT and +357.4 at FF; the routed fix reads +9.7 ps at SS on a copy of r24's final database (own extraction, not sign-off). Version 1.1: +6.4 ps (r16) | r24 | 12ef4be | missed by 18.1 ps; fix in the flow, not yet run clean |
-| hold, both corners | 0 ps | +9.2 ps at FF in both modes (`table_index[7]_reg` to `u_lane_0.u_bank_b.u_macro/addr_in[7]`), +18.1 at TT, +26.3 at SS, 0 endpoints miss; the ECO kept 9.2 ps through its routing of every net, where version 1.1 kept 3.2 (r16) | r24 | 12ef4be | met |
-| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r24 | 12ef4be | met |
-| sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8865 (1.51 G symbols/s at 800 MHz) in the bench and in sign-off's goal check; 0.9896 at R = 1 | bench, r24 | 3fff9ec, 12ef4be | met |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | +9.7 ps in sign-off (`u_lane_0.u_result.u_macro/rdata_out[12]` to `u_lane_0.group_end[1]_reg`), 0 of 37,417 endpoints miss; +250.3 at TT and +364.9 at FF. Run r24, without the routed fix, missed by 18.1 ps. Version 1.1: +6.4 ps (r16) | r26 | 041db18 | met |
+| hold, both corners | 0 ps | +8.1 ps at FF in both modes (`u_lane_0.middle_valid_reg` to `u_lane_0.group_error[0]_reg` SI), +18.0 at TT, +26.3 at SS, 0 endpoints miss; version 1.1 kept 3.2 (r16) | r26 | 041db18 | met |
+| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r26 | 041db18 | met |
+| sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8865 (1.51 G symbols/s at 800 MHz) in the bench and in sign-off's goal check; 0.9896 at R = 1 | bench, r26 | 3fff9ec, 041db18 | met |
 | first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 3fff9ec | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 3fff9ec | met |
-| cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 97,547 after synthesis, 99,596 placed, 111,748 standard cells in the final database (r24); R = 1: 84,638 after synthesis (r16) | r24, r16 | 12ef4be, 9885bb2 | R = 2 as planned |
+| cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 97,547 after synthesis, 99,596 placed, 111,758 standard cells in the final database (r26); R = 1: 84,638 after synthesis (r16) | r26, r16 | 041db18, 9885bb2 | R = 2 as planned |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
-| outline | 2:1 at 50% starting utilization of the frozen netlist | die 342.36 x 171.18 um (58,605 um2, goal at most 58,606 passes in sign-off), 49.96% at the start; cell area 15,526 um2 at the end | r24 | 12ef4be | met |
-| scan | 8 balanced chains, both clocks | 8 chains of 2,117 to 2,118 flops (16,940 scan flops), each from and to `clk` flops, the `ring_clk` flops inside chain 3 between two lockup latches; the scan shift simulation passes on every chain, and the floorplan and scan check passes | r24 | 12ef4be | met |
+| outline | 2:1 at 50% starting utilization of the frozen netlist | die 342.36 x 171.18 um (58,605 um2, goal at most 58,606 passes in sign-off), 49.96% at the start; cell area 15,527 um2 at the end | r26 | 041db18 | met |
+| scan | 8 balanced chains, both clocks | 8 chains of 2,117 to 2,118 flops (16,940 scan flops), each from and to `clk` flops, the `ring_clk` flops inside chain 3 between two lockup latches; the scan shift simulation passes on every chain, and the floorplan and scan check passes | r26 | 041db18 | met |
 | clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10), sized to ICGx5 and cloned to 1,638 (634 and 1,004 clones again in r16) | r10, r16 | 428183d, 9885bb2 | met |
-| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 31.8 ps at SS and 24.6 at TT (0 of 232 port registers over); clock slew 46.1 ps at TT at most (`limit_write_reg/CLK`, 0 of 16,942 pins over) | r24 | 12ef4be | met |
-| SLVT share | at most 28% of cells | 8.3% of 111,748 standard cells in the final database (LVT 26.1%, RVT 65.6%), after 130 swaps to a faster threshold voltage before the ECO's routing and 36 after it | r24 | 12ef4be | met |
-| protocol models | pass | messages: 2.86 M states in 160 s, lane pipeline: 1.44 M states in 145 s, no error (`make model` at 2.0, rumur 2025.02.02 from the distribution's packages); the models hold no replay store | make model | fbeeac0 | met, without the replay store |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 in sign-off (survivors: the four of version 1.1 that only add macro reads, stalls, lost cycles or a reset cycle, and two that only lower the rate, which the project's rate check catches) | r24 | 12ef4be | met |
-| coverage | 90% of lines and branches | 100% of 1,570 lines, 722 of 723 branches (99.9%), no exclusion | r24 | 12ef4be | met |
-| routing | clean | 0 violations after the ECO's routing of every net (57.3 min, 24.7 GB peak; first routing 61.2 min, 24.2 GB); 0 opens, 0 shorts in sign-off | r24 | 12ef4be | met |
-| static IR drop | 2% per rail | 1.16% on VDD and 0.87% on VSS in sign-off; hand-off reports 1.30% and 0.86% on the workload's activity, 1.42% and 1.48% at the default activity (views of r24) | r24 | 12ef4be | met |
-| power | reported | 102.2 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 398,596 pins annotated; leakage 2.2 mW; the macros' part is their Liberty figure, an estimate | r24 | 12ef4be | reported |
-| LVS | clean | 0 opens of 113,443 nets, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r24 | 12ef4be | met |
-| DRC | no class beyond a stock block's | passes: 0 judged markers, 48,979 in the rules that stock blocks break (126 of 630 windows) | r24 | 12ef4be | met |
-| slew | 320 ps at SS | 6 pins over at SS, worst 336.7 ps at `place15280/A`, and 1 at TT (323.0 ps): two nets whose ECO slew buffer stands beside a far driver; 0 over on the fixed copy (own extraction) | r24 | 12ef4be | missed; fix in the flow, not yet run clean |
-| RTL against the final netlist | equal | sign-off's comparison fails on 2,949 of 16,591 registers with 374 and 370 registers without a partner, as it did at version 1.1 (runs r11 to r16); its row stays a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes (77,905 logic instances of the placed database, 988 clock gate clones) | r24 | 12ef4be | open (tool) |
-| gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones), with the sign-off time-outs doubled (`patience = 2`) | r24 | 12ef4be | met |
-| CI time | about 20 minutes | 20 minutes 2 seconds in CI's own run of fbeeac0; dry runs took 23 minutes 33 seconds for 12ef4be beside the release run's routing and 23 minutes 4 seconds for f21ec94 with no other large job, placement being most of it | CI, dry runs | fbeeac0, 12ef4be, f21ec94 | about 3 minutes over the aim in dry runs |
+| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 31.7 ps at SS and 23.5 at TT (0 of 232 port registers over); clock slew 46.1 ps at TT at most (`limit_write_reg/CLK`, 0 of 16,942 pins over) | r26 | 041db18 | met |
+| SLVT share | at most 28% of cells | 8.3% of 111,758 standard cells in the final database (LVT 26.1%, RVT 65.6%) | r26 | 041db18 | met |
+| protocol models | pass | messages: 3.26 M states in 183 s, lane pipeline: 606,058 states in 157 s, no error, both now with the lanes' replay store, scaled down to 1 and 2 symbols (`make model`, 5 minutes 53 seconds at two threads, rumur 2025.02.02); each of eight faulted copies fails on the property that it names (`make -C protocol faults`) | make model | be7ebb3 | met, scaled down |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 in sign-off, as in run r24; the two survivors that only lower the rate (the scheduler's lane-table write and the packer's entry chain) are caught by the project's rate check | r26 | 041db18 | met |
+| coverage | 90% of lines and branches | 100% of 1,570 lines, 722 of 723 branches (99.9%), no exclusion | r26 | 041db18 | met |
+| routing | clean | 0 violations after the ECO's routing of every net (65.8 min, 24.9 GB peak; first routing 64.3 min, 24.0 GB) and after the fix stage's routing of its 18 changed nets (14.3 min, 23.9 GB peak); 0 opens, 0 shorts in sign-off | r26 | 041db18 | met |
+| static IR drop | 2% per rail | 1.16% on VDD and 0.87% on VSS in sign-off; hand-off reports 1.30% and 0.86% on the workload's activity, 1.42% and 1.48% at the default activity (views of r26) | r26 | 041db18 | met |
+| power | reported | 102.2 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 398,616 pins annotated; leakage 2.2 mW; the macros' part is their Liberty figure, an estimate | r26 | 041db18 | reported |
+| LVS | clean | 0 opens of 113,453 nets, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r26 | 041db18 | met |
+| DRC | no class beyond a stock block's | passes: 0 judged markers, 48,980 in the rules that stock blocks break (126 of 630 windows) | r26 | 041db18 | met |
+| slew | 320 ps at SS | 0 pins over at any corner, worst 311.9 ps at SS (`_150536_/A1`); run r24, without the routed fix, had 6 over | r26 | 041db18 | met |
+| RTL against the final netlist | equal | sign-off's comparison fails on 2,949 of 16,591 registers with 374 and 370 registers without a partner, as on run r24 and at version 1.1 (runs r11 to r16); its row stays a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes (77,905 logic instances of the placed database, 988 clock gate clones) | r26 | 041db18 | open (tool) |
+| gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones), with the sign-off time-outs doubled (`patience = 2`) | r26 | 041db18 | met |
+| CI time | about 20 minutes | 24 minutes 54 seconds in CI's own run of e66e63d and 20 minutes 2 seconds in that of fbeeac0; placement at R = 2 (global placement alone 14 to 16 minutes) is most of it | CI | e66e63d, fbeeac0 | about 5 minutes over the aim |
 
-Sign-off of run r24 passed lock, design, bench, size, structure,
-coverage, placement, grid, equiv, crossings, LVS, parasitics, corners,
-DRC, constrained, clocks, exceptions, sdc, mutants, power, macros,
-routing, IR drop, gate-level simulation and goals (25 checks), failed
-slack and electrical, and left rtl open under its 'tool:' row: SIGNOFF
-FAIL, since the two misses had no row in that commit's pending list.
-They now stand in signoff/pending with their three attempts. The record
-check read N/A, since the run wrote runs/signoff.csv.
+Sign-off of run r26 passed lock, design, bench, size, structure, coverage, crossings, equiv, grid, LVS, placement, electrical, parasitics, slack, corners, exceptions, constrained, clocks, sdc, power, DRC, macros, mutants, routing, IR drop, gate-level simulation and goals (27 checks), and left rtl open under its 'tool:' row: SIGNOFF OPEN, since that row is the only one in signoff/pending. frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record check N/A, since the run wrote runs/signoff.csv). Every project check of `make signoff` passed, and it ended with exit status 0.
 
 ## Closed and open
 
@@ -99,38 +87,26 @@ throughput measured by the probe cause by cause and the cycle model's
 gap to the RTL traced (doc/budgets.rst), the changed speculation and its
 design review with two new bench runs (`replay_store`, `long_body`), the
 RTL freeze (3fff9ec) and the outline derived from it, the bench at R = 1
-and the rate check in CI, and in run r24: hold (+9.2 ps at FF, where
-1.1 kept 3.2), the hand-off IR reports on the workload's activity and at
-the default activity (both under 2%, with the grid fix of run r18), the
-routing's memory (24.7 GB peak at most, 38.7 in run r16), the clock
-tree, DRC, LVS, routing, IR drop, power, gate-level simulation, mutants,
-coverage and the throughput goal in sign-off.
+and the rate check in CI, the protocol models with the lanes' replay
+store, and in run r26: setup (+9.7 ps at SS) and
+slew (worst 311.9 ps) after the routed fix stage, hold (+8.1 ps at FF,
+where 1.1 kept 3.2), the hand-off IR reports on the workload's activity
+and at the default activity (both under 2%, with the grid fix of run
+r18), the routing's memory (24.9 GB peak at most, 38.7 in run r16),
+the clock tree, DRC, LVS, routing, IR drop, power, gate-level
+simulation, mutants, coverage and the throughput goal in sign-off.
 
 Closed at version 1.1 and unchanged since, unless listed below: the
 specification and interface, the reference model and the generated
-cases, the protocol models, the testbench, the floorplan, the power
-grid, eight scan chains with lockup latches and their shift simulation,
-port buffers, and the hand-off scripts and documents.
+cases, the testbench, the floorplan, the power grid, eight scan chains
+with lockup latches and their shift simulation, port buffers, and the
+hand-off scripts and documents.
 
 Open, each with its figure in signoff/pending where sign-off judges it:
 
-- Setup at SS (-18.1 ps, 6 endpoints) and slew (6 pins over 320 ps at
-  SS, worst 336.7 ps) in run r24. Three attempts each are in
-  signoff/pending and runs/r24_release.rst. The routed fix (`make fix`,
-  flow/fix.tcl: capture skew with hold repair, and a buffer at the
-  centre of the loads of each net over its slew limit) passes both on a
-  copy of r24's final database by the project's own extraction, and is a
-  flow stage since this record. `make final` on copies of run r24's
-  stage folders ran only the new stage and the final stage, and its final
-  database reads +9.7 ps of setup, +8.1 ps of hold and no pin over its
-  slew limit (the final stage's own extraction; 14 minutes of routing).
-  The next clean `make
-  signoff` decides both rows, and version 2.0 is tagged only after it.
-- The RTL comparison (tool): sign-off's comparison fails on run r24's
-  final database, 2,949 of 16,591 registers, with 374 and 370 registers
-  without a partner, although the lanes' constant result bit that run
-  r20 found is now written as a constant. `make check-logic` stands in,
-  and the block is not signed off.
+- The RTL comparison (tool): sign-off's comparison fails on run r26's
+  final database, 2,949 of 16,591 registers, with 374 and 370 registers without a partner, as on run r24's final database, where a second run of the comparison gave the same. `make check-logic` stands in, and the
+  block is not signed off.
 - The two throughput-only mutants (the scheduler's lane-table write and
   the packer's entry chain) still survive sign-off's mutant check, since
   the output stays exact. The project's rate check (`make rate-check`,
@@ -139,10 +115,20 @@ Open, each with its figure in signoff/pending where sign-off judges it:
 - The cycle model predicts 1.888 symbols a cycle for 2.0 and the RTL
   measures 1.8865 (0.07% lower). A confirmation still falls a cycle
   apart in about 40% of the groups, untraced.
-- The protocol models hold no replay store.
-- CI time: CI's own run of fbeeac0 took 20 minutes 2 seconds, and a
-  dry run of f21ec94 passed in 23 minutes 4 seconds, placement at R = 2
-  being most of it.
+- The protocol models hold the replay store only scaled down (1 and 2
+  symbols, 2 recorded ends in flops, 4 speculative symbols before
+  confirmation), and leave out wrapped bit positions, a block stop in the
+  pipeline model and three groups in flight (doc/protocol.rst).
+  No bench case is written for a replay behind a replayed group (a lane
+  that misses on its next group while the merge still holds its older
+  group's stored symbols), a sequence that the pipeline model reaches;
+  whether the existing bench runs reach it is not measured.
+- The timing ECO still puts its slew buffers beside the driver, and the
+  routed fix stage then moves the load of the worst such nets to a
+  buffer at their centre; doing that inside the ECO is not yet done.
+- CI time: CI's own run of e66e63d took 24 minutes 54 seconds, about
+  5 minutes over the aim of 20. Placement at R = 2 is most of it, and CI
+  runs the release flow's own placement, so it was not shortened.
 
 ## Hand-off
 
@@ -187,22 +173,24 @@ signed off.
 | `make memory-map-check` | loads table entries through the table port and reads each back from the macro model at the word and field that doc/memory_map.rst names |
 | `make eco` | the timing ECO on the routed database: extraction, sizing on failing paths and against a 295 ps slew bound, buffers on the nets still over that bound, buffers in front of the clock gates whose enables miss setup, late port registers onto clock buffers of their own two levels up the tree, placement estimates of the wires of every signal net whose pins the ECO changed, hold repair in rounds (14 ps, 20 ps from the inputs) with those estimates renewed after each, routing in a session of its own, then a repair of the routed, extracted result that swaps cells of paths under 10 ps of setup to a faster threshold voltage and cells of paths under 8 ps of hold to a slower one, which keeps every wire; sizing is followed by the same faster swaps before the routing |
 | `make fix` | the routed fix of what the ECO leaves: extraction of the ECO's database, capture buffers on the leaf nets of registers that miss setup (hold repair after them), a buffer at the centre of the loads of each net over its slew limit, and routing of the changed nets; the final stage reads its database (`FINAL_SOURCE=eco` skips it) |
-| `make signoff` | rebuilds the block from the checkout to GDS and views, runs `signoff run signoff/taree.toml`, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report, the floorplan check and the logic check |
+| `make signoff` | rebuilds the block from the checkout to its GDS, runs `signoff run signoff/taree.toml` (output in `build/flow/signoff.log`, shown at the end) and beside it the views, then the scan shift simulation, the four-state reset simulation, the SLVT share, the clock report, the floorplan check and the logic check; it fails if any of them fails |
 | `make check-floorplan` | holds a database to the floorplan and scan targets |
 | `make check-logic` | holds a later database (`LOGIC_DB`, the final one by default) to the placed database's logic: only scan inputs, clock nets, buffers, sizes, equivalent pin swaps and clones may differ; it stands in for sign-off's RTL comparison (tests/logic_faults.tcl plants three faults that it must catch) |
 | `make clock-report` | clock latency at both corners, macro clock pins and skew |
 | `scripts/report_timing.tcl` | the worst paths of one mode at both corners, on global routes where a database has no wires (`TIMING_DB`, `TIMING_SDC`) |
 | `make picture` | a layout picture with a heat map |
 | `make model` | the Murphi models of the speculation protocol (about 6 minutes, outside CI) |
+| `make -C protocol faults` | eight faulted copies of the protocol models, each of which must fail on the replay store property that it names (about a minute) |
 | `make memory-map` | regenerates doc/memory_map.rst from the macro LEF outlines |
 | `python3 tests/gen_cases.py` | regenerates the test cases |
 
 Each stage reruns when the content of its inputs or settings changes.
 Detailed routing runs on gcells twice the global router's and peaked
 at 21.1 GB at eight threads on run r16's global routes (run r17; 38.1 GB
-on the global router's gcells), so leave it that much memory. `make signoff` on a routed database took
-about 45 minutes for version 1.1 (sign-off 33 at 12 jobs); the activity
-simulation of the hand-off IR reports adds about 17 (run r18). `RANKS_PER_CYCLE` is set in
+on the global router's gcells), so leave it that much memory. A clean
+`make signoff` of version 2.0 takes 4 hours 38 minutes at eight threads (run
+r26), of which the sign-off command, with the views and the project
+checks beside it, takes 46 minutes. `RANKS_PER_CYCLE` is set in
 `rtl/taree.sv` and `flow/config.mk`.
 
 The block is one flat level, so flat timing is the sign-off command's
