@@ -206,9 +206,10 @@ What was not run
 ``make signoff`` does not run the protocol models. ``make model`` and
 ``make -C protocol faults`` passed on commit be7ebb3, which changes only
 the models and their document after this run's commit (5 minutes 53
-seconds; each of eight faulted copies fails on its named property). No
-CI dry run of commit 041db18 was made; CI's own run of e66e63d passed
-in 24 minutes 54 seconds. The layout picture (runs/img/final_r26.png)
+seconds; each of eight faulted copies fails on its named property). A CI dry
+run of commit e2dd951 (this record) passed in 22 minutes 2 seconds on an
+otherwise idle machine; CI's own run of e66e63d passed in 24 minutes 54
+seconds. The layout picture (runs/img/final_r26.png)
 comes from ``make picture PICTURE_HEAT_MAP=none`` on this run's final
 database. The RTL comparison stays open under its 'tool:' row, with
 ``make check-logic`` standing in.

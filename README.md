@@ -76,7 +76,7 @@ figures (run r16, commit 9885bb2) are named where they compare.
 | slew | 320 ps at SS | 0 pins over at any corner, worst 311.9 ps at SS (`_150536_/A1`); run r24, without the routed fix, had 6 over | r26 | 041db18 | met |
 | RTL against the final netlist | equal | sign-off's comparison fails on 2,949 of 16,591 registers with 374 and 370 registers without a partner, as on run r24 and at version 1.1 (runs r11 to r16); its row stays a 'tool:' row; equiv (final against synthesis netlist) passes, and the own check `make check-logic` passes (77,905 logic instances of the placed database, 988 clock gate clones) | r26 | 041db18 | open (tool) |
 | gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones), with the sign-off time-outs doubled (`patience = 2`) | r26 | 041db18 | met |
-| CI time | about 20 minutes | 24 minutes 54 seconds in CI's own run of e66e63d and 20 minutes 2 seconds in that of fbeeac0; placement at R = 2 (global placement alone 14 to 16 minutes) is most of it | CI | e66e63d, fbeeac0 | about 5 minutes over the aim |
+| CI time | about 20 minutes | 22 minutes 2 seconds in a dry run of e2dd951 on an otherwise idle machine, 24 minutes 54 seconds in CI's own run of e66e63d and 20 minutes 2 seconds in that of fbeeac0; placement at R = 2 (global placement alone 14 to 16 minutes) is most of it | CI, dry run | e2dd951, e66e63d, fbeeac0 | 2 to 5 minutes over the aim |
 
 Sign-off of run r26 passed lock, design, bench, size, structure, coverage, crossings, equiv, grid, LVS, placement, electrical, parasitics, slack, corners, exceptions, constrained, clocks, sdc, power, DRC, macros, mutants, routing, IR drop, gate-level simulation and goals (27 checks), and left rtl open under its 'tool:' row: SIGNOFF OPEN, since that row is the only one in signoff/pending. frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record check N/A, since the run wrote runs/signoff.csv). Every project check of `make signoff` passed, and it ended with exit status 0.
 
@@ -126,8 +126,9 @@ Open, each with its figure in signoff/pending where sign-off judges it:
 - The timing ECO still puts its slew buffers beside the driver, and the
   routed fix stage then moves the load of the worst such nets to a
   buffer at their centre; doing that inside the ECO is not yet done.
-- CI time: CI's own run of e66e63d took 24 minutes 54 seconds, about
-  5 minutes over the aim of 20. Placement at R = 2 is most of it, and CI
+- CI time: a dry run of e2dd951 passed in 22 minutes 2 seconds, and
+  CI's own run of e66e63d took 24 minutes 54 seconds, 2 to 5 minutes over
+  the aim of 20. Placement at R = 2 is most of it, and CI
   runs the release flow's own placement, so it was not shortened.
 
 ## Hand-off
