@@ -23,7 +23,18 @@ hierarchy -check -top $::env(DESIGN)
 
 # Elaborate and flatten
 puts "synth: elaborating $::env(DESIGN) with RANKS_PER_CYCLE $::env(RANKS_PER_CYCLE)"
-synth -top $::env(DESIGN) -flatten -noabc -run :fine
+synth -top $::env(DESIGN) -flatten -noabc -run :coarse
+yosys proc
+yosys flatten
+
+# Map the register arrays to flops word by word before any memory pass
+# Yosys takes an unpacked register array for a memory, and its memory passes would widen and merge the words (memory_share
+# joined four packer entries to a word), so the flops would carry other names and bits than the RTL's registers. Mapped here,
+# word k of array a becomes the register a[k], as it is in the RTL, and the memory passes of the coarse stage find nothing.
+memory_collect
+memory_map
+opt_clean
+synth -top $::env(DESIGN) -flatten -noabc -run coarse:fine
 opt -purge
 
 # Finish generic synthesis
