@@ -44,7 +44,7 @@
       "+test=reset +case=random_text +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stress +case=random_text +seed=1 +out_stall=40 +cmp_gap=20 +tbl_gap=20 +ring_gap=20 +ring_stall=30",
       "+test=stress +case=short,back_to_back +seed=2 +out_stall=70 +cmp_gap=50 +tbl_gap=10 +ring_gap=50 +ring_stall=60",
-      "+test=late_guess +case=replay_store",
+      "+test=late_guess +case=replay_store,replay_behind",
       "+test=codes +case=long_body"
     ]
   },

@@ -385,7 +385,8 @@ lane hand-out of the group scheduler also writes bit 1 of lane 2's table
 number, so the scheduler sums and updates the mean group length of the
 wrong code table for that lane's groups, and more start guesses miss. In the second, the packer never spends a second entry in
 a beat. Every bench run passes with either fault, and the rate check
-fails on both. The other two runs end within 0.01% of their figures.
+fails on both. The other run (``codes``, ``random_codes,long_limits``)
+ends within 0.01% of its figure.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +411,10 @@ fails on both. The other two runs end within 0.01% of their figures.
      - 1,654,394
      - 1,656,434, +0.12%
      - 1,654,394
+   * - ``late_guess``, ``replay_store,replay_behind``
+     - 15,279
+     - 15,279
+     - 15,518, +1.56%, fails
 
 A fault that costs less than 0.3% in every one of the six runs passes the
 check. The check is the project's own, so sign-off's mutant check still

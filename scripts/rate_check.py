@@ -25,7 +25,7 @@ RUNS = [
     "+test=codes +case=long_body",
     "+test=speculation +case=aligned_codes",
     "+test=late_guess +case=random_text",
-    "+test=late_guess +case=replay_store",
+    "+test=late_guess +case=replay_store,replay_behind",
 ]
 
 VERILATOR_FLAGS = [

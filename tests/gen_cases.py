@@ -909,6 +909,165 @@ def case_replay_store(log):
     ], expected=[0] * len(blocks), log=log, notes=replay_notes)
 
 
+# Replay behind a replayed group
+
+# Every group of these blocks is 192 bits, the reset mean, so each guessed group starts exactly 64 bits late under
+# the late_guess run, and every group holds a run of about a thousand bytes, which keeps the packer busy for more
+# than 100 cycles. The merge then falls behind the lanes, and a lane misses on its next group while the merge has
+# not finished the older group that it replayed into the store.
+BEHIND_ALPHABET = 30
+BEHIND_GROUPS = 20
+BEHIND_HEAD_BITS = cycle_model.LATE_GUESS_BITS
+
+# the replay's opening: its symbol count, its code lengths, and whether it ends exactly at the lane's start
+BEHIND_HEADS = [
+    (16, (4,), True),
+    (11, (5, 6), True),
+    (20, (3, 4), False),
+]
+
+
+def behind_table(generator, three, four, five, six):
+    fixed = {symbol: 3 for symbol in three}
+    fixed.update({symbol: 4 for symbol in four})
+    fixed.update({symbol: 5 for symbol in five})
+    fixed.update({symbol: 6 for symbol in six})
+    return encoder.complete_lengths(BEHIND_ALPHABET, fixed, generator)
+
+
+def lengths_of(table, bits):
+    return [symbol for symbol in range(2, BEHIND_ALPHABET - 1) if table[symbol] in bits]
+
+
+def behind_head(table, count, bits, exact, generator):
+    """The group's first symbols, 64 bits for a head that meets the lane's start, else a few bits more."""
+    target = BEHIND_HEAD_BITS if exact else BEHIND_HEAD_BITS + 6
+    while True:
+        head = fit_group(table, lengths_of(table, bits), count, target, generator)
+        ends = [sum(table[symbol] for symbol in head[:index + 1]) for index in range(count)]
+        if exact or BEHIND_HEAD_BITS not in ends:
+            return head
+
+
+def behind_group(table, number, generator, last=False):
+    count, bits, exact = BEHIND_HEADS[number % len(BEHIND_HEADS)]
+    head = behind_head(table, count, bits, exact, generator)
+    run = encoder.run_digits(generator.randint(700, 1500))
+    run_bits = sum(table[digit] for digit in run)
+    rest = model.GROUP_SIZE - count - len(run) - (1 if last else 0)
+    middle = generator.randint(2, rest - 2)
+    tail_bits = cycle_model.DEFAULT_GROUP_BITS - BEHIND_HEAD_BITS - run_bits - (6 if not exact else 0)
+    tail = fit_group(table, lengths_of(table, (3, 4, 5)), rest, tail_bits, generator)
+    group = head + tail[:middle] + run + tail[middle:]
+    if last:
+        group.append(BEHIND_ALPHABET - 1)
+    return group
+
+
+def behind_block(generator, tables, level):
+    symbols = []
+    selectors = [number % 2 for number in range(BEHIND_GROUPS)]
+    for number, table in enumerate(selectors):
+        symbols += behind_group(tables[table], number, generator, last=number == BEHIND_GROUPS - 1)
+    return encoder.craft_block(symbols, tables, selectors, level=level)
+
+
+def check_behind_block(number, block):
+    """Check that every group but the last is 192 bits and that its opening meets bit 64 as planned."""
+    result = model.run_streams(model.table_beats(block), model.body_words(block))[0]
+    symbols = result.symbols
+    if len(symbols) != BEHIND_GROUPS * model.GROUP_SIZE or result.status:
+        raise AssertionError(f"replay_behind block {number}: {len(symbols)} symbols, status {result.status}")
+    for group in range(BEHIND_GROUPS - 1):
+        start = symbols[group * model.GROUP_SIZE - 1].end if group else 0
+        end = symbols[(group + 1) * model.GROUP_SIZE - 1].end
+        if end - start != cycle_model.DEFAULT_GROUP_BITS:
+            raise AssertionError(f"replay_behind block {number} group {group} takes {end - start} bits")
+        count, bits, exact = BEHIND_HEADS[group % len(BEHIND_HEADS)]
+        ends = [symbol.end - start for symbol in symbols[group * model.GROUP_SIZE:][:count]]
+        if (BEHIND_HEAD_BITS in ends) != exact:
+            raise AssertionError(f"replay_behind block {number} group {group}: opening ends {ends}")
+
+
+def behind_groups(simulation):
+    """Misses behind a replayed group that the merge has not finished, on its lane (group g + 4) or the next (g + 1)."""
+    found = []
+    for number, events in enumerate(trace_blocks(simulation)):
+        first = {}
+        for kind, group, cycle in events:
+            first.setdefault((kind, group), cycle)
+        for (kind, group), cycle in first.items():
+            if kind != "M":
+                continue
+            for older, lane in ((group - cycle_model.LANES, "same"), (group - 1, "previous")):
+                if older < 0 or ("M", older) not in first:
+                    continue
+                unread = first.get(("S", older), cycle + 1) > cycle
+                merged = first.get(("S", older + 1), cycle + 1) > cycle
+                if lane == "same" and merged or lane == "previous" and unread:
+                    found.append((number, group, cycle, lane, unread))
+    return sorted(found)
+
+
+def behind_notes(beats, words, results):
+    """Cycle model figures for the replay_behind case under CONTROL.late_guess."""
+    simulation = model_run(beats, words, 0, True)
+    found = behind_groups(simulation)
+    own = [item for item in found if item[3] == "same"]
+    lines = ["Cycle model with CONTROL.late_guess and MARGIN 0 (late_guess run), run as python3 model/cycle_model.py",
+             "--late-guess --margin 0 tests/cases/replay_behind. Cycles count from the first table beat.",
+             f"{late_starts(simulation)} late starts in {len(simulation.guess_errors)} guessed groups, "
+             f"{simulation.replays} replays, {simulation.full_replays} decoded again in full.",
+             f"{len(own)} misses on a lane whose older group was replayed and is not yet merged "
+             f"({sum(1 for item in own if item[4])} before the merge reached it), and {len(found) - len(own)} misses",
+             "on the next group's lane before the merge reached the replayed group's stored symbols:",
+             "",
+             "block  group  miss cycle  older replayed group"]
+    for number, group, cycle, lane, unread in found:
+        older = group - (cycle_model.LANES if lane == "same" else 1)
+        where = "stored symbols not yet read" if unread else "in the merge, stored symbols read"
+        lines.append(f"{number:<6} {group:<6} {cycle:<11} {older} on the {lane} lane, {where}")
+    return lines
+
+
+def case_replay_behind(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 16)
+    tables = [
+        behind_table(generator, [0, 2, 3], [1, 4, 5, 6, 7, 8], [9, 10, 11, 12], [13, 14, 15, 16]),
+        behind_table(generator, [0, 5, 6], [1, 2, 3, 9, 10, 11], [4, 7, 8, 13], [12, 14, 15, 17]),
+    ]
+    blocks = []
+    for number in range(2):
+        block = behind_block(generator, tables, level=8 + number)
+        check_behind_block(number, block)
+        blocks.append(block)
+    beats = []
+    words = []
+    for block in blocks:
+        beats += model.table_beats(block)
+        words += model.body_words(block)
+    found = behind_groups(model_run(beats, words, 0, True))
+    own = sum(1 for item in found if item[3] == "same")
+    if own < BEHIND_GROUPS or own == len(found):
+        raise AssertionError(f"replay_behind: the cycle model finds {own} misses behind the lane's own replayed group "
+                             f"and {len(found) - own} behind the group before")
+    write_case("replay_behind", blocks, [
+        f"Two crafted blocks (levels 8 and 9) of {BEHIND_GROUPS} groups and end-of-block, for the late_guess run",
+        "(CONTROL.late_guess 1, MARGIN 0). Every group but the last is 192 bits, the reset mean,",
+        "so each guessed group starts exactly 64 bits late, and the groups alternate between",
+        "two tables of codes of 3 to 6 bits. Each group holds a run of 700 to 1,500 bytes,",
+        "so the packer holds the merge for more than 100 cycles a group and the lanes run ahead.",
+        "The groups open, in turn, with 16 codes of 4 bits that end at the lane's start, 11 codes",
+        "of 5 and 6 bits that end there, or 20 codes of 3 and 4 bits that pass it, so a replay",
+        "rejoins at store place 16 or 11 or fills the store. The lane of group g then misses on",
+        "group g + 4 before the merge has finished group g, and its replay must wait until the",
+        "merge leaves that group, and the lane of group g + 1 misses before the merge has read",
+        "group g's stored symbols.",
+        "Every block ends clean.",
+        f"Seed {CRAFTED_SEED + 16}.",
+    ], expected=[0] * len(blocks), log=log, notes=behind_notes)
+
+
 # Long body
 
 POSITION_WRAP = 1 << 22
@@ -1061,6 +1220,7 @@ CASES = {
     "aligned_codes": case_aligned_codes,
     "replay_store": case_replay_store,
     "long_body": case_long_body,
+    "replay_behind": case_replay_behind,
 }
 
 

@@ -31,9 +31,10 @@ To check a case's files against the model, run:
 | long_limits | 4 | six tables a block whose longest codes cover 9 to 20 bits twice, every group holding its table's longest codes |
 | aligned_codes | 4 | groups of exactly 192 bits from self-synchronizing 2-bit and 4-bit codes, for the speculation run |
 | replay_store | 4 | for the late_guess run (`MARGIN` 0), group 1 of each block starts at bit 256 and replays late into the 16-symbol store: a rejoin at the store's last place on the first of a pair, a full store that ends on the first of a pair, a rejoin on the second of a pair, and a start 124 bits late |
+| replay_behind | 2 | for the late_guess run (`MARGIN` 0), every group but the last is 192 bits and holds a run of 700 to 1,500 bytes, so every guess is 64 bits late and the packer holds the merge behind the lanes: a lane misses on its next group while the merge has not finished the older group that it replayed into the store, and the next group's lane misses before the merge has read that group's stored symbols |
 | long_body | 3 | 899,981 random bytes, whose body of 7,181,216 bits wraps bit positions and `words_written`, then 32 groups of 50 codes of 20 bits (1,000 bits each) and a short text block |
 
-The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits. The case.txt of replay_store also gives the cycle model's outcome for group 1 of each block under `CONTROL.late_guess`, and that of long_body the guesses that pass 2^22 bits and the largest running mean. The prediction lines of the cases before replay_store come from an earlier version of the cycle model, so a full rebuild rewrites those lines and nothing else.
+The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits. The case.txt of replay_store also gives the cycle model's outcome for group 1 of each block under `CONTROL.late_guess`, that of replay_behind the misses that the cycle model finds behind a replayed group, and that of long_body the guesses that pass 2^22 bits and the largest running mean. The prediction lines of the cases before replay_store come from an earlier version of the cycle model, so a full rebuild rewrites those lines and nothing else.
 
 ## Files
 
