@@ -64,6 +64,11 @@ module merge_probe #(
   input logic [3:0]  at_start,
   input logic [3:0]  lane_running,
   input logic [3:0]  trip_issue,
+  input logic [3:0]  miss_start,
+  input logic [19:0] older_prefix,
+  input logic [19:0] group_prefix,
+  input logic [19:0] store_count,
+  input logic [4:0]  prefix_left,
   input logic [14:0] next_group,
   input logic [3:0]  settle_now,
   input logic [3:0]  end_valid,
@@ -321,6 +326,79 @@ module merge_probe #(
     end
   end
 
+  // Replays behind a replayed group. A group's stored symbols count as held while the merge has not read them:
+  // every one before the merge reaches the group, and the merge's remaining prefix while it reads it.
+  logic [14:0] current_group [4];
+  logic [14:0] older_group [4];
+  int unsigned held_older [4];
+  int unsigned held_current [4];
+  longint behind_own;
+  longint behind_own_unread;
+  longint behind_other;
+  longint behind_wait_cycles;
+  longint behind_cycle [4];
+  longint behind_delay_sum;
+  bit behind_waiting [4];
+
+  function automatic int unsigned held_symbols(logic [14:0] number, logic [4:0] stored);
+    if (!merge_active || stored == 5'd0 || number < group) begin
+      return 0;
+    end
+    if (number == group) begin
+      return int'(prefix_left);
+    end
+    return int'(stored);
+  endfunction
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      held_older[index] = older_valid[index] ? held_symbols(older_group[index], older_prefix[5*index +: 5]) : 0;
+      held_current[index] = !group_valid[index] ? 0
+                            : held_symbols(current_group[index], replaying[index] ? store_count[5*index +: 5] : group_prefix[5*index +: 5]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (assign_group[index]) begin
+        older_group[index] <= current_group[index];
+        current_group[index] <= next_group;
+      end
+
+      // count a miss behind the lane's own older replayed group, and the cycles until its replay starts
+      if (miss_now[index] && older_valid[index] && older_prefix[5*index +: 5] != 5'd0) begin
+        behind_own <= behind_own + 1;
+        behind_cycle[index] <= cycle;
+        behind_waiting[index] <= 1'b1;
+        if (held_older[index] != 0) begin
+          behind_own_unread <= behind_own_unread + 1;
+        end
+      end
+      if (miss_start[index] && behind_waiting[index]) begin
+        behind_waiting[index] <= 1'b0;
+        behind_delay_sum <= behind_delay_sum + cycle - behind_cycle[index];
+      end
+      if (assign_group[index]) begin
+        behind_waiting[index] <= 1'b0;
+      end
+
+      // count a replay that starts while an earlier group on another lane holds unread stored symbols
+      if (miss_start[index]) begin
+        automatic bit found = 1'b0;
+        for (int other = 0; other < 4; other++) begin
+          if (other != index && ((held_older[other] != 0 && older_group[other] < current_group[index])
+                                 || (held_current[other] != 0 && current_group[other] < current_group[index]))) begin
+            found = 1'b1;
+          end
+        end
+        if (found) begin
+          behind_other <= behind_other + 1;
+        end
+      end
+    end
+    behind_wait_cycles <= behind_wait_cycles + longint'($countones(miss_wait & older_valid & {older_prefix[19:15] != 5'd0, older_prefix[14:10] != 5'd0, older_prefix[9:5] != 5'd0, older_prefix[4:0] != 5'd0}));
+  end
+
   // optional trace of group events for a comparison with the cycle model
   int trace;
   string trace_name;
@@ -415,6 +493,8 @@ module merge_probe #(
              full_live_cycles, full_live_trips, full_live_space, full_live_bits, full_live_other);
     $display("PROBE back end stalls: run counter %0d, list %0d, packer %0d, output port %0d cycles",
              back_end_cycles[0], back_end_cycles[1], back_end_cycles[2], back_end_cycles[3]);
+    $display("PROBE replay behind a replayed group: %0d misses behind the lane's own older group (%0d with its stored symbols unread), held %0d lane cycles, %0.1f cycles from miss to replay, %0d replays started while an earlier group on another lane held unread stored symbols",
+             behind_own, behind_own_unread, behind_wait_cycles, behind_own > 0 ? real'(behind_delay_sum) / real'(behind_own) : 0.0, behind_other);
     $display("PROBE lane cycles: running %0d, trips %0d, compare stalls %0d, space stalls %0d, bit stalls %0d",
              running_cycles, trip_cycles, stall_check_cycles, stall_space_cycles, stall_bits_cycles);
   end

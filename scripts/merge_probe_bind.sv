@@ -66,5 +66,10 @@ bind taree merge_probe #(.R(RANKS_PER_CYCLE)) u_merge_probe (
   .next_group(u_scheduler.next_group),
   .settle_now({u_lane_3.settle_now, u_lane_2.settle_now, u_lane_1.settle_now, u_lane_0.settle_now}),
   .end_valid({u_lane_3.end_valid, u_lane_2.end_valid, u_lane_1.end_valid, u_lane_0.end_valid}),
-  .trip_issue({u_lane_3.trip_issue, u_lane_2.trip_issue, u_lane_1.trip_issue, u_lane_0.trip_issue})
+  .trip_issue({u_lane_3.trip_issue, u_lane_2.trip_issue, u_lane_1.trip_issue, u_lane_0.trip_issue}),
+  .miss_start({u_lane_3.miss_start, u_lane_2.miss_start, u_lane_1.miss_start, u_lane_0.miss_start}),
+  .older_prefix({u_lane_3.older_prefix, u_lane_2.older_prefix, u_lane_1.older_prefix, u_lane_0.older_prefix}),
+  .group_prefix({u_lane_3.prefix, u_lane_2.prefix, u_lane_1.prefix, u_lane_0.prefix}),
+  .store_count({u_lane_3.store_count, u_lane_2.store_count, u_lane_1.store_count, u_lane_0.store_count}),
+  .prefix_left(u_merge.prefix_left)
 );
