@@ -142,7 +142,9 @@ third column gives the fix to build. Two new runs cover them, with the
 cases ``replay_store`` and ``long_body``. The move-to-front list and the
 run counter at two ranks a cycle, the packer queue with ``list_end`` and
 long runs, and the first-byte count were worked through as well and need
-no change.
+no change. The row on a lane that misses behind its own replayed group
+was added once the RTL was built, from the replay store rules of the lane
+protocol models, and its third column gives the fix as built.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +188,10 @@ no change.
        again from the first symbol's end, into the result buffer, and a
        match continues from where the recorded symbols ended, as at any
        rejoin.
-     - ``+test=late_guess +case=replay_store``, blocks 0 and 1. The run
-       writes ``MARGIN`` 0, so group 1's lane starts at bit 256, and each
-       group 0 of the case is 32 bits longer than below (190, 182, 192
-       and 132 bits).
+     - ``+test=late_guess +case=replay_store,replay_behind``, blocks 0
+       and 1 of ``replay_store``. The run writes ``MARGIN`` 0, so group
+       1's lane starts at bit 256, and each group 0 of the case is 32
+       bits longer than below (190, 182, 192 and 132 bits).
    * - With the per-table means, the run ``+test=late_guess
        +case=random_text`` starts lanes late only by small amounts. Its
        four short blocks hold 4 to 25 groups over up to six tables, so
@@ -205,8 +207,8 @@ no change.
      - The guess stays as planned. The late-guess run gets a case whose
        guesses are late by known amounts, ``replay_store``, in which
        group 1 of each block is guessed from the reset means.
-     - ``+test=late_guess +case=replay_store``, in which the cycle model
-       starts all 36 guessed groups late
+     - ``+test=late_guess +case=replay_store,replay_behind``. The cycle
+       model starts all 36 guessed groups of ``replay_store`` late.
    * - The specification (Lanes and speculation) says that a lane whose
        replay store fills without a match, or whose result buffer filled
        before it reached ``E``, discards the group's symbols and decodes
@@ -221,8 +223,26 @@ no change.
        After a full store the 16 stored symbols stand and the lane
        decodes the rest of the group after them, and a lane that waits
        for result space while it holds ``E`` waits and does not replay.
-     - ``+test=late_guess +case=replay_store``, blocks 1 and 3, and
-       ``+test=workload +case=workload``
+     - ``+test=late_guess +case=replay_store,replay_behind``, blocks 1
+       and 3 of ``replay_store``, and ``+test=workload +case=workload``
+   * - A lane that replayed group g into its store takes group g + 4
+       while the merge has not finished g, and misses on it. A replay that
+       starts then writes store places that the merge may still have to
+       read. No case was written for it. The merge probe counts no such
+       miss in ``replay_store`` or ``random_text``, and 126 in the
+       workload, 3 of them before the merge had read the stored symbols,
+       but a copy of the RTL whose replay does not wait passes the
+       workload.
+     - medium
+     - A miss waits while the lane's older group holds stored symbols,
+       and the replay starts once the merge has left that group. The
+       late-guess run gets a case, ``replay_behind``, whose runs hold the
+       merge behind the lanes.
+     - ``+test=late_guess +case=replay_store,replay_behind``. The merge
+       probe counts 30 misses behind an older replayed group on
+       ``replay_behind``, 8 of them before the merge has read its stored
+       symbols, and a copy of the RTL whose replay does not wait fails
+       the case.
    * - A group is 50 codes of at most 20 bits, so its length never
        exceeds 1,000 bits. The plan still saturates it at 8,191 and
        keeps 13 whole bits in each mean, which adds 18 flops, a compare,
@@ -242,7 +262,7 @@ no change.
      - ``+test=codes +case=random_codes,long_limits``, and
        ``+test=codes +case=long_body``
 
-The two new cases go under ``tests/cases/`` like the others, and each is
+The new cases go under ``tests/cases/`` like the others, and each is
 checked byte for byte against the reference model.
 
 ``replay_store`` runs with ``late_guess`` set and ``MARGIN`` 0, as the
@@ -269,6 +289,19 @@ Every block ends clean, with ``STATUS`` 0. Its ``case.txt`` lists, for
 group 1 of each block, the guessed and true start and the replayed symbol
 at which the lane rejoins or the store fills, so that you can check the
 case against the cycle model's trace before it is used.
+
+``replay_behind`` holds two blocks of 20 groups, run with the same
+settings. Every group but the last is 192 bits, so each guessed group
+starts exactly 64 bits late, and the groups alternate between two tables
+of 3-bit to 6-bit codes. The groups open, in turn, with codes that end at
+the lane's start after 16 or 11 symbols, or with 20 short codes that pass
+it, so a replay rejoins at store place 16 or 11 or fills the store. Each
+group also holds a run of 700 to 1,500 bytes, which keeps the packer busy
+for more than 100 cycles, so the lanes run ahead of the merge. The lane of
+group g then misses on group g + 4 before the merge has finished group g,
+and the lane of group g + 1 misses before the merge has read group g's
+stored symbols. Its ``case.txt`` lists these misses from the cycle model's
+trace.
 
 ``long_body`` holds three blocks. Block 0 is 899,981 random bytes at
 level 9 (900,000 would make two blocks), whose body is 7,181,216 bits, so

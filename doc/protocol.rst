@@ -601,12 +601,60 @@ decoded with the wrong table gives a different byte.
        for a lane that is replaying.
      - output matches, first-byte bound met
    * - replay behind a replayed group
-     - ``CONTROL.late_guess`` set and ``out_ready`` held low in bursts, so
-       that a lane misses on its next group while the merge has not yet
-       read the stored symbols of its older group.
-     - output matches, no hang (not yet written as a case of its own;
-       whether the existing runs reach this sequence is not measured)
+     - ``CONTROL.late_guess`` set and ``MARGIN`` 0 on case
+       ``replay_behind``, whose groups are 192 bits and each hold a run of
+       700 to 1,500 bytes, so that the packer holds the merge back and a
+       lane misses on its next group while the merge has not finished the
+       older group that the lane replayed into its store.
+     - output matches, no hang, in ``+test=late_guess
+       +case=replay_store,replay_behind``
    * - missing selector and abort
      - The missing-selector error block and the run-overflow block, each
        followed by a clean block.
      - ``no_selector`` or ``run_overflow`` set, clean block matches
+
+The merge probe (``scripts/probe_bench.sh``) counts the sequence in every
+bench run. A miss counts when the lane's older group holds stored symbols,
+so that the replay must wait, and a replay start counts when an earlier
+group on another lane still holds stored symbols that the merge has not
+read. The counts below are from one probe run of each case, at
+``RANKS_PER_CYCLE`` = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - misses behind the lane's older group
+     - of them with stored symbols unread
+     - replays behind another lane's group
+   * - ``late_guess``, ``replay_behind``
+     - 30
+     - 8
+     - 34
+   * - ``late_guess``, ``replay_store``
+     - 0
+     - 0
+     - 3
+   * - ``late_guess``, ``random_text``
+     - 0
+     - 0
+     - 8
+   * - ``workload``
+     - 126
+     - 3
+     - 3,734
+   * - ``codes``, ``long_body``
+     - 0
+     - 0
+     - 104
+
+The other eight runs give 0 misses behind the lane's older group and at
+most 12 replays behind another lane's group. The RTL holds such a replay
+until the merge leaves the older group, not only until it has read the
+stored symbols, so 22 of the 30 misses of ``replay_behind`` wait with the
+store already read. Its misses wait 104.5 cycles on average before the
+replay starts. A copy of
+the RTL whose replay does not wait for the older group (``store_free``
+held at 1 in the decode lane) fails ``replay_behind`` at block 0, byte
+4,200, in cycle 2,122, and passes the workload, both stress runs and the
+other ``late_guess`` cases.
