@@ -614,6 +614,13 @@ repair_design
 # Repair setup within a bound, because the deepest paths miss by more than sizing and buffering can recover
 repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 
+# Clock the gates whose enables still miss setup later, where the flops behind them can spare it
+# Each gate clone sits at the root of its registers' clock, about 180 ps ahead of the lane flops that launch its enable, and
+# sizing cannot win that back (-113 ps at ENA after this stage's setup repair in a trial of version 2.1).
+source flow/skew.tcl
+skew_clock_gates $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_MARGIN_PS) $::env(ECO_SKEW_BUFFERS)
+estimate_parasitics -placement
+
 # Repair hold, with the kit's hold buffers, whose one cell does the work of several plain buffers
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)

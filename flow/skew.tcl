@@ -65,7 +65,7 @@ proc skew_clock_gates {cell margin_ps max_buffers} {
     }
     incr gates
     set name [get_full_name $gate]
-    set inst [$block findInst $name]
+    set inst [sta::sta_to_db_inst $gate]
     set box [$inst getBBox]
     set x [expr {[ord::dbu_to_microns [$box xMin]]}]
     set y [expr {[ord::dbu_to_microns [$box yMin]]}]
