@@ -56,7 +56,7 @@ ECO_INPUTS       := $(BUILD)/route/route.odb flow/eco.tcl flow/size.tcl flow/vt_
 ECO_SETTINGS     := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES RCX_RULES DONT_USE HOLD_CELLS ECO_HOLD_MARGIN_PS ECO_HOLD_ROUNDS ECO_REROUTE ECO_SKEW_CELL ECO_SKEW_MARGIN_PS ECO_SKEW_BUFFERS ECO_SIZE_MARGIN_PS ECO_SIZE_SLEW_PS ECO_SIZE_PASSES ECO_VT_PASSES SLVT_MAX_PCT ECO_SLEW_LIMIT_PS ECO_PORT_MARGIN_PS ECO_PORT_HOLD_EXTRA_PS ECO_TAP_CELL ECO_TAP_CAP_FF_PER_UM ECO_TAP_LEVELS DPL_MAX_DISPLACEMENT_UM ECO_SLEW_BUFFER FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS ROUTE_GCELL_SCALE MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 ECO_HOLD_INPUTS  := $(BUILD)/eco/routed.odb flow/eco_hold.tcl flow/vt_swap.tcl flow/eco_swap.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 ECO_HOLD_SETTINGS := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES RCX_RULES DONT_USE SLVT_MAX_PCT ECO_VT_PASSES ECO_ROUTED_HOLD_MARGIN_PS ECO_SWAP_SETUP_MARGIN_PS
-FIX_INPUTS       := $(BUILD)/eco/eco.odb flow/fix_extract.tcl flow/fix.tcl flow/slew_step.tcl flow/eco_route.tcl constraints/func.sdc $(OPENROAD_INPUTS)
+FIX_INPUTS       := $(BUILD)/eco/eco.odb flow/fix_extract.tcl flow/fix.tcl flow/slew_step.tcl flow/fix_route.tcl constraints/func.sdc $(OPENROAD_INPUTS)
 FIX_SETTINGS     := $(OPENROAD_SETTINGS) PAD_CELLS PAD_SITES RCX_RULES DONT_USE HOLD_CELLS FIX_SETUP_MARGIN_PS FIX_HOLD_MARGIN_PS FIX_HOLD_FLOOR_PS FIX_SKEW_CELL FIX_SKEW_BUFFERS FIX_SLEW_CELL DPL_MAX_DISPLACEMENT_UM FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS ROUTE_GCELL_SCALE MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 # FINAL_SOURCE=route builds the final stage from the routed database without the timing ECO, FINAL_SOURCE=eco without the
 # routed fix
@@ -178,12 +178,20 @@ $(BUILD)/fix/inputs.key: $(BUILD)/eco/eco.odb FORCE
 	$(call stage_key,$(FIX_INPUTS),$(FIX_SETTINGS))
 
 $(BUILD)/fix/fixed.odb: $(BUILD)/fix/inputs.key
-	@rm -f $(@D)/repaired.odb $(@D)/eco.odb
+	@rm -f $(@D)/repaired.odb $(@D)/eco.odb $(@D)/strip_pins.txt
 	$(call run_openroad,fix_extract)
 	$(call run_openroad,fix)
 	@if [ -f $(@D)/repaired.odb ]; then \
-	  echo "fix: eco_route, log in $(@D)/eco_route.log"; \
-	  STAGE_DIR=$(@D) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log | $(PROGRESS) || { tail -5 $(@D)/eco_route.log; exit 1; }; \
+	  for attempt in 1 2 3 4; do \
+	    echo "fix: routing attempt $$attempt, log in $(@D)/fix_route_$$attempt.log"; \
+	    STAGE_DIR=$(@D) $(OPENROAD) flow/fix_route.tcl > $(@D)/fix_route_$$attempt.log 2>&1; \
+	    status=$$?; $(PROGRESS) < $(@D)/fix_route_$$attempt.log; \
+	    [ $$status -eq 0 ] && break; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/fix_route_$$attempt.log | head -1); \
+	    [ -n "$$pin" ] && [ $$attempt -lt 4 ] || { tail -5 $(@D)/fix_route_$$attempt.log; exit 1; }; \
+	    echo "fix: $$pin has no access point, its nets are taken up in the next attempt"; \
+	    echo "$$pin" >> $(@D)/strip_pins.txt; \
+	  done; \
 	  test -f $(@D)/eco.odb && mv $(@D)/eco.odb $@; \
 	else \
 	  cp $(BUILD)/eco/eco.odb $@; \
