@@ -371,8 +371,9 @@ steps:
    setup slack out of it and into it. A move that takes a register clock
    pin on the new feed past 60 ps of slew at SS is undone.
 
-Hold and setup are then repaired with the constraints read again, so that
-port budgets count from the built tree. ``make clock-report`` prints each
+Setup is then repaired with the constraints read again, so that port
+budgets count from the built tree. The gates whose enables still miss are
+delayed as the timing ECO does it (below), and hold is repaired last. ``make clock-report`` prints each
 clock's latency at both corners, the macro pins' latencies and the skew.
 
 A gate's clock pin arrives ahead of its registers by the gate's own
@@ -399,6 +400,14 @@ it lifted all 19 failing gates to between 10.4 and 34.5 ps of slack with
 hold fell to -30.4 ps ahead of repair. On the routed database, the
 ECO's sizing runs first, and in run r11 it left only two gates for this
 step, which took 3 buffers.
+
+Since version 2.1 the tree stage runs the same step after its setup
+repair, so that global routing and its repair start from the later gate
+clocks. On the clock tree of version 2.1 (run r27) the stage had ended
+at -113.4 ps and -19,125 ps in total at SS, with all ten worst paths at
+gate enables. The step put 279 buffers in front of 114 gates, stopped
+6 at their launched paths, and the stage then ended at -78.6 ps and
+-13,184 ps, with the worst paths in the merge and the packer.
 
 Port registers are tapped twice. The tree stage taps each free port
 register that comes more than 30 ps after the registers' mean one buffer

@@ -120,12 +120,14 @@ IR session, which solves each rail twice, then took 4.9 minutes. The
 stage reruns when the content of the final netlist, the testbench, the
 macro models, the workload case, design.json or the scripts changes.
 
-Figures from the views of run r26
+Figures from the views of run r27
 ---------------------------------
 
-The views below were built by ``make signoff`` from a clean checkout
-(run r26, the release run of version 2.0, commit 041db18, tag v2.0),
-beside the sign-off command. The functional sessions took about 2.5 minutes each and the shift sessions about 1.3 minutes each. The activity simulation built in 7.0 minutes and ran in 10.9, and the IR session took 5.7, so that the whole of the views took about 27 minutes at eight threads with two jobs, beside the sign-off command.
+The views below were built by ``make signoff`` (run r27, the release
+attempt of version 2.1, commit 0699960, not released), beside the
+sign-off command. The activity simulation built in 6.4 minutes, so that
+the whole of the views took about half an hour at eight threads with two
+jobs, beside the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -136,38 +138,35 @@ beside the sign-off command. The functional sessions took about 2.5 minutes each
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - 9.7 ps
-     - 26.3 ps
+     - 10.9 ps
+     - 13.5 ps
      - 0, 0
    * - ``func`` at FF
-     - 364.4 ps
-     - 8.1 ps
+     - 321.8 ps
+     - 7.2 ps
      - 0, 0
    * - ``shift`` at SS
-     - 4,300.7 ps
-     - 26.3 ps
+     - 4,340.2 ps
+     - 13.5 ps
      - 0, 0
    * - ``shift`` at FF
-     - 4,464.6 ps
-     - 8.1 ps
+     - 4,481.7 ps
+     - 7.2 ps
      - 0, 0
 
 The worst setup path runs from the lane 0 result buffer's read data
-into ``u_lane_0.group_end[1]_reg``, whose leaf of the clock tree the fix
-stage delays with capture buffers. Run r24, without the fix stage, read
--18.1 ps there on six endpoints and 6 pins over the 320 ps slew limit;
-the summaries of run r26 list no pin over it. The same sessions on run
-r16's final database (version 1.1) read +6.4 ps of setup and 3.2 ps of
-hold at FF.
+into ``u_lane_0.end_position[15]_reg``, whose leaf of the clock tree the
+fix stage delays with capture buffers. The same sessions on run r26's
+final database (version 2.0, tag v2.0) read +9.7 ps of setup and 8.1 ps
+of hold at FF.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The IR figures below are at SS, 0.63 V, with 2 mW in every macro. The
-workload rows are the hand-off figure. The rows of run r26 come from
-``make ir`` on its final database, with the activity file of ``make
-activity``; run r24's final database, the first routed layout with the
-current grid, read the same to the hundredth of a percent. The rows of
+workload rows are the hand-off figure. The rows of runs r27 and r26 come
+from ``make ir`` on their final databases, with the activity file of
+``make activity``. The rows of
 run r16 (version 1.1, the grid before the change described below) come
 from the same session on run r16's final database.
 
@@ -180,6 +179,19 @@ from the same session on run r16's final database.
      - VDD
      - VSS
      - worst place
+   * - r27
+     - workload
+     - 1.31%
+     - 1.33%
+     - VDD at the lane 0 result buffer ``u_lane_0.u_result.u_macro``
+       (5.2, 76.9) um, VSS at clock buffer ``macro_clock_buffer_1119828``
+       (82.9, 121.0) um
+   * - r27
+     - default
+     - 1.83%
+     - 1.95%
+     - VDD at cell ``_148500_`` (248.8, 11.1) um, VSS at cell
+       ``_148538_`` (258.5, 10.8) um, both near the south edge
    * - r26
      - workload
      - 1.30%
@@ -207,8 +219,10 @@ from the same session on run r16's final database.
        (219.9, 94.5) um east of the lane 3 window buffer
 
 Every row meets the specification's 2% per rail except the default
-activity on the run r16 grid. Sign-off of run r26 reads 1.16% on VDD and
-0.87% on VSS, on its own simulation of the workload at TT, 0.7 V. The difference between the two activities is the standard
+activity on the run r16 grid. The default activity of run r27 leaves
+only 0.05% of margin on VSS; the cause of the rise from run r26 is not
+traced. Sign-off of run r27 reads 1.16% on VDD and
+1.33% on VSS, on its own simulation of the workload at TT, 0.7 V. The difference between the two activities is the standard
 cells' power: 14.3 mW on the workload against 46.7 mW at the default
 activity in run r26, both at SS. Each report gives its power table and
 the annotation count.
@@ -247,9 +261,10 @@ Open
 * The timer gives the read outputs of the 16 macros, and the cell pins
   on their nets, no activity at all, from the simulation or by default,
   so the cells that they drive draw nothing in either IR analysis. The
-  IR report counts them among its pins without activity, 4,721 in run
-  r26.
-* The views rest on a layout whose sign-off ends SIGNOFF OPEN, with only the RTL comparison open under its 'tool:' row. The
+  IR report counts them among its pins without activity, 4,935 in run
+  r27 (4,721 in run r26).
+* The views rest on a layout whose sign-off ends SIGNOFF FAIL, on one
+  clock pin's slew (``limit_write_reg/CLK``, 73.3 ps at TT against 60). The
   open items and their figures are listed in the Integration notes
   (Open items).
 * The shift SDC holds ``scan_en`` at 1 at the port. OpenSTA then holds

@@ -8,20 +8,25 @@ clocks, resets, register ring and scan ports are on its south edge. Its
 views and the make targets that build them are listed in the Hand-off
 views document.
 
-These notes describe version 2.0, at two ranks a cycle
-(``RANKS_PER_CYCLE`` = 2). Its figures are those of run r26, the
-release run of version 2.0 (commit 041db18, tag v2.0), unless another
-run is named: the outline, pins, macros and supply straps from its
-placed and final databases, timing and drop from its views. Sign-off of
-run r26 ends SIGNOFF OPEN, with only the RTL comparison open under its 'tool:' row (Open items). Figures of version 1.1
+These notes describe version 2.1, at two ranks a cycle
+(``RANKS_PER_CYCLE`` = 2). Its figures are those of run r27, the
+release attempt of version 2.1 (commit 0699960, not released), unless
+another run is named: the outline, pins, macros and supply straps from
+its final database, timing and drop from its views. Sign-off of run r27
+ends SIGNOFF FAIL on one clock pin's slew (Open items); the RTL
+comparison passes. Version 2.0 (run r26, commit 041db18, tag v2.0) is
+the released version, with a die of 342.36 x 171.18 um and the same
+ports. Figures of version 1.1
 come from run r16, its release run (commit 9885bb2, one rank a cycle),
 and are kept only for comparison.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 342.36 x 171.18 um, twice as wide as it is
-tall, with its core inset 2.16 um on every side (run r26). Its origin is
+The block is a rectangle of 341.82 x 170.91 um, twice as wide as it is
+tall, with its core inset 2.16 um on every side (run r27). Version 2.0
+measured 342.36 x 171.18 um; the outline follows the netlist's cell area
+at 50% starting utilization, which fell 0.54% in version 2.1. Its origin is
 the lower left corner of the LEF outline, and every signal pin touches an
 edge.
 
@@ -38,32 +43,32 @@ edge.
      - ``cmp_*``
      - 67
      - M4
-     - y 45.1 to 68.6
+     - y 13.5 to 68.3
    * - west
      - ``tbl_*``
      - 69
      - M4
-     - y 56.1 to 68.5
+     - y 20.1 to 41.1
    * - east
      - ``out_*``
      - 71
      - M4
-     - y 53.6 to 74.4
+     - y 21.1 to 36.4
    * - south
      - ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``), ``rst_n``
      - 23
      - M5
-     - x 131.2 to 133.4
+     - x 131.0 to 133.1
    * - south
      - ``clk``
      - 1
      - M5
-     - x 171.18
+     - x 170.89
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
      - M5
-     - x 172.2 to 211.1
+     - x 171.9 to 210.8
    * - north
      - none
      - 0
@@ -73,11 +78,11 @@ edge.
 Pins on M4 are 0.024 um tall and reach 0.084 um into the block. Pins on
 M5 are 0.024 um wide and reach 0.084 um in, except ``clk``, which
 reaches 0.4 um. Each lies on its layer's routing track. The counts and
-spans are those of run r26's placed database, which every later stage
+spans are those of run r27's final database, which every later stage
 keeps to the final database. The flow places the pins again after the first
 global placement, next to the cells behind them, so they can move when
 the flow is run again, within these bounds: the west ports below the lane macros (y up
-to 68.64 um), the east ports anywhere on the east edge, ``clk`` at the
+to 68.35 um), the east ports anywhere on the east edge, ``clk`` at the
 centre of the south edge, the ring ports and resets within 40 um west
 of it, and the scan ports within 40 um east of it. Take the positions
 from the LEF of the database that you integrate.
@@ -91,8 +96,8 @@ may cross it below M9. M9 carries only the block's supply pins. Inside the
 block every macro has a halo of 2 um that holds no standard cell, and the
 block needs nothing from the tile around its edges beyond a clear path to
 each pin on its own layer. The 16 macros stand in the north half of the
-block, between y 68.64 and 168.96 um, four lanes side by side with
-lane 0 in the west (run r26).
+block, between y 68.35 and 168.67 um, four lanes side by side with
+lane 0 in the west (run r27).
 
 Clocks
 ------
@@ -107,19 +112,20 @@ Clocks
      - tree
    * - ``clk``
      - 1.25 ns
-     - south, x 171.18 um
-     - built inside the block from the pin. Latency at SS is 331.0 to
-       492.4 ps over 16,841 sinks, 376.9 ps on average (clock report
-       of run r26's final database). Sign-off puts the mean of its 232 port registers
-       at 348.0 ps at SS, and every port register within 31.7 ps of
-       it. Clock slew at TT is 46.1 ps at most.
+     - south, x 170.89 um
+     - built inside the block from the pin. Latency at SS is 305.1 to
+       532.0 ps over 16,826 sinks, 377.2 ps on average (clock report
+       of run r27's final database). Sign-off puts the mean of its 232 port registers
+       at 350.0 ps at SS, and every port register within 54.4 ps of
+       it. Clock slew at TT is 73.3 ps at ``limit_write_reg/CLK``,
+       over the limit of 60 (Open items), and at most 60 elsewhere.
    * - ``ring_clk``
      - 10 ns
-     - south, x 133.36 um
+     - south, x 133.07 um
      - built inside the block, for the 100 flops of the ring node.
-       Latency at SS is 87.1 to 98.8 ps, 94.7 ps on average.
-       Sign-off puts its 76 port registers at 90.0 ps on
-       average at SS, all within 6.4 ps of it.
+       Latency at SS is 88.6 to 102.6 ps, 92.6 ps on average.
+       Sign-off puts its 75 port registers at 88.0 ps on
+       average at SS, all within 3.7 ps of it.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -273,8 +279,8 @@ Scan
 ----
 
 The block holds eight scan chains between ``scan_in[7:0]`` and
-``scan_out[7:0]``, with 2,117 or 2,118 flops each and 16,940 in all (run
-r26, as the placement stage stitches them). ``scan_en`` selects the shift path of every flop and opens every
+``scan_out[7:0]``, with 2,115 or 2,116 flops each and 16,924 in all (run
+r27, as the placement stage stitches them). ``scan_en`` selects the shift path of every flop and opens every
 clock gate. In the functional mode hold ``scan_en`` at 0, and ``scan_in``
 and ``scan_out`` carry nothing.
 
@@ -291,28 +297,28 @@ lie inside chain 3, with a lock-up latch wherever the chain passes between
 clock tree is the later one, and the tester sees only ``clk`` flops at the
 chain ends. The Back end document (Scan chains) gives the order. The scan
 shift simulation passes on every chain of the final database of run
-r26, with 16,940 of 16,940 scan flops and both lock-up latches on a
+r27, with 16,924 of 16,924 scan flops and both lock-up latches on a
 chain.
 
 Power
 -----
 
 The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 62 of each
-in run r26, vertical across the whole outline, 1.6 um wide, with the nets
+in run r27, vertical across the whole outline, 1.6 um wide, with the nets
 alternating every 2.7 um. The first strap from the west is ``VSS`` at
 x 5.36 um and the last is ``VDD`` at x 337.46 um (left edges). Connect
 the tile's grid to every strap. The block is fed only through these
 pins, at 0.63 V at the slow corner.
 
-The static drop in the views of run r26 is 1.30% on ``VDD`` (8.19 mV)
-and 0.86% on ``VSS`` (5.43 mV) of 0.63 V at SS on the workload's
-activity, and 1.42% and 1.48% at the default activity, against the
+The static drop in the views of run r27 is 1.31% on ``VDD`` (8.23 mV)
+and 1.33% on ``VSS`` (8.39 mV) of 0.63 V at SS on the workload's
+activity, and 1.83% and 1.95% at the default activity, against the
 specification's 2% per rail. On the workload it is worst at the lane 0
-result buffer on ``VDD`` and at a macro clock buffer at the north edge
+result buffer on ``VDD`` and at a macro clock buffer in lane 1
 on ``VSS`` (Hand-off views, Static IR drop). Each macro is taken at
 2 mW and the supplies are held ideal at the M9 pins. Sign-off
-reads 1.16% on ``VDD`` (8.15 mV, at the macro clock buffer
-``macro_clock_buffer_621767``) and 0.87% on ``VSS`` (6.06 mV) of the
+reads 1.16% on ``VDD`` (8.09 mV, at the clock buffer
+``clkbuf_4_5__f_clk``) and 1.33% on ``VSS`` (9.30 mV) of the
 typical 0.7 V, on its own simulation of the workload at TT. The block
 draws 102.2 mW at TT in the workload (97.52 mW in run r16), and the
 macros' share of it rests on their Liberty figures, an estimate.
@@ -323,7 +329,7 @@ apart from the block's.
 Open items
 ----------
 
-These items stand open after run r26, with its figures unless another
+These items stand open after run r27, with its figures unless another
 run is named.
 
 .. list-table::
@@ -332,43 +338,41 @@ run is named.
 
    * - item
      - figure
-   * - RTL comparison
-     - Sign-off's comparison of the final netlist with the RTL
-       stays open under its 'tool:' row. Outputs, clocks, resets and
-       the macro inputs are proved equal, but 2,949 of 16,591 registers'
-       next states differ, and 374 RTL registers have no
-       partner. Equiv (final against synthesis netlist) passes, and the
-       project's logic check of the final database against the placed
-       one passes.
+   * - clock slew
+     - Sign-off fails on one clock pin: ``limit_write_reg/CLK`` reads
+       73.3 ps of slew at TT against 60. The register hangs on a level-4
+       net of the ``clk`` tree, about 86 um from its driver. Every other
+       clock pin is within the limit. The block is not signed off until
+       this is mended in the clock tree and a new run passes.
    * - setup margin
-     - Setup at SS is met with 9.7 ps to spare, on lane 0's result
-       buffer read into ``group_end`` (``u_lane_0.u_result.u_macro``
-       ``rdata_out[12]``), after the fix stage's capture buffers on two
-       of the clock tree's leaf nets (run r24 missed it by 18.1 ps).
-       Setup at FF (+364.9 ps) and in the shift mode passes with wide
+     - Setup at SS is met with 10.9 ps to spare, on lane 0's result
+       buffer read into ``u_lane_0.end_position[15]_reg``, after the fix
+       stage's capture buffers on seven of the clock tree's leaf nets.
+       Setup at FF (+320.7 ps) and in the shift mode passes with wide
        margins.
    * - hold margin
-     - Hold is met at every corner in both modes, with 8.1 ps left at
-       FF (26.3 ps at SS), against 3.2 ps in run r16. Flat timing at a
+     - Hold is met at every corner in both modes, with 7.2 ps left at
+       FF (13.5 ps at SS), against 8.1 ps in run r26. Flat timing at a
        top may read hold inside the block a few picoseconds worse than
        the block's own sign-off does. Time the block flat at the top,
        or allow for it.
    * - ECO routing
      - Routing only the nets that the ECO changed does not converge
        (1.6 million markers in its first iteration, in runs r09 and r10),
-       so the ECO routes every net again from its guides (65.8 minutes at 8 threads and 24.9 GB at the peak in run r26).
-       The fix stage after it routes only its 18 changed nets.
+       so the ECO routes every net again from its guides (68.6 minutes at 8 threads and 24.8 GB at the peak in run r27).
+       The fix stage after it routes only its changed nets, in attempts
+       (34 nets in the second attempt of run r27).
 
-Sign-off of run r26 ends SIGNOFF OPEN, with only the RTL comparison open under its 'tool:' row. Setup, hold, slew (worst
-311.9 ps at SS against 320), clock slew, port skew, the constraints and
-the static drop pass.
+Sign-off of run r27 ends SIGNOFF FAIL on that clock pin. Setup, hold, slew
+(worst 308.9 ps at SS against 320), port skew (54.4 ps at SS against
+62.5), the constraints, the static drop and the RTL comparison pass.
 
-DRC passes in run r26, with 0 judged markers and 48,980 in the rules
+DRC passes in run r27, with 0 judged markers and 47,095 in the rules
 that stock blocks break: the GDS leaves the four SRAM macro cells empty,
 to be replaced by the SRAMs' own layout, and sign-off takes them as
-black boxes with their LEF pins. LVS passes with 0 opens of 113,453
+black boxes with their LEF pins. LVS passes with 0 opens of 114,395
 nets and 0 shorts.
 
 Gate-level simulation on the synthesis and final netlists passes
-all 24 runs in run r26. The sign-off configuration doubles the
+all 24 runs in run r27. The sign-off configuration doubles the
 simulation time-outs.

@@ -278,3 +278,13 @@ reach the stage that measures them.
      - 0 after the fix stage's routing
      - 97,547 cells after synthesis; cell area 15,527 um2
      - r26_release.rst
+   * - r27
+     - f3da818, then 0699960 from the fix stage in the same build folder (release attempt of version 2.1, not released)
+     - sign-off: SIGNOFF FAIL on clock slew at one pin (73.3 ps at TT against 60); the RTL comparison passes, alone on the placed and clock tree databases too
+     - +10.9
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0 after the fix stage's routing
+     - 96,801 cells after synthesis; die 341.82 x 170.91 um; cell area 15,557 um2
+     - r27_release.rst
