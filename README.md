@@ -84,7 +84,7 @@ figures (run r26, commit 041db18) are named where they compare.
 | slew | 320 ps at SS | 0 pins over at any corner, worst 308.9 ps at SS (`_143674_/B`) | r27 | 0699960 | met |
 | RTL against the final netlist | equal | sign-off's comparison passes (7 of 7 items; 16 of 53,343 compare points rest on 20,000 random cycles), also alone on the placed and clock tree databases; equiv passes, and `make check-logic` passes (77,559 logic instances of the placed database, 887 clock gate clones) | r27 | 0699960 | met |
 | gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones), with the sign-off time-outs doubled (`patience = 2`) | r27 | 0699960 | met |
-| CI time | about 20 minutes | not measured for 2.1; 22 minutes 2 seconds in a dry run of e2dd951 and 24 minutes 54 seconds in CI's own run of e66e63d (version 2.0); placement at R = 2 (global placement alone 14 to 16 minutes) is most of it | CI, dry run | e2dd951, e66e63d | 2 to 5 minutes over the aim |
+| CI time | about 20 minutes | 23 minutes 45 seconds in a dry run of 686b390 (version 2.1, empty HOME, on a machine otherwise idle); 22 minutes 2 seconds in a dry run of e2dd951 and 24 minutes 54 seconds in CI's own run of e66e63d (version 2.0); placement at R = 2 (global placement alone 14 to 16 minutes) is most of it | CI, dry run | 686b390, e66e63d | 2 to 5 minutes over the aim |
 
 Sign-off of run r27 passed lock, design, bench, size, structure, coverage, crossings, equiv, rtl, grid, LVS, placement, electrical, parasitics, slack, corners, exceptions, constrained, sdc, power, DRC, macros, mutants, routing, IR drop, gate-level simulation and goals (27 checks), and failed clocks: `slew/func/TT` and `slew/shift/TT` read 73.3 ps at `limit_write_reg/CLK` against 60, 1 of 16,926 clock pins over. SIGNOFF FAIL. frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record check N/A, since the run wrote runs/signoff.csv). Every project check of `make signoff` passed; it ended with exit status 2, from the verdict.
 
@@ -160,7 +160,7 @@ Open:
 - The die is derived from the netlist's cell area, so version 2.1's
   outline (341.82 x 170.91 um) is 0.32% smaller than 2.0's, not kept
   as it was.
-- CI time: a dry run of e2dd951 passed in 22 minutes 2 seconds, and
+- CI time: a dry run of 686b390 passed in 23 minutes 45 seconds, and
   CI's own run of e66e63d took 24 minutes 54 seconds, 2 to 5 minutes over
   the aim of 20. Placement at R = 2 is most of it, and CI
   runs the release flow's own placement, so it was not shortened.
