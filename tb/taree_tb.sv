@@ -26,7 +26,7 @@ module taree_tb;
 
   // Reset lengths and limits
   localparam int FIRST_BYTE_LIMIT = 16;
-  localparam int MINIMUM_CORE_RESET = 16;
+  localparam int MINIMUM_CORE_RESET = 32;
   localparam int MINIMUM_RING_RESET = 4;
   localparam int STALL_LIMIT = 40000;
   localparam int RING_REPLY_LIMIT = 400;
@@ -1094,14 +1094,14 @@ module taree_tb;
 
   // Check that guesses exactly MARGIN bits early never replay
   task automatic run_speculation();
-    logic [7:0] margins [4];
+    logic [7:0] margins [5];
     logic [7:0] value;
-    margins = '{8'd0, 8'd100, 8'd48, 8'd96};
+    margins = '{8'd0, 8'd100, 8'd48, 8'd96, 8'd192};
     progress_cycle = cycle;
     data_enable = 1'b1;
     for (int block = 0; block < block_count; block++) begin
-      ring_write(MARGIN_ADDRESS, margins[block % 4]);
-      ring_expect(MARGIN_ADDRESS, margins[block % 4], "MARGIN");
+      ring_write(MARGIN_ADDRESS, margins[block % 5]);
+      ring_expect(MARGIN_ADDRESS, margins[block % 5], "MARGIN");
       table_limit = table_start[block + 1];
       body_limit = body_start[block + 1];
       progress_cycle = cycle;
@@ -1109,9 +1109,9 @@ module taree_tb;
         @(negedge clk);
       end
       ring_read(REPLAYS_ADDRESS, value);
-      $display("block %0d: MARGIN %0d, REPLAYS %0d", block, margins[block % 4], value);
+      $display("block %0d: MARGIN %0d, REPLAYS %0d", block, margins[block % 5], value);
       if (value != 8'h00) begin
-        fail($sformatf("block %0d with MARGIN %0d leaves REPLAYS at %0d, expected 0", block, margins[block % 4], value));
+        fail($sformatf("block %0d with MARGIN %0d leaves REPLAYS at %0d, expected 0", block, margins[block % 5], value));
       end
     end
   endtask
