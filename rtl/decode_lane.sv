@@ -239,7 +239,10 @@ module decode_lane (
 
   assign stopped = stop_cap | stop_hard;
   assign running = group_valid & !group_done & !stopped & !miss_wait & !scan_active & !tail_wait & !tail_pending;
-  assign bits_ready = long_next | (ahead ? (buffer_valid[1] & ((pointer[5:0] <= 6'd44) | buffer_valid[2])) : (buffer_valid[0] & ((pointer[5:0] <= 6'd44) | buffer_valid[1])));
+  logic         words_present;
+
+  assign words_present = ahead ? (buffer_valid[1] & ((pointer[5:0] <= 6'd44) | buffer_valid[2])) : (buffer_valid[0] & ((pointer[5:0] <= 6'd44) | buffer_valid[1]));
+  assign bits_ready = long_next | words_present;
 
   // count the symbols left before the group, speculation or store limit, with the entry being retired
   logic [1:0]   retiring;
@@ -288,7 +291,8 @@ module decode_lane (
   logic         check_now;
   logic         stall_check;
 
-  assign need_check = end_pending & !confirmed & !replaying & !checked & !long_next;
+  // The flag of the last compare clears only after the retiring entry, so a retire owes a compare too.
+  assign need_check = end_pending & !confirmed & !replaying & (!checked | retire_valid) & !long_next;
   assign check_now = evaluate;
   assign stall_check = running & !trip_pending & need_check & !check_now;
 
@@ -727,6 +731,11 @@ module decode_lane (
   assign settle_eob = rejoin_now ? resume_eob : stop_eob;
   assign settle_error = rejoin_now ? resume_error : stop_error;
   assign settle_count = decoded - settle_index + {2'd0, settle_prefix};
+
+  // Each event that settles, replays or stops the lane cancels the trip in flight
+  logic         trip_halt;
+
+  assign trip_halt = settle_now | evaluate_scan | miss_now | store_stop_now | store_full_now | retire_end;
 
   // true end of a group settled with 50 symbols already decoded
   logic [6:0]   recorded_tail;
@@ -1254,7 +1263,7 @@ module decode_lane (
       pointer <= pointer_next;
       ahead <= !restart & ((trip_done & crossed) | (long_next & trip_issue & !(retire_valid & stop_found) & long_sum[6]));
       trip_pending <= trip_issue;
-      trip_cancel <= settle_now | evaluate_scan | miss_now | store_stop_now | store_full_now | retire_end;
+      trip_cancel <= trip_halt;
       trip_long <= long_next;
       if (trip_issue) begin
         peek_window <= long_bits;
@@ -1268,8 +1277,13 @@ module decode_lane (
         long_next <= 1'b0;
         middle_valid <= 1'b0;
       end else begin
-        if (trip_done) begin
+        // A lane that halts drops the long-code trip it announced, which would otherwise hold its compare for good.
+        if (trip_halt) begin
+          long_next <= 1'b0;
+        end else if (trip_done) begin
           long_next <= escape_found;
+        end
+        if (trip_done) begin
           long_select <= long_first;
           long_window <= peek_window;
           if (escape_found) begin
@@ -1439,10 +1453,19 @@ module decode_lane (
     end
   end
 
-  // A trip decoded last cycle must be followed by the next peek unless a named stall holds it.
+  // A trip decoded last cycle must be followed by the next peek unless one of its causes holds it: the words at the
+  // pointer not yet in the window, a full result buffer, or a compare owed for the entry just retired.
+  logic         words_waiting;
+  logic         result_held;
+  logic         compare_owed;
+
+  assign words_waiting = !long_next & !words_present;
+  assign result_held = !space_ready;
+  assign compare_owed = need_check & !evaluate;
+
   always_ff @(posedge clk) begin
-    if (checks_on && !clear && trip_decoded && running && !trip_pending) begin
-      loop_two_cycles: assert (trip_issue || stall_bits || stall_space || stall_check);
+    if (checks_on && !clear && trip_decoded && running) begin
+      loop_two_cycles: assert (trip_issue || words_waiting || result_held || compare_owed);
     end
   end
 

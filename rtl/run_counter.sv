@@ -17,6 +17,7 @@ module run_counter #(
   input  logic [3:0] active_level,
   output logic abort_request,
   output logic run_overflow_event,
+  output logic [4:0] error_event_front,
 
   output logic runs_valid,
   input  logic runs_ready,
@@ -41,6 +42,7 @@ module run_counter #(
   logic [19:0] stage_share [R];
   logic [22:0] stage_total [R];
   logic stage_second_below;
+  logic [4:0] stage_error;
 
   // Block state
   logic [20:0] digit_weight;
@@ -167,6 +169,7 @@ module run_counter #(
         stage_total[i] <= symbol_total[i];
       end
       stage_second_below <= second_below;
+      stage_error <= merge_error;
     end
   end
 
@@ -214,6 +217,16 @@ module run_counter #(
       run_overflow_event <= 1'b0;
     end else begin
       run_overflow_event <= advance & overflow;
+    end
+  end
+
+  // Report the front end's error as the block's end leaves, unless the block overflowed
+  // The overflow is found only here, some beats after the merge ends the block, and it replaces any later error.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_event_front <= '0;
+    end else begin
+      error_event_front <= (advance & stage_end & ~stage_drop & ~over[R-1]) ? stage_error : 5'd0;
     end
   end
 

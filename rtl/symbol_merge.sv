@@ -9,7 +9,6 @@ module symbol_merge #(
   // block control
   input  logic                         body_start,
   output logic                         block_stop,
-  output logic [4:0]                   error_event_front,
   input  logic                         abort_request,
 
   // run counter
@@ -342,11 +341,9 @@ module symbol_merge #(
       started <= 1'b0;
       recorded_started <= 1'b0;
       block_stop <= 1'b0;
-      error_event_front <= '0;
       merge_pop <= '0;
     end else begin
       block_stop <= end_now;
-      error_event_front <= end_now ? end_error : 5'd0;
       for (int index = 0; index < 4; index++) begin
         merge_pop[index] <= advance_now & (lane == 2'(index));
       end
