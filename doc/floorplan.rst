@@ -360,16 +360,28 @@ steps:
 5. Each macro clock pin gets a ``BUFx12`` of its own beside the pin, fed
    from the tree two buffers above the nearest flop that shared its net.
 6. Each scan chain is ordered by leaf clock net (see Scan).
-7. The free register tree is moved by whole buffers until the mean
+7. Each register that the tree builder hangs on a branch net, one that
+   also feeds buffers or gates, more than 40 um (Manhattan) from the
+   branch's driver gets a ``BUFx4`` of its own beside it
+   (flow/clock_sinks.tcl), and so sits one buffer down like the registers
+   behind their leaf buffers.
+8. The free register tree is moved by whole buffers until the mean
    latency of the free and of the gated registers at SS lie within half a
    buffer delay.
-8. Each free register on a port path that comes more than 30 ps after
+9. Each free register on a port path that comes more than 30 ps after
    the mean is moved to the net one buffer higher, where that brings it
-   nearer the mean.
-9. Each macro's clock buffers move along the tree to the feed whose
+   nearer the mean. A register on a buffer of its own from step 7 stays.
+10. Each macro's clock buffers move along the tree to the feed whose
    arrival best matches half the difference between the macro's worst
-   setup slack out of it and into it. A move that takes a register clock
-   pin on the new feed past 60 ps of slew at SS is undone.
+    setup slack out of it and into it. A move that takes a register clock
+    pin on the new feed past 60 ps of slew at SS is undone.
+
+Step 7 exists because the placement's wire estimate does not bound the
+slew of such a hang. In run r27 ``limit_write_reg`` sat on the level-4
+net ``clknet_4_15__leaf_clk_regs``, 86 um from its ``BUFx12`` driver, and
+read 73.3 ps of clock slew at TT in sign-off against the 60 ps limit. The
+routed fix stage applies the same rule to its database and reports the
+worst register clock slew it reads.
 
 Setup is then repaired with the constraints read again, so that port
 budgets count from the built tree. The gates whose enables still miss are

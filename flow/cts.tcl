@@ -314,6 +314,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# Give each register that hangs far from a branch driver a buffer of its own
+source flow/clock_sinks.tcl
+buffer_far_clock_sinks $::env(CLOCK_SINK_SPAN_UM) $::env(CLOCK_SINK_CELL) clock_sink_buf
+estimate_parasitics -placement
+
 # Find the registers that no clock gate drives
 set free_sinks [dict create]
 lassign [::clock_arrival::measure clk] name pins means
@@ -499,7 +504,8 @@ dict for {pin corners} $pins {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  # A register on a buffer of its own stays there, since its branch net is too far away.
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match clock_sink_buf* [$driver getName]]} {
     continue
   }
   $clock disconnect
@@ -634,6 +640,7 @@ puts "cts: timing repaired"
 
 # Report timing at both corners
 estimate_parasitics -placement
+report_clock_sink_slew cts
 set report $stage/timing.rpt
 report_clock_skew > $report
 report_checks -corner ss -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report

@@ -160,6 +160,16 @@ if {[llength $added]} {
   sta::delays_invalid
   report_slack "after hold repair"
 }
+# Give each register that hangs far from a branch driver a buffer of its own, and report the clock slew at the registers
+source flow/clock_sinks.tcl
+set sink_nets [buffer_far_clock_sinks $::env(CLOCK_SINK_SPAN_UM) $::env(CLOCK_SINK_CELL) fix_clock_sink_buf]
+foreach name $sink_nets {
+  est::estimate_parasitic_net [sta::find_net $name]
+}
+sta::delays_invalid
+lappend added {*}$sink_nets
+report_clock_sink_slew fix
+
 # Buffer the nets whose pins are over their slew limit at the centre of their loads
 set ::env(SLEW_CELL) $::env(FIX_SLEW_CELL)
 source flow/slew_step.tcl
