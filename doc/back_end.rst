@@ -446,12 +446,16 @@ the pin is low.
      - minimum length
      - what sets it
    * - ``rst_n``
-     - 20 ns (2 ``ring_clk`` periods, 16 ``clk`` periods)
-     - The ring side must sample ``rst`` high at least once to withdraw
-       an access whose request the core side will ignore after its reset.
-       ``rst`` is high for the pin's low time less at most one ``clk``
-       period, so 20 ns leaves more than one full ``ring_clk`` period. The
-       core pipelines need only one ``clk`` edge.
+     - 40 ns (4 ``ring_clk`` periods, 32 ``clk`` periods)
+     - The ring side can take up to three ``ring_clk`` edges to see
+       ``rst``, and at the last of them it may still raise ``request``.
+       That request must pass ``u_request_sync`` (up to three ``clk``
+       periods) while ``rst`` is high, so that the core side sees it high
+       before it arms and never executes the access that the ring side
+       refuses. ``rst`` must therefore last more than three ``ring_clk``
+       periods and three ``clk`` periods, about 34 ns. ``rst`` is high for
+       the pin's low time less at most one ``clk`` period, so 40 ns leaves
+       it at least 38.75 ns. The core pipelines need only one ``clk`` edge.
    * - ``ring_rst_n``
      - 40 ns (4 ``ring_clk`` periods)
      - ``ring_rst`` is then high for at least 3 ``ring_clk`` periods. In
@@ -461,12 +465,15 @@ the pin is low.
        reset never meets a stale ``ack``.
    * - both
      - 40 ns
-     - the longer of the two. At power-up the lengths count from the
+     - the same as each alone. At power-up the lengths count from the
        first clock edges.
 
-A shorter ``rst_n`` pulse that the ring side never sees can leave an
-access waiting for good, because the core side waits for ``request`` to
-fall and the ring side waits for ``ack``.
+With a shorter ``rst_n`` pulse, a request that the ring side raises just
+before it sees ``rst`` can reach the core side after ``rst`` has fallen.
+The core side then executes an access that the ring side refuses. A
+pulse that the ring side never sees can leave an access waiting for good,
+because the core side waits for ``request`` to fall and the ring side
+waits for ``ack``.
 
 Scan chains
 -----------

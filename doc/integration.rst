@@ -149,7 +149,7 @@ clock or none. Both clocks must run during either reset.
      - minimum low time
      - effect
    * - ``rst_n`` alone
-     - 20 ns
+     - 40 ns
      - The decode, the output port and the registers return to reset.
        ``cmp_ready`` and ``tbl_ready`` fall by the second ``clk`` edge after
        the pin is sampled low. ``tbl_ready`` rises in the second cycle after

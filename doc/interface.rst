@@ -495,11 +495,11 @@ during either reset.
    * - reset
      - minimum low time
    * - ``rst_n``
-     - 20 ns (16 ``clk`` periods, 2 ``ring_clk`` periods)
+     - 4 ``ring_clk`` periods (40 ns at 10 ns, 32 ``clk`` periods)
    * - ``ring_rst_n``
-     - 40 ns (4 ``ring_clk`` periods)
+     - 4 ``ring_clk`` periods (40 ns at 10 ns)
    * - both together
-     - 40 ns
+     - 4 ``ring_clk`` periods (40 ns at 10 ns)
 
 The Back end document (Resets) derives these lengths and gives what each
 reset alone does to an access in flight between the clocks.

@@ -93,7 +93,7 @@ scheme = "synchroniser"
 from = ["u_reset_core.stage_3_n_reg"]
 to = ["u_ring.u_reset_sync.stage_1_reg"]
 stages = 2
-reason = "The core's internal reset is a level of at least 16 clk cycles. The ring node synchronizes it to ring_clk and refuses accesses while it is high."
+reason = "The core's internal reset is a level of at least 31 clk cycles, since rst_n is held low for at least 4 ring_clk periods (32 clk cycles). The ring node synchronizes it to ring_clk and refuses accesses while it is high."
 
 # Access fields held under the handshake
 [[crossing]]
