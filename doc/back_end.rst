@@ -312,8 +312,11 @@ port. The header is decided as it arrives:
 A frame's first byte is offered on ``ring_out`` at the earliest three
 ``ring_clk`` edges after the edge that took its last byte. An access
 leaves when it has completed as well. Frames leave in the order in which
-they arrived. ``ring_in_ready`` falls when both slots are taken and rises
-in the cycle after a slot has sent its last byte.
+they arrived. ``ring_in_ready`` falls when both slots are taken. A slot is
+freed at the edge that loads its last byte into the output register
+(``ring_out_data``), and ``ring_in_ready`` rises in the next cycle, so the
+node holds two frames in its slots and the last byte of an older frame in
+its output register.
 
 Accesses
 ~~~~~~~~

@@ -230,7 +230,8 @@ The header holds the kind in bits 7:6 and the hop count in bits 5:0. A
 request with hop count 0 is executed by this node and replaced by its
 reply, and any other frame is forwarded, a request with its hop count less
 1. Frames leave in the order in which they arrived, at the earliest three
-``ring_clk`` cycles after their last byte, and the node holds two.
+``ring_clk`` cycles after their last byte. The node holds two frames and
+the last byte of a third, which waits in its output register.
 
 .. list-table::
    :header-rows: 1

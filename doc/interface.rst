@@ -380,9 +380,11 @@ data.
 A reply carries the request's address, and as data the value read or the
 value written. Bit 0 of a reply's header is 1 where the core was in reset
 and the access was not executed (the data is then 0). Frames leave in the
-order in which they arrived. A node holds at most two frames, and a frame
-leaves at the earliest three ``ring_clk`` cycles after its last byte
-arrived, or when the access has completed.
+order in which they arrived. A frame leaves at the earliest three
+``ring_clk`` cycles after its last byte arrived, or when the access has
+completed. ``ring_in_ready`` rises in the cycle after a frame's last byte
+has moved into the output register, so a node holds two frames in its
+slots and the last byte of an older frame in its output register.
 
 .. list-table:: Registers
    :header-rows: 1
