@@ -376,9 +376,10 @@ synchronizer is a ``sync_cell``.
    * - ``result``
      - core to ring
      - qualified by ``ack`` after ``u_ack_sync``
-     - loaded one edge before ``ack`` rises, and changed again only by a
-       later access, which needs ``request`` low and then high. The core
-       reset does not clear it.
+     - loaded at the edge that raises ``ack``, and changed again only by
+       a later access, which needs ``request`` low and then high. ``ack``
+       passes the two ``ring_clk`` flops of ``u_ack_sync`` before
+       ``slot_data`` takes ``result``. The core reset does not clear it.
    * - ``rst``
      - core to ring
      - synchronizer ``u_reset_sync``

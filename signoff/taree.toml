@@ -106,7 +106,7 @@ reason = "The access fields are loaded on ring_clk as the request rises and stay
 scheme = "qualified"
 from = ["u_ring.result[*]_reg"]
 to = ["u_ring.slot_data[*][*]_reg"]
-reason = "The read result is written on clk one cycle before the acknowledge rises and stays unchanged until the next request. The ring side takes it only with the synchronized acknowledge."
+reason = "The read result is loaded on clk at the edge that raises the acknowledge and stays unchanged until the next request. The ring side takes it only after the acknowledge has passed two ring_clk flops, and the path is bounded at one clk period."
 
 # Outline of version 2.0 at its RTL freeze: 2:1 at 50% starting utilization of the frozen netlist at
 # RANKS_PER_CYCLE = 2, 342.36 x 171.18 um, derived in the floorplan document (Outline)
