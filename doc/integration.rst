@@ -149,7 +149,7 @@ clock or none. Both clocks must run during either reset.
      - minimum low time
      - effect
    * - ``rst_n`` alone
-     - 40 ns
+     - 40 ns (4 ``ring_clk`` periods)
      - The decode, the output port and the registers return to reset.
        ``cmp_ready`` and ``tbl_ready`` fall by the second ``clk`` edge after
        the pin is sampled low. ``tbl_ready`` rises in the second cycle after
@@ -158,12 +158,12 @@ clock or none. Both clocks must run during either reset.
        is answered with header bit 0 set and data 0 while the core is in
        reset. Frames for other nodes pass.
    * - ``ring_rst_n`` alone
-     - 40 ns
+     - 40 ns (4 ``ring_clk`` periods)
      - The node drops every frame it holds, partial ones included, and
        sends no reply to an access in flight, which may still have taken
        effect. Decoding and the registers are not affected.
    * - both
-     - 40 ns
+     - 40 ns (4 ``ring_clk`` periods)
      - both of the above
 
 A word or frame accepted before its ready falls is lost. The whole ring is

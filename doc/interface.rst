@@ -40,7 +40,7 @@ Ports
      - 1
      - 
      - south
-     - ring clock, 10 ns, asynchronous to ``clk``
+     - ring clock, 10 ns or longer, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -199,12 +199,16 @@ following hold:
   move-to-front list, and its last byte has left the output port.
 
 After ``cmp_last`` is accepted, ``cmp_ready`` stays low until the next
-block meets these conditions. Within a body, ``cmp_ready`` falls only when
-every lane's window buffer is full.
+block meets these conditions. While ``cmp_valid`` is high, the block's
+first word is accepted within 15 ``clk`` cycles from the first cycle in
+which both conditions hold and the previous body has been accepted up to
+its ``cmp_last`` word. Within a body, ``cmp_ready`` falls only when every
+lane's window buffer is full.
 
 When a block ends, by end-of-block or by an error, the block drops the
 rest of the body. Words already accepted are discarded, and further words
 are accepted and discarded up to and including the one with ``cmp_last``.
+The rest of an ended body is accepted one word a cycle.
 
 Table port
 ----------
@@ -217,6 +221,9 @@ in this order:
 3. 12 ``LIMIT`` beats for each table in use (any order among them),
 4. ``ENTRY`` beats, in any order, fastest in row order (see below),
 5. ``SELECT`` beats, as many as the selector count needs.
+
+A ``LIMIT`` or ``ENTRY`` beat after its block's first ``SELECT`` beat is
+forbidden before the body starts.
 
 .. list-table:: Beat kinds
    :header-rows: 1
@@ -243,7 +250,8 @@ in this order:
    * - 4
      - ``SELECT``
      - 21 selectors, selector ``i`` of the beat in bits ``3i+2:3i``;
-       beat ``k`` carries the selectors of groups ``21k`` to ``21k+20``
+       beat ``k`` carries the selectors of groups ``21k`` to ``21k+20``.
+       Selector values of the table count or above are forbidden.
    * - 5 to 7
      - reserved
      - accepted and dropped, and ``STATUS.protocol`` is set
@@ -286,14 +294,14 @@ with, in table ``t``.
      - second symbol
    * - 27:24
      - len1
-     - its code length, or 0 where the 8 bits hold one whole code only
+     - its code length, or 0 where no second symbol is given
    * - 38:28
      - 
      - 0
 
-A second symbol is given only when the 8 bits hold two whole codes and
-the first is not end-of-block. A table with no code of 9 bits or more has
-no escape entry.
+A second symbol can be given only when the 8 bits hold two whole codes
+and the first is not end-of-block, and it may be left out (``len1`` = 0).
+A table with no code of 9 bits or more has no escape entry.
 
 Long codes
 ~~~~~~~~~~
@@ -385,6 +393,9 @@ order in which they arrived. A frame leaves at the earliest three
 completed. ``ring_in_ready`` rises in the cycle after a frame's last byte
 has moved into the output register, so a node holds two frames in its
 slots and the last byte of an older frame in its output register.
+While ``ring_out_ready`` is high, a frame's last byte is taken within 8
+``ring_clk`` cycles from the first cycle in which the frame is the oldest
+in the node's slots and its last byte has arrived.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -465,7 +476,10 @@ Errors
      - the confirmed decode needs a group beyond the selector count
    * - table port misuse
      - ``protocol``
-     - a reserved beat kind or an extra ``SELECT`` beat
+     - a reserved beat kind, a ``SELECT`` beat beyond the selector
+       count, a ``LIST`` beat beyond the 32nd of its block or after one of
+       its block's ``LIMIT``, ``ENTRY`` or ``SELECT`` beats, or a ``LIMIT``
+       or ``ENTRY`` beat after its block's body has started
 
 The block sends every byte of the symbols that come before the error in
 the stream. A run sends each digit's share as the digit arrives (2^k
@@ -478,8 +492,9 @@ again with that group's table.
 
 Each of the first five errors ends the block: its output ends with
 ``out_last``, the rest of its body and its remaining ``SELECT`` beats are
-dropped, and the next block starts clean. The scheduler running ahead of
-the selectors is a stall, never an error.
+dropped, and the next block starts clean. A block's error bit is set in
+``STATUS`` before its ``out_last`` beat is offered. The scheduler running
+ahead of the selectors is a stall, never an error.
 
 Resets
 ------
@@ -490,6 +505,10 @@ third stage. A ready output falls at the second edge after its reset pin
 was sampled low and rises one cycle after the internal reset ends. A word
 or frame accepted before its ready falls is lost. Both clocks must run
 during either reset.
+
+While a port's ready is low for its reset, its source may lower valid.
+After a core reset the sources start again with a block's ``PARAMS`` beat
+and that block's first body word, and send its tables in full.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -201,8 +201,8 @@ reset rises.
 Clocks
 ------
 
-``clk`` runs at 1.25 ns and ``ring_clk`` at 10 ns, asynchronous to each
-other. Every signal that crosses between them goes through a synchronizer
+``clk`` runs at 1.25 ns and ``ring_clk`` at 10 ns or longer, asynchronous
+to each other. Every signal that crosses between them goes through a synchronizer
 or is held stable by a handshake whose request or acknowledge does.
 
 Front-end buses
