@@ -335,8 +335,15 @@ handshake:
    starts the next access only once it sees ``ack`` low.
 
 An access takes about two ``ring_clk`` cycles and three ``clk`` cycles
-each way. The reply has kind 2 or 3, bits 5:0 of the header are 0, and the
-data is the value read, or the request's data for a write. Writes to
+each way. For a frame whose last byte arrives at edge ``A`` with no older
+frame in the node, ``request`` rises at edge ``A+1`` and ``ack`` follows
+within five ``clk`` periods, well before edge ``A+2``. ``u_ack_sync``
+passes it at edge ``A+3``, the reply is made at edge ``A+4``, and its
+bytes are loaded into the output register at edges ``A+5`` to ``A+7``.
+With ``ring_out_ready`` high the last byte is taken at edge ``A+8``.
+
+The reply has kind 2 or 3, bits 5:0 of the header are 0, and the data is
+the value read, or the request's data for a write. Writes to
 ``ID``, ``BLOCKS``, ``REPLAYS`` and unknown addresses are ignored, and
 unknown addresses read 0. ``CONTROL`` bits 7:1 and ``STATUS`` bits 7:6
 read 0.

@@ -281,6 +281,18 @@ The holding register is free again from cycle ``D+2``. A block is in
 flight from its activation to its ``block_done``, so ``active_list`` and
 ``active_level`` hold their values in the ``activate`` cycle.
 
+When the block's first ``SELECT`` beat is the last condition to be met,
+the longest wait comes from the rows ahead of it. ``tbl_ready`` lets at
+most three beats wait ahead of a beat that it accepts. With the beat
+accepted at edge ``Y``, three ``ENTRY`` beats of new rows ahead of it and
+a row started in cycle ``Y-2``, the rows are handled in cycles ``Y+1``,
+``Y+4`` and ``Y+7``. The
+``SELECT`` beat writes the last row back in cycle ``Y+10`` and enters the
+selector queue in ``Y+11``. The write is on the banks in ``Y+12``, so
+``body_start`` is high in ``Y+14`` and the first word is accepted at edge
+``Y+15``. When ``block_done`` is the last condition, the word is accepted
+at edge ``D+4`` as above.
+
 At a block boundary the requests arrive in this order. The merge pulses
 ``block_stop`` with the block's ``merge_end``. The loader clears the
 selector queue and ``selectors_done`` at that edge, and the input stage
