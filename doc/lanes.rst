@@ -55,12 +55,14 @@ The peek-to-peek loop is exactly 2 cycles: the decode stage feeds the bit
 pointer straight back to the next peek stage, and the symbol checks,
 which do not change the pointer of a trip that goes on, sit in the retire
 stage. A trip that the retiring entry stops (an error, end-of-block, the
-50th symbol or the speculation limit) is cancelled in its decode stage,
-so the lane never acts on bits beyond a stop.
+50th symbol, the speculation limit or the replay store's last place) is
+cancelled in its decode stage, so the lane never acts on bits beyond a
+stop. A confirmation or rejoin, the start of a scan, a miss, and a stop
+or a full store during a replay cancel the trip in flight in the same
+way. Each of these events also drops a long-code trip that the lane has
+announced (``long_next``).
 
-A lane issues no peek while one of these conditions holds. Each has a
-signal of its own, and an assertion in the lane fails when a decoded trip
-is not followed by a peek two cycles later without one of them.
+A lane issues no peek while one of these conditions holds.
 
 .. list-table::
    :header-rows: 1
@@ -71,18 +73,27 @@ is not followed by a peek two cycles later without one of them.
    * - bit buffer
      - ``stall_bits``
      - The word at the bit pointer, or the next one when the offset is
-       above 44, is not in the bit buffer.
+       above 44, is not in the bit buffer. A long-code trip needs no new
+       word.
    * - result space
      - ``stall_space``
      - The result buffer has no free word for two more symbols.
    * - compare
      - ``stall_check``
-     - The lane is not confirmed, holds its predecessor's end and has not
-       compared it with the entry just retired.
+     - The lane is not confirmed, holds its predecessor's end and owes a
+       compare: an entry retires in this cycle, or no compare has run
+       since the last entry retired. No compare is owed while a long-code
+       trip is announced, because the code ends only with that trip.
    * - stopped or done
      - ``running`` low
      - The group is done, the lane stopped before confirmation, or it
        is scanning, waiting for the replay store, or reading a group end.
+
+The assertion ``loop_two_cycles`` checks the loop against these causes
+rather than against the stall signals. In the cycle after a trip's decode
+stage, a running lane must issue its next peek unless the words at the
+bit pointer are missing from the bit buffer (with no long-code trip
+announced), the result buffer has no room, or a compare is owed.
 
 Bit buffer
 ~~~~~~~~~~
@@ -132,8 +143,9 @@ decode stage selects the symbol. A long code therefore costs exactly one
 more trip. The comparison runs from registers while the table word is
 read, and the pointer moves in a cycle that has no table word to wait
 for, so neither adds to the loop. An escape with no length, or with no
-room for its length in the body, is caught when its entry retires, which
-cancels the long-code trip.
+room for its length in the body, is caught when its entry retires. That
+stops the lane and drops the long-code trip, so a lane that is not
+confirmed still compares its predecessor's end when it arrives.
 
 Result words
 ------------
@@ -262,7 +274,11 @@ Speculation and confirmation
 A lane that starts at a guess decodes up to 64 symbols and records, besides
 the result words, the ends of its first 24 symbols in flops. When its
 predecessor's end ``E`` arrives, the lane compares it after each retired
-entry until the outcome is decided. The outcomes are tried in this order:
+entry until the outcome is decided. The peek of the cycle in which an
+entry retires is held (``stall_check``), and the compare runs in the next
+cycle, beside the next peek, so a lane that holds ``E`` ahead of its bit
+pointer takes a cycle more for each entry. The outcomes are tried in this
+order:
 
 .. list-table::
    :header-rows: 1
