@@ -2,14 +2,15 @@ Back end and register ring
 ==========================
 
 The back end turns the merged symbol stream into bytes. The run counter
-(``run_counter``, ``u_runs``) adds up RUNA and RUNB digits and checks the
-block size, the move-to-front list (``mtf_list``, ``u_mtf``) resolves the
-ranks, and the packer (``byte_packer``, ``u_packer``) expands runs and
-forms the ``out_*`` beats. All three run on ``clk`` with the synchronous
-core reset ``rst`` and move ``RANKS_PER_CYCLE`` symbols a cycle. They are
-written for ``RANKS_PER_CYCLE`` of 1 and 2. The register ring node
-(``ring_node``, ``u_ring``) is described after them, with its crossings
-and the effect of each reset.
+(``run_counter``, ``u_runs``) adds up RUNA and RUNB digits, checks the
+block size and reports each block's error, the move-to-front list
+(``mtf_list``, ``u_mtf``) resolves the ranks, and the packer
+(``byte_packer``, ``u_packer``) expands runs and forms the ``out_*``
+beats. All three run on ``clk`` with the synchronous core reset ``rst``
+and move ``RANKS_PER_CYCLE`` symbols a cycle. They are written for
+``RANKS_PER_CYCLE`` of 1 and 2. The register ring node (``ring_node``,
+``u_ring``) is described after them, with its crossings and the effect of
+each reset.
 
 Cycle ``c`` is the clock period that ends with edge ``c``, as in the front
 end section.
@@ -150,9 +151,17 @@ When a beat passes the limit, the run counter
   ``out_last``.
 
 ``abort_request`` falls in the cycle after the merge beat with
-``merge_end`` is taken. ``merge_error`` is not used by the back end. The
-front end reports its own errors, and on an overflow the block's error is
-``run_overflow`` alone.
+``merge_end`` is taken.
+
+The front end ends a block on its own errors with ``merge_error``, which
+the stage register keeps with the end beat. As that beat leaves the stage,
+the run counter pulses ``error_event_front`` with it (one cycle, one cycle
+after the beat leaves), unless the block has passed its limit in that beat
+or an earlier one. On an overflow the block's error is therefore
+``run_overflow`` alone, also where the front end ended the block on an
+error that lies after the overflow. ``STATUS`` takes the bit at the end
+of the pulse (edge ``E+2`` in the pipeline table), at least two edges
+before the output register can take the block's ``out_last`` beat.
 
 Move-to-front list
 ------------------

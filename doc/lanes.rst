@@ -400,9 +400,10 @@ The block ends with the ``merge_end`` beat:
 * with ``merge_error`` 0 at once on ``abort_request``, whose error the run
   counter reports.
 
-In the cycle after the end beat is issued, the merge pulses ``block_stop``
-and ``error_event_front`` with the error bits. It then waits for the next
-``body_start``.
+In the cycle after the end beat is issued, the merge pulses
+``block_stop``. The error travels on with the end beat as ``merge_error``,
+and the run counter reports it to ``STATUS``, as the Back end document
+(Block size) describes. The merge then waits for the next ``body_start``.
 
 Signals between the units
 -------------------------

@@ -119,8 +119,9 @@ the symbols that arrive until that end and then ends the output with
 
 The ring node receives one-cycle event pulses in the ``clk`` domain:
 ``error_event`` (6 bits, ``STATUS`` order), ``replay_event`` and
-``block_done``. It drives ``cfg_late_guess`` and ``cfg_margin`` (8 bits)
-to the scheduler.
+``block_done``, and drives ``cfg_late_guess`` and ``cfg_margin`` (8 bits)
+to the scheduler. The loader gives the ``protocol`` bit of
+``error_event``, and the run counter the other five.
 
 Lanes and speculation
 ---------------------
