@@ -207,8 +207,8 @@ lane's window buffer is full.
 
 When a block ends, by end-of-block or by an error, the block drops the
 rest of the body. Words already accepted are discarded, and further words
-are accepted and discarded up to and including the one with ``cmp_last``.
-The rest of an ended body is accepted one word a cycle.
+are accepted, one a cycle, and discarded up to and including the one with
+``cmp_last``.
 
 Table port
 ----------
