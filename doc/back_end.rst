@@ -2,14 +2,15 @@ Back end and register ring
 ==========================
 
 The back end turns the merged symbol stream into bytes. The run counter
-(``run_counter``, ``u_runs``) adds up RUNA and RUNB digits and checks the
-block size, the move-to-front list (``mtf_list``, ``u_mtf``) resolves the
-ranks, and the packer (``byte_packer``, ``u_packer``) expands runs and
-forms the ``out_*`` beats. All three run on ``clk`` with the synchronous
-core reset ``rst`` and move ``RANKS_PER_CYCLE`` symbols a cycle. They are
-written for ``RANKS_PER_CYCLE`` of 1 and 2. The register ring node
-(``ring_node``, ``u_ring``) is described after them, with its crossings
-and the effect of each reset.
+(``run_counter``, ``u_runs``) adds up RUNA and RUNB digits, checks the
+block size and reports each block's error, the move-to-front list
+(``mtf_list``, ``u_mtf``) resolves the ranks, and the packer
+(``byte_packer``, ``u_packer``) expands runs and forms the ``out_*``
+beats. All three run on ``clk`` with the synchronous core reset ``rst``
+and move ``RANKS_PER_CYCLE`` symbols a cycle. They are written for
+``RANKS_PER_CYCLE`` of 1 and 2. The register ring node (``ring_node``,
+``u_ring``) is described after them, with its crossings and the effect of
+each reset.
 
 Cycle ``c`` is the clock period that ends with edge ``c``, as in the front
 end section.
@@ -150,9 +151,17 @@ When a beat passes the limit, the run counter
   ``out_last``.
 
 ``abort_request`` falls in the cycle after the merge beat with
-``merge_end`` is taken. ``merge_error`` is not used by the back end. The
-front end reports its own errors, and on an overflow the block's error is
-``run_overflow`` alone.
+``merge_end`` is taken.
+
+The front end ends a block on its own errors with ``merge_error``, which
+the stage register keeps with the end beat. As that beat leaves the stage,
+the run counter pulses ``error_event_front`` with it (one cycle, one cycle
+after the beat leaves), unless the block has passed its limit in that beat
+or an earlier one. On an overflow the block's error is therefore
+``run_overflow`` alone, also where the front end ended the block on an
+error that lies after the overflow. ``STATUS`` takes the bit at the end
+of the pulse (edge ``E+2`` in the pipeline table), at least two edges
+before the output register can take the block's ``out_last`` beat.
 
 Move-to-front list
 ------------------
@@ -312,8 +321,11 @@ port. The header is decided as it arrives:
 A frame's first byte is offered on ``ring_out`` at the earliest three
 ``ring_clk`` edges after the edge that took its last byte. An access
 leaves when it has completed as well. Frames leave in the order in which
-they arrived. ``ring_in_ready`` falls when both slots are taken and rises
-in the cycle after a slot has sent its last byte.
+they arrived. ``ring_in_ready`` falls when both slots are taken. A slot is
+freed at the edge that loads its last byte into the output register
+(``ring_out_data``), and ``ring_in_ready`` rises in the next cycle, so the
+node holds two frames in its slots and the last byte of an older frame in
+its output register.
 
 Accesses
 ~~~~~~~~
@@ -332,8 +344,15 @@ handshake:
    starts the next access only once it sees ``ack`` low.
 
 An access takes about two ``ring_clk`` cycles and three ``clk`` cycles
-each way. The reply has kind 2 or 3, bits 5:0 of the header are 0, and the
-data is the value read, or the request's data for a write. Writes to
+each way. For a frame whose last byte arrives at edge ``A`` with no older
+frame in the node, ``request`` rises at edge ``A+1`` and ``ack`` follows
+within five ``clk`` periods, well before edge ``A+2``. ``u_ack_sync``
+passes it at edge ``A+3``, the reply is made at edge ``A+4``, and its
+bytes are loaded into the output register at edges ``A+5`` to ``A+7``.
+With ``ring_out_ready`` high the last byte is taken at edge ``A+8``.
+
+The reply has kind 2 or 3, bits 5:0 of the header are 0, and the data is
+the value read, or the request's data for a write. Writes to
 ``ID``, ``BLOCKS``, ``REPLAYS`` and unknown addresses are ignored, and
 unknown addresses read 0. ``CONTROL`` bits 7:1 and ``STATUS`` bits 7:6
 read 0.
@@ -373,9 +392,10 @@ synchronizer is a ``sync_cell``.
    * - ``result``
      - core to ring
      - qualified by ``ack`` after ``u_ack_sync``
-     - loaded one edge before ``ack`` rises, and changed again only by a
-       later access, which needs ``request`` low and then high. The core
-       reset does not clear it.
+     - loaded at the edge that raises ``ack``, and changed again only by
+       a later access, which needs ``request`` low and then high. ``ack``
+       passes the two ``ring_clk`` flops of ``u_ack_sync`` before
+       ``slot_data`` takes ``result``. The core reset does not clear it.
    * - ``rst``
      - core to ring
      - synchronizer ``u_reset_sync``
@@ -446,12 +466,16 @@ the pin is low.
      - minimum length
      - what sets it
    * - ``rst_n``
-     - 20 ns (2 ``ring_clk`` periods, 16 ``clk`` periods)
-     - The ring side must sample ``rst`` high at least once to withdraw
-       an access whose request the core side will ignore after its reset.
-       ``rst`` is high for the pin's low time less at most one ``clk``
-       period, so 20 ns leaves more than one full ``ring_clk`` period. The
-       core pipelines need only one ``clk`` edge.
+     - 40 ns (4 ``ring_clk`` periods, 32 ``clk`` periods)
+     - The ring side can take up to three ``ring_clk`` edges to see
+       ``rst``, and at the last of them it may still raise ``request``.
+       That request must pass ``u_request_sync`` (up to three ``clk``
+       periods) while ``rst`` is high, so that the core side sees it high
+       before it arms and never executes the access that the ring side
+       refuses. ``rst`` must therefore last more than three ``ring_clk``
+       periods and three ``clk`` periods, about 34 ns. ``rst`` is high for
+       the pin's low time less at most one ``clk`` period, so 40 ns leaves
+       it at least 38.75 ns. The core pipelines need only one ``clk`` edge.
    * - ``ring_rst_n``
      - 40 ns (4 ``ring_clk`` periods)
      - ``ring_rst`` is then high for at least 3 ``ring_clk`` periods. In
@@ -461,12 +485,15 @@ the pin is low.
        reset never meets a stale ``ack``.
    * - both
      - 40 ns
-     - the longer of the two. At power-up the lengths count from the
+     - the same as each alone. At power-up the lengths count from the
        first clock edges.
 
-A shorter ``rst_n`` pulse that the ring side never sees can leave an
-access waiting for good, because the core side waits for ``request`` to
-fall and the ring side waits for ``ack``.
+With a shorter ``rst_n`` pulse, a request that the ring side raises just
+before it sees ``rst`` can reach the core side after ``rst`` has fallen.
+The core side then executes an access that the ring side refuses. A
+pulse that the ring side never sees can leave an access waiting for good,
+because the core side waits for ``request`` to fall and the ring side
+waits for ``ack``.
 
 Scan chains
 -----------

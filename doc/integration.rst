@@ -149,7 +149,7 @@ clock or none. Both clocks must run during either reset.
      - minimum low time
      - effect
    * - ``rst_n`` alone
-     - 20 ns
+     - 40 ns (4 ``ring_clk`` periods)
      - The decode, the output port and the registers return to reset.
        ``cmp_ready`` and ``tbl_ready`` fall by the second ``clk`` edge after
        the pin is sampled low. ``tbl_ready`` rises in the second cycle after
@@ -158,12 +158,12 @@ clock or none. Both clocks must run during either reset.
        is answered with header bit 0 set and data 0 while the core is in
        reset. Frames for other nodes pass.
    * - ``ring_rst_n`` alone
-     - 40 ns
+     - 40 ns (4 ``ring_clk`` periods)
      - The node drops every frame it holds, partial ones included, and
        sends no reply to an access in flight, which may still have taken
        effect. Decoding and the registers are not affected.
    * - both
-     - 40 ns
+     - 40 ns (4 ``ring_clk`` periods)
      - both of the above
 
 A word or frame accepted before its ready falls is lost. The whole ring is
@@ -230,7 +230,8 @@ The header holds the kind in bits 7:6 and the hop count in bits 5:0. A
 request with hop count 0 is executed by this node and replaced by its
 reply, and any other frame is forwarded, a request with its hop count less
 1. Frames leave in the order in which they arrived, at the earliest three
-``ring_clk`` cycles after their last byte, and the node holds two.
+``ring_clk`` cycles after their last byte. The node holds two frames and
+the last byte of a third, which waits in its output register.
 
 .. list-table::
    :header-rows: 1
