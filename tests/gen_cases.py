@@ -687,7 +687,7 @@ def case_aligned_codes(log):
         usable.append((short, long))
 
     blocks = []
-    for number, level in enumerate((2, 3, 4, 9)):
+    for number, level in enumerate((2, 3, 4, 9, 5)):
         selectors = [generator.randint(0, 1) for group in range(16)]
         symbols = []
         digits = 0
@@ -709,12 +709,16 @@ def case_aligned_codes(log):
             raise AssertionError("aligned groups are not 192 bits long")
         blocks.append(block)
     write_case("aligned_codes", blocks, [
-        "Four crafted blocks (levels 2, 3, 4 and 9) of 16 groups and end-of-block, from two",
+        "Five crafted blocks (levels 2, 3, 4, 9 and 5) of 16 groups and end-of-block, from two",
         "tables of 2-bit and 4-bit codes. Every group is exactly 192 bits long, the length",
         "that the scheduler assumes before it has measured four groups, so every guessed",
         "start lies MARGIN bits before the true start. Only 4-bit codes whose third bit is 0",
         "are used, so a parse from any even bit position meets every code end. With an even",
-        "MARGIN below 128 every guessed group is confirmed without a replay.",
+        "MARGIN below 128 every guessed group is confirmed without a replay. The speculation",
+        "run sets MARGIN 0, 100, 48, 96 and 192 on the blocks in turn, so block 4 runs at 192.",
+        "There the lane of group 1 starts at bit 0 and decodes level with lane 0, and group 0's",
+        "end arrives while the lane is still short of it. The lane must compare the end after",
+        "each entry that it retires, and it is confirmed at its 50th symbol.",
         f"Seed {CRAFTED_SEED + 12}.",
     ], log=log)
 

@@ -29,7 +29,7 @@ To check a case's files against the model, run:
 | errors_late | 7 | errors that leave work behind: an invalid code in group 10 of 201 groups, a bad second symbol of a pair, a body that ends inside a long code, a short entry with no length |
 | errors_abort | 2 | a run that passes the level 1 limit with 80 groups still to come, then a clean block |
 | long_limits | 4 | six tables a block whose longest codes cover 9 to 20 bits twice, every group holding its table's longest codes |
-| aligned_codes | 4 | groups of exactly 192 bits from self-synchronizing 2-bit and 4-bit codes, for the speculation run |
+| aligned_codes | 5 | groups of exactly 192 bits from self-synchronizing 2-bit and 4-bit codes, for the speculation run, whose `MARGIN` of 192 on block 4 starts group 1's lane level with lane 0, so the lane holds group 0's end ahead of its pointer and must compare it after each entry |
 | replay_store | 4 | for the late_guess run (`MARGIN` 0), group 1 of each block starts at bit 256 and replays late into the 16-symbol store: a rejoin at the store's last place on the first of a pair, a full store that ends on the first of a pair, a rejoin on the second of a pair, and a start 124 bits late |
 | replay_behind | 2 | for the late_guess run (`MARGIN` 0), every group but the last is 192 bits and holds a run of 700 to 1,500 bytes, so every guess is 64 bits late and the packer holds the merge behind the lanes: a lane misses on its next group while the merge has not finished the older group that it replayed into the store, and the next group's lane misses before the merge has read that group's stored symbols |
 | long_body | 3 | 899,981 random bytes, whose body of 7,181,216 bits wraps bit positions and `words_written`, then 32 groups of 50 codes of 20 bits (1,000 bits each) and a short text block |
