@@ -1072,6 +1072,238 @@ def case_replay_behind(log):
     ], expected=[0] * len(blocks), log=log, notes=behind_notes)
 
 
+# Speculative stops on the long-code path
+
+SPECULATIVE_SYMBOLS = cycle_model.SPECULATIVE_SYMBOLS
+
+
+def speculative_stop(block, table, start):
+    """Where a lane that is not confirmed stops, decoding the body from start with one table.
+
+    Returns the stop (end-of-block, an error bit or the symbol limit), the bit position of the entry that stops
+    the lane, the symbols decoded before it, and whether that entry is an escape whose long code has no length
+    or needs bits past the body's last word.
+    """
+    state, memory = model.parse_table_stream(model.table_beats(block))[0]
+    bits = model.split_words(model.body_words(block))[0]
+    total = len(bits)
+    padded = bits + "0" * model.LONG_BITS
+    end_of_block = state.alphabet - 1
+    position = start
+    count = 0
+    while True:
+        if count >= SPECULATIVE_SYMBOLS:
+            return "limit", position, count, False
+        if position >= total:
+            return "no_end", position, count, False
+        entry = memory.entries[table][int(padded[position:position + model.PEEK_BITS], 2)]
+        if not entry & 1:
+            return "invalid_code", position, count, False
+
+        # escape: the long code needs a length below a limit and room before the end of the last word
+        if entry & 2:
+            window = int(padded[position:position + model.LONG_BITS], 2)
+            found = None
+            for length in range(model.PEEK_BITS + 1, model.MAX_CODE_LENGTH + 1):
+                limit, offset = memory.limits.get((table, length), (0, 0))
+                if limit > window:
+                    found = length, offset
+                    break
+            if found is None:
+                return "invalid_code", position, count, True
+            length, offset = found
+            if position + length > total:
+                return "no_end", position, count, True
+            value = memory.long_symbol(((window >> (model.LONG_BITS - length)) + offset) % model.SLOT_COUNT)
+            if value >= state.alphabet:
+                return "bad_symbol", position, count, False
+            if value == end_of_block:
+                return "end_of_block", position, count, False
+            position += length
+            count += 1
+            continue
+
+        # short entry, with its second symbol where the limit and the body leave room
+        value0 = (entry >> 2) & 0x1FF
+        length0 = (entry >> 11) & 0xF
+        value1 = (entry >> 15) & 0x1FF
+        length1 = (entry >> 24) & 0xF
+        if length0 == 0:
+            return "invalid_code", position, count, False
+        if position + length0 > total:
+            return "no_end", position, count, False
+        if value0 >= state.alphabet:
+            return "bad_symbol", position, count, False
+        if value0 == end_of_block:
+            return "end_of_block", position, count, False
+        if length1 and count + 1 < SPECULATIVE_SYMBOLS and position + length0 + length1 <= total:
+            if value1 >= state.alphabet:
+                return "bad_symbol", position + length0, count + 1, False
+            if value1 == end_of_block:
+                return "end_of_block", position + length0, count + 1, False
+            position += length0 + length1
+            count += 2
+        else:
+            position += length0
+            count += 1
+
+
+def first_guesses(block, margin=cycle_model.DEFAULT_MARGIN):
+    """Starts of groups 1 to 3, handed out with the block's first group while every mean is 192 bits."""
+    groups = len(block.selectors)
+    return {group: max(0, group * cycle_model.DEFAULT_GROUP_BITS - margin) for group in range(1, min(groups, 4))}
+
+
+def true_starts(block):
+    symbols = model.run_streams(model.table_beats(block), model.body_words(block))[0].symbols
+    return [0] + [symbols[group * model.GROUP_SIZE - 1].end
+                  for group in range(1, (len(symbols) + model.GROUP_SIZE - 1) // model.GROUP_SIZE)]
+
+
+def stop_lines(block, margin=cycle_model.DEFAULT_MARGIN):
+    """One line for each guessed group's lane, from its guess to its stop."""
+    starts = true_starts(block)
+    lines = []
+    for group, guess in first_guesses(block, margin).items():
+        stop, position, count, escape = speculative_stop(block, block.selectors[group], guess)
+        where = "in an escape entry" if escape else "in a short entry" if stop != "limit" else "at the limit"
+        lines.append(f"{group:<6} {starts[group]:<11} {guess:<6} {stop:<13} {position:<9} {count:<8} {where}")
+    return lines
+
+
+LONG_END_ALPHABET = 71
+LONG_END_GROUP_BITS = 192
+
+
+def long_end_table(generator):
+    """Seven 3-bit codes and 64 9-bit codes, end-of-block the last 9-bit code (all ones)."""
+    short = generator.sample(range(2, LONG_END_ALPHABET - 1), 7)
+    return encoder.complete_lengths(LONG_END_ALPHABET, {symbol: 3 for symbol in short}, generator)
+
+
+def long_end_symbols(lengths, short_count, long_count, generator):
+    short = [symbol for symbol in range(LONG_END_ALPHABET - 1) if lengths[symbol] == 3]
+    long = [symbol for symbol in range(LONG_END_ALPHABET - 1) if lengths[symbol] == 9]
+    symbols = [generator.choice(short) for step in range(short_count)]
+    symbols += [generator.choice(long) for step in range(long_count)]
+    generator.shuffle(symbols)
+    return symbols
+
+
+def long_end_block(generator, level):
+    """Two groups of 192 bits and a last group whose end-of-block ends one bit before the last word's end."""
+    tables = [long_end_table(generator), long_end_table(generator)]
+    selectors = [generator.randint(0, 1) for group in range(3)]
+    symbols = []
+    for group in range(2):
+        symbols += long_end_symbols(tables[selectors[group]], 43, 7, generator)
+    longs = generator.randint(0, 5)
+    symbols += long_end_symbols(tables[selectors[2]], 18 - 3 * longs, longs, generator)
+    symbols.append(LONG_END_ALPHABET - 1)
+    return encoder.craft_block(symbols, tables, selectors, level=level)
+
+
+def case_long_end(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 17)
+    attempts = 0
+    while True:
+        attempts += 1
+        block = long_end_block(generator, level=7)
+        starts = true_starts(block)
+        if len(block.body) != 447 or starts[1:] != [LONG_END_GROUP_BITS, 2 * LONG_END_GROUP_BITS]:
+            raise AssertionError(f"long_end groups start at {starts}, body {len(block.body)} bits")
+        guesses = first_guesses(block)
+        last = speculative_stop(block, block.selectors[2], guesses[2])
+        second = speculative_stop(block, block.selectors[1], guesses[1])
+        if last[0] == "no_end" and last[3] and not second[3]:
+            break
+    write_case("long_end", [block], [
+        "One crafted block (level 7) of three groups for the codes run (MARGIN 32, CONTROL 0).",
+        "Both tables have seven 3-bit codes and 64 9-bit codes, so end-of-block is the",
+        "9-bit code of all ones. Groups 0 and 1 are exactly 192 bits, and group 2 ends",
+        "with end-of-block at bit 447, one bit before the end of the last word. Group 2",
+        f"is handed out with group 0, so its lane starts at bit {guesses[2]}, 32 bits before its",
+        "true start. Every code boundary of the true parse lies on a multiple of 3, and",
+        "the lane's parse from its guess on none, so it never meets the true parse. Near",
+        "the end it peeks an escape inside end-of-block whose 9-bit code runs past the",
+        "last word, and it stops there with the end of the body. Group 1's end then",
+        "arrives, and the lane must replay from it and end the block with end-of-block.",
+        "",
+        "Each guessed group's lane, as the reference tables decode from its guess:",
+        "",
+        "group  true start  guess  stop          at bit    symbols  entry",
+    ] + stop_lines(block) + [
+        "",
+        f"Seed {CRAFTED_SEED + 17}, block {attempts} of the draw.",
+    ], expected=[0], log=log)
+
+
+LONG_UNUSED_ALPHABET = 40
+LONG_UNUSED_GROUPS = 12
+
+
+def unused_top_table(generator, fixed, longest):
+    """A code whose top code of the longest length is left unused."""
+    fixed = dict(fixed)
+    fixed[LONG_UNUSED_ALPHABET] = longest
+    lengths = encoder.complete_lengths(LONG_UNUSED_ALPHABET + 1, fixed, generator, maximum=longest)
+    return lengths[:LONG_UNUSED_ALPHABET]
+
+
+def case_long_unused(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 18)
+    end_of_block = LONG_UNUSED_ALPHABET - 1
+    attempts = 0
+    while True:
+        attempts += 1
+
+        # table 0 reaches 20 bits, and its highest used code, 19 ones and a 0, is a rank
+        top = generator.randrange(2, end_of_block)
+        rest = [symbol for symbol in range(2, end_of_block) if symbol != top]
+        short = generator.sample(rest, 5)
+        table0 = unused_top_table(generator, {short[0]: 2, short[1]: 3, short[2]: 3, short[3]: 4, short[4]: 4,
+                                              end_of_block: 6, top: 20}, 20)
+        if max(symbol for symbol in range(LONG_UNUSED_ALPHABET) if table0[symbol] == 20) != top:
+            continue
+        table1 = unused_top_table(generator, {generator.randrange(2, end_of_block): 2}, 12)
+        table2 = unused_top_table(generator, {generator.randrange(2, end_of_block): 3}, 16)
+        tables = [table0, table1, table2]
+
+        # group 0 of 192 bits ends with the 20-bit code a few symbols before its end
+        choices = [symbol for symbol in range(2, end_of_block) if table0[symbol] <= 5]
+        head = fit_group(table0, choices, model.GROUP_SIZE - 1, LONG_END_GROUP_BITS - 20, generator)
+        head.insert(model.GROUP_SIZE - 1 - generator.randint(0, 3), top)
+        selectors = [0, 1] + [generator.randrange(3) for group in range(LONG_UNUSED_GROUPS - 2)]
+        tail = []
+        for group in range(1, LONG_UNUSED_GROUPS):
+            tail += encoder.matched_symbols(model.GROUP_SIZE, tables[selectors[group]], generator)[:-1]
+        block = encoder.craft_block(head + tail[:-1] + [end_of_block], tables, selectors, level=8)
+        starts = true_starts(block)
+        if starts[1] != LONG_END_GROUP_BITS or len(starts) != LONG_UNUSED_GROUPS:
+            raise AssertionError(f"long_unused group 1 starts at {starts[1]}")
+        stop = speculative_stop(block, selectors[1], first_guesses(block)[1])
+        if stop[0] == "invalid_code" and stop[3]:
+            break
+    write_case("long_unused", [block], [
+        f"One crafted block (level 8) of {LONG_UNUSED_GROUPS} groups and an alphabet of {LONG_UNUSED_ALPHABET}, for the codes run",
+        "(MARGIN 32, CONTROL 0). Each of its three tables leaves the top code of its longest",
+        "length unused, so the top of its long-code space lies above every limit: table 0 at",
+        "20 bits, table 1 at 12 and table 2 at 16. The stream never uses those codes. Group 0",
+        "has table 0 and is exactly 192 bits, and near its end it holds table 0's highest",
+        "used code, 19 ones and a 0. Group 1 has table 1, and its lane starts at bit 160, 32",
+        "bits before its true start. There its parse meets 12 or more ones, an escape whose",
+        "long code lies above every limit of table 1, and the lane stops with an invalid code.",
+        "Group 0's end then arrives, and the lane must replay from it.",
+        "",
+        "Each guessed group's lane, as the reference tables decode from its guess:",
+        "",
+        "group  true start  guess  stop          at bit    symbols  entry",
+    ] + stop_lines(block) + [
+        "",
+        f"Seed {CRAFTED_SEED + 18}, block {attempts} of the draw.",
+    ], expected=[0], log=log)
+
+
 # Long body
 
 POSITION_WRAP = 1 << 22
@@ -1225,6 +1457,8 @@ CASES = {
     "replay_store": case_replay_store,
     "long_body": case_long_body,
     "replay_behind": case_replay_behind,
+    "long_end": case_long_end,
+    "long_unused": case_long_unused,
 }
 
 
