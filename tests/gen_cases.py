@@ -21,7 +21,7 @@ CASES_DIRECTORY = os.path.join(ROOT, "tests", "cases")
 TEXT_SEED = 2718
 BLOCK_LIMIT_9 = 899_981
 SMALL_CASE_BYTES = 200_000
-LARGE_CASES = {"workload", "long_body"}
+LARGE_CASES = {"workload", "long_body", "errors_overflow"}
 
 
 # Text source
@@ -616,6 +616,58 @@ def case_errors_abort(log):
         "so the run counter stops the front end in mid-body. Block 1 is generated text.",
         f"Crafted seed {CRAFTED_SEED + 10}, text seed {TEXT_SEED + 63}.",
     ], expected=[model.RUN_OVERFLOW, 0], log=log)
+
+
+# Ranks after the level 1 limit, before the front end's error
+OVERFLOW_RANKS = (0, 5)
+OVERFLOW_RUN = 99_990
+
+
+def overflow_block(generator, variant, ranks):
+    """A level 1 block that reaches 100,000 bytes, passes the limit with a rank, and then meets an error.
+
+    The run keeps the packer busy for about 12,500 cycles while the ranks behind it fill the back end, so the merge
+    runs up to its queue's 12 symbols ahead of the run counter and reaches the error before the overflow is found.
+    """
+    table1 = random_table(generator)
+    if variant == "invalid":
+        table0 = incomplete_lengths(generator, 3)
+        bad = [Bits("11111111")]
+        overrides = {}
+    else:
+        table0 = encoder.complete_lengths(CRAFTED_ALPHABET, {9: 8}, generator)
+        code = model.canonical_codes(table0)[0][9][0]
+        bad = [9]
+        overrides = {(0, code): 1 | (CRAFTED_ALPHABET + 3) << 2 | 8 << 11}
+    choices = [symbol for symbol in range(2, CRAFTED_ALPHABET - 1) if symbol != 9]
+    run = encoder.run_digits(OVERFLOW_RUN)
+    fill = [generator.choice(choices) for step in range(100_000 - 1 - OVERFLOW_RUN)]
+    after = [generator.choice(choices) for step in range(1 + ranks)]
+    tail = [symbol for symbol in encoder.random_symbols(40, CRAFTED_ALPHABET, generator) if symbol != 9]
+    items = [generator.choice(choices)] + run + fill + after + bad + tail
+    return encoder.craft_block(items, [table0, table1], [0] * encoder.group_count(items), level=1,
+                               entry_overrides=overrides)
+
+
+def case_errors_overflow(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 19)
+    blocks = []
+    for ranks in OVERFLOW_RANKS:
+        for variant in ("invalid", "bad_symbol"):
+            blocks.append(overflow_block(generator, variant, ranks))
+    blocks.append(text_block(TEXT_SEED + 65, 280, log))
+    write_case("errors_overflow", blocks, [
+        "Four crafted blocks (level 1) whose bytes reach exactly 100,000 (a rank, a run of 99,990",
+        "bytes and nine ranks), and then a rank, the 100,001st byte, which passes the limit.",
+        "Blocks 0 and 1 follow it at once with a decode error, blocks 2 and 3 after five more",
+        "ranks: an 8-bit peek of ones that the incomplete table 0 leaves invalid (blocks 0 and",
+        "2), or the 8-bit code of symbol 9 whose crafted entry gives a symbol beyond the alphabet",
+        "(blocks 1 and 3). The overflow comes first, so each block ends with run_overflow alone.",
+        "Block 4 is generated text. While the packer expands the run, the ranks behind it fill",
+        "the back end, and the merge reaches the error before the overflowing beat leaves the",
+        "run counter, so STATUS must not take the error as well.",
+        f"Crafted seed {CRAFTED_SEED + 19}, text seed {TEXT_SEED + 65}.",
+    ], expected=[model.RUN_OVERFLOW] * 4 + [0], log=log)
 
 
 # Longest code of each table in each long_limits block, so that every length from 9 to 20
@@ -1459,6 +1511,7 @@ CASES = {
     "replay_behind": case_replay_behind,
     "long_end": case_long_end,
     "long_unused": case_long_unused,
+    "errors_overflow": case_errors_overflow,
 }
 
 

@@ -28,6 +28,7 @@ To check a case's files against the model, run:
 | random_codes | 4 | crafted blocks with random codes of up to 20 bits, 2 to 6 tables and alphabets of up to 258 symbols |
 | errors_late | 7 | errors that leave work behind: an invalid code in group 10 of 201 groups, a bad second symbol of a pair, a body that ends inside a long code, a short entry with no length |
 | errors_abort | 2 | a run that passes the level 1 limit with 80 groups still to come, then a clean block |
+| errors_overflow | 5 | four level 1 blocks whose bytes reach exactly 100,000 and pass the limit by one rank, followed after 0 or 5 more ranks by an invalid short code or a symbol beyond the alphabet, so each ends with `STATUS` 0x04 alone, then a clean block of text |
 | long_limits | 4 | six tables a block whose longest codes cover 9 to 20 bits twice, every group holding its table's longest codes |
 | aligned_codes | 5 | groups of exactly 192 bits from self-synchronizing 2-bit and 4-bit codes, for the speculation run, whose `MARGIN` of 192 on block 4 starts group 1's lane level with lane 0, so the lane holds group 0's end ahead of its pointer and must compare it after each entry |
 | replay_store | 4 | for the late_guess run (`MARGIN` 0), group 1 of each block starts at bit 256 and replays late into the 16-symbol store: a rejoin at the store's last place on the first of a pair, a full store that ends on the first of a pair, a rejoin on the second of a pair, and a start 124 bits late |
