@@ -61,6 +61,10 @@ so the lane never acts on bits beyond a stop.
 A lane issues no peek while one of these conditions holds. Each has a
 signal of its own, and an assertion in the lane fails when a decoded trip
 is not followed by a peek two cycles later without one of them.
+``tests/loop_fault.sh`` builds two copies of ``rtl/`` whose loop takes a
+third cycle after each decoded trip, one in the peek condition and one in
+the compare stall, and passes only when the assertion stops the
+``latency`` run on both and ``rtl/`` itself passes that run.
 
 .. list-table::
    :header-rows: 1
