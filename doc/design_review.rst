@@ -259,7 +259,7 @@ protocol models, and its third column gives the fix as built.
        sum less ``MARGIN``, plus 64 with ``late_guess``) at 0 before
        ``S_k`` is added, so that no compare with ``S_k`` is left on the
        path.
-     - ``+test=codes +case=random_codes,long_limits``, and
+     - ``+test=codes +case=random_codes,long_limits,long_end,long_unused``, and
        ``+test=codes +case=long_body``
 
 The new cases go under ``tests/cases/`` like the others, and each is

@@ -365,7 +365,7 @@ Verification
 ------------
 
 The testbench judges the rate once, as the workload's symbols per cycle
-against the target of 1.8, where the RTL measures 1.8865. A change that
+against the target of 1.8, where the RTL measures 1.8867. A change that
 only slows the scheduler's guesses or the packer keeps the output exact,
 so every bench run still passes. The rate check closes that gap at
 ``RANKS_PER_CYCLE`` = 2. ``make rate-check`` builds the testbench with
@@ -385,8 +385,9 @@ lane hand-out of the group scheduler also writes bit 1 of lane 2's table
 number, so the scheduler sums and updates the mean group length of the
 wrong code table for that lane's groups, and more start guesses miss. In the second, the packer never spends a second entry in
 a beat. Every bench run passes with either fault, and the rate check
-fails on both. The other run (``codes``, ``random_codes,long_limits``)
-ends within 0.01% of its figure.
+fails on both. The other run (``codes``,
+``random_codes,long_limits,long_end,long_unused``) ends within 0.02% of
+its figure.
 
 .. list-table::
    :header-rows: 1
@@ -396,21 +397,21 @@ ends within 0.01% of its figure.
      - scheduler fault
      - packer fault
    * - ``workload``
-     - 666,988 cycles (1.8865 symbols a cycle)
-     - 675,069, +1.21% (1.8639), fails
-     - 685,378, +2.76% (1.8358), fails
+     - 666,891 cycles (1.8867 symbols a cycle)
+     - 674,919, +1.20% (1.8643), fails
+     - 685,307, +2.76% (1.8360), fails
    * - ``late_guess``, ``random_text``
      - 7,655
      - 7,764, +1.42%, fails
      - 7,655
    * - ``speculation``, ``aligned_codes``
-     - 7,316
-     - 7,316
-     - 7,581, +3.62%, fails
+     - 9,556
+     - 9,556
+     - 9,829, +2.86%, fails
    * - ``codes``, ``long_body``
-     - 1,654,394
-     - 1,656,434, +0.12%
-     - 1,654,394
+     - 1,654,320
+     - 1,656,381, +0.12%
+     - 1,654,320
    * - ``late_guess``, ``replay_store,replay_behind``
      - 15,279
      - 15,279

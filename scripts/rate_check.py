@@ -21,7 +21,7 @@ PERIOD_ARGUMENT = "+period_ns=1.25"
 # error blocks. They exercise the speculation of the lanes and the packer's chaining.
 RUNS = [
     "+test=workload +case=workload",
-    "+test=codes +case=random_codes,long_limits",
+    "+test=codes +case=random_codes,long_limits,long_end,long_unused",
     "+test=codes +case=long_body",
     "+test=speculation +case=aligned_codes",
     "+test=late_guess +case=random_text",
