@@ -37,7 +37,7 @@ To check a case's files against the model, run:
 | long_unused | 1 | for the codes run (`MARGIN` 32), 12 groups from three tables that each leave the top code of their longest length unused: the lane of group 1, guessed 32 bits early, meets a long code above every limit of its table in group 0's bits and stops there, and it must replay from group 0's end |
 | long_body | 3 | 899,981 random bytes, whose body of 7,181,216 bits wraps bit positions and `words_written`, then 32 groups of 50 codes of 20 bits (1,000 bits each) and a short text block |
 
-The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits. The case.txt of replay_store also gives the cycle model's outcome for group 1 of each block under `CONTROL.late_guess`, that of replay_behind the misses that the cycle model finds behind a replayed group, and that of long_body the guesses that pass 2^22 bits and the largest running mean. The prediction lines of the cases before replay_store come from an earlier version of the cycle model, so a full rebuild rewrites those lines and nothing else.
+The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits. The case.txt of long_end and long_unused lists where the lane of each group guessed with the block's first group stops, decoding from its guess with the reference tables. The case.txt of replay_store also gives the cycle model's outcome for group 1 of each block under `CONTROL.late_guess`, that of replay_behind the misses that the cycle model finds behind a replayed group, and that of long_body the guesses that pass 2^22 bits and the largest running mean. The cycle model has changed since most cases were written, so a full rebuild rewrites the cycle model's lines in case.txt of every case except replay_behind, aligned_codes, long_end, long_unused and errors_overflow, and nothing else.
 
 ## Files
 
