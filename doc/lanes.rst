@@ -94,6 +94,10 @@ rather than against the stall signals. In the cycle after a trip's decode
 stage, a running lane must issue its next peek unless the words at the
 bit pointer are missing from the bit buffer (with no long-code trip
 announced), the result buffer has no room, or a compare is owed.
+``tests/loop_fault.sh`` builds two copies of ``rtl/`` whose loop takes a
+third cycle after each decoded trip, one in the peek condition and one in
+the compare stall, and passes only when the assertion stops the
+``latency`` run on both and ``rtl/`` itself passes that run.
 
 Bit buffer
 ~~~~~~~~~~

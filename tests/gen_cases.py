@@ -21,7 +21,7 @@ CASES_DIRECTORY = os.path.join(ROOT, "tests", "cases")
 TEXT_SEED = 2718
 BLOCK_LIMIT_9 = 899_981
 SMALL_CASE_BYTES = 200_000
-LARGE_CASES = {"workload", "long_body"}
+LARGE_CASES = {"workload", "long_body", "errors_overflow"}
 
 
 # Text source
@@ -618,6 +618,58 @@ def case_errors_abort(log):
     ], expected=[model.RUN_OVERFLOW, 0], log=log)
 
 
+# Ranks after the level 1 limit, before the front end's error
+OVERFLOW_RANKS = (0, 5)
+OVERFLOW_RUN = 99_990
+
+
+def overflow_block(generator, variant, ranks):
+    """A level 1 block that reaches 100,000 bytes, passes the limit with a rank, and then meets an error.
+
+    The run keeps the packer busy for about 12,500 cycles while the ranks behind it fill the back end, so the merge
+    runs up to its queue's 12 symbols ahead of the run counter and reaches the error before the overflow is found.
+    """
+    table1 = random_table(generator)
+    if variant == "invalid":
+        table0 = incomplete_lengths(generator, 3)
+        bad = [Bits("11111111")]
+        overrides = {}
+    else:
+        table0 = encoder.complete_lengths(CRAFTED_ALPHABET, {9: 8}, generator)
+        code = model.canonical_codes(table0)[0][9][0]
+        bad = [9]
+        overrides = {(0, code): 1 | (CRAFTED_ALPHABET + 3) << 2 | 8 << 11}
+    choices = [symbol for symbol in range(2, CRAFTED_ALPHABET - 1) if symbol != 9]
+    run = encoder.run_digits(OVERFLOW_RUN)
+    fill = [generator.choice(choices) for step in range(100_000 - 1 - OVERFLOW_RUN)]
+    after = [generator.choice(choices) for step in range(1 + ranks)]
+    tail = [symbol for symbol in encoder.random_symbols(40, CRAFTED_ALPHABET, generator) if symbol != 9]
+    items = [generator.choice(choices)] + run + fill + after + bad + tail
+    return encoder.craft_block(items, [table0, table1], [0] * encoder.group_count(items), level=1,
+                               entry_overrides=overrides)
+
+
+def case_errors_overflow(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 19)
+    blocks = []
+    for ranks in OVERFLOW_RANKS:
+        for variant in ("invalid", "bad_symbol"):
+            blocks.append(overflow_block(generator, variant, ranks))
+    blocks.append(text_block(TEXT_SEED + 65, 280, log))
+    write_case("errors_overflow", blocks, [
+        "Four crafted blocks (level 1) whose bytes reach exactly 100,000 (a rank, a run of 99,990",
+        "bytes and nine ranks), and then a rank, the 100,001st byte, which passes the limit.",
+        "Blocks 0 and 1 follow it at once with a decode error, blocks 2 and 3 after five more",
+        "ranks: an 8-bit peek of ones that the incomplete table 0 leaves invalid (blocks 0 and",
+        "2), or the 8-bit code of symbol 9 whose crafted entry gives a symbol beyond the alphabet",
+        "(blocks 1 and 3). The overflow comes first, so each block ends with run_overflow alone.",
+        "Block 4 is generated text. While the packer expands the run, the ranks behind it fill",
+        "the back end, and the merge reaches the error before the overflowing beat leaves the",
+        "run counter, so STATUS must not take the error as well.",
+        f"Crafted seed {CRAFTED_SEED + 19}, text seed {TEXT_SEED + 65}.",
+    ], expected=[model.RUN_OVERFLOW] * 4 + [0], log=log)
+
+
 # Longest code of each table in each long_limits block, so that every length from 9 to 20
 # is the longest of two tables and every table number has four different longest lengths.
 LONGEST_CODES = [
@@ -687,7 +739,7 @@ def case_aligned_codes(log):
         usable.append((short, long))
 
     blocks = []
-    for number, level in enumerate((2, 3, 4, 9)):
+    for number, level in enumerate((2, 3, 4, 9, 5)):
         selectors = [generator.randint(0, 1) for group in range(16)]
         symbols = []
         digits = 0
@@ -709,12 +761,16 @@ def case_aligned_codes(log):
             raise AssertionError("aligned groups are not 192 bits long")
         blocks.append(block)
     write_case("aligned_codes", blocks, [
-        "Four crafted blocks (levels 2, 3, 4 and 9) of 16 groups and end-of-block, from two",
+        "Five crafted blocks (levels 2, 3, 4, 9 and 5) of 16 groups and end-of-block, from two",
         "tables of 2-bit and 4-bit codes. Every group is exactly 192 bits long, the length",
         "that the scheduler assumes before it has measured four groups, so every guessed",
         "start lies MARGIN bits before the true start. Only 4-bit codes whose third bit is 0",
         "are used, so a parse from any even bit position meets every code end. With an even",
-        "MARGIN below 128 every guessed group is confirmed without a replay.",
+        "MARGIN below 128 every guessed group is confirmed without a replay. The speculation",
+        "run sets MARGIN 0, 100, 48, 96 and 192 on the blocks in turn, so block 4 runs at 192.",
+        "There the lane of group 1 starts at bit 0 and decodes level with lane 0, and group 0's",
+        "end arrives while the lane is still short of it. The lane must compare the end after",
+        "each entry that it retires, and it is confirmed at its 50th symbol.",
         f"Seed {CRAFTED_SEED + 12}.",
     ], log=log)
 
@@ -1068,6 +1124,238 @@ def case_replay_behind(log):
     ], expected=[0] * len(blocks), log=log, notes=behind_notes)
 
 
+# Speculative stops on the long-code path
+
+SPECULATIVE_SYMBOLS = cycle_model.SPECULATIVE_SYMBOLS
+
+
+def speculative_stop(block, table, start):
+    """Where a lane that is not confirmed stops, decoding the body from start with one table.
+
+    Returns the stop (end-of-block, an error bit or the symbol limit), the bit position of the entry that stops
+    the lane, the symbols decoded before it, and whether that entry is an escape whose long code has no length
+    or needs bits past the body's last word.
+    """
+    state, memory = model.parse_table_stream(model.table_beats(block))[0]
+    bits = model.split_words(model.body_words(block))[0]
+    total = len(bits)
+    padded = bits + "0" * model.LONG_BITS
+    end_of_block = state.alphabet - 1
+    position = start
+    count = 0
+    while True:
+        if count >= SPECULATIVE_SYMBOLS:
+            return "limit", position, count, False
+        if position >= total:
+            return "no_end", position, count, False
+        entry = memory.entries[table][int(padded[position:position + model.PEEK_BITS], 2)]
+        if not entry & 1:
+            return "invalid_code", position, count, False
+
+        # escape: the long code needs a length below a limit and room before the end of the last word
+        if entry & 2:
+            window = int(padded[position:position + model.LONG_BITS], 2)
+            found = None
+            for length in range(model.PEEK_BITS + 1, model.MAX_CODE_LENGTH + 1):
+                limit, offset = memory.limits.get((table, length), (0, 0))
+                if limit > window:
+                    found = length, offset
+                    break
+            if found is None:
+                return "invalid_code", position, count, True
+            length, offset = found
+            if position + length > total:
+                return "no_end", position, count, True
+            value = memory.long_symbol(((window >> (model.LONG_BITS - length)) + offset) % model.SLOT_COUNT)
+            if value >= state.alphabet:
+                return "bad_symbol", position, count, False
+            if value == end_of_block:
+                return "end_of_block", position, count, False
+            position += length
+            count += 1
+            continue
+
+        # short entry, with its second symbol where the limit and the body leave room
+        value0 = (entry >> 2) & 0x1FF
+        length0 = (entry >> 11) & 0xF
+        value1 = (entry >> 15) & 0x1FF
+        length1 = (entry >> 24) & 0xF
+        if length0 == 0:
+            return "invalid_code", position, count, False
+        if position + length0 > total:
+            return "no_end", position, count, False
+        if value0 >= state.alphabet:
+            return "bad_symbol", position, count, False
+        if value0 == end_of_block:
+            return "end_of_block", position, count, False
+        if length1 and count + 1 < SPECULATIVE_SYMBOLS and position + length0 + length1 <= total:
+            if value1 >= state.alphabet:
+                return "bad_symbol", position + length0, count + 1, False
+            if value1 == end_of_block:
+                return "end_of_block", position + length0, count + 1, False
+            position += length0 + length1
+            count += 2
+        else:
+            position += length0
+            count += 1
+
+
+def first_guesses(block, margin=cycle_model.DEFAULT_MARGIN):
+    """Starts of groups 1 to 3, handed out with the block's first group while every mean is 192 bits."""
+    groups = len(block.selectors)
+    return {group: max(0, group * cycle_model.DEFAULT_GROUP_BITS - margin) for group in range(1, min(groups, 4))}
+
+
+def true_starts(block):
+    symbols = model.run_streams(model.table_beats(block), model.body_words(block))[0].symbols
+    return [0] + [symbols[group * model.GROUP_SIZE - 1].end
+                  for group in range(1, (len(symbols) + model.GROUP_SIZE - 1) // model.GROUP_SIZE)]
+
+
+def stop_lines(block, margin=cycle_model.DEFAULT_MARGIN):
+    """One line for each guessed group's lane, from its guess to its stop."""
+    starts = true_starts(block)
+    lines = []
+    for group, guess in first_guesses(block, margin).items():
+        stop, position, count, escape = speculative_stop(block, block.selectors[group], guess)
+        where = "in an escape entry" if escape else "in a short entry" if stop != "limit" else "at the limit"
+        lines.append(f"{group:<6} {starts[group]:<11} {guess:<6} {stop:<13} {position:<9} {count:<8} {where}")
+    return lines
+
+
+LONG_END_ALPHABET = 71
+LONG_END_GROUP_BITS = 192
+
+
+def long_end_table(generator):
+    """Seven 3-bit codes and 64 9-bit codes, end-of-block the last 9-bit code (all ones)."""
+    short = generator.sample(range(2, LONG_END_ALPHABET - 1), 7)
+    return encoder.complete_lengths(LONG_END_ALPHABET, {symbol: 3 for symbol in short}, generator)
+
+
+def long_end_symbols(lengths, short_count, long_count, generator):
+    short = [symbol for symbol in range(LONG_END_ALPHABET - 1) if lengths[symbol] == 3]
+    long = [symbol for symbol in range(LONG_END_ALPHABET - 1) if lengths[symbol] == 9]
+    symbols = [generator.choice(short) for step in range(short_count)]
+    symbols += [generator.choice(long) for step in range(long_count)]
+    generator.shuffle(symbols)
+    return symbols
+
+
+def long_end_block(generator, level):
+    """Two groups of 192 bits and a last group whose end-of-block ends one bit before the last word's end."""
+    tables = [long_end_table(generator), long_end_table(generator)]
+    selectors = [generator.randint(0, 1) for group in range(3)]
+    symbols = []
+    for group in range(2):
+        symbols += long_end_symbols(tables[selectors[group]], 43, 7, generator)
+    longs = generator.randint(0, 5)
+    symbols += long_end_symbols(tables[selectors[2]], 18 - 3 * longs, longs, generator)
+    symbols.append(LONG_END_ALPHABET - 1)
+    return encoder.craft_block(symbols, tables, selectors, level=level)
+
+
+def case_long_end(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 17)
+    attempts = 0
+    while True:
+        attempts += 1
+        block = long_end_block(generator, level=7)
+        starts = true_starts(block)
+        if len(block.body) != 447 or starts[1:] != [LONG_END_GROUP_BITS, 2 * LONG_END_GROUP_BITS]:
+            raise AssertionError(f"long_end groups start at {starts}, body {len(block.body)} bits")
+        guesses = first_guesses(block)
+        last = speculative_stop(block, block.selectors[2], guesses[2])
+        second = speculative_stop(block, block.selectors[1], guesses[1])
+        if last[0] == "no_end" and last[3] and not second[3]:
+            break
+    write_case("long_end", [block], [
+        "One crafted block (level 7) of three groups for the codes run (MARGIN 32, CONTROL 0).",
+        "Both tables have seven 3-bit codes and 64 9-bit codes, so end-of-block is the",
+        "9-bit code of all ones. Groups 0 and 1 are exactly 192 bits, and group 2 ends",
+        "with end-of-block at bit 447, one bit before the end of the last word. Group 2",
+        f"is handed out with group 0, so its lane starts at bit {guesses[2]}, 32 bits before its",
+        "true start. Every code boundary of the true parse lies on a multiple of 3, and",
+        "the lane's parse from its guess on none, so it never meets the true parse. Near",
+        "the end it peeks an escape inside end-of-block whose 9-bit code runs past the",
+        "last word, and it stops there with the end of the body. Group 1's end then",
+        "arrives, and the lane must replay from it and end the block with end-of-block.",
+        "",
+        "Each guessed group's lane, as the reference tables decode from its guess:",
+        "",
+        "group  true start  guess  stop          at bit    symbols  entry",
+    ] + stop_lines(block) + [
+        "",
+        f"Seed {CRAFTED_SEED + 17}, block {attempts} of the draw.",
+    ], expected=[0], log=log)
+
+
+LONG_UNUSED_ALPHABET = 40
+LONG_UNUSED_GROUPS = 12
+
+
+def unused_top_table(generator, fixed, longest):
+    """A code whose top code of the longest length is left unused."""
+    fixed = dict(fixed)
+    fixed[LONG_UNUSED_ALPHABET] = longest
+    lengths = encoder.complete_lengths(LONG_UNUSED_ALPHABET + 1, fixed, generator, maximum=longest)
+    return lengths[:LONG_UNUSED_ALPHABET]
+
+
+def case_long_unused(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 18)
+    end_of_block = LONG_UNUSED_ALPHABET - 1
+    attempts = 0
+    while True:
+        attempts += 1
+
+        # table 0 reaches 20 bits, and its highest used code, 19 ones and a 0, is a rank
+        top = generator.randrange(2, end_of_block)
+        rest = [symbol for symbol in range(2, end_of_block) if symbol != top]
+        short = generator.sample(rest, 5)
+        table0 = unused_top_table(generator, {short[0]: 2, short[1]: 3, short[2]: 3, short[3]: 4, short[4]: 4,
+                                              end_of_block: 6, top: 20}, 20)
+        if max(symbol for symbol in range(LONG_UNUSED_ALPHABET) if table0[symbol] == 20) != top:
+            continue
+        table1 = unused_top_table(generator, {generator.randrange(2, end_of_block): 2}, 12)
+        table2 = unused_top_table(generator, {generator.randrange(2, end_of_block): 3}, 16)
+        tables = [table0, table1, table2]
+
+        # group 0 of 192 bits ends with the 20-bit code a few symbols before its end
+        choices = [symbol for symbol in range(2, end_of_block) if table0[symbol] <= 5]
+        head = fit_group(table0, choices, model.GROUP_SIZE - 1, LONG_END_GROUP_BITS - 20, generator)
+        head.insert(model.GROUP_SIZE - 1 - generator.randint(0, 3), top)
+        selectors = [0, 1] + [generator.randrange(3) for group in range(LONG_UNUSED_GROUPS - 2)]
+        tail = []
+        for group in range(1, LONG_UNUSED_GROUPS):
+            tail += encoder.matched_symbols(model.GROUP_SIZE, tables[selectors[group]], generator)[:-1]
+        block = encoder.craft_block(head + tail[:-1] + [end_of_block], tables, selectors, level=8)
+        starts = true_starts(block)
+        if starts[1] != LONG_END_GROUP_BITS or len(starts) != LONG_UNUSED_GROUPS:
+            raise AssertionError(f"long_unused group 1 starts at {starts[1]}")
+        stop = speculative_stop(block, selectors[1], first_guesses(block)[1])
+        if stop[0] == "invalid_code" and stop[3]:
+            break
+    write_case("long_unused", [block], [
+        f"One crafted block (level 8) of {LONG_UNUSED_GROUPS} groups and an alphabet of {LONG_UNUSED_ALPHABET}, for the codes run",
+        "(MARGIN 32, CONTROL 0). Each of its three tables leaves the top code of its longest",
+        "length unused, so the top of its long-code space lies above every limit: table 0 at",
+        "20 bits, table 1 at 12 and table 2 at 16. The stream never uses those codes. Group 0",
+        "has table 0 and is exactly 192 bits, and near its end it holds table 0's highest",
+        "used code, 19 ones and a 0. Group 1 has table 1, and its lane starts at bit 160, 32",
+        "bits before its true start. There its parse meets 12 or more ones, an escape whose",
+        "long code lies above every limit of table 1, and the lane stops with an invalid code.",
+        "Group 0's end then arrives, and the lane must replay from it.",
+        "",
+        "Each guessed group's lane, as the reference tables decode from its guess:",
+        "",
+        "group  true start  guess  stop          at bit    symbols  entry",
+    ] + stop_lines(block) + [
+        "",
+        f"Seed {CRAFTED_SEED + 18}, block {attempts} of the draw.",
+    ], expected=[0], log=log)
+
+
 # Long body
 
 POSITION_WRAP = 1 << 22
@@ -1221,6 +1509,9 @@ CASES = {
     "replay_store": case_replay_store,
     "long_body": case_long_body,
     "replay_behind": case_replay_behind,
+    "long_end": case_long_end,
+    "long_unused": case_long_unused,
+    "errors_overflow": case_errors_overflow,
 }
 
 
