@@ -54,11 +54,10 @@ which leaves 55,600 of the 555,600 slots empty.
 The model column is the cycle model's prediction for the plan at R = 2:
 the per-table guess and the 16-symbol replay store of the specification
 (Lanes and speculation), and the packer queue of the next section. The
-measured column is the frozen RTL of version 2.0, which builds the plan
-(commit 21c679d, last changed at commit 3fff9ec with the same figures).
+measured column is the RTL of commit db03dff, which builds the plan.
 It comes from the merge probe (see below) on the workload run of the
-testbench, whose ``FIGURE symbols_per_cycle`` reads 1.8865 (1,258,151
-symbols in 666,939 cycles). The RTL frozen at commit 1b791a1, with the
+testbench, whose ``FIGURE symbols_per_cycle`` reads 1.8867 (1,258,151
+symbols in 666,842 cycles). The RTL frozen at commit 1b791a1, with the
 ``RANKS_PER_CYCLE`` default set to 2, read 1.7055, and its causes are
 compared with the model further below.
 
@@ -112,7 +111,7 @@ compared with the model further below.
        2.1% of its groups.
      - 3.0%
      - 2.24%
-     - 2.22%
+     - 2.21%
    * - merge waiting on a long code
      - A code of 9 to 20 bits costs one more loop trip. The lanes' spare
        capacity covers long codes up to 29% of the symbols, so the merge
@@ -138,12 +137,12 @@ compared with the model further below.
      - ``1 - 1.8 / 2``
      - 10.0%
      - 5.61%
-     - 5.69%
+     - 5.66%
    * - symbols a cycle
      - target ``0.9 R`` at R = 2
      - 1.8
      - 1.888
-     - 1.8865
+     - 1.8867
 
 The model column comes from this command, on the generated workload (two
 blocks of about 900 kB and 629,000 symbols each):
@@ -160,8 +159,8 @@ The measured column comes from the merge probe:
 
 The model places every cycle between two blocks under table loads, while
 the probe charges those in which the loader writes no table to block
-start and end, so compare the two rows together. The RTL measures 0.07%
-below the model (666,939 cycles against 666,471), and every row agrees
+start and end, so compare the two rows together. The RTL measures 0.06%
+below the model (666,842 cycles against 666,471), and every row agrees
 within 0.06 points. The frozen RTL of version 1.1 at R = 2 measures
 0.03% above the model, with every row within 0.3 points (see below).
 
@@ -214,26 +213,27 @@ commit to the model.
      - 1,730
      - 1.888
 
-With the guess taken at the pulse, the model's guesses equal the RTL's
-in 25,147 of 25,163 guessed groups, and its outcomes in 25,135 of
-25,164. The time from a miss to a rejoin or to a full store matches to
-the cycle in 95% of the replayed groups, and from a full store to the
-group end in all of them. A confirmation, however, falls a cycle earlier
-or later than in the RTL in about 40% of the groups, so the phase of a
-lane's trips still differs at times, probably after a stall. This and
-the 468 cycles that remain were not traced.
+With the guess taken at the pulse, the model's guesses equal those of
+the RTL of commit db03dff in all but 16 of the 25,162 guessed groups,
+and its outcomes in 25,159 of 25,164. The time from a miss to a rejoin
+or to a full store matches to the cycle in 95% of the replayed groups,
+and from a full store to the group end in all of them. Counted from the
+group's true start, a confirmation, however, falls a cycle earlier or
+later than in the RTL in 42% of the confirmed groups (10,086 of 24,056),
+so the phase of a lane's trips still differs at times, probably after a
+stall. This and the 371 cycles that remain were not traced.
 
 The model now also charges a read of one symbol from the replay store to
 half-filled result words, as the probe does, also while the store still
 fills. It charged such a read to the lane before, which moved 0.03
 points between the two rows on the workload. As a check in another
 regime, the ``long_body`` case, in which 80% of the groups are decoded
-again in full, gives 1,654,458 cycles in the model and 1,654,345 in the
-RTL (0.5460 symbols a cycle, from the bench that the probe script
-builds, run with ``+test=workload +case=long_body``), where the model
-before the trace gave 1,616,574. Its rows agree within 0.4 points, at
-51.1% against 50.7% for replays and 13.7% against 14.1% for half-filled
-words.
+again in full, gives 1,654,458 cycles in the model and 1,654,271 in the
+RTL of commit db03dff (0.5461 symbols a cycle, from
+``scripts/probe_bench.sh 2 rtl "+test=workload +case=long_body"``), where
+the model before the trace gave 1,616,574. Its rows agree within 0.4
+points, at 51.1% against 50.7% for replays and 13.7% against 14.1% for
+half-filled words.
 
 The plan
 ~~~~~~~~
@@ -337,12 +337,12 @@ and the packer then catches up two entries a cycle, because two short
 entries seldom hold more than 8 bytes. A queue alone, or two entries a
 cycle alone, gains almost nothing.
 
-The built RTL passes every run of the testbench at R = 2 and at R = 1,
-with first-byte latencies of 10 and 12 cycles as before. Its workload run
-reads ``FIGURE symbols_per_cycle`` 1.8865 at R = 2, against 1.8878 for
-the trial version, and 0.9896 at R = 1, where the frozen RTL read 0.982.
-With the scheduler and the 16-symbol store alone (commit 001dbeb) it read
-1.8328.
+The RTL of commit db03dff passes every run of the testbench at R = 2
+and at R = 1, with first-byte latencies of 10 and 12 cycles. Its workload
+run reads ``FIGURE symbols_per_cycle`` 1.8867 at R = 2, against 1.8878
+for the trial version, and 0.9896 at R = 1, where the frozen RTL read
+0.982. With the scheduler and the 16-symbol store alone (commit 001dbeb)
+the workload read 1.8328.
 
 Model against the frozen RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,10 +435,11 @@ drained 8 bytes a cycle across entries, which hid most of the
 backpressure.
 
 The model leaves out the selector queue and window buffer space, and the
-probe confirms that neither costs throughput on the workload: the
-scheduler never waits for a selector, and a lane waits for a body word
-that the input has not yet written in only 14 lane cycles, although the
-input is held for window space in 88% of the cycles.
+probe confirms on the frozen RTL that neither costs throughput on the
+workload: the scheduler never waits for a selector, and a lane waits for
+a body word that the input has not yet written in only 14 lane cycles,
+although the input is held for window space in 88% of the cycles. The
+RTL of commit db03dff gives 8 lane cycles and 87%.
 
 The model before the trace was 2.2% above the frozen RTL, most of it in
 the replay row (1.2 points) and the half-word row (0.4 points). The
@@ -480,13 +481,14 @@ the selectors of the groups in between, cuts the deviation of the guess
 from 41 to 26 bits in the model. A deeper store then catches most of the
 remaining late guesses.
 
-The built RTL bears this out. Its guesses have a mean of -33.7 bits and
-a deviation of 26.5, so 23,351 lanes start early, 1,703 late and 108
-exactly. 16,928 groups are confirmed without a replay, 677 of them by a
-scan of the result buffer. Of the 8,234 replays (32.7% of the groups),
-7,125 meet the speculative parse in the store, after 3.8 replayed symbols
-on average, 11.4 cycles after the miss, and 1,109 groups (4.4%) are
-decoded again in full, where the model gives 32.6% and 4.4%.
+The RTL of commit db03dff bears this out. Its guesses have a mean
+of -33.7 bits and a deviation of 26.5, so 23,351 lanes start early,
+1,703 late and 108 exactly. 16,951 groups are confirmed without a
+replay, 677 of them by a scan of the result buffer. Of the 8,211 replays
+(32.6% of the groups), 7,107 meet the speculative parse in the store,
+after 3.8 replayed symbols on average, 11.4 cycles after the miss, and
+1,104 groups (4.4%) are decoded again in full, where the model gives
+8,210 and 1,104.
 
 Options
 ~~~~~~~
