@@ -517,14 +517,14 @@ Throughput
 ----------
 
 On the sustained workload, counted from the first table beat to the last
-output beat, the RTL moves 1.8865 symbols a cycle with
+output beat, the RTL of commit db03dff moves 1.8867 symbols a cycle with
 ``RANKS_PER_CYCLE`` at 2, against a target of 1.8, and 0.9896 with
 ``RANKS_PER_CYCLE`` at 1, against a target of 0.9.
 
 At 2 the block loses 5.7% of the merge's slots. Replays take 2.2%,
 output backpressure from long runs 1.7%, and the lanes, half-filled
 result words and block starts about 0.6% each. The guesses have a
-deviation of 26.5 bits, 32.7% of the groups replay, and 4.4% are
+deviation of 26.5 bits, 32.6% of the groups replay, and 4.4% are
 decoded again in full. The RTL frozen at commit 1b791a1, which guessed
 from the mean of the last four groups, had a replay store of 8 symbols
 and a packer queue of 2 entries, measured 1.7055 and lost 14.7%. The
