@@ -112,10 +112,12 @@ The simulation is Verilator, with zero-delay cell models that
 functions for the cells that the netlist uses, and the project's own
 macro models. The run must end in BENCH PASS, or no activity file is
 written. It counts from time zero to the end of the run, so the reset
-and the two table loads are in the average. In run r24 (version 2.0) the
-run took about 667,000 core cycles, 0.83 ms, and measured 1.8865
-symbols a cycle, as the RTL does. On run r24's final netlist the build
-took 5.0 minutes and the run 7.4 minutes, and the file holds 43 MB. The
+and the two table loads are in the average. In run r24 (version 2.0,
+the RTL of commit 3fff9ec) the run took about 667,000 core cycles,
+0.83 ms, and measured 1.8865 symbols a cycle, as that RTL does in the
+bench. The RTL of commit db03dff reads 1.8867 in the bench, and no
+netlist of it has been simulated yet. On run r24's final netlist the
+build took 5.0 minutes and the run 7.4 minutes, and the file holds 43 MB. The
 IR session, which solves each rail twice, then took 4.9 minutes. The
 stage reruns when the content of the final netlist, the testbench, the
 macro models, the workload case, design.json or the scripts changes.
