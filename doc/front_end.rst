@@ -377,18 +377,19 @@ Verification
 ------------
 
 The testbench judges the rate once, as the workload's symbols per cycle
-against the target of 1.8, where the RTL measures 1.8867. A change that
-only slows the scheduler's guesses or the packer keeps the output exact,
-so every bench run still passes. The rate check closes that gap at
-``RANKS_PER_CYCLE`` = 2. ``make rate-check`` builds the testbench with
-Verilator in ``build/rate/`` and runs the six runs in which the block,
-not the testbench, sets the pace: the workload, both ``codes`` runs,
-``speculation`` and both ``late_guess`` runs, none of which has output
-backpressure, input gaps, resets or error blocks. For each run it reads
-the cycle in which the last block ends and fails when that cycle is more
-than 0.3% later than the frozen RTL's figure in ``tests/rate_floors.txt``.
-The simulation is deterministic, so the frozen RTL meets every figure
-exactly. ``make rate-floors`` regenerates the file from ``rtl/``. The
+against the target of 1.8, where the RTL of commit db03dff measures
+1.8867. A change that only slows the scheduler's guesses or the packer
+keeps the output exact, so every bench run still passes. The rate check
+closes that gap at ``RANKS_PER_CYCLE`` = 2. ``make rate-check`` builds
+the testbench with Verilator in ``build/rate/`` and runs the six runs in
+which the block, not the testbench, sets the pace: the workload, both
+``codes`` runs, ``speculation`` and both ``late_guess`` runs, none of
+which has output backpressure, input gaps, resets or error blocks. For
+each run it reads the cycle in which the last block ends and fails when
+that cycle is more than 0.3% later than its figure in
+``tests/rate_floors.txt``. ``make rate-floors`` regenerates the file from
+``rtl/``, and its figures are those of the RTL of commit db03dff. The
+simulation is deterministic, so that RTL meets every figure exactly. The
 check takes 32 seconds on two threads, and CI runs it beside synthesis.
 
 ``tests/rate_faults.sh`` applies two faults to copies of ``rtl/`` in
@@ -405,7 +406,7 @@ its figure.
    :header-rows: 1
 
    * - run
-     - frozen RTL
+     - RTL of commit db03dff
      - scheduler fault
      - packer fault
    * - ``workload``
