@@ -57,11 +57,11 @@ The cycle model runs the lanes, scheduler, merge and back end cycle by cycle on 
 * Merge: one read a cycle in group order, of the rest of the current word or of up to R symbols from any place of the store, taking what is written so far. Written counts and confirmations are seen a cycle late, except the block's first symbol, and the symbols of a group decoded in full reach the merge from its store a cycle later still. The read of a group's last word also takes the next group's first word when that group is confirmed, or its store is full. Reads reach a 12-symbol queue three cycles later, and a read is issued only while at most 10 symbols (8 for one that takes the next group's first word) are queued or in flight, counting the queue as it stood at the start of the cycle.
 * Back end: the symbol queue sends R symbols a beat. The run counter and the list hold a beat each in three stages and pass one beat a cycle into the packer's queue, whose ready is registered. The packer spends at most 8 bytes a cycle, from its head entry and, with `--packer-entries 2` (the default), from the next entry once the head is spent. `--packer-slots` sets the queue's entries, 8 by default and 2 in the frozen RTL. The merge register is 6 cycles from the sink taking the beat, which gives 10 and 12 cycles of first-byte latency for a short and a long first code.
 
-It leaves out `out_ready` and `cmp_valid` gaps, window buffer space and the selector queue (on the workload the merge probe finds no cycle in which the scheduler waits for a selector, and only 14 lane cycles in which a lane waits for a body word that the input has not written), the packer's skid register, read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). Its figures are estimates.
+It leaves out `out_ready` and `cmp_valid` gaps, window buffer space and the selector queue (on the workload the merge probe finds, on the RTL of commit db03dff, no cycle in which the scheduler waits for a selector, and only 8 lane cycles in which a lane waits for a body word that the input has not written), the packer's skid register, read-modify-write of out-of-order entries, the ring, resets, and the timing of errors (an error block is modeled up to its error as if it ended there). Its figures are estimates.
 
 ## Workload estimate
 
-With the plan's defaults and `MARGIN` at 32, the model predicts 1.888 symbols a cycle on the workload case (666,471 cycles), against the target of 1.8 and the 1.8865 (666,939 cycles) that the workload run of the testbench measures on the RTL of the plan. Of 25,164 groups, 8,210 (33%) replay and 1,104 (4.4%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26.5 bits, and the guesses equal those of the RTL in all but 16 groups.
+With the plan's defaults and `MARGIN` at 32, the model predicts 1.888 symbols a cycle on the workload case (666,471 cycles), against the target of 1.8 and the 1.8867 (666,842 cycles) that the workload run of the testbench measures on the RTL of commit db03dff, which builds the plan. Of 25,164 groups, 8,210 (33%) replay and 1,104 (4.4%) are decoded again in full. The guess minus the true start has a mean of -34 bits and a deviation of 26.5 bits, and the guesses equal those of the RTL in all but 16 groups.
 
 | cause | share of slots |
 |---|---|
