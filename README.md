@@ -37,12 +37,13 @@ changes the speculation after a design review of the change
 (doc/design_review.rst): the scheduler guesses a group's start from a
 running mean group length per code table, each lane's replay store holds
 16 symbols, and the packer keeps a queue of 8 entries and spends up to
-two a cycle (doc/budgets.rst). The locked workload run measures 1.8865
-symbols a cycle, 1.51 G symbols/s at 800 MHz, against the target of
-1.8, in the bench and in sign-off's goal check of runs r26 and r27, and
-every bench run passes at R = 2 and at R = 1. The RTL is frozen as of
-commit 3fff9ec; version 2.1 changes the synthesis script, the clock
-tree and fix stages and the bench, not the RTL.
+two a cycle (doc/budgets.rst). Version 2.1 mends four faults of the
+lanes and the back end found in simulation (commit db03dff, each with a
+bench case that fails on the earlier RTL), and changes the synthesis
+script, the clock tree and fix stages and the bench. On the RTL of
+db03dff the locked workload run measures 1.8867 symbols a cycle, 1.51 G
+symbols/s at 800 MHz, against the target of 1.8, and every bench run
+passes at R = 2 and at R = 1.
 
 ## Targets and results
 
@@ -62,9 +63,9 @@ figures (run r26, commit 041db18) are named where they compare.
 | core clock at SS, 0.63 V, 100 C | 1.25 ns | +10.9 ps in sign-off (`u_lane_0.u_result.u_macro/rdata_out[32]` to `u_lane_0.end_position[15]_reg`); +228.7 at TT and +320.7 at FF, after the routed fix's 9 capture buffers; version 2.0: +9.7 ps (r26) | r27 | 0699960 | met |
 | hold, both corners | 0 ps | +7.2 ps at FF in both modes (`u_lane_0.resume_error[2]_reg` to `u_lane_0.group_error[2]_reg`), +9.3 at TT, +13.5 at SS; version 2.0 kept 8.1 (r26) | r27 | 0699960 | met |
 | ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r27 | 0699960 | met |
-| sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8865 (1.51 G symbols/s at 800 MHz) in the bench and in sign-off's goal check; 0.9896 at R = 1 | bench, r27 | 3fff9ec, 0699960 | met |
-| first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | 3fff9ec | met |
-| lane peek-to-peek loop | at most 2 cycles | 2, held by an RTL assertion | bench | 3fff9ec | met |
+| sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8867 (1.51 G symbols/s at 800 MHz) in the bench; 0.9896 at R = 1; 1.8865 on version 2.0's RTL (r26, r27) | bench | db03dff | met |
+| first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | db03dff | met |
+| lane peek-to-peek loop | at most 2 cycles | 2, held by the RTL assertion `loop_two_cycles`, which names each stall by its cause; tests/loop_fault.sh (in CI) shows it failing on two copies whose loop takes 3 cycles | bench | b591de5 | met |
 | cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 96,801 after synthesis (97,547 in 2.0), 112,700 standard cells in the final database; R = 1: 84,638 after synthesis (r16) | r27, r16 | 0699960, 9885bb2 | R = 2 as planned |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
@@ -122,11 +123,12 @@ Open:
 - The two throughput-only mutants (the scheduler's lane-table write and
   the packer's entry chain) still survive sign-off's mutant check, since
   the output stays exact. The project's rate check (`make rate-check`,
-  in CI) fails on both, with the workload 1.21% and 2.76% slower
+  in CI) fails on both, with the workload 1.20% and 2.76% slower
   (doc/front_end.rst, Verification).
-- The cycle model predicts 1.888 symbols a cycle for 2.0 and the RTL
-  measures 1.8865 (0.07% lower). A confirmation still falls a cycle
-  apart in about 40% of the groups, untraced.
+- The cycle model predicts 1.888 symbols a cycle and the RTL of db03dff
+  measures 1.8867 (0.06% lower, 371 cycles of the workload). A
+  confirmation still falls a cycle apart in 42% of the confirmed groups,
+  untraced.
 - A lane's replay behind its own replayed group waits until the merge
   has left the older group, where the protocol needs it to wait only
   until the merge has read that group's stored symbols. In
