@@ -288,3 +288,13 @@ reach the stage that measures them.
      - 0 after the fix stage's routing
      - 96,801 cells after synthesis; die 341.82 x 170.91 um; cell area 15,557 um2
      - r27_release.rst
+   * - r28
+     - db03dff through placement, then b591de5 from the clock tree stage in the same build folder (release attempt of version 2.1, not released)
+     - sign-off: SIGNOFF FAIL on the RTL comparison (20 of 17,016 registers, behind the unpaired ``u_runs.stage_total[0][0]``); clocks passes
+     - +11.4
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0 after the fix stage's routing
+     - 97,469 cells after synthesis; die 342.36 x 171.18 um; cell area 15,494 um2
+     - r28_release.rst

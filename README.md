@@ -13,110 +13,111 @@ unit loads the code tables and streams the group selectors on a second
 status. Each lane owns a window buffer, a result buffer and two table
 banks, 16 SRAM macros in all.
 
-![Final layout of run r27, signal layers over the 16 macros](runs/img/final_r27.png)
+![Final layout of run r28, signal layers over the 16 macros](runs/img/final_r28.png)
 
-The picture is the final database of run r27 (runs/r27_release.rst),
-the release attempt of version 2.1 at two ranks a cycle, built by `make
-signoff` from clean checkouts of commits f3da818 and 0699960 and routed
-clean after the timing ECO and the routed fix: the four lanes stand
-along the north edge, lane 0 in the west, and the back end lies under
-them.
+The picture is the final database of run r28 (runs/r28_release.rst),
+the release attempt of version 2.1 at two ranks a cycle, built in one
+build folder from clean checkouts of commits db03dff (through
+placement), f6493d4 (the clock tree) and b591de5 (from global routing
+on), and routed clean after the timing ECO and the routed fix: the four
+lanes stand along the north edge, lane 0 in the west, and the back end
+lies under them.
 
-**Status: version 2.1 (commit 0699960) is not released. Its release
-run r27 ends SIGNOFF FAIL: 27 checks pass, the RTL comparison among
-them for the first time, with signoff/pending empty, and one check
-fails: clocks, on one clock pin's slew at TT (`limit_write_reg/CLK`,
-73.3 ps against 60). Every project check passes. The block is therefore
-not signed off. Version 2.0 (commit 041db18, tag v2.0, run r26, SIGNOFF
-OPEN with only the RTL comparison open) stays the released version, and
-version 1.1 (commit 9885bb2, tag v1.1, one rank a cycle) stays released
-as it was; neither is signed off.**
-
-Version 2.0 sets `RANKS_PER_CYCLE` to 2, the planned setting, and
-changes the speculation after a design review of the change
-(doc/design_review.rst): the scheduler guesses a group's start from a
-running mean group length per code table, each lane's replay store holds
-16 symbols, and the packer keeps a queue of 8 entries and spends up to
-two a cycle (doc/budgets.rst). Version 2.1 mends four faults of the
-lanes and the back end found in simulation (commit db03dff, each with a
-bench case that fails on the earlier RTL), and changes the synthesis
-script, the clock tree and fix stages and the bench. On the RTL of
-db03dff the locked workload run measures 1.8867 symbols a cycle, 1.51 G
-symbols/s at 800 MHz, against the target of 1.8, and every bench run
-passes at R = 2 and at R = 1.
+**Status: version 2.1 (commit b591de5) is not released. Its release
+run r28 ends SIGNOFF FAIL: 27 checks pass, clocks among them, and the
+RTL comparison fails on 20 of 17,016 registers
+(`u_mtf.ahead_count[0]` to `[19]`), all behind the RTL register
+`u_runs.stage_total[0][0]`, which has no partner in the netlist. Every
+project check passes. The block is therefore not signed off. Version
+2.0 (commit 041db18, tag v2.0, run r26, SIGNOFF OPEN with only the RTL
+comparison open) stays the released version, and version 1.1 (commit
+9885bb2, tag v1.1, one rank a cycle) stays released as it was; neither
+is signed off.**
 
 ## Targets and results
 
-Bench figures come from version 2.0's frozen RTL (commit 3fff9ec and
-later, R = 2). The layout figures come from run r27: `make signoff
-THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit
-f3da818, in an empty build folder, through synthesis, placement, clock
-tree, routing and the timing ECO; it stopped in the fix stage's routing,
-and the same command on a clean clone of commit 0699960, in the same
-build folder, resumed from the fix stage through the final stage, the
-views, a full `signoff run` (signoff 1.6d) and the project checks. Its
-figures are in runs/signoff.csv and runs/r27_release.rst. Version 2.0's
-figures (run r26, commit 041db18) are named where they compare.
+Bench figures come from the RTL of commit db03dff (R = 2), which is
+unchanged since. The layout figures come from run r28: in an empty build
+folder, `make place THREADS=8` on a clean clone of commit db03dff, `make
+cts THREADS=8` on the same clone at f6493d4, and `make signoff THREADS=8
+-j2 SIGNOFF_FLAGS=--record` at b591de5, which found every stage through
+the clock tree unchanged and ran from global routing through the final
+stage, the views, a full `signoff run` (signoff 1.6d) and the project
+checks. Its figures are in runs/signoff.csv and runs/r28_release.rst.
+Run r27's figures (version 2.1's synthesis on version 2.0's RTL, commit
+0699960) are named where they compare. Where a cell below names r27, the
+figure was not read again in r28.
 
 | target | specification | measured | run | commit | status |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | +10.9 ps in sign-off (`u_lane_0.u_result.u_macro/rdata_out[32]` to `u_lane_0.end_position[15]_reg`); +228.7 at TT and +320.7 at FF, after the routed fix's 9 capture buffers; version 2.0: +9.7 ps (r26) | r27 | 0699960 | met |
-| hold, both corners | 0 ps | +7.2 ps at FF in both modes (`u_lane_0.resume_error[2]_reg` to `u_lane_0.group_error[2]_reg`), +9.3 at TT, +13.5 at SS; version 2.0 kept 8.1 (r26) | r27 | 0699960 | met |
-| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off, both modes | r27 | 0699960 | met |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | +11.4 ps in sign-off and in the final stage (setup_slack_ns 0.01142 in runs/signoff.csv), with no capture buffer from the routed fix; r27: +10.9 ps | r28 | b591de5 | met |
+| hold, both corners | 0 ps | +8.9 ps at FF (hold_slack_ns 0.008937); r27: +7.2 ps | r28 | b591de5 | met |
+| ring clock | 10 ns | no ring-domain setup or hold miss in sign-off's slack check, both modes | r28 | b591de5 | met |
 | sustained throughput, workload | 0.9 R symbols a cycle, 1.8 at R = 2 | 1.8867 (1.51 G symbols/s at 800 MHz) in the bench; 0.9896 at R = 1; 1.8865 on version 2.0's RTL (r26, r27) | bench | db03dff | met |
 | first-byte latency | at most 16 cycles | 12, the worst over the latency runs, and every run fails above 16 | bench | db03dff | met |
 | lane peek-to-peek loop | at most 2 cycles | 2, held by the RTL assertion `loop_two_cycles`, which names each stall by its cause; tests/loop_fault.sh (in CI) shows it failing on two copies whose loop takes 3 cycles | bench | b591de5 | met |
-| cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 96,801 after synthesis (97,547 in 2.0), 112,700 standard cells in the final database; R = 1: 84,638 after synthesis (r16) | r27, r16 | 0699960, 9885bb2 | R = 2 as planned |
+| cells | about 50,000 (limit file: planned 100,000, synthesis at most 1.5 times that) | R = 2: 97,469 after synthesis (96,801 in r27), 111,681 standard cells in the final database; R = 1: 84,638 after synthesis (r16) | r28, r16 | b591de5, 9885bb2 | R = 2 as planned |
 | macros | 16 to 20, 8 of them buffers | 16 (4 window, 4 result, 8 table banks) | r01 | a6bc065 | met |
 | macro area against four 2048x39s | reported | 13,981 against 13,548 um2 (+3.2%), 15,513 um2 for all 16 | doc/memory_map.rst | 0753a8e | reported |
-| outline | 2:1 at 50% starting utilization of the frozen netlist | die 341.82 x 170.91 um (58,420 um2, goal at most 58,606 passes in sign-off), derived from 2.1's cell area; 2.0's was 342.36 x 171.18 um; cell area 15,557 um2 at the end | r27 | 0699960 | met |
-| scan | 8 balanced chains, both clocks | 8 chains of 2,115 to 2,116 flops (16,924 scan flops), each from and to `clk` flops, the `ring_clk` flops inside chain 3 between two lockup latches; the scan shift simulation passes on every chain, and the floorplan and scan check passes | r27 | 0699960 | met |
-| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10); 668 gates sized to ICGx5 and cloned with 887 more in r27 | r10, r27 | 428183d, 0699960 | met |
-| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | port skew 54.4 ps at SS and 41.4 at TT (0 of 232 port registers over); clock slew 73.3 ps at TT at `limit_write_reg/CLK`, 1 of 16,926 pins over 60 (46.1 ps there in r26) | r27 | 0699960 | **missed: clock slew** |
-| SLVT share | at most 28% of cells | 8.7% of 112,700 standard cells in the final database (LVT 25.9%, RVT 65.5%) | r27 | 0699960 | met |
+| outline | 2:1 at 50% starting utilization of the frozen netlist | die 342.36 x 171.18 um (58,605.2 um2, goal at most 58,606 passes in sign-off), derived from the netlist's cell area (the same as 2.0's); cell area 15,494 um2 at the end | r28 | b591de5 | met |
+| scan | 8 balanced chains, both clocks | 8 chains of 2,118 flops (16,944 scan flops), each from and to `clk` flops, the `ring_clk` flops inside chain 3 between two lockup latches; the scan shift simulation passes on every chain, and the floorplan and scan check passes | r28 | b591de5 | met |
+| clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10); 669 gates sized to ICGx5 and cloned with 946 more in r28 | r10, r28 | 428183d, b591de5 | met |
+| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | sign-off's clock check passes, 16 of 16 items (the values were not read from its report); `clk` latency at SS 314.5 to 453.6 ps (spread 139.1, r27: 227.0); the fix stage read 60.7 ps at SS as the worst register clock slew on its extracted wires; r27 failed at 73.3 ps at TT on `limit_write_reg/CLK` | r28 | b591de5 | met |
+| SLVT share | at most 28% of cells | 10.3% of 111,681 standard cells in the final database (LVT 26.3%, RVT 63.4%) | r28 | b591de5 | met |
 | protocol models | pass | messages: 3.26 M states in 183 s, lane pipeline: 606,058 states in 157 s, no error, both with the lanes' replay store, scaled down to 1 and 2 symbols (`make model`, 5 minutes 53 seconds at two threads, rumur 2025.02.02); each of eight faulted copies fails on the property that it names (`make -C protocol faults`) | make model | be7ebb3 | met, scaled down |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 in sign-off; the two survivors that only lower the rate (the scheduler's lane-table write and the packer's entry chain) are caught by the project's rate check | r27 | 0699960 | met |
-| coverage | 90% of lines and branches | 100% of 1,570 lines, 722 of 723 branches (99.9%), no exclusion | r27 | 0699960 | met |
-| routing | clean | 0 violations after detailed routing (64.0 min, 24.1 GB peak), the ECO's routing of every net (68.6 min, 24.8 GB) and the fix stage's routing of 34 nets (16.9 min, 24.9 GB, second attempt); 0 opens, 0 shorts in sign-off | r27 | 0699960 | met |
-| static IR drop | 2% per rail | 1.16% on VDD and 1.33% on VSS in sign-off; hand-off reports 1.31% and 1.33% on the workload's activity, 1.83% and 1.95% at the default activity (views of r27; 2.0 read 1.42% and 1.48% there) | r27 | 0699960 | met, narrower |
-| power | reported | 102.2 mW at 1.25 ns on the workload's activity (sign-off, TT), 100% of 398,396 pins annotated; leakage 2.2 mW; the macros' part is their Liberty figure, an estimate | r27 | 0699960 | reported |
-| LVS | clean | 0 opens of 114,395 nets, 0 shorts, GDS and database agree; macros black boxes with their LEF pins (sign-off) | r27 | 0699960 | met |
-| DRC | no class beyond a stock block's | passes: 0 judged markers, 47,095 in the rules that stock blocks break (126 of 630 windows) | r27 | 0699960 | met |
-| slew | 320 ps at SS | 0 pins over at any corner, worst 308.9 ps at SS (`_143674_/B`) | r27 | 0699960 | met |
-| RTL against the final netlist | equal | sign-off's comparison passes (7 of 7 items; 16 of 53,343 compare points rest on 20,000 random cycles), also alone on the placed and clock tree databases; equiv passes, and `make check-logic` passes (77,559 logic instances of the placed database, 887 clock gate clones) | r27 | 0699960 | met |
-| gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones), with the sign-off time-outs doubled (`patience = 2`) | r27 | 0699960 | met |
-| CI time | about 20 minutes | 23 minutes 45 seconds in a dry run of 686b390 (version 2.1, empty HOME, on a machine otherwise idle); 22 minutes 2 seconds in a dry run of e2dd951 and 24 minutes 54 seconds in CI's own run of e66e63d (version 2.0); placement at R = 2 (global placement alone 14 to 16 minutes) is most of it | CI, dry run | 686b390, e66e63d | 2 to 5 minutes over the aim |
+| mutants | 26 of 30, 14 of 20 | passes in sign-off with the same three survivors in each draw as r27 (27 of 30 and 17 of 20 there); the two survivors that only lower the rate (the scheduler's lane-table write and the packer's entry chain) are caught by the project's rate check | r28 | b591de5 | met |
+| coverage | 90% of lines and branches | passes in sign-off (r28, figures not read); r27: 100% of 1,570 lines, 722 of 723 branches | r28, r27 | b591de5, 0699960 | met |
+| routing | clean | 0 violations after detailed routing (72.5 min, 24.0 GB peak), the ECO's routing of every net (66.6 min, 25.0 GB) and the fix stage's routing of 2 nets (17.0 min, 23.7 GB); sign-off's routing check passes | r28 | b591de5 | met |
+| static IR drop | 2% per rail | passes in sign-off (r28, figures not read); r27: 1.16% on VDD and 1.33% on VSS in sign-off, hand-off reports 1.31% and 1.33% on the workload, 1.83% and 1.95% at the default activity | r28, r27 | b591de5, 0699960 | met |
+| power | reported | 101.6 mW at 1.25 ns on the workload's activity (sign-off, TT); the macros' part is their Liberty figure, an estimate | r28 | b591de5 | reported |
+| LVS | clean | passes in sign-off, 7 of 7 items; macros black boxes with their LEF pins | r28 | b591de5 | met |
+| DRC | no class beyond a stock block's | passes: 44,857 markers in the 16 rules that stock blocks break, not judged (126 of 630 windows) | r28 | b591de5 | met |
+| slew | 320 ps at SS | sign-off's electrical check passes, 13 of 13 items (the values were not read) | r28 | b591de5 | met |
+| RTL against the final netlist | equal | **fails** in sign-off: 20 of 17,016 registers (`u_mtf.ahead_count[0]` to `[19]`) differ, all behind `u_runs.stage_total[0][0]`, which has no partner in the netlist (runs/r28_release.rst); equiv passes, and `make check-logic` passes | r28 | b591de5 | **missed** |
+| gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones) | r28 | b591de5 | met |
+| CI time | about 20 minutes | 30 minutes 5 seconds in a dry run of b591de5 (empty HOME), beside run r28's detailed routing on the same machine; 23 minutes 45 seconds in a dry run of 686b390 on an idle machine | CI, dry run | b591de5, 686b390 | over the aim |
 
-Sign-off of run r27 passed lock, design, bench, size, structure, coverage, crossings, equiv, rtl, grid, LVS, placement, electrical, parasitics, slack, corners, exceptions, constrained, sdc, power, DRC, macros, mutants, routing, IR drop, gate-level simulation and goals (27 checks), and failed clocks: `slew/func/TT` and `slew/shift/TT` read 73.3 ps at `limit_write_reg/CLK` against 60, 1 of 16,926 clock pins over. SIGNOFF FAIL. frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record check N/A, since the run wrote runs/signoff.csv). Every project check of `make signoff` passed; it ended with exit status 2, from the verdict.
+Sign-off of run r28 passed lock, design, bench, size, structure, coverage, grid, equiv, LVS, crossings, placement, electrical, parasitics, slack, corners, power, DRC, macros, mutants, exceptions, clocks, constrained, sdc, routing, IR drop, gate-level simulation and goals (27 checks), and failed rtl: 20 of 17,016 registers' next states differ, all through `u_runs.stage_total[0][0]`, an RTL register without a partner. SIGNOFF FAIL. frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record check N/A, since the run wrote runs/signoff.csv). Every project check of `make signoff` passed; it ended with exit status 2, from the verdict.
 
 ## Closed and open
 
-Closed for version 2.1: sign-off's RTL comparison, at its cause in
-synthesis. Yosys's memory passes had widened the packer's queue and the
-run counter's stage registers into words of four and two entries, so
-the netlist's registers carried other names and bits than the RTL's;
-synthesis now maps every register array word by word before those
-passes (runs/r27_release.rst), and the comparison passes on the placed,
-clock tree and final databases with signoff/pending empty. The clock
-tree stage skews the gates whose enables still miss, as the timing ECO
-does (doc/floorplan.rst, Clock tree). The bench has a case for a replay
-behind a replayed group (`replay_behind`, in the `late_guess` run), and
-the merge probe counts the sequence in every run (doc/protocol.rst).
-In run r27 setup (+10.9 ps at SS), hold (+7.2 ps at FF), slew, port
-skew, routing, DRC, LVS, IR drop, power, gate-level simulation, mutants,
-coverage and the throughput goal pass in sign-off.
+Closed for version 2.1:
+
+- Four RTL faults found in simulation, mended at commit db03dff, each
+  with a bench case that fails on the earlier RTL and passes now: a lane
+  that stopped on the long-code path hung the merge (`long_end`,
+  `long_unused` in the codes run), a lane holding its predecessor's end
+  ahead of its pointer compared it only after every second entry and
+  replayed (a fifth `aligned_codes` block at `MARGIN` 192), `STATUS`
+  showed a front-end error after a run overflow (`errors_overflow`),
+  and the loop assertion could not fail (tests/loop_fault.sh, in CI).
+  doc/lanes.rst and doc/back_end.rst state the new behaviour.
+- The documents: a core reset minimum of 40 ns (4 `ring_clk` periods),
+  a ring node that holds two frames and the last byte of a third, the
+  `result` crossing's reason, and the interface's gaps (when `STATUS`
+  shows an error, forbidden selectors and table beats, sources around a
+  core reset, the ring clock's range, left-out second symbols, and time
+  bounds at the ports).
+- Clock slew at TT: the clock tree and fix stages give a far register on
+  a branch net a buffer of its own (flow/clock_sinks.tcl; none was found
+  in r28), and sign-off's clock check passes in r28.
+- Synthesis maps every register array word by word (runs/r27_release.rst),
+  the clock tree stage skews the gates whose enables still miss, and the
+  bench has the `replay_behind` case.
+
+In run r28 setup (+11.4 ps at SS), hold (+8.9 ps at FF), clocks, slew,
+routing, DRC, LVS, IR drop, power, gate-level simulation, mutants,
+coverage and the goals pass in sign-off; the RTL comparison fails.
 
 Closed for version 2.0 and unchanged since, unless listed below: the
 move to two ranks a cycle, with its throughput measured by the probe
 cause by cause and the cycle model's gap to the RTL traced
 (doc/budgets.rst), the changed speculation and its design review with
-its bench runs, the RTL freeze (3fff9ec) and the outline derived from
-it, the bench at R = 1 and the rate check in CI, and the protocol models
-with the lanes' replay store. Closed at version 1.1 and unchanged since:
-the specification and interface, the reference model and the generated
-cases, the testbench, the floorplan, the power grid, eight scan chains
-with lockup latches and their shift simulation, port buffers, and the
-hand-off scripts and documents.
+its bench runs, the bench at R = 1 and the rate check in CI, and the
+protocol models with the lanes' replay store. Closed at version 1.1 and
+unchanged since: the reference model, the floorplan, the power grid,
+eight scan chains with lockup latches and their shift simulation, port
+buffers, and the hand-off scripts.
 
 Open:
 
@@ -143,33 +144,35 @@ Open:
 - The timing ECO still puts its slew buffers beside the driver, and the
   routed fix stage then moves the load of the worst such nets to a
   buffer at their centre; doing that inside the ECO is not yet done.
-- Clock slew (fails sign-off): in run r27 `limit_write_reg` hangs on
-  the level-4 clock net `clknet_4_15__leaf_clk_regs` with ten leaf
-  buffers and an inverter load, while it sits about 86 um from the net's
-  `BUFx12` driver (at 232.3, 139.9 um against 248.6, 70.2 um); its clock
-  pin reads 73.3 ps of slew at TT against 60. It was the worst clock pin
-  in run r26 too, at 46.1 ps. It stays where the tree builder put it,
-  and no later stage of the flow checks clock slew. A fix needs the register on a leaf
-  buffer near it, or a buffer of its own, before the ECO, and a new run.
-- Margins narrowed in run r27 against r26: port skew at SS 54.4 ps
-  (31.7), the default-activity IR drop on VSS 1.95% (1.48%), hold at FF
-  7.2 ps (8.1). All pass.
-- The fix stage's routing stopped once on a pin without an access
-  point; it now routes in attempts, and the second attempt of run r27
-  routed clean. Run r27 therefore resumed from the fix stage in the
-  build folder of its first part, and no run of 0699960 from an empty
-  build folder was made.
-- The die is derived from the netlist's cell area, so version 2.1's
-  outline (341.82 x 170.91 um) is 0.32% smaller than 2.0's, not kept
-  as it was.
-- CI time: a dry run of 686b390 passed in 23 minutes 45 seconds, and
-  CI's own run of e66e63d took 24 minutes 54 seconds, 2 to 5 minutes over
-  the aim of 20. Placement at R = 2 is most of it, and CI
-  runs the release flow's own placement, so it was not shortened.
-- The RTL comparison leaves 16 of 53,343 compare points undecided (each
-  lane's `resume_error[2]`, `resume_error[4]`, `scan_base[0]` and
-  `scan_next[0]`); they rest on its 20,000 random cycles, as sign-off's
-  note says.
+- RTL comparison (fails sign-off in r28): 20 of 17,016 registers
+  (`u_mtf.ahead_count[0]` to `[19]`) differ, all behind the RTL register
+  `u_runs.stage_total[0][0]`, which has no partner in the netlist. In
+  the RTL `stage_total[0][19:0]` always equals `stage_share[0]`, and the
+  netlist keeps one register for both, with neither name kept on bits 0
+  to 19 (runs/r28_release.rst). The same equality held in r27, where the
+  comparison passed. The cause was read from the synthesis log and
+  netlist only; no fix has been tried, and a fix needs a new layout.
+  The comparison also leaves 75 points undecided on random cycles (16 in
+  r27), in `list_bytes`, `u_mtf.g_bank.entries`, the merge's `position`
+  and the lanes' `pointer` besides r27's.
+- The far clock sink step found no pin in r28, where `limit_write_reg`
+  placed on an ordinary leaf net; it has not yet acted on a layout. The
+  per-item values of sign-off's clock, electrical, IR and DRC checks of
+  r28, and its hand-off IR reports, were not read.
+- Run r28 was built in one build folder from three commits: every stage
+  ran once, and each later commit left the inputs of the earlier stages
+  unchanged. No run of b591de5 from an empty build folder was made.
+- CI time: a dry run of b591de5 passed in 30 minutes 5 seconds, beside
+  run r28's detailed routing on the same machine; a dry run of 686b390
+  on an idle machine took 23 minutes 45 seconds. Both are over the aim of
+  20. Placement at R = 2 is most of it, and CI runs the release flow's
+  own placement, so it was not shortened.
+- Case `long_end` differs from the geometry first described for its
+  fault: with a group holding only end-of-block followed by zero bits,
+  the zeros decode as a 3-bit code and the lane ends in a short entry,
+  so the case ends end-of-block one bit before the last word, and the
+  lane stops on an escape whose 9-bit code runs past it
+  (tests/cases/README.md).
 
 ## Hand-off
 
@@ -231,9 +234,11 @@ Detailed routing runs on gcells twice the global router's and peaked
 at 21.1 GB at eight threads on run r16's global routes (run r17; 38.1 GB
 on the global router's gcells), so leave it that much memory. A clean
 `make signoff` of version 2.0 takes 4 hours 38 minutes at eight threads (run
-r26); run r27 took 3 hours 47 minutes to the fix stage's routing and
-1 hour 24 minutes from the fix stage to its end. In run r26 the sign-off command, with the views and the project
-checks beside it, takes 46 minutes. `RANKS_PER_CYCLE` is set in
+r26); run r28 took 28 minutes through placement, 13 minutes for the
+clock tree and 4 hours 13 minutes from global routing to the verdict,
+with its detailed routes at 72.5 and 66.6 minutes and a peak of 25.0 GB.
+In run r28 the sign-off command, with the views and the project checks
+beside it, takes 54 minutes. `RANKS_PER_CYCLE` is set in
 `rtl/taree.sv` and `flow/config.mk`.
 
 The block is one flat level, so flat timing is the sign-off command's
@@ -257,12 +262,15 @@ runs/.
 
 ## RTL freeze
 
-The RTL of version 2.0 is frozen as of commit 3fff9ec. After it, an RTL
-change needs a reason from a report, a review or a failing test. The
+The RTL of version 2.0 was frozen as of commit 3fff9ec. After it, an RTL
+change needs a reason from a report, a review or a failing test. Version
+2.1 changes it once, at commit db03dff, for four faults that failing
+bench cases show (Closed and open, above). The
 last changes before freeze were the reviewed speculation change, the
 list, run counter and packer changes for placed timing (run r21), and
 the lanes' constant result bit (run r20). The die outline that the
 frozen netlist yields at 50% starting utilization is 342.36 x 171.18 um
-in version 2.0 and 341.82 x 170.91 um with version 2.1's synthesis,
+in version 2.0 and with the RTL of db03dff (341.82 x 170.91 um with
+version 2.1's synthesis of version 2.0's RTL),
 derived in doc/floorplan.rst (Outline). Version 1.1's RTL was frozen at
 commit 1b791a1, with an outline of 332.64 x 166.32 um.
