@@ -103,8 +103,10 @@ since the run wrote runs/signoff.csv.
 The comparison's point list names as unmatched the 20 registers
 ``u_mtf.ahead_count[0]`` to ``[19]``, which the move-to-front list loads
 from the run counter's ``stage_share[0]``. The netlist of this synthesis
-has no register named ``u_runs.stage_share`` and, of ``stage_total[0]``,
-only bits 20 and 21. In the RTL ``stage_total[0][19:0]`` always equals
+has no register named ``u_runs.stage_share``: its 40 bits are named after
+the top's wire ``runs_share`` (``runs_share[0]_reg`` to
+``runs_share[39]_reg``), which the run counter's output drives. Of
+``stage_total[0]`` it keeps only bits 20 and 21. In the RTL ``stage_total[0][19:0]`` always equals
 ``stage_share[0]``, since the first rank's total is its own share, so
 synthesis keeps one register for both. The comparison then finds no
 partner for ``stage_total[0][0]``. In run r27 the same equality held

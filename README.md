@@ -148,8 +148,9 @@ Open:
   (`u_mtf.ahead_count[0]` to `[19]`) differ, all behind the RTL register
   `u_runs.stage_total[0][0]`, which has no partner in the netlist. In
   the RTL `stage_total[0][19:0]` always equals `stage_share[0]`, and the
-  netlist keeps one register for both, with neither name kept on bits 0
-  to 19 (runs/r28_release.rst). The same equality held in r27, where the
+  netlist keeps one register for both, named after the top's wire
+  `runs_share` (`runs_share[0]_reg` to `[39]_reg`), so neither RTL name
+  is kept (runs/r28_release.rst). The same equality held in r27, where the
   comparison passed. The cause was read from the synthesis log and
   netlist only; no fix has been tried, and a fix needs a new layout.
   The comparison also leaves 75 points undecided on random cycles (16 in
