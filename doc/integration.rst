@@ -9,24 +9,24 @@ views and the make targets that build them are listed in the Hand-off
 views document.
 
 These notes describe version 2.1, at two ranks a cycle
-(``RANKS_PER_CYCLE`` = 2). Its figures are those of run r27, the
-release attempt of version 2.1 (commit 0699960, not released), unless
-another run is named: the outline, pins, macros and supply straps from
-its final database, timing and drop from its views. Sign-off of run r27
-ends SIGNOFF FAIL on one clock pin's slew (Open items); the RTL
-comparison passes. Version 2.0 (run r26, commit 041db18, tag v2.0) is
-the released version, with a die of 342.36 x 171.18 um and the same
-ports. Figures of version 1.1
+(``RANKS_PER_CYCLE`` = 2). Its figures are those of run r28, the
+release attempt of version 2.1 (RTL of commit db03dff, flow of commit
+b591de5, not released), unless another run is named: the outline, pins,
+macros and supply straps from its final database and abstract, timing
+and drop from its views. Sign-off of run r28 ends SIGNOFF FAIL on the
+RTL comparison alone (Open items). The clock check, which failed in run
+r27, passes. Version 2.0 (run r26, commit 041db18, tag v2.0) is the
+released version, with the same die and ports. Figures of version 1.1
 come from run r16, its release run (commit 9885bb2, one rank a cycle),
 and are kept only for comparison.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 341.82 x 170.91 um, twice as wide as it is
-tall, with its core inset 2.16 um on every side (run r27). Version 2.0
-measured 342.36 x 171.18 um; the outline follows the netlist's cell area
-at 50% starting utilization, which fell 0.54% in version 2.1. Its origin is
+The block is a rectangle of 342.36 x 171.18 um, twice as wide as it is
+tall, with its core inset 2.16 um on every side (run r28). The outline
+follows the netlist's cell area at 50% starting utilization and matches
+that of version 2.0. Run r27 measured 341.82 x 170.91 um. Its origin is
 the lower left corner of the LEF outline, and every signal pin touches an
 edge.
 
@@ -43,32 +43,32 @@ edge.
      - ``cmp_*``
      - 67
      - M4
-     - y 13.5 to 68.3
+     - y 51.4 to 68.5
    * - west
      - ``tbl_*``
      - 69
      - M4
-     - y 20.1 to 41.1
+     - y 56.0 to 68.6
    * - east
      - ``out_*``
      - 71
      - M4
-     - y 21.1 to 36.4
+     - y 28.9 to 158.3
    * - south
      - ``ring_*`` (with ``ring_clk`` and ``ring_rst_n``), ``rst_n``
      - 23
      - M5
-     - x 131.0 to 133.1
+     - x 131.2 to 133.4
    * - south
      - ``clk``
      - 1
      - M5
-     - x 170.89
+     - x 171.18
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
      - M5
-     - x 171.9 to 210.8
+     - x 172.2 to 211.1
    * - north
      - none
      - 0
@@ -78,11 +78,10 @@ edge.
 Pins on M4 are 0.024 um tall and reach 0.084 um into the block. Pins on
 M5 are 0.024 um wide and reach 0.084 um in, except ``clk``, which
 reaches 0.4 um. Each lies on its layer's routing track. The counts and
-spans are those of run r27's final database, which every later stage
-keeps to the final database. The flow places the pins again after the first
+spans are the pin centres in the abstract of run r28. The flow places the pins again after the first
 global placement, next to the cells behind them, so they can move when
 the flow is run again, within these bounds: the west ports below the lane macros (y up
-to 68.35 um), the east ports anywhere on the east edge, ``clk`` at the
+to 68.64 um in run r28), the east ports anywhere on the east edge, ``clk`` at the
 centre of the south edge, the ring ports and resets within 40 um west
 of it, and the scan ports within 40 um east of it. Take the positions
 from the LEF of the database that you integrate.
@@ -96,8 +95,8 @@ may cross it below M9. M9 carries only the block's supply pins. Inside the
 block every macro has a halo of 2 um that holds no standard cell, and the
 block needs nothing from the tile around its edges beyond a clear path to
 each pin on its own layer. The 16 macros stand in the north half of the
-block, between y 68.35 and 168.67 um, four lanes side by side with
-lane 0 in the west (run r27).
+block, between y 68.64 and 168.96 um, four lanes side by side with
+lane 0 in the west (run r28).
 
 Clocks
 ------
