@@ -111,20 +111,21 @@ Clocks
      - tree
    * - ``clk``
      - 1.25 ns
-     - south, x 170.89 um
-     - built inside the block from the pin. Latency at SS is 305.1 to
-       532.0 ps over 16,826 sinks, 377.2 ps on average (clock report
-       of run r27's final database). Sign-off puts the mean of its 232 port registers
-       at 350.0 ps at SS, and every port register within 54.4 ps of
-       it. Clock slew at TT is 73.3 ps at ``limit_write_reg/CLK``,
-       over the limit of 60 (Open items), and at most 60 elsewhere.
+     - south, x 171.18 um
+     - built inside the block from the pin. Latency at SS is 314.5 to
+       453.6 ps over 16,846 sinks, 366.2 ps on average (clock report
+       of run r28's final database). Sign-off puts the mean of its 232
+       port registers at 334.0 ps at SS, and every port register within
+       24.0 ps of it. Clock slew at TT is at most 54.9 ps, at
+       ``u_packer.skid_count[1]_reg/CLK``, against the limit of 60.
    * - ``ring_clk``
      - 10 ns
-     - south, x 133.07 um
+     - south, x 133.36 um
      - built inside the block, for the 100 flops of the ring node.
-       Latency at SS is 88.6 to 102.6 ps, 92.6 ps on average.
-       Sign-off puts its 75 port registers at 88.0 ps on
-       average at SS, all within 3.7 ps of it.
+       Latency at SS is 88.6 to 102.6 ps, 92.6 ps on average (run r27,
+       not read again for run r28). Sign-off of run r28 puts its 75
+       port registers at 88.8 ps on average at SS, all within 3.3 ps
+       of it.
 
 The two clocks are asynchronous in the functional mode. Every signal that
 crosses between them goes through a synchronizer inside the block, so the
@@ -279,8 +280,8 @@ Scan
 ----
 
 The block holds eight scan chains between ``scan_in[7:0]`` and
-``scan_out[7:0]``, with 2,115 or 2,116 flops each and 16,924 in all (run
-r27, as the placement stage stitches them). ``scan_en`` selects the shift path of every flop and opens every
+``scan_out[7:0]``, with 2,118 flops each and 16,944 in all (run r28, as
+the placement stage stitches them). ``scan_en`` selects the shift path of every flop and opens every
 clock gate. In the functional mode hold ``scan_en`` at 0, and ``scan_in``
 and ``scan_out`` carry nothing.
 
@@ -297,30 +298,31 @@ lie inside chain 3, with a lock-up latch wherever the chain passes between
 clock tree is the later one, and the tester sees only ``clk`` flops at the
 chain ends. The Back end document (Scan chains) gives the order. The scan
 shift simulation passes on every chain of the final database of run
-r27, with 16,924 of 16,924 scan flops and both lock-up latches on a
-chain.
+r28, with 2,118 flops on each chain and both lock-up latches on
+chain 3.
 
 Power
 -----
 
 The ``VDD`` and ``VSS`` pins are the block's own M9 straps, 62 of each
-in run r27, vertical across the whole outline, 1.6 um wide, with the nets
+in run r28, vertical across the whole outline, 1.6 um wide, with the nets
 alternating every 2.7 um. The first strap from the west is ``VSS`` at
 x 5.36 um and the last is ``VDD`` at x 337.46 um (left edges). Connect
 the tile's grid to every strap. The block is fed only through these
 pins, at 0.63 V at the slow corner.
 
-The static drop in the views of run r27 is 1.31% on ``VDD`` (8.23 mV)
-and 1.33% on ``VSS`` (8.39 mV) of 0.63 V at SS on the workload's
-activity, and 1.83% and 1.95% at the default activity, against the
-specification's 2% per rail. On the workload it is worst at the lane 0
+The static drop in the views of run r28 is 1.30% on ``VDD`` (8.19 mV)
+and 1.41% on ``VSS`` (8.88 mV) of 0.63 V at SS on the workload's
+activity, against the specification's 2% per rail. At the default
+activity it is 1.81% on ``VDD`` and 2.19% on ``VSS`` (13.79 mV), over
+the limit (Open items). On the workload it is worst at the lane 0
 result buffer on ``VDD`` and at a macro clock buffer in lane 1
 on ``VSS`` (Hand-off views, Static IR drop). Each macro is taken at
 2 mW and the supplies are held ideal at the M9 pins. Sign-off
-reads 1.16% on ``VDD`` (8.09 mV, at the clock buffer
-``clkbuf_4_5__f_clk``) and 1.33% on ``VSS`` (9.30 mV) of the
+reads 1.20% on ``VDD`` (8.4 mV, at the clock buffer
+``macro_clock_buffer_617487``) and 1.41% on ``VSS`` (9.86 mV) of the
 typical 0.7 V, on its own simulation of the workload at TT. The block
-draws 102.2 mW at TT in the workload (97.52 mW in run r16), and the
+draws 101.6 mW at TT in the workload (97.52 mW in run r16), and the
 macros' share of it rests on their Liberty figures, an estimate.
 The block takes the whole 2% at its own level. The tile's drop adds to
 the block's, so the tile must hold its own share of the chip's budget
