@@ -331,7 +331,7 @@ apart from the block's.
 Open items
 ----------
 
-These items stand open after run r27, with its figures unless another
+These items stand open after run r28, with its figures unless another
 run is named.
 
 .. list-table::
@@ -340,41 +340,53 @@ run is named.
 
    * - item
      - figure
-   * - clock slew
-     - Sign-off fails on one clock pin: ``limit_write_reg/CLK`` reads
-       73.3 ps of slew at TT against 60. The register hangs on a level-4
-       net of the ``clk`` tree, about 86 um from its driver. Every other
-       clock pin is within the limit. The block is not signed off until
-       this is mended in the clock tree and a new run passes.
+   * - RTL comparison
+     - Sign-off fails on the comparison of the final netlist with the RTL:
+       the next states of 20 of 17,016 registers differ, the move-to-front
+       list's ``u_mtf.ahead_count[0]`` to ``[19]``, which load from the run
+       counter's ``stage_share[0]``. Synthesis keeps one register for
+       ``stage_share[0]`` and ``stage_total[0][19:0]``, which are always
+       equal in the RTL, and the comparison then finds no partner for
+       ``u_runs.stage_total[0][0]``. The block is not signed off until the
+       merged register is paired and a new run passes.
    * - setup margin
-     - Setup at SS is met with 10.9 ps to spare, on lane 0's result
-       buffer read into ``u_lane_0.end_position[15]_reg``, after the fix
-       stage's capture buffers on seven of the clock tree's leaf nets.
-       Setup at FF (+320.7 ps) and in the shift mode passes with wide
-       margins.
+     - Setup at SS is met with 11.4 ps to spare, from
+       ``u_lane_1.ahead_reg`` into the address pin ``addr_in[5]`` of
+       lane 1's bank B macro, so the figure rests on the macro's timing
+       model. The fix stage added no capture buffer. Setup at FF
+       (+398.5 ps) and in the shift mode passes with wide margins.
    * - hold margin
-     - Hold is met at every corner in both modes, with 7.2 ps left at
-       FF (13.5 ps at SS), against 8.1 ps in run r26. Flat timing at a
+     - Hold is met at every corner in both modes, with 8.9 ps left at
+       FF (22.4 ps at SS), against 7.2 ps in run r27. Flat timing at a
        top may read hold inside the block a few picoseconds worse than
        the block's own sign-off does. Time the block flat at the top,
        or allow for it.
+   * - static drop at the default activity
+     - At the default activity the views read 2.19% on ``VSS``
+       (13.79 mV at cell ``_151183_``, near the south edge), over the
+       specification's 2%. The workload's drop, the hand-off figure, and
+       sign-off's drop are within it. The cause of the rise from run r27
+       (1.95%) is not traced.
    * - ECO routing
      - Routing only the nets that the ECO changed does not converge
        (1.6 million markers in its first iteration, in runs r09 and r10),
-       so the ECO routes every net again from its guides (68.6 minutes at 8 threads and 24.8 GB at the peak in run r27).
-       The fix stage after it routes only its changed nets, in attempts
-       (34 nets in the second attempt of run r27).
+       so the ECO routes every net again from its guides (66.6 minutes at
+       8 threads and 25.0 GB at the peak in run r28, after 72.5 minutes
+       for the first detailed route). The fix stage after it routes only
+       its changed nets, in attempts (2 nets in 17.0 minutes in the first
+       attempt of run r28).
 
-Sign-off of run r27 ends SIGNOFF FAIL on that clock pin. Setup, hold, slew
-(worst 308.9 ps at SS against 320), port skew (54.4 ps at SS against
-62.5), the constraints, the static drop and the RTL comparison pass.
+Sign-off of run r28 ends SIGNOFF FAIL on the RTL comparison. Setup, hold,
+slew (worst 307 ps at SS against 320), clocks (port skew 24.0 ps at SS
+against 62.5, clock slew 54.9 ps at TT against 60), the constraints and
+the static drop pass.
 
-DRC passes in run r27, with 0 judged markers and 47,095 in the rules
+DRC passes in run r28, with 0 judged markers and 44,857 in the rules
 that stock blocks break: the GDS leaves the four SRAM macro cells empty,
 to be replaced by the SRAMs' own layout, and sign-off takes them as
-black boxes with their LEF pins. LVS passes with 0 opens of 114,395
+black boxes with their LEF pins. LVS passes with 0 opens of 113,367
 nets and 0 shorts.
 
 Gate-level simulation on the synthesis and final netlists passes
-all 24 runs in run r27. The sign-off configuration doubles the
+all 24 runs in run r28. The sign-off configuration doubles the
 simulation time-outs.
