@@ -115,21 +115,21 @@ written. It counts from time zero to the end of the run, so the reset
 and the two table loads are in the average. In run r24 (version 2.0,
 the RTL of commit 3fff9ec) the run took about 667,000 core cycles,
 0.83 ms, and measured 1.8865 symbols a cycle, as that RTL does in the
-bench. The RTL of commit db03dff reads 1.8867 in the bench, and no
-netlist of it has been simulated yet. On run r24's final netlist the
-build took 5.0 minutes and the run 7.4 minutes, and the file holds 43 MB. The
-IR session, which solves each rail twice, then took 4.9 minutes. The
+bench. On run r28's final netlist (the RTL of commit db03dff) the run
+took 666,842 core cycles and measured 1.8867 symbols a cycle, as that
+RTL does in the bench. There the build took 8.3 minutes and the run
+14.0 minutes, and the file holds 43 MB. The IR session, which solves
+each rail twice, then took 7.0 minutes. The
 stage reruns when the content of the final netlist, the testbench, the
 macro models, the workload case, design.json or the scripts changes.
 
-Figures from the views of run r27
+Figures from the views of run r28
 ---------------------------------
 
-The views below were built by ``make signoff`` (run r27, the release
-attempt of version 2.1, commit 0699960, not released), beside the
-sign-off command. The activity simulation built in 6.4 minutes, so that
-the whole of the views took about half an hour at eight threads with two
-jobs, beside the sign-off command.
+The views below were built by ``make signoff`` (run r28, the release
+attempt of version 2.1, RTL of commit db03dff, flow of commit b591de5,
+not released), beside the sign-off command. The whole of the views took
+about half an hour at eight threads with two jobs.
 
 .. list-table::
    :header-rows: 1
@@ -140,33 +140,33 @@ jobs, beside the sign-off command.
      - hold
      - total negative slack, setup and hold
    * - ``func`` at SS
-     - 10.9 ps
-     - 13.5 ps
+     - 11.4 ps
+     - 22.4 ps
      - 0, 0
    * - ``func`` at FF
-     - 321.8 ps
-     - 7.2 ps
+     - 398.5 ps
+     - 8.9 ps
      - 0, 0
    * - ``shift`` at SS
-     - 4,340.2 ps
-     - 13.5 ps
+     - 4,335.9 ps
+     - 22.4 ps
      - 0, 0
    * - ``shift`` at FF
-     - 4,481.7 ps
-     - 7.2 ps
+     - 4,496.8 ps
+     - 8.9 ps
      - 0, 0
 
-The worst setup path runs from the lane 0 result buffer's read data
-into ``u_lane_0.end_position[15]_reg``, whose leaf of the clock tree the
-fix stage delays with capture buffers. The same sessions on run r26's
-final database (version 2.0, tag v2.0) read +9.7 ps of setup and 8.1 ps
-of hold at FF.
+The worst setup path runs from ``u_lane_1.ahead_reg`` into the address
+pin ``addr_in[5]`` of lane 1's bank B macro, so its slack rests on the
+macro's timing model (Estimates). The same sessions on run r27's final
+database read +10.9 ps of setup at SS and 7.2 ps of hold at FF, and on
+run r26's (version 2.0, tag v2.0) +9.7 ps and 8.1 ps.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The IR figures below are at SS, 0.63 V, with 2 mW in every macro. The
-workload rows are the hand-off figure. The rows of runs r27 and r26 come
+workload rows are the hand-off figure. The rows of runs r28, r27 and r26 come
 from ``make ir`` on their final databases, with the activity file of
 ``make activity``. The rows of
 run r16 (version 1.1, the grid before the change described below) come
@@ -181,6 +181,19 @@ from the same session on run r16's final database.
      - VDD
      - VSS
      - worst place
+   * - r28
+     - workload
+     - 1.30%
+     - 1.41%
+     - VDD at the lane 0 result buffer ``u_lane_0.u_result.u_macro``
+       (5.2, 77.2) um, VSS at clock buffer ``macro_clock_buffer_917490``
+       (80.6, 84.2) um
+   * - r28
+     - default
+     - 1.81%
+     - 2.19%
+     - VDD at cell ``_151333_`` (161.7, 10.5) um, VSS at cell
+       ``_151183_`` (160.2, 20.5) um, both near the south edge
    * - r27
      - workload
      - 1.31%
@@ -220,13 +233,14 @@ from the same session on run r16's final database.
      - VDD at buffer ``wire23138`` beside ``clkbuf_leaf_45_clk``, VSS at
        (219.9, 94.5) um east of the lane 3 window buffer
 
-Every row meets the specification's 2% per rail except the default
-activity on the run r16 grid. The default activity of run r27 leaves
-only 0.05% of margin on VSS; the cause of the rise from run r26 is not
-traced. Sign-off of run r27 reads 1.16% on VDD and
-1.33% on VSS, on its own simulation of the workload at TT, 0.7 V. The difference between the two activities is the standard
-cells' power: 14.3 mW on the workload against 46.7 mW at the default
-activity in run r26, both at SS. Each report gives its power table and
+Every workload row meets the specification's 2% per rail. At the
+default activity, run r28 reads 2.19% on VSS and run r16 2.05% on VDD,
+over the limit. The default activity's VSS drop has risen from 1.48% in
+run r26 and 1.95% in run r27, and the cause is not traced. Sign-off of
+run r28 reads 1.20% on VDD and 1.41% on VSS, on its own simulation of
+the workload at TT, 0.7 V. The difference between the two activities is
+the standard cells' power: 14.0 mW on the workload against 72.9 mW at
+the default activity in run r28, both at SS. Each report gives its power table and
 the annotation count.
 
 In run r16, the drop under ``clkbuf_leaf_45_clk`` was the grid's. The
@@ -263,19 +277,19 @@ Open
 * The timer gives the read outputs of the 16 macros, and the cell pins
   on their nets, no activity at all, from the simulation or by default,
   so the cells that they drive draw nothing in either IR analysis. The
-  IR report counts them among its pins without activity, 4,935 in run
-  r27 (4,721 in run r26).
-* The views rest on a layout whose sign-off ends SIGNOFF FAIL, on one
-  clock pin's slew (``limit_write_reg/CLK``, 73.3 ps at TT against 60). The
-  open items and their figures are listed in the Integration notes
+  IR report counts them among its pins without activity, 4,821 in run
+  r28 (4,935 in run r27).
+* The views rest on a layout whose sign-off ends SIGNOFF FAIL, on the
+  RTL comparison alone (20 registers ``u_mtf.ahead_count[0]`` to
+  ``[19]``). The clock check passes. The open items and their figures are listed in the Integration notes
   (Open items).
 * The shift SDC holds ``scan_en`` at 1 at the port. OpenSTA then holds
   every clock gate's SE at 1 too and passes no clock edge through the
   gate, so a shift session that reads the SDC as written leaves the
   registers behind the gates untimed. The views' shift session
   therefore holds ``scan_en`` at 1 on the scan flops' SE pins instead,
-  for its reports only (the written SDC keeps the port). In run r26
-  it held the 16,940 scan flops' SE pins and read 8.1 ps of hold at FF
-  and 26.3 ps at SS, the same as the functional sessions. In run r16, before the change, the
+  for its reports only (the written SDC keeps the port). In run r28
+  it held the 16,944 scan flops' SE pins and read 8.9 ps of hold at FF
+  and 22.4 ps at SS, the same as the functional sessions. In run r16, before the change, the
   shift session read 10.3 ps of hold at FF where sign-off read 3.2 ps.
   A top that times the block in shift with OpenSTA needs the same.
