@@ -171,9 +171,14 @@ check passes, and ``make check-logic`` passes. The clock report reads:
    clock: clk      ss  16846 sinks, latency min 314.5 mean 366.2 max 453.6 ps, spread 139.1 ps
    clock: clk      ff  16846 sinks, latency min 193.1 mean 224.3 max 304.4 ps, spread 111.3 ps
 
-Not read in this session: the per-item values of sign-off's clock,
-electrical, IR drop and DRC checks (their verdicts are in the summary
-above), and the hand-off IR reports. The layout picture
+From the hand-off views of this run: every ``clk`` port register lies
+within 24.0 ps of their mean (334.0 ps at SS), the worst clock slew at
+TT is 54.9 ps (``u_packer.skid_count[1]_reg/CLK``), and the static drop
+is 1.30% on VDD and 1.41% on VSS on the workload's activity, 1.81% and
+2.19% at the default activity. The VSS figure at the default activity is
+over the 2% of the specification (r27: 1.95%, r26: 1.48%), untraced.
+Sign-off's own IR check reads 1.20% and 1.41% and passes. Not read:
+sign-off's own per-item values of its clock and electrical checks. The layout picture
 (runs/img/final_r28.png) comes from ``make picture
 PICTURE_HEAT_MAP=none`` on this run's final database. A CI dry run of
 commit b591de5 passed in 30 minutes 5 seconds with an empty HOME,

@@ -62,13 +62,13 @@ figure was not read again in r28.
 | outline | 2:1 at 50% starting utilization of the frozen netlist | die 342.36 x 171.18 um (58,605.2 um2, goal at most 58,606 passes in sign-off), derived from the netlist's cell area (the same as 2.0's); cell area 15,494 um2 at the end | r28 | b591de5 | met |
 | scan | 8 balanced chains, both clocks | 8 chains of 2,118 flops (16,944 scan flops), each from and to `clk` flops, the `ring_clk` flops inside chain 3 between two lockup latches; the scan shift simulation passes on every chain, and the floorplan and scan check passes | r28 | b591de5 | met |
 | clock gating | throughout | 14,219 of 15,569 flops behind 634 gates (r10); 669 gates sized to ICGx5 and cloned with 946 more in r28 | r10, r28 | 428183d, b591de5 | met |
-| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | sign-off's clock check passes, 16 of 16 items (the values were not read from its report); `clk` latency at SS 314.5 to 453.6 ps (spread 139.1, r27: 227.0); the fix stage read 60.7 ps at SS as the worst register clock slew on its extracted wires; r27 failed at 73.3 ps at TT on `limit_write_reg/CLK` | r28 | b591de5 | met |
+| clock tree | port skew 62.5 ps, clock slew 60 ps at TT | sign-off's clock check passes, 16 of 16 items; from the views, every `clk` port register within 24.0 ps of their mean (334.0 ps at SS), the worst clock slew at TT 54.9 ps at `u_packer.skid_count[1]_reg/CLK`; `clk` latency at SS 314.5 to 453.6 ps (spread 139.1, r27: 227.0); r27 failed at 73.3 ps at TT on `limit_write_reg/CLK` | r28 | b591de5 | met |
 | SLVT share | at most 28% of cells | 10.3% of 111,681 standard cells in the final database (LVT 26.3%, RVT 63.4%) | r28 | b591de5 | met |
 | protocol models | pass | messages: 3.26 M states in 183 s, lane pipeline: 606,058 states in 157 s, no error, both with the lanes' replay store, scaled down to 1 and 2 symbols (`make model`, 5 minutes 53 seconds at two threads, rumur 2025.02.02); each of eight faulted copies fails on the property that it names (`make -C protocol faults`) | make model | be7ebb3 | met, scaled down |
 | mutants | 26 of 30, 14 of 20 | passes in sign-off with the same three survivors in each draw as r27 (27 of 30 and 17 of 20 there); the two survivors that only lower the rate (the scheduler's lane-table write and the packer's entry chain) are caught by the project's rate check | r28 | b591de5 | met |
 | coverage | 90% of lines and branches | passes in sign-off (r28, figures not read); r27: 100% of 1,570 lines, 722 of 723 branches | r28, r27 | b591de5, 0699960 | met |
 | routing | clean | 0 violations after detailed routing (72.5 min, 24.0 GB peak), the ECO's routing of every net (66.6 min, 25.0 GB) and the fix stage's routing of 2 nets (17.0 min, 23.7 GB); sign-off's routing check passes | r28 | b591de5 | met |
-| static IR drop | 2% per rail | passes in sign-off (r28, figures not read); r27: 1.16% on VDD and 1.33% on VSS in sign-off, hand-off reports 1.31% and 1.33% on the workload, 1.83% and 1.95% at the default activity | r28, r27 | b591de5, 0699960 | met |
+| static IR drop | 2% per rail | 1.20% on VDD and 1.41% on VSS in sign-off; hand-off reports 1.30% and 1.41% on the workload's activity, and 1.81% and **2.19%** at the default activity, over 2% on VSS (r27: 1.95%, untraced) | r28 | b591de5 | met in sign-off; default-activity VSS over |
 | power | reported | 101.6 mW at 1.25 ns on the workload's activity (sign-off, TT); the macros' part is their Liberty figure, an estimate | r28 | b591de5 | reported |
 | LVS | clean | passes in sign-off, 7 of 7 items; macros black boxes with their LEF pins | r28 | b591de5 | met |
 | DRC | no class beyond a stock block's | passes: 44,857 markers in the 16 rules that stock blocks break, not judged (126 of 630 windows) | r28 | b591de5 | met |
@@ -156,10 +156,14 @@ Open:
   The comparison also leaves 75 points undecided on random cycles (16 in
   r27), in `list_bytes`, `u_mtf.g_bank.entries`, the merge's `position`
   and the lanes' `pointer` besides r27's.
+- Static IR drop at the default activity: the hand-off views of r28
+  read 2.19% on VSS (13.79 mV at cell `_151183_`), over the 2% of the
+  specification, against 1.95% in r27 and 1.48% in r26. Sign-off's IR
+  check and the workload's figures (1.41%) pass. The rise is untraced.
 - The far clock sink step found no pin in r28, where `limit_write_reg`
-  placed on an ordinary leaf net; it has not yet acted on a layout. The
-  per-item values of sign-off's clock, electrical, IR and DRC checks of
-  r28, and its hand-off IR reports, were not read.
+  placed on an ordinary leaf net; it has not yet acted on a layout. Sign-off's
+  own per-item values of its clock and electrical checks in r28 were not
+  read; the clock and IR figures above come from the hand-off views.
 - Run r28 was built in one build folder from three commits: every stage
   ran once, and each later commit left the inputs of the earlier stages
   unchanged. No run of b591de5 from an empty build folder was made.
