@@ -112,8 +112,15 @@ synthesis keeps one register for both. The comparison then finds no
 partner for ``stage_total[0][0]``. In run r27 the same equality held
 and the comparison passed, so the pairing depends on which name the
 merged register keeps, and that changed with the new netlist. The
-cause was read from the synthesis log and netlist only. No fix was
-tried in this session. The list also holds 75 undecided points on
+cause was read from the synthesis log and netlist only, and no fix was
+made. As a probe, the comparison alone (``signoff run --only rtl``, with
+its own output folder) ran on this run's final database from a scratch
+copy of the configuration with one more entry, ``[[retimed]]`` for
+``u_runs.stage_total[0][0]``. It passed, 7 of 7 items in 1,385 s, with
+95 of 53,400 compare points on 20,000 random cycles. The entry is not in
+the committed configuration, since no full sign-off has run with it. A
+synthesis that keeps the registers' own names would keep the proof
+whole. The list also holds 75 undecided points on
 random cycles (r27: 16), in ``list_bytes``, ``u_mtf.g_bank.entries``,
 the merge's ``position`` and the lanes' ``pointer``, besides the 16 of
 r27.

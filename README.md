@@ -152,7 +152,12 @@ Open:
   `runs_share` (`runs_share[0]_reg` to `[39]_reg`), so neither RTL name
   is kept (runs/r28_release.rst). The same equality held in r27, where the
   comparison passed. The cause was read from the synthesis log and
-  netlist only; no fix has been tried, and a fix needs a new layout.
+  netlist only. The comparison alone passes on r28's final database
+  from a scratch copy of the configuration that lists
+  `u_runs.stage_total[0][0]` under `[[retimed]]` (7 of 7 items, 95 of
+  53,400 points on random cycles). That entry is not committed, since no
+  full sign-off has run with it. A synthesis that keeps the registers'
+  own names needs a new layout.
   The comparison also leaves 75 points undecided on random cycles (16 in
   r27), in `list_bytes`, `u_mtf.g_bank.entries`, the merge's `position`
   and the lanes' `pointer` besides r27's.
