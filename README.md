@@ -215,7 +215,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, every bench run at `RANKS_PER_CYCLE` = 1 and the rate check, beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, every bench run at `RANKS_PER_CYCLE` = 1, the rate check and tests/loop_fault.sh, beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs; with `RANKS_PER_CYCLE=1` it builds a run-time copy of the top at one rank a cycle |
 | `make rate-check` | holds the cycle in which each of six pacing bench runs ends at R = 2 to the frozen RTL's figure in tests/rate_floors.txt, within 0.3% (`make rate-floors` regenerates the file, `RATE_RTL=` checks a copy of rtl/); tests/rate_faults.sh plants the two throughput-only faults that it must catch |
 | `tests/loop_fault.sh` | builds two copies of rtl/ whose lane loop takes 3 cycles after a decoded trip and passes only if the `loop_two_cycles` assertion stops the latency run on both, with rtl/ passing that run |
