@@ -37,7 +37,7 @@
       "+test=workload +case=workload",
       "+test=latency +case=first_short,first_long,first_run",
       "+test=boundary +case=back_to_back,long_run",
-      "+test=errors +case=errors_decode,errors_stream,errors_run,errors_late,errors_abort,errors_overflow",
+      "+test=errors +case=errors_decode,errors_stream,errors_run,errors_late,errors_abort,errors_overflow,errors_pairs",
       "+test=codes +case=random_codes,long_limits,long_end,long_unused",
       "+test=speculation +case=aligned_codes",
       "+test=late_guess +case=random_text",

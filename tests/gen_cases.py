@@ -21,7 +21,7 @@ CASES_DIRECTORY = os.path.join(ROOT, "tests", "cases")
 TEXT_SEED = 2718
 BLOCK_LIMIT_9 = 899_981
 SMALL_CASE_BYTES = 200_000
-LARGE_CASES = {"workload", "long_body", "errors_overflow"}
+LARGE_CASES = {"workload", "long_body", "errors_overflow", "errors_pairs"}
 
 
 # Text source
@@ -668,6 +668,77 @@ def case_errors_overflow(log):
         "run counter, so STATUS must not take the error as well.",
         f"Crafted seed {CRAFTED_SEED + 19}, text seed {TEXT_SEED + 65}.",
     ], expected=[model.RUN_OVERFLOW] * 4 + [0], log=log)
+
+
+# Periods of rank pairs in each errors_pairs block, before and after its run
+PAIR_PERIODS = (40, 40)
+PAIR_RANKS = range(2, 10)
+
+
+def pair_periods(count, generator):
+    """Periods of a rank, a rank and a run digit: an even symbol before RUNB or an odd one before RUNA.
+
+    A symbol's low bit is not the run digit's, so a share that took it from the wrong symbol of a beat
+    counts the pair as one byte short, whichever of the period's three phases the merge starts its beats on.
+    """
+    ranks = list(PAIR_RANKS)
+    items = []
+    size = 0
+    for period in range(count):
+        if period % 2 == 0:
+            items += [generator.choice(ranks), generator.choice(ranks[0::2]), 1]
+            size += 4
+        else:
+            items += [generator.choice(ranks), generator.choice(ranks[1::2]), 0]
+            size += 3
+    return items, size
+
+
+def pair_table(generator):
+    """Code lengths in which RUNA and RUNB take 3 bits and the ranks of the periods 4, so any two fit one peek."""
+    fixed = {0: 3, 1: 3}
+    fixed.update({symbol: 4 for symbol in PAIR_RANKS})
+    return encoder.complete_lengths(CRAFTED_ALPHABET, fixed, generator)
+
+
+def pairs_block(generator, overflow):
+    """A level 1 block of 100,000 bytes, or 100,001 when it passes the limit, with rank and run pairs around a run.
+
+    Every symbol of the periods has a code short enough that a lane decodes two of them from one entry, so the
+    periods reach the run counter as beats of two symbols.
+    """
+    tables = [pair_table(generator), pair_table(generator)]
+    ranks = list(range(2, CRAFTED_ALPHABET - 1))
+    head, head_size = pair_periods(PAIR_PERIODS[0], generator)
+    tail, tail_size = pair_periods(PAIR_PERIODS[1], generator)
+    fill = [generator.choice(ranks) for step in range(9)]
+    length = 100_000 - 1 - head_size - 1 - tail_size - len(fill)
+    items = [generator.choice(ranks)] + head + [generator.choice(ranks)] + encoder.run_digits(length) + tail + fill
+    if overflow:
+        items += [generator.choice(ranks) for step in range(6)]
+    items.append(CRAFTED_ALPHABET - 1)
+    selectors = [generator.randint(0, 1) for group in range(encoder.group_count(items))]
+    return encoder.craft_block(items, tables, selectors, level=1)
+
+
+def case_errors_pairs(log):
+    generator = encoder.make_generator(CRAFTED_SEED + 20)
+    blocks = [pairs_block(generator, True), pairs_block(generator, False), text_block(TEXT_SEED + 66, 260, log)]
+    results = write_case("errors_pairs", blocks, [
+        "Two crafted blocks (level 1) whose bytes come mostly from one run, with 40 periods of a",
+        "rank, a rank and a run digit before the run and 40 after it. In each period the second",
+        "rank's symbol is even before RUNB (1 + 1 + 2 bytes) and odd before RUNA (1 + 1 + 1",
+        "bytes), so a rank and a run digit in one merge beat add up to 3 or 2 bytes only when the",
+        "run digit's own kind is used. Both tables give RUNA and RUNB 3-bit codes and symbols 2 to",
+        "9, the ranks of the periods, 4-bit codes, so a lane decodes the periods two symbols an",
+        "entry, and whichever symbol the entries start on, one entry in every two periods holds a",
+        "rank and then a run digit. Block 0 reaches 100,000 bytes and then passes the limit with a",
+        "rank, the 100,001st byte, and ends with run_overflow; block 1 ends at exactly 100,000",
+        "bytes with end-of-block and no error. Block 2 is generated text.",
+        f"Crafted seed {CRAFTED_SEED + 20}, text seed {TEXT_SEED + 66}.",
+    ], expected=[model.RUN_OVERFLOW, 0, 0], log=log)
+    if [len(result.data) for result in results[:2]] != [100_000, 100_000]:
+        raise AssertionError("errors_pairs blocks do not send 100,000 bytes")
 
 
 # Longest code of each table in each long_limits block, so that every length from 9 to 20
@@ -1512,6 +1583,7 @@ CASES = {
     "long_end": case_long_end,
     "long_unused": case_long_unused,
     "errors_overflow": case_errors_overflow,
+    "errors_pairs": case_errors_pairs,
 }
 
 

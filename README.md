@@ -83,6 +83,13 @@ Sign-off of run r28 passed lock, design, bench, size, structure, coverage, grid,
 
 Closed for version 2.1:
 
+- The run counter's sum of a beat that holds a rank and then a run
+  digit is tested: case `errors_pairs` in the errors run passes the
+  level 1 limit by one byte in a block full of such beats, and
+  tests/share_fault.sh (in CI) shows the errors run failing on a copy of
+  the RTL whose sum takes the run digit's kind from the rank's symbol,
+  which counts such a beat one byte short. Before the case, that copy
+  passed every test. No RTL changed, so no layout figure changes.
 - Four RTL faults found in simulation, mended at commit db03dff, each
   with a bench case that fails on the earlier RTL and passes now: a lane
   that stopped on the long-code path hung the merge (`long_end`,
@@ -215,10 +222,11 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, every bench run at `RANKS_PER_CYCLE` = 1, the rate check and tests/loop_fault.sh, beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, every bench run at `RANKS_PER_CYCLE` = 1, the rate check, tests/loop_fault.sh and tests/share_fault.sh, beside the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `scripts/run_bench.sh [all, list, N]` | builds the testbench with Verilator and runs its runs; with `RANKS_PER_CYCLE=1` it builds a run-time copy of the top at one rank a cycle |
 | `make rate-check` | holds the cycle in which each of six pacing bench runs ends at R = 2 to the frozen RTL's figure in tests/rate_floors.txt, within 0.3% (`make rate-floors` regenerates the file, `RATE_RTL=` checks a copy of rtl/); tests/rate_faults.sh plants the two throughput-only faults that it must catch |
 | `tests/loop_fault.sh` | builds two copies of rtl/ whose lane loop takes 3 cycles after a decoded trip and passes only if the `loop_two_cycles` assertion stops the latency run on both, with rtl/ passing that run |
+| `tests/share_fault.sh` | builds a copy of rtl/ whose run counter takes the run digit's kind from the rank's symbol when it adds up a beat of a rank and a run digit, and passes only if the errors run fails on a block of case `errors_pairs`, with rtl/ passing that run |
 | `scripts/probe_bench.sh 2` | runs the workload with a probe bound into the design and splits the lost symbol slots by cause, as doc/budgets.rst reports them |
 | `make synth`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stages, each with its checkpoint under `build/flow/` (`BUILD=` names another folder) |
 | `make gds`, `make views` | the GDS, and the hand-off views of doc/handoff.rst: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports and IR reports, each timing view in a session of its own corner |

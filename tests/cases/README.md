@@ -30,6 +30,7 @@ To check a case's files against the model, run:
 | errors_abort | 2 | a run that passes the level 1 limit with 80 groups still to come, then a clean block |
 | errors_overflow | 5 | four level 1 blocks whose bytes reach exactly 100,000 and pass the limit by one rank, followed after 0 or 5 more ranks by an invalid short code or a symbol beyond the alphabet, so each ends with `STATUS` 0x04 alone, then a clean block of text |
 | long_limits | 4 | six tables a block whose longest codes cover 9 to 20 bits twice, every group holding its table's longest codes |
+| errors_pairs | 3 | two level 1 blocks whose bytes come mostly from one run, with 80 periods of a rank, a rank and a run digit whose codes let a lane decode two symbols an entry, the second rank even before RUNB and odd before RUNA, so that every beat of a rank and a run digit must add up the digit's own share: the first block passes the limit by one rank and ends with `STATUS` 0x04, the second ends at exactly 100,000 bytes, then a clean block of text |
 | aligned_codes | 5 | groups of exactly 192 bits from self-synchronizing 2-bit and 4-bit codes, for the speculation run, whose `MARGIN` of 192 on block 4 starts group 1's lane level with lane 0, so the lane holds group 0's end ahead of its pointer and must compare it after each entry |
 | replay_store | 4 | for the late_guess run (`MARGIN` 0), group 1 of each block starts at bit 256 and replays late into the 16-symbol store: a rejoin at the store's last place on the first of a pair, a full store that ends on the first of a pair, a rejoin on the second of a pair, and a start 124 bits late |
 | replay_behind | 2 | for the late_guess run (`MARGIN` 0), every group but the last is 192 bits and holds a run of 700 to 1,500 bytes, so every guess is 64 bits late and the packer holds the merge behind the lanes: a lane misses on its next group while the merge has not finished the older group that it replayed into the store, and the next group's lane misses before the merge has read that group's stored symbols |
@@ -37,7 +38,7 @@ To check a case's files against the model, run:
 | long_unused | 1 | for the codes run (`MARGIN` 32), 12 groups from three tables that each leave the top code of their longest length unused: the lane of group 1, guessed 32 bits early, meets a long code above every limit of its table in group 0's bits and stops there, and it must replay from group 0's end |
 | long_body | 3 | 899,981 random bytes, whose body of 7,181,216 bits wraps bit positions and `words_written`, then 32 groups of 50 codes of 20 bits (1,000 bits each) and a short text block |
 
-The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits. The case.txt of long_end and long_unused lists where the lane of each group guessed with the block's first group stops, decoding from its guess with the reference tables. The case.txt of replay_store also gives the cycle model's outcome for group 1 of each block under `CONTROL.late_guess`, that of replay_behind the misses that the cycle model finds behind a replayed group, and that of long_body the guesses that pass 2^22 bits and the largest running mean. The cycle model has changed since most cases were written, so a full rebuild rewrites the cycle model's lines in case.txt of every case except replay_behind, aligned_codes, long_end, long_unused and errors_overflow, and nothing else.
+The expected `STATUS` bits of each block are in blocks.hex and in its case.txt. The cycle model's figures in case.txt (cycles, symbols per cycle, table-load cycles and first-byte cycles per block) are estimates to compare against, not limits. The case.txt of long_end and long_unused lists where the lane of each group guessed with the block's first group stops, decoding from its guess with the reference tables. The case.txt of replay_store also gives the cycle model's outcome for group 1 of each block under `CONTROL.late_guess`, that of replay_behind the misses that the cycle model finds behind a replayed group, and that of long_body the guesses that pass 2^22 bits and the largest running mean. The cycle model has changed since most cases were written, so a full rebuild rewrites the cycle model's lines in case.txt of every case except replay_behind, aligned_codes, long_end, long_unused, errors_overflow and errors_pairs, and nothing else.
 
 ## Files
 
