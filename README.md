@@ -75,7 +75,7 @@ figure was not read again in r28.
 | slew | 320 ps at SS | sign-off's electrical check passes, 13 of 13 items (the values were not read) | r28 | b591de5 | met |
 | RTL against the final netlist | equal | **fails** in sign-off: 20 of 17,016 registers (`u_mtf.ahead_count[0]` to `[19]`) differ, all behind `u_runs.stage_total[0][0]`, which has no partner in the netlist (runs/r28_release.rst); equiv passes, and `make check-logic` passes | r28 | b591de5 | **missed** |
 | gate-level simulation | every run passes | 24 of 24 on the synthesis and final netlists (12 runs, each from three random starts and all ones) | r28 | b591de5 | met |
-| CI time | about 20 minutes | 30 minutes 5 seconds in a dry run of b591de5 (empty HOME), beside run r28's detailed routing on the same machine; 23 minutes 45 seconds in a dry run of 686b390 on an idle machine | CI, dry run | b591de5, 686b390 | over the aim |
+| CI time | about 20 minutes | 26 minutes 18 seconds in a dry run of 5b06b22 (empty HOME) on an idle machine; 30 minutes 5 seconds in a dry run of b591de5, beside run r28's detailed routing on the same machine | CI, dry run | 5b06b22, b591de5 | over the aim |
 
 Sign-off of run r28 passed lock, design, bench, size, structure, coverage, grid, equiv, LVS, crossings, placement, electrical, parasitics, slack, corners, power, DRC, macros, mutants, exceptions, clocks, constrained, sdc, routing, IR drop, gate-level simulation and goals (27 checks), and failed rtl: 20 of 17,016 registers' next states differ, all through `u_runs.stage_total[0][0]`, an RTL register without a partner. SIGNOFF FAIL. frozen, antenna, rebuilt, levels, faults and record had nothing to judge (the record check N/A, since the run wrote runs/signoff.csv). Every project check of `make signoff` passed; it ended with exit status 2, from the verdict.
 
@@ -179,10 +179,10 @@ Open:
 - Run r28 was built in one build folder from three commits: every stage
   ran once, and each later commit left the inputs of the earlier stages
   unchanged. No run of b591de5 from an empty build folder was made.
-- CI time: a dry run of b591de5 passed in 30 minutes 5 seconds, beside
-  run r28's detailed routing on the same machine; a dry run of 686b390
-  on an idle machine took 23 minutes 45 seconds. Both are over the aim of
-  20. Placement at R = 2 is most of it, and CI runs the release flow's
+- CI time: a dry run of 5b06b22 on an idle machine passed in 26
+  minutes 18 seconds, and one of b591de5 in 30 minutes 5 seconds beside
+  run r28's detailed routing on the same machine. Both are over the aim
+  of 20. Placement at R = 2 is most of it, and CI runs the release flow's
   own placement, so it was not shortened.
 - Case `long_end` differs from the geometry first described for its
   fault: with a group holding only end-of-block followed by zero bits,
